@@ -71,3 +71,8 @@ against = "pin"
 [[goal]]
 figure = "bench_sample_msps"
 min = 499.2
+
+# outline at RTL freeze: the pad-limited die, 2500 um square
+[[goal]]
+figure = "die_area_um2"
+max = 6250000
