@@ -34,7 +34,7 @@ ROUTE_KEY := $(call keyed,$(GRT_KEY)$(call key,flow/route.tcl flow/report.tcl $(
 ECO_KEY := $(call keyed,$(ROUTE_KEY)$(call key,flow/eco.tcl flow/report.tcl $(SDC) $(TEST_SDC) $(FLOW_COMMON)))
 FINAL_KEY := $(call keyed,$(ECO_KEY)$(call key,flow/final.tcl flow/report.tcl $(SDC) $(TEST_SDC) $(FLOW_COMMON)))
 GDS_KEY := $(call keyed,$(FINAL_KEY)$(call key,flow/gds.py flow/fill_metal.py tools/tools.mk Makefile))
-HANDOFF_KEY := $(call keyed,$(GDS_KEY)$(call key,flow/handoff.tcl flow/scale_rules.py flow/setup.tcl $(SDC) $(TEST_SDC) doc/pad_list.csv tools/tools.mk Makefile))
+HANDOFF_KEY := $(call keyed,$(GDS_KEY)$(call key,flow/handoff.tcl flow/scale_rules.py flow/setup.tcl $(SDC) $(TEST_SDC) doc/pad_list.csv tools/tools.mk handoff.mk))
 PICTURES_KEY := $(call keyed,$(PLACE_KEY)$(call key,flow/picture.tcl tools/tools.mk Makefile))
 LAYOUT_PICTURE_KEY := $(call keyed,$(FINAL_KEY)$(call key,flow/picture.tcl tools/tools.mk Makefile))
 
