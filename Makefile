@@ -219,4 +219,6 @@ include scan.mk
 
 include handoff.mk
 
+include power.mk
+
 include ci.mk

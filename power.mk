@@ -1,0 +1,1 @@
+# static drop on the routed grid from the core supply pads, included by the Makefile
