@@ -15,6 +15,8 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# the router writes a congestion report only where edges overflow, so old reports go first
+file delete -force $build_dir/congestion.rpt $build_dir/congestion_repaired.rpt
 global_route -congestion_report_file $build_dir/congestion.rpt -congestion_iterations 100 -verbose
 
 # setup and hold on the global routes, then the touched nets routed again
@@ -33,6 +35,18 @@ source $flow_dir/connect.tcl
 check_placement -verbose
 set antennas [check_antennas -report_file $build_dir/global_route_antennas.rpt]
 puts "antenna violations after repair: $antennas"
+
+# overflowed gcell edges of the first route and of the repaired one, for the run records
+set record [open $build_dir/global_route_checks.rpt w]
+foreach {name file} {overflow_edges congestion.rpt overflow_edges_repaired congestion_repaired.rpt} {
+    set count 0
+    if {[file exists $build_dir/$file]} {
+        set count [regexp -all {violation type} [read [open $build_dir/$file]]]
+    }
+    puts $record "$name $count"
+}
+close $record
+puts [read [open $build_dir/global_route_checks.rpt]]
 
 write_db $build_dir/5_3_global_route.odb
 write_def $build_dir/5_3_global_route.def

@@ -18,7 +18,9 @@ add_pdn_stripe -grid core_grid -layer TopMetal1 -width $mesh_width -pitch $mesh_
     -offset [expr {$mesh_pitch / 2}] -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width $mesh_width -pitch $mesh_pitch \
     -offset [expr {$mesh_pitch / 2}] -extend_to_core_ring
-add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+# a stack as wide as the strap took most of a gcell's vertical tracks on Metal2 to Metal5 at every
+# rail, which is where global routing overflowed, so each stack is held to a few columns of cuts
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns $rail_stack_columns
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
 # Metal5 straps across the memories' Metal4 supply pins, joined to the mesh

@@ -20,6 +20,7 @@ set mesh_width 6.0
 set mesh_pitch 120.0
 set macro_strap_width 2.0
 set macro_strap_pitch 20.0
+set rail_stack_columns 4
 
 # macros
 set macro_halo 20.0
