@@ -148,7 +148,7 @@ tools-check:
 
 signoff: layout
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_DIR) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --record -j $(THREADS) --out $(SIGNOFF_DIR) || status=1; \
 	for step in $(SIGNOFF_OWN); do \
 		$(MAKE) --no-print-directory $$step || { echo "FAIL  $$step"; status=1; }; \
 	done; \
