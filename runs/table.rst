@@ -24,6 +24,7 @@ route_03  8c90ab7+  GDS     +1.149           0.00    +0.101   0         0       
 route_04  8c90ab7+  GDS     +1.273           0.00    +0.101   0         0        1,662,671
 route_05  7163a05+  GDS     +1.302           0.00    +0.101   1         0        1,714,549
 route_06  922a051   GDS     +0.895           0.00    +0.101   2         0        1,708,053
+route_07  922a051   routed  +0.919           0.00    +0.100   0         0        1,708,068
 ========  ========  ======  ===============  ======  =======  ========  =======  =========
 
 Sign-off timing (slack, electrical and clocks alone) failed on route_02 in the
