@@ -477,7 +477,7 @@ Budgets
    * - IR drop
      - 2% at 1.25 times the peak workload's power is 1.6% at the workload's own power, on each rail
    * - size
-     - about 32,000 instances, of which about 7,300 flops; ``DESPREAD_TAPS`` is set after the first synthesis to come nearest 32,000
+     - 42,020 instances after synthesis of the frozen RTL, of which 9,022 flops, 88 pads and 11 macros, and 0.749 mm2 of cells or 0.880 mm2 with scan flops (``make size-units`` on the netlist of run route_06), at ``DESPREAD_TAPS`` 16, the tap count nearest the first estimate of about 32,000 instances, 7,300 flops and 0.74 mm2. The split by unit and the function added after the estimate are in the run record Size and the despreader's tap count, section Size by unit
 
 The front end must hold the residual carrier offset at the die's input to at
 most 1 kHz, because accumulation is coherent over up to 256 symbols and the

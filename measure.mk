@@ -1,0 +1,35 @@
+# size per unit
+MEASURE_DIR ?= $(BUILD)/measure
+SIZE_DIR = $(MEASURE_DIR)/size
+SIZE_TABLE = runs/size_units.rst
+
+include tools/variants.mk
+
+.PHONY: size-units size-units-bad
+
+# the frozen netlist by unit, beside the first estimate and three other syntheses of the same RTL
+size-units: synth
+	rm -rf $(SIZE_DIR)
+	mkdir -p $(SIZE_DIR)/hierarchy $(SIZE_DIR)/merged $(SIZE_DIR)/relaxed
+	$(SYNTH_VARIANT) hierarchy $(SIZE_DIR)/hierarchy $(SDC) $(RTL) > $(SIZE_DIR)/hierarchy/synth.log 2>&1 \
+		|| (tail -20 $(SIZE_DIR)/hierarchy/synth.log; exit 1)
+	$(SYNTH_VARIANT) merged $(SIZE_DIR)/merged $(SDC) $(RTL) > $(SIZE_DIR)/merged/synth.log 2>&1 \
+		|| (tail -20 $(SIZE_DIR)/merged/synth.log; exit 1)
+	sed -E 's/-period ([0-9.]+)/-period [expr {2 * \1}]/' $(SDC) > $(SIZE_DIR)/relaxed/relaxed.sdc
+	grep -c 'period \[expr' $(SIZE_DIR)/relaxed/relaxed.sdc | grep -qx 3
+	$(SYNTH) $(SIZE_DIR)/relaxed $(SIZE_DIR)/relaxed/relaxed.sdc $(RTL) > $(SIZE_DIR)/relaxed/synth.log 2>&1 \
+		|| (tail -20 $(SIZE_DIR)/relaxed/synth.log; exit 1)
+	scripts/unit_size.py $(SYNTH_DIR)/uwbrx_chip.v $(SYNTH_DIR)/cell_count.rpt rtl \
+		--kept $(SIZE_DIR)/hierarchy/uwbrx_chip.v \
+		--variant "registers merged=$(SIZE_DIR)/merged/cell_count.rpt" \
+		--variant "clocks at twice their periods=$(SIZE_DIR)/relaxed/cell_count.rpt" --table $(SIZE_TABLE)
+
+# the unit sums must disagree with a count report that has one flop too many
+size-units-bad: synth
+	mkdir -p $(SIZE_DIR)
+	tests/cases/size_bad_count.sh $(SYNTH_DIR)/cell_count.rpt $(SIZE_DIR)/bad_count.rpt
+	if scripts/unit_size.py $(SYNTH_DIR)/uwbrx_chip.v $(SIZE_DIR)/bad_count.rpt rtl > $(SIZE_DIR)/bad.log 2>&1; then \
+		echo "FAIL: the unit sums passed a wrong flop count"; exit 1; \
+	fi
+	grep '^FAIL: .* flops attributed to units' $(SIZE_DIR)/bad.log
+	@echo "PASS: the unit sums disagreed with the wrong count"
