@@ -2,6 +2,7 @@ set view_corner $::env(VIEW_CORNER)
 source [file join [file dirname [info script]] setup.tcl]
 
 set handoff_dir $::env(HANDOFF_DIR)
+set views $::env(HANDOFF_VIEWS)
 read_db $build_dir/final.odb
 set ::clock_tree_built 1
 
@@ -12,19 +13,30 @@ if {![file exists $rules]} {
 }
 
 # the 68 chip ports end on their pads' pins without metal of their own, which extraction counts as opens
+set spef $handoff_dir/uwbrx_chip_$view_corner.spef
 extract_parasitics -ext_model_file $rules -allow_connection_faults
-write_spef $handoff_dir/uwbrx_chip_$view_corner.spef
+write_spef $spef
 
-# timing model from the functional constraints as sign-off reads them, which set no driving cell
-set sdc $::env(SDC_FILE)
-if {[regexp -line {^\s*set_driving_cell} [read [open $sdc]]]} {
-    error "$sdc sets a driving cell, which the timing model would count into every arc"
+# timing model from the functional constraints as sign-off reads them, which set no driving cell, and the SPEF just
+# written, read after the constraints so that their loads are timed with it
+if {"model" in $views} {
+    set sdc $::env(SDC_FILE)
+    if {[regexp -line {^\s*set_driving_cell} [read [open $sdc]]]} {
+        error "$sdc sets a driving cell, which the timing model would count into every arc"
+    }
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+    read_spef $spef
+    write_timing_model -library_name uwbrx_chip_$view_corner -cell_name uwbrx_chip $handoff_dir/uwbrx_chip_$view_corner.lib
 }
-read_sdc $sdc
-set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $rules -for_timing
-write_timing_model -library_name uwbrx_chip_$view_corner -cell_name uwbrx_chip $handoff_dir/uwbrx_chip_$view_corner.lib
 
-if {$view_corner eq "typ"} {
+if {"abstract" in $views} {
     write_abstract_lef -bloat_occupied_layers $handoff_dir/uwbrx_chip.lef
+}
+
+# routed netlist as the flow writes it, fill and decap left out, with and without supply pins
+if {"netlist" in $views} {
+    set physical [concat $fill_masters $decap_masters]
+    write_verilog -remove_cells $physical $handoff_dir/uwbrx_chip.v
+    write_verilog -include_pwr_gnd -remove_cells $physical $handoff_dir/uwbrx_chip_pg.v
 }
