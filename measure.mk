@@ -1,11 +1,33 @@
-# size per unit
+# size per unit and the measured effect of the register reset values
 MEASURE_DIR ?= $(BUILD)/measure
+MEASURE_FRAMES ?= 200
+MEASURE_DATA_FRAMES ?= 200
+MEASURE_SOURCES = tb/uwbrx_model.sv tb/uwbrx_tb_pkg.sv tb/measure_defaults.sv
 SIZE_DIR = $(MEASURE_DIR)/size
 SIZE_TABLE = runs/size_units.rst
 
 include tools/variants.mk
 
-.PHONY: size-units size-units-bad
+.PHONY: measure-defaults measure-defaults-bad size-units size-units-bad
+
+# first-path and loop figures on the model, in about a minute
+measure-defaults:
+	mkdir -p $(MEASURE_DIR)/defaults
+	timeout 900 $(SIM) $(MEASURE_SOURCES) --top measure_defaults +frames=$(MEASURE_FRAMES) \
+		+data_frames=$(MEASURE_DATA_FRAMES) > $(MEASURE_DIR)/defaults/run.log 2>&1 \
+		|| (tail -20 $(MEASURE_DIR)/defaults/run.log; exit 1)
+	grep '^FIGURE\|^measure:' $(MEASURE_DIR)/defaults/run.log
+	tail -1 $(MEASURE_DIR)/defaults/run.log | grep -q '^measure: [0-9]* settings, 0 failed$$'
+
+# a first-path truth moved by one bin must fail the noise-free setting
+measure-defaults-bad:
+	mkdir -p $(MEASURE_DIR)/defaults_bad
+	if timeout 300 $(SIM) $(MEASURE_SOURCES) --top measure_defaults +frames=5 +data_frames=1 +spoil_truth=1 \
+			> $(MEASURE_DIR)/defaults_bad/run.log 2>&1; then \
+		echo "FAIL: the measurement passed a wrong first-path truth"; exit 1; \
+	fi
+	grep '^MEASURE FAIL: without noise' $(MEASURE_DIR)/defaults_bad/run.log
+	@echo "PASS: the measurement failed on a wrong first-path truth"
 
 # the frozen netlist by unit, beside the first estimate and three other syntheses of the same RTL
 size-units: synth

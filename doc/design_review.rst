@@ -168,3 +168,24 @@ document.
      - FIFO words carry no valid bit, so gaps in ``sample_valid`` shift timestamps by the gap and can drop the time-sync mark.
      - A word enters the FIFO in every sample clock with its valid bit; the index counts every sample period; a gap during a reception ends it with event 0x03.
      - ``timing``: gaps, time sync in a gap
+
+After the freeze
+----------------
+
+One case was found in the reset values after the RTL was frozen. It is
+answered in the documents, not in the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 6 34 30 26
+
+   * - Id
+     - Sev.
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - F1
+     - medium
+     - A host that writes only the code receives with ``fp_ratio`` at three times the noise and ``dll_thresh`` at 64. A noise bin is then taken as the first path in 14 of 200 frames at the testbench's noise, and the loop steps away from the true position about six times a frame without any drift.
+     - None in the RTL, because a change after the freeze would redraw the sign-off mutants and redo the layout. The Interface document (Registers, Recommended settings) and the Integration notes give 48 and 512 with their measured effect, and the testbench runs every frame at them.
+     - ``make measure-defaults``: 200 frames a setting on the model, at three ratios and three thresholds

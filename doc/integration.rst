@@ -87,6 +87,18 @@ Host software
 A typical start-up writes ``CODE_POS``, ``CODE_NEG``, ``ACC``, ``LE``,
 ``PEAK_MIN``, ``SFD``, ``DATA``, ``TEMPLATE``, ``SCRAMBLER`` and ``DLL``
 with ``rx_enable`` clear, reads them back, and then sets ``CTRL.rx_enable``.
+
+Two reset values must not be kept. ``LE`` should be written as 0x0820_3030,
+which raises ``fp_ratio`` from three to six times the noise, and ``DLL`` as
+512. At the reset values a noise bin ahead of the first path is taken as
+the first path in 14 of 200 frames at the testbench's noise, and the delay
+loop steps away from the true position about six times a frame without any
+drift. At the recommended values neither was seen in 200 frames. Their cost
+is a first path more than 10 dB below the noise per sample that can be
+missed, and a loop that takes about 17 data symbols, against 3, to correct
+a start one sample off. It follows a 20 ppm drift with no symbol a whole
+sample off. The Interface document (Registers, Recommended settings) gives
+the figures.
 Configuration writes while the receiver runs are rejected. The host should
 read the output whenever ``irq`` is high: data packets that find the output
 buffer full are lost, and a register read waits for room, holding

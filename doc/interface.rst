@@ -306,6 +306,32 @@ restores the reset values.
 Values outside a field's range are clamped to the range when written, and
 the register reads back the clamped value.
 
+Recommended settings
+~~~~~~~~~~~~~~~~~~~~
+
+Two reset values are not the values to receive with, and a host should
+write these two registers before it sets ``rx_enable``. The reset values
+stay because the RTL is frozen. The testbench runs every frame at the
+recommended values. The figures are from ``make measure-defaults``, 200
+frames a setting on the bit-exact model (run record defaults, reset values
+of the first-path ratio and the loop threshold).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Reset
+     - Recommended
+     - Measured effect
+   * - ``LE.fp_ratio``
+     - 24 (three times the noise)
+     - 48 (six times), ``LE`` = 0x0820_3030
+     - At 24 a noise bin ahead of the first path is taken as the first path in 2% to 8% of frames at every noise level tried (14 of 200 at the testbench's), and at 48 in none. At 48 a first path more than 10 dB below the noise per sample can be missed (19 of 200 at -10.5 dB, 166 of 200 at -14 dB), which places ``fp_bin`` on a later path.
+   * - ``DLL.dll_thresh``
+     - 64
+     - 512
+     - At 64 the loop steps away from the true position 5.8 times a frame without any drift and 51 times a frame at 20 ppm, where four steps are needed, and the wrong data symbols rise about a hundredfold without drift and nearly fivefold at 20 ppm. At 512 it never leaves the true position without drift and follows 20 ppm with four steps. From a start one sample off it takes 17 data symbols on average (24 at most) to correct, against 3 at 64.
+
 Where requests meet
 -------------------
 
