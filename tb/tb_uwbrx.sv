@@ -177,6 +177,8 @@ module tb_uwbrx;
 
   // test mode
   bit host_on_core = 0;
+  bit scan_drive = 0;
+  bit scan_level = 0;
   bit decode_output = 1;
   longint test_bytes = 0;
   bit edge_checks = 0;
@@ -1731,6 +1733,96 @@ module tb_uwbrx;
       offset_known = 0;
     endtask
 
+    // all three resets in test mode
+    task test_mode_reset();
+      rst_core_n = 0;
+      rst_sample_n = 0;
+      rst_host_n = 0;
+      #(3.0 * core_period + 10.0);
+      rst_core_n = 1;
+      rst_sample_n = 1;
+      rst_host_n = 1;
+      #2000;
+      model.set_defaults();
+      expected_rejected = 0;
+      cache.delete();
+    endtask
+
+    // scan shift from sample_i[7:0] to host_tx_data[7:0]
+    // the RTL ties the scan outputs low until the chains are stitched, and there
+    // the logic keeps running through the shift with the SRAM enables held off
+    task scan_in_test_mode();
+      logic [7:0] high_seen;
+      logic [7:0] level_end[2];
+      bit known;
+
+      // more shifts than the longest chain has flops and latches
+      int shifts = 1400;
+
+      monitors_armed = 0;
+      high_seen = 0;
+      known = 1;
+      scan_drive = 1;
+      @(posedge clk_core);
+      #(0.25 * core_period);
+      scan_en = 1;
+      for (int phase = 0; phase < 2; phase++) begin
+        scan_level = (phase == 0);
+        repeat (shifts) begin
+          @(posedge clk_core);
+          #1;
+          if ($isunknown(host_tx_data))
+            known = 0;
+          high_seen = high_seen | host_tx_data;
+        end
+        level_end[phase] = host_tx_data;
+      end
+      @(posedge clk_core);
+      #(0.25 * core_period);
+      scan_en = 0;
+      scan_drive = 0;
+
+      if (known && (level_end[0] ^ level_end[1]) == 8'hFF) begin
+        pass($sformatf("scan: all eight chains pass the shifted level within %0d shifts", shifts));
+        note("scan: the shift overwrites the host half, so the fetch with scan_en at 1 is not judged on this netlist");
+      end
+      else if (known && high_seen == 8'h00) begin
+        note($sformatf("scan: host_tx_data stays low through %0d shifts, the tie-off of the unstitched scan outputs", 2 * shifts));
+        fetch_with_scan_en();
+      end
+      else
+        fail($sformatf("scan: host_tx_data neither tied low nor passing the shifted level (0x%02x after ones, 0x%02x after zeros)", level_end[0], level_end[1]));
+
+      test_mode_reset();
+      monitors_armed = 1;
+    endtask
+
+    // two replies of 0x7E7E_0001 wait with the host stalled, the first header in
+    // the transmitter and the value fetched behind it
+    // with scan_en at 1 the output SRAM is not read, so the next two fetches
+    // repeat that value and the second packet leaves with it as header, two escapes longer
+    task fetch_with_scan_en();
+      longint bytes_before;
+      byte unsigned body[$];
+
+      tx_ready_mode = 0;
+      reg_write(1, 32'h7E7E_0001);
+      body = {8'h02, 8'h01};
+      send_body(body, "test mode: first read of CODE_POS");
+      send_body(body, "test mode: second read of CODE_POS");
+      #2000;
+      bytes_before = test_bytes;
+      @(posedge clk_core);
+      #(0.25 * core_period);
+      scan_en = 1;
+      tx_ready_mode = 1;
+      #3000;
+      expect_equal("test mode: bytes sent with scan_en at 1, where two fetches repeat the last word read", test_bytes - bytes_before, 26);
+      @(posedge clk_core);
+      #(0.25 * core_period);
+      scan_en = 0;
+    endtask
+
     // register exchange in test mode
     // host_tx_data carries scan outputs in test mode, so only the handshakes are counted
     task test_mode_exchange();
@@ -1747,17 +1839,7 @@ module tb_uwbrx;
       core_period = 40.0;
       host_on_core = 1;
       #400;
-      rst_core_n = 0;
-      rst_sample_n = 0;
-      rst_host_n = 0;
-      #(3.0 * core_period + 10.0);
-      rst_core_n = 1;
-      rst_sample_n = 1;
-      rst_host_n = 1;
-      #2000;
-      model.set_defaults();
-      expected_rejected = 0;
-      cache.delete();
+      test_mode_reset();
       late_changes = 0;
       edge_checks = 1;
 
@@ -1811,6 +1893,8 @@ module tb_uwbrx;
       else
         fail($sformatf("test mode: %0d output changes away from a rising edge of clk_core", late_changes));
       edge_checks = 0;
+
+      scan_in_test_mode();
 
       // back to normal operation
       test_mode = 0;
@@ -2701,7 +2785,7 @@ module tb_uwbrx;
   // synchronous inputs reach their pins half a nanosecond after the tasks set them
   always @(posedge clk_sample) begin
     #(sample_drive_ns + 0.5);
-    sample_i_pin <= sample_i;
+    sample_i_pin <= scan_drive ? {sample_i[14:8], {8{scan_level}}} : sample_i;
     sample_q_pin <= sample_q;
     sample_valid_pin <= sample_valid;
   end
