@@ -1823,6 +1823,51 @@ module tb_uwbrx;
       scan_en = 0;
     endtask
 
+    // a host reset in test mode keeps the core half's packets and clears both
+    // synchronizer stages of every pointer bit, so irq comes back on the same
+    // core clock edge whatever the published pointer
+    task reopen_at_pointers();
+      int pointers[$];
+      int edges[$];
+      int written;
+      bit same;
+      byte unsigned body[$];
+
+      // between them these pointers set Gray bits 2 to 8
+      // reads go in fours, so that the receive FIFO's two halves still agree after each host reset
+      pointers = '{8, 200, 336};
+      written = 0;
+      body = {8'h02, 8'h12};
+      foreach (pointers[k]) begin
+        int count;
+        while (written < pointers[k]) begin
+          send_body(body, "test mode: read of ID");
+          written += 2;
+        end
+        #2000;
+        @(posedge clk_core);
+        #(0.25 * core_period);
+        rst_host_n = 0;
+        #(3.0 * core_period);
+        rst_host_n = 1;
+        count = 0;
+        while (irq !== 1'b1 && count < 40) begin
+          @(posedge clk_core);
+          count++;
+          #1;
+        end
+        edges.push_back(count);
+      end
+
+      same = edges[0] < 40;
+      foreach (edges[k])
+        same = same && (edges[k] == edges[0]);
+      if (same)
+        pass($sformatf("test mode: irq back %0d core clock edges after a host reset, at each of %s words published", edges[0], list_text(pointers)));
+      else
+        fail($sformatf("test mode: irq back %s core clock edges after host resets at %s words published", list_text(edges), list_text(pointers)));
+    endtask
+
     // register exchange in test mode
     // host_tx_data carries scan outputs in test mode, so only the handshakes are counted
     task test_mode_exchange();
@@ -1895,6 +1940,8 @@ module tb_uwbrx;
       edge_checks = 0;
 
       scan_in_test_mode();
+      reopen_at_pointers();
+      test_mode_reset();
 
       // back to normal operation
       test_mode = 0;
