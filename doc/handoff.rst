@@ -1,0 +1,399 @@
+Hand-off
+========
+
+The hand-off carries the routed ``uwbrx_chip`` die to chip integration: the
+GDS with pad ring, seal ring and fill, its abstract, the netlists, the
+parasitics and a timing model at each corner, the constraints of each mode,
+the pad list and the IR report, with timing and clock reports that show how
+the views behave. ``make handoff`` builds it into ``build/handoff/`` from the
+routed database of the layout run in ``build/flow/`` and the committed
+sources. Nothing in it is committed.
+
+Every report names the run and the commit that made it. The run name is the
+make variable ``RUN_NAME`` (``unnamed`` unless given), and the commit is the
+checked-out one, marked ``+uncommitted`` when tracked files differ from it.
+``reports/inputs.sha256`` holds the checksums of the layout files that were
+read, and ``SHA256SUMS`` those of every file handed off.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - File
+     - Contents
+     - Made by
+   * - ``uwbrx_chip.gds``
+     - the die as streamed, with seal ring and fill
+     - copied from the layout run's ``final.gds``
+   * - ``uwbrx_chip.lef``
+     - abstract of the die with its 68 signal and 4 supply pins, occupied layers blocked
+     - ``write_abstract_lef -bloat_occupied_layers`` in the typical session
+   * - ``uwbrx_chip.v``
+     - routed netlist, fill and decap cells left out
+     - ``write_verilog`` in the typical session
+   * - ``uwbrx_chip_pg.v``
+     - the same netlist with the supply pins of every cell
+     - ``write_verilog -include_pwr_gnd`` in the typical session
+   * - ``uwbrx_chip_compared.v``
+     - scan-stitched netlist of the placed database, as the equivalence check reads it
+     - ``scripts/write_netlist.tcl`` on ``5_place.odb``, as CI's equivalence step writes it
+   * - ``uwbrx_chip_CORNER.spef``
+     - parasitics of every routed net at ``slow``, ``typ`` and ``fast``
+     - ``extract_parasitics`` with the flow's rules scaled to the corner
+   * - ``uwbrx_chip_CORNER.lib``
+     - timing model of the die at each corner, from the functional constraints
+     - ``write_timing_model`` after reading that corner's SPEF
+   * - ``sdc/uwbrx_MODE.sdc``
+     - constraints of ``func``, ``shift`` and ``capture``
+     - copied from ``constraints/``
+   * - ``pad_list.csv``
+     - every pad with its side, position, cell and signal
+     - copied from ``doc/pad_list.csv``
+   * - ``ir/``
+     - static drop on the core supply
+     - copied from ``build/ir/``, which ``make ir-report`` writes
+   * - ``reports/timing_MODE_CORNER.rpt``
+     - slack of each path and port group, worst paths, clock insertion delay and skew
+     - ``flow/handoff_timing.tcl``, a session for each mode and corner
+   * - ``reports/clock.rpt``
+     - insertion delay and skew of each clock, and the SRAM clock pins against their units
+     - ``scripts/clock_report.tcl``, a session for each mode and corner
+   * - ``reports/equivalence.txt``
+     - verdict of the equivalence check on ``uwbrx_chip_compared.v``
+     - CI's equivalence job, run in the hand-off
+
+The corners read the kit's Liberty of the cells, pads and SRAMs in
+``$PDK_ROOT``. Each corner is written in a session of its own, because a
+session with several corners loaded gives the fast timing model the slow
+corner's delays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Cells and pads
+     - SRAMs
+     - Extraction rules
+   * - ``slow``
+     - ``slow_1p08V_125C``, pads at 3.0 V
+     - ``slow_1p08V_125C``
+     - resistance and capacitance times 1.11
+   * - ``typ``
+     - ``typ_1p20V_25C``, pads at 3.3 V
+     - ``typ_1p20V_25C``
+     - as given
+   * - ``fast``
+     - ``fast_1p32V_m40C``, pads at 3.6 V
+     - ``fast_1p32V_m55C``
+     - resistance and capacitance times 0.89
+
+The 68 signal ports end on their pads' pins without metal of their own, so
+extraction is told to accept those connections, and those nets carry no wire
+outside the pads.
+
+Netlists
+--------
+
+``uwbrx_chip.v`` is written with the same cells left out as the flow's own
+``final.v``, and the recipe stops unless the two files are equal.
+``uwbrx_chip_pg.v`` adds the supply pins, so that pads, corners, supply pads
+and SRAMs appear with their supply nets. Fill and decap cells are in neither
+netlist, but they are in the GDS.
+
+``uwbrx_chip_compared.v`` is written from the placed database, before clock
+trees and repair, with the scan outputs ``host_tx_data`` taken off and the
+cells without signal pins left out. It is the netlist that CI proves equal to
+the RTL with ``scan_en`` and ``test_mode`` at 0, and the hand-off runs the
+same proof on its own copy and stops unless it passes. The routed netlist is
+proved against the synthesized netlist and the RTL by sign-off's ``equiv``
+and ``rtl`` checks, not by the hand-off.
+
+Timing reports
+--------------
+
+Each report reads the routed database, the mode's constraints and the
+corner's SPEF of the hand-off, with clocks propagated. It gives the worst
+setup and hold slack of each path group, where setup includes recovery and
+hold includes removal, and the number of failing endpoints. Port budgets are
+those of the constraints, which take them from the Interface document
+(section "Timing at the pins"). Each port group's worst setup and hold slack
+is given for each clock at the far end of its paths, and each group's worst
+paths are printed in full, so the external delays can be read there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Ports
+     - Constraint in ``func``
+   * - sample bus
+     - ``sample_i``, ``sample_q``, ``sample_valid``
+     - input delay against ``clk_sample``
+   * - host inputs
+     - ``host_rx_data``, ``host_rx_valid``, ``host_tx_ready``
+     - input delay against ``clk_host``
+   * - host outputs
+     - ``host_rx_ready``, ``host_tx_data``, ``host_tx_valid``, ``irq``
+     - output delay against ``clk_host``, board load
+   * - status, fe_ctrl
+     - ``status``, ``fe_ctrl``
+     - bound of two core periods to the pin, board load
+   * - time_sync, resets
+     - ``time_sync`` and the three reset pins
+     - bound of one core period to the first flop, no hold check
+
+In ``shift`` and ``capture`` the groups are the tester inputs and every
+output, against ``clk_core`` at 40 ns. The sample bus also reaches the scan
+inputs of the first flop of each chain. In ``func`` those paths cross from
+``clk_sample`` to ``clk_core`` under the one-period bound of the
+constraints, and they are the sample bus's worst setup path.
+
+The reports end with the clock insertion delay and skew of each clock, as in
+the clock report.
+
+Clock report
+------------
+
+``reports/clock.rpt`` gives, for each mode, clock and corner, the least, mean
+and greatest latency of the rising edge at the flops' clock pins, and the
+skew as greatest less least. Latency counts from the clock port through its
+pad and tree, with the corner's SPEF and without the derates, so that every
+pin is taken at one delay. In ``shift`` and ``capture`` the test clock is
+``clk_core``, which the clock multiplexers pass to every domain. Spare flops,
+whose clocks are tied off, are left out, and any other flop without a clock
+stops the report.
+
+A second table gives each SRAM clock pin in ``func`` against the mean latency
+of the flops of its unit on the same clock, the unit being the first two
+levels of the SRAM's instance name (``u_core.u_accumulator``,
+``u_core.u_template_unit``, ``u_core.u_out_buffer``). The output buffer's
+port B is clocked by ``clk_host`` and compared with that unit's
+``clk_host`` flops.
+
+``make clock-report`` writes the same table into ``build/clock_report/`` for
+a run record, with parasitics extracted there, so it needs no hand-off.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - View
+     - Checked by
+     - Not checked
+   * - GDS
+     - sign-off ``drc`` (the kit's main, extra and density rules) and ``lvs`` on the same file
+     - the inside of the black boxes below
+   * - LEF
+     - the view list of the recipe (present, not empty)
+     - pins and obstructions against the GDS
+   * - ``uwbrx_chip.v``
+     - equal to the flow's ``final.v``, and sign-off ``equiv``, ``rtl``, ``structure`` and ``gatesim`` on the netlist of the routed layout
+     -
+   * - ``uwbrx_chip_pg.v``
+     - the view list of the recipe
+     - supply connections against the layout
+   * - ``uwbrx_chip_compared.v``
+     - proved equal to the RTL in the hand-off run
+     - ``host_tx_data``, which the scan chains drive
+   * - SPEF
+     - read back by every timing and clock session of the hand-off
+     - sign-off extracts its own parasitics, and its ``parasitics`` check judges those
+   * - Liberty models
+     - the view list of the recipe
+     - arcs against flat timing; paths under exceptions with ``-through`` or ``-to`` are left out of the model
+   * - SDC
+     - sign-off ``sdc``, ``constrained`` and ``exceptions`` on the committed files
+     -
+   * - timing reports
+     - sign-off ``slack``, ``clocks`` and ``electrical`` judge the same design with their own parasitics
+     - no bar is applied in the hand-off
+   * - pad list
+     - the view list of the recipe
+     - the hand-off does not compare it with the layout
+   * - IR report
+     - the hand-off stops when ``build/ir/`` is missing, empty or holds an empty file; sign-off ``ir``
+     - its figures, which the hand-off only copies
+
+``make handoff-bad`` runs the recipe on spoiled inputs made by
+``tests/cases/bad_handoff.sh``: a missing IR report, an IR report with an
+empty file, and a routed netlist with one cell changed. Each must stop the
+recipe with its own message.
+
+LVS compares the kit's SRAMs (``RM_IHPSG13_1P_256x32_c2_bm_bist``,
+``RM_IHPSG13_2P_256x16_c2_bm_bist``, ``RM_IHPSG13_2P_256x32_c2_bm_bist``),
+pads (``sg13g2_IOPadIn``, ``sg13g2_IOPadOut16mA``, ``sg13g2_IOPadVdd``,
+``sg13g2_IOPadVss``, ``sg13g2_IOPadIOVdd``, ``sg13g2_IOPadIOVss``), corners
+(``sg13g2_Corner``) and I/O fillers (``sg13g2_Filler2000``) as black boxes,
+at their pins only, and DRC leaves their insides out. The LVS run of
+route_06 compared 154,964 instances, 54,744 nets and 72 ports in all.
+
+Estimates
+---------
+
+The kit gives one set of extraction rules, so the slow and fast SPEF, and
+every slow and fast figure that rests on them, come from the typical rules
+scaled as the corner table shows and are estimates. The Liberty models and
+the LEF are abstracts of the die. The models leave out the paths under exceptions with
+``-through`` or ``-to``, among them the crossings' bounds and the two-period
+bound on ``status`` and ``fe_ctrl``, so they can be tighter than the die.
+Sign-off takes power, and the drop that it judges, at the typical corner
+alone, so those figures are estimates. The host and status outputs are timed
+into 10 pF, above the 16 mA pad's Liberty limit but inside its delay tables.
+
+Figures of route_06
+-------------------
+
+The figures below come from the hand-off of run route_06, built from a copy
+of its layout folder with the scripts of commit be45e9b. The IR report was
+not yet written by the flow when this hand-off was built, so a placeholder
+folder stood in for it, and the ``ir/`` of that build holds no figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack (ns)
+     - ``func`` setup
+     - ``func`` hold
+     - ``shift`` setup
+     - ``shift`` hold
+     - ``capture`` hold
+   * - slow
+     - +0.797
+     - +0.260
+     - +15.810
+     - +0.304
+     - +0.260
+   * - typ
+     - +1.521
+     - +0.168
+     - +16.635
+     - +0.161
+     - +0.162
+   * - fast
+     - +1.815
+     - +0.078
+     - +17.133
+     - +0.089
+     - +0.078
+
+Sign-off gave route_06 +1.061 ns of setup slack at the slow corner and
++0.090 ns of hold slack at the fast one. The difference is the cells'
+Liberty. The hand-off, like the flow, reads the kit's revision 0.1.4, while
+sign-off reads revision 0.1.3 from the layout flow's platform. Read with
+revision 0.1.3 in a session of its own, the hand-off's SPEF gave +1.062 ns
+and +0.090 ns in ``func``, and setup and hold within 7 ps of sign-off's
+figures at every corner. The worst ``func`` setup path at the slow corner
+runs inside the leading-edge unit, from ``noise_sum[9]`` to
+``fp_product[24]``. At the typical and fast corners it is a sample bus bit
+into the first scan flop of a chain, which the Liberty revision hardly
+moves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group, ``func``
+     - Clock
+     - Setup slow
+     - Hold fast
+   * - sample bus
+     - ``clk_sample``
+     - +3.767
+     - +0.668
+   * - sample bus
+     - ``clk_core``
+     - +1.070
+     - none
+   * - host inputs
+     - ``clk_host``
+     - +6.386
+     - +1.628
+   * - host outputs
+     - ``clk_host``
+     - +3.659
+     - +2.056
+   * - status, fe_ctrl
+     - ``clk_core``
+     - +7.322
+     - +2.237
+   * - time_sync, resets
+     - all three
+     - +4.888 at least
+     - none
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock in ``func`` (ns)
+     - Flops
+     - Mean slow
+     - Skew slow
+     - Mean typ
+     - Skew typ
+     - Mean fast
+     - Skew fast
+   * - ``clk_core``
+     - 8,387
+     - 1.587
+     - 1.160
+     - 1.002
+     - 0.715
+     - 0.662
+     - 0.460
+   * - ``clk_sample``
+     - 318
+     - 1.164
+     - 0.031
+     - 0.735
+     - 0.020
+     - 0.487
+     - 0.014
+   * - ``clk_host``
+     - 317
+     - 1.300
+     - 0.030
+     - 0.816
+     - 0.018
+     - 0.537
+     - 0.011
+
+The skew of ``clk_core`` comes from the delay line. A session on the same
+slow SPEF that grouped the flops by unit found its 2,904 flops, which sit
+behind eleven clock gates, at 1.98 ns to 2.38 ns, and every other unit's
+flops at 1.22 ns to 1.34 ns. In ``shift`` and ``capture`` the test clock
+reaches 9,022 flops with the same spread. The SRAM clock pins lie between
+0.019 ns before and 0.036 ns after the mean of their units' flops at the
+slow corner, and closer at the others.
+
+Two builds of the hand-off of route_06 took 45 s and 47 s with four
+threads. The three corner sessions took about 12 s, the equivalence proof
+17 s to 18 s, the nine timing sessions 8 s to 9 s and the nine clock
+sessions 6 s.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make handoff``
+     - the layout if it is out of date, the pad list, the IR report and then the hand-off in ``build/handoff/``
+   * - ``make handoff-views``
+     - the hand-off alone, from the layout folder as it stands
+   * - ``make clock-report``
+     - the clock report alone, in ``build/clock_report/``
+   * - ``make handoff-bad``
+     - the spoiled inputs, each of which must stop the hand-off
+
+``HANDOFF_FLOW`` names the layout folder to read (``build/flow`` unless
+given), ``HANDOFF_DIR`` the folder to write, ``IR_DIR`` the IR report to copy
+and ``RUN_NAME`` the run. ``make handoff-views HANDOFF_FLOW=DIR`` builds a
+hand-off from a copy of a layout folder, which must hold ``final.odb``,
+``final.gds``, ``final.v`` and ``5_place.odb``.
