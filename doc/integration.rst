@@ -1,18 +1,21 @@
 Integration notes
 =================
 
-These notes are for the board and system that carry the Eder-UWBRX die.
-Pins, packets and registers are given in the Interface document.
+These notes are for the board, package and system that carry the
+Eder-UWBRX die. Pins, packets, registers and resets are given in the
+Interface document.
 
 Pads
 ----
 
-The die has 88 pads, 22 a side: 68 signal pads and 20 supply pads. The
-order of every pad, side by side, is in ``doc/pad_list.csv``, which is
-written from the placed layout by ``scripts/pad_list.tcl``. The sample bus
-sits on the north and east sides with ``clk_sample`` at the north-east
-corner, the host port on the south side and the bottom of the west side,
-and the clocks, resets, test pins, ``irq`` and ``status`` on the west side.
+The die is 2.5 mm square with 88 pads, 22 a side: 68 signal pads and 20
+supply pads. The pad cells are 80 um wide and abut along each side between
+180 um corner cells, with a 10 um filler on both sides of every supply pad,
+so each pad row is 1,860 um long. A band of 140 um between the pad cells and
+the die edge is kept for the bond pads and the seal ring. The sample bus sits on
+the north and east sides with ``clk_sample`` at the north-east corner, the
+host port on the south side and the bottom of the west side, and the
+clocks, resets, test pins, ``irq`` and ``status`` on the west side.
 
 .. list-table::
    :header-rows: 1
@@ -28,10 +31,66 @@ and the clocks, resets, test pins, ``irq`` and ``status`` on the west side.
      - every output
    * - ``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``
      - 5 each
-     - core supply, 1.2 V, at least one of each on every side
+     - core supply, 1.2 V
    * - ``sg13g2_IOPadIOVdd``, ``sg13g2_IOPadIOVss``
      - 5 each
-     - I/O supply, beside the sample group and the host outputs
+     - I/O supply
+
+Every one of the 88 pad cells carries one bond pad, the kit's bond pad cell
+(TopMetal2 under a passivation opening). Corner cells and fillers carry
+none. The pad list (``doc/pad_list.csv``) gives every pad by side and
+position with its cell, its signal and the centres of the pad cell and of
+its bond pad. It is written from the layout by ``scripts/pad_list.tcl``, and
+bond wires and package design should take positions from it.
+
+Supply pads
+~~~~~~~~~~~
+
+Each side holds five supply pads at positions 3, 7, 11, 15 and 19, counted
+west to east on the north and south sides and south to north on the east
+and west sides. The core ring and the pad ring's supply rails run through
+every pad cell, filler and corner, so each supply is common to all four
+sides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Position 3
+     - Position 7
+     - Position 11
+     - Position 15
+     - Position 19
+   * - north
+     - IOVdd
+     - Vdd
+     - IOVss
+     - Vss
+     - IOVdd
+   * - east
+     - IOVss
+     - Vdd
+     - IOVdd
+     - Vss
+     - IOVss
+   * - south
+     - Vdd
+     - Vss
+     - IOVss
+     - Vdd
+     - Vss
+   * - west
+     - IOVdd
+     - Vdd
+     - IOVss
+     - Vss
+     - IOVdd
+
+Every side has at least one core supply pad of each polarity. The south
+side holds two of each, beside the host port, and no I/O supply pad but
+IOVss. Its nine host outputs therefore draw their I/O supply through the
+ring from the IOVdd pads of the east and west sides. Simultaneous switching
+of the host outputs was not analysed.
 
 Board loads
 -----------
@@ -42,7 +101,7 @@ Liberty limit is about 2.1 pF at the slow corner, below the board load, but
 its delay tables reach 15 pF and the timing above is taken from them. A
 load above 15 pF is outside the characterized range. The other outputs
 (``fe_ctrl``, ``status``, ``irq``) change rarely and may carry the same
-load.
+load. The constraints assume a 1 ns transition at every input pad.
 
 Clocks
 ------
@@ -53,6 +112,42 @@ phase relation between them is allowed. ``clk_sample`` may stop, for example
 while the front end is off; the die then receives nothing and resumes when
 the clock returns. The core must have capacity for the sample rate, so
 ``clk_core`` must not run below 499.2 / 4 = 124.8 MHz while samples arrive.
+
+Resets and power-up
+-------------------
+
+Each clock domain has its own reset pin, and the three may be asserted and
+released in any order and at any time, with any clock stopped. A reset must
+stay low for at least three periods of the slowest clock that it reaches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Least low time
+     - Port open again after the release, at most
+   * - ``rst_core_n``
+     - 60 ns
+     - 122.6 ns
+   * - ``rst_sample_n``
+     - 31 ns
+     - host port not affected
+   * - ``rst_host_n``
+     - 60 ns
+     - 147.5 ns on the host port
+
+The reopen times hold once every clock of the crossing runs. A port reopens
+within two periods of the released domain's own clock, five periods of the
+slower clock of the crossing and one period of the faster one, counted from
+the release at the pin. Until then the die holds ``host_rx_ready`` and
+``host_tx_valid`` low.
+
+After power-up, hold all three resets low until every clock runs, then
+release them. The order of release does not matter. A reset cuts packets in
+either direction, so host software must discard bytes until the next 0x7E
+marker after resetting the die or after seeing ``host_rx_ready`` fall for
+longer than a normal wait. A sample reset during a reception ends it with
+event 0x05, and the receiver returns to fill.
 
 Front end
 ---------
@@ -69,17 +164,6 @@ preamble symbols, so the front end must hold the residual carrier offset at
 the die's input to at most 1 kHz (0.15 ppm at 6.5 GHz). At that offset the
 coherent loss over 256 symbols is about 1 dB, and the die's phase reference
 follows the remaining rotation through the data phase.
-
-Resets and power-up
--------------------
-
-Each clock domain has its own reset pin, and the three may be asserted and
-released in any order and at any time. The least low times are 60 ns for
-``rst_core_n`` and ``rst_host_n`` and 31 ns for ``rst_sample_n``. After
-power-up, hold all three low until every clock runs, then release them. A
-reset cuts packets in either direction, so host software must discard
-bytes until the next 0x7E marker after resetting the die or seeing
-``host_rx_ready`` fall for longer than a normal wait.
 
 Host software
 -------------
@@ -99,6 +183,7 @@ missed, and a loop that takes about 17 data symbols, against 3, to correct
 a start one sample off. It follows a 20 ppm drift with no symbol a whole
 sample off. The Interface document (Registers, Recommended settings) gives
 the figures.
+
 Configuration writes while the receiver runs are rejected. The host should
 read the output whenever ``irq`` is high: data packets that find the output
 buffer full are lost, and a register read waits for room, holding
@@ -107,8 +192,72 @@ buffer full are lost, and a register read waits for room, holding
 Test
 ----
 
-With ``test_mode`` high, every flop is clocked from ``clk_core`` and the
-reset pins drive the asynchronous resets directly. ``scan_en`` high shifts
-eight chains from ``sample_i[7:0]`` to ``host_tx_data[7:0]``. Shift and
-capture run at 25 MHz. ``test_mode`` and ``scan_en`` must be tied low in
-normal operation.
+``test_mode`` and ``scan_en`` must be tied low in normal operation. With
+``test_mode`` high, the clock multiplexers give every flop ``clk_core``, and
+the reset synchronizers and bridges are bypassed, so each reset pin drives
+its own domain's asynchronous resets directly. ``scan_en`` high then shifts
+eight chains, and low captures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - scan inputs
+     - ``sample_i[7:0]``, chain n on ``sample_i[n]``
+   * - scan outputs
+     - ``host_tx_data[7:0]``, chain n on ``host_tx_data[n]``
+   * - scan clock
+     - ``clk_core``, 25 MHz in shift and capture
+   * - chains
+     - 8, of 1,127 to 1,128 flops each (run route_06)
+   * - lockup latches
+     - ``sg13g2_dllrq_1``, one at each change of clock domain inside a chain
+   * - memories
+     - enables held off while ``scan_en`` is 1, built-in self-test inputs held off
+
+Every flop is a scan flop. A chain is ordered by clock domain, because the
+three clock trees are balanced separately. A lockup latch is open while the
+clock of the domain before it is low, so it passes that domain's last bit
+on in the low half of the period and the next domain's first flop takes it
+at the following edge. The latches add no shift cycle, and a chain's
+latency equals its number of flops.
+
+Known limitations
+-----------------
+
+The north-east notch that the next revision's analog-to-digital converter
+is to use is 111.4 um by 109.6 um. The plan wanted about 540 um square.
+The netlist is 42,020 instances against the estimate of 32,000, and the
+notch was sized at the RTL freeze so that placement starts at 52% over the
+rest of the core. A notch of the planned size needs that area back or a
+larger die.
+
+The delay loop's integrator has no decay. It returns to 0 only when the
+offset steps, so noise and the chip signs' own early and late sidelobes add
+up over the whole data phase. In 400-symbol frames at the testbench's noise
+no step was seen at a threshold of 512, but a long enough frame will step
+on them. Longer frames were not measured.
+
+A host reset in test mode clears only the host domain's flops, because the
+reset bridges are bypassed. It does not empty the output buffer: the core
+half and the packets that it holds stay as they were. Only a core reset
+empties the buffer in test mode.
+
+The loop's update reaches the tap select at most six cycles after the later
+tracking output, and the window layout is meant to leave at least six
+cycles before the next window's first step. The formal proof does not cover
+that spacing. In simulation it was at least 8 cycles at ``DESPREAD_TAPS`` 16
+(the die's value) and 17 at 32, but only one cycle at 8, so at 8 taps the
+six-cycle spacing does not hold, although the testbench's data runs still
+pass there. The die is not affected, and a revision at 8 taps needs the
+spacing mended first.
+
+Sign-off figures
+----------------
+
+.. begin: figures of the final sign-off run
+
+The figures of the final sign-off run are placed in this section.
+
+.. end: figures of the final sign-off run
