@@ -1,6 +1,5 @@
 `timescale 1ns/1ps
 
-// first-path and loop figures of the reset values against the bench's settings, on the bit-exact model
 module measure_defaults;
 
   import uwbrx_model_pkg::*;
