@@ -2,7 +2,9 @@
 #        IR_PAD_LIST=doc/pad_list.csv IR_DIR=out IR_WORK=work IR_SUPPLY=1.2 IR_LIMIT=1.6 IR_SCALE=1.25 IR_SCALED_LIMIT=2.0 IR_MIN_ANNOTATED=95 RUN_NAME=name RUN_COMMIT=hash
 #        [IR_VSRC_VDD=file IR_VSRC_VSS=file] <router> -exit scripts/ir_report.tcl
 set view_corner typ
-source [file join [file dirname [file normalize [info script]]] .. flow setup.tcl]
+set script_dir [file dirname [file normalize [info script]]]
+source [file join $script_dir .. flow setup.tcl]
+source [file join $script_dir net_activity.tcl]
 
 set out_dir $::env(IR_DIR)
 set work_dir $::env(IR_WORK)
@@ -71,77 +73,26 @@ if {[catch {set window [string trim [read [open $::env(IR_WINDOW)]]]}] || [lleng
 lassign $window from_ns to_ns
 line "workload    $::env(IR_WORKLOAD), peak window $from_ns ns to $to_ns ns"
 
-# net activity from the simulation, given to every pin of the net
-set net_objects [dict create]
-foreach net [get_nets *] {
-    dict set net_objects [plain [get_full_name $net]] $net
-}
+# net activity from the simulation
 set duration_ns 0.0
-set net_density [dict create]
-set nets_read 0
-set nets_unknown {}
-set nets_with_x 0
-set nets_all_x 0
-set unparsed {}
-set path {}
-set in_net 0
-if {[catch {open $::env(IR_SAIF)} saif]} {
+set activity [dict create nets 0 unknown {} partly_x 0 all_x 0 unparsed {} duration_ns -1 density {}]
+if {![file readable $::env(IR_SAIF)]} {
     fail "no activity file $::env(IR_SAIF)"
 } else {
-    while {[gets $saif text] >= 0} {
-        set text [string trim $text]
-        if {[regexp {^\(TIMESCALE (\d+) ?(fs|ps|ns|us)\)$} $text -> count unit]} {
-            set step_ns [expr {$count * [dict get {fs 1e-6 ps 1e-3 ns 1.0 us 1e3} $unit]}]
-        } elseif {[regexp {^\(DURATION (\d+)\)$} $text -> steps]} {
-            set duration_steps $steps
-        } elseif {[regexp {^\(INSTANCE (\S+)$} $text -> name]} {
-            lappend path [plain $name]
-        } elseif {$text eq "(NET"} {
-            set in_net 1
-        } elseif {$text eq ")"} {
-            if {$in_net} {
-                set in_net 0
-            } else {
-                set path [lrange $path 0 end-1]
-            }
-        } elseif {$in_net && [join $path /] eq $scope} {
-            if {![regexp {^\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TX (\d+)\) \(TC (\d+)\)\)$} $text -> name t0 t1 tx tc]} {
-                lappend unparsed $text
-                continue
-            }
-            set name [plain $name]
-            if {![dict exists $net_objects $name]} {
-                lappend nets_unknown $name
-                continue
-            }
-            if {$tx > 0 && $tx == $t0 + $t1 + $tx} {
-                incr nets_all_x
-            } elseif {$tx > 0} {
-                incr nets_with_x
-            }
-            set total [expr {$t0 + $t1 + $tx}]
-            set pins [get_pins -quiet -of_objects [dict get $net_objects $name]]
-            if {$total > 0 && [llength $pins] > 0} {
-                set density [expr {$tc / ($total * $step_ns)}]
-                dict set net_density $name $density
-                set_power_activity -pins $pins -density $density -duty [expr {double($t1) / $total}]
-            }
-            incr nets_read
-        }
-    }
-    close $saif
+    set activity [read_net_activity $::env(IR_SAIF) $scope]
+    set unparsed [dict get $activity unparsed]
     if {[llength $unparsed] > 0} {
         fail "[llength $unparsed] unparsed lines in $::env(IR_SAIF), the first \"[lindex $unparsed 0]\""
     }
-    if {![info exists step_ns] || ![info exists duration_steps]} {
+    set duration_ns [dict get $activity duration_ns]
+    if {$duration_ns < 0} {
         fail "no time scale or duration in $::env(IR_SAIF)"
-    } else {
-        set duration_ns [expr {$duration_steps * $step_ns}]
-        if {abs($duration_ns - ($to_ns - $from_ns)) > 1.0} {
-            fail "the activity covers [format %.3f $duration_ns] ns, the peak window [format %.3f [expr {$to_ns - $from_ns}]] ns"
-        }
+    } elseif {abs($duration_ns - ($to_ns - $from_ns)) > 1.0} {
+        fail "the activity covers [format %.3f $duration_ns] ns, the peak window [format %.3f [expr {$to_ns - $from_ns}]] ns"
     }
 }
+set net_density [dict get $activity density]
+set nets_unknown [dict get $activity unknown]
 
 # share of the cells' signal pins with the simulation's activity. The timer keeps the clock's own rate on a clock
 # pin, which counts where it equals the simulated rate of the pin's net.
@@ -169,20 +120,20 @@ foreach inst [sta::network_leaf_instances] {
 }
 set from_simulation [expr {[dict exists $origins user] ? [dict get $origins user] : 0}]
 set annotated_pct [expr {$pin_count > 0 ? 100.0 * ($from_simulation + $clock_agreed) / $pin_count : 0.0}]
-line "activity    $nets_read nets of $scope over [format %.1f $duration_ns] ns, given to every pin of each net"
+line "activity    [dict get $activity nets] nets of $scope over [format %.1f $duration_ns] ns, given to every pin of each net"
 line "            [format %.2f $annotated_pct] % of $pin_count signal pins annotated: $from_simulation from the simulation,\
     $clock_agreed clock pins at their clock's rate, which equals the simulated one"
 set others [dict remove $origins user clock]
 if {[dict size $others] > 0 || [dict exists $origins clock] && [dict get $origins clock] != $clock_agreed} {
     line "            not annotated: [expr {[dict exists $origins clock] ? [dict get $origins clock] - $clock_agreed : 0}] clock pins\
-        at another rate than simulated, and $others"
+        at a rate that the simulation does not confirm, and $others"
 }
 if {[llength $nets_unknown] > 0} {
     line "            [llength $nets_unknown] nets of the simulation are not in the layout, such as [lrange $nets_unknown 0 2]"
 }
-if {$nets_with_x + $nets_all_x > 0} {
-    line "            $nets_all_x nets are unknown for the whole window and $nets_with_x for part of it; changes to and from\
-        unknown count as no toggle"
+if {[dict get $activity partly_x] + [dict get $activity all_x] > 0} {
+    line "            [dict get $activity all_x] nets are unknown for the whole window and [dict get $activity partly_x] for part\
+        of it; changes to and from unknown count as no toggle"
 }
 if {$annotated_pct < $min_annotated} {
     fail "activity from the simulation on [format %.2f $annotated_pct] % of the signal pins, at least $min_annotated % wanted"
