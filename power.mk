@@ -25,7 +25,7 @@ IR_ENV = IR_DB=$(IR_FLOW)/final.odb IR_SPEF=$(IR_FLOW)/final.spef IR_SAIF=$(IR_S
 IR_WORKLOAD_RUN = SIM="$(SIM) $(SIM_GATE_OPTIONS)" ACTIVITY="$(ACTIVITY)" \
 	scripts/ir_workload.sh $(IR_FLOW)/final.v $(IR_SIM) $(IR_WORKLOAD)
 
-.PHONY: ir-report ir-pictures ir-report-bad ir-power-compare
+.PHONY: ir-report ir-pictures ir-report-bad power-compare
 
 ir-report:
 	test -n "$(RUN_COMMIT)" || { echo "IR FAIL: no commit to name the report by"; exit 1; }
@@ -72,7 +72,7 @@ ir-report-bad: $(IR_SIM)/workload.saif
 # router and in OpenROAD, which count a flop's clock edges differently
 POWER_ENV = POWER_NETLIST=$(IR_FLOW)/final.v POWER_SPEF=$(IR_FLOW)/final.spef POWER_SAIF=$(IR_SIM)/workload.saif
 
-ir-power-compare: $(IR_SIM)/workload.saif
+power-compare: $(IR_SIM)/workload.saif
 	@line=$$($(POWER_ENV) $(PNR) scripts/power_compare.tcl 2>&1 | grep '^uwbrx_chip, ') && echo "router:   $$line"
 	@line=$$($(POWER_ENV) $(TCL) scripts/power_compare.tcl 2>&1 | grep '^uwbrx_chip, ') && echo "OpenROAD: $$line"
 	@line=$$($(PNR) scripts/flop_power.tcl 2>&1 | grep '^sg13g2_sdfrbpq_1 at') && echo "router:   $$line"
