@@ -1,0 +1,167 @@
+Static IR drop
+==============
+
+The core supply is a ring of TopMetal1 and TopMetal2 around the square core,
+a mesh of both over the L, Metal1 rails in every row and Metal5 straps over
+the SRAMs. Five ``sg13g2_IOPadVdd`` and five ``sg13g2_IOPadVss`` pads feed
+it, each through a 30 um strap from the pad's own bus to its rail's leg of
+the ring. ``make ir-report`` solves each rail's grid from the crossings of
+these straps with the ring, at the power of the peak workload and at 1.25
+times that power, and fails when a rail exceeds the specification's budget
+of 1.6 % and 2 % of the 1.2 V supply.
+
+Feed points
+-----------
+
+Every supply pad is found in the routed database by its cell. Its feed point
+is the crossing of its strap with its own leg of the ring, which is TopMetal2
+on the north and south sides and TopMetal1 on the east and west. Each
+crossing becomes three voltage sources of 10 um along its 30 um length, at
+1.2 V for VDD and 0 V for VSS. Positions count along each side as the pad
+list does, and coordinates are in microns.
+
+====  =====================  =====  ========  =======  =======
+Rail  Pad                    Side   Position  x        y
+====  =====================  =====  ========  =======  =======
+VDD   ``u_pad_vdd_north``    north  7         870.00   2149.36
+VDD   ``u_pad_vdd_east``     east   7         2149.96  870.00
+VDD   ``u_pad_vdd_south_0``  south  3         530.00   353.00
+VDD   ``u_pad_vdd_south_1``  south  15        1550.00  353.00
+VDD   ``u_pad_vdd_west``     west   7         350.36   870.00
+VSS   ``u_pad_vss_north``    north  15        1550.00  2134.36
+VSS   ``u_pad_vss_east``     east   15        2134.96  1550.00
+VSS   ``u_pad_vss_south_0``  south  7         877.00   368.00
+VSS   ``u_pad_vss_south_1``  south  19        1890.00  368.00
+VSS   ``u_pad_vss_west``     west   15        365.36   1550.00
+====  =====================  =====  ========  =======  =======
+
+The report fails when a supply pad of the pad list has no feed point or lies
+on another side, when a strap crosses its ring other than once, when a
+source lies on no feed point and when a feed point has no source. The last
+check is needed because the solver moves a source that lies off the grid to
+the nearest node without a message.
+
+Power
+-----
+
+The bench runs its workload (``+test=workload +seed=1``) on the routed
+netlist with the kit's cell, pad and memory models. A first run gives the
+verdict and the peak window, in which four lanes accumulate the preamble and
+a CIR dump runs. A second run counts every net's toggles over that window,
+and each net's rate and duty are given to every pin on the net. Power is
+taken at the typical corner (1.2 V, 25 C) with the routed parasitics. The
+layer resistances are the kit's sheet and via resistances from its
+technology file, because the routed database holds the flow's wire
+estimates in their place.
+
+The pads draw from their own ring, which the supply pads feed outside the
+core ring, so their power is left out of the grid. The second solve sets
+every cell's power to 1.25 times its own. The drop of a resistive grid is
+linear in its currents, and the report fails when the two solves differ from
+that ratio by more than 1 %.
+
+On route_06 the window runs from 30,395.5 ns to 110,413.3 ns. Of the 190,352
+signal pins, 182,198 take the simulation's activity and the 8,154 clock pins
+their clock's rate, which equals the simulated rate of each. The report
+fails below 95 %.
+
+=============  ========
+Group          mW
+=============  ========
+sequential     34.32
+clock tree     22.48
+combinational  5.14
+memories       31.13
+pads           8.76
+total          101.83
+=============  ========
+
+The grid carries 93.07 mW, the total less the pads.
+
+Sign-off's power check recorded 124.2 mW for route_06. The difference lies in
+the two tools' reading of the cells' state-dependent internal power, not in
+the activity. ``make power-compare`` prices the same routed netlist with the
+same activity in the router and in OpenROAD, which sign-off's power check
+runs, and finds 101.83 mW and 125.52 mW, of which 34.3 mW and 56.9 mW in the
+sequential cells.
+A scan flop (``sg13g2_sdfrbpq_1``) whose clock alone toggles at 133 MHz draws
+2.88 uW in the router and 5.81 uW in OpenROAD. Its clock pin has internal
+power groups for each state and a default group. The router takes the
+default only in states that no group covers, as Liberty defines it, while
+OpenROAD adds it to the matching group and so counts each clock edge twice.
+The second solve, at 116.3 mW on the grid and about 125 mW with the pads,
+therefore stands close to sign-off's power.
+
+Results
+-------
+
+The figures come from ``make ir-report`` with the scripts of commit 9c3786f
+on copies of the routed databases, parasitics and netlists of route_06 and
+route_07, with ``RUN_NAME`` set to each. All rest on the typical corner
+alone and are estimates. Drops are the largest at any instance pin.
+
+========  ====  ==========  ========  =======  ==========  ========  =======
+Run       Rail  Grid power  Drop      Drop     1.25 power  Drop      Drop
+========  ====  ==========  ========  =======  ==========  ========  =======
+route_06  VDD   93.07 mW    8.11 mV   0.676 %  116.34 mW   10.14 mV  0.845 %
+route_06  VSS   93.07 mW    6.65 mV   0.554 %  116.34 mW   8.31 mV   0.692 %
+route_07  VDD   93.01 mW    9.06 mV   0.755 %  116.26 mW   11.33 mV  0.944 %
+route_07  VSS   93.01 mW    7.70 mV   0.642 %  116.26 mW   9.62 mV   0.802 %
+limit                                 1.6 %                          2.0 %
+========  ====  ==========  ========  =======  ==========  ========  =======
+
+On route_06 the worst VDD pin is a clock buffer at (1658.6, 1749.6), in the
+channel between lane 1's two accumulation SRAMs below the notch, far from the
+north and east feed points. The worst VSS pin is a clock buffer beside the
+same pair, at (1598.6, 1715.7). route_07 holds each
+rail's via stack between the mesh and the rails to four columns of cuts, which
+raises both drops by about 1 mV. Sign-off's drop check, which feeds each rail
+at the pads' terminals at its own power, gave 0.81 % on route_06 and 0.90 % on
+route_07.
+
+.. figure:: ir_vdd.png
+
+   VDD drop on route_06 at the workload's power
+
+.. figure:: ir_vss.png
+
+   VSS drop on route_06 at the workload's power
+
+``make ir-pictures`` made both maps from the route_06 report. Each pixel is
+5 um square and shows the largest drop of the pins in it, on a scale up to the
+limit of 1.6 %. The white squares are the feed points, and the cross marks the
+worst pin.
+
+Estimates and open points
+-------------------------
+
+The analysis is static, at the typical corner, and the 1.25 times case scales
+every cell's power rather than running another workload. The straps between
+each pad's bus and the ring, the pads' own buses and the bond wires lie
+outside the solved grid. A strap is about 2.5 squares of TopMetal2, or
+0.04 ohm, which adds about 0.6 mV at a fifth of the grid's 78 mA. Of the
+workload's nets, 1,018 stay unknown through the whole window and 3,595 for
+part of it, mostly registers that are never written, an output buffer SRAM's
+read data and the template unit's products. Changes to and from unknown count
+as no toggle, so their switching power can be low.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make ir-report``
+     - the report in ``build/ir/``: ``ir_report.txt``, the feed points (``feeds.csv``), each rail's source file (``VDD.vsrc``, ``VSS.vsrc``), pin voltages (``VDD.voltage.csv``, ``VSS.voltage.csv``) and drop map (``ir_vdd.png``, ``ir_vss.png``), which fails over the budget or on a missing feed point
+   * - ``make ir-pictures``
+     - the report, then both drop maps copied to ``doc/``
+   * - ``make ir-report-bad``
+     - three spoiled source files in ``tests/cases/`` (one pad's feeds alone, a source moved along the ring, a line cut short), each of which must fail
+   * - ``make power-compare``
+     - the routed netlist and one scan flop priced in the router and in OpenROAD
+
+``IR_FLOW`` names the layout folder to read (the hand-off's, else
+``build/flow``), ``IR_DIR`` the folder to write and ``RUN_NAME`` the run.
+The run takes about 50 s at four threads, most of it in the two bench runs.
