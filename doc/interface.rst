@@ -350,6 +350,9 @@ Where requests meet
    * - accumulation buffer half
      - a half completes while the other half is still read by the leading edge, the template build or a dump
      - the completed half is not tested and accumulation restarts in it; a half that a reader uses is never written
+   * - CIR dump
+     - a dump requested while a dump runs
+     - never issued: reception control starts a dump only when none runs, so a half that completes during a dump is neither tested nor dumped
    * - template SRAM
      - template build and data-phase weighting
      - the build ends before the first data window or the frame ends with event 0x06; the build never runs during a data phase

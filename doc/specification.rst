@@ -349,7 +349,8 @@ fill. A gap during fill restarts the fill count. Clearing
 
 With ``dump_on_detect`` set, the detected half is dumped in four CIR
 segments after the template build. With ``dump_every_half`` set, every half
-that the leading-edge unit finishes is dumped. A dump reads port A only in
+that the leading-edge unit tests is dumped. A half that completes while a dump
+runs is neither tested nor dumped, because a dump starts only when none runs. A dump reads port A only in
 cycles that accumulation, the leading-edge unit and the template build leave
 free.
 
