@@ -34,7 +34,9 @@ ROUTE_KEY := $(call keyed,$(GRT_KEY)$(call key,flow/route.tcl flow/report.tcl $(
 ECO_KEY := $(call keyed,$(ROUTE_KEY)$(call key,flow/eco.tcl flow/report.tcl $(SDC) $(TEST_SDC) $(FLOW_COMMON)))
 FINAL_KEY := $(call keyed,$(ECO_KEY)$(call key,flow/final.tcl flow/report.tcl $(SDC) $(TEST_SDC) $(FLOW_COMMON)))
 GDS_KEY := $(call keyed,$(FINAL_KEY)$(call key,flow/gds.py flow/fill_metal.py tools/tools.mk Makefile))
-HANDOFF_KEY := $(call keyed,$(GDS_KEY)$(call key,flow/handoff.tcl flow/scale_rules.py flow/setup.tcl $(SDC) $(TEST_SDC) doc/pad_list.csv tools/tools.mk handoff.mk))
+HANDOFF_KEY := $(call keyed,$(GDS_KEY)$(call key,flow/handoff.tcl flow/scale_rules.py flow/setup.tcl $(SDC) $(TEST_SDC) doc/pad_list.csv \
+	flow/handoff_timing.tcl scripts/clock_report.tcl scripts/clock_latency.tcl scripts/write_netlist.tcl power.mk \
+	scripts/ir_report.tcl scripts/ir_workload.sh scripts/ir_map.py scripts/net_activity.tcl tools/activity.mk tools/tools.mk handoff.mk)))
 PICTURES_KEY := $(call keyed,$(PLACE_KEY)$(call key,flow/picture.tcl tools/tools.mk Makefile))
 LAYOUT_PICTURE_KEY := $(call keyed,$(FINAL_KEY)$(call key,flow/picture.tcl tools/tools.mk Makefile))
 
@@ -220,5 +222,7 @@ include scan.mk
 include handoff.mk
 
 include power.mk
+
+include measure.mk
 
 include ci.mk
