@@ -131,8 +131,9 @@ formal:
 
 # whole sign-off from the sources: layout to GDS with its views, the sign-off
 # command, and the project's own checks; every step runs, and any failure fails
-SIGNOFF_OWN = check-layout scan-shift xcheck formal size density
+SIGNOFF_OWN = check-layout check-bad-layout scan-shift xcheck formal size density sim-taps clock-report
 SIGNOFF_DIR = $(BUILD)/signoff/uwbrx
+SIGNOFF_JOBS ?= $(THREADS)
 
 # the installed tools that the flow and the checks call
 INSTALLED_TOOLS = signoff $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQUIV_TOOL) $(PICTURE_TOOL) sby verilator klayout
@@ -148,7 +149,7 @@ tools-check:
 
 signoff: layout
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --record -j $(THREADS) --out $(SIGNOFF_DIR) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR) || status=1; \
 	for step in $(SIGNOFF_OWN); do \
 		$(MAKE) --no-print-directory $$step || { echo "FAIL  $$step"; status=1; }; \
 	done; \
