@@ -33,12 +33,13 @@ GRT_KEY := $(call keyed,$(CTS_KEY)$(call key,flow/global_route.tcl flow/report.t
 ROUTE_KEY := $(call keyed,$(GRT_KEY)$(call key,flow/route.tcl flow/report.tcl $(SDC) $(FLOW_COMMON)))
 ECO_KEY := $(call keyed,$(ROUTE_KEY)$(call key,flow/eco.tcl flow/report.tcl $(SDC) $(TEST_SDC) $(FLOW_COMMON)))
 FINAL_KEY := $(call keyed,$(ECO_KEY)$(call key,flow/final.tcl flow/report.tcl $(SDC) $(TEST_SDC) $(FLOW_COMMON)))
-GDS_KEY := $(call keyed,$(FINAL_KEY)$(call key,flow/gds.py flow/fill_metal.py tools/tools.mk Makefile))
+GDS_KEY := $(call keyed,$(FINAL_KEY)$(call key,flow/gds.py flow/bond_pads.tcl flow/fill_metal.py scripts/pad_list.tcl \
+	scripts/check_bond_pads.py tests/cases/bad_bond_pads.py tools/tools.mk Makefile))
 HANDOFF_KEY := $(call keyed,$(GDS_KEY)$(call key,flow/handoff.tcl flow/scale_rules.py flow/setup.tcl $(SDC) $(TEST_SDC) doc/pad_list.csv \
 	flow/handoff_timing.tcl scripts/clock_report.tcl scripts/clock_latency.tcl scripts/write_netlist.tcl power.mk \
 	scripts/ir_report.tcl scripts/ir_workload.sh scripts/ir_map.py scripts/net_activity.tcl tools/activity.mk tools/tools.mk handoff.mk)))
 PICTURES_KEY := $(call keyed,$(PLACE_KEY)$(call key,flow/picture.tcl tools/tools.mk Makefile))
-LAYOUT_PICTURE_KEY := $(call keyed,$(FINAL_KEY)$(call key,flow/picture.tcl tools/tools.mk Makefile))
+LAYOUT_PICTURE_KEY := $(call keyed,$(FINAL_KEY)$(call key,flow/picture.tcl flow/bond_pads.tcl tools/tools.mk Makefile))
 
 .PHONY: all layout synth floorplan scan macros pdn place spares cts global_route route eco final gds handoff pictures \
 	layout_picture pad_list density check check-bad check-layout check-bad-layout versions clean
@@ -122,8 +123,10 @@ $(STAMPS)/final-$(FINAL_KEY): | $(STAMPS)/eco-$(ECO_KEY)
 	cat $(FLOW_DIR)/final_timing.rpt
 	touch $@
 
-# stream with the kit's layouts, then the kit's seal ring around the die, the kit's active, poly and top metal
-# fill inside it (about 20 minutes on this die) and our own fill on Metal1 to Metal5 (about 3 minutes)
+# stream with the kit's layouts and a bond pad outside every pad cell, then the kit's seal ring around the die,
+# the kit's active, poly and top metal fill inside it (about 20 minutes on this die) and our own fill on Metal1
+# to Metal5 (about 3 minutes); the bond pads must sit at the pad list's centres, and the check must reject
+# each spoiled copy
 $(STAMPS)/gds-$(GDS_KEY): | $(STAMPS)/final-$(FINAL_KEY)
 	rm -f $(FLOW_DIR)/merged.gds $(FLOW_DIR)/sealed.gds $(FLOW_DIR)/filled.gds $(FLOW_DIR)/final.gds
 	$(GDS_MERGE) flow/gds.py > $(FLOW_DIR)/gds.log 2>&1 || (tail -20 $(FLOW_DIR)/gds.log; exit 1)
@@ -137,6 +140,17 @@ $(STAMPS)/gds-$(GDS_KEY): | $(STAMPS)/final-$(FINAL_KEY)
 	$(OWN_FILL) flow/fill_metal.py > $(FLOW_DIR)/fill_metal.log 2>&1 || (tail -20 $(FLOW_DIR)/fill_metal.log; exit 1)
 	test -s $(FLOW_DIR)/final.gds || (echo "no final.gds"; exit 1)
 	cat $(FLOW_DIR)/fill_metal.log
+	CHECK_DEF=$(FLOW_DIR)/final.def PAD_LIST=$(FLOW_DIR)/pad_list.csv $(TCL) scripts/pad_list.tcl \
+		> $(FLOW_DIR)/bond_pads.log 2>&1 || (tail -20 $(FLOW_DIR)/bond_pads.log; exit 1)
+	scripts/check_bond_pads.py $(FLOW_DIR)/final.gds $(FLOW_DIR)/pad_list.csv
+	tests/cases/bad_bond_pads.py $(FLOW_DIR)/final.gds $(FLOW_DIR)/cases
+	for case in bond_pad_moved bond_pad_short bond_pad_open bond_pad_missing; do \
+		if scripts/check_bond_pads.py $(FLOW_DIR)/cases/$$case.gds $(FLOW_DIR)/pad_list.csv; then \
+			echo "FAIL: the bond pad check passed $$case"; exit 1; \
+		fi; \
+	done
+	rm -f $(FLOW_DIR)/cases/bond_pad_*.gds
+	@echo "PASS: the bond pad check rejected every spoiled copy"
 	sha256sum $(FLOW_DIR)/final.gds
 	touch $@
 
@@ -149,9 +163,9 @@ density: gds
 	grep -a 'Violated rules\|Passed\|density deck exit' $(FLOW_DIR)/density.log | sed 's/.*| //'
 	grep -q 'density deck exit 0' $(FLOW_DIR)/density.log && ! grep -aq 'Violated rules' $(FLOW_DIR)/density.log
 
-# the routed picture in doc/ is drawn large and reduced, like the placed one
+# the routed picture in doc/ is drawn large and reduced, like the placed one, with the bond pads outlined
 $(STAMPS)/layout_picture-$(LAYOUT_PICTURE_KEY): | $(STAMPS)/final-$(FINAL_KEY)
-	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(FLOW_DIR)/routed_1200.png PICTURE_WIDTH=1200 \
+	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(FLOW_DIR)/routed_1200.png PICTURE_WIDTH=1200 PICTURE_BOND_PADS=1 \
 		$(PICTURE) flow/picture.tcl > $(FLOW_DIR)/layout_picture.log 2>&1 || (tail -20 $(FLOW_DIR)/layout_picture.log; exit 1)
 	convert $(FLOW_DIR)/routed_1200.png -resize 800x800 -colors 64 PNG8:doc/layout.png
 	touch $@
