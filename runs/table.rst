@@ -13,26 +13,31 @@ routing after its extra passes, and DRC the router's violations on the final
 database. RTL ``8c90ab7+`` is the checkout with edits in five RTL files that
 were not yet committed when the run started, and ``7163a05+`` likewise.
 
-========  ========  ======  ===============  ======  =======  ========  =======  =========
-Run       RTL       Stage   WNS clk_core ns  TNS ns  Hold ns  Overflow  DRC      Area um2
-========  ========  ======  ===============  ======  =======  ========  =======  =========
-place_01  6d5fd3d   placed  -0.746           -5.74   -0.512   not run   not run  1,558,432
-place_02  6d5fd3d   placed  +0.638           0.00    -0.435   not run   not run  1,548,607
-route_01  8c90ab7+  routed  +0.61 at tree    0.00    not run  0         145      not run
-route_02  8c90ab7+  GDS     +1.137           0.00    +0.135   0         0        not run
-route_03  8c90ab7+  GDS     +1.149           0.00    +0.101   0         0        1,654,957
-route_04  8c90ab7+  GDS     +1.273           0.00    +0.101   0         0        1,662,671
-route_05  7163a05+  GDS     +1.302           0.00    +0.101   1         0        1,714,549
-route_06  922a051   GDS     +0.895           0.00    +0.101   2         0        1,708,053
-route_07  922a051   routed  +0.919           0.00    +0.100   0         0        1,708,068
-========  ========  ======  ===============  ======  =======  ========  =======  =========
+==========  ========  ======  ===============  ======  =======  ========  =======  =========
+Run         RTL       Stage   WNS clk_core ns  TNS ns  Hold ns  Overflow  DRC      Area um2
+==========  ========  ======  ===============  ======  =======  ========  =======  =========
+place_01    6d5fd3d   placed  -0.746           -5.74   -0.512   not run   not run  1,558,432
+place_02    6d5fd3d   placed  +0.638           0.00    -0.435   not run   not run  1,548,607
+route_01    8c90ab7+  routed  +0.61 at tree    0.00    not run  0         145      not run
+route_02    8c90ab7+  GDS     +1.137           0.00    +0.135   0         0        not run
+route_03    8c90ab7+  GDS     +1.149           0.00    +0.101   0         0        1,654,957
+route_04    8c90ab7+  GDS     +1.273           0.00    +0.101   0         0        1,662,671
+route_05    7163a05+  GDS     +1.302           0.00    +0.101   1         0        1,714,549
+route_06    922a051   GDS     +0.895           0.00    +0.101   2         0        1,708,053
+route_07    922a051   routed  +0.919           0.00    +0.100   0         0        1,708,068
+signoff_01  922a051   GDS     +0.919           0.00    +0.100   0         0        1,708,068
+==========  ========  ======  ===============  ======  =======  ========  =======  =========
 
 Sign-off timing (slack, electrical and clocks alone) failed on route_02 in the
 test modes' hold and in clock slew, and passed on route_03 and route_04. On
-route_05 the routing, antenna, grid, placement, macro, slack, electrical and
+route_05   the routing, antenna, grid, placement, macro, slack, electrical and
 clock checks of sign-off passed. The kit's density rules fail on the GDS of
-route_04 on Metal2 to Metal4 (``runs/route_04.rst``) and pass on that of
-route_05. route_06 is the frozen RTL at commit 922a051 with the flow at commit
+route_04   on Metal2 to Metal4 (``runs/route_04.rst``) and pass on that of
+route_05  . route_06 is the frozen RTL at commit 922a051 with the flow at commit
 0e4d340; its sign-off record is ``runs/route_06.rst``.
+
+signoff_01 is ``make signoff`` from a clean checkout of commit e1ba55a: route_07's
+layout, equal in every flow report, with bond pads added at the merge, and one
+whole sign-off run (``runs/signoff_01.rst``).
 
 The record of each run is ``runs/<run>.rst``.
