@@ -36,8 +36,12 @@ clocks, resets, test pins, ``irq`` and ``status`` on the west side.
      - 5 each
      - I/O supply
 
-Every one of the 88 pad cells carries one bond pad, the kit's bond pad cell
-(TopMetal2 under a passivation opening). Corner cells and fillers carry
+Every one of the 88 pad cells carries one bond pad, made at the GDS merge
+from the kit's bond pad cell as a 70 um square (TopMetal2 under a
+passivation opening). It sits in the band outside the pad cell, 10 um off the
+cell's outer edge on the axis of the cell's TopMetal2 strip, and a TopMetal2
+bridge joins the two. The kit's 80 um cell is not used, because at the 80 um
+pad pitch neighbouring bond pads would touch. Corner cells and fillers carry
 none. The pad list (``doc/pad_list.csv``) gives every pad by side and
 position with its cell, its signal and the centres of the pad cell and of
 its bond pad. It is written from the layout by ``scripts/pad_list.tcl``, and
@@ -256,8 +260,26 @@ spacing mended first.
 Sign-off figures
 ----------------
 
-.. begin: figures of the final sign-off run
+The figures below come from run signoff_01, the whole sign-off of the frozen
+RTL from a clean checkout of commit e1ba55a (verdict ``SIGNOFF OPEN``, with
+the mutant bar the only open item). The die is not signed off.
 
-The figures of the final sign-off run are placed in this section.
+.. list-table::
+   :header-rows: 1
 
-.. end: figures of the final sign-off run
+   * - Figure
+     - Value
+   * - setup slack, functional mode, slow corner with 5 % OCV
+     - +1.067 ns
+   * - hold slack, worst of every mode and corner
+     - +0.083 ns (functional and capture, fast corner)
+   * - power over the peak workload
+     - 124.2 mW
+   * - static IR drop at that power
+     - 0.90 % (10.75 mV)
+   * - static IR drop at 1.25 times that power
+     - VDD 0.944 %, VSS 0.802 % (typical corner, estimate)
+   * - DRC and LVS of the final GDS with bond pads
+     - no marker, clean
+   * - sustained sample rate
+     - 499.201 MS/s
