@@ -165,3 +165,8 @@ Targets
 ``IR_FLOW`` names the layout folder to read (the hand-off's, else
 ``build/flow``), ``IR_DIR`` the folder to write and ``RUN_NAME`` the run.
 The run takes about 50 s at four threads, most of it in the two bench runs.
+
+Run signoff_01 rebuilt route_07's layout exactly, and its ``make ir-report``
+inside ``make signoff`` gave route_07's figures to the last digit. The
+pictures ``doc/ir_vdd.png`` and ``doc/ir_vss.png`` are those of signoff_01,
+copied by ``make ir-pictures``.
