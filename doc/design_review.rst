@@ -172,8 +172,8 @@ document.
 After the freeze
 ----------------
 
-One case was found in the reset values after the RTL was frozen. It is
-answered in the documents, not in the RTL.
+Cases found after the RTL was frozen are answered in the documents or the
+layout, not in the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -189,3 +189,13 @@ answered in the documents, not in the RTL.
      - A host that writes only the code receives with ``fp_ratio`` at three times the noise and ``dll_thresh`` at 64. A noise bin is then taken as the first path in 14 of 200 frames at the testbench's noise, and the loop steps away from the true position about six times a frame without any drift.
      - None in the RTL, because a change after the freeze would redraw the sign-off mutants and redo the layout. The Interface document (Registers, Recommended settings) and the Integration notes give 48 and 512 with their measured effect, and the testbench runs every frame at them.
      - ``make measure-defaults``: 200 frames a setting on the model, at three ratios and three thresholds
+   * - F2
+     - low
+     - Global routing of route_06 ended with 2 overflowed gcell edges at the first route and 5 after repair, each under a TopMetal1 mesh strap whose via stack to the Metal1 rails was as wide as the strap and took most vertical tracks of the gcell.
+     - The rail via stacks are held to four columns of cuts. Global routing then ends with no overflowed edge, and the drop rose from 0.81 % to 0.90 % against 1.6 %.
+     - route_07 and signoff_01: the global route stage's overflow counts, sign-off ir
+   * - F3
+     - medium
+     - The pad cells carry no passivation opening, so the die could not be bonded. The kit's 80 um bond pad cell placed on every pad would touch its neighbour where pads abut at an 80 um pitch.
+     - A 70 um bond pad made from the kit's bond pad cell, 10 um off each pad cell's outer edge and joined to its TopMetal2 strip, on all 88 pads. Centres are in the pad list.
+     - bond pad check of ``make gds`` (fails on four spoiled copies); sign-off drc and lvs of signoff_01
