@@ -87,4 +87,12 @@ die, core                                  6.25 mm2, 3.055 mm2
 =========================================  =======================================
 
 The project's own checks ran after the sign-off command in the same make
-call; their results are in the README's table of targets.
+call and all passed: the layout checks (19 of 19 on the final DEF, spares
+within 150 um, decap 5.00 %) and their spoiled layouts, the scan shift through
+8 of 8 chains, the four-state reset check (85 edges, none unknown), the loop
+proof, the size report, the kit's density deck (no violation), the data runs
+at ``DESPREAD_TAPS`` 8, 16 and 32 (12 of 12) and the clock report. Inside the
+layout, the bond pad check passed (88 bond pads at their listed centres) and
+rejected its four spoiled copies, and ``make ir-report`` passed (VDD 0.755 %
+and VSS 0.642 % at the workload's power, 0.944 % and 0.802 % at 1.25 times
+it, typical corner, estimates). The whole command took 82 minutes.

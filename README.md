@@ -19,60 +19,83 @@ pins, registers, packets and resets are in
 
 ## Status
 
-The design is **not signed off**. The last sign-off of the frozen RTL
-(commit 922a051, layout run route_06 from flow commit 0e4d340, record in
-`runs/route_06.rst` and `runs/signoff.csv`) passed every check that it ran
-except the mutant check, which caught 23 of 30 mutants against a bar of 26
-and stands open in `signoff/pending`. DRC (the kit's main, extra and density rules) and LVS passed on the final GDS.
+The design is **not signed off**. The whole sign-off of the frozen RTL
+(commit 922a051), run signoff_01 (`make signoff` from a clean checkout of
+commit e1ba55a, record in `runs/signoff_01.rst` and `runs/signoff.csv`),
+ended `SIGNOFF OPEN`: 28 checks passed, DRC (the kit's main, extra and density
+rules) and LVS among them, on the final GDS with pad ring, bond pads, seal ring
+and fill. The one open check is mutants, which caught 25 of 30 mutants against
+a bar of 26 (`signoff/pending`, `runs/mutants.rst`).
 
 Closed: the RTL and its testbench, constraints in three modes, scan with
 eight chains, the floorplan with the notch, the power grid, clock trees,
-routing, ECO, fill, seal ring, the GDS and the hand-off views; timing in
-every mode and corner, electrical limits, power and IR drop, crossings,
-equivalence and the match between the routed netlist and the RTL.
+routing with no overflow at global route, ECO, bond pads, fill, seal ring, the
+GDS and the hand-off views; timing in every mode and corner, electrical
+limits, power and IR drop, crossings, equivalence and the match between the
+routed netlist and the RTL.
 
 The RTL is frozen at commit 922a051. The die is 2500 um by 2500 um
 (6.25 mm2) and the core 1749.6 um by 1746.4 um (3.055 mm2); the notch at
 the core's north-east corner is 111.4 um by 109.6 um, sized so that
 placement starts at 52% over the L.
 
-Open: the mutant bar (above); the size, 42,020 instances against the
-estimate of 32,000, which leaves a notch of 111 um square where the plan
-had 540 um. The design is flat with one level, so there is no flat timing
-across levels to check.
+Open: the mutant bar (above). The five survivors were shown by induction
+proofs and bench monitors to be unable to change an output on this draw, so
+no bench check reaches them. The size is 42,020 instances against the
+estimate of 32,000 (`runs/size_units.rst` shows the growth unit by unit),
+which leaves a notch of 111 um square where the plan had 540 um. The design
+is flat with one level, so there is no flat timing across levels to check.
+Sign-off times the cells with the layout flow's copy of their Liberty
+(revision 0.1.3); the hand-off's own reports read the kit's revision 0.1.4 and
+give +0.825 ns of setup at the slow corner and +0.080 ns of hold at the fast
+one for the same layout (`doc/handoff.rst`).
+
+## Release 1.0
+
+Release 1.0 is commit RELEASE_COMMIT, the database of run signoff_01.
+RELEASE_VERDICT
+The hand-off of that run (`make handoff`, `doc/handoff.rst`) holds the GDS,
+its abstract, the netlists, SPEF and a timing model per corner, SDC per mode,
+timing, clock and IR reports and the pad list with pad and bond-pad centres.
+The known limitations are listed in `doc/integration.rst`.
 
 ## Targets and results
 
-Figures are from run route_06 (frozen RTL 922a051, flow 0e4d340) unless
-the source says otherwise; `signoff` is the sign-off command's run on it.
+Figures are from run signoff_01 (commit e1ba55a, frozen RTL 922a051) unless
+the source says otherwise; `signoff` is the sign-off command's run in it,
+and the project's own checks ran in the same `make signoff`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock 133 MHz, setup at the slow corner with 5% OCV, every mode | slack >= 0 | +1.061 ns (func), +15.90 ns (shift, capture) | `signoff` slack |
-| Hold at slow and fast, every mode | slack >= 0 | +0.090 ns (fast), +0.274 ns (slow) | `signoff` slack |
+| Core clock 133 MHz, setup at the slow corner with 5% OCV, every mode | slack >= 0 | +1.067 ns (func), +15.92 ns (shift, capture) | `signoff` slack |
+| Hold at slow and fast, every mode | slack >= 0 | +0.083 ns (fast), +0.276 ns (slow) | `signoff` slack |
 | Setup uncertainty 3% of each period, hold 50 ps | as the limits | applied in every mode | `signoff` sdc |
-| Sample and host port budgets | limits file | met | `signoff` sdc, clocks |
+| Sample and host port budgets | limits file | met, port skew 0.750 ns | `signoff` sdc, clocks |
 | Slew, capacitance, fanout | Liberty and SDC | met (board-facing pad pins held to their tables) | `signoff` electrical |
 | Sustained sample rate of the peak workload | >= 499.2 MS/s | 499.201 MS/s | bench `workload`, `signoff` goals |
-| No sample lost near the 532 MS/s capacity | none lost | none lost over 6,372 words | bench `capacity` |
-| Static IR drop at the workload's power (2% at 1.25 times it) | <= 1.6% per rail | 0.81% (9.7 mV) at 124.2 mW | `signoff` ir |
+| No sample lost near the 532 MS/s capacity | none lost | none lost | bench `capacity` |
+| Static IR drop at the workload's power | <= 1.6% per rail | 0.90% (10.75 mV) at 124.2 mW | `signoff` ir |
+| Static IR drop at 1.25 times the workload's power | < 2% per rail | VDD 0.944%, VSS 0.802% (typical corner, estimate) | `make ir-report` |
 | Spare group within 150 um of every point of the L | <= 150 um | 139.5 um, 109 groups | `scripts/check_spares` |
 | Decap in free row sites | >= 4% of cell area | 5.00% | `scripts/check_decap` |
 | Utilization over the L at the start of placement | 52% | 52.00% | `scripts/check_floorplan` |
 | Notch empty but for fill | no cell, wire or grid | empty | `scripts/check_floorplan` |
+| Global route | no overflow | 0 gcell edges, first and repaired route | flow report |
 | Antenna | no violation | 0 | `signoff` antenna |
-| Fill density in every window, notch included | kit rules | no violation | kit density deck (`make density`) and `signoff` drc's density deck |
-| DRC on the final GDS with pad ring and seal ring | no marker | no marker, 3 of 3 items | `signoff` drc |
+| Fill density in every window, notch included | kit rules | no violation | kit density deck (`make density`) and `signoff` drc |
+| Bond pads | one on every pad | 88, at the pad list's centres | bond pad check of `make gds` |
+| DRC on the final GDS with pad ring, bond pads and seal ring | no marker | no marker, 3 of 3 items | `signoff` drc |
 | LVS on the final GDS | clean | clean, 20 of 20 items | `signoff` lvs |
 | Routing layers | signals on Metal1 to Metal5 | met | `signoff` routing |
-| Size | about 32,000 instances (estimate) | 42,020 (`DESPREAD_TAPS` 16, the smallest of 8, 16 and 32) | `make size` |
+| Size | about 32,000 instances (estimate) | 42,020 (`DESPREAD_TAPS` 16, the smallest of 8, 16 and 32) | `make size`, `runs/size_units.rst` |
+| Die outline at RTL freeze | <= 6,250,000 um2 | 6,250,000 um2 | `signoff` goals |
 | Bench on RTL and netlists | every run passes | 8 of 8 runs, from random and all-ones starts | `signoff` bench, gatesim |
 | Coverage | 90% of lines and branches | 98.8% lines, 97.2% branches | `signoff` coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 23 of 30 (open), 16 of 20 | `signoff` mutants |
+| Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open), 16 of 20 | `signoff` mutants |
 | Equivalence and RTL match of the final netlist | proved | proved | `signoff` equiv, rtl |
 | Data phase at `DESPREAD_TAPS` 8, 16 and 32 | every data run passes | 12 of 12 runs | `make sim-taps` |
-| Scan shift through every chain | every chain | 8 of 8 chains of 1,127 to 1,128 flops | `make scan-shift` |
-| No control output unknown after reset | none | none | `make xcheck` |
+| Scan shift through every chain | every chain | 8 of 8 chains of 1,127 to 1,128 flops on the routed netlist | `make scan-shift` |
+| No control output unknown after reset | none | none, 85 edges checked | `make xcheck` |
 | Loop from tracking output to applied offset, alignment unchanged inside a window | <= 6 core cycles | proved by induction (DESPREAD_TAPS 16); the same proof fails on a despreader three cycles slower | `make formal` |
 
 ## Layout of the repository
@@ -101,9 +124,12 @@ verdict. `build/` holds every result and can be a link to a cache folder.
 |---|---|
 | `make synth` | synthesized netlist and cell count |
 | `make place` | floorplan, scan insertion, macros, grid, placement and chain stitching |
-| `make gds` | clock trees, spares, routing, ECO, fill and the GDS with seal ring |
-| `make handoff` | GDS, netlist, SPEF and Liberty per corner, SDC per mode, LEF and pad list in `build/handoff/` |
-| `make signoff` | the whole sign-off run and the project's own checks |
+| `make gds` | clock trees, spares, routing, ECO, bond pads, fill and the GDS with seal ring |
+| `make ir-report` | static drop of each rail from the ten core supply pads, at the workload's power and 1.25 times it, with drop maps (`doc/ir_drop.rst`) |
+| `make clock-report` | insertion delay and skew of each clock at each corner, and the SRAM clock pins against their logic |
+| `make handoff` | the views for chip integration in `build/handoff/` (`doc/handoff.rst`) |
+| `make signoff` | the whole layout, the whole sign-off run with `--record`, and the project's own checks |
+| `make size-units`, `make measure-defaults` | the size of each unit against the plan (`runs/size_units.rst`), and the effect of the reset values of `fp_ratio` and `dll_thresh` (`runs/defaults.rst`) |
 
 ## Test
 
@@ -126,8 +152,11 @@ own and writes to `build/ci/`.
 | `xcheck`, `xcheck-bad` | four-state simulation in which every control output is known after reset, and the same without a reset | the first passes, the second fails |
 | `size` | synthesized instances against the 32,000 estimate | the report is read |
 
-Outside CI (each run on route_06 except `make signoff` as a whole): `make signoff` builds the layout with its hand-off views and
-runs the sign-off command and the project's own checks; `make scan-shift`,
-`make density`, `make sim-taps` (the bench's data runs at `DESPREAD_TAPS` 8,
-16 and 32) and `make eqcheck-bad`. The tool behind each step is named in
-`tools/README.rst`.
+Outside CI: `make signoff` builds the layout with its hand-off views and
+runs the sign-off command and the project's own checks (`check-layout`,
+`check-bad-layout`, `scan-shift`, `xcheck`, `formal`, `size`, `density`,
+`sim-taps`, `clock-report`, and through the hand-off `ir-report` and the bond
+pad check of the GDS stage). `make eqcheck-bad`, `make ir-report-bad`,
+`make handoff-bad`, `make size-units-bad` and `make measure-defaults-bad`
+show those checks failing on spoiled inputs. The tool behind each step is
+named in `tools/README.rst`.
