@@ -52,8 +52,12 @@ one for the same layout (`doc/handoff.rst`).
 
 ## Release 1.0
 
-Release 1.0 is commit RELEASE_COMMIT, the database of run signoff_01.
-RELEASE_VERDICT
+Release 1.0 is commit e1ba55a with the database of run signoff_01. Its
+release run (`signoff run signoff/uwbrx.toml --release` on that build, record
+in `runs/release_1_0.rst`) ended `SIGNOFF FAIL`: 29 checks passed and the
+mutant check failed, because a release admits no open item. The die is
+therefore **not signed off**; every target of the specification is met but the
+mutant bar, and the hand-off and the release go on from this database.
 The hand-off of that run (`make handoff`, `doc/handoff.rst`) holds the GDS,
 its abstract, the netlists, SPEF and a timing model per corner, SDC per mode,
 timing, clock and IR reports and the pad list with pad and bond-pad centres.
