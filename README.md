@@ -107,14 +107,15 @@ and the project's own checks ran in the same `make signoff`.
 | Folder | Contents |
 |---|---|
 | `rtl/` | Verilog, one module per file; `uwbrx_chip` is the top with the pads |
-| `tb/` | self-checking testbench and the bit-exact reference model |
+| `tb/` | self-checking testbench, the bit-exact reference model and the reset value measurement |
 | `constraints/` | SDC for the modes `func`, `shift` and `capture` |
 | `flow/` | layout stages from floorplan to GDS, OpenROAD commands |
 | `tools/` | tool command lines, the synthesis script and the equivalence job; `tools/README.rst` names the tool behind each step |
-| `scripts/` | the project's own checks (floorplan, spares, decap, constraints, scan shift, reset X check, size, pad list) |
+| `scripts/` | the project's own checks (floorplan, spares, decap, constraints, scan shift, reset X check, size, pad list, bond pads, IR drop, clock report) |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `runs/` | run table and records, and `signoff.csv` |
-| `doc/` | specification and notes, pad list, layout pictures |
+| `doc/` | specification, interface, integration and hand-off notes, design review, pad list, layout and drop pictures |
+| `Makefile`, `*.mk` | the flow (`Makefile`), scan, hand-off, drop analysis, measurements and CI |
 | `tests/cases/` | inputs written for the checks, including the spoiled inputs that each check must reject |
 
 ## Building
