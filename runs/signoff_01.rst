@@ -90,7 +90,7 @@ The project's own checks ran after the sign-off command in the same make
 call and all passed: the layout checks (19 of 19 on the final DEF, spares
 within 150 um, decap 5.00 %) and their spoiled layouts, the scan shift through
 8 of 8 chains, the four-state reset check (85 edges, none unknown), the loop
-proof, the size report, the kit's density deck (no violation), the data runs
+proof, the size report, the kit's density deck (no violation; GatPoly 15.52 % against a minimum of 15 % and Activ 38.96 % against 35 %, both lower than route_06's 18.58 % and 44.01 % because the fill keep-out beside the bond pads removes Activ and poly fill together), the data runs
 at ``DESPREAD_TAPS`` 8, 16 and 32 (12 of 12) and the clock report. Inside the
 layout, the bond pad check passed (88 bond pads at their listed centres) and
 rejected its four spoiled copies, and ``make ir-report`` passed (VDD 0.755 %
