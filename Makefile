@@ -218,7 +218,7 @@ check-bad-layout: final
 # the check must reject each layout that the generator spoils
 check-bad: place
 	tests/cases/bad_floorplan.py $(FLOW_DIR)/5_place.def $(FLOW_DIR)/cases
-	for case in notch_cell high_wire; do \
+	for case in notch_cell high_wire supply_swapped; do \
 		if scripts/check_floorplan $(FLOW_DIR)/cases/$$case.def $(FLOW_DIR)/4_pdn.def; then \
 			echo "FAIL: the check passed $$case"; exit 1; \
 		fi; \

@@ -120,22 +120,22 @@ module uwbrx_chip (
     sg13g2_IOPadOut16mA u_pad_status_3 (.pad(status[3]), .c2p(core_status[3]));
     sg13g2_IOPadOut16mA u_pad_status_4 (.pad(status[4]), .c2p(core_status[4]));
 
-    // core supply, the extra pair on the south side
+    // core supply, one of each on every side, a second vdd on the south side and a second vss on the north side
     (* keep *) sg13g2_IOPadVdd u_pad_vdd_north ();
     (* keep *) sg13g2_IOPadVdd u_pad_vdd_east ();
     (* keep *) sg13g2_IOPadVdd u_pad_vdd_south_0 ();
     (* keep *) sg13g2_IOPadVdd u_pad_vdd_south_1 ();
     (* keep *) sg13g2_IOPadVdd u_pad_vdd_west ();
-    (* keep *) sg13g2_IOPadVss u_pad_vss_north ();
+    (* keep *) sg13g2_IOPadVss u_pad_vss_north_0 ();
+    (* keep *) sg13g2_IOPadVss u_pad_vss_north_1 ();
     (* keep *) sg13g2_IOPadVss u_pad_vss_east ();
-    (* keep *) sg13g2_IOPadVss u_pad_vss_south_0 ();
-    (* keep *) sg13g2_IOPadVss u_pad_vss_south_1 ();
+    (* keep *) sg13g2_IOPadVss u_pad_vss_south ();
     (* keep *) sg13g2_IOPadVss u_pad_vss_west ();
 
-    // i/o supply, beside the sample group and the host outputs
-    (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_north_0 ();
-    (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_north_1 ();
+    // i/o supply, an iovdd and an iovss on every side, among the outputs where a side has them
+    (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_north ();
     (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_east ();
+    (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_south ();
     (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_west_0 ();
     (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_west_1 ();
     (* keep *) sg13g2_IOPadIOVss u_pad_iovss_north ();

@@ -230,6 +230,44 @@ foreach entry $misplaced {
     puts "  $entry"
 }
 
+# supply pads: five core pairs with one of each on every side, ten for the i/o supply, and an iovdd and
+# an iovss on every side that has output drivers
+array set supply_count {sg13g2_IOPadVdd 0 sg13g2_IOPadVss 0 sg13g2_IOPadIOVdd 0 sg13g2_IOPadIOVss 0}
+set short_sides {}
+set unserved_sides {}
+foreach side {north east south west} {
+    array unset on_side
+    array set on_side {sg13g2_IOPadVdd 0 sg13g2_IOPadVss 0 sg13g2_IOPadIOVdd 0 sg13g2_IOPadIOVss 0 outputs 0}
+    foreach name $side_pads($side) {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set master [[$inst getMaster] getName]
+        if {[info exists supply_count($master)]} {
+            incr supply_count($master)
+            incr on_side($master)
+        } elseif {[string match sg13g2_IOPadOut* $master]} {
+            incr on_side(outputs)
+        }
+    }
+    if {$on_side(sg13g2_IOPadVdd) == 0 || $on_side(sg13g2_IOPadVss) == 0} {
+        lappend short_sides $side
+    }
+    if {$on_side(outputs) > 0 && ($on_side(sg13g2_IOPadIOVdd) == 0 || $on_side(sg13g2_IOPadIOVss) == 0)} {
+        lappend unserved_sides "$side ($on_side(outputs) outputs)"
+    }
+}
+set core_pads "$supply_count(sg13g2_IOPadVdd) / $supply_count(sg13g2_IOPadVss)"
+result "core supply pads, vdd / vss" "5 / 5" $core_pads [expr {$core_pads eq "5 / 5"}]
+set io_pads [expr {$supply_count(sg13g2_IOPadIOVdd) + $supply_count(sg13g2_IOPadIOVss)}]
+result "i/o supply pads" 10 $io_pads [expr {$io_pads == 10}]
+result "sides without a core vdd and vss pad" 0 [llength $short_sides] [expr {[llength $short_sides] == 0}]
+result "sides with outputs but no iovdd and iovss pad" 0 [llength $unserved_sides] [expr {[llength $unserved_sides] == 0}]
+foreach entry [concat $short_sides $unserved_sides] {
+    puts "  $entry"
+}
+
 # macro pin edge facing its planned side
 set wrong {}
 foreach {wrapper place side} $macro_plan {

@@ -38,3 +38,13 @@ for index in range(nets + 1, len(routed)):
             notch[0] - 100000, notch[1] - 100000, notch[0] - 50000)
         break
 open(os.path.join(out_dir, "high_wire.def"), "w").write("\n".join(routed))
+
+# the south side's iovdd pad turned into a second iovss, which leaves its host outputs without an iovdd
+swapped = list(lines)
+for index, line in enumerate(swapped):
+    if re.match(r"\s*- u_pad_iovdd_south sg13g2_IOPadIOVdd ", line):
+        swapped[index] = line.replace("sg13g2_IOPadIOVdd", "sg13g2_IOPadIOVss")
+        break
+else:
+    sys.exit("no iovdd pad u_pad_iovdd_south in " + placed)
+open(os.path.join(out_dir, "supply_swapped.def"), "w").write("\n".join(swapped))
