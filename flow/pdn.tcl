@@ -33,11 +33,59 @@ add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
 
 pdngen
 
+# the generator cuts the inner (VSS) ring where it passes within a wide-metal spacing of the notch's
+# obstructions, which stand for the empty corner and are not drawn, so each ring leg is joined again
+# from end to end and both rings run whole around the square core
+set tech [[ord::get_db] getTech]
+set rejoined 0
+foreach ring_net {VDD VSS} {
+    array unset span
+    foreach swire [[$block findNet $ring_net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getWireShapeType] ne "RING"} {
+                continue
+            }
+            set layer [$box getTechLayer]
+            set keys {}
+            if {[$box getDX] >= [$box getDY]} {
+                lappend keys [list [list [$layer getName] h [$box yMin] [$box yMax]] [$box xMin] [$box xMax]]
+            }
+            if {[$box getDY] >= [$box getDX]} {
+                lappend keys [list [list [$layer getName] v [$box xMin] [$box xMax]] [$box yMin] [$box yMax]]
+            }
+            foreach entry $keys {
+                lassign $entry key low high
+                if {[info exists span($key)]} {
+                    lassign $span($key) count first last leg_swire
+                    set span($key) [list [expr {$count + 1}] [expr {min($first, $low)}] [expr {max($last, $high)}] $leg_swire]
+                } else {
+                    set span($key) [list 1 $low $high $swire]
+                }
+            }
+        }
+    }
+    foreach key [array names span] {
+        lassign $span($key) count first last leg_swire
+        if {$count < 2} {
+            continue
+        }
+        lassign $key layer_name direction across_low across_high
+        set layer [$tech findLayer $layer_name]
+        if {$direction eq "h"} {
+            odb::dbSBox_create $leg_swire $layer $first $across_low $last $across_high RING
+        } else {
+            odb::dbSBox_create $leg_swire $layer $across_low $first $across_high $last RING
+        }
+        puts "$ring_net ring leg on $layer_name joined from [ord::dbu_to_microns $first] to [ord::dbu_to_microns $last] um"
+        incr rejoined
+    }
+}
+puts "$rejoined ring legs joined"
+
 # pad straps from each core supply pad to its ring leg. VDD is the outer ring and leaves its pads on
 # TopMetal2, because the pads' own VSS bus on TopMetal1 lies between their VDD bus and the core. VSS leaves
 # on TopMetal1 from that bus, and on the east and west sides climbs to TopMetal2 in the gap before the ring
 # to cross the VDD leg, which is TopMetal1 there.
-set tech [[ord::get_db] getTech]
 set top_metal1 [$tech findLayer TopMetal1]
 set top_metal2 [$tech findLayer TopMetal2]
 set strap_via [$tech findVia TopVia2EWNS]
