@@ -31,8 +31,8 @@ SPARES_KEY := $(call keyed,$(PLACE_KEY)$(call key,flow/spares.tcl $(FLOW_COMMON)
 CTS_KEY := $(call keyed,$(SPARES_KEY)$(call key,flow/cts.tcl flow/report.tcl $(SDC) $(FLOW_COMMON)))
 GRT_KEY := $(call keyed,$(CTS_KEY)$(call key,flow/global_route.tcl flow/report.tcl $(SDC) $(FLOW_COMMON)))
 ROUTE_KEY := $(call keyed,$(GRT_KEY)$(call key,flow/route.tcl flow/report.tcl $(SDC) $(FLOW_COMMON)))
-ECO_KEY := $(call keyed,$(ROUTE_KEY)$(call key,flow/eco.tcl flow/report.tcl $(SDC) $(TEST_SDC) $(FLOW_COMMON)))
-FINAL_KEY := $(call keyed,$(ECO_KEY)$(call key,flow/final.tcl flow/report.tcl $(SDC) $(TEST_SDC) $(FLOW_COMMON)))
+ECO_KEY := $(call keyed,$(ROUTE_KEY)$(call key,flow/eco.tcl flow/report.tcl flow/mode_timing.tcl $(SDC) $(TEST_SDC) $(FLOW_COMMON)))
+FINAL_KEY := $(call keyed,$(ECO_KEY)$(call key,flow/final.tcl flow/report.tcl flow/mode_timing.tcl $(SDC) $(TEST_SDC) $(FLOW_COMMON)))
 GDS_KEY := $(call keyed,$(FINAL_KEY)$(call key,flow/gds.py flow/bond_pads.tcl flow/fill_metal.py scripts/pad_list.tcl \
 	scripts/check_bond_pads.py tests/cases/bad_bond_pads.py tools/tools.mk Makefile))
 HANDOFF_KEY := $(call keyed,$(GDS_KEY)$(call key,flow/handoff.tcl flow/scale_rules.py flow/setup.tcl $(SDC) $(TEST_SDC) doc/pad_list.csv \
@@ -40,6 +40,17 @@ HANDOFF_KEY := $(call keyed,$(GDS_KEY)$(call key,flow/handoff.tcl flow/scale_rul
 	scripts/ir_report.tcl scripts/ir_workload.sh scripts/ir_map.py scripts/net_activity.tcl tools/activity.mk tools/tools.mk handoff.mk))
 PICTURES_KEY := $(call keyed,$(PLACE_KEY)$(call key,flow/picture.tcl tools/tools.mk Makefile))
 LAYOUT_PICTURE_KEY := $(call keyed,$(FINAL_KEY)$(call key,flow/picture.tcl flow/bond_pads.tcl tools/tools.mk Makefile))
+
+# slack of each mode and clock on a stage's database, one session a mode, gathered in STAGE_timing.rpt
+MODES = func shift capture
+define mode_timing
+	for mode in $(MODES); do \
+		TIMING_STAGE=$(1) TIMING_DB=$(2) TIMING_MODE=$$mode $(PNR) flow/mode_timing.tcl \
+			> $(FLOW_DIR)/$(1)_timing_$$mode.log 2>&1 || { tail -20 $(FLOW_DIR)/$(1)_timing_$$mode.log; exit 1; }; \
+	done
+	cat $(foreach mode,$(MODES),$(FLOW_DIR)/$(1)_timing_$(mode).rpt) > $(FLOW_DIR)/$(1)_timing.rpt
+	cat $(FLOW_DIR)/$(1)_timing.rpt
+endef
 
 .PHONY: all layout synth floorplan scan macros pdn place spares cts global_route route eco final gds handoff pictures \
 	layout_picture pad_list density check check-bad check-layout check-bad-layout versions clean
@@ -115,12 +126,12 @@ $(STAMPS)/route-$(ROUTE_KEY): | $(STAMPS)/global_route-$(GRT_KEY)
 
 $(STAMPS)/eco-$(ECO_KEY): | $(STAMPS)/route-$(ROUTE_KEY)
 	$(PNR) flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1 || (tail -20 $(FLOW_DIR)/eco.log; exit 1)
-	cat $(FLOW_DIR)/eco_timing.rpt
+	$(call mode_timing,eco,6_1_eco.odb)
 	touch $@
 
 $(STAMPS)/final-$(FINAL_KEY): | $(STAMPS)/eco-$(ECO_KEY)
 	$(PNR) flow/final.tcl > $(FLOW_DIR)/final.log 2>&1 || (tail -20 $(FLOW_DIR)/final.log; exit 1)
-	cat $(FLOW_DIR)/final_timing.rpt
+	$(call mode_timing,final,final.odb)
 	touch $@
 
 # stream with the kit's layouts and a bond pad outside every pad cell, then the kit's seal ring around the die,

@@ -84,13 +84,3 @@ check_placement -verbose
 
 write_db $build_dir/6_1_eco.odb
 write_def $build_dir/6_1_eco.def
-
-set_mode func
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $rules -for_timing
-report_clock_skew
-write_slack_report eco_timing
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/eco_limits.rpt
-report_checks -path_delay max -group_path_count 5 -fields {slew cap} -digits 3 > $build_dir/eco_setup_paths.rpt
-report_checks -path_delay min -group_path_count 5 -fields {slew cap} -digits 3 > $build_dir/eco_hold_paths.rpt

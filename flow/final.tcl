@@ -1,6 +1,5 @@
 set hold_corner fast
 source [file join [file dirname [info script]] setup.tcl]
-source $flow_dir/report.tcl
 
 read_db $build_dir/6_1_eco.odb
 set ::clock_tree_built 1
@@ -32,40 +31,10 @@ write_verilog -remove_cells [concat $fill_masters $decap_masters] $build_dir/fin
 # the 68 chip ports end on their pads' bond pins without metal of their own, which extraction counts as opens
 extract_parasitics -ext_model_file $rules -allow_connection_faults
 write_spef $build_dir/final.spef
-extract_parasitics -ext_model_file $rules -for_timing
-report_clock_skew
 report_design_area
-write_slack_report final_timing
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/final_limits.rpt
-report_checks -path_delay max -group_path_count 5 -fields {slew cap} -digits 3 > $build_dir/final_setup_paths.rpt
-report_checks -path_delay min -group_path_count 5 -fields {slew cap} -digits 3 > $build_dir/final_hold_paths.rpt
 
 set record [open $build_dir/final_checks.rpt w]
 puts $record "router_violations $drc"
 puts $record "antenna_violations $antennas"
 puts $record "wiring_faults $wiring"
 close $record
-
-# hold and setup in the test modes, each with its own constraints in place of the functional ones
-set report [open $build_dir/final_test_modes.rpt w]
-foreach mode $test_modes {
-    set_mode $mode
-    read_sdc [file dirname $::env(SDC_FILE)]/uwbrx_$mode.sdc
-    set_propagated_clock [all_clocks]
-    foreach corner {slow fast} {
-        set line "$mode $corner"
-        foreach {check kind} {max setup min hold} {
-            set worst none
-            foreach path [find_timing_paths -path_delay $check -group_path_count 1 -corner $corner] {
-                set slack [get_property $path slack]
-                if {$worst eq "none" || $slack < $worst} {
-                    set worst $slack
-                }
-            }
-            append line " ${kind}_wns $worst"
-        }
-        puts $report $line
-    }
-}
-close $report
-puts [read [open $build_dir/final_test_modes.rpt]]
