@@ -9,7 +9,8 @@ RUN_NAME ?= unnamed
 RUN_COMMIT := $(shell git rev-parse HEAD)$(if $(shell git status --porcelain --untracked-files=no),+uncommitted)
 RUN_ENV = FLOW_BUILD=$(HANDOFF_FLOW) RUN_NAME=$(RUN_NAME) RUN_COMMIT=$(RUN_COMMIT)
 
-RC_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+# the kit's extraction rules, the file that sign-off reads
+RC_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 RC_SCALE = slow 1.11 typ 1.0 fast 0.89
 CORNERS = slow typ fast
 MODES = $(patsubst constraints/uwbrx_%.sdc,%,$(SDC) $(TEST_SDC))

@@ -6,7 +6,7 @@ set views $::env(HANDOFF_VIEWS)
 read_db $build_dir/final.odb
 set ::clock_tree_built 1
 
-# the flow's wire values for this corner, scaled by the Makefile
+# the kit's extraction rules, scaled to this corner by the Makefile
 set rules $::env(HANDOFF_RULES)
 if {![file exists $rules]} {
     error "no extraction rules $rules"
