@@ -35,7 +35,7 @@ pdngen
 
 # the generator cuts the inner (VSS) ring where it passes within a wide-metal spacing of the notch's
 # obstructions, which stand for the empty corner and are not drawn, so each ring leg is joined again
-# from end to end and both rings run whole around the square core
+# from end to end, in one piece, and both rings run whole around the square core
 set tech [[ord::get_db] getTech]
 set rejoined 0
 foreach ring_net {VDD VSS} {
@@ -56,19 +56,21 @@ foreach ring_net {VDD VSS} {
             foreach entry $keys {
                 lassign $entry key low high
                 if {[info exists span($key)]} {
-                    lassign $span($key) count first last leg_swire
-                    set span($key) [list [expr {$count + 1}] [expr {min($first, $low)}] [expr {max($last, $high)}] $leg_swire]
+                    lassign $span($key) pieces first last leg_swire
+                    set span($key) [list [concat $pieces [list $box]] [expr {min($first, $low)}] [expr {max($last, $high)}] $leg_swire]
                 } else {
-                    set span($key) [list 1 $low $high $swire]
+                    set span($key) [list [list $box] $low $high $swire]
                 }
             }
         }
     }
+    set cut {}
     foreach key [array names span] {
-        lassign $span($key) count first last leg_swire
-        if {$count < 2} {
+        lassign $span($key) pieces first last leg_swire
+        if {[llength $pieces] < 2} {
             continue
         }
+        lappend cut {*}$pieces
         lassign $key layer_name direction across_low across_high
         set layer [$tech findLayer $layer_name]
         if {$direction eq "h"} {
@@ -78,6 +80,9 @@ foreach ring_net {VDD VSS} {
         }
         puts "$ring_net ring leg on $layer_name joined from [ord::dbu_to_microns $first] to [ord::dbu_to_microns $last] um"
         incr rejoined
+    }
+    foreach box [lsort -unique $cut] {
+        odb::dbSBox_destroy $box
     }
 }
 puts "$rejoined ring legs joined"
