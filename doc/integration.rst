@@ -70,7 +70,7 @@ sides.
      - Vdd
      - IOVss
      - Vss
-     - IOVdd
+     - Vss
    * - east
      - IOVss
      - Vdd
@@ -82,7 +82,7 @@ sides.
      - Vss
      - IOVss
      - Vdd
-     - Vss
+     - IOVdd
    * - west
      - IOVdd
      - Vdd
@@ -91,10 +91,46 @@ sides.
      - IOVdd
 
 Every side has at least one core supply pad of each polarity. The south
-side holds two of each, beside the host port, and no I/O supply pad but
-IOVss. Its nine host outputs therefore draw their I/O supply through the
-ring from the IOVdd pads of the east and west sides. Simultaneous switching
-of the host outputs was not analysed.
+side holds a second Vdd, beside the accumulation memories of its arm, and
+the north side a second Vss. Every side with output drivers has an IOVdd
+and an IOVss pad among its supply pads, placed between or beside those
+drivers. The north side drives no output, and its IOVdd and IOVss serve the
+sample inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Output drivers (position)
+     - I/O supply pads (position)
+   * - north
+     - none
+     - IOVdd (3), IOVss (11)
+   * - east
+     - ``fe_ctrl[1:0]`` (1, 2), static
+     - IOVss (3), IOVdd (11), IOVss (19)
+   * - south
+     - ``host_tx_valid`` (12), ``host_tx_data[7:0]`` (13, 14, 16, 17, 18,
+       20, 21, 22)
+     - IOVss (11), IOVdd (19)
+   * - west
+     - ``host_rx_ready`` (4), ``irq`` (16), ``status[4:0]`` (17, 18, 20,
+       21, 22)
+     - IOVdd (3), IOVss (11), IOVdd (19)
+
+The nine south outputs can all switch on one rising edge of ``clk_host``.
+Into 10 pF, the 16 mA output cell's Liberty gives a 10 to 90 % transition
+of 3.75 ns rising and 3.55 ns falling at the slow corner (3.0 V I/O
+supply). The load current over that ramp is 10 pF x 2.4 V / 3.75 ns =
+6.4 mA for a rising output and 6.8 mA for a falling one, so the nine
+together draw about 58 mA from IOVdd, or sink about 61 mA into IOVss, for
+3.5 to 3.8 ns. At the fast corner (3.6 V, transitions of 1.73 and 1.61 ns)
+the same edge gives about 150 mA and 161 mA. These are averages over the
+ramp from the characterized transition, with the driver's own
+shoot-through current left out, and so are estimates. The board should
+decouple IOVdd to IOVss next to the south side's IOVdd (position 19) and
+IOVss (position 11) pads. The noise that this current makes across the
+bond wires and the pad ring was not simulated.
 
 Board loads
 -----------
