@@ -173,7 +173,8 @@ After the freeze
 ----------------
 
 Cases found after the RTL was frozen are answered in the documents or the
-layout, not in the RTL.
+layout. The one later change to the RTL (F4) moves supply pad cells in the
+chip top and changes no logic.
 
 .. list-table::
    :header-rows: 1
@@ -199,3 +200,8 @@ layout, not in the RTL.
      - The pad cells carry no passivation opening, so the die could not be bonded. The kit's 80 um bond pad cell placed on every pad would touch its neighbour where pads abut at an 80 um pitch.
      - A 70 um bond pad made from the kit's bond pad cell, 10 um off each pad cell's outer edge and joined to its TopMetal2 strip, on all 88 pads. Centres are in the pad list.
      - bond pad check of ``make gds`` (fails on four spoiled copies); sign-off drc and lvs of signoff_01
+   * - F4
+     - medium
+     - The south side's nine host outputs, 16 mA cells into 10 pF that switch on one ``clk_host`` edge, had an IOVss pad beside them but no IOVdd, so about 58 mA (slow corner) to 150 mA (fast corner) of edge current came through the pad ring from the IOVdd pads of the east and west sides.
+     - The south side's second core Vss pad becomes an IOVdd pad among the outputs, and the north side's second IOVdd, which serves only inputs, a core Vss pad. Every side with output drivers has an IOVdd and an IOVss. The Integration notes give each side's drivers, their I/O supply pads and the switching current.
+     - floorplan check (supply pads by side, fails on a spoiled copy); ``make ir-report``; sign-off drc, lvs and ir of signoff_02
