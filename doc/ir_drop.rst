@@ -10,6 +10,14 @@ these straps with the ring, at the power of the peak workload and at 1.25
 times that power, and fails when a rail exceeds the specification's budget
 of 1.6 % and 2 % of the 1.2 V supply.
 
+Both rings, VDD outside and VSS inside, run whole around the square core,
+past the notch as well. The grid generator had cut the VSS ring's north leg
+for 131 um beside the notch, because the notch's obstructions, which keep
+cells, wires and grid out of the empty corner but are not drawn, lie within
+the wide-metal spacing of that leg. The power grid script joins each leg
+again in one piece after the generator, so that the two rings follow the
+same rule at the notch. The mesh stops at the notch's edges.
+
 Feed points
 -----------
 
@@ -28,10 +36,10 @@ VDD   ``u_pad_vdd_east``     east   7         2149.96  870.00
 VDD   ``u_pad_vdd_south_0``  south  3         530.00   353.00
 VDD   ``u_pad_vdd_south_1``  south  15        1550.00  353.00
 VDD   ``u_pad_vdd_west``     west   7         350.36   870.00
-VSS   ``u_pad_vss_north``    north  15        1550.00  2134.36
+VSS   ``u_pad_vss_north_0``  north  15        1550.00  2134.36
+VSS   ``u_pad_vss_north_1``  north  19        1890.00  2134.36
 VSS   ``u_pad_vss_east``     east   15        2134.96  1550.00
-VSS   ``u_pad_vss_south_0``  south  7         877.00   368.00
-VSS   ``u_pad_vss_south_1``  south  19        1890.00  368.00
+VSS   ``u_pad_vss_south``    south  7         877.00   368.00
 VSS   ``u_pad_vss_west``     west   15        365.36   1550.00
 ====  =====================  =====  ========  =======  =======
 
