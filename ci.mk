@@ -122,12 +122,64 @@ sim-taps:
 	[ $$failed -eq 0 ]
 
 FORMAL = $(wildcard scripts/formal/*.sby)
+FORMAL_DIR = $(CI_DIR)/formal
+FORMAL_TIMEOUT = 900
+FORMAL_MONITOR = scripts/formal/grant_monitor.sh
 
+.PHONY: formal-bad formal-monitor
+
+# the proofs, the grant monitor over the bench and the spoiled inputs; every
+# part runs, and a proof that ends undecided or times out fails
 formal:
 	@if [ -z "$(FORMAL)" ]; then echo "FAIL: no .sby file under scripts/formal"; exit 1; fi
+	@mkdir -p $(FORMAL_DIR); failed=0; \
 	for job in $(FORMAL); do \
-		mkdir -p $(CI_DIR)/formal; sby -f --prefix $(CI_DIR)/formal/$$(basename $$job .sby) $$job || exit 1; \
-	done
+		name=$$(basename $$job .sby); start=$$(date +%s); status=0; \
+		timeout $(FORMAL_TIMEOUT) sby -f -j $(THREADS) --prefix $(FORMAL_DIR)/$$name $$job > $(FORMAL_DIR)/$$name.log 2>&1 \
+			|| status=$$?; \
+		if [ $$status -eq 0 ]; then \
+			echo "PASS  $$name, $$(( $$(date +%s) - start )) s"; \
+		else \
+			grep 'summary\|DONE' $(FORMAL_DIR)/$$name.log | tail -5; \
+			echo "FAIL  $$name, status $$status"; failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	$(MAKE) --no-print-directory formal-monitor || failed=$$((failed + 1)); \
+	$(MAKE) --no-print-directory formal-bad || failed=$$((failed + 1)); \
+	echo "formal: $$failed failed"; [ $$failed -eq 0 ]
+
+# the template reader never requests in a cycle with an accumulation read
+formal-monitor:
+	SIM="$(SIM)" $(FORMAL_MONITOR) $(FORMAL_DIR)/monitor
+
+# each spoiled task must end in a counterexample, and the monitor must flag
+# a template build during accumulation
+formal-bad:
+	@mkdir -p $(FORMAL_DIR)/bad; failed=0; spoiled=0; \
+	for job in $(FORMAL); do \
+		name=$$(basename $$job .sby); \
+		if ! sby --dumptasks $$job | grep -qx spoiled; then echo "SKIP  $$name, no spoiled task"; continue; fi; \
+		spoiled=$$((spoiled + 1)); start=$$(date +%s); status=0; \
+		timeout $(FORMAL_TIMEOUT) sby -f -j $(THREADS) --prefix $(FORMAL_DIR)/bad/$$name $$job spoiled \
+			> $(FORMAL_DIR)/bad/$$name.log 2>&1 || status=$$?; \
+		if [ $$status -eq 0 ] && [ -f $(FORMAL_DIR)/bad/$${name}_spoiled/FAIL ]; then \
+			echo "PASS  $$name spoiled, $$(grep -o 'failed assertion.*' $(FORMAL_DIR)/bad/$$name.log | head -1), $$(( $$(date +%s) - start )) s"; \
+		else \
+			grep 'summary\|DONE' $(FORMAL_DIR)/bad/$$name.log | tail -5; \
+			echo "FAIL  $$name spoiled, status $$status and no counterexample"; failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	if [ $$spoiled -eq 0 ]; then echo "FAIL: no spoiled task under scripts/formal"; failed=$$((failed + 1)); fi; \
+	if SIM="$(SIM)" MONITOR_TESTS=frames $(FORMAL_MONITOR) $(FORMAL_DIR)/bad/monitor \
+			tests/cases/formal_template_during_accumulation.sed rx_control.v > $(FORMAL_DIR)/bad/monitor.log 2>&1; then \
+		echo "FAIL  grant monitor passed a template build during accumulation"; failed=$$((failed + 1)); \
+	elif grep -q '^MONITOR .*: FAIL, the template reader requested during an accumulation read' $(FORMAL_DIR)/bad/monitor.log; then \
+		echo "PASS  grant monitor flagged a template build during accumulation"; \
+	else \
+		tail -5 $(FORMAL_DIR)/bad/monitor.log; \
+		echo "FAIL  grant monitor failed without flagging the template build"; failed=$$((failed + 1)); \
+	fi; \
+	[ $$failed -eq 0 ]
 
 # whole sign-off from the sources: layout to GDS with its views, the sign-off
 # command, and the project's own checks; every step runs, and any failure fails

@@ -1,0 +1,4 @@
+/^ *case (state)$/i\
+            if (start) begin\
+                dump_half <= half;\
+            end

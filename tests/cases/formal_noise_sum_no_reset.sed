@@ -1,0 +1,3 @@
+/if (!rst_n) begin/,/end else begin/{
+/noise_sum <= 23'd0;/d
+}
