@@ -191,10 +191,103 @@ bin was counted before the next fill.
 Proofs of the survivors
 -----------------------
 
-This section is reserved for the proofs that mutants 3, 10, 13, 29 and 34 of
-the all draw change no output. Until they are entered here, those five
-outcomes rest on the induction proofs of attempt 2, which were run from a
-build folder and are not kept in the repository.
+The four survivors that no output can show are proved in ``make formal``,
+and survivor 10 is checked by a monitor over the bench. The text of the
+drawn mutants was not kept. Each mutation is rebuilt from its description as
+a sed script in ``tests/cases`` and applied at run time to a copy of the
+unit, and the copy fails to build where the script changes nothing. The
+proofs use SymbiYosys in prove mode with smtbmc and Yices. No proof assumes
+anything beyond the reset, and every input of the units is free in every
+cycle after it.
+
+Each job also has a spoiled task, a bounded search on a copy changed so that
+the claim truly breaks, and ``make formal-bad`` requires it to end in a
+counterexample. The figures are from ``make formal THREADS=4`` at commit
+c68f16a, 39 s in all. Every proof took 2 s or less.
+
+====  ==================  =====  =================================================
+No.   Job                 Depth  Spoiled copy and failure
+====  ==================  =====  =================================================
+3     noise_sum_reset     3      no reset and no clear at the start: noise_sum
+                                 differs in the peak state, step 3 of 6
+13    dump_start_busy     3      dump for every tested half, also during a dump,
+                                 fill of one group: a start meets a busy unit,
+                                 step 7 of 20
+29    reference_load      3      ref_i loaded in the peak state only, windows of
+                                 one group: ref_i differs in the cycle that
+                                 reports the detection, step 24 of 30
+34    gearbox_count       3      count[2] read as 0: fifo_pop differs, step 3 of 8
+====  ==================  =====  =================================================
+
+Mutant 3 is proved on the mutated leading edge beside a copy of the original
+``noise_sum``, which keeps its reset. The two agree in every state but idle.
+The unit reads the register only in the noise and product states, which was
+read in the RTL and is not part of the proof. Two whole units side by side
+did not finish the induction step in five minutes, because of the product
+multipliers.
+
+Mutant 29 is proved on the mutated unit beside a copy of the original
+``ref_i``, loaded in the reference state only. The two agree in the cycle
+with ``done`` and ``detected`` and in the cycle after it. In that second
+cycle reception control asserts ``sfd_start`` and the delimiter search takes
+``ref_i``. Nothing else reads ``ref_i``, which was read in the RTL. The proof
+also shows that ``detected`` is clear from the peak to the decide state, and
+that ``done`` comes only in the idle state.
+
+Mutant 13 is proved on reception control driving the original dump unit,
+whose ``busy`` it reads as in the core, with the mutated copy on the same
+requests. A start never meets a busy unit, and both units' outputs and
+registers are equal. The word register has no reset, so it is compared only
+once a read has returned.
+
+Mutant 34 is proved on the original and mutated gearboxes side by side.
+Their outputs are equal and ``count`` never exceeds 8. The mutant holds 12
+for one cycle where the original holds 4, and every other register is equal.
+Sign-off's own second proof of this mutant ends with an output of its miter
+asserted in frame 8. That proof keeps only the registers near the mutant and
+holds the others at zero, so its counterexample may rest on states that the
+whole design never reaches, and it is not a trace at the die's ports.
+
+The spoiled copies of mutants 13 and 29 also have a fill of one group and
+peak and noise windows of one group, because full-length traces (about 160
+cycles) were too deep. A bounded search on the spoiled leading edge at full
+length reached step 112 in five minutes with smtbmc, and frame 161 in ten
+minutes with ABC's bmc3. Copies with only the shortening passed the proofs
+and the same bounded searches, which was run by hand and is not part of
+``make formal``.
+
+For mutant 10, a monitor bound to ``accumulator`` raises an error when
+``rd_req[1]`` and ``acc_read`` are high in the same cycle. It ran over the
+eight runs of ``design.json`` with the project's simulator, 21 s in all, and
+every run ended BENCH PASS with the two never together.
+
+===========  ================  ============  ===============  ===============
+Run          template request  accumulation  least gap,       least gap,
+             cycles            reads         template to      accumulation to
+                                             accumulation     template
+===========  ================  ============  ===============  ===============
+workload     0                 11,989        none             none
+capacity     0                 13,020        none             none
+frames       270               33,598        7,642            1
+edges        144               56,928        5,519            1
+impairments  180               37,040        13,980           1
+timing       72                11,900        10,737           1
+resets       54                18,235        10,999           1
+config       36                42,479        10,683           1
+===========  ================  ============  ===============  ===============
+
+The gap of one cycle is the last accumulation read in the cycle after a
+detection, when ``acc_abort`` is raised. The template's first request comes
+in the next cycle, when accumulation is no longer active. On a copy of
+reception control in which a detection no longer stops accumulation, the
+``frames`` run met the two 3,890 times and the monitor failed it, while the
+bench alone still reported BENCH PASS on that copy.
+
+Mutant 10 is shown by simulation only, not proved, and its mutated RTL was
+not simulated. The monitor covers every cycle in which the mutant's grant
+could differ from the original's. The loop proof in ``make formal`` has no
+spoiled case and ``make formal-bad`` lists it as skipped. These proofs do
+not change sign-off's count.
 
 Bench run times
 ---------------
