@@ -6,10 +6,11 @@ synth = "build/synth/uwbrx_chip.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
-# the views that the layout is made with: the kit's technology and cells, and its pad library
+# the views that the layout is made with: the kit's technology, cells and pad library, and the cells' CDL
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"]
 gds = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"]
+netlist = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl"]
 
 # cell Liberty from the kit's own library, the revision that synthesis, the layout and the hand-off read;
 # pad Liberty characterized with 3.0, 3.3 and 3.6 V on the I/O supply
