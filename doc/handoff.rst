@@ -42,7 +42,7 @@ Views
      - ``scripts/write_netlist.tcl`` on ``5_place.odb``, as CI's equivalence step writes it
    * - ``uwbrx_chip_CORNER.spef``
      - parasitics of every routed net at ``slow``, ``typ`` and ``fast``
-     - ``extract_parasitics`` with the flow's rules scaled to the corner
+     - ``extract_parasitics`` with the kit's rules scaled to the corner
    * - ``uwbrx_chip_CORNER.lib``
      - timing model of the die at each corner, from the functional constraints
      - ``write_timing_model`` after reading that corner's SPEF
@@ -233,6 +233,226 @@ pads (``sg13g2_IOPadIn``, ``sg13g2_IOPadOut16mA``, ``sg13g2_IOPadVdd``,
 at their pins only, and DRC leaves their insides out. The LVS run of
 route_06 compared 154,964 instances, 54,744 nets and 72 ports in all.
 
+Kit views
+---------
+
+Sign-off, the layout and the hand-off read the same files of the kit. Paths
+are given from the installed kit (``$PDK_ROOT``) and layout flow
+(``$FLOW_HOME``), and ``NAME`` stands for each of the three SRAMs
+(``RM_IHPSG13_2P_256x16_c2_bm_bist``, ``RM_IHPSG13_1P_256x32_c2_bm_bist``,
+``RM_IHPSG13_2P_256x32_c2_bm_bist``). The GDS merge places the cells', pads',
+SRAMs' and bond pads' layouts from these files into the die, so the hand-off
+reads them in ``uwbrx_chip.gds`` alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 10 14 20
+
+   * - View
+     - File
+     - Source
+     - Revision
+     - Read by
+   * - technology LEF
+     - ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef``
+     - kit
+     - 0.1.4
+     - sign-off, layout, hand-off
+   * - cell LEF
+     - ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef``
+     - kit
+     - 0.1.4
+     - sign-off, layout, hand-off
+   * - pad LEF
+     - ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef``
+     - kit
+     - none given
+     - sign-off, layout, hand-off
+   * - SRAM LEF
+     - ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/NAME.lef``
+     - kit
+     - none given
+     - sign-off, layout, hand-off
+   * - cell GDS
+     - ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds``
+     - kit
+     - 0.1.4
+     - sign-off, layout
+   * - pad GDS
+     - ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds``
+     - kit
+     - none given
+     - sign-off, layout
+   * - SRAM GDS
+     - ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds/NAME.gds``
+     - kit
+     - none given
+     - sign-off, layout
+   * - bond pad
+     - PCell ``bondpad`` of the kit's ``SG13_dev`` library in ``$PDK_ROOT/ihp-sg13g2/libs.tech/klayout``, 70 um square, no metal stack
+     - kit
+     - none given
+     - layout
+   * - cell Liberty, slow
+     - ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib``
+     - kit
+     - 0.1.4, 4 Nov 2025
+     - sign-off, synthesis, layout, hand-off
+   * - cell Liberty, typical
+     - ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib``
+     - kit
+     - 0.1.4, 4 Nov 2025
+     - sign-off, hand-off
+   * - cell Liberty, fast
+     - ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib``
+     - kit
+     - 0.1.4, 4 Nov 2025
+     - sign-off, layout (hold), hand-off
+   * - pad Liberty, slow
+     - ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib``
+     - kit
+     - 0.0.1, 8 May 2024
+     - sign-off, synthesis, layout, hand-off
+   * - pad Liberty, typical
+     - ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib``
+     - kit
+     - 0.0.1, 8 May 2024
+     - sign-off, hand-off
+   * - pad Liberty, fast
+     - ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib``
+     - kit
+     - 0.0.1, 8 May 2024
+     - sign-off, layout (hold), hand-off
+   * - SRAM Liberty, slow
+     - ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/NAME_slow_1p08V_125C.lib``
+     - kit
+     - 1.0.0, Aug 2025
+     - sign-off, synthesis, layout, hand-off
+   * - SRAM Liberty, typical
+     - ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/NAME_typ_1p20V_25C.lib``
+     - kit
+     - 1.0.0, Aug 2025
+     - sign-off, hand-off
+   * - SRAM Liberty, fast
+     - ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/NAME_fast_1p32V_m55C.lib``
+     - kit
+     - 1.0.0, Aug 2025
+     - sign-off, layout (hold), hand-off
+   * - extraction rules
+     - ``$PDK_ROOT/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules``
+     - kit
+     - none given
+     - sign-off, hand-off, and the layout through the platform's copy
+   * - layer RC for estimates
+     - ``$FLOW_HOME/platforms/ihp-sg13g2/setRC.tcl``
+     - flow platform
+     - none given
+     - layout
+   * - cell CDL
+     - ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl``
+     - kit
+     - 0.1.4
+     - sign-off
+   * - cell SPICE
+     - ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/spice/sg13g2_stdcell.spice``
+     - kit
+     - 0.1.4
+     - sign-off, for cells that a CDL lacks
+   * - cell models
+     - ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v`` and ``sg13g2_udp.v``
+     - kit
+     - 0.1.4
+     - the project's gate-level simulations
+   * - pad models
+     - ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v``
+     - kit
+     - none given
+     - the project's gate-level simulations, equivalence
+   * - SRAM models
+     - ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/NAME.v``, ``RM_IHPSG13_1P_core_behavioral_bm_bist.v`` and ``RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v``
+     - kit
+     - none given
+     - sign-off, the project's gate-level simulations
+
+The cell library's revision is that of the kit's release notes for the
+standard cells, and the Liberty revisions and dates are those the files
+state. The extraction rules and the layer RC file state none. Sign-off's gate
+simulation builds the cells' and pads' models from the functions of the
+typical Liberty, so it reads no cell or pad Verilog. No flow reads the pads'
+or SRAMs' CDL. LVS takes the pads and SRAMs as black boxes because their
+layouts in the die equal the kit's GDS, and it compares a cell at transistor
+level, against the cell CDL, only where the cell's layout differs from the
+kit's.
+
+Sign-off's own views for this kit are the copies in
+``$FLOW_HOME/platforms/ihp-sg13g2``, so ``signoff/uwbrx.toml`` names the
+kit's LEF, GDS and cell CDL under ``[platform]`` and the cell Liberty of each
+corner under ``[[corner]]``. The SRAM views come from the kit without an
+entry, because the platform holds none of the three SRAMs, and sign-off's
+extraction rules are the kit's file. The platform's copies differ from the
+kit's as the table below shows. The cell and pad GDS, the pad CDL and the
+extraction rules are equal in both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Platform copy
+     - Difference from the kit's file
+   * - cell Liberty, revision 0.1.3 of 13 Jun 2025
+     - Every input pin's rise and fall capacitance range is a single value in
+       0.1.3. In 0.1.4 the ranges span about 0.9 to 1.1 times the pin's
+       capacitance at the median (0.19 to 1.72 at the extremes, over the
+       three corners), and the timer loads a setup path with the upper end and
+       a hold path with the lower end. Delay tables agree within 0.25 %,
+       setup and hold tables within 3 ps, 24 pin capacitances move by at most
+       4.2 %, and the sequential and tristate cells gain ``sdf_edges``. The
+       cells and their areas are the same.
+   * - technology LEF
+     - TopMetal1 pitch 2.28 um in place of 3.28 um, no wide-metal spacing
+       table on TopMetal2, a wire extension on Metal2, and other enclosures
+       in the TopVia1 and TopVia2 rules (0 and 0.61 um in place of 0.1 and
+       0.42 um, 0.55 um in place of 0.5 um on TopMetal2)
+   * - cell LEF
+     - bus bits written ``<>`` in place of ``[]``
+   * - pad LEF
+     - no ``sg13g2_cornerSite``, which the floorplan places the corners on,
+       and an 80 um wide obstruction in every I/O filler whatever its width
+   * - pad Liberty
+     - the same revision string, without the ``dont_use`` marks on the signal
+       pads and without ``sg13g2_IOPadAnalog``
+   * - cell CDL
+     - other instance and inner net names, one width written in metres,
+       with the same devices, sizes and pin connections in all 84 cells
+   * - bond pad (``bondpad_70x70`` LEF and GDS)
+     - a full stack of Metal2 to TopMetal2 with vias, drawn from its corner,
+       where the layout's bond pad carries TopMetal2 and the opening alone
+
+Two readers still use the platform. The layout's route, ECO, final and mode
+timing scripts extract with ``$FLOW_HOME/platforms/ihp-sg13g2/rcx_patterns.rules``, a
+link to the platform's ``IHP_rcx_patterns.rules``, which is byte for byte the
+kit's file. Sign-off's run on a placed DEF (``--early``, as CI runs it) adds
+the platform's ``sg13g2_io.lef`` and ``bondpad_70x70.lef`` after the
+configured LEF, and its configuration cannot change that. A whole sign-off run
+reads the routed DEF with the configured LEF and the SRAMs' LEF alone.
+
+The hand-off and sign-off scale the one set of rules differently for the
+corners. The hand-off scales resistance and capacitance by 1.11 and 0.89, and
+sign-off scales capacitance alone by 1.12 and 0.88.
+
+DRC inside the SRAM
+~~~~~~~~~~~~~~~~~~~
+
+Sign-off's DRC leaves the inside of the SRAMs out, because their layouts are
+the kit's own. The kit's DRC script was run directly, with its main, extra and
+density decks, on a copy of the layout of run route_06 with bond pads, which
+took 132 minutes. It found 512 ``metal1_pin_Offgrid`` markers and 6 ``M2.c1``
+markers, every one inside ``RM_IHPSG13_1P_256x32_c2_bm_bist`` as the kit
+delivers it. The off-grid markers lie in the 1P 256x32 SRAM and the ``M2.c1``
+markers in its row decoder. The layout of route_06 without bond pads gave the
+same count. Nothing was found in the pad, passivation, seal ring or TopMetal2
+rules. This run was not repeated on the final GDS of this release.
+
 Estimates
 ---------
 
@@ -309,7 +529,7 @@ folder stood in for it, and the ``ir/`` of that build holds no figure.
 Sign-off gave route_06 +1.061 ns of setup slack at the slow corner and
 +0.090 ns of hold slack at the fast one. The difference is the cells'
 Liberty. The hand-off, like the flow, reads the kit's revision 0.1.4, while
-sign-off reads revision 0.1.3 from the layout flow's platform. Read with
+sign-off read revision 0.1.3 from the layout flow's platform at the time. Read with
 revision 0.1.3 in a session of its own, the hand-off's SPEF gave +1.062 ns
 and +0.090 ns in ``func``, and setup and hold within 7 ps of sign-off's
 figures at every corner. The worst ``func`` setup path at the slow corner
