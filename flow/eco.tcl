@@ -9,7 +9,7 @@ set_propagated_clock [all_clocks]
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_dont_use {sg13g2_IOPad* sg13g2_df* sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 set block [ord::get_db_block]
 

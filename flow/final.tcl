@@ -6,7 +6,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 set block [ord::get_db_block]
 

@@ -11,7 +11,7 @@ set ::clock_tree_built 1
 read_sdc [file dirname $::env(SDC_FILE)]/uwbrx_$mode.sdc
 set_propagated_clock [all_clocks]
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules -for_timing
 
 report_clock_skew
 write_slack_report ${stage}_timing_$mode $mode

@@ -61,7 +61,7 @@ puts "antenna violations after detailed routing: $antennas"
 write_db $build_dir/6_route.odb
 write_def $build_dir/6_route.def
 
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules -for_timing
 report_clock_skew
 write_slack_report route_timing
 report_checks -path_delay max -group_path_count 5 -fields {slew cap} -digits 3 > $build_dir/route_setup_paths.rpt
