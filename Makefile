@@ -35,7 +35,7 @@ ECO_KEY := $(call keyed,$(ROUTE_KEY)$(call key,flow/eco.tcl flow/report.tcl flow
 FINAL_KEY := $(call keyed,$(ECO_KEY)$(call key,flow/final.tcl flow/report.tcl flow/mode_timing.tcl $(SDC) $(TEST_SDC) $(FLOW_COMMON)))
 GDS_KEY := $(call keyed,$(FINAL_KEY)$(call key,flow/gds.py flow/bond_pads.tcl flow/fill_metal.py scripts/pad_list.tcl \
 	scripts/check_bond_pads.py tests/cases/bad_bond_pads.py tools/tools.mk Makefile))
-HANDOFF_KEY := $(call keyed,$(GDS_KEY)$(call key,flow/handoff.tcl flow/scale_rules.py flow/setup.tcl $(SDC) $(TEST_SDC) doc/pad_list.csv \
+HANDOFF_KEY := $(call keyed,$(GDS_KEY)$(call key,flow/handoff.tcl flow/setup.tcl $(SDC) $(TEST_SDC) doc/pad_list.csv \
 	flow/handoff_timing.tcl scripts/clock_report.tcl scripts/clock_latency.tcl scripts/write_netlist.tcl power.mk \
 	scripts/ir_report.tcl scripts/ir_workload.sh scripts/ir_map.py scripts/net_activity.tcl tools/activity.mk tools/tools.mk handoff.mk))
 PICTURES_KEY := $(call keyed,$(PLACE_KEY)$(call key,flow/picture.tcl tools/tools.mk Makefile))

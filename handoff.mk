@@ -11,7 +11,7 @@ RUN_ENV = FLOW_BUILD=$(HANDOFF_FLOW) RUN_NAME=$(RUN_NAME) RUN_COMMIT=$(RUN_COMMI
 
 # the kit's extraction rules, the file that sign-off reads
 RC_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-RC_SCALE = slow 1.11 typ 1.0 fast 0.89
+RC_SCALE = slow 1.12 typ 1 fast 0.88
 CORNERS = slow typ fast
 MODES = $(patsubst constraints/uwbrx_%.sdc,%,$(SDC) $(TEST_SDC))
 TIMING_REPORTS = $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),reports/timing_$(mode)_$(corner).rpt))
@@ -28,13 +28,12 @@ $(STAMPS)/handoff-$(HANDOFF_KEY): $(HANDOFF_SCRIPTS) | pad_list ir-report $(STAM
 	$(MAKE) --no-print-directory handoff-views
 	touch $@
 
-# each corner's views in a session of their own, from the flow's extraction rules scaled to that corner:
-# $(1) folder, $(2) views of every corner, $(3) views of the typical corner alone, $(4) folder for rules and logs
+# each corner's views in a session of their own, from the kit's extraction rules with the corner's capacitance
+# scale: $(1) folder, $(2) views of every corner, $(3) views of the typical corner alone, $(4) folder for logs
 define corner_views
 	set -- $(RC_SCALE); while [ $$# -gt 0 ]; do \
 		views="$(2)"; [ $$1 = typ ] && views="$$views $(3)"; \
-		flow/scale_rules.py $(RC_RULES) $$2 $(4)/rules_$$1.rules > /dev/null || exit 1; \
-		$(RUN_ENV) HANDOFF_DIR=$(1) VIEW_CORNER=$$1 HANDOFF_VIEWS="$$views" HANDOFF_RULES=$(4)/rules_$$1.rules \
+		$(RUN_ENV) HANDOFF_DIR=$(1) VIEW_CORNER=$$1 HANDOFF_VIEWS="$$views" HANDOFF_RULES=$(RC_RULES) HANDOFF_CAP_SCALE=$$2 \
 			$(PNR) flow/handoff.tcl > $(4)/views_$$1.log 2>&1 || { tail -20 $(4)/views_$$1.log; exit 1; }; \
 		shift 2; \
 	done

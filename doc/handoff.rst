@@ -42,7 +42,7 @@ Views
      - ``scripts/write_netlist.tcl`` on ``5_place.odb``, as CI's equivalence step writes it
    * - ``uwbrx_chip_CORNER.spef``
      - parasitics of every routed net at ``slow``, ``typ`` and ``fast``
-     - ``extract_parasitics`` with the kit's rules scaled to the corner
+     - ``extract_parasitics`` with the kit's rules, capacitance scaled to the corner
    * - ``uwbrx_chip_CORNER.lib``
      - timing model of the die at each corner, from the functional constraints
      - ``write_timing_model`` after reading that corner's SPEF
@@ -80,7 +80,7 @@ corner's delays.
    * - ``slow``
      - ``slow_1p08V_125C``, pads at 3.0 V
      - ``slow_1p08V_125C``
-     - resistance and capacitance times 1.11
+     - capacitance times 1.12
    * - ``typ``
      - ``typ_1p20V_25C``, pads at 3.3 V
      - ``typ_1p20V_25C``
@@ -88,7 +88,7 @@ corner's delays.
    * - ``fast``
      - ``fast_1p32V_m40C``, pads at 3.6 V
      - ``fast_1p32V_m55C``
-     - resistance and capacitance times 0.89
+     - capacitance times 0.88
 
 The 68 signal ports end on their pads' pins without metal of their own, so
 extraction is told to accept those connections, and those nets carry no wire
@@ -428,17 +428,15 @@ extraction rules are equal in both.
      - a full stack of Metal2 to TopMetal2 with vias, drawn from its corner,
        where the layout's bond pad carries TopMetal2 and the opening alone
 
-Two readers still use the platform. The layout's route, ECO, final and mode
-timing scripts extract with ``$FLOW_HOME/platforms/ihp-sg13g2/rcx_patterns.rules``, a
-link to the platform's ``IHP_rcx_patterns.rules``, which is byte for byte the
-kit's file. Sign-off's run on a placed DEF (``--early``, as CI runs it) adds
-the platform's ``sg13g2_io.lef`` and ``bondpad_70x70.lef`` after the
-configured LEF, and its configuration cannot change that. A whole sign-off run
-reads the routed DEF with the configured LEF and the SRAMs' LEF alone.
+The layout's route, ECO, final and mode timing scripts extract with the
+kit's ``IHP_rcx_patterns.rules`` as well. One reader still uses the
+platform: sign-off's run on a placed DEF (``--early``, as CI runs it) adds the
+platform's ``sg13g2_io.lef`` and ``bondpad_70x70.lef`` after the configured
+LEF, and its configuration cannot change that. A whole sign-off run reads the
+routed DEF with the configured LEF and the SRAMs' LEF alone.
 
-The hand-off and sign-off scale the one set of rules differently for the
-corners. The hand-off scales resistance and capacitance by 1.11 and 0.89, and
-sign-off scales capacitance alone by 1.12 and 0.88.
+The hand-off scales the one set of rules for the corners as sign-off does,
+capacitance alone by 1.12 at the slow corner and 0.88 at the fast one.
 
 DRC inside the SRAM
 ~~~~~~~~~~~~~~~~~~~

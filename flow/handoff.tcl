@@ -6,16 +6,27 @@ set views $::env(HANDOFF_VIEWS)
 read_db $build_dir/final.odb
 set ::clock_tree_built 1
 
-# the kit's extraction rules, scaled to this corner by the Makefile
+# the kit's extraction rules as given, and the corner's capacitance scale written into the SPEF's unit, as
+# sign-off scales the same rules for its slow and fast corners
 set rules $::env(HANDOFF_RULES)
 if {![file exists $rules]} {
     error "no extraction rules $rules"
 }
+set cap_scale $::env(HANDOFF_CAP_SCALE)
 
 # the 68 chip ports end on their pads' pins without metal of their own, which extraction counts as opens
 set spef $handoff_dir/uwbrx_chip_$view_corner.spef
 extract_parasitics -ext_model_file $rules -allow_connection_faults
 write_spef $spef
+set file [open $spef]
+set text [read $file]
+close $file
+if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $cap_scale PF" text]} {
+    error "$spef has no capacitance unit of 1 PF to scale"
+}
+set file [open $spef w]
+puts -nonewline $file $text
+close $file
 
 # timing model from the functional constraints as sign-off reads them, which set no driving cell, and the SPEF just
 # written, read after the constraints so that their loads are timed with it
