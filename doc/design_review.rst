@@ -205,3 +205,8 @@ chip top and changes no logic.
      - The south side's nine host outputs, 16 mA cells into 10 pF that switch on one ``clk_host`` edge, had an IOVss pad beside them but no IOVdd, so about 58 mA (slow corner) to 150 mA (fast corner) of edge current came through the pad ring from the IOVdd pads of the east and west sides.
      - The south side's second core Vss pad becomes an IOVdd pad among the outputs, and the north side's second IOVdd, which serves only inputs, a core Vss pad. Every side with output drivers has an IOVdd and an IOVss. The Integration notes give each side's drivers, their I/O supply pads and the switching current.
      - floorplan check (supply pads by side, fails on a spoiled copy); ``make ir-report``; sign-off drc, lvs and ir of signoff_02
+   * - F5
+     - medium
+     - Sign-off timed the cells with the layout flow platform's Liberty (revision 0.1.3), while synthesis, the layout and the hand-off read the kit's (0.1.4), whose input capacitance ranges make setup slower: the release 1.0 layout read +1.067 ns of setup in sign-off and +0.825 ns in the hand-off. Its LVS read the platform's cell CDL in the same way.
+     - Sign-off's corners read the kit's cell Liberty and its LVS the kit's cell CDL; the layout and the hand-off extract with the kit's rules, and the hand-off scales them for its corners as sign-off does. The Hand-off notes list every view with its source and revision.
+     - sign-off slack and lvs of signoff_02; the views table in the Hand-off notes
