@@ -250,4 +250,6 @@ include power.mk
 
 include measure.mk
 
+include density.mk
+
 include ci.mk
