@@ -210,3 +210,8 @@ chip top and changes no logic.
      - Sign-off timed the cells with the layout flow platform's Liberty (revision 0.1.3), while synthesis, the layout and the hand-off read the kit's (0.1.4), whose input capacitance ranges make setup slower: the release 1.0 layout read +1.067 ns of setup in sign-off and +0.825 ns in the hand-off. Its LVS read the platform's cell CDL in the same way.
      - Sign-off's corners read the kit's cell Liberty and its LVS the kit's cell CDL; the layout and the hand-off extract with the kit's rules, and the hand-off scales them for its corners as sign-off does. The Hand-off notes list every view with its source and revision.
      - sign-off slack and lvs of signoff_02; the views table in the Hand-off notes
+   * - F6
+     - low
+     - The Activ fill keep-out beside the bond pads also took the kit filler's poly fill, which it places only where its Activ can go: GatPoly fell to 15.52 % of the die against a minimum of 15 %, a margin that a later metal ECO or the chip's own fill could use up.
+     - The keep-out is drawn from each passivation opening by Pad.d1R, and poly fill in the filler's pattern is drawn inside it. GatPoly is 18.26 % and Activ 39.03 %. Activ stays below its 44 % before the bond pads, because Pad.d1R is applied to fill Activ as well.
+     - ``make density`` and ``make density-windows`` (lowest 800 um windows, fails on three spoiled copies); sign-off drc of signoff_02
