@@ -342,7 +342,7 @@ reads them in ``uwbrx_chip.gds`` alone.
      - ``$PDK_ROOT/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules``
      - kit
      - none given
-     - sign-off, hand-off, and the layout through the platform's copy
+     - sign-off, layout, hand-off
    * - layer RC for estimates
      - ``$FLOW_HOME/platforms/ihp-sg13g2/setRC.tcl``
      - flow platform
@@ -449,7 +449,10 @@ markers, every one inside ``RM_IHPSG13_1P_256x32_c2_bm_bist`` as the kit
 delivers it. The off-grid markers lie in the 1P 256x32 SRAM and the ``M2.c1``
 markers in its row decoder. The layout of route_06 without bond pads gave the
 same count. Nothing was found in the pad, passivation, seal ring or TopMetal2
-rules. This run was not repeated on the final GDS of this release.
+rules. This run was not repeated on the final GDS of this release. The
+deck's off-grid group alone, run on the whole GDS of a layout of this release
+before its final run (``runs/fill_density.rst``), again gave 512
+``metal1_pin_Offgrid`` markers.
 
 Estimates
 ---------
