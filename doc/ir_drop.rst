@@ -103,42 +103,55 @@ therefore stands close to sign-off's power.
 Results
 -------
 
-The figures come from ``make ir-report`` with the scripts of commit 9c3786f
-on copies of the routed databases, parasitics and netlists of route_06 and
-route_07, with ``RUN_NAME`` set to each. All rest on the typical corner
-alone and are estimates. Drops are the largest at any instance pin.
+The figures come from ``make ir-report`` inside ``make signoff`` of run
+signoff_02 (commit ab75701, the ring of this note), and for comparison from
+the same script with the scripts of commit 9c3786f on copies of the routed
+databases, parasitics and netlists of route_06 and route_07, which had the
+earlier ring (a second Vss on the south side, no second Vss on the north
+side). All rest on the typical corner alone and are estimates. Drops are the
+largest at any instance pin.
 
-========  ====  ==========  ========  =======  ==========  ========  =======
-Run       Rail  Grid power  Drop      Drop     1.25 power  Drop      Drop
-========  ====  ==========  ========  =======  ==========  ========  =======
-route_06  VDD   93.07 mW    8.11 mV   0.676 %  116.34 mW   10.14 mV  0.845 %
-route_06  VSS   93.07 mW    6.65 mV   0.554 %  116.34 mW   8.31 mV   0.692 %
-route_07  VDD   93.01 mW    9.06 mV   0.755 %  116.26 mW   11.33 mV  0.944 %
-route_07  VSS   93.01 mW    7.70 mV   0.642 %  116.26 mW   9.62 mV   0.802 %
-limit                                 1.6 %                          2.0 %
-========  ====  ==========  ========  =======  ==========  ========  =======
+==========  ====  ==========  ========  =======  ==========  ========  =======
+Run         Rail  Grid power  Drop      Drop     1.25 power  Drop      Drop
+==========  ====  ==========  ========  =======  ==========  ========  =======
+route_06    VDD   93.07 mW    8.11 mV   0.676 %  116.34 mW   10.14 mV  0.845 %
+route_06    VSS   93.07 mW    6.65 mV   0.554 %  116.34 mW   8.31 mV   0.692 %
+route_07    VDD   93.01 mW    9.06 mV   0.755 %  116.26 mW   11.33 mV  0.944 %
+route_07    VSS   93.01 mW    7.70 mV   0.642 %  116.26 mW   9.62 mV   0.802 %
+signoff_02  VDD   93.02 mW    9.05 mV   0.754 %  116.28 mW   11.31 mV  0.943 %
+signoff_02  VSS   93.02 mW    7.86 mV   0.655 %  116.28 mW   9.82 mV   0.819 %
+limit                                   1.6 %                          2.0 %
+==========  ====  ==========  ========  =======  ==========  ========  =======
 
-On route_06 the worst VDD pin is a clock buffer at (1658.6, 1749.6), in the
-channel between lane 1's two accumulation SRAMs below the notch, far from the
-north and east feed points. The worst VSS pin is a clock buffer beside the
-same pair, at (1598.6, 1715.7). route_07 holds each
-rail's via stack between the mesh and the rails to four columns of cuts, which
-raises both drops by about 1 mV. Sign-off's drop check, which feeds each rail
-at the pads' terminals at its own power, gave 0.81 % on route_06 and 0.90 % on
-route_07.
+On signoff_02 the worst VDD pin is a clock buffer at (1658.6, 1749.6), in
+the channel between lane 1's two accumulation SRAMs below the notch, far
+from the north and east feed points, as on route_06 and route_07. The worst
+VSS pin is a delay-line flop at (864.1, 1814.7), in the north arm, between
+the west side's Vss pad and the north side's two, which are 686 um and
+1,026 um to its east. With the south side's second Vss turned into an IOVdd
+pad, the VSS drop rose by 0.2 mV against route_07, and the second Vss on
+the north side keeps it at that. route_07 holds each rail's via stack
+between the mesh and the rails to four columns of cuts, which raised both
+drops by about 1 mV against route_06. Sign-off's drop check, which feeds each
+rail at the pads' terminals at its own power, gave 0.81 % on route_06, 0.90 %
+on route_07 and 0.91 % (10.87 mV) on signoff_02.
+
+The VSS ring's north leg, which route_06 and route_07 had cut for 131 um
+beside the notch, is whole in signoff_02. The two changes to the ring came
+in the same run, so their shares of the VSS figure were not separated.
 
 .. figure:: ir_vdd.png
 
-   VDD drop on route_06 at the workload's power
+   VDD drop on signoff_02 at the workload's power
 
 .. figure:: ir_vss.png
 
-   VSS drop on route_06 at the workload's power
+   VSS drop on signoff_02 at the workload's power
 
-``make ir-pictures`` made both maps from the route_06 report. Each pixel is
-5 um square and shows the largest drop of the pins in it, on a scale up to the
-limit of 1.6 %. The white squares are the feed points, and the cross marks the
-worst pin.
+``make ir-pictures`` made both maps from the signoff_02 report. Each pixel is
+5 um square and shows the largest drop of the pins in it, on a scale up to
+the limit of 1.6 %. The white squares are the feed points, and the cross
+marks the worst pin.
 
 Estimates and open points
 -------------------------
@@ -174,7 +187,6 @@ Targets
 ``build/flow``), ``IR_DIR`` the folder to write and ``RUN_NAME`` the run.
 The run takes about 50 s at four threads, most of it in the two bench runs.
 
-Run signoff_01 rebuilt route_07's layout exactly, and its ``make ir-report``
-inside ``make signoff`` gave route_07's figures to the last digit. The
-pictures ``doc/ir_vdd.png`` and ``doc/ir_vss.png`` are those of signoff_01,
-copied by ``make ir-pictures``.
+Run signoff_02 ran ``make ir-report`` inside ``make signoff`` on its own
+layout. The pictures ``doc/ir_vdd.png`` and ``doc/ir_vss.png`` are those of
+signoff_02.
