@@ -26,6 +26,7 @@ route_05    7163a05+  GDS     +1.302           0.00    +0.101   1         0     
 route_06    922a051   GDS     +0.895           0.00    +0.101   2         0        1,708,053
 route_07    922a051   routed  +0.919           0.00    +0.100   0         0        1,708,068
 signoff_01  922a051   GDS     +0.919           0.00    +0.100   0         0        1,708,068
+signoff_02  2ef198c   GDS     +0.907           0.00    +0.101   0         0        1,707,984
 ==========  ========  ======  ===============  ======  =======  ========  =======  =========
 
 Sign-off timing (slack, electrical and clocks alone) failed on route_02 in the
@@ -39,5 +40,10 @@ route_05  . route_06 is the frozen RTL at commit 922a051 with the flow at commit
 signoff_01 is ``make signoff`` from a clean checkout of commit e1ba55a: route_07's
 layout, equal in every flow report, with bond pads added at the merge, and one
 whole sign-off run (``runs/signoff_01.rst``).
+
+signoff_02 is ``make signoff`` from a clean checkout of commit ab75701: the RTL
+of the freeze with the new supply pad ring of commit 2ef198c, the flow of that
+commit and one whole sign-off run (``runs/signoff_02.rst``). Its area is the
+final stage's design area.
 
 The record of each run is ``runs/<run>.rst``.
