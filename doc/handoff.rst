@@ -467,29 +467,36 @@ Sign-off takes power, and the drop that it judges, at the typical corner
 alone, so those figures are estimates. The host and status outputs are timed
 into 10 pF, above the 16 mA pad's Liberty limit but inside its delay tables.
 
-Figures of signoff_01
+Figures of signoff_02
 ---------------------
 
-The hand-off built by ``make signoff`` in run signoff_01 (commit e1ba55a,
-``RUN_NAME=signoff_01``) gave the slack below, with the kit's cell Liberty
-(revision 0.1.4). Sign-off, which reads revision 0.1.3, gave +1.067 ns of
-setup at the slow corner and +0.083 ns of hold at the fast one for the same
-layout. Its IR report is the one in ``doc/ir_drop.rst`` for route_07, whose
-layout signoff_01 repeats exactly.
+The hand-off built by ``make signoff`` in run signoff_02 (commit ab75701,
+``RUN_NAME=signoff_02``) gave the slack below. It reads the same cell
+Liberty (revision 0.1.4) and extraction rules as sign-off, which gave
++0.875 ns of setup at the slow corner and +0.051 ns of hold at the fast one
+(shift and capture) for the same layout. Its IR report is the one in
+``doc/ir_drop.rst`` for signoff_02.
 
 =======  ==========  =========  ===========  ==========  ============
 Corner   func setup  func hold  shift setup  shift hold  capture hold
 =======  ==========  =========  ===========  ==========  ============
-slow     +0.825      +0.261     +15.821      +0.299      +0.261
-typ      +1.520      +0.173     +16.641      +0.158      +0.158
-fast     +1.814      +0.080     +17.137      +0.088      +0.080
+slow     +0.802      +0.264     +15.819      +0.294      +0.264
+typ      +1.520      +0.162     +16.640      +0.155      +0.155
+fast     +1.813      +0.088     +17.135      +0.085      +0.085
 =======  ==========  =========  ===========  ==========  ============
 
-The clock table of signoff_01 gives ``clk_core`` a mean insertion delay of
-1.590 ns and a skew of 1.175 ns at the slow corner (0.663 ns and 0.466 ns at
+The hand-off's reports and sign-off's slack still differ by up to 0.073 ns
+of setup (slow, ``func``) and 0.034 ns of hold (fast, ``shift``), now that
+both read the same views and scale the rules alike. The two scripts time the
+layout in separate sessions with their own extraction, derates and clock
+arrival handling, and the difference was not traced further. Sign-off's
+figures are the ones that the die is judged by.
+
+The clock table of signoff_02 gives ``clk_core`` a mean insertion delay of
+1.586 ns and a skew of 1.187 ns at the slow corner (0.665 ns and 0.466 ns at
 fast), ``clk_sample`` and ``clk_host`` under 0.03 ns of skew at every corner,
-and the SRAM clock pins between 0.019 ns before and 0.036 ns after the mean of
-their units' flops at the slow corner.
+and the SRAM clock pins between 0.017 ns before and 0.035 ns after the mean
+of their units' flops at the slow corner.
 
 Figures of route_06
 -------------------

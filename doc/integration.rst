@@ -296,9 +296,9 @@ spacing mended first.
 Sign-off figures
 ----------------
 
-The figures below come from run signoff_01, the whole sign-off of the frozen
-RTL from a clean checkout of commit e1ba55a (verdict ``SIGNOFF OPEN``, with
-the mutant bar the only open item). The die is not signed off.
+The figures below come from run signoff_02, the whole sign-off from a clean
+checkout of commit ab75701 (verdict ``SIGNOFF OPEN``, with the mutant bar the
+only open item). The die is not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -306,16 +306,18 @@ the mutant bar the only open item). The die is not signed off.
    * - Figure
      - Value
    * - setup slack, functional mode, slow corner with 5 % OCV
-     - +1.067 ns
+     - +0.875 ns
    * - hold slack, worst of every mode and corner
-     - +0.083 ns (functional and capture, fast corner)
+     - +0.051 ns (shift and capture, fast corner)
    * - power over the peak workload
-     - 124.2 mW
+     - 125.4 mW
    * - static IR drop at that power
-     - 0.90 % (10.75 mV)
+     - 0.91 % (10.87 mV)
    * - static IR drop at 1.25 times that power
-     - VDD 0.944 %, VSS 0.802 % (typical corner, estimate)
+     - VDD 0.943 %, VSS 0.819 % (typical corner, estimate)
    * - DRC and LVS of the final GDS with bond pads
      - no marker, clean
+   * - fill density, Activ and GatPoly
+     - 39.03 % and 18.26 % (minimum 35 % and 15 %)
    * - sustained sample rate
      - 499.201 MS/s
