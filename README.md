@@ -19,74 +19,105 @@ pins, registers, packets and resets are in
 
 ## Status
 
-The design is **not signed off**. The whole sign-off of the frozen RTL
-(commit 922a051), run signoff_01 (`make signoff` from a clean checkout of
-commit e1ba55a, record in `runs/signoff_01.rst` and `runs/signoff.csv`),
-ended `SIGNOFF OPEN`: 28 checks passed, DRC (the kit's main, extra and density
-rules) and LVS among them, on the final GDS with pad ring, bond pads, seal ring
-and fill. The one open check is mutants, which caught 25 of 30 mutants against
-a bar of 26 (`signoff/pending`, `runs/mutants.rst`).
+The design is **not signed off**. The whole sign-off, run signoff_02
+(`make signoff` from a clean checkout of commit ab75701, record in
+`runs/signoff_02.rst` and `runs/signoff.csv`), ended `SIGNOFF OPEN`: 28
+checks passed, DRC (the kit's main, extra and density rules) and LVS among
+them, on the final GDS with pad ring, bond pads, seal ring and fill. The one
+open check is mutants, which caught 25 of 30 mutants against a bar of 26
+(`signoff/pending`, `runs/mutants.rst`).
 
 Closed: the RTL and its testbench, constraints in three modes, scan with
-eight chains, the floorplan with the notch, the power grid, clock trees,
-routing with no overflow at global route, ECO, bond pads, fill, seal ring, the
-GDS and the hand-off views; timing in every mode and corner, electrical
-limits, power and IR drop, crossings, equivalence and the match between the
-routed netlist and the RTL.
+eight chains, the floorplan with the notch, the pad ring with an IOVdd and
+an IOVss pad on every side that drives outputs, the power grid with both
+core rings whole, clock trees, routing with no overflow at global route,
+ECO, bond pads, fill, seal ring, the GDS and the hand-off views; timing in
+every mode and corner, electrical limits, power and IR drop, crossings,
+equivalence and the match between the routed netlist and the RTL. Sign-off,
+the layout and the hand-off read the same kit views (`doc/handoff.rst`).
 
-The RTL is frozen at commit 922a051. The die is 2500 um by 2500 um
-(6.25 mm2) and the core 1749.6 um by 1746.4 um (3.055 mm2); the notch at
-the core's north-east corner is 111.4 um by 109.6 um, sized so that
-placement starts at 52% over the L.
+The RTL is frozen at commit 922a051; the one change since, commit 2ef198c,
+moves supply pad cells in the chip top and changes no logic. The die is
+2500 um by 2500 um (6.25 mm2) and the core 1749.6 um by 1746.4 um
+(3.055 mm2); the notch at the core's north-east corner is 111.4 um by
+109.6 um, sized so that placement starts at 52% over the L.
 
-Open: the mutant bar (above). The five survivors were shown by induction
-proofs and bench monitors to be unable to change an output on this draw, so
-no bench check reaches them. The size is 42,020 instances against the
-estimate of 32,000 (`runs/size_units.rst` shows the growth unit by unit),
-which leaves a notch of 111 um square where the plan had 540 um. The design
-is flat with one level, so there is no flat timing across levels to check.
-Sign-off times the cells with the layout flow's copy of their Liberty
-(revision 0.1.3); the hand-off's own reports read the kit's revision 0.1.4 and
-give +0.825 ns of setup at the slow corner and +0.080 ns of hold at the fast
-one for the same layout (`doc/handoff.rst`).
+Open:
 
-## Release 1.0
+- The mutant bar. The row in `signoff/pending` starts with `tool:`: sign-off
+  proves each mutant under fixed CPU limits of 20 s and 22 s, which its
+  `patience` setting does not raise, so on this design it leaves five
+  survivors undecided and counts them. The project's own proofs and monitor
+  stand in (`make formal`): four of the five are proved unable to change an
+  output, and the fifth never occurs in any bench run. No port can show any
+  of them, so no bench check reaches the bar on this draw, after three
+  attempts (`runs/mutants.rst`).
+- The size is 42,020 instances against the estimate of 32,000
+  (`runs/size_units.rst`), which leaves a notch of 111 um square where the
+  plan had 540 um.
+- Sign-off's early run on a placed DEF (CI's `early` step) adds the layout
+  flow platform's pad and bond pad LEF to the configured views, which its
+  configuration cannot change; whole runs read the kit's views alone.
+- The design is flat with one level, so there is no flat timing across
+  levels to check.
 
-Release 1.0 is commit e1ba55a with the database of run signoff_01. Its
+## Release 1.1
+
+Release 1.1 is commit ab75701 with the database of run signoff_02. Its
 release run (`signoff run signoff/uwbrx.toml --release` on that build, record
-in `runs/release_1_0.rst`) ended `SIGNOFF FAIL`: 29 checks passed and the
-mutant check failed, because a release admits no open item. The die is
-therefore **not signed off**; every target of the specification is met but the
-mutant bar, and the hand-off and the release go on from this database.
-The hand-off of that run (`make handoff`, `doc/handoff.rst`) holds the GDS,
-its abstract, the netlists, SPEF and a timing model per corner, SDC per mode,
+in `runs/release_1_1.rst`) ended `SIGNOFF FAIL`: 29 checks passed and the
+mutant check failed, because a release admits no open item. The die is therefore
+**not signed off**: every target of the specification is met but the mutant
+bar, and the hand-off and the release go on from this database. The
+hand-off of that run (`make handoff`, `doc/handoff.rst`) holds the GDS, its
+abstract, the netlists, SPEF and a timing model per corner, SDC per mode,
 timing, clock and IR reports and the pad list with pad and bond-pad centres.
 The known limitations are listed in `doc/integration.rst`.
 
+Changed since release 1.0 (commit e1ba55a, run signoff_01):
+
+- Pad ring: the south side's second core Vss pad is now an IOVdd pad among
+  the nine host outputs, and the north side's second IOVdd a core Vss pad;
+  the integration notes give each side's drivers, their I/O supply pads and
+  the switching current of the host outputs.
+- Sign-off reads the kit's cell Liberty (0.1.4) and cell CDL; the layout and
+  the hand-off extract with the kit's rules, and the hand-off scales them for
+  its corners as sign-off does. Setup at the slow corner reads +0.875 ns in
+  place of +1.067 ns, and the worst hold +0.051 ns in place of +0.083 ns.
+- Both core rings run whole past the notch.
+- Fill beside the bond pads: GatPoly 18.26 % in place of 15.52 %, Activ
+  39.03 % in place of 38.96 %, and the lowest 800 um windows reported by
+  `make density-windows`.
+- The ECO and final stages report slack of each mode and clock in a session
+  of its own.
+- `make formal` holds the proofs of four mutant survivors and the monitor of
+  the fifth.
+
 ## Targets and results
 
-Figures are from run signoff_01 (commit e1ba55a, frozen RTL 922a051) unless
-the source says otherwise; `signoff` is the sign-off command's run in it,
-and the project's own checks ran in the same `make signoff`.
+Figures are from run signoff_02 (commit ab75701) unless the source says
+otherwise; `signoff` is the sign-off command's run in it, and the project's
+own checks ran in the same `make signoff`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock 133 MHz, setup at the slow corner with 5% OCV, every mode | slack >= 0 | +1.067 ns (func), +15.92 ns (shift, capture) | `signoff` slack |
-| Hold at slow and fast, every mode | slack >= 0 | +0.083 ns (fast), +0.276 ns (slow) | `signoff` slack |
+| Core clock 133 MHz, setup at the slow corner with 5% OCV, every mode | slack >= 0 | +0.875 ns (func), +15.840 ns (shift, capture) | `signoff` slack |
+| Hold at slow and fast, every mode | slack >= 0 | +0.051 ns (fast, shift and capture), +0.081 ns (fast, func), +0.253 ns (slow) | `signoff` slack |
 | Setup uncertainty 3% of each period, hold 50 ps | as the limits | applied in every mode | `signoff` sdc |
-| Sample and host port budgets | limits file | met, port skew 0.750 ns | `signoff` sdc, clocks |
+| Sample and host port budgets | limits file | met, port skew 0.757 ns | `signoff` sdc, clocks |
 | Slew, capacitance, fanout | Liberty and SDC | met (board-facing pad pins held to their tables) | `signoff` electrical |
 | Sustained sample rate of the peak workload | >= 499.2 MS/s | 499.201 MS/s | bench `workload`, `signoff` goals |
 | No sample lost near the 532 MS/s capacity | none lost | none lost | bench `capacity` |
-| Static IR drop at the workload's power | <= 1.6% per rail | 0.90% (10.75 mV) at 124.2 mW | `signoff` ir |
-| Static IR drop at 1.25 times the workload's power | < 2% per rail | VDD 0.944%, VSS 0.802% (typical corner, estimate) | `make ir-report` |
-| Spare group within 150 um of every point of the L | <= 150 um | 139.5 um, 109 groups | `scripts/check_spares` |
+| Static IR drop at the workload's power | <= 1.6% per rail | 0.91% (10.87 mV) at 125.4 mW | `signoff` ir |
+| Static IR drop at 1.25 times the workload's power | < 2% per rail | VDD 0.943%, VSS 0.819% (typical corner, estimate) | `make ir-report` |
+| Spare group within 150 um of every point of the L | <= 150 um | 142.2 um, 109 groups | `scripts/check_spares` |
 | Decap in free row sites | >= 4% of cell area | 5.00% | `scripts/check_decap` |
 | Utilization over the L at the start of placement | 52% | 52.00% | `scripts/check_floorplan` |
 | Notch empty but for fill | no cell, wire or grid | empty | `scripts/check_floorplan` |
+| Supply pads | 5 Vdd and 5 Vss, one of each a side, 10 I/O supply | met, with an IOVdd and an IOVss on every side with outputs | `scripts/check_floorplan` |
 | Global route | no overflow | 0 gcell edges, first and repaired route | flow report |
 | Antenna | no violation | 0 | `signoff` antenna |
-| Fill density in every window, notch included | kit rules | no violation | kit density deck (`make density`) and `signoff` drc |
+| Fill density in every window, notch included | kit rules | no violation; Activ 39.03% (lowest window 35.62%), GatPoly 18.26% | kit density deck (`make density`, `make density-windows`) and `signoff` drc |
 | Bond pads | one on every pad | 88, at the pad list's centres | bond pad check of `make gds` |
 | DRC on the final GDS with pad ring, bond pads and seal ring | no marker | no marker, 3 of 3 items | `signoff` drc |
 | LVS on the final GDS | clean | clean, 20 of 20 items | `signoff` lvs |
@@ -95,7 +126,7 @@ and the project's own checks ran in the same `make signoff`.
 | Die outline at RTL freeze | <= 6,250,000 um2 | 6,250,000 um2 | `signoff` goals |
 | Bench on RTL and netlists | every run passes | 8 of 8 runs, from random and all-ones starts | `signoff` bench, gatesim |
 | Coverage | 90% of lines and branches | 98.8% lines, 97.2% branches | `signoff` coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open), 16 of 20 | `signoff` mutants |
+| Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open, `tool:` row), 16 of 20 | `signoff` mutants, `make formal` |
 | Equivalence and RTL match of the final netlist | proved | proved | `signoff` equiv, rtl |
 | Data phase at `DESPREAD_TAPS` 8, 16 and 32 | every data run passes | 12 of 12 runs | `make sim-taps` |
 | Scan shift through every chain | every chain | 8 of 8 chains of 1,127 to 1,128 flops on the routed netlist | `make scan-shift` |
@@ -111,11 +142,11 @@ and the project's own checks ran in the same `make signoff`.
 | `constraints/` | SDC for the modes `func`, `shift` and `capture` |
 | `flow/` | layout stages from floorplan to GDS, OpenROAD commands |
 | `tools/` | tool command lines, the synthesis script and the equivalence job; `tools/README.rst` names the tool behind each step |
-| `scripts/` | the project's own checks (floorplan, spares, decap, constraints, scan shift, reset X check, size, pad list, bond pads, IR drop, clock report) |
+| `scripts/` | the project's own checks (floorplan, spares, decap, constraints, scan shift, reset X check, size, pad list, bond pads, IR drop, clock report, density windows) and the proofs under `scripts/formal/` |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `runs/` | run table and records, and `signoff.csv` |
 | `doc/` | specification, interface, integration and hand-off notes, design review, pad list, layout and drop pictures |
-| `Makefile`, `*.mk` | the flow (`Makefile`), scan, hand-off, drop analysis, measurements and CI |
+| `Makefile`, `*.mk` | the flow (`Makefile`), scan, hand-off, drop analysis, measurements, density windows and CI |
 | `tests/cases/` | inputs written for the checks, including the spoiled inputs that each check must reject |
 
 ## Building
@@ -142,7 +173,7 @@ verdict. `build/` holds every result and can be a link to a cache folder.
 that counts the steps, such as `ci: 12 passed, 0 failed`. `.ci/run` installs
 the distribution packages that the checks need where they are missing,
 makes `build/` a real folder and runs `make ci THREADS=4 CI_JOBS=3`; a fresh
-clone of commit 778fc0b took 8 min 13 s on 2026-12-23. Each step is a make target of its
+clone of commit 27de8d0 took 7 min 41 s on 2026-12-23. Each step is a make target of its
 own and writes to `build/ci/`.
 
 | Target | What is checked | Passes when |
@@ -153,15 +184,15 @@ own and writes to `build/ci/`.
 | `constraints`, `constraints-bad` | the functional constraints on the placed database (every timing setup category, queries that match nothing), legal placement, macros on grid inside the core, every supply pin on its net; and a constraint on a missing synchronizer | no finding outside `scripts/check_constraints.waivers`; the bad case fails |
 | `eqcheck` | the placed, scan-stitched netlist against the RTL with `scan_en` and `test_mode` at 0 and `host_tx_data` not compared | proved equivalent |
 | `early` | sign-off's early run on the placed DEF | SIGNOFF PARTIAL |
-| `check`, `check-bad` | floorplan and scan targets on the placed layout, and two spoiled layouts | the layout passes, each spoiled one fails |
+| `check`, `check-bad` | floorplan, supply pad and scan targets on the placed layout, and three spoiled layouts | the layout passes, each spoiled one fails |
 | `xcheck`, `xcheck-bad` | four-state simulation in which every control output is known after reset, and the same without a reset | the first passes, the second fails |
 | `size` | synthesized instances against the 32,000 estimate | the report is read |
 
 Outside CI: `make signoff` builds the layout with its hand-off views and
 runs the sign-off command and the project's own checks (`check-layout`,
-`check-bad-layout`, `scan-shift`, `xcheck`, `formal`, `size`, `density`,
-`sim-taps`, `clock-report`, and through the hand-off `ir-report` and the bond
-pad check of the GDS stage). `make eqcheck-bad`, `make ir-report-bad`,
+`check-bad-layout`, `scan-shift`, `xcheck`, `formal` with its spoiled cases,
+`size`, `density`, `density-windows`, `sim-taps`, `clock-report`, and through
+the hand-off `ir-report` and the bond pad check of the GDS stage). `make eqcheck-bad`, `make ir-report-bad`,
 `make handoff-bad`, `make size-units-bad` and `make measure-defaults-bad`
 show those checks failing on spoiled inputs. The tool behind each step is
 named in `tools/README.rst`.
