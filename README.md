@@ -49,9 +49,9 @@ Open:
   `patience` setting does not raise, so on this design it leaves five
   survivors undecided and counts them. The project's own proofs and monitor
   stand in (`make formal`): four of the five are proved unable to change an
-  output, and the fifth never occurs in any bench run. No port can show any
-  of them, so no bench check reaches the bar on this draw, after three
-  attempts (`runs/mutants.rst`).
+  output, and the condition of the fifth never arises in any bench run. No
+  port can show any of them, so no bench check reaches the bar on this draw,
+  after three attempts (`runs/mutants.rst`).
 - The size is 42,020 instances against the estimate of 32,000
   (`runs/size_units.rst`), which leaves a notch of 111 um square where the
   plan had 540 um.
