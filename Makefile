@@ -253,3 +253,5 @@ include measure.mk
 include density.mk
 
 include ci.mk
+
+include eco.mk
