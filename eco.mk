@@ -18,3 +18,46 @@ $(STAMPS)/eco1_sources-$(ECO1_SOURCES_KEY):
 		patch -d $(ECO1_SRC) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
 	done
 	touch $@
+
+# the patched RTL synthesized with the release's script, for sign-off's reference netlist and the register check
+ECO1_RTL = $(addprefix $(ECO1_SRC)/,$(RTL))
+ECO1_SYNTH_DIR = $(ECO1_DIR)/synth
+ECO1_SYNTH_KEY := $(call keyed,$(ECO1_SOURCES_KEY)$(call key,$(SDC) tools/synth.tcl tools/tools.mk))
+
+.PHONY: eco1-synth
+
+eco1-synth: $(STAMPS)/eco1_synth-$(ECO1_SYNTH_KEY)
+
+$(STAMPS)/eco1_synth-$(ECO1_SYNTH_KEY): | $(STAMPS)/eco1_sources-$(ECO1_SOURCES_KEY)
+	mkdir -p $(ECO1_SYNTH_DIR)
+	$(SYNTH) $(ECO1_SYNTH_DIR) $(SDC) $(ECO1_RTL) > $(ECO1_SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(ECO1_SYNTH_DIR)/synth.log; exit 1)
+	cat $(ECO1_SYNTH_DIR)/cell_count.rpt
+	touch $@
+
+# the spare-cell change on release 1.1's final database, its routing, and each mode timed in a session of its own
+ECO1_FLOW = $(ECO1_DIR)/flow
+ECO1_LAYOUT_KEY := $(call keyed,$(FINAL_KEY)$(ECO1_SYNTH_KEY)$(call key,flow/eco1.tcl flow/mode_timing.tcl flow/report.tcl \
+	scripts/def_changes.py $(SDC) $(TEST_SDC) $(FLOW_COMMON) eco.mk))
+ECO1_ENV = FLOW_BUILD=$(ECO1_FLOW) ECO_BASE=$(FLOW_DIR) ECO_BASE_NETLIST=$(SYNTH_NETLIST) \
+	ECO_REFERENCE_NETLIST=$(ECO1_SYNTH_DIR)/uwbrx_chip.v
+
+.PHONY: eco1-layout
+
+eco1-layout: $(STAMPS)/eco1_layout-$(ECO1_LAYOUT_KEY)
+
+$(STAMPS)/eco1_layout-$(ECO1_LAYOUT_KEY): | $(STAMPS)/final-$(FINAL_KEY) $(STAMPS)/eco1_synth-$(ECO1_SYNTH_KEY)
+	rm -rf $(ECO1_FLOW)
+	mkdir -p $(ECO1_FLOW)
+	cp $(FLOW_DIR)/chains.txt $(FLOW_DIR)/floorplan.txt $(ECO1_FLOW)/
+	$(ECO1_ENV) $(PNR) flow/eco1.tcl > $(ECO1_FLOW)/eco1.log 2>&1 || (tail -20 $(ECO1_FLOW)/eco1.log; exit 1)
+	cat $(ECO1_FLOW)/eco1_changes.rpt
+	for mode in $(MODES); do \
+		FLOW_BUILD=$(ECO1_FLOW) TIMING_STAGE=eco1 TIMING_DB=final.odb TIMING_MODE=$$mode $(PNR) flow/mode_timing.tcl \
+			> $(ECO1_FLOW)/eco1_timing_$$mode.log 2>&1 || { tail -20 $(ECO1_FLOW)/eco1_timing_$$mode.log; exit 1; }; \
+	done
+	cat $(foreach mode,$(MODES),$(ECO1_FLOW)/eco1_timing_$(mode).rpt) > $(ECO1_FLOW)/eco1_timing.rpt
+	cat $(ECO1_FLOW)/eco1_timing.rpt
+	scripts/def_changes.py $(FLOW_DIR)/final.def $(ECO1_FLOW)/final.def $(ECO1_FLOW)/def_changes.rpt > /dev/null \
+		|| (cat $(ECO1_FLOW)/def_changes.rpt; exit 1)
+	tail -1 $(ECO1_FLOW)/def_changes.rpt
+	touch $@
