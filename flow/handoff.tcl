@@ -3,8 +3,31 @@ source [file join [file dirname [info script]] setup.tcl]
 
 set handoff_dir $::env(HANDOFF_DIR)
 set views $::env(HANDOFF_VIEWS)
+
+# via resistance of the kit's technology LEF, as setup.tcl read it
+set via_ohms {}
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "CUT"} {
+        dict set via_ohms [$layer getName] [$layer getResistance]
+    }
+}
+
 read_db $build_dir/final.odb
 set ::clock_tree_built 1
+
+# The layout's database keeps the layer RC for estimates that the flow platform's setRC.tcl wrote into its
+# technology, with vias at a tenth of the kit's resistance (2 ohms in place of 20 on Via1 to Via4). Extraction takes
+# via resistance from the technology, so the kit's values are put back before it.
+if {[dict size $via_ohms] == 0} {
+    error "the kit's technology LEF gave no cut layer"
+}
+dict for {name ohms} $via_ohms {
+    set layer [[ord::get_db_tech] findLayer $name]
+    if {$layer eq "NULL" || $ohms <= 0} {
+        error "no via resistance for $name in the kit's technology LEF or no such layer in the layout"
+    }
+    $layer setResistance $ohms
+}
 
 # the kit's extraction rules as given, and the corner's capacitance scale written into the SPEF's unit, as
 # sign-off scales the same rules for its slow and fast corners
