@@ -94,6 +94,14 @@ The 68 signal ports end on their pads' pins without metal of their own, so
 extraction is told to accept those connections, and those nets carry no wire
 outside the pads.
 
+The layout's database carries the layer RC for estimates that the layout flow
+platform's ``setRC.tcl`` writes into its technology, which puts Via1 to Via4
+at 2 ohms and TopVia1 and TopVia2 at 0.4 and 0.22 ohms, a tenth of the kit's
+values. Extraction takes via resistance from the technology and wire
+resistance from the rules, so each corner session sets the cut layers back
+to the resistance of the kit's technology LEF before it extracts, and stops
+if that LEF gives none.
+
 Netlists
 --------
 
@@ -485,12 +493,61 @@ typ      +1.520      +0.162     +16.640      +0.155      +0.155
 fast     +1.813      +0.088     +17.135      +0.085      +0.085
 =======  ==========  =========  ===========  ==========  ============
 
-The hand-off's reports and sign-off's slack still differ by up to 0.073 ns
-of setup (slow, ``func``) and 0.034 ns of hold (fast, ``shift``), now that
-both read the same views and scale the rules alike. The two scripts time the
-layout in separate sessions with their own extraction, derates and clock
-arrival handling, and the difference was not traced further. Sign-off's
-figures are the ones that the die is judged by.
+The SPEF of this hand-off was extracted with vias at a tenth of the kit's
+resistance, from the layout's technology as the Views section describes,
+where sign-off puts the kit's via resistance back before it extracts. That
+was the cause of its hold figures lying up to 0.041 ns above sign-off's. The
+hand-off was built again with the kit's via resistance on the same layout
+(release 1.1, commit ab75701, the layout of run signoff_02, hand-off scripts
+of commit 318e726, ``RUN_NAME=signoff_02_rerun``). The table gives its
+worst slack less sign-off's, in ns.
+
+========  ======  ==============  =============  =============  ============
+Mode      Corner  Setup as built  Hold as built  Setup rebuilt  Hold rebuilt
+========  ======  ==============  =============  =============  ============
+func      slow    -0.073          +0.008         -0.086         +0.003
+func      typ     +0.006          +0.004         -0.002         +0.002
+func      fast    +0.006          +0.007         0.000          +0.002
+shift     slow    -0.021          +0.041         -0.045         +0.008
+shift     typ     -0.007          +0.037         -0.034         +0.004
+shift     fast    +0.001          +0.034         -0.029         +0.001
+capture   slow    -0.021          +0.011         -0.045         +0.006
+capture   typ     -0.007          +0.037         -0.034         +0.004
+capture   fast    +0.001          +0.034         -0.029         +0.001
+========  ======  ==============  =============  =============  ============
+
+In the rebuilt hand-off the worst hold slack is +0.052 ns (shift and capture,
+fast corner), against sign-off's +0.051 ns, and the worst setup slack is
++0.789 ns (``func``, slow corner), against +0.875 ns.
+
+Both time with the same Liberty files, constraints, 5 % derates, clock
+uncertainty, propagated clocks, clock reconvergence pessimism removal in
+``same_pin`` mode, recovery, removal and clock gating checks, and neither sets
+a driving cell or a slew limit of its own. The hand-off's timing sessions
+read sign-off's SPEF files and gave sign-off's worst ``func`` setup and hold
+slack within 0.3 ps at every corner. The remaining difference has two causes:
+
+* Extraction. The router's extractor and sign-off's read the same rules
+  and layout, and their resistances per net agree to 0.4 % at the median,
+  but the router's gives a net 7.6 % more capacitance at the median (3.9 %
+  more over the die). Each of the 32 gates of the slow ``func`` path from
+  ``noise_sum[9]`` to ``peak_product[24]`` in the leading-edge unit is 1 ps
+  to 7 ps slower for it, 0.085 ns over the path, while its launch and
+  capture clocks are both about 11 ps later than sign-off's and cancel.
+  Through this the hand-off is pessimistic for setup and at most 0.003 ns
+  optimistic for hold.
+* Clock reconvergence pessimism on paths that a scan lockup latch launches
+  on the falling clock edge. On the worst ``shift`` setup path, from
+  ``scan_lockup_7_7`` to ``u_sample_fifo.out_word[1]``, the router's timer
+  credits 0.089 ns (the spread of the common path for the rising edge that
+  captures) and sign-off's 0.125 ns, with identical arrival times. The two
+  give 0.025 ns to 0.036 ns of setup in ``shift`` and ``capture`` with over
+  15 ns of slack. In ``same_transition`` mode both credit nothing.
+
+Away from the worst paths the two timers disagree by up to 0.1 ns on a few
+endpoints that a long resistive net drives, where their delay calculation of
+that net differs. This was not traced further. Sign-off's figures are the ones
+that the die is judged by.
 
 The clock table of signoff_02 gives ``clk_core`` a mean insertion delay of
 1.586 ns and a skew of 1.187 ns at the slow corner (0.665 ns and 0.466 ns at
