@@ -11,10 +11,10 @@ SCAN_OUTPUTS = host_tx_data
 # coverage joined at RTL freeze
 FUNCTION_CHECKS = mutants,coverage
 
-CI_STEPS = bench function place constraints constraints-bad eqcheck early check check-bad xcheck xcheck-bad size
+CI_STEPS = bench bench-eco1 function place constraints constraints-bad equivalence early early-eco1 check check-bad xcheck xcheck-bad size
 CI_JOBS ?= 2
 
-.PHONY: ci bench function constraints constraints-bad eqcheck eqcheck-bad early xcheck xcheck-bad size sim-taps formal
+.PHONY: ci bench bench-eco1 early-eco1 function constraints constraints-bad equivalence equivalence-bad early xcheck xcheck-bad size sim-taps formal
 
 # every step runs, and the summary counts those that passed
 ci:
@@ -38,12 +38,19 @@ ci-%:
 	@touch $(CI_RESULTS)/$*
 
 ci-function: ci-bench
-ci-constraints ci-constraints-bad ci-eqcheck ci-early ci-check ci-check-bad ci-size: ci-place
+ci-constraints ci-constraints-bad ci-equivalence ci-early ci-check ci-check-bad ci-size: ci-place
 
 # sign-off's function checks
 bench:
 	mkdir -p $(CI_DIR)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(CI_DIR)/bench
+
+# the same on revision 1's patched copy
+ECO1_SIGNOFF_CONFIG = signoff/uwbrx_eco1.toml
+
+bench-eco1: eco1-sources
+	mkdir -p $(CI_DIR)
+	signoff run $(ECO1_SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(CI_DIR)/bench_eco1
 
 function:
 	mkdir -p $(CI_DIR)
@@ -71,29 +78,34 @@ constraints-bad: place
 	@echo "PASS: the check rejected the unmatched constraint"
 
 # the placed, stitched netlist against the RTL
-eqcheck: place
-	rm -rf $(CI_DIR)/eqcheck
-	mkdir -p $(CI_DIR)/eqcheck/in
-	PLACED_DB=$(PLACED_DB) NETLIST_DIR=$(CI_DIR)/eqcheck/in SCAN_OUTPUTS="$(SCAN_OUTPUTS)" \
-		$(PNR) scripts/write_netlist.tcl > $(CI_DIR)/eqcheck/netlist.log 2>&1 || (tail -20 $(CI_DIR)/eqcheck/netlist.log; exit 1)
-	SCAN_OUTPUTS="$(SCAN_OUTPUTS)" $(EQUIV) $(CI_DIR)/eqcheck $(SDC) $(RTL)
+equivalence: place
+	rm -rf $(CI_DIR)/equivalence
+	mkdir -p $(CI_DIR)/equivalence/in
+	PLACED_DB=$(PLACED_DB) NETLIST_DIR=$(CI_DIR)/equivalence/in SCAN_OUTPUTS="$(SCAN_OUTPUTS)" \
+		$(PNR) scripts/write_netlist.tcl > $(CI_DIR)/equivalence/netlist.log 2>&1 || (tail -20 $(CI_DIR)/equivalence/netlist.log; exit 1)
+	SCAN_OUTPUTS="$(SCAN_OUTPUTS)" $(EQUIV) $(CI_DIR)/equivalence $(SDC) $(RTL)
 
 # the same check must fail on a netlist with one gate changed
-eqcheck-bad: place
-	rm -rf $(CI_DIR)/eqcheck_bad
-	mkdir -p $(CI_DIR)/eqcheck_bad/in
-	PLACED_DB=$(PLACED_DB) NETLIST_DIR=$(CI_DIR)/eqcheck_bad/in SCAN_OUTPUTS="$(SCAN_OUTPUTS)" \
-		$(PNR) scripts/write_netlist.tcl > $(CI_DIR)/eqcheck_bad/netlist.log 2>&1 || (tail -20 $(CI_DIR)/eqcheck_bad/netlist.log; exit 1)
-	tests/cases/spoiled_netlist.sh $(CI_DIR)/eqcheck_bad/in/uwbrx_chip_compared.v
-	if SCAN_OUTPUTS="$(SCAN_OUTPUTS)" $(EQUIV) $(CI_DIR)/eqcheck_bad $(SDC) $(RTL); then \
+equivalence-bad: place
+	rm -rf $(CI_DIR)/equivalence_bad
+	mkdir -p $(CI_DIR)/equivalence_bad/in
+	PLACED_DB=$(PLACED_DB) NETLIST_DIR=$(CI_DIR)/equivalence_bad/in SCAN_OUTPUTS="$(SCAN_OUTPUTS)" \
+		$(PNR) scripts/write_netlist.tcl > $(CI_DIR)/equivalence_bad/netlist.log 2>&1 || (tail -20 $(CI_DIR)/equivalence_bad/netlist.log; exit 1)
+	tests/cases/spoiled_netlist.sh $(CI_DIR)/equivalence_bad/in/uwbrx_chip_compared.v
+	if SCAN_OUTPUTS="$(SCAN_OUTPUTS)" $(EQUIV) $(CI_DIR)/equivalence_bad $(SDC) $(RTL); then \
 		echo "FAIL: the equivalence check passed a changed gate"; exit 1; \
 	fi
-	grep -q '^EQUIV FAIL: exit 1$$' $(CI_DIR)/eqcheck_bad/result.txt
+	grep -q '^EQUIV FAIL: exit 1$$' $(CI_DIR)/equivalence_bad/result.txt
 	@echo "PASS: the equivalence check found the changed gate"
 
 early: place
 	mkdir -p $(CI_DIR)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out $(CI_DIR)/early
+
+# revision 1 is not placed by CI: its constraints on the patched RTL's synthesis
+early-eco1: eco1-synth
+	mkdir -p $(CI_DIR)
+	signoff run $(ECO1_SIGNOFF_CONFIG) --early $(ECO1_SYNTH_DIR)/uwbrx_chip.v -j $(THREADS) --out $(CI_DIR)/early_eco1
 
 # control outputs known after reset, in four states
 xcheck:
@@ -181,10 +193,11 @@ formal-bad:
 	fi; \
 	[ $$failed -eq 0 ]
 
-# whole sign-off from the sources: layout to GDS with its views, the sign-off
-# command, and the project's own checks; every step runs, and any failure fails
+# whole sign-off from the sources: release 1.1's layout to GDS with its views, then revision 1 on it, the
+# sign-off command and the project's own checks at each level; every step runs, and any failure fails
 SIGNOFF_OWN = check-layout check-bad-layout scan-shift xcheck formal size density density-windows sim-taps clock-report
 SIGNOFF_DIR = $(BUILD)/signoff/uwbrx
+ECO1_SIGNOFF_DIR = $(BUILD)/signoff/uwbrx_eco1
 SIGNOFF_JOBS ?= $(THREADS)
 
 # the installed tools that the flow and the checks call
@@ -199,10 +212,12 @@ tools-check:
 	done; \
 	if [ -n "$$missing" ]; then echo "not installed:$$missing"; exit 1; fi
 
-signoff: layout
+signoff: layout eco1
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR) || status=1; \
 	for step in $(SIGNOFF_OWN); do \
 		$(MAKE) --no-print-directory $$step || { echo "FAIL  $$step"; status=1; }; \
 	done; \
+	signoff run $(ECO1_SIGNOFF_CONFIG) --record -j $(SIGNOFF_JOBS) --out $(ECO1_SIGNOFF_DIR) || status=1; \
+	$(MAKE) --no-print-directory eco1-own || { echo "FAIL  eco1-own"; status=1; }; \
 	exit $$status
