@@ -61,3 +61,19 @@ $(STAMPS)/eco1_layout-$(ECO1_LAYOUT_KEY): | $(STAMPS)/final-$(FINAL_KEY) $(STAMP
 		|| (cat $(ECO1_FLOW)/def_changes.rpt; exit 1)
 	tail -1 $(ECO1_FLOW)/def_changes.rpt
 	touch $@
+
+
+# the change report must refuse a revision that moves a chip pin or loses a net
+.PHONY: eco1-layout-bad
+eco1-layout-bad: eco1-layout
+	tests/cases/bad_def_changes.py $(ECO1_FLOW)/final.def $(ECO1_FLOW)/cases
+	for case in pin_moved net_removed; do \
+		if scripts/def_changes.py $(FLOW_DIR)/final.def $(ECO1_FLOW)/cases/$$case.def > $(ECO1_FLOW)/cases/$$case.rpt; then \
+			echo "FAIL: the change report passed $$case"; exit 1; \
+		fi; \
+		grep 'CHANGED\|FAIL' $(ECO1_FLOW)/cases/$$case.rpt; \
+	done
+	rm -f $(ECO1_FLOW)/cases/*.def
+	@echo "PASS: the change report refused every spoiled revision"
+
+include eco/mode_probe.mk
