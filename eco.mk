@@ -77,3 +77,5 @@ eco1-layout-bad: eco1-layout
 	@echo "PASS: the change report refused every spoiled revision"
 
 include eco/mode_probe.mk
+
+include eco/checks.mk
