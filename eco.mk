@@ -76,6 +76,16 @@ eco1-layout-bad: eco1-layout
 	rm -f $(ECO1_FLOW)/cases/*.def
 	@echo "PASS: the change report refused every spoiled revision"
 
+# the spare check must refuse a die on which one group's gates are all in use
+.PHONY: eco1-spares-bad
+eco1-spares-bad: eco1-layout
+	mkdir -p $(ECO1_FLOW)/cases
+	tests/cases/bad_spares_used.py $(ECO1_FLOW)/final.def $(ECO1_FLOW)/cases/spare_used.def
+	if scripts/check_spares $(ECO1_FLOW)/cases/spare_used.def; then \
+		echo "FAIL: the spare check passed a group whose gates are all in use"; exit 1; \
+	fi
+	rm -f $(ECO1_FLOW)/cases/spare_used.def
+	@echo "PASS: the spare check refused the used group"
+
 include eco/mode_probe.mk
 
-include eco/checks.mk

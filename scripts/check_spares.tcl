@@ -42,10 +42,25 @@ if {![array size members]} {
     exit 1
 }
 
-# a group counts if it has a flop, a clock gate and enough kinds of gates, all placed close together,
-# and every input is driven by a tie cell
+# a cell whose output drives a load has been taken by a change and is no longer a spare
+proc in_use {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# a group counts if its unused cells hold a flop, a clock gate and enough kinds of gates, all placed close
+# together, and every input of an unused cell is driven by a tie cell
 set complete {}
 set incomplete 0
+set used_cells 0
 foreach group [lsort -integer [array names members]] {
     set flops 0
     set clock_gates 0
@@ -67,6 +82,10 @@ foreach group [lsort -integer [array names members]] {
         set urx [expr {max($urx, [$box xMax])}]
         set ury [expr {max($ury, [$box yMax])}]
         if {[string match sg13g2_tie* $master]} {
+            continue
+        } elseif {[in_use $inst]} {
+            incr used_cells
+            puts "in use: [$inst getName]"
             continue
         } elseif {[string match sg13g2_*df* $master]} {
             incr flops
@@ -128,7 +147,7 @@ for {set y $y0} {$y <= $y1 + 1e-6} {set y [expr {$y + $sample_step}]} {
     }
 }
 lassign $worst distance worst_x worst_y
-puts [format "spare groups: %d complete, %d incomplete" [llength $complete] $incomplete]
+puts [format "spare groups: %d complete, %d incomplete; spare cells in use: %d" [llength $complete] $incomplete $used_cells]
 puts [format "points of the L sampled every %.1f um: %d" $sample_step $points]
 puts [format "largest distance to a complete group: %.1f um at (%.1f %.1f), limit %.1f um" $distance $worst_x $worst_y $reach_limit]
 if {$distance > $reach_limit} {
