@@ -44,7 +44,7 @@ def layers_of(pieces):
     for (layer, piece), count in pieces.items():
         used.add(layer)
         for via in re.findall(r"\)\s+(\S+)(?=\s|$)", piece):
-            if not via.startswith("("):
+            if not via.startswith("(") and via not in ("RECT", "MASK", "VIRTUAL"):
                 used.add("via:" + via)
     return used
 
