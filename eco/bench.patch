@@ -1,6 +1,28 @@
 --- a/tb/tb_uwbrx.sv
 +++ b/tb/tb_uwbrx.sv
-@@ -2312,13 +2312,13 @@
+@@ -738,6 +738,7 @@
+       longint ts_die;
+       longint ts_bench;
+       longint base;
++      longint last_symbol;
+       int fp_bin;
+       int peak_bin;
+       int peak;
+@@ -855,7 +856,12 @@
+         end
+       end
+       else begin
+-        rx.half = find_half(rx.s0, rx.match_symbol - 1, rx.match_symbol - model.sfd_timeout - 3 * n_symbols - 80, n_symbols, peak, peak_bin, noise, fp_bin);
++        // The detected half ended before the delimiter search began. The bound keeps out a later half
++        // whose peak, noise and first path read the same, as short halves at low noise can.
++        last_symbol = (5 * search_word - 480 - rx.s0) / SYMBOL_SAMPLES - 1;
++        if (last_symbol > rx.match_symbol - 1)
++          last_symbol = rx.match_symbol - 1;
++        rx.half = find_half(rx.s0, last_symbol, rx.match_symbol - model.sfd_timeout - 3 * n_symbols - 80, n_symbols, peak, peak_bin, noise, fp_bin);
+       end
+       if (!rx.half.found) begin
+         fail($sformatf("%s: report (peak %0d at %0d, noise %0d, fp_bin %0d) matches no detected half of %0d symbols in the model", what, peak, peak_bin, noise, fp_bin, n_symbols));
+@@ -2312,13 +2318,13 @@
        case (addr)
          8'h00: return 32'h18;
          8'h03: return 32'd64;
@@ -16,7 +38,7 @@
          8'h12: return 32'h5557_4231;
          default: return 32'h0;
        endcase
-@@ -2613,6 +2613,96 @@
+@@ -2613,6 +2619,96 @@
          expect_equal("report behind a data packet: ERRORS.dropped", value[23:16], dropped + 1);
      endtask
  
@@ -113,7 +135,7 @@
      function void finish_run();
        $display("tb_uwbrx: %0d checks, %0d failed, %0d cir dumps checked, %0d fills timed, %0d output packets, %0.1f us simulated", checks, failures, dumps_checked, fills_checked, decoder.good_packets, $realtime / 1000.0);
        if (failures == 0 && checks > 0) begin
-@@ -2808,6 +2898,7 @@
+@@ -2808,6 +2904,7 @@
        "timing": tb.run_timing();
        "resets": tb.run_resets();
        "config": tb.run_config();
