@@ -89,3 +89,4 @@ eco1-spares-bad: eco1-layout
 
 include eco/mode_probe.mk
 
+include eco/bench.mk
