@@ -2,8 +2,9 @@ Interface
 =========
 
 This document gives what is seen at the pins and in the registers of the
-Eder-UWBRX die. The receiver's algorithms are given in the Specification,
-sections Datapath and Reception sequence.
+Eder-UWBRX die, release 1.1 and its metal revision 1, which differ only in
+two reset values (see `Registers`_). The receiver's algorithms are given in
+the Specification, sections Datapath and Reception sequence.
 
 Pins
 ----
@@ -230,76 +231,91 @@ restores the reset values.
    * - Addr
      - Name
      - Bits
-     - Reset
+     - Reset, release 1.1
+     - Reset, revision 1
      - Meaning
    * - 0x00
      - ``CTRL``
      - 0 ``rx_enable``, 1 ``dump_on_detect``, 2 ``dump_every_half``, 3 ``dll_enable``, 4 ``phase_track``, 9:8 ``fe_ctrl``
+     - 0x18
      - 0x18
      - receiver on, dump choices, tracking loops, front-end pins
    * - 0x01
      - ``CODE_POS``
      - 30:0
      - 0
+     - 0
      - chip m of the preamble code is +1 where bit m is set
    * - 0x02
      - ``CODE_NEG``
      - 30:0
+     - 0
      - 0
      - chip m is -1 where bit m is set; a chip with both bits or neither is 0
    * - 0x03
      - ``ACC``
      - 8:0 ``acc_symbols``
      - 64
+     - 64
      - symbols per accumulation, 16 to 256; other values are clamped on write
    * - 0x04
      - ``LE``
      - 7:0 ``peak_ratio``, 15:8 ``fp_ratio``, 22:16 ``noise_gap``, 29:24 ``search_len``
      - 0x0820_1830
+     - 0x0820_3030
      - detection and first-path thresholds in eighths, noise window offset in groups (0 to 123), search-back length in groups (1 to 32)
    * - 0x05
      - ``PEAK_MIN``
      - 16:0
+     - 256
      - 256
      - least peak magnitude for a detection
    * - 0x06
      - ``SFD``
      - 15:0 ``sfd_pattern``, 20:16 ``sfd_len``, 31:24 ``sfd_timeout``
      - 0x4008_00B4
+     - 0x4008_00B4
      - delimiter polarities, length (4 to 16), search limit in symbols (1 to 255)
    * - 0x07
      - ``DATA``
      - 15:0 ``data_symbols``, 31:16 ``data_offset``
+     - 0x01F0_0010
      - 0x01F0_0010
      - data symbols per frame (0 to 65535), samples from the delimiter's first path to data symbol 0 (496 to 65535)
    * - 0x08
      - ``TEMPLATE``
      - 4:0 ``tmpl_groups``, 11:8 ``tmpl_pre``
      - 0x0000_0408
+     - 0x0000_0408
      - template span in groups of four bins (1 to 16), bins before the first path (1 to 15)
    * - 0x09
      - ``SCRAMBLER``
      - 14:0
+     - 0x0001
      - 0x0001
      - scrambler seed (0 is written as 1)
    * - 0x0A
      - ``DLL``
      - 15:0 ``dll_thresh``
      - 64
+     - 512
      - loop integrator threshold
    * - 0x10
      - ``STATUS``
      - 2:0 state, 3 sample lost, 4 last error, 15:8 last event code, 24:16 DLL offset (two's complement, samples)
+     - 0
      - 0
      - read only
    * - 0x11
      - ``ERRORS``
      - 7:0 ``malformed``, 15:8 ``rejected``, 23:16 ``dropped``
      - 0
+     - 0
      - read only, saturating counters, cleared by a core reset
    * - 0x12
      - ``ID``
      - 31:0
+     - 0x5557_4231
      - 0x5557_4231
      - read only
 
@@ -309,19 +325,25 @@ the register reads back the clamped value.
 Recommended settings
 ~~~~~~~~~~~~~~~~~~~~
 
-Two reset values are not the values to receive with, and a host should
-write these two registers before it sets ``rx_enable``. The reset values
-stay because the RTL is frozen. The testbench runs every frame at the
-recommended values. The figures are from ``make measure-defaults``, 200
-frames a setting on the bit-exact model (run record defaults, reset values
-of the first-path ratio and the loop threshold).
+Two reset values of release 1.1 are not the values to receive with, and a
+host of a release 1.1 die must write these two registers before it sets
+``rx_enable``. Revision 1 resets them to the recommended values and behaves
+as release 1.1 otherwise, so there a host that writes only the code
+receives at them, and writing them again changes nothing. ``ID`` reads the
+same on both, and a host that serves both tells them apart by reading
+``LE`` or ``DLL`` after a core reset. The testbench receives its frames at
+the recommended values, and on revision 1 it also receives frames with only
+the code written (run record defaults, section Revision 1). The figures
+below are from ``make measure-defaults``, 200 frames a setting on the
+bit-exact model (run record defaults, reset values of the first-path ratio
+and the loop threshold).
 
 .. list-table::
    :header-rows: 1
 
    * - Field
-     - Reset
-     - Recommended
+     - Reset, release 1.1
+     - Recommended, and reset in revision 1
      - Measured effect
    * - ``LE.fp_ratio``
      - 24 (three times the noise)
