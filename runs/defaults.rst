@@ -2,12 +2,13 @@ defaults: reset values of the first-path ratio and the loop threshold
 =====================================================================
 
 The reset values of ``LE.fp_ratio`` (24, three times the noise) and
-``DLL.dll_thresh`` (64) are what a host gets if it writes only the code,
-while the bench runs every frame at 48 (six times) and 512. The RTL is
-frozen, so the reset values stay, and the two registers are recommended
-instead (Interface, Registers). Every figure below comes from one run of
-``make measure-defaults`` (``measure.mk``) at the commit that adds this
-record, 200 frames a setting and seed 1, and took 59 s. The harness
+``DLL.dll_thresh`` (64) in release 1.1 are what a host gets if it writes
+only the code, while the bench runs every frame at 48 (six times) and 512.
+Release 1.1's RTL is frozen, so there the two registers are recommended
+instead (Interface, Registers), and its metal revision 1 resets them to 48
+and 512 (section Revision 1). Every figure of the sections First path and
+Loop comes from one run of ``make measure-defaults`` (``measure.mk``) at the
+commit that adds this record, 200 frames a setting and seed 1, and took 59 s. The harness
 (``tb/measure_defaults.sv``) drives the bit-exact model of the testbench with the bench's own
 frame, channel, noise and quantization classes. All other registers keep
 their reset values, except the code, which a host must always write, and
@@ -103,14 +104,94 @@ off. Its cost is a slower response to a real offset. From one sample off it
 took 16.9 symbols on average and 24 at most to correct, against 3.1 and 4 at
 64, and it decided 895 symbols wrong against 747 in those frames.
 
+Revision 1
+----------
+
+Revision 1's bench is release 1.1's with ``eco/bench.patch``, which ``make
+eco1-sources`` applies beside the RTL patch. The model resets the two fields
+to 48 and 512, and the ``config`` run reads them back after reset as it
+reads every other register. A frame setup writes ``LE`` and ``DLL`` only
+where the model holds other values, so after reset the other runs now
+receive at the reset values as well. A new run, ``defaults`` (seed 9), reads
+the two registers back, writes ``CODE_POS`` and ``CODE_NEG`` and nothing
+else, and receives seven frames at noise 0.35, each with a preamble of 100
+symbols and 16 data symbols. Each frame starts near a fresh enable, because
+the reset delimiter time-out of 64 symbols, counted from a search that
+begins after a half of 64 symbols, leaves no room for a frame that arrives
+in the middle of listening. Every frame is judged as in the other runs: the
+report against the model's half and the sent first path, each decided
+symbol against the model and against what was sent, the loop offset read
+every 200 ns through the data phase against the model's steps, and
+``STATUS`` afterwards. Only the frame with a first path of 0.07 is not
+judged against the sent first path, because at 48 such a path is passed
+over in most frames (First path).
+
+==================================  ====================================  ==========================================
+Frame                               Revision 1 RTL                        Release 1.1 RTL
+==================================  ====================================  ==========================================
+``LE`` and ``DLL`` after reset      0x0820_3030 and 512                   0x0820_1830 and 64, two failures
+bench channel, four starts          first path found, 16 of 16 right,     the same
+                                    loop held at 0
+first path 1.1, 7 samples ahead     ``fp_bin`` on it, 16 of 16 right,     the same
+                                    loop held at 0
+first path 0.07, 23 samples ahead   ``fp_bin`` 16 on the later path       no report, delimiter time-out (event
+                                    (first path in bin 489), 16 decided   0x02)
+                                    symbols equal the model
+second path 1.5, one sample behind  loop held at 0, 16 of 16 right        loop stepped to +1 and stayed, the model
+                                                                          held at 0
+verdict                             66 checks passed                      6 of 62 checks failed
+==================================  ====================================  ==========================================
+
+The revision 1 column is from sign-off's bench check (``make eco1-sources``,
+then ``signoff run signoff/uwbrx_eco1.toml --only design,bench``), where
+the ``defaults`` run took 1.7 s of the 40 s that a run is given and every
+other run passed as well, and again from ``make eco1-bench-runs``, which runs
+every run of the revision's design file in the simulator (all nine passed,
+28 s in all, 3 s for ``defaults``). The release 1.1 column is from ``make
+eco1-bench-bad``, which runs the patched bench's ``config`` and
+``defaults`` runs in the simulator on ``rtl/`` and passes only if both fail
+on the two reset values, and ``defaults`` also on the frames with the weak
+first path and the second path. It took 7 s, and it fails when it is given
+revision 1's RTL instead. From its logs::
+
+    BENCH FAIL [1495.9 ns] reset value: register 0x04 reads 0x08201830, expected 0x08203030
+    BENCH FAIL [2035.9 ns] reset value: register 0x0a reads 0x00000040, expected 0x00000200
+    BENCH FAIL [927035.9 ns] reset values, first path of 0.07 23 samples ahead: no report
+    BENCH FAIL [1184114.6 ns] reset values, second path one sample behind: loop offset went through 1 over 60 reads, the model through
+    BENCH FAIL 6 of 62 checks
+
+The four frames of the bench's channel and the one with a first path of 1.1
+gave the same results at both pairs of values, which agrees with a noise bin
+winning in 14 of 200 frames at 24. The weak first path is the case that
+separates the ratios. At 48 it was passed over and ts came 23 samples late,
+the cost measured above. At 24 the frame was lost, since the receiver timed
+out in the delimiter search, which the measurement did not show because it
+judged the delimiter at 48 alone. A second path one sample behind the first
+pulls the loop late, and at 64 it left the true position within the 16 data
+symbols, where 512 held it.
+
+In the simulator (``make eco1-bench-runs``) the revision's ``impairments``
+run first failed in one frame (loop threshold 30, 20 ppm: 2 of 64 decided
+symbols differ from the model), while sign-off's bench passed it. The bench
+had taken the detected half to be symbols 1609 to 1624, which gave the same
+``peak``, ``peak_bin``, ``noise`` and ``fp_bin`` as the report but ended
+after the delimiter search began, so its model built a different template
+from the die's. The bench now seeks the detected half only among halves that
+ended before the search began. It then finds symbols 1576 to 1591, and all
+64 symbols equal the model. Release 1.1's bench in ``tb/`` keeps the old
+search.
+
 Not run
 -------
 
 The RTL was not driven by this harness. The model is the one that the bench
-compares with the RTL bit for bit in every frame, but the bench does so only
-at 48 and 512. Drift above 20 ppm was not measured. A trial at 50 ppm lost the
-delimiter in 27 of 30 frames before the data phase, so it gave no loop
-figure.
+compares with the RTL bit for bit in every frame, and release 1.1's bench
+does so only at 48 and 512. Revision 1's ``defaults`` run drives the RTL at
+the reset values with seven frames of one seed, which shows that the two
+values change a frame's outcome, not how often. Its data phases are the 16
+symbols of the reset ``DATA``, so it does not exercise drift. Drift above 20
+ppm was not measured. A trial at 50 ppm lost the delimiter in 27 of 30
+frames before the data phase, so it gave no loop figure.
 Carrier offset, the data phase's own first-path errors and other seeds were
 not varied. ``make measure-defaults-bad`` moves the true first-path bin by
 one, and the harness then fails its noise-free setting, which must find
