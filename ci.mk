@@ -11,7 +11,7 @@ SCAN_OUTPUTS = host_tx_data
 # coverage joined at RTL freeze
 FUNCTION_CHECKS = mutants,coverage
 
-CI_STEPS = bench bench-eco1 function place constraints constraints-bad equivalence early early-eco1 check check-bad xcheck xcheck-bad size
+CI_STEPS = bench bench-eco1 eco1-bench-bad function place constraints constraints-bad equivalence early early-eco1 check check-bad xcheck xcheck-bad size
 CI_JOBS ?= 2
 
 .PHONY: ci bench bench-eco1 early-eco1 function constraints constraints-bad equivalence equivalence-bad early xcheck xcheck-bad size sim-taps formal

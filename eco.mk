@@ -22,7 +22,7 @@ $(STAMPS)/eco1_sources-$(ECO1_SOURCES_KEY):
 # the patched RTL synthesized with the release's script, for sign-off's reference netlist and the register check
 ECO1_RTL = $(addprefix $(ECO1_SRC)/,$(RTL))
 ECO1_SYNTH_DIR = $(ECO1_DIR)/synth
-ECO1_SYNTH_KEY := $(call keyed,$(ECO1_SOURCES_KEY)$(call key,$(SDC) tools/synth.tcl tools/tools.mk))
+ECO1_SYNTH_KEY := $(call keyed,$(call key,$(RTL) eco/config_regs.patch $(SDC) tools/synth.tcl tools/tools.mk))
 
 .PHONY: eco1-synth
 
@@ -88,5 +88,7 @@ eco1-spares-bad: eco1-layout
 	@echo "PASS: the spare check refused the used group"
 
 include eco/mode_probe.mk
+
+include eco/checks.mk
 
 include eco/bench.mk
