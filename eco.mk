@@ -87,6 +87,37 @@ eco1-spares-bad: eco1-layout
 	rm -f $(ECO1_FLOW)/cases/spare_used.def
 	@echo "PASS: the spare check refused the used group"
 
+# the revision's GDS on release 1.1's, with its bond pads checked against the pad list
+ECO1_GDS_KEY := $(call keyed,$(ECO1_LAYOUT_KEY)$(GDS_KEY)$(call key,flow/eco_gds.py flow/gds.py flow/fill_metal.py \
+	flow/bond_pads.tcl scripts/check_bond_pads.py eco/gds.mk tools/tools.mk))
+
+.PHONY: eco1 eco1-gds eco1-handoff
+
+eco1-gds: $(STAMPS)/eco1_gds-$(ECO1_GDS_KEY)
+
+$(STAMPS)/eco1_gds-$(ECO1_GDS_KEY): | $(STAMPS)/eco1_layout-$(ECO1_LAYOUT_KEY) $(STAMPS)/gds-$(GDS_KEY)
+	$(MAKE) --no-print-directory eco1-gds-from
+	scripts/check_bond_pads.py $(ECO1_FLOW)/final.gds $(FLOW_DIR)/pad_list.csv
+	touch $@
+
+# the revision's hand-off views, made by the release's recipe from the revision's layout and IR report; its
+# equivalence job compares the routed netlist, linked in place of the placed one, with the patched RTL
+ECO1_HANDOFF_FLOW = $(ECO1_DIR)/handoff_flow
+
+eco1-handoff: eco1-gds eco1-ir
+	rm -rf $(ECO1_HANDOFF_FLOW)
+	mkdir -p $(ECO1_HANDOFF_FLOW)
+	for view in final.odb final.gds final.v final.def final.spef; do \
+		ln -s $(abspath $(ECO1_FLOW))/$$view $(ECO1_HANDOFF_FLOW)/$$view || exit 1; \
+	done
+	ln -s $(abspath $(ECO1_FLOW))/final.odb $(ECO1_HANDOFF_FLOW)/5_place.odb
+	$(MAKE) --no-print-directory handoff-views HANDOFF_FLOW=$(ECO1_HANDOFF_FLOW) HANDOFF_DIR=$(ECO1_DIR)/handoff \
+		IR_DIR=$(ECO1_DIR)/ir RTL="$(ECO1_RTL)" SYNTH_NETLIST=$(ECO1_SYNTH_DIR)/uwbrx_chip.v
+
+eco1: eco1-layout eco1-gds eco1-handoff
+
+include eco/gds.mk
+
 include eco/mode_probe.mk
 
 include eco/checks.mk

@@ -1,6 +1,7 @@
 # the project's own checks on the revision 1 die, included by eco.mk
 
-ECO1_CHECKS = eco1-scan-shift eco1-xcheck eco1-equiv eco1-floorplan eco1-ir eco1-density-windows
+ECO1_CHECKS = eco1-scan-shift eco1-xcheck eco1-equiv eco1-floorplan eco1-ir eco1-density-windows eco1-layout-bad \
+	eco1-spares-bad eco1-gds-bad eco1-bench-bad eco-mode-probe
 
 .PHONY: eco1-own eco1-root $(ECO1_CHECKS)
 
@@ -53,7 +54,7 @@ eco1-ir: eco1-layout eco1-root
 # lowest density windows of the revision's GDS, and the check on its spoiled copies
 ECO1_DENSITY_DIR = $(ECO1_DIR)/density
 
-eco1-density-windows: eco1-layout
+eco1-density-windows: eco1-gds
 	test -s $(ECO1_FLOW)/final.gds || { echo "FAIL: no $(ECO1_FLOW)/final.gds"; exit 1; }
 	mkdir -p $(ECO1_DENSITY_DIR)
 	scripts/density_windows.py $(ECO1_FLOW)/final.gds 8 > $(ECO1_DENSITY_DIR)/density_windows.rpt || \
