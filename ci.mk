@@ -38,6 +38,8 @@ ci-%:
 	@touch $(CI_RESULTS)/$*
 
 ci-function: ci-bench
+# the revision's patched copy is made once, by its bench step
+ci-eco1-bench-bad ci-early-eco1: ci-bench-eco1
 ci-constraints ci-constraints-bad ci-equivalence ci-early ci-check ci-check-bad ci-size: ci-place
 
 # sign-off's function checks

@@ -145,6 +145,10 @@ proc scan_path {net} {
 set touched {}
 global_route -start_incremental
 
+# each register's distance to every group with two free inverting gates; a group serves one register, and
+# of the orders in which registers take their nearest free group, the one with the shortest longest distance
+# and then the shortest sum is used
+set registers {}
 foreach name $eco_registers {
     set entry [lsearch -inline -exact -index 0 $changed $name]
     if {$entry eq ""} {
@@ -157,26 +161,67 @@ foreach name $eco_registers {
         exit 1
     }
     lassign [centre $flop] flop_x flop_y
-
-    # the nearest group with two free inverting gates
-    set best {}
+    set distances {}
     dict for {group members} $spare_groups {
         set free [free_inverters $members]
         if {[llength $free] < 2} {
             continue
         }
         lassign [centre [lindex $free 0]] x y
-        set distance [expr {hypot($x - $flop_x, $y - $flop_y)}]
-        if {$best eq "" || $distance < [lindex $best 0]} {
-            set best [list $distance $group [lrange $free 0 1]]
+        lappend distances [list [expr {hypot($x - $flop_x, $y - $flop_y)}] $group [lrange $free 0 1]]
+    }
+    lappend registers [list $name $entry $flop [lsort -real -index 0 $distances]]
+}
+proc orders {items} {
+    if {[llength $items] <= 1} {
+        return [list $items]
+    }
+    set result {}
+    foreach item $items {
+        foreach rest [orders [lsearch -all -inline -exact -not $items $item]] {
+            lappend result [concat [list $item] $rest]
         }
     }
-    if {$best eq ""} {
-        puts "FAIL: no spare group with two free inverting gates for $name"
-        exit 1
+    return $result
+}
+set plan {}
+foreach order [orders [lsearch -all $registers *]] {
+    set taken {}
+    set choice {}
+    foreach index $order {
+        foreach candidate [lindex $registers $index 3] {
+            if {[lindex $candidate 1] ni $taken} {
+                lappend taken [lindex $candidate 1]
+                dict set choice $index $candidate
+                break
+            }
+        }
     }
-    lassign $best distance group spares
-    lassign $spares d_spare q_spare
+    if {[dict size $choice] != [llength $registers]} {
+        continue
+    }
+    set longest 0
+    set total 0
+    dict for {index candidate} $choice {
+        set longest [expr {max($longest, [lindex $candidate 0])}]
+        set total [expr {$total + [lindex $candidate 0]}]
+    }
+    if {$plan eq "" || $longest < [lindex $plan 0] || ($longest == [lindex $plan 0] && $total < [lindex $plan 1])} {
+        set plan [list $longest $total $choice]
+    }
+}
+if {$plan eq ""} {
+    puts "FAIL: too few spare groups with two free inverting gates"
+    exit 1
+}
+
+foreach register $registers index [lsearch -all $registers *] {
+    lassign $register name entry flop distances
+    lassign [centre $flop] flop_x flop_y
+    lassign [dict get [lindex $plan 2] $index] distance group spares
+    set rank [expr {[lsearch -exact -index 1 $distances $group] + 1}]
+    # the inverter, the stronger gate, drives the long output net, the NOR the one data pin
+    lassign $spares q_spare d_spare
     set label [regsub -all {[^A-Za-z0-9]+} [lindex [split $name .] end] _]
 
     # fan-in: the data pin moves behind an inverter, so that the flop holds the complement and resets to it
@@ -230,8 +275,8 @@ foreach name $eco_registers {
     set scan_names [lmap iterm $scan_path {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
 
     puts $record [format "register %s: %s to %s, at (%.1f %.1f)" $name [lindex $entry 1] [lindex $entry 2] $flop_x $flop_y]
-    puts $record [format "  spare group %s at %.1f um: %s on the data input, %s on the output" $group $distance \
-        [$d_spare getName] [$q_spare getName]]
+    puts $record [format "  spare group %s at %.1f um, the register's group %d by distance: %s on the data input, %s on the output" \
+        $group $distance $rank [$d_spare getName] [$q_spare getName]]
     puts $record "  data net [$d_net getName] from [[$d_driver getInst] getName], now into [$d_spare getName]; [$d_new getName] into the flop"
     puts $record "  output net [$q_net getName]: [llength $loads] loads moved to [$q_new getName]; scan path kept: [join $scan_names {, }]"
     lappend touched $d_net $d_new $q_net $q_new $d_tie $q_tie
