@@ -57,22 +57,28 @@ $(STAMPS)/eco1_layout-$(ECO1_LAYOUT_KEY): | $(STAMPS)/final-$(FINAL_KEY) $(STAMP
 	done
 	cat $(foreach mode,$(MODES),$(ECO1_FLOW)/eco1_timing_$(mode).rpt) > $(ECO1_FLOW)/eco1_timing.rpt
 	cat $(ECO1_FLOW)/eco1_timing.rpt
-	scripts/def_changes.py $(FLOW_DIR)/final.def $(ECO1_FLOW)/final.def $(ECO1_FLOW)/def_changes.rpt > /dev/null \
-		|| (cat $(ECO1_FLOW)/def_changes.rpt; exit 1)
+	scripts/def_changes.py $(FLOW_DIR)/final.def $(ECO1_FLOW)/final.def $(ECO1_FLOW)/def_changes.rpt \
+		$(ECO1_FLOW)/eco1_nets.txt > /dev/null || (cat $(ECO1_FLOW)/def_changes.rpt; exit 1)
 	tail -1 $(ECO1_FLOW)/def_changes.rpt
 	touch $@
 
 
-# the change report must refuse a revision that moves a chip pin or loses a net
+# the change report must refuse a revision that moves a chip pin, loses a net or changes nets outside its list
 .PHONY: eco1-layout-bad
 eco1-layout-bad: eco1-layout
 	tests/cases/bad_def_changes.py $(ECO1_FLOW)/final.def $(ECO1_FLOW)/cases
+	head -1 $(ECO1_FLOW)/eco1_nets.txt > $(ECO1_FLOW)/cases/one_net.txt
 	for case in pin_moved net_removed; do \
 		if scripts/def_changes.py $(FLOW_DIR)/final.def $(ECO1_FLOW)/cases/$$case.def > $(ECO1_FLOW)/cases/$$case.rpt; then \
 			echo "FAIL: the change report passed $$case"; exit 1; \
 		fi; \
 		grep 'CHANGED\|FAIL' $(ECO1_FLOW)/cases/$$case.rpt; \
 	done
+	if scripts/def_changes.py $(FLOW_DIR)/final.def $(ECO1_FLOW)/final.def $(ECO1_FLOW)/cases/net_outside.rpt \
+			$(ECO1_FLOW)/cases/one_net.txt > /dev/null; then \
+		echo "FAIL: the change report passed nets outside its list"; exit 1; \
+	fi
+	grep FAIL $(ECO1_FLOW)/cases/net_outside.rpt | cut -c1-120
 	rm -f $(ECO1_FLOW)/cases/*.def
 	@echo "PASS: the change report refused every spoiled revision"
 

@@ -96,7 +96,7 @@ proc free_inverters {members} {
         }
     }
     return [lsort -command {apply {{a b} {
-        set order {sg13g2_inv_2 sg13g2_nor2_2 sg13g2_a21oi_1}
+        set order {sg13g2_inv_2 sg13g2_a21oi_1 sg13g2_nor2_2}
         expr {[lsearch $order [[$a getMaster] getName]] - [lsearch $order [[$b getMaster] getName]]}
     }}} $found]
 }
@@ -220,7 +220,8 @@ foreach register $registers index [lsearch -all $registers *] {
     lassign [centre $flop] flop_x flop_y
     lassign [dict get [lindex $plan 2] $index] distance group spares
     set rank [expr {[lsearch -exact -index 1 $distances $group] + 1}]
-    # the inverter, the stronger gate, drives the long output net, the NOR the one data pin
+    # The inverter, the stronger gate, drives the long output net, and the AOI the one data pin. The NOR
+    # is left: in group 25 its input pin lies under another net's Metal2, which the router then moved.
     lassign $spares q_spare d_spare
     set label [regsub -all {[^A-Za-z0-9]+} [lindex [split $name .] end] _]
 
@@ -291,9 +292,12 @@ foreach net $touched {
     }
 }
 puts $record "nets routed again: [llength $touched]"
+set listed [open $build_dir/eco1_nets.txt w]
 foreach net $touched {
     puts $record "  [$net getName]"
+    puts $listed [$net getName]
 }
+close $listed
 global_route -end_incremental
 detailed_route -output_drc $build_dir/eco1_drc.rpt -verbose 1
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""usage: scripts/def_changes.py BASE.def ECO.def [REPORT]"""
+"""usage: scripts/def_changes.py BASE.def ECO.def [REPORT [NETS]], where NETS lists the nets that may change"""
 import re
 import sys
 from collections import Counter
@@ -72,6 +72,13 @@ for name in added + changed + removed:
         layer_change[layer] += 1
     lines.append("  %s: %d pieces removed, %d drawn, layers %s" % (name, sum(gone.values()), sum(came.values()), " ".join(touched)))
 lines.append("layers with changed pieces: " + ", ".join("%s (%d nets)" % item for item in sorted(layer_change.items())))
+if len(sys.argv) > 4:
+    allowed = set(line.strip() for line in open(sys.argv[4]) if line.strip())
+    others = [name for name in added + changed if name not in allowed]
+    lines.append("nets changed outside the list: %d" % len(others))
+    if others:
+        failed = True
+        lines.append("FAIL: nets changed outside the list: " + " ".join(others))
 if removed:
     failed = True
     lines.append("FAIL: nets removed: " + " ".join(removed))
