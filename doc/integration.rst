@@ -212,17 +212,23 @@ A typical start-up writes ``CODE_POS``, ``CODE_NEG``, ``ACC``, ``LE``,
 ``PEAK_MIN``, ``SFD``, ``DATA``, ``TEMPLATE``, ``SCRAMBLER`` and ``DLL``
 with ``rx_enable`` clear, reads them back, and then sets ``CTRL.rx_enable``.
 
-Two reset values must not be kept. ``LE`` should be written as 0x0820_3030,
-which raises ``fp_ratio`` from three to six times the noise, and ``DLL`` as
-512. At the reset values a noise bin ahead of the first path is taken as
-the first path in 14 of 200 frames at the testbench's noise, and the delay
-loop steps away from the true position about six times a frame without any
-drift. At the recommended values neither was seen in 200 frames. Their cost
-is a first path more than 10 dB below the noise per sample that can be
-missed, and a loop that takes about 17 data symbols, against 3, to correct
-a start one sample off. It follows a 20 ppm drift with no symbol a whole
-sample off. The Interface document (Registers, Recommended settings) gives
-the figures.
+On a release 1.1 die two reset values must not be kept. ``LE`` should be
+written as 0x0820_3030, which raises ``fp_ratio`` from three to six times
+the noise, and ``DLL`` as 512. At the reset values a noise bin ahead of the
+first path is taken as the first path in 14 of 200 frames at the
+testbench's noise, and the delay loop steps away from the true position
+about six times a frame without any drift. At the recommended values
+neither was seen in 200 frames. Their cost is a first path more than 10 dB
+below the noise per sample that can be missed, and a loop that takes about
+17 data symbols, against 3, to correct a start one sample off. It follows a
+20 ppm drift with no symbol a whole sample off. The Interface document
+(Registers, Recommended settings) gives the figures.
+
+Revision 1 resets ``fp_ratio`` to 0x30 and ``dll_thresh`` to 512, so a host
+may leave ``LE`` and ``DLL`` as they come out of reset. Writing them as above
+is harmless on either revision, and software that must serve both should
+keep doing so. The two revisions read the same ``ID``, and only ``LE`` and
+``DLL`` read after a reset tell them apart.
 
 Configuration writes while the receiver runs are rejected. The host should
 read the output whenever ``irq`` is high: data packets that find the output
@@ -292,6 +298,18 @@ that spacing. In simulation it was at least 8 cycles at ``DESPREAD_TAPS`` 16
 six-cycle spacing does not hold, although the testbench's data runs still
 pass there. The die is not affected, and a revision at 8 taps needs the
 spacing mended first.
+
+Revision 1
+----------
+
+Revision 1 is a metal revision of release 1.1: Via1, Metal2, Via2, Metal3,
+Via3, Metal4, Via4 and Metal5 change, and every base layer, Metal1, the top
+metals, the pad ring, the bond pads and the pin positions stay as they
+were. It changes the reset values of ``fp_ratio`` and ``dll_thresh`` with
+eight spare gates and nothing else (``runs/eco_1.rst``). Pads, board loads,
+clocks, resets, scan chains and test pins are those of release 1.1, and the
+chains keep their polarity. Its hand-off views are built beside the
+release's (``doc/handoff.rst``).
 
 Sign-off figures
 ----------------
