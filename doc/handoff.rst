@@ -475,6 +475,51 @@ Sign-off takes power, and the drop that it judges, at the typical corner
 alone, so those figures are estimates. The host and status outputs are timed
 into 10 pF, above the 16 mA pad's Liberty limit but inside its delay tables.
 
+Revision 1
+----------
+
+``make eco1`` builds revision 1's hand-off into ``build/eco1/handoff/`` with
+the same recipe, from the revision's layout (``build/eco1/flow/``), its IR
+report (``build/eco1/ir/``) and the patched RTL. The views are the same set
+as the release's. The equivalence job there compares the revision's routed
+netlist, which the recipe reads in place of a placed one, with the patched
+RTL. Chip integration receives the revision's GDS, netlists, SPEF and
+Liberty models in place of the release's; the LEF, the SDC and the pad list
+are equal to the release's.
+
+Figures of signoff_03
+---------------------
+
+The hand-offs that ``make signoff`` built in run signoff_03 (commit
+be6a1fb, ``RUN_NAME=signoff_03``) gave the worst slack below, in ns, with
+the kit's via resistance in the SPEF. Sign-off gave the release +0.875 ns of
+setup at the slow corner and the revision +0.716 ns, and both +0.051 ns of
+hold (shift and capture, fast corner).
+
+=======  ======  ================  ================
+Mode     Corner  Release 1.1       Revision 1
+                 setup / hold      setup / hold
+=======  ======  ================  ================
+func     slow    +0.789 / +0.259   +0.645 / +0.259
+func     typ     +1.512 / +0.160   +1.512 / +0.160
+func     fast    +1.807 / +0.083   +1.807 / +0.083
+shift    slow    +15.795 / +0.261  +15.795 / +0.261
+shift    typ     +16.613 / +0.122  +16.613 / +0.122
+shift    fast    +17.105 / +0.052  +17.105 / +0.052
+capture  slow    +15.795 / +0.259  +15.795 / +0.259
+capture  typ     +16.613 / +0.122  +16.613 / +0.122
+capture  fast    +17.105 / +0.052  +17.105 / +0.052
+=======  ======  ================  ================
+
+The hand-off's setup at the slow corner lies 0.086 ns (release) and
+0.071 ns (revision) below sign-off's, for the extraction difference given
+below, and its worst hold 0.001 ns above. The clock tables of the two
+levels are equal but for one SRAM clock pin's offset at the typical corner,
+which moves by 1 ps. The revision's reports name commit be6a1fb as
+``+uncommitted`` because ``make layout`` had rewritten the routed picture
+in ``doc/`` before the revision's hand-off was built, with the same pixels
+and other bytes.
+
 Figures of signoff_02
 ---------------------
 

@@ -15,3 +15,19 @@ uwbrx,setup_slack_ns,0.874577
 uwbrx,synth_cells,41989
 uwbrx,timed_endpoints,79182
 uwbrx,wire_length_um,2.78193e+06
+uwbrx_eco1,bench_peak_end_ns,110413
+uwbrx_eco1,bench_peak_start_ns,30395.5
+uwbrx_eco1,bench_sample_msps,499.201
+uwbrx_eco1,cell_area_um2,1.0058e+06
+uwbrx_eco1,core_area_um2,3.05543e+06
+uwbrx_eco1,die_area_um2,6.25e+06
+uwbrx_eco1,excepted_endpoints,247
+uwbrx_eco1,exceptions,19
+uwbrx_eco1,hold_slack_ns,0.050536
+uwbrx_eco1,max_delays_ns,22.554
+uwbrx_eco1,period_ns,7.518
+uwbrx_eco1,power_mw,125.353
+uwbrx_eco1,setup_slack_ns,0.716375
+uwbrx_eco1,synth_cells,41914
+uwbrx_eco1,timed_endpoints,79182
+uwbrx_eco1,wire_length_um,2.78331e+06

@@ -27,6 +27,8 @@ route_06    922a051   GDS     +0.895           0.00    +0.101   2         0     
 route_07    922a051   routed  +0.919           0.00    +0.100   0         0        1,708,068
 signoff_01  922a051   GDS     +0.919           0.00    +0.100   0         0        1,708,068
 signoff_02  2ef198c   GDS     +0.907           0.00    +0.101   0         0        1,707,984
+signoff_03  2ef198c   GDS     +0.907           0.00    +0.101   0         0        1,707,984
+eco_1       2ef198c+  GDS     +0.769           0.00    +0.101   not run   0        1,707,984
 ==========  ========  ======  ===============  ======  =======  ========  =======  =========
 
 Sign-off timing (slack, electrical and clocks alone) failed on route_02 in the
@@ -45,5 +47,15 @@ signoff_02 is ``make signoff`` from a clean checkout of commit ab75701: the RTL
 of the freeze with the new supply pad ring of commit 2ef198c, the flow of that
 commit and one whole sign-off run (``runs/signoff_02.rst``). Its area is the
 final stage's design area.
+
+signoff_03 is ``make signoff`` from a clean checkout of commit be6a1fb: release
+1.1's layout again, equal to signoff_02's in every recorded figure, and on
+it revision 1 (row eco_1), whose RTL is that of commit 2ef198c with
+``eco/config_regs.patch`` applied. eco_1 is the metal-only change on
+release 1.1's final database: placement, clock tree and area are the
+release's, its slack and hold come from its own stage's timing of each mode
+in a session of its own, and no global route with overflow figures was run,
+only an incremental one of the 24 changed nets (``runs/eco_1.rst``). Both
+levels' sign-off records are in ``runs/signoff_03.rst``.
 
 The record of each run is ``runs/<run>.rst``.
