@@ -314,28 +314,37 @@ release's (``doc/handoff.rst``).
 Sign-off figures
 ----------------
 
-The figures below come from run signoff_02, the whole sign-off from a clean
-checkout of commit ab75701 (verdict ``SIGNOFF OPEN``, with the mutant bar the
-only open item). The die is not signed off.
+The figures below come from run signoff_03, the whole sign-off of both
+levels from a clean checkout of commit be6a1fb (verdict ``SIGNOFF OPEN`` at
+each, with the mutant bar the only open item). Neither die is signed off.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
+     - Release 1.1
+     - Revision 1
    * - setup slack, functional mode, slow corner with 5 % OCV
      - +0.875 ns
+     - +0.716 ns
    * - hold slack, worst of every mode and corner
+     - +0.051 ns (shift and capture, fast corner)
      - +0.051 ns (shift and capture, fast corner)
    * - power over the peak workload
      - 125.4 mW
+     - 125.4 mW
    * - static IR drop at that power
+     - 0.91 % (10.87 mV)
      - 0.91 % (10.87 mV)
    * - static IR drop at 1.25 times that power
      - VDD 0.943 %, VSS 0.819 % (typical corner, estimate)
+     - VDD 0.943 %, VSS 0.819 % (typical corner, estimate)
    * - DRC and LVS of the final GDS with bond pads
+     - no marker, clean
      - no marker, clean
    * - fill density, Activ and GatPoly
      - 39.03 % and 18.26 % (minimum 35 % and 15 %)
+     - 39.03 % and 18.26 %
    * - sustained sample rate
+     - 499.201 MS/s
      - 499.201 MS/s

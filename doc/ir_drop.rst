@@ -120,6 +120,8 @@ route_07    VDD   93.01 mW    9.06 mV   0.755 %  116.26 mW   11.33 mV  0.944 %
 route_07    VSS   93.01 mW    7.70 mV   0.642 %  116.26 mW   9.62 mV   0.802 %
 signoff_02  VDD   93.02 mW    9.05 mV   0.754 %  116.28 mW   11.31 mV  0.943 %
 signoff_02  VSS   93.02 mW    7.86 mV   0.655 %  116.28 mW   9.82 mV   0.819 %
+signoff_03  VDD   93.02 mW    9.05 mV   0.754 %  116.28 mW   11.31 mV  0.943 %
+signoff_03  VSS   93.02 mW    7.86 mV   0.655 %  116.28 mW   9.82 mV   0.819 %
 limit                                   1.6 %                          2.0 %
 ==========  ====  ==========  ========  =======  ==========  ========  =======
 
@@ -135,6 +137,12 @@ between the mesh and the rails to four columns of cuts, which raised both
 drops by about 1 mV against route_06. Sign-off's drop check, which feeds each
 rail at the pads' terminals at its own power, gave 0.81 % on route_06, 0.90 %
 on route_07 and 0.91 % (10.87 mV) on signoff_02.
+
+Run signoff_03 gave release 1.1 and its metal revision 1 the same figures,
+each from its own routed database, parasitics and workload run
+(``make ir-report`` and ``make eco1-ir``), and sign-off 0.91 % at both
+levels. The table's signoff_03 rows hold for both, which agreed to the report's
+0.01 mV and 0.01 mW.
 
 The VSS ring's north leg, which route_06 and route_07 had cut for 131 um
 beside the notch, is whole in signoff_02. The two changes to the ring came
