@@ -19,39 +19,52 @@ pins, registers, packets and resets are in
 
 ## Status
 
-The design is **not signed off**. The whole sign-off, run signoff_02
-(`make signoff` from a clean checkout of commit ab75701, record in
-`runs/signoff_02.rst` and `runs/signoff.csv`), ended `SIGNOFF OPEN`: 28
-checks passed, DRC (the kit's main, extra and density rules) and LVS among
-them, on the final GDS with pad ring, bond pads, seal ring and fill. The one
-open check is mutants, which caught 25 of 30 mutants against a bar of 26
-(`signoff/pending`, `runs/mutants.rst`).
+The design is **not signed off**, at either level. The whole sign-off, run
+signoff_03 (`make signoff` from a clean checkout of commit be6a1fb, record in
+`runs/signoff_03.rst` and `runs/signoff.csv`), built release 1.1's database
+and then revision 1's on it, and ended `SIGNOFF OPEN` at both levels:
+28 checks passed for `uwbrx` and 29 for `uwbrx_eco1`, DRC (the kit's
+main, extra and density rules) and LVS among them, on each final GDS with
+pad ring, bond pads, seal ring and fill. At each level the one open check is
+mutants, which caught 25 of 30 mutants against a bar of 26
+(`signoff/pending`, `runs/mutants.rst`). Every one of the project's own
+checks passed at both levels.
+
+Revision 1 is a metal revision of release 1.1 that resets `fp_ratio` to 0x30
+and `dll_thresh` to 512 (`runs/eco_1.rst`). It was made with eight spare
+gates on release 1.1's routed database: sign-off's frozen check counts no
+cell added, removed, moved or resized, and finds ports, pins, pin order,
+outline, placement, base layers, clock tree and the layers TopVia1 to
+TopMetal2 unchanged. Via1 to Metal5 change, eight masks.
 
 Closed: the RTL and its testbench, constraints in three modes, scan with
 eight chains, the floorplan with the notch, the pad ring with an IOVdd and
 an IOVss pad on every side that drives outputs, the power grid with both
 core rings whole, clock trees, routing with no overflow at global route,
 ECO, bond pads, fill, seal ring, the GDS and the hand-off views; timing in
-every mode and corner, electrical limits, power and IR drop, crossings,
-equivalence and the match between the routed netlist and the RTL. Sign-off,
-the layout and the hand-off read the same kit views (`doc/handoff.rst`).
+every mode and corner, electrical limits, power and IR drop, crossings and
+equivalence; and revision 1 with its own sign-off, checks and hand-off.
+Sign-off, the layout and the hand-off read the same kit views
+(`doc/handoff.rst`).
 
-The RTL is frozen at commit 922a051; the one change since, commit 2ef198c,
-moves supply pad cells in the chip top and changes no logic. The die is
-2500 um by 2500 um (6.25 mm2) and the core 1749.6 um by 1746.4 um
+The RTL of release 1.1 is frozen at commit 922a051; the one change since,
+commit 2ef198c, moves supply pad cells in the chip top and changes no logic.
+Revision 1's changes stand as patches in `eco/`, applied to a copy. The die
+is 2500 um by 2500 um (6.25 mm2) and the core 1749.6 um by 1746.4 um
 (3.055 mm2); the notch at the core's north-east corner is 111.4 um by
 109.6 um, sized so that placement starts at 52% over the L.
 
 Open:
 
-- The mutant bar. The row in `signoff/pending` starts with `tool:`: sign-off
-  proves each mutant under fixed CPU limits of 20 s and 22 s, which its
-  `patience` setting does not raise, so on this design it leaves five
-  survivors undecided and counts them. The project's own proofs and monitor
-  stand in (`make formal`): four of the five are proved unable to change an
-  output, and the condition of the fifth never arises in any bench run. No
-  port can show any of them, so no bench check reaches the bar on this draw,
-  after three attempts (`runs/mutants.rst`).
+- The mutant bar, at both levels. The rows in `signoff/pending` start with
+  `tool:`: sign-off proves each mutant under fixed CPU limits of 20 s and
+  22 s, which its `patience` setting does not raise, so on this design it
+  leaves five survivors undecided and counts them. The project's own proofs
+  and monitor stand in (`make formal`): four of the five are proved unable to
+  change an output, and the condition of the fifth never arises in any bench
+  run. No port can show any of them, so no bench check reaches the bar on
+  this draw, after three attempts (`runs/mutants.rst`). Tried again in
+  signoff_03 with the same result.
 - The size is 42,020 instances against the estimate of 32,000
   (`runs/size_units.rst`), which leaves a notch of 111 um square where the
   plan had 540 um.
@@ -60,6 +73,39 @@ Open:
   configuration cannot change; whole runs read the kit's views alone.
 - The design is flat with one level, so there is no flat timing across
   levels to check.
+
+## Release 1.2
+
+Release 1.2 is revision 1 of release 1.1, built by run signoff_03 from
+commit be6a1fb: release 1.1's database rebuilt, and on it the metal-only
+change of revision 1 with its own GDS, hand-off views (`build/eco1/handoff`,
+`doc/handoff.rst`) and sign-off level `uwbrx_eco1`. The release runs at each
+level (`signoff run ... --release` on that build, record in
+`runs/release_1_2.rst`) ended `SIGNOFF FAIL` on the mutant check alone, with 29 checks passed for
+`uwbrx` and 30 for `uwbrx_eco1`, because a release admits no open item. Neither level is signed off:
+every target of the specification is met at both but the mutant bar, which
+sign-off's proof limits keep at 25 of 30 (`runs/mutants.rst`), and the
+release goes on from these databases as release 1.1 did.
+
+Changed since release 1.1:
+
+- `fp_ratio` resets to 0x30 (48) and `dll_thresh` to 512, the values that
+  the Interface document recommends, so a host that writes only the code
+  receives frames as well as one that writes all registers
+  (`runs/defaults.rst`). The two revisions read the same `ID`; `LE` and
+  `DLL` after a reset tell them apart.
+- Eight spare gates of four groups carry the change, and only the 24 nets
+  whose pins changed were routed again. Via1 to Metal5 change (eight masks);
+  the base layers, Metal1, the top metals and the pad ring are release
+  1.1's (`runs/eco_1.rst`).
+- Setup at the slow corner reads +0.716 ns in place of +0.875 ns, on a path
+  from `fp_ratio[3]` through its new output inverter; every other slack,
+  power, IR drop and density figure is release 1.1's.
+- The hand-off SPEF carries the kit's via resistance, ten times what the
+  release 1.1 hand-off had; the hand-off's worst hold (+0.052 ns) now lies
+  within 2 ps of sign-off's (`doc/handoff.rst`). The hand-off of both levels
+  is built this way.
+- The spare check counts a spare cell whose output drives a load as in use.
 
 ## Release 1.1
 
@@ -95,43 +141,51 @@ Changed since release 1.0 (commit e1ba55a, run signoff_01):
 
 ## Targets and results
 
-Figures are from run signoff_02 (commit ab75701) unless the source says
-otherwise; `signoff` is the sign-off command's run in it, and the project's
-own checks ran in the same `make signoff`.
+Figures are from run signoff_03 (commit be6a1fb): `signoff` is the sign-off
+command's run at the level named, and the project's own checks ran in the
+same `make signoff`. Release 1.1's figures equal those of signoff_02.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Core clock 133 MHz, setup at the slow corner with 5% OCV, every mode | slack >= 0 | +0.875 ns (func), +15.840 ns (shift, capture) | `signoff` slack |
-| Hold at slow and fast, every mode | slack >= 0 | +0.051 ns (fast, shift and capture), +0.081 ns (fast, func), +0.253 ns (slow) | `signoff` slack |
-| Setup uncertainty 3% of each period, hold 50 ps | as the limits | applied in every mode | `signoff` sdc |
-| Sample and host port budgets | limits file | met, port skew 0.757 ns | `signoff` sdc, clocks |
-| Slew, capacitance, fanout | Liberty and SDC | met (board-facing pad pins held to their tables) | `signoff` electrical |
-| Sustained sample rate of the peak workload | >= 499.2 MS/s | 499.201 MS/s | bench `workload`, `signoff` goals |
-| No sample lost near the 532 MS/s capacity | none lost | none lost | bench `capacity` |
-| Static IR drop at the workload's power | <= 1.6% per rail | 0.91% (10.87 mV) at 125.4 mW | `signoff` ir |
-| Static IR drop at 1.25 times the workload's power | < 2% per rail | VDD 0.943%, VSS 0.819% (typical corner, estimate) | `make ir-report` |
-| Spare group within 150 um of every point of the L | <= 150 um | 142.2 um, 109 groups | `scripts/check_spares` |
-| Decap in free row sites | >= 4% of cell area | 5.00% | `scripts/check_decap` |
-| Utilization over the L at the start of placement | 52% | 52.00% | `scripts/check_floorplan` |
-| Notch empty but for fill | no cell, wire or grid | empty | `scripts/check_floorplan` |
-| Supply pads | 5 Vdd and 5 Vss, one of each a side, 10 I/O supply | met, with an IOVdd and an IOVss on every side with outputs | `scripts/check_floorplan` |
-| Global route | no overflow | 0 gcell edges, first and repaired route | flow report |
-| Antenna | no violation | 0 | `signoff` antenna |
-| Fill density in every window, notch included | kit rules | no violation; Activ 39.03% (lowest window 35.62%), GatPoly 18.26% | kit density deck (`make density`, `make density-windows`) and `signoff` drc |
-| Bond pads | one on every pad | 88, at the pad list's centres | bond pad check of `make gds` |
-| DRC on the final GDS with pad ring, bond pads and seal ring | no marker | no marker, 3 of 3 items | `signoff` drc |
-| LVS on the final GDS | clean | clean, 20 of 20 items | `signoff` lvs |
-| Routing layers | signals on Metal1 to Metal5 | met | `signoff` routing |
-| Size | about 32,000 instances (estimate) | 42,020 (`DESPREAD_TAPS` 16, the smallest of 8, 16 and 32) | `make size`, `runs/size_units.rst` |
-| Die outline at RTL freeze | <= 6,250,000 um2 | 6,250,000 um2 | `signoff` goals |
-| Bench on RTL and netlists | every run passes | 8 of 8 runs, from random and all-ones starts | `signoff` bench, gatesim |
-| Coverage | 90% of lines and branches | 98.8% lines, 97.2% branches | `signoff` coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open, `tool:` row), 16 of 20 | `signoff` mutants, `make formal` |
-| Equivalence and RTL match of the final netlist | proved | proved | `signoff` equiv, rtl |
-| Data phase at `DESPREAD_TAPS` 8, 16 and 32 | every data run passes | 12 of 12 runs | `make sim-taps` |
-| Scan shift through every chain | every chain | 8 of 8 chains of 1,127 to 1,128 flops on the routed netlist | `make scan-shift` |
-| No control output unknown after reset | none | none, 85 edges checked | `make xcheck` |
-| Loop from tracking output to applied offset, alignment unchanged inside a window | <= 6 core cycles | proved by induction (DESPREAD_TAPS 16); the same proof fails on a despreader three cycles slower | `make formal` |
+| Target | Limit | Release 1.1 (`uwbrx`) | Revision 1 (`uwbrx_eco1`) | Source |
+|---|---|---|---|---|
+| Core clock 133 MHz, setup at the slow corner with 5% OCV, every mode | slack >= 0 | +0.875 ns (func), +15.840 ns (shift, capture) | +0.716 ns (func), +15.840 ns (shift, capture) | `signoff` slack |
+| Hold at slow and fast, every mode | slack >= 0 | +0.051 ns (fast, shift and capture), +0.081 ns (fast, func), +0.253 ns (slow) | the same | `signoff` slack |
+| Setup uncertainty 3% of each period, hold 50 ps | as the limits | applied in every mode | applied in every mode | `signoff` sdc |
+| Sample and host port budgets | limits file | met, port skew 0.757 ns | met, port skew 0.757 ns | `signoff` sdc, clocks |
+| Slew, capacitance, fanout | Liberty and SDC | met (board-facing pad pins held to their tables) | met, likewise | `signoff` electrical |
+| Sustained sample rate of the peak workload | >= 499.2 MS/s | 499.201 MS/s | 499.201 MS/s | bench `workload`, `signoff` goals |
+| No sample lost near the 532 MS/s capacity | none lost | none lost | none lost | bench `capacity` |
+| Static IR drop at the workload's power | <= 1.6% per rail | 0.91% (10.87 mV) at 125.4 mW | 0.91% (10.87 mV) at 125.4 mW | `signoff` ir |
+| Static IR drop at 1.25 times the workload's power | < 2% per rail | VDD 0.943%, VSS 0.819% (typical corner, estimate) | the same | `make ir-report`, `make eco1-ir` |
+| Spare group within 150 um of every point of the L | <= 150 um | 142.2 um, 109 groups | 142.2 um over the unused cells of 109 groups; 205.6 um counting only the 105 untouched groups | `scripts/check_spares` |
+| Decap in free row sites | >= 4% of cell area | 5.00% | 5.00% | `scripts/check_decap` |
+| Utilization over the L at the start of placement | 52% | 52.00% | the release's placement | `scripts/check_floorplan` |
+| Notch empty but for fill | no cell, wire or grid | empty | empty | `scripts/check_floorplan` |
+| Supply pads | 5 Vdd and 5 Vss, one of each a side, 10 I/O supply | met, with an IOVdd and an IOVss on every side with outputs | the release's ring | `scripts/check_floorplan` |
+| Global route | no overflow | 0 gcell edges, first and repaired route | incremental route of 24 nets, no router violation | flow report |
+| Antenna | no violation | 0 | 0 | `signoff` antenna |
+| Fill density in every window, notch included | kit rules | no violation; Activ 39.03% (lowest window 35.62%), GatPoly 18.26% | the same | kit density deck and `signoff` drc, `make density-windows`, `make eco1-density-windows` |
+| Bond pads | one on every pad | 88, at the pad list's centres | 88, at the pad list's centres | bond pad check of the GDS steps |
+| DRC on the final GDS with pad ring, bond pads and seal ring | no marker | no marker, 3 of 3 items | no marker, 3 of 3 items | `signoff` drc |
+| LVS on the final GDS | clean | clean, 20 of 20 items | clean, 20 of 20 items | `signoff` lvs |
+| Routing layers | signals on Metal1 to Metal5 | met | met | `signoff` routing |
+| Metal-only change | no cell added, removed, moved or resized; base layers and top metals kept | | 0, 0, 0, 0; ports, pins, outline, placement, base layers, clock tree and TopVia1 to TopMetal2 unchanged; 24 nets rerouted | `signoff` frozen, `scripts/def_changes.py` |
+| Size | about 32,000 instances (estimate) | 42,020 (`DESPREAD_TAPS` 16, the smallest of 8, 16 and 32) | the release's cells | `make size`, `runs/size_units.rst` |
+| Die outline at RTL freeze | <= 6,250,000 um2 | 6,250,000 um2 | 6,250,000 um2 | `signoff` goals |
+| Bench on RTL and netlists | every run passes | 8 of 8 runs, from random and all-ones starts | 9 of 9 runs with `defaults`, likewise | `signoff` bench, gatesim |
+| Coverage | 90% of lines and branches | 98.8% lines, 97.2% branches | 98.8% lines, 97.2% branches | `signoff` coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open, `tool:` row), 16 of 20 | 25 of 30 (open, `tool:` row), 16 of 20 | `signoff` mutants, `make formal` |
+| Equivalence of the final netlist with the synthesized netlist | proved | 6 of 6 items | 6 of 6 items | `signoff` equiv |
+| Match of the final netlist with the RTL | every compare point | 29,211 of 29,262 points proved, 51 bits of the despreader's `partial_i2` on 20,000 random cycles (the check's note) | the same | `signoff` rtl |
+| Equivalence job of the project | proved | the placed, scan-stitched netlist against the RTL | the routed netlist against the patched RTL | `make equivalence`, `make eco1-equiv` |
+| Data phase at `DESPREAD_TAPS` 8, 16 and 32 | every data run passes | 12 of 12 runs | RTL unchanged there | `make sim-taps` |
+| Scan shift through every chain | every chain | 8 of 8 chains of 1,127 to 1,128 flops on the routed netlist | 8 of 8 on the revision's routed netlist | `make scan-shift`, `make eco1-scan-shift` |
+| No control output unknown after reset | none | none, 85 edges checked | none, 85 edges checked on the patched RTL | `make xcheck`, `make eco1-xcheck` |
+| Loop from tracking output to applied offset, alignment unchanged inside a window | <= 6 core cycles | proved by induction (DESPREAD_TAPS 16); the same proof fails on a despreader three cycles slower | RTL unchanged there | `make formal` |
+
+The equivalence job of the project pairs no registers and lets the
+reference start in any state, with `scan_en` and `test_mode` at 0 and the
+scan outputs not compared, so it does not judge reset values; the bench in
+gate simulation and the four-state reset check do.
 
 ## Layout of the repository
 
@@ -143,10 +197,11 @@ own checks ran in the same `make signoff`.
 | `flow/` | layout stages from floorplan to GDS, OpenROAD commands |
 | `tools/` | tool command lines, the synthesis script and the equivalence job; `tools/README.rst` names the tool behind each step |
 | `scripts/` | the project's own checks (floorplan, spares, decap, constraints, scan shift, reset X check, size, pad list, bond pads, IR drop, clock report, density windows) and the proofs under `scripts/formal/` |
-| `signoff/` | sign-off configuration, the specification's limits and the pending list |
+| `signoff/` | sign-off configuration of each level, the specification's limits and the pending list |
+| `eco/` | revision 1: the RTL and bench patches, its design file and its make steps |
 | `runs/` | run table and records, and `signoff.csv` |
 | `doc/` | specification, interface, integration and hand-off notes, design review, pad list, layout and drop pictures |
-| `Makefile`, `*.mk` | the flow (`Makefile`), scan, hand-off, drop analysis, measurements, density windows and CI |
+| `Makefile`, `*.mk` | the flow (`Makefile`), scan, hand-off, drop analysis, measurements, density windows, revision 1 (`eco.mk`) and CI |
 | `tests/cases/` | inputs written for the checks, including the spoiled inputs that each check must reject |
 
 ## Building
@@ -164,7 +219,10 @@ verdict. `build/` holds every result and can be a link to a cache folder.
 | `make ir-report` | static drop of each rail from the ten core supply pads, at the workload's power and 1.25 times it, with drop maps (`doc/ir_drop.rst`) |
 | `make clock-report` | insertion delay and skew of each clock at each corner, and the SRAM clock pins against their logic |
 | `make handoff` | the views for chip integration in `build/handoff/` (`doc/handoff.rst`) |
-| `make signoff` | the whole layout, the whole sign-off run with `--record`, and the project's own checks |
+| `make eco1` | revision 1 on release 1.1's database: the patched sources, their synthesis, the spare-cell change and its routing, the GDS and the hand-off views in `build/eco1/` (`runs/eco_1.rst`) |
+| `make eco1-own` | the project's own checks on revision 1 (scan shift, reset check, equivalence, floorplan, spares, decap, IR, density windows, and the spoiled inputs of the change report, spare check and GDS step) |
+| `make eco-mode-probe` | which mode release 1.1's ECO stage timed in its capture-mode hold repair |
+| `make signoff` | both levels: the whole layout and revision 1, a whole sign-off run with `--record` at each level, and the project's own checks |
 | `make size-units`, `make measure-defaults` | the size of each unit against the plan (`runs/size_units.rst`), and the effect of the reset values of `fp_ratio` and `dll_thresh` (`runs/defaults.rst`) |
 
 ## Test
@@ -179,11 +237,13 @@ own and writes to `build/ci/`.
 | Target | What is checked | Passes when |
 |---|---|---|
 | `bench` | sign-off's lock, design and bench checks | every bench run passes |
+| `bench-eco1` | the same at revision 1's level, on the patched copy of the sources | every bench run passes |
+| `eco1-bench-bad` | revision 1's bench runs `config` and `defaults` on release 1.1's RTL | both fail on the reset values |
 | `function` | sign-off's mutants and coverage | the bars are met or the shortfall is listed as open |
 | `place` | synthesis and layout to the placed database | every stage completes |
 | `constraints`, `constraints-bad` | the functional constraints on the placed database (every timing setup category, queries that match nothing), legal placement, macros on grid inside the core, every supply pin on its net; and a constraint on a missing synchronizer | no finding outside `scripts/check_constraints.waivers`; the bad case fails |
-| `eqcheck` | the placed, scan-stitched netlist against the RTL with `scan_en` and `test_mode` at 0 and `host_tx_data` not compared | proved equivalent |
-| `early` | sign-off's early run on the placed DEF | SIGNOFF PARTIAL |
+| `equivalence` | the placed, scan-stitched netlist against the RTL with `scan_en` and `test_mode` at 0 and `host_tx_data` not compared | proved equivalent |
+| `early`, `early-eco1` | sign-off's early run on the placed DEF, and at revision 1's level on the patched RTL's synthesis | SIGNOFF PARTIAL |
 | `check`, `check-bad` | floorplan, supply pad and scan targets on the placed layout, and three spoiled layouts | the layout passes, each spoiled one fails |
 | `xcheck`, `xcheck-bad` | four-state simulation in which every control output is known after reset, and the same without a reset | the first passes, the second fails |
 | `size` | synthesized instances against the 32,000 estimate | the report is read |
@@ -192,7 +252,8 @@ Outside CI: `make signoff` builds the layout with its hand-off views and
 runs the sign-off command and the project's own checks (`check-layout`,
 `check-bad-layout`, `scan-shift`, `xcheck`, `formal` with its spoiled cases,
 `size`, `density`, `density-windows`, `sim-taps`, `clock-report`, and through
-the hand-off `ir-report` and the bond pad check of the GDS stage). `make eqcheck-bad`, `make ir-report-bad`,
+the hand-off `ir-report` and the bond pad check of the GDS stage), and then
+revision 1's sign-off and `eco1-own`. `make equivalence-bad`, `make ir-report-bad`,
 `make handoff-bad`, `make size-units-bad` and `make measure-defaults-bad`
 show those checks failing on spoiled inputs. The tool behind each step is
 named in `tools/README.rst`.
