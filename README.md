@@ -228,10 +228,10 @@ verdict. `build/` holds every result and can be a link to a cache folder.
 ## Test
 
 `make ci` runs every check that a change must pass and ends with a line
-that counts the steps, such as `ci: 12 passed, 0 failed`. `.ci/run` installs
+that counts the steps, such as `ci: 15 passed, 0 failed`. `.ci/run` installs
 the distribution packages that the checks need where they are missing,
 makes `build/` a real folder and runs `make ci THREADS=4 CI_JOBS=3`; a fresh
-clone of commit 342f4d4 took 7 min 18 s on 2026-12-24. Each step is a make target of its
+clone of commit bf718bc took 7 min 24 s on 2026-12-24. Each step is a make target of its
 own and writes to `build/ci/`.
 
 | Target | What is checked | Passes when |
