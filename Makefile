@@ -208,7 +208,8 @@ check-layout: final
 # the checks must reject each layout that the generators spoil
 check-bad-layout: final
 	tests/cases/bad_layout.py $(FLOW_DIR)/final.def $(FLOW_DIR)/cases
-	for case in spare_flop spare_untied spare_group; do \
+	tests/cases/bad_spares_used.py $(FLOW_DIR)/final.def $(FLOW_DIR)/cases/spare_used.def
+	for case in spare_flop spare_untied spare_group spare_used; do \
 		if scripts/check_spares $(FLOW_DIR)/cases/$$case.def; then \
 			echo "FAIL: the spare check passed $$case"; exit 1; \
 		fi; \
@@ -254,4 +255,4 @@ include density.mk
 
 include ci.mk
 
-include eco.mk
+include mode_probe.mk

@@ -11,10 +11,10 @@ SCAN_OUTPUTS = host_tx_data
 # coverage joined at RTL freeze
 FUNCTION_CHECKS = mutants,coverage
 
-CI_STEPS = bench bench-eco1 eco1-bench-bad function place constraints constraints-bad equivalence early early-eco1 check check-bad xcheck xcheck-bad size
+CI_STEPS = bench function place constraints constraints-bad equivalence early check check-bad xcheck xcheck-bad size
 CI_JOBS ?= 2
 
-.PHONY: ci bench bench-eco1 early-eco1 function constraints constraints-bad equivalence equivalence-bad early xcheck xcheck-bad size sim-taps formal
+.PHONY: ci bench function constraints constraints-bad equivalence equivalence-bad early xcheck xcheck-bad size sim-taps formal
 
 # every step runs, and the summary counts those that passed
 ci:
@@ -38,21 +38,12 @@ ci-%:
 	@touch $(CI_RESULTS)/$*
 
 ci-function: ci-bench
-# the revision's patched copy is made once, by its bench step
-ci-eco1-bench-bad ci-early-eco1: ci-bench-eco1
 ci-constraints ci-constraints-bad ci-equivalence ci-early ci-check ci-check-bad ci-size: ci-place
 
 # sign-off's function checks
 bench:
 	mkdir -p $(CI_DIR)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(CI_DIR)/bench
-
-# the same on revision 1's patched copy
-ECO1_SIGNOFF_CONFIG = signoff/uwbrx_eco1.toml
-
-bench-eco1: eco1-sources
-	mkdir -p $(CI_DIR)
-	signoff run $(ECO1_SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(CI_DIR)/bench_eco1
 
 function:
 	mkdir -p $(CI_DIR)
@@ -103,11 +94,6 @@ equivalence-bad: place
 early: place
 	mkdir -p $(CI_DIR)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out $(CI_DIR)/early
-
-# revision 1 is not placed by CI: its constraints on the patched RTL's synthesis
-early-eco1: eco1-synth
-	mkdir -p $(CI_DIR)
-	signoff run $(ECO1_SIGNOFF_CONFIG) --early $(ECO1_SYNTH_DIR)/uwbrx_chip.v -j $(THREADS) --out $(CI_DIR)/early_eco1
 
 # control outputs known after reset, in four states
 xcheck:
@@ -195,11 +181,10 @@ formal-bad:
 	fi; \
 	[ $$failed -eq 0 ]
 
-# whole sign-off from the sources: release 1.1's layout to GDS with its views, then revision 1 on it, the
-# sign-off command and the project's own checks at each level; every step runs, and any failure fails
+# whole sign-off from the sources: the layout to GDS with its views, the sign-off command and the
+# project's own checks; every step runs, and any failure fails
 SIGNOFF_OWN = check-layout check-bad-layout scan-shift xcheck formal size density density-windows sim-taps clock-report
 SIGNOFF_DIR = $(BUILD)/signoff/uwbrx
-ECO1_SIGNOFF_DIR = $(BUILD)/signoff/uwbrx_eco1
 SIGNOFF_JOBS ?= $(THREADS)
 
 # the installed tools that the flow and the checks call
@@ -214,12 +199,10 @@ tools-check:
 	done; \
 	if [ -n "$$missing" ]; then echo "not installed:$$missing"; exit 1; fi
 
-signoff: layout eco1
+signoff: layout
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR) || status=1; \
 	for step in $(SIGNOFF_OWN); do \
 		$(MAKE) --no-print-directory $$step || { echo "FAIL  $$step"; status=1; }; \
 	done; \
-	signoff run $(ECO1_SIGNOFF_CONFIG) --record -j $(SIGNOFF_JOBS) --out $(ECO1_SIGNOFF_DIR) || status=1; \
-	$(MAKE) --no-print-directory eco1-own || { echo "FAIL  eco1-own"; status=1; }; \
 	exit $$status

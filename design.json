@@ -54,7 +54,8 @@
                  "+test=impairments +seed=5",
                  "+test=timing +seed=6",
                  "+test=resets +seed=7",
-                 "+test=config +seed=8"]
+                 "+test=config +seed=8",
+                 "+test=defaults +seed=9"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/uwbrx_model.sv",

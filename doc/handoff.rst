@@ -478,8 +478,8 @@ into 10 pF, above the 16 mA pad's Liberty limit but inside its delay tables.
 Revision 1
 ----------
 
-``make eco1`` builds revision 1's hand-off into ``build/eco1/handoff/`` with
-the same recipe, from the revision's layout (``build/eco1/flow/``), its IR
+Release 1.2 is revision 1. At commit be6a1fb, ``make eco1`` built its
+hand-off into ``build/eco1/handoff/`` with the same recipe, from the revision's layout (``build/eco1/flow/``), its IR
 report (``build/eco1/ir/``) and the patched RTL. The views are the same set
 as the release's. The equivalence job there compares the revision's routed
 netlist, which the recipe reads in place of a placed one, with the patched

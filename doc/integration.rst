@@ -306,7 +306,9 @@ Revision 1 is a metal revision of release 1.1: Via1, Metal2, Via2, Metal3,
 Via3, Metal4, Via4 and Metal5 change, and every base layer, Metal1, the top
 metals, the pad ring, the bond pads and the pin positions stay as they
 were. It changes the reset values of ``fp_ratio`` and ``dll_thresh`` with
-eight spare gates and nothing else (``runs/eco_1.rst``). Pads, board loads,
+eight spare gates and nothing else (``runs/eco_1.rst``), and is release
+1.2. Its RTL change is merged into this tree's RTL, which builds release
+1.2's function as a new all-layer layout. Pads, board loads,
 clocks, resets, scan chains and test pins are those of release 1.1, and the
 chains keep their polarity. Its hand-off views are built beside the
 release's (``doc/handoff.rst``).

@@ -2,8 +2,9 @@ Interface
 =========
 
 This document gives what is seen at the pins and in the registers of the
-Eder-UWBRX die, release 1.1 and its metal revision 1, which differ only in
-two reset values (see `Registers`_). The receiver's algorithms are given in
+Eder-UWBRX die, release 1.2 (the metal revision 1 of release 1.1) and the
+RTL of this tree, which has release 1.2's reset values. Release 1.1 differs
+only in two reset values (see `Registers`_). The receiver's algorithms are given in
 the Specification, sections Datapath and Reception sequence.
 
 Pins
@@ -232,7 +233,7 @@ restores the reset values.
      - Name
      - Bits
      - Reset, release 1.1
-     - Reset, revision 1
+     - Reset, release 1.2
      - Meaning
    * - 0x00
      - ``CTRL``
@@ -327,12 +328,12 @@ Recommended settings
 
 Two reset values of release 1.1 are not the values to receive with, and a
 host of a release 1.1 die must write these two registers before it sets
-``rx_enable``. Revision 1 resets them to the recommended values and behaves
+``rx_enable``. Release 1.2 resets them to the recommended values and behaves
 as release 1.1 otherwise, so there a host that writes only the code
 receives at them, and writing them again changes nothing. ``ID`` reads the
 same on both, and a host that serves both tells them apart by reading
 ``LE`` or ``DLL`` after a core reset. The testbench receives its frames at
-the recommended values, and on revision 1 it also receives frames with only
+the recommended values, and on release 1.2 it also receives frames with only
 the code written (run record defaults, section Revision 1). The figures
 below are from ``make measure-defaults``, 200 frames a setting on the
 bit-exact model (run record defaults, reset values of the first-path ratio
@@ -343,7 +344,7 @@ and the loop threshold).
 
    * - Field
      - Reset, release 1.1
-     - Recommended, and reset in revision 1
+     - Recommended, and reset in release 1.2
      - Measured effect
    * - ``LE.fp_ratio``
      - 24 (three times the noise)

@@ -140,7 +140,7 @@ on route_07 and 0.91 % (10.87 mV) on signoff_02.
 
 Run signoff_03 gave release 1.1 and its metal revision 1 the same figures,
 each from its own routed database, parasitics and workload run
-(``make ir-report`` and ``make eco1-ir``), and sign-off 0.91 % at both
+(``make ir-report`` and, at commit be6a1fb, ``make eco1-ir``), and sign-off 0.91 % at both
 levels. The table's signoff_03 rows hold for both, which agreed to the report's
 0.01 mV and 0.01 mW.
 

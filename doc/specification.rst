@@ -17,11 +17,12 @@ datapath and its arithmetic, the reception sequence, the memories, test and
 the floorplan. A reference model in the testbench implements the datapath
 sections exactly, bit for bit.
 
-This document holds for release 1.1 and for revision 1, which is made on
-release 1.1's layout with changes to the metal layers only. The two differ
-only in two reset values. ``LE.fp_ratio`` resets to 24 in release 1.1 and to
-48 in revision 1, and ``DLL.dll_thresh`` to 64 and to 512, the values
-recommended for release 1.1 (Interface, section Recommended settings).
+This document holds for release 1.2, the metal revision 1 of release 1.1,
+and for the RTL in this tree, which carries release 1.2's reset values.
+Release 1.1 differs only in two reset values. ``LE.fp_ratio`` resets to 24
+in release 1.1 and to 48 in release 1.2, and ``DLL.dll_thresh`` to 64 and
+to 512, the values recommended for release 1.1 (Interface, section
+Recommended settings).
 
 Clocks
 ------

@@ -96,7 +96,7 @@ package uwbrx_model_pkg;
       code_neg = 0;
       acc_symbols = 64;
       peak_ratio = 48;
-      fp_ratio = 24;
+      fp_ratio = 48;
       noise_gap = 32;
       search_len = 8;
       peak_min = 256;
@@ -108,7 +108,7 @@ package uwbrx_model_pkg;
       tmpl_groups = 8;
       tmpl_pre = 4;
       scr_seed = 1;
-      dll_thresh = 64;
+      dll_thresh = 512;
     endfunction
 
     // register access

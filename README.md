@@ -19,67 +19,71 @@ pins, registers, packets and resets are in
 
 ## Status
 
-The design is **not signed off**, at either level. The whole sign-off, run
-signoff_03 (`make signoff` from a clean checkout of commit be6a1fb, record in
-`runs/signoff_03.rst` and `runs/signoff.csv`), built release 1.1's database
-and then revision 1's on it, and ended `SIGNOFF OPEN` at both levels:
-28 checks passed for `uwbrx` and 29 for `uwbrx_eco1`, DRC (the kit's
-main, extra and density rules) and LVS among them, on each final GDS with
-pad ring, bond pads, seal ring and fill. At each level the one open check is
-mutants, which caught 25 of 30 mutants against a bar of 26
-(`signoff/pending`, `runs/mutants.rst`). Every one of the project's own
-checks passed at both levels.
+The design is **not signed off**. The source tree holds release 1.2's
+function: release 1.1's RTL with the two reset values of revision 1
+(`fp_ratio` 0x30, `dll_thresh` 512) merged into `rtl/`, and the bench of
+release 1.2 with its `defaults` run. Work on release 2.0, which recovers
+cell area so that the north-east corner can hold the next revision's ADC,
+has started from this tree; its figures will come from its own whole run.
 
-Revision 1 is a metal revision of release 1.1 that resets `fp_ratio` to 0x30
-and `dll_thresh` to 512 (`runs/eco_1.rst`). It was made with eight spare
-gates on release 1.1's routed database: sign-off's frozen check counts no
-cell added, removed, moved or resized, and finds ports, pins, pin order,
-outline, placement, base layers, clock tree and the layers TopVia1 to
-TopMetal2 unchanged. Via1 to Metal5 change, eight masks.
+The last whole sign-off, run signoff_03 (`make signoff` from a clean
+checkout of commit be6a1fb, record in `runs/signoff_03.rst` and
+`runs/signoff.csv`), built release 1.1's database and then revision 1's on
+it, and ended `SIGNOFF OPEN` at both levels: 28 checks passed for `uwbrx`
+and 29 for `uwbrx_eco1`, DRC (the kit's main, extra and density rules) and
+LVS among them, on each final GDS with pad ring, bond pads, seal ring and
+fill. At each level the one open check was mutants, which caught 25 of 30
+mutants against a bar of 26 (`signoff/pending`, `runs/mutants.rst`). Every
+one of the project's own checks passed at both levels.
 
-Closed: the RTL and its testbench, constraints in three modes, scan with
-eight chains, the floorplan with the notch, the pad ring with an IOVdd and
-an IOVss pad on every side that drives outputs, the power grid with both
-core rings whole, clock trees, routing with no overflow at global route,
-ECO, bond pads, fill, seal ring, the GDS and the hand-off views; timing in
-every mode and corner, electrical limits, power and IR drop, crossings and
-equivalence; and revision 1 with its own sign-off, checks and hand-off.
-Sign-off, the layout and the hand-off read the same kit views
-(`doc/handoff.rst`).
+Closed in release 1.2: the RTL and its testbench, constraints in three
+modes, scan with eight chains, the floorplan with the notch, the pad ring
+with an IOVdd and an IOVss pad on every side that drives outputs, the power
+grid with both core rings whole, clock trees, routing with no overflow at
+global route, ECO, bond pads, fill, seal ring, the GDS and the hand-off
+views; timing in every mode and corner, electrical limits, power and IR
+drop, crossings and equivalence. Sign-off, the layout and the hand-off read
+the same kit views (`doc/handoff.rst`).
 
-The RTL of release 1.1 is frozen at commit 922a051; the one change since,
-commit 2ef198c, moves supply pad cells in the chip top and changes no logic.
-Revision 1's changes stand as patches in `eco/`, applied to a copy. The die
-is 2500 um by 2500 um (6.25 mm2) and the core 1749.6 um by 1746.4 um
-(3.055 mm2); the notch at the core's north-east corner is 111.4 um by
-109.6 um, sized so that placement starts at 52% over the L.
+The die is 2500 um by 2500 um (6.25 mm2) and the core 1749.6 um by
+1746.4 um (3.055 mm2); in release 1.2 the notch at the core's north-east
+corner is 111.4 um by 109.6 um, sized so that placement starts at 52% over
+the L.
 
 Open:
 
-- The mutant bar, at both levels. The rows in `signoff/pending` start with
-  `tool:`: sign-off proves each mutant under fixed CPU limits of 20 s and
-  22 s, which its `patience` setting does not raise, so on this design it
-  leaves five survivors undecided and counts them. The project's own proofs
-  and monitor stand in (`make formal`): four of the five are proved unable to
-  change an output, and the condition of the fifth never arises in any bench
-  run. No port can show any of them, so no bench check reaches the bar on
-  this draw, after three attempts (`runs/mutants.rst`). Tried again in
-  signoff_03 with the same result.
+- The mutant bar. The row in `signoff/pending` starts with `tool:`:
+  sign-off proves each mutant under fixed CPU limits of 20 s and 22 s, which
+  its `patience` setting does not raise, so on release 1.2 it left five
+  survivors undecided and counted them. The project's own proofs and monitor
+  stood in (`make formal`): four of the five are proved unable to change an
+  output, and the condition of the fifth never arises in any bench run. The
+  mutants are drawn again on release 2.0's RTL.
 - The size is 42,020 instances against the estimate of 32,000
   (`runs/size_units.rst`), which leaves a notch of 111 um square where the
-  plan had 540 um.
+  plan had 540 um. Release 2.0 is the work on this.
 - Sign-off's early run on a placed DEF (CI's `early` step) adds the layout
   flow platform's pad and bond pad LEF to the configured views, which its
   configuration cannot change; whole runs read the kit's views alone.
 - The design is flat with one level, so there is no flat timing across
   levels to check.
 
+## Rebuilding a release
+
+Releases 1.0 to 1.2 are rebuilt from their own commits (1.0 e1ba55a,
+1.1 ab75701, 1.2 be6a1fb, which builds release 1.1 and then revision 1 with
+`make signoff`). The locked testbench has moved on to release 1.2's bench
+since, so sign-off's `lock` item fails on those commits. Such a rebuild is
+judged on every other check and on its figures against that commit's
+`runs/signoff.csv`.
+
 ## Release 1.2
 
 Release 1.2 is revision 1 of release 1.1, built by run signoff_03 from
 commit be6a1fb: release 1.1's database rebuilt, and on it the metal-only
 change of revision 1 with its own GDS, hand-off views (`build/eco1/handoff`,
-`doc/handoff.rst`) and sign-off level `uwbrx_eco1`. The release runs at each
+`doc/handoff.rst`) and sign-off level `uwbrx_eco1`, through that commit's
+`make eco1`. The release runs at each
 level (`signoff run ... --release` on that build, record in
 `runs/release_1_2.rst`) ended `SIGNOFF FAIL` on the mutant check alone, with 29 checks passed for
 `uwbrx` and 30 for `uwbrx_eco1`, because a release admits no open item. Neither level is signed off:
@@ -143,7 +147,9 @@ Changed since release 1.0 (commit e1ba55a, run signoff_01):
 
 Figures are from run signoff_03 (commit be6a1fb): `signoff` is the sign-off
 command's run at the level named, and the project's own checks ran in the
-same `make signoff`. Release 1.1's figures equal those of signoff_02.
+same `make signoff`. Release 1.1's figures equal those of signoff_02. The
+revision's own checks (`make eco1-*`) and `scripts/def_changes.py` are
+those of commit be6a1fb; they left the tree with the revision's patches.
 
 | Target | Limit | Release 1.1 (`uwbrx`) | Revision 1 (`uwbrx_eco1`) | Source |
 |---|---|---|---|---|
@@ -198,10 +204,9 @@ gate simulation and the four-state reset check do.
 | `tools/` | tool command lines, the synthesis script and the equivalence job; `tools/README.rst` names the tool behind each step |
 | `scripts/` | the project's own checks (floorplan, spares, decap, constraints, scan shift, reset X check, size, pad list, bond pads, IR drop, clock report, density windows) and the proofs under `scripts/formal/` |
 | `signoff/` | sign-off configuration of each level, the specification's limits and the pending list |
-| `eco/` | revision 1: the RTL and bench patches, its design file and its make steps |
 | `runs/` | run table and records, and `signoff.csv` |
 | `doc/` | specification, interface, integration and hand-off notes, design review, pad list, layout and drop pictures |
-| `Makefile`, `*.mk` | the flow (`Makefile`), scan, hand-off, drop analysis, measurements, density windows, revision 1 (`eco.mk`) and CI |
+| `Makefile`, `*.mk` | the flow (`Makefile`), scan, hand-off, drop analysis, measurements, density windows, the mode probe of the ECO stage and CI |
 | `tests/cases/` | inputs written for the checks, including the spoiled inputs that each check must reject |
 
 ## Building
@@ -219,16 +224,14 @@ verdict. `build/` holds every result and can be a link to a cache folder.
 | `make ir-report` | static drop of each rail from the ten core supply pads, at the workload's power and 1.25 times it, with drop maps (`doc/ir_drop.rst`) |
 | `make clock-report` | insertion delay and skew of each clock at each corner, and the SRAM clock pins against their logic |
 | `make handoff` | the views for chip integration in `build/handoff/` (`doc/handoff.rst`) |
-| `make eco1` | revision 1 on release 1.1's database: the patched sources, their synthesis, the spare-cell change and its routing, the GDS and the hand-off views in `build/eco1/` (`runs/eco_1.rst`) |
-| `make eco1-own` | the project's own checks on revision 1 (scan shift, reset check, equivalence, floorplan, spares, decap, IR, density windows, and the spoiled inputs of the change report, spare check and GDS step) |
-| `make eco-mode-probe` | which mode release 1.1's ECO stage timed in its capture-mode hold repair |
-| `make signoff` | both levels: the whole layout and revision 1, a whole sign-off run with `--record` at each level, and the project's own checks |
+| `make eco-mode-probe` | which mode the ECO stage times in its capture-mode hold repair |
+| `make signoff` | the whole layout, a whole sign-off run with `--record`, and the project's own checks |
 | `make size-units`, `make measure-defaults` | the size of each unit against the plan (`runs/size_units.rst`), and the effect of the reset values of `fp_ratio` and `dll_thresh` (`runs/defaults.rst`) |
 
 ## Test
 
 `make ci` runs every check that a change must pass and ends with a line
-that counts the steps, such as `ci: 15 passed, 0 failed`. `.ci/run` installs
+that counts the steps, such as `ci: 12 passed, 0 failed`. `.ci/run` installs
 the distribution packages that the checks need where they are missing,
 makes `build/` a real folder and runs `make ci THREADS=4 CI_JOBS=3`; a fresh
 clone of commit bf718bc took 7 min 24 s on 2026-12-24. Each step is a make target of its
@@ -237,13 +240,11 @@ own and writes to `build/ci/`.
 | Target | What is checked | Passes when |
 |---|---|---|
 | `bench` | sign-off's lock, design and bench checks | every bench run passes |
-| `bench-eco1` | the same at revision 1's level, on the patched copy of the sources | every bench run passes |
-| `eco1-bench-bad` | revision 1's bench runs `config` and `defaults` on release 1.1's RTL | both fail on the reset values |
 | `function` | sign-off's mutants and coverage | the bars are met or the shortfall is listed as open |
 | `place` | synthesis and layout to the placed database | every stage completes |
 | `constraints`, `constraints-bad` | the functional constraints on the placed database (every timing setup category, queries that match nothing), legal placement, macros on grid inside the core, every supply pin on its net; and a constraint on a missing synchronizer | no finding outside `scripts/check_constraints.waivers`; the bad case fails |
 | `equivalence` | the placed, scan-stitched netlist against the RTL with `scan_en` and `test_mode` at 0 and `host_tx_data` not compared | proved equivalent |
-| `early`, `early-eco1` | sign-off's early run on the placed DEF, and at revision 1's level on the patched RTL's synthesis | SIGNOFF PARTIAL |
+| `early` | sign-off's early run on the placed DEF | SIGNOFF PARTIAL |
 | `check`, `check-bad` | floorplan, supply pad and scan targets on the placed layout, and three spoiled layouts | the layout passes, each spoiled one fails |
 | `xcheck`, `xcheck-bad` | four-state simulation in which every control output is known after reset, and the same without a reset | the first passes, the second fails |
 | `size` | synthesized instances against the 32,000 estimate | the report is read |
@@ -252,8 +253,7 @@ Outside CI: `make signoff` builds the layout with its hand-off views and
 runs the sign-off command and the project's own checks (`check-layout`,
 `check-bad-layout`, `scan-shift`, `xcheck`, `formal` with its spoiled cases,
 `size`, `density`, `density-windows`, `sim-taps`, `clock-report`, and through
-the hand-off `ir-report` and the bond pad check of the GDS stage), and then
-revision 1's sign-off and `eco1-own`. `make equivalence-bad`, `make ir-report-bad`,
+the hand-off `ir-report` and the bond pad check of the GDS stage). `make equivalence-bad`, `make ir-report-bad`,
 `make handoff-bad`, `make size-units-bad` and `make measure-defaults-bad`
 show those checks failing on spoiled inputs. The tool behind each step is
 named in `tools/README.rst`.
