@@ -4,7 +4,7 @@ source $flow_dir/report.tcl
 
 read_db $build_dir/5_1_spares.odb
 read_sdc $::env(SDC_FILE)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source $flow_dir/rc.tcl
 set_dont_use {sg13g2_IOPad* sg13g2_df* sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
@@ -302,5 +302,6 @@ estimate_parasitics -placement
 report_cts -out_file $build_dir/cts.rpt
 report_clock_skew
 write_slack_report cts_timing
+write_port_report cts_ports
 report_checks -path_delay min -group_path_count 5 -fields {slew cap} -digits 3 > $build_dir/cts_hold_paths.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap} -digits 3 > $build_dir/cts_setup_paths.rpt

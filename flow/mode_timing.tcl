@@ -10,7 +10,7 @@ read_db $build_dir/$::env(TIMING_DB)
 set ::clock_tree_built 1
 read_sdc [file dirname $::env(SDC_FILE)]/uwbrx_$mode.sdc
 set_propagated_clock [all_clocks]
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source $flow_dir/rc.tcl
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules -for_timing
 
 report_clock_skew

@@ -3,8 +3,7 @@ source [file join [file dirname [info script]] setup.tcl]
 read_db $build_dir/4_pdn.odb
 read_sdc $::env(SDC_FILE)
 
-# wire values correlated to the kit's extraction rules, which sign-off also uses
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source $flow_dir/rc.tcl
 
 # no pads, plain flops or extra clock gates from the repairs
 set_dont_use {sg13g2_IOPad* sg13g2_df* sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}

@@ -14,6 +14,14 @@ foreach macro $sram_masters {
     read_lef $pdk/sg13g2_sram/lef/$macro.lef
 }
 
+# via resistance as the kit gives it, before a database brings the estimates' values
+set kit_via_ohms {}
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "CUT" && [$layer getResistance] > 0} {
+        dict set kit_via_ohms [$layer getName] [$layer getResistance]
+    }
+}
+
 # slow corner, and from the clock tree on the fast corner for hold; the hand-off views take one corner alone
 if {[info exists view_corner]} {
     set corner_views {

@@ -133,7 +133,7 @@ if {$session eq "sequence"} {
     read_sdc $constraints_dir/uwbrx_$session.sdc
 }
 set_propagated_clock [all_clocks]
-source $flow_home/platforms/ihp-sg13g2/setRC.tcl
+source $flow_dir/rc.tcl
 extract_parasitics -ext_model_file $rules -for_timing
 
 if {$session ne "sequence"} {
