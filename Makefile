@@ -7,6 +7,7 @@ BUILD = build
 SYNTH_DIR = $(BUILD)/synth
 FLOW_DIR = $(BUILD)/flow
 STAMPS = $(BUILD)/stamps
+SYNTH_STAMPS = $(STAMPS)
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 
@@ -14,13 +15,14 @@ export PDK_ROOT FLOW_HOME
 export FLOW_BUILD = $(FLOW_DIR)
 export SYNTH_NETLIST = $(SYNTH_DIR)/uwbrx_chip.v
 export SDC_FILE = $(SDC)
+export NOTCH_SIZE
 
 # a stage is keyed by the content of its inputs and by the key of the stage before it, so a new
 # date alone redoes nothing and a changed input redoes that stage and all after it
 key = $(shell sha256sum $(1) | sha256sum | cut -c1-16)$(2)
 keyed = $(shell echo $(1) | sha256sum | cut -c1-16)
 
-FLOW_COMMON = flow/setup.tcl flow/settings.tcl flow/connect.tcl tools/tools.mk
+FLOW_COMMON = flow/setup.tcl flow/settings.tcl flow/rc.tcl flow/connect.tcl tools/tools.mk
 SYNTH_KEY := $(call key,$(RTL) $(SDC) tools/synth.tcl tools/tools.mk)
 FLOORPLAN_KEY := $(call keyed,$(SYNTH_KEY)$(call key,flow/floorplan.tcl flow/pads.tcl $(FLOW_COMMON)))
 SCAN_KEY := $(call keyed,$(FLOORPLAN_KEY)$(call key,flow/scan.tcl $(FLOW_COMMON)))
@@ -59,7 +61,7 @@ all: place pictures check
 
 layout: gds handoff layout_picture pad_list check-layout
 
-synth: $(STAMPS)/synth-$(SYNTH_KEY)
+synth: $(SYNTH_STAMPS)/synth-$(SYNTH_KEY)
 floorplan: $(STAMPS)/floorplan-$(FLOORPLAN_KEY)
 scan: $(STAMPS)/scan-$(SCAN_KEY)
 macros: $(STAMPS)/macros-$(MACROS_KEY)
@@ -76,14 +78,14 @@ handoff: $(STAMPS)/handoff-$(HANDOFF_KEY)
 pictures: $(STAMPS)/pictures-$(PICTURES_KEY)
 layout_picture: $(STAMPS)/layout_picture-$(LAYOUT_PICTURE_KEY)
 
-$(STAMPS)/synth-$(SYNTH_KEY):
+$(SYNTH_STAMPS)/synth-$(SYNTH_KEY):
 	mkdir -p $(SYNTH_DIR) $(STAMPS)
 	$(SYNTH) $(SYNTH_DIR) $(SDC) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	cat $(SYNTH_DIR)/cell_count.rpt
 	touch $@
 
-$(STAMPS)/floorplan-$(FLOORPLAN_KEY): | $(STAMPS)/synth-$(SYNTH_KEY)
-	mkdir -p $(FLOW_DIR)
+$(STAMPS)/floorplan-$(FLOORPLAN_KEY): | $(SYNTH_STAMPS)/synth-$(SYNTH_KEY)
+	mkdir -p $(FLOW_DIR) $(STAMPS)
 	$(PNR) flow/floorplan.tcl > $(FLOW_DIR)/floorplan.log 2>&1 || (tail -20 $(FLOW_DIR)/floorplan.log; exit 1)
 	touch $@
 
@@ -256,3 +258,5 @@ include density.mk
 include ci.mk
 
 include mode_probe.mk
+
+include trial.mk

@@ -151,6 +151,13 @@ if {$notch_area <= 0} {
 }
 set notch_width [snap_down [expr {sqrt($notch_area)}] $site_width]
 set notch_height [snap_down [expr {$notch_area / $notch_width}] $row_height]
+
+# a trial floorplan holds the notch at a given size in whole sites and rows, whatever the netlist needs
+if {[info exists ::env(NOTCH_SIZE)] && $::env(NOTCH_SIZE) ne ""} {
+    set notch_width [snap_up $::env(NOTCH_SIZE) $site_width]
+    set notch_height [snap_up $::env(NOTCH_SIZE) $row_height]
+    puts [format "trial notch held at %.2f x %.2f um" $notch_width $notch_height]
+}
 set notch [list [expr {$core_urx - $notch_width}] [expr {$core_ury - $notch_height}] $core_urx $core_ury]
 set l_area [expr {$core_area - $notch_width * $notch_height}]
 puts [format "cells %.0f um2 with scan, macros %.0f um2, notch %.2f x %.2f um, utilization over the L %.2f %%" \
