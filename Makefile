@@ -176,11 +176,12 @@ density: gds
 	grep -a 'Violated rules\|Passed\|density deck exit' $(FLOW_DIR)/density.log | sed 's/.*| //'
 	grep -q 'density deck exit 0' $(FLOW_DIR)/density.log && ! grep -aq 'Violated rules' $(FLOW_DIR)/density.log
 
-# the routed picture in doc/ is drawn large and reduced, like the placed one, with the bond pads outlined
+# the routed picture in doc/ is drawn large and reduced, like the placed one, with the bond pads outlined; the
+# converter would write its run time into date chunks, so they are left out and a layout gives one file
 $(STAMPS)/layout_picture-$(LAYOUT_PICTURE_KEY): | $(STAMPS)/final-$(FINAL_KEY)
 	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(FLOW_DIR)/routed_1200.png PICTURE_WIDTH=1200 PICTURE_BOND_PADS=1 \
 		$(PICTURE) flow/picture.tcl > $(FLOW_DIR)/layout_picture.log 2>&1 || (tail -20 $(FLOW_DIR)/layout_picture.log; exit 1)
-	convert $(FLOW_DIR)/routed_1200.png -resize 800x800 -colors 64 PNG8:doc/layout.png
+	convert $(FLOW_DIR)/routed_1200.png -resize 800x800 -colors 64 -strip -define png:exclude-chunk=date,time PNG8:doc/layout.png
 	touch $@
 
 pad_list: place
@@ -194,7 +195,7 @@ $(STAMPS)/pictures-$(PICTURES_KEY): | $(STAMPS)/place-$(PLACE_KEY)
 		$(PICTURE) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || (tail -20 $(FLOW_DIR)/picture.log; exit 1)
 	PICTURE_DEF=$(FLOW_DIR)/5_place.def PICTURE_PNG=$(FLOW_DIR)/placed_900.png PICTURE_WIDTH=900 \
 		$(PICTURE) flow/picture.tcl >> $(FLOW_DIR)/picture.log 2>&1 || (tail -20 $(FLOW_DIR)/picture.log; exit 1)
-	convert $(FLOW_DIR)/placed_900.png -resize 720x720 -colors 48 PNG8:doc/layout_placed.png
+	convert $(FLOW_DIR)/placed_900.png -resize 720x720 -colors 48 -strip -define png:exclude-chunk=date,time PNG8:doc/layout_placed.png
 	touch $@
 
 check: place
