@@ -22,6 +22,9 @@ export NOTCH_SIZE
 key = $(shell sha256sum $(1) | sha256sum | cut -c1-16)$(2)
 keyed = $(shell echo $(1) | sha256sum | cut -c1-16)
 
+# the modes in the order of the ECO stage's sessions
+MODES = func shift capture
+
 FLOW_COMMON = flow/setup.tcl flow/settings.tcl flow/rc.tcl flow/connect.tcl tools/tools.mk
 SYNTH_KEY := $(call key,$(RTL) $(SDC) tools/synth.tcl tools/tools.mk)
 FLOORPLAN_KEY := $(call keyed,$(SYNTH_KEY)$(call key,flow/floorplan.tcl flow/pads.tcl $(FLOW_COMMON)))
@@ -33,7 +36,7 @@ SPARES_KEY := $(call keyed,$(PLACE_KEY)$(call key,flow/spares.tcl $(FLOW_COMMON)
 CTS_KEY := $(call keyed,$(SPARES_KEY)$(call key,flow/cts.tcl flow/report.tcl $(SDC) $(FLOW_COMMON)))
 GRT_KEY := $(call keyed,$(CTS_KEY)$(call key,flow/global_route.tcl flow/report.tcl $(SDC) $(FLOW_COMMON)))
 ROUTE_KEY := $(call keyed,$(GRT_KEY)$(call key,flow/route.tcl flow/report.tcl $(SDC) $(FLOW_COMMON)))
-ECO_KEY := $(call keyed,$(ROUTE_KEY)$(call key,flow/eco.tcl flow/report.tcl flow/mode_timing.tcl $(SDC) $(TEST_SDC) $(FLOW_COMMON)))
+ECO_KEY := $(call keyed,$(ROUTE_KEY)$(call key,flow/eco.tcl flow/report.tcl flow/mode_timing.tcl $(SDC) $(TEST_SDC) $(FLOW_COMMON),$(MODES)))
 FINAL_KEY := $(call keyed,$(ECO_KEY)$(call key,flow/final.tcl flow/report.tcl flow/mode_timing.tcl $(SDC) $(TEST_SDC) $(FLOW_COMMON)))
 GDS_KEY := $(call keyed,$(FINAL_KEY)$(call key,flow/gds.py flow/bond_pads.tcl flow/fill_metal.py scripts/pad_list.tcl \
 	scripts/check_bond_pads.py tests/cases/bad_bond_pads.py tools/tools.mk Makefile))
@@ -44,7 +47,6 @@ PICTURES_KEY := $(call keyed,$(PLACE_KEY)$(call key,flow/picture.tcl tools/tools
 LAYOUT_PICTURE_KEY := $(call keyed,$(FINAL_KEY)$(call key,flow/picture.tcl flow/bond_pads.tcl tools/tools.mk Makefile))
 
 # slack of each mode and clock on a stage's database, one session a mode, gathered in STAGE_timing.rpt
-MODES = func shift capture
 define mode_timing
 	for mode in $(MODES); do \
 		TIMING_STAGE=$(1) TIMING_DB=$(2) TIMING_MODE=$$mode $(PNR) flow/mode_timing.tcl \
@@ -126,8 +128,16 @@ $(STAMPS)/route-$(ROUTE_KEY): | $(STAMPS)/global_route-$(GRT_KEY)
 	cat $(FLOW_DIR)/route_timing.rpt
 	touch $@
 
+# one session a mode, each on the database of the one before, so that each mode's repair is timed on its
+# own scenes. The last session writes the stage's database.
 $(STAMPS)/eco-$(ECO_KEY): | $(STAMPS)/route-$(ROUTE_KEY)
-	$(PNR) flow/eco.tcl > $(FLOW_DIR)/eco.log 2>&1 || (tail -20 $(FLOW_DIR)/eco.log; exit 1)
+	input=6_route.odb; \
+	for mode in $(MODES); do \
+		output=$$(if [ $$mode = $(lastword $(MODES)) ]; then echo 6_1_eco.odb; else echo 6_1_eco_$$mode.odb; fi); \
+		ECO_MODE=$$mode ECO_INPUT=$$input ECO_OUTPUT=$$output $(PNR) flow/eco.tcl > $(FLOW_DIR)/eco_$$mode.log 2>&1 \
+			|| { tail -20 $(FLOW_DIR)/eco_$$mode.log; exit 1; }; \
+		input=$$output; \
+	done
 	$(call mode_timing,eco,6_1_eco.odb)
 	touch $@
 
