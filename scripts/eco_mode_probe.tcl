@@ -1,8 +1,10 @@
 set hold_corner fast
 source [file join [file dirname [info script]] .. flow setup.tcl]
 
-# one mode alone, or the mode sequence of the ECO stage
+# one mode alone, or the modes in the order of the ECO stage: one session a mode as the stage runs them
+# (sessions), or every mode in one session (single) as the stage once ran them
 set session [expr {[info exists ::env(PROBE_SESSION)] ? $::env(PROBE_SESSION) : "sequence"}]
+set sequence_kind [expr {[info exists ::env(PROBE_SEQUENCE)] ? $::env(PROBE_SEQUENCE) : "sessions"}]
 set probe_dir [expr {[info exists ::env(PROBE_DIR)] ? $::env(PROBE_DIR) : "build/eco_mode_probe"}]
 set database [expr {[info exists ::env(PROBE_DB)] ? $::env(PROBE_DB) : "$build_dir/6_route.odb"}]
 set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/uwbrx_func.sdc"}]
@@ -14,11 +16,25 @@ foreach path [list $database $sdc_file $rules $flow_home/platforms/ihp-sg13g2/se
         error "cannot read $path"
     }
 }
-if {$session ne "sequence" && ![file readable $constraints_dir/uwbrx_$session.sdc]} {
-    error "no constraints for mode $session"
+set steps [concat func $test_modes]
+if {$session ne "sequence"} {
+    set mode $session
+} elseif {$sequence_kind eq "single"} {
+    set mode func
+} elseif {$sequence_kind eq "sessions"} {
+    set mode $::env(PROBE_MODE)
+    set output $::env(PROBE_OUTPUT)
+    if {$mode ni $steps} {
+        error "no ECO session for mode $mode"
+    }
+} else {
+    error "no sequence $sequence_kind"
+}
+if {![file readable $constraints_dir/uwbrx_$mode.sdc]} {
+    error "no constraints for mode $mode"
 }
 file mkdir $probe_dir
-set report [open $probe_dir/$session.rpt w]
+set report [open $probe_dir/$session.rpt [expr {$session eq "sequence" && $mode ne "func" ? "a" : "w"}]]
 
 # constraints of the command mode, the scenes of every mode, and the timing of every scene
 proc record {step} {
@@ -127,33 +143,35 @@ if {[array size memory_cells] == 0} {
     error "no memory in $database"
 }
 
-if {$session eq "sequence"} {
-    read_sdc $sdc_file
-} else {
-    read_sdc $constraints_dir/uwbrx_$session.sdc
-}
+read_sdc $constraints_dir/uwbrx_$mode.sdc
 set_propagated_clock [all_clocks]
 source $flow_dir/rc.tcl
 extract_parasitics -ext_model_file $rules -for_timing
+record $mode
 
-if {$session ne "sequence"} {
-    record $session
+# the ECO stage's other sessions go on from this session's database, as a test mode without repair does
+if {$session eq "sequence" && $sequence_kind eq "sessions"} {
+    write_db $output
+}
+
+# the old stage's test modes, set in the session after the functional mode, with no repair between them
+if {$session eq "sequence" && $sequence_kind eq "single"} {
+    foreach mode $test_modes {
+        set_mode $mode
+        read_sdc $constraints_dir/uwbrx_$mode.sdc
+        set_propagated_clock [all_clocks]
+        record $mode
+    }
+}
+if {$session ne "sequence" || $mode ne [lindex $steps end]} {
     close $report
     exit 0
 }
 
-# the ECO stage's modes in its order, with no repair between them
-record func
-foreach mode $test_modes {
-    set_mode $mode
-    read_sdc $constraints_dir/uwbrx_$mode.sdc
-    set_propagated_clock [all_clocks]
-    record $mode
-}
-
 # each step against the sessions of one mode alone
-set steps [concat func $test_modes]
+close $report
 set sequence [read_lines $probe_dir/sequence.rpt]
+set report [open $probe_dir/sequence.rpt a]
 foreach step $steps {
     set alone($step) [read_lines $probe_dir/$step.rpt]
 }

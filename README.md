@@ -224,7 +224,7 @@ verdict. `build/` holds every result and can be a link to a cache folder.
 | `make ir-report` | static drop of each rail from the ten core supply pads, at the workload's power and 1.25 times it, with drop maps (`doc/ir_drop.rst`) |
 | `make clock-report` | insertion delay and skew of each clock at each corner, and the SRAM clock pins against their logic |
 | `make handoff` | the views for chip integration in `build/handoff/` (`doc/handoff.rst`) |
-| `make eco-mode-probe` | which mode the ECO stage times in its capture-mode hold repair |
+| `make eco-mode-probe` | that each mode's repair in the ECO stage reads that mode's constraints and is timed on its own scenes, and (`eco-mode-probe-bad`) that the probe flags the capture mode of a single session as timed on the shift mode's scenes |
 | `make signoff` | the whole layout, a whole sign-off run with `--record`, and the project's own checks |
 | `make size-units`, `make measure-defaults` | the size of each unit against the plan (`runs/size_units.rst`), and the effect of the reset values of `fp_ratio` and `dll_thresh` (`runs/defaults.rst`) |
 
