@@ -148,6 +148,22 @@ formal:
 	$(MAKE) --no-print-directory formal-bad || failed=$$((failed + 1)); \
 	echo "formal: $$failed failed"; [ $$failed -eq 0 ]
 
+# the loop proof alone, the gate of every RTL step
+LOOP_PROOFS = $(wildcard scripts/formal/loop_check*.sby)
+
+.PHONY: formal-loop
+
+formal-loop:
+	@if [ -z "$(LOOP_PROOFS)" ]; then echo "FAIL: no loop proof under scripts/formal"; exit 1; fi
+	@mkdir -p $(FORMAL_DIR); failed=0; \
+	for job in $(LOOP_PROOFS); do \
+		name=$$(basename $$job .sby); status=0; \
+		timeout $(FORMAL_TIMEOUT) sby -f -j $(THREADS) --prefix $(FORMAL_DIR)/$$name $$job > $(FORMAL_DIR)/$$name.log 2>&1 \
+			|| status=$$?; \
+		if [ $$status -eq 0 ]; then echo "PASS  $$name"; else echo "FAIL  $$name, status $$status"; failed=1; fi; \
+	done; \
+	[ $$failed -eq 0 ]
+
 # the template reader never requests in a cycle with an accumulation read
 formal-monitor:
 	SIM="$(SIM)" $(FORMAL_MONITOR) $(FORMAL_DIR)/monitor

@@ -215,3 +215,45 @@ chip top and changes no logic.
      - The Activ fill keep-out beside the bond pads also took the kit filler's poly fill, which it places only where its Activ can go: GatPoly fell to 15.52 % of the die against a minimum of 15 %, a margin that a later metal ECO or the chip's own fill could use up.
      - The keep-out is drawn from each passivation opening by Pad.d1R, and poly fill in the filler's pattern is drawn inside it. GatPoly is 18.26 % and Activ 39.03 %. Activ stays below its 44 % before the bond pads, because Pad.d1R is applied to fill Activ as well.
      - ``make density`` and ``make density-windows`` (lowest 800 um windows, fails on three spoiled copies); sign-off drc of signoff_02
+
+Area recovery review
+--------------------
+
+The plan of release 2.0, which recovers cell area so that the north-east
+corner can hold the next revision's ADC, was read against the requirements,
+the specification, the locked testbench and the layout flow of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 6 34 30 26
+
+   * - Id
+     - Sev.
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - A1
+     - high
+     - A smaller despreader at 8 taps picks the tap count nearest the size, but at 8 taps the gap from a loop update to the next window's first step falls to one cycle, so an update changes the alignment inside a window (R3). The loop proof covered only the latency at 16 taps, and the testbench still passes at 8.
+     - The 8-tap saving counts only once the window schedule is mended and the proof shows both the six-cycle loop and the six-cycle spacing at the tap count chosen; otherwise the parameter stays at 16.
+     - ``make formal-loop``: the loop proof with the spacing, at the tap count chosen
+   * - A2
+     - high
+     - RTL steps judged by placed timing before the flow was corrected: placement extracted vias at a tenth of the kit's resistance, the corner was sized again from each step's netlist, the sample capture around a larger corner could not be judged without clock trees, and a simulator-dependent cycle left for later could reopen a frozen RTL.
+     - Every stage estimates and extracts with the kit's via resistance; the simulator difference is traced (run record simulators, in the testbench); a trial floorplan holds the corner at 540 um and is built through the clock trees with the port budgets reported.
+     - ``make trial``: placement, clock-tree and port-budget timing of each RTL step on the held floorplan
+   * - A3
+     - medium
+     - Function bounded by the Interface document alone, which gives no leading-edge timing. The specification allows a pass of up to 22 symbols, but the locked testbench's ``edges`` run has a 40-symbol preamble sized for 16, so a pass of 17 to 22 symbols meets the plan and fails a testbench that can't be changed.
+     - Function is bounded by the specification, the bit-exact model and the locked testbench, with the testbench's 16-symbol pass for this release.
+     - each candidate screened on ``edges``, ``frames``, ``timing`` and the test-mode runs before its saving counts
+   * - A4
+     - medium
+     - With the testbench locked at release 1.2's, releases 1.0 to 1.2 rebuilt from their commits fail sign-off's ``lock`` item, and revision 1's patch steps fail once the RTL carries the patch.
+     - The revision 1 level left the tree in the commit that merged its patch; an old release is judged on every other check and on its figures against its own ``runs/signoff.csv``.
+     - CI of that commit; the README's note on rebuilding a release
+   * - A5
+     - medium
+     - Each RTL step was to pass ``make formal``, whose proofs of release 1.1's mutant survivors edit the old units by line and stop when an edit no longer applies, so the first rewrite fails the gate by construction.
+     - The loop proof alone (``make formal-loop``) gates each step; the survivors of the new mutant draw get their tests at RTL freeze.
+     - ``make formal-loop`` on every step; the new draw's survivors at freeze
