@@ -77,8 +77,10 @@ lassign [macro_size $sram(u_out0) R0] out_width out_height
 set out_y [expr {$core_lly + $host_strip}]
 set out_span [expr {2 * $out_width + $macro_spacing}]
 set out_x [expr {($core_llx + $core_urx - $out_span) / 2}]
+set out_x [snap_down $out_x $core_llx $site_width]
 place_at u_out0 $out_x $out_y
-place_at u_out1 [expr {$out_x + $out_width + $macro_spacing}] $out_y
+# the second from the first one's snapped place, rounded away from it, so the spacing stays whole
+place_at u_out1 [snap_up [expr {$out_x + $out_width + $macro_spacing}] $core_llx $site_width] $out_y
 
 # accumulation pairs, I above the lane channel and Q below it
 lassign [macro_size $sram(u_acc_l0_i) R0] acc_width acc_height

@@ -1,9 +1,9 @@
 # pad lists, north and south west to east, east and west south to north
 set side_pads(north) {
     u_pad_sample_i_0 u_pad_sample_i_1 u_pad_iovdd_north u_pad_sample_i_2 u_pad_sample_i_3
-    u_pad_sample_i_4 u_pad_vdd_north u_pad_sample_i_5 u_pad_sample_i_6 u_pad_sample_i_7
-    u_pad_iovss_north u_pad_sample_i_8 u_pad_sample_i_9 u_pad_sample_i_10 u_pad_vss_north_0
-    u_pad_sample_i_11 u_pad_sample_i_12 u_pad_sample_i_13 u_pad_vss_north_1 u_pad_sample_i_14
+    u_pad_vdd_north u_pad_sample_i_4 u_pad_sample_i_5 u_pad_iovss_north u_pad_sample_i_6
+    u_pad_vss_north_0 u_pad_sample_i_7 u_pad_vss_north_1 u_pad_sample_i_8 u_pad_sample_i_9
+    u_pad_sample_i_10 u_pad_sample_i_11 u_pad_sample_i_12 u_pad_sample_i_13 u_pad_sample_i_14
     u_pad_sample_valid u_pad_clk_sample
 }
 set side_pads(east) {
