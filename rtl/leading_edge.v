@@ -32,46 +32,48 @@ module leading_edge (
     localparam [3:0] ST_DECIDE = 4'd4;
     localparam [3:0] ST_SEARCH = 4'd5;
     localparam [3:0] ST_SCALE = 4'd6;
-    localparam [3:0] ST_SHIFT = 4'd7;
-    localparam [3:0] ST_REF = 4'd8;
+    localparam [3:0] ST_REF = 4'd7;
+    localparam [3:0] ST_MULTIPLY = 4'd8;
+    localparam [3:0] ST_THRESHOLD = 4'd9;
 
     reg  [3:0]   state;
     reg          read_half;
     reg  [6:0]   issue_group;
     reg  [6:0]   issue_left;
-    reg  [6:0]   process_left;
-    reg          in_flight;
+    reg  [6:0]   process_group;
     reg          tag_valid1;
     reg          tag_valid2;
-    reg  [6:0]   tag_group1;
-    reg  [6:0]   tag_group2;
-    reg          data_valid;
-    reg  [6:0]   data_group;
-    reg  [127:0] data;
     reg          mag_valid;
-    reg  [6:0]   mag_group;
     reg  [67:0]  mags;
-    reg  [22:0]  noise_sum;
-    reg  [24:0]  peak_product;
-    reg  [24:0]  fp_product;
-    reg  [21:0]  threshold;
-    reg  signed [15:0] found_i;
-    reg  signed [15:0] found_q;
-    reg  [15:0]  found_max;
+    reg  [24:0]  sum;
+    reg  [2:0]   step;
     reg  [3:0]   scale;
 
     wire         grant;
+    wire         arrived;
+    wire         in_flight;
+    wire         drained;
+    wire [6:0]   process_next;
     wire [6:0]   next_group;
     wire [6:0]   peak_group;
     wire [7:0]   noise_start_sum;
     wire [6:0]   noise_start;
     wire [6:0]   search_back;
     wire [6:0]   search_start;
+    wire [17:0]  partial;
+    wire [21:0]  threshold;
 
-    // reads on port A, one group of four bins each
-    assign rd_req = ((state == ST_PEAK) | (state == ST_NOISE) | ((state == ST_SEARCH) & ~in_flight)) & (issue_left != 7'd0);
+    // Reads on port A, one group of four bins each. The first-path group is
+    // read twice more, for the reference's scale and then for the reference.
+    assign rd_req = ((state == ST_PEAK) | (state == ST_NOISE) | ((state == ST_SEARCH) & ~in_flight) | (state == ST_SCALE) | (state == ST_REF)) & (issue_left != 7'd0);
     assign rd_addr = {read_half, issue_group};
     assign grant = rd_req & rd_grant;
+    assign arrived = tag_valid2 & rd_data_valid;
+    assign in_flight = tag_valid1 | tag_valid2 | mag_valid;
+    assign drained = (issue_left == 7'd0) & ~in_flight;
+
+    // Reads return in order, so a counter names the group in the magnitudes.
+    assign process_next = (process_group == 7'd123) ? 7'd0 : process_group + 7'd1;
     assign next_group = (issue_group == 7'd123) ? 7'd0 : issue_group + 7'd1;
 
     // window starts, modulo 124 groups
@@ -81,17 +83,22 @@ module leading_edge (
     assign search_back = peak_group - {1'b0, search_len};
     assign search_start = (peak_group < {1'b0, search_len}) ? search_back + 7'd124 : search_back;
 
-    // magnitudes, |i| + |q| per bin
+    // The noise sum, then each product, then the threshold share one register.
+    // A product takes eight shift-and-add steps, the ratio in the low bits.
+    assign partial = {1'b0, sum[24:8]} + (sum[0] ? {1'b0, noise} : 18'd0);
+    assign threshold = sum[24:3];
+
+    // magnitudes, |i| + |q| per bin, from the read data register
     reg  [67:0]  mag_next;
-    reg  [15:0]  abs_i;
-    reg  [15:0]  abs_q;
+    reg  [63:0]  abs_i;
+    reg  [63:0]  abs_q;
     integer      lane;
 
     always @* begin
         for (lane = 0; lane < 4; lane = lane + 1) begin
-            abs_i = data[32*lane + 15] ? 16'd0 - data[32*lane +: 16] : data[32*lane +: 16];
-            abs_q = data[32*lane + 31] ? 16'd0 - data[32*lane + 16 +: 16] : data[32*lane + 16 +: 16];
-            mag_next[17*lane +: 17] = {1'b0, abs_i} + {1'b0, abs_q};
+            abs_i[16*lane +: 16] = rd_data[32*lane + 15] ? 16'd0 - rd_data[32*lane +: 16] : rd_data[32*lane +: 16];
+            abs_q[16*lane +: 16] = rd_data[32*lane + 31] ? 16'd0 - rd_data[32*lane + 16 +: 16] : rd_data[32*lane + 16 +: 16];
+            mag_next[17*lane +: 17] = {1'b0, abs_i[16*lane +: 16]} + {1'b0, abs_q[16*lane +: 16]};
         end
     end
 
@@ -130,27 +137,28 @@ module leading_edge (
     always @* begin
         for (bin = 0; bin < 4; bin = bin + 1) begin
             bin_index = bin[1:0];
-            hit[bin] = ((mag_group != peak_group) | (bin_index <= peak_bin[1:0])) & (({5'd0, mags[17*bin +: 17]} > threshold) | ((mag_group == peak_group) & (bin_index == peak_bin[1:0])));
+            hit[bin] = ((process_group != peak_group) | (bin_index <= peak_bin[1:0])) & (({5'd0, mags[17*bin +: 17]} > threshold) | ((process_group == peak_group) & (bin_index == peak_bin[1:0])));
         end
         hit_any = |hit;
         hit_index = hit[0] ? 2'd0 : (hit[1] ? 2'd1 : (hit[2] ? 2'd2 : 2'd3));
     end
 
-    // scale of the reference bin
-    wire [15:0] found_abs_i;
-    wire [15:0] found_abs_q;
+    // The scale of the reference bin follows the leading one of the larger
+    // magnitude, which is the leading one of both magnitudes ored together.
+    wire [1:0]  found_lane;
+    wire [15:0] found_bits;
     reg  [3:0]  scale_next;
     reg  [3:0]  position_scale;
     integer     position;
 
-    assign found_abs_i = found_i[15] ? 16'd0 - found_i : found_i;
-    assign found_abs_q = found_q[15] ? 16'd0 - found_q : found_q;
+    assign found_lane = fp_bin[1:0];
+    assign found_bits = abs_i[16*found_lane +: 16] | abs_q[16*found_lane +: 16];
 
     always @* begin
         scale_next = 4'd0;
         for (position = 3; position < 16; position = position + 1) begin
             position_scale = position[3:0] - 4'd2;
-            if (found_max[position]) begin
+            if (found_bits[position]) begin
                 scale_next = position_scale;
             end
         end
@@ -159,9 +167,13 @@ module leading_edge (
         end
     end
 
+    wire signed [15:0] found_i;
+    wire signed [15:0] found_q;
     wire signed [15:0] scaled_i;
     wire signed [15:0] scaled_q;
 
+    assign found_i = rd_data[32*found_lane +: 16];
+    assign found_q = rd_data[32*found_lane + 16 +: 16];
     assign scaled_i = found_i >>> scale;
     assign scaled_q = found_q >>> scale;
 
@@ -171,25 +183,13 @@ module leading_edge (
             read_half <= 1'b0;
             issue_group <= 7'd0;
             issue_left <= 7'd0;
-            process_left <= 7'd0;
-            in_flight <= 1'b0;
+            process_group <= 7'd0;
             tag_valid1 <= 1'b0;
             tag_valid2 <= 1'b0;
-            tag_group1 <= 7'd0;
-            tag_group2 <= 7'd0;
-            data_valid <= 1'b0;
-            data_group <= 7'd0;
-            data <= 128'd0;
             mag_valid <= 1'b0;
-            mag_group <= 7'd0;
             mags <= 68'd0;
-            noise_sum <= 23'd0;
-            peak_product <= 25'd0;
-            fp_product <= 25'd0;
-            threshold <= 22'd0;
-            found_i <= 16'sd0;
-            found_q <= 16'sd0;
-            found_max <= 16'd0;
+            sum <= 25'd0;
+            step <= 3'd0;
             scale <= 4'd0;
             done <= 1'b0;
             detected <= 1'b0;
@@ -202,30 +202,25 @@ module leading_edge (
         end else begin
             done <= 1'b0;
 
-            // read pipeline: grant, two cycles to the data, then register and magnitudes
+            // read pipeline: grant, two cycles to the data, then magnitudes
             tag_valid1 <= grant & ~abort;
-            tag_group1 <= issue_group;
             tag_valid2 <= tag_valid1 & ~abort;
-            tag_group2 <= tag_group1;
-            data_valid <= tag_valid2 & rd_data_valid & ~abort;
-            data_group <= tag_group2;
-            if (tag_valid2 & rd_data_valid) begin
-                data <= rd_data;
-            end
-            mag_valid <= data_valid & ~abort;
-            mag_group <= data_group;
+            mag_valid <= arrived & ~abort & (state != ST_SCALE) & (state != ST_REF);
             mags <= mag_next;
+            if (mag_valid) begin
+                process_group <= process_next;
+            end
 
-            if (grant) begin
+            if (grant & (state != ST_SCALE) & (state != ST_REF)) begin
                 issue_group <= next_group;
+            end
+            if (grant) begin
                 issue_left <= issue_left - 7'd1;
-                in_flight <= 1'b1;
             end
 
             if (abort) begin
                 state <= ST_IDLE;
                 issue_left <= 7'd0;
-                in_flight <= 1'b0;
             end else begin
                 case (state)
                     ST_IDLE: begin
@@ -233,10 +228,10 @@ module leading_edge (
                             read_half <= half;
                             issue_group <= 7'd0;
                             issue_left <= 7'd124;
-                            process_left <= 7'd124;
+                            process_group <= 7'd0;
                             peak <= 17'd0;
                             peak_bin <= 9'd0;
-                            noise_sum <= 23'd0;
+                            sum <= 25'd0;
                             detected <= 1'b0;
                             state <= ST_PEAK;
                         end
@@ -244,82 +239,98 @@ module leading_edge (
 
                     ST_PEAK: begin
                         if (mag_valid) begin
-                            process_left <= process_left - 7'd1;
                             if (group_best > peak) begin
                                 peak <= group_best;
-                                peak_bin <= {mag_group, group_index};
+                                peak_bin <= {process_group, group_index};
                             end
-                            if (process_left == 7'd1) begin
-                                state <= ST_NOISE;
-                            end
+                        end
+
+                        // the noise window waits for the last peak group
+                        if (drained) begin
+                            issue_group <= noise_start;
+                            issue_left <= 7'd16;
+                            process_group <= noise_start;
+                            state <= ST_NOISE;
                         end
                     end
 
                     ST_NOISE: begin
-                        // the window start waits for the peak group
-                        if (issue_left == 7'd0 && process_left == 7'd0) begin
-                            issue_group <= noise_start;
-                            issue_left <= 7'd16;
-                            process_left <= 7'd16;
-                        end
                         if (mag_valid) begin
-                            process_left <= process_left - 7'd1;
-                            noise_sum <= noise_sum + {6'd0, mag0} + {6'd0, mag1} + {6'd0, mag2} + {6'd0, mag3};
-                            if (process_left == 7'd1) begin
-                                state <= ST_PRODUCT;
-                            end
+                            sum <= sum + {8'd0, mag0} + {8'd0, mag1} + {8'd0, mag2} + {8'd0, mag3};
+                        end
+                        if (drained) begin
+                            state <= ST_PRODUCT;
                         end
                     end
 
                     ST_PRODUCT: begin
-                        noise <= noise_sum[22:6];
-                        peak_product <= noise_sum[22:6] * peak_ratio;
-                        fp_product <= noise_sum[22:6] * fp_ratio;
-                        state <= ST_DECIDE;
+                        noise <= sum[22:6];
+                        sum <= {17'd0, peak_ratio};
+                        step <= 3'd0;
+                        state <= ST_MULTIPLY;
+                    end
+
+                    ST_MULTIPLY: begin
+                        sum <= {partial, sum[7:1]};
+                        step <= step + 3'd1;
+                        if (step == 3'd7) begin
+                            state <= ST_DECIDE;
+                        end
                     end
 
                     ST_DECIDE: begin
-                        threshold <= fp_product[24:3];
                         fp_bin <= peak_bin;
-                        if ((peak >= peak_min) && ({5'd0, peak, 3'b000} > peak_product)) begin
+                        if ((peak >= peak_min) && ({5'd0, peak, 3'b000} > sum)) begin
                             detected <= 1'b1;
-                            issue_group <= search_start;
-                            issue_left <= {1'b0, search_len} + 7'd1;
-                            in_flight <= 1'b0;
-                            state <= ST_SEARCH;
+                            sum <= {17'd0, fp_ratio};
+                            step <= 3'd0;
+                            state <= ST_THRESHOLD;
                         end else begin
                             done <= 1'b1;
                             state <= ST_IDLE;
                         end
                     end
 
+                    ST_THRESHOLD: begin
+                        sum <= {partial, sum[7:1]};
+                        step <= step + 3'd1;
+                        if (step == 3'd7) begin
+                            issue_group <= search_start;
+                            issue_left <= {1'b0, search_len} + 7'd1;
+                            process_group <= search_start;
+                            state <= ST_SEARCH;
+                        end
+                    end
+
                     ST_SEARCH: begin
                         if (mag_valid) begin
-                            in_flight <= 1'b0;
                             if (hit_any) begin
-                                fp_bin <= {mag_group, hit_index};
-                                found_i <= data[32*hit_index +: 16];
-                                found_q <= data[32*hit_index + 16 +: 16];
-                                issue_left <= 7'd0;
+                                fp_bin <= {process_group, hit_index};
+                                issue_group <= process_group;
+                                issue_left <= 7'd1;
                                 state <= ST_SCALE;
                             end
                         end
                     end
 
                     ST_SCALE: begin
-                        found_max <= (found_abs_i > found_abs_q) ? found_abs_i : found_abs_q;
-                        state <= ST_SHIFT;
+                        if (arrived) begin
+                            scale <= scale_next;
+                            issue_left <= 7'd1;
+                            state <= ST_REF;
+                        end
                     end
 
-                    ST_SHIFT: begin
-                        scale <= scale_next;
-                        state <= ST_REF;
+                    ST_REF: begin
+                        if (arrived) begin
+                            ref_i <= scaled_i[3:0];
+                            ref_q <= scaled_q[3:0];
+                            done <= 1'b1;
+                            state <= ST_IDLE;
+                        end
                     end
 
                     default: begin
-                        ref_i <= scaled_i[3:0];
-                        ref_q <= scaled_q[3:0];
-                        done <= 1'b1;
                         state <= ST_IDLE;
                     end
                 endcase

@@ -132,4 +132,5 @@ clock-tree timing on the trial floorplan (``make trial``, corner held at
 Step  Candidate    Estimate    Measured     Cells um2      Utilization     Tree setup, ns
 ====  ===========  ==========  ===========  =============  ==============  ===============
 0     C1 (flow)                             879,226        54.39 %         +1.045
+1     C2           26,300      31,052       848,174        53.32 %         +0.789
 ====  ===========  ==========  ===========  =============  ==============  ===============
