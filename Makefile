@@ -46,6 +46,18 @@ HANDOFF_KEY := $(call keyed,$(GDS_KEY)$(call key,flow/handoff.tcl flow/setup.tcl
 PICTURES_KEY := $(call keyed,$(PLACE_KEY)$(call key,flow/picture.tcl tools/tools.mk Makefile))
 LAYOUT_PICTURE_KEY := $(call keyed,$(FINAL_KEY)$(call key,flow/picture.tcl flow/bond_pads.tcl tools/tools.mk Makefile))
 
+# A stage that runs leaves its results in one folder, so it drops its own older stamps and those of every stage
+# after it: inputs that return to an earlier content then run the stages again, and no stale result is taken.
+FLOW_STAGES = synth floorplan scan macros pdn place pictures spares cts global_route route eco final layout_picture gds handoff
+define stamp
+	@found=0; for stage in $(FLOW_STAGES); do \
+		if [ $$stage = $(1) ]; then found=1; fi; \
+		if [ $$found = 1 ]; then rm -f $(STAMPS)/$$stage-*; fi; \
+	done; \
+	rm -f $(dir $@)$(1)-*
+	touch $@
+endef
+
 # slack of each mode and clock on a stage's database, one session a mode, gathered in STAGE_timing.rpt
 define mode_timing
 	for mode in $(MODES); do \
@@ -84,49 +96,49 @@ $(SYNTH_STAMPS)/synth-$(SYNTH_KEY):
 	mkdir -p $(SYNTH_DIR) $(STAMPS)
 	$(SYNTH) $(SYNTH_DIR) $(SDC) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	cat $(SYNTH_DIR)/cell_count.rpt
-	touch $@
+	$(call stamp,synth)
 
 $(STAMPS)/floorplan-$(FLOORPLAN_KEY): | $(SYNTH_STAMPS)/synth-$(SYNTH_KEY)
 	mkdir -p $(FLOW_DIR) $(STAMPS)
 	$(PNR) flow/floorplan.tcl > $(FLOW_DIR)/floorplan.log 2>&1 || (tail -20 $(FLOW_DIR)/floorplan.log; exit 1)
-	touch $@
+	$(call stamp,floorplan)
 
 $(STAMPS)/scan-$(SCAN_KEY): | $(STAMPS)/floorplan-$(FLOORPLAN_KEY)
 	$(PNR) flow/scan.tcl > $(FLOW_DIR)/scan.log 2>&1 || (tail -20 $(FLOW_DIR)/scan.log; exit 1)
-	touch $@
+	$(call stamp,scan)
 
 $(STAMPS)/macros-$(MACROS_KEY): | $(STAMPS)/scan-$(SCAN_KEY)
 	$(PNR) flow/macros.tcl > $(FLOW_DIR)/macros.log 2>&1 || (tail -20 $(FLOW_DIR)/macros.log; exit 1)
-	touch $@
+	$(call stamp,macros)
 
 $(STAMPS)/pdn-$(PDN_KEY): | $(STAMPS)/macros-$(MACROS_KEY)
 	$(PNR) flow/pdn.tcl > $(FLOW_DIR)/pdn.log 2>&1 || (tail -20 $(FLOW_DIR)/pdn.log; exit 1)
-	touch $@
+	$(call stamp,pdn)
 
 $(STAMPS)/place-$(PLACE_KEY): | $(STAMPS)/pdn-$(PDN_KEY)
 	$(PNR) flow/place.tcl > $(FLOW_DIR)/place.log 2>&1 || (tail -20 $(FLOW_DIR)/place.log; exit 1)
 	cat $(FLOW_DIR)/place_timing.rpt
-	touch $@
+	$(call stamp,place)
 
 $(STAMPS)/spares-$(SPARES_KEY): | $(STAMPS)/place-$(PLACE_KEY)
 	$(PNR) flow/spares.tcl > $(FLOW_DIR)/spares.log 2>&1 || (tail -20 $(FLOW_DIR)/spares.log; exit 1)
 	grep 'spare groups' $(FLOW_DIR)/spares.log
-	touch $@
+	$(call stamp,spares)
 
 $(STAMPS)/cts-$(CTS_KEY): | $(STAMPS)/spares-$(SPARES_KEY)
 	$(PNR) flow/cts.tcl > $(FLOW_DIR)/cts.log 2>&1 || (tail -20 $(FLOW_DIR)/cts.log; exit 1)
 	cat $(FLOW_DIR)/cts_timing.rpt
-	touch $@
+	$(call stamp,cts)
 
 $(STAMPS)/global_route-$(GRT_KEY): | $(STAMPS)/cts-$(CTS_KEY)
 	$(PNR) flow/global_route.tcl > $(FLOW_DIR)/global_route.log 2>&1 || (tail -20 $(FLOW_DIR)/global_route.log; exit 1)
 	cat $(FLOW_DIR)/global_route_timing.rpt
-	touch $@
+	$(call stamp,global_route)
 
 $(STAMPS)/route-$(ROUTE_KEY): | $(STAMPS)/global_route-$(GRT_KEY)
 	$(PNR) flow/route.tcl > $(FLOW_DIR)/route.log 2>&1 || (tail -20 $(FLOW_DIR)/route.log; exit 1)
 	cat $(FLOW_DIR)/route_timing.rpt
-	touch $@
+	$(call stamp,route)
 
 # one session a mode, each on the database of the one before, so that each mode's repair is timed on its
 # own scenes. The last session writes the stage's database.
@@ -139,12 +151,12 @@ $(STAMPS)/eco-$(ECO_KEY): | $(STAMPS)/route-$(ROUTE_KEY)
 		input=$$output; \
 	done
 	$(call mode_timing,eco,6_1_eco.odb)
-	touch $@
+	$(call stamp,eco)
 
 $(STAMPS)/final-$(FINAL_KEY): | $(STAMPS)/eco-$(ECO_KEY)
 	$(PNR) flow/final.tcl > $(FLOW_DIR)/final.log 2>&1 || (tail -20 $(FLOW_DIR)/final.log; exit 1)
 	$(call mode_timing,final,final.odb)
-	touch $@
+	$(call stamp,final)
 
 # stream with the kit's layouts and a bond pad outside every pad cell, then the kit's seal ring around the die,
 # the kit's active, poly and top metal fill inside it (about 20 minutes on this die) and our own fill on Metal1
@@ -175,7 +187,7 @@ $(STAMPS)/gds-$(GDS_KEY): | $(STAMPS)/final-$(FINAL_KEY)
 	rm -f $(FLOW_DIR)/cases/bond_pad_*.gds
 	@echo "PASS: the bond pad check rejected every spoiled copy"
 	sha256sum $(FLOW_DIR)/final.gds
-	touch $@
+	$(call stamp,gds)
 
 # the kit's density rules alone on the final GDS
 density: gds
@@ -192,7 +204,7 @@ $(STAMPS)/layout_picture-$(LAYOUT_PICTURE_KEY): | $(STAMPS)/final-$(FINAL_KEY)
 	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(FLOW_DIR)/routed_1200.png PICTURE_WIDTH=1200 PICTURE_BOND_PADS=1 \
 		$(PICTURE) flow/picture.tcl > $(FLOW_DIR)/layout_picture.log 2>&1 || (tail -20 $(FLOW_DIR)/layout_picture.log; exit 1)
 	convert $(FLOW_DIR)/routed_1200.png -resize 800x800 -colors 64 -strip -define png:exclude-chunk=date,time PNG8:doc/layout.png
-	touch $@
+	$(call stamp,layout_picture)
 
 pad_list: place
 	CHECK_DEF=$(FLOW_DIR)/5_place.def $(TCL) scripts/pad_list.tcl > $(FLOW_DIR)/pad_list.log 2>&1 || (tail -20 $(FLOW_DIR)/pad_list.log; exit 1)
@@ -206,7 +218,7 @@ $(STAMPS)/pictures-$(PICTURES_KEY): | $(STAMPS)/place-$(PLACE_KEY)
 	PICTURE_DEF=$(FLOW_DIR)/5_place.def PICTURE_PNG=$(FLOW_DIR)/placed_900.png PICTURE_WIDTH=900 \
 		$(PICTURE) flow/picture.tcl >> $(FLOW_DIR)/picture.log 2>&1 || (tail -20 $(FLOW_DIR)/picture.log; exit 1)
 	convert $(FLOW_DIR)/placed_900.png -resize 720x720 -colors 48 -strip -define png:exclude-chunk=date,time PNG8:doc/layout_placed.png
-	touch $@
+	$(call stamp,pictures)
 
 check: place
 	scripts/check_floorplan $(FLOW_DIR)/5_place.def $(FLOW_DIR)/4_pdn.def

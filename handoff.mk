@@ -26,7 +26,7 @@ HANDOFF_SCRIPTS = flow/handoff_timing.tcl scripts/clock_report.tcl scripts/clock
 
 $(STAMPS)/handoff-$(HANDOFF_KEY): $(HANDOFF_SCRIPTS) | pad_list ir-report $(STAMPS)/gds-$(GDS_KEY)
 	$(MAKE) --no-print-directory handoff-views
-	touch $@
+	$(call stamp,handoff)
 
 # each corner's views in a session of their own, from the kit's extraction rules with the corner's capacitance
 # scale: $(1) folder, $(2) views of every corner, $(3) views of the typical corner alone, $(4) folder for logs
