@@ -12,13 +12,24 @@ module matched_filter (
     output wire [31:0]    mf_q
 );
 
-    function [3:0] count_ones;
-        input [7:0] bits;
+    function [5:0] count_ones;
+        input [30:0] bits;
         integer k;
         begin
-            count_ones = 4'd0;
-            for (k = 0; k < 8; k = k + 1) begin
-                count_ones = count_ones + {3'd0, bits[k]};
+            count_ones = 6'd0;
+            for (k = 0; k < 31; k = k + 1) begin
+                count_ones = count_ones + {5'd0, bits[k]};
+            end
+        end
+    endfunction
+
+    function [6:0] term_sum;
+        input [38:0] terms;
+        integer k;
+        begin
+            term_sum = 7'd0;
+            for (k = 0; k < 13; k = k + 1) begin
+                term_sum = term_sum + {4'd0, terms[3*k+:3]};
             end
         end
     endfunction
@@ -32,34 +43,16 @@ module matched_filter (
     assign chip_neg = code_neg & ~code_pos;
     assign line = {line_q, line_i};
 
-    // negative chip count
-    reg [3:0] neg_count_0;
-    reg [3:0] neg_count_1;
-    reg [3:0] neg_count_2;
-    reg [3:0] neg_count_3;
-    reg [7:0] correction;
+    // negative chip count plus 4
+    // It resets to 4 as well, so the second output after reset is 132, the
+    // offset sum alone, and the outputs match the model's filter from reset.
+    reg [5:0] correction;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            neg_count_0 <= 4'd0;
-            neg_count_1 <= 4'd0;
-            neg_count_2 <= 4'd0;
-            neg_count_3 <= 4'd0;
+            correction <= 6'd4;
         end else begin
-            neg_count_0 <= count_ones(chip_neg[7:0]);
-            neg_count_1 <= count_ones(chip_neg[15:8]);
-            neg_count_2 <= count_ones(chip_neg[23:16]);
-            neg_count_3 <= count_ones({1'b0, chip_neg[30:24]});
-        end
-    end
-
-    // every term carries an offset of 4 so that the tree adds unsigned
-    // values, and 132 removes the 31 offsets modulo 256
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            correction <= 8'd0;
-        end else begin
-            correction <= {4'd0, neg_count_0} + {4'd0, neg_count_1} + {4'd0, neg_count_2} + {4'd0, neg_count_3} + 8'd132;
+            correction <= count_ones(chip_neg) + 6'd4;
         end
     end
 
@@ -92,62 +85,50 @@ module matched_filter (
                 assign term[3*tap+2:3*tap] = chip_pos[tap] ? {~sample[2], sample[1:0]} : (chip_neg[tap] ? {sample[2], ~sample[1:0]} : 3'b100);
             end
 
-            reg [4:0] quad_0;
-            reg [4:0] quad_1;
-            reg [4:0] quad_2;
-            reg [4:0] quad_3;
-            reg [4:0] quad_4;
-            reg [4:0] quad_5;
-            reg [4:0] quad_6;
-            reg [4:0] quad_7;
-            reg [6:0] half_0;
-            reg [6:0] half_1;
+            wire [6:0] sum_0;
+            wire [6:0] sum_1;
+            reg [5:0] part_0;
+            reg [5:0] part_1;
+            reg [6:0] part_2;
             reg [7:0] sum;
+            reg [7:0] sum_out;
 
-            // sums of four terms
+            assign sum_0 = term_sum({12'd0, term[26:0]});
+            assign sum_1 = term_sum({12'd0, term[53:27]});
+
+            // taps 0 to 8, 9 to 17 and 18 to 30, at most 63, 63 and 91
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
-                    quad_0 <= 5'd0;
-                    quad_1 <= 5'd0;
-                    quad_2 <= 5'd0;
-                    quad_3 <= 5'd0;
-                    quad_4 <= 5'd0;
-                    quad_5 <= 5'd0;
-                    quad_6 <= 5'd0;
-                    quad_7 <= 5'd0;
+                    part_0 <= 6'd0;
+                    part_1 <= 6'd0;
+                    part_2 <= 7'd0;
                 end else begin
-                    quad_0 <= ({2'd0, term[2:0]} + {2'd0, term[5:3]}) + ({2'd0, term[8:6]} + {2'd0, term[11:9]});
-                    quad_1 <= ({2'd0, term[14:12]} + {2'd0, term[17:15]}) + ({2'd0, term[20:18]} + {2'd0, term[23:21]});
-                    quad_2 <= ({2'd0, term[26:24]} + {2'd0, term[29:27]}) + ({2'd0, term[32:30]} + {2'd0, term[35:33]});
-                    quad_3 <= ({2'd0, term[38:36]} + {2'd0, term[41:39]}) + ({2'd0, term[44:42]} + {2'd0, term[47:45]});
-                    quad_4 <= ({2'd0, term[50:48]} + {2'd0, term[53:51]}) + ({2'd0, term[56:54]} + {2'd0, term[59:57]});
-                    quad_5 <= ({2'd0, term[62:60]} + {2'd0, term[65:63]}) + ({2'd0, term[68:66]} + {2'd0, term[71:69]});
-                    quad_6 <= ({2'd0, term[74:72]} + {2'd0, term[77:75]}) + ({2'd0, term[80:78]} + {2'd0, term[83:81]});
-                    quad_7 <= ({2'd0, term[86:84]} + {2'd0, term[89:87]}) + {2'd0, term[92:90]};
+                    part_0 <= sum_0[5:0];
+                    part_1 <= sum_1[5:0];
+                    part_2 <= term_sum(term[92:54]);
                 end
             end
 
-            // two sums of four quads
-            always @(posedge clk or negedge rst_n) begin
-                if (!rst_n) begin
-                    half_0 <= 7'd0;
-                    half_1 <= 7'd0;
-                end else begin
-                    half_0 <= ({2'd0, quad_0} + {2'd0, quad_1}) + ({2'd0, quad_2} + {2'd0, quad_3});
-                    half_1 <= ({2'd0, quad_4} + {2'd0, quad_5}) + ({2'd0, quad_6} + {2'd0, quad_7});
-                end
-            end
-
-            // total with the correction, modulo 256
+            // every term carries an offset of 4, and 128 plus the
+            // correction removes the 31 offsets modulo 256
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
                     sum <= 8'd0;
                 end else begin
-                    sum <= {1'b0, half_0} + {1'b0, half_1} + correction;
+                    sum <= {2'd0, part_0} + {2'd0, part_1} + {1'b0, part_2} + {2'b10, correction};
                 end
             end
 
-            assign result[8*tree+7:8*tree] = sum;
+            // third stage, kept for the filter latency
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    sum_out <= 8'd0;
+                end else begin
+                    sum_out <= sum;
+                end
+            end
+
+            assign result[8*tree+7:8*tree] = sum_out;
         end
     endgenerate
 
