@@ -134,4 +134,5 @@ Step  Candidate    Estimate    Measured     Cells um2      Utilization     Tree 
 0     C1 (flow)                             879,226        54.39 %         +1.045
 1     C2           26,300      31,052       848,174        53.32 %         +0.789
 2     C4           15,000      65,375       782,799        51.07 %         +0.948
+3     C3           18,000      16,961       765,838        50.49 %         +0.984
 ====  ===========  ==========  ===========  =============  ==============  ===============
