@@ -1,6 +1,7 @@
 module config_regs (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        cfg_wr,
     input  wire [7:0]  cfg_addr,
     input  wire [31:0] cfg_wdata,
@@ -105,87 +106,243 @@ module config_regs (
         end
     end
 
-    // reception settings
-    always @(posedge clk or negedge rst_n) begin
+    // reception settings, one clock gate per register address
+
+    // Every gate is open while rst_n is low. The simulator then applies a
+    // reset that has no falling edge, as the core reset has at power-up.
+    wire code_pos_clk;
+
+    clock_gate u_code_pos_gate (
+        .clk(clk),
+        .enable(~rst_n | (accepted & (cfg_addr == ADDR_CODE_POS))),
+        .scan_en(scan_en),
+        .gated_clk(code_pos_clk)
+    );
+
+    always @(posedge code_pos_clk or negedge rst_n) begin
         if (!rst_n) begin
             code_pos <= 31'd0;
+        end else begin
+            code_pos <= cfg_wdata[30:0];
+        end
+    end
+
+    wire code_neg_clk;
+
+    clock_gate u_code_neg_gate (
+        .clk(clk),
+        .enable(~rst_n | (accepted & (cfg_addr == ADDR_CODE_NEG))),
+        .scan_en(scan_en),
+        .gated_clk(code_neg_clk)
+    );
+
+    always @(posedge code_neg_clk or negedge rst_n) begin
+        if (!rst_n) begin
             code_neg <= 31'd0;
+        end else begin
+            code_neg <= cfg_wdata[30:0];
+        end
+    end
+
+    wire acc_clk;
+
+    clock_gate u_acc_gate (
+        .clk(clk),
+        .enable(~rst_n | (accepted & (cfg_addr == ADDR_ACC))),
+        .scan_en(scan_en),
+        .gated_clk(acc_clk)
+    );
+
+    always @(posedge acc_clk or negedge rst_n) begin
+        if (!rst_n) begin
             acc_symbols <= 9'd64;
+        end else begin
+            acc_symbols <= acc_value;
+        end
+    end
+
+    wire le_clk;
+
+    clock_gate u_le_gate (
+        .clk(clk),
+        .enable(~rst_n | (accepted & (cfg_addr == ADDR_LE))),
+        .scan_en(scan_en),
+        .gated_clk(le_clk)
+    );
+
+    always @(posedge le_clk or negedge rst_n) begin
+        if (!rst_n) begin
             peak_ratio <= 8'h30;
             fp_ratio <= 8'h30;
             noise_gap <= 7'h20;
             search_len <= 6'h08;
+        end else begin
+            peak_ratio <= cfg_wdata[7:0];
+            fp_ratio <= cfg_wdata[15:8];
+            noise_gap <= gap_value;
+            search_len <= search_value;
+        end
+    end
+
+    wire peak_min_clk;
+
+    clock_gate u_peak_min_gate (
+        .clk(clk),
+        .enable(~rst_n | (accepted & (cfg_addr == ADDR_PEAK_MIN))),
+        .scan_en(scan_en),
+        .gated_clk(peak_min_clk)
+    );
+
+    always @(posedge peak_min_clk or negedge rst_n) begin
+        if (!rst_n) begin
             peak_min <= 17'd256;
+        end else begin
+            peak_min <= cfg_wdata[16:0];
+        end
+    end
+
+    wire sfd_clk;
+
+    clock_gate u_sfd_gate (
+        .clk(clk),
+        .enable(~rst_n | (accepted & (cfg_addr == ADDR_SFD))),
+        .scan_en(scan_en),
+        .gated_clk(sfd_clk)
+    );
+
+    always @(posedge sfd_clk or negedge rst_n) begin
+        if (!rst_n) begin
             sfd_pattern <= 16'h00b4;
             sfd_len <= 5'd8;
             sfd_timeout <= 8'h40;
+        end else begin
+            sfd_pattern <= cfg_wdata[15:0];
+            sfd_len <= sfd_len_value;
+            sfd_timeout <= timeout_value;
+        end
+    end
+
+    wire data_clk;
+
+    clock_gate u_data_gate (
+        .clk(clk),
+        .enable(~rst_n | (accepted & (cfg_addr == ADDR_DATA))),
+        .scan_en(scan_en),
+        .gated_clk(data_clk)
+    );
+
+    always @(posedge data_clk or negedge rst_n) begin
+        if (!rst_n) begin
             data_symbols <= 16'h0010;
             data_offset <= 16'h01f0;
+        end else begin
+            data_symbols <= cfg_wdata[15:0];
+            data_offset <= offset_value;
+        end
+    end
+
+    wire template_clk;
+
+    clock_gate u_template_gate (
+        .clk(clk),
+        .enable(~rst_n | (accepted & (cfg_addr == ADDR_TEMPLATE))),
+        .scan_en(scan_en),
+        .gated_clk(template_clk)
+    );
+
+    always @(posedge template_clk or negedge rst_n) begin
+        if (!rst_n) begin
             tmpl_groups <= 5'd8;
             tmpl_pre <= 4'd4;
+        end else begin
+            tmpl_groups <= groups_value;
+            tmpl_pre <= pre_value;
+        end
+    end
+
+    wire scrambler_clk;
+
+    clock_gate u_scrambler_gate (
+        .clk(clk),
+        .enable(~rst_n | (accepted & (cfg_addr == ADDR_SCRAMBLER))),
+        .scan_en(scan_en),
+        .gated_clk(scrambler_clk)
+    );
+
+    always @(posedge scrambler_clk or negedge rst_n) begin
+        if (!rst_n) begin
             scr_seed <= 15'h0001;
+        end else begin
+            scr_seed <= seed_value;
+        end
+    end
+
+    wire dll_clk;
+
+    clock_gate u_dll_gate (
+        .clk(clk),
+        .enable(~rst_n | (accepted & (cfg_addr == ADDR_DLL))),
+        .scan_en(scan_en),
+        .gated_clk(dll_clk)
+    );
+
+    always @(posedge dll_clk or negedge rst_n) begin
+        if (!rst_n) begin
             dll_thresh <= 16'd512;
-        end else if (accepted) begin
-            case (cfg_addr)
-                ADDR_CODE_POS: begin
-                    code_pos <= cfg_wdata[30:0];
-                end
-                ADDR_CODE_NEG: begin
-                    code_neg <= cfg_wdata[30:0];
-                end
-                ADDR_ACC: begin
-                    acc_symbols <= acc_value;
-                end
-                ADDR_LE: begin
-                    peak_ratio <= cfg_wdata[7:0];
-                    fp_ratio <= cfg_wdata[15:8];
-                    noise_gap <= gap_value;
-                    search_len <= search_value;
-                end
-                ADDR_PEAK_MIN: begin
-                    peak_min <= cfg_wdata[16:0];
-                end
-                ADDR_SFD: begin
-                    sfd_pattern <= cfg_wdata[15:0];
-                    sfd_len <= sfd_len_value;
-                    sfd_timeout <= timeout_value;
-                end
-                ADDR_DATA: begin
-                    data_symbols <= cfg_wdata[15:0];
-                    data_offset <= offset_value;
-                end
-                ADDR_TEMPLATE: begin
-                    tmpl_groups <= groups_value;
-                    tmpl_pre <= pre_value;
-                end
-                ADDR_SCRAMBLER: begin
-                    scr_seed <= seed_value;
-                end
-                ADDR_DLL: begin
-                    dll_thresh <= cfg_wdata[15:0];
-                end
-                default: begin
-                end
-            endcase
+        end else begin
+            dll_thresh <= cfg_wdata[15:0];
         end
     end
 
     // saturating error counters
-    always @(posedge clk or negedge rst_n) begin
+    wire malformed_clk;
+
+    clock_gate u_malformed_gate (
+        .clk(clk),
+        .enable(~rst_n | (malformed & (malformed_count != 8'hff))),
+        .scan_en(scan_en),
+        .gated_clk(malformed_clk)
+    );
+
+    always @(posedge malformed_clk or negedge rst_n) begin
         if (!rst_n) begin
             malformed_count <= 8'd0;
+        end else begin
+            malformed_count <= malformed_count + 8'd1;
+        end
+    end
+
+    wire rejected_clk;
+
+    clock_gate u_rejected_gate (
+        .clk(clk),
+        .enable(~rst_n | (rejected & (rejected_count != 8'hff))),
+        .scan_en(scan_en),
+        .gated_clk(rejected_clk)
+    );
+
+    always @(posedge rejected_clk or negedge rst_n) begin
+        if (!rst_n) begin
             rejected_count <= 8'd0;
+        end else begin
+            rejected_count <= rejected_count + 8'd1;
+        end
+    end
+
+    wire dropped_clk;
+
+    clock_gate u_dropped_gate (
+        .clk(clk),
+        .enable(~rst_n | (dropped & (dropped_count != 8'hff))),
+        .scan_en(scan_en),
+        .gated_clk(dropped_clk)
+    );
+
+    always @(posedge dropped_clk or negedge rst_n) begin
+        if (!rst_n) begin
             dropped_count <= 8'd0;
         end else begin
-            if (malformed & (malformed_count != 8'hff)) begin
-                malformed_count <= malformed_count + 8'd1;
-            end
-            if (rejected & (rejected_count != 8'hff)) begin
-                rejected_count <= rejected_count + 8'd1;
-            end
-            if (dropped & (dropped_count != 8'hff)) begin
-                dropped_count <= dropped_count + 8'd1;
-            end
+            dropped_count <= dropped_count + 8'd1;
         end
     end
 

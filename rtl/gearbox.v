@@ -1,6 +1,7 @@
 module gearbox (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        clear,
     input  wire [31:0] fifo_data,
     input  wire        fifo_valid,
@@ -50,83 +51,88 @@ module gearbox (
     assign next_i = (take & fifo_data[31]) ? ((shifted_i & ~place_mask) | place_i) : shifted_i;
     assign next_q = (take & fifo_data[31]) ? ((shifted_q & ~place_mask) | place_q) : shifted_q;
 
+    // next_i equals buffer_i while clear is high, so the buffer needs no hold
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             buffer_i <= 24'd0;
             buffer_q <= 24'd0;
-            count <= 4'd0;
-        end else if (clear) begin
-            count <= 4'd0;
         end else begin
             buffer_i <= next_i;
             buffer_q <= next_q;
-            if (take & ~fifo_data[31]) begin
-                count <= 4'd0;
-            end else if (take) begin
-                count <= kept + 4'd5;
-            end else begin
-                count <= kept;
-            end
         end
     end
 
-    // The sample index advances by five per word read, valid or not. The
-    // increment of its high part is prepared a cycle ahead, which is safe
-    // because the low byte wraps at most once in 51 words.
-    reg  [7:0]  word_low;
-    reg  [31:0] word_high;
-    reg  [31:0] word_high_plus;
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            count <= 4'd0;
+        end else if (clear) begin
+            count <= 4'd0;
+        end else if (take & ~fifo_data[31]) begin
+            count <= 4'd0;
+        end else if (take) begin
+            count <= kept + 4'd5;
+        end else begin
+            count <= kept;
+        end
+    end
+
+    // Only the index of the oldest held sample is stored. The sample index
+    // of the next word is that index plus count, and it advances by five
+    // per word read, valid or not. No step adds more than 13 to the low
+    // byte, so after a carry into the high part the next carry is at least
+    // 18 cycles away and the high part's increment is prepared a cycle ahead.
     reg  [7:0]  head_low;
     reg  [31:0] head_high;
     reg  [31:0] head_high_plus;
     wire [8:0]  word_low_sum;
+    wire [8:0]  word_low_next_sum;
     wire [8:0]  head_low_sum;
     wire [39:0] word_index;
     wire [39:0] word_index_next;
     wire [39:0] head_index;
     wire [39:0] head_index_next;
 
-    assign word_low_sum = {1'b0, word_low} + 9'd5;
+    assign word_low_sum = {1'b0, head_low} + {5'd0, count};
+    assign word_low_next_sum = {1'b0, head_low} + {5'd0, count + 4'd5};
     assign head_low_sum = {1'b0, head_low} + 9'd4;
-    assign word_index = {word_high, word_low};
-    assign word_index_next = {(word_low_sum[8] ? word_high_plus : word_high), word_low_sum[7:0]};
+    assign word_index = {(word_low_sum[8] ? head_high_plus : head_high), word_low_sum[7:0]};
+    assign word_index_next = {(word_low_next_sum[8] ? head_high_plus : head_high), word_low_next_sum[7:0]};
     assign head_index = {head_high, head_low};
     assign head_index_next = {(head_low_sum[8] ? head_high_plus : head_high), head_low_sum[7:0]};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            word_high_plus <= 32'd1;
             head_high_plus <= 32'd1;
         end else begin
-            word_high_plus[15:0] <= word_high[15:0] + 16'd1;
-            word_high_plus[31:16] <= word_high[31:16] + {15'd0, &word_high[15:0]};
             head_high_plus[15:0] <= head_high[15:0] + 16'd1;
             head_high_plus[31:16] <= head_high[31:16] + {15'd0, &head_high[15:0]};
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            word_low <= 8'd0;
-            word_high <= 32'd0;
-        end else if (take) begin
-            word_low <= word_index_next[7:0];
-            word_high <= word_index_next[39:8];
-        end
-    end
-
     // oldest held sample, none after a gap or a clear
-    always @(posedge clk or negedge rst_n) begin
+
+    // Every gate is open while rst_n is low. The simulator then applies a
+    // reset that has no falling edge, as the core reset has at power-up.
+    wire head_clk;
+
+    clock_gate u_head_gate (
+        .clk(clk),
+        .enable(~rst_n | clear | (take & ~fifo_data[31]) | emit),
+        .scan_en(scan_en),
+        .gated_clk(head_clk)
+    );
+
+    always @(posedge head_clk or negedge rst_n) begin
         if (!rst_n) begin
             head_low <= 8'd0;
             head_high <= 32'd0;
         end else if (clear) begin
-            head_low <= word_low;
-            head_high <= word_high;
+            head_low <= word_index[7:0];
+            head_high <= word_index[39:8];
         end else if (take & ~fifo_data[31]) begin
             head_low <= word_index_next[7:0];
             head_high <= word_index_next[39:8];
-        end else if (emit) begin
+        end else begin
             head_low <= head_index_next[7:0];
             head_high <= head_index_next[39:8];
         end
@@ -136,24 +142,50 @@ module gearbox (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             grp_valid <= 1'b0;
+            gap <= 1'b0;
+            sync_valid <= 1'b0;
+        end else begin
+            grp_valid <= emit;
+            gap <= take & ~fifo_data[31];
+            sync_valid <= take & fifo_data[30];
+        end
+    end
+
+    wire group_clk;
+
+    clock_gate u_group_gate (
+        .clk(clk),
+        .enable(~rst_n | emit),
+        .scan_en(scan_en),
+        .gated_clk(group_clk)
+    );
+
+    always @(posedge group_clk or negedge rst_n) begin
+        if (!rst_n) begin
             grp_i <= 12'd0;
             grp_q <= 12'd0;
             grp_index <= 40'd0;
-            gap <= 1'b0;
-            sync_valid <= 1'b0;
+        end else begin
+            grp_i <= buffer_i[11:0];
+            grp_q <= buffer_q[11:0];
+            grp_index <= head_index;
+        end
+    end
+
+    wire sync_clk;
+
+    clock_gate u_sync_gate (
+        .clk(clk),
+        .enable(~rst_n | (take & fifo_data[30])),
+        .scan_en(scan_en),
+        .gated_clk(sync_clk)
+    );
+
+    always @(posedge sync_clk or negedge rst_n) begin
+        if (!rst_n) begin
             sync_index <= 40'd0;
         end else begin
-            grp_valid <= emit;
-            if (emit) begin
-                grp_i <= buffer_i[11:0];
-                grp_q <= buffer_q[11:0];
-                grp_index <= head_index;
-            end
-            gap <= take & ~fifo_data[31];
-            sync_valid <= take & fifo_data[30];
-            if (take & fifo_data[30]) begin
-                sync_index <= word_index;
-            end
+            sync_index <= word_index;
         end
     end
 

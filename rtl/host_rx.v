@@ -10,7 +10,8 @@ module host_rx (
     output reg  [7:0] byte_data,
     input  wire       byte_pop,
     output wire       host_reset_event,
-    input  wire       test_mode
+    input  wire       test_mode,
+    input  wire       scan_en
 );
 
     wire       host_clear;
@@ -20,6 +21,7 @@ module host_rx (
     wire       port_rst_n;
     wire       push;
     wire [3:0] write_next;
+    wire [63:0] storage;
     wire [3:0] read_gray_host;
     wire [3:0] read_bin_host;
     wire [3:0] fill;
@@ -30,13 +32,12 @@ module host_rx (
     wire       available;
     wire       load;
 
-    reg  [7:0] fifo_mem [0:7];
-    reg  [3:0] write_bin;
+    reg  [2:0] write_bin;
     reg  [3:0] write_gray;
     reg        core_hold;
     reg  [3:0] write_seen;
     reg  [1:0] open_delay;
-    reg  [3:0] read_bin;
+    reg  [2:0] read_bin;
     reg  [3:0] read_gray;
     reg        core_clear_seen;
 
@@ -63,23 +64,40 @@ module host_rx (
 
     // host write half
     assign push = host_rx_valid & host_rx_ready;
-    assign write_next = write_bin + {3'b000, push};
 
-    always @(posedge host_clk) begin
-        if (push) begin
-            fifo_mem[write_bin[2:0]] <= host_rx_data;
+    // the binary pointers keep their low bits, the top bit is the Gray one
+    assign write_next = {write_gray[3], write_bin} + {3'b000, push};
+
+    genvar entry;
+    generate
+        for (entry = 0; entry < 8; entry = entry + 1) begin : g_entry
+            wire      byte_clk;
+            reg [7:0] fifo_mem;
+
+            clock_gate u_clock_gate (
+                .clk(host_clk),
+                .enable(push & (write_bin == entry)),
+                .scan_en(scan_en),
+                .gated_clk(byte_clk)
+            );
+
+            always @(posedge byte_clk) begin
+                fifo_mem <= host_rx_data;
+            end
+
+            assign storage[8*entry+7:8*entry] = fifo_mem;
         end
-    end
+    endgenerate
 
     always @(posedge host_clk or negedge host_rst_n) begin
         if (!host_rst_n) begin
-            write_bin <= 4'd0;
+            write_bin <= 3'd0;
             write_gray <= 4'd0;
         end else if (host_clear) begin
-            write_bin <= 4'd0;
+            write_bin <= 3'd0;
             write_gray <= 4'd0;
         end else begin
-            write_bin <= write_next;
+            write_bin <= write_next[2:0];
             write_gray <= write_next ^ {1'b0, write_next[3:1]};
         end
     end
@@ -154,27 +172,34 @@ module host_rx (
     end
 
     assign read_open = open_delay[1] & ~core_clear;
-    assign available = read_open & (read_bin != write_seen);
+    assign available = read_open & ({read_gray[3], read_bin} != write_seen);
     assign load = available & (~byte_valid | byte_pop);
-    assign read_next = read_bin + 4'd1;
+    assign read_next = {read_gray[3], read_bin} + 4'd1;
 
-    always @(posedge clk) begin
-        if (load) begin
-            byte_data <= fifo_mem[read_bin[2:0]];
-        end
+    wire byte_data_clk;
+
+    clock_gate u_byte_data_gate (
+        .clk(clk),
+        .enable(load),
+        .scan_en(scan_en),
+        .gated_clk(byte_data_clk)
+    );
+
+    always @(posedge byte_data_clk) begin
+        byte_data <= storage[8*read_bin+:8];
     end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            read_bin <= 4'd0;
+            read_bin <= 3'd0;
             read_gray <= 4'd0;
             byte_valid <= 1'b0;
         end else if (core_clear) begin
-            read_bin <= 4'd0;
+            read_bin <= 3'd0;
             read_gray <= 4'd0;
             byte_valid <= 1'b0;
         end else if (load) begin
-            read_bin <= read_next;
+            read_bin <= read_next[2:0];
             read_gray <= read_next ^ {1'b0, read_next[3:1]};
             byte_valid <= 1'b1;
         end else if (byte_pop) begin

@@ -23,7 +23,8 @@ module host_tx (
     reg  [1:0]  state;
     reg  [31:0] shift;
     reg  [1:0]  byte_index;
-    reg  [15:0] words_left;
+    // no packet has more than 124 payload words
+    reg  [6:0]  words_left;
     reg  [7:0]  check;
     reg         escape;
 
@@ -78,7 +79,7 @@ module host_tx (
                         if (state == CHECK) begin
                             state_next = IDLE;
                         end else if (byte_index == 2'd3) begin
-                            if (words_left == 16'd0) begin
+                            if (words_left == 7'd0) begin
                                 state_next = CHECK;
                             end else if (word_valid) begin
                                 word_ready = 1'b1;
@@ -98,7 +99,7 @@ module host_tx (
             state <= IDLE;
             shift <= 32'h00000000;
             byte_index <= 2'd0;
-            words_left <= 16'd0;
+            words_left <= 7'd0;
             check <= 8'h00;
             escape <= 1'b0;
         end else if (clear) begin
@@ -111,7 +112,7 @@ module host_tx (
             if (word_ready) begin
                 shift <= word_data;
                 byte_index <= 2'd0;
-                words_left <= (state == IDLE) ? word_data[15:0] : words_left - 16'd1;
+                words_left <= (state == IDLE) ? word_data[6:0] : words_left - 7'd1;
             end else if (emit & ~escape_next & (state == DATA)) begin
                 shift <= {shift[23:0], 8'h00};
                 byte_index <= byte_index + 2'd1;

@@ -14,7 +14,8 @@ module packet_parser (
     output wire [7:0]  reply_addr,
     output reg  [31:0] reply_word,
     input  wire        reply_ack,
-    output reg         malformed
+    output reg         malformed,
+    input  wire        scan_en
 );
 
     localparam HUNT = 3'd0;
@@ -52,7 +53,6 @@ module packet_parser (
             escape <= 1'b0;
             is_read <= 1'b0;
             data_count <= 2'd0;
-            check <= 8'h00;
             cfg_wr <= 1'b0;
             cfg_rd <= 1'b0;
             malformed <= 1'b0;
@@ -71,12 +71,10 @@ module packet_parser (
                 malformed <= state != HUNT;
                 state <= TYPE;
                 escape <= 1'b0;
-                check <= 8'h00;
             end else if (byte_pop & (state != HUNT) & ~escape & is_escape) begin
                 escape <= 1'b1;
             end else if (take) begin
                 escape <= 1'b0;
-                check <= check ^ value;
 
                 case (state)
                     TYPE: begin
@@ -109,14 +107,57 @@ module packet_parser (
         end
     end
 
+    // Every gate is open while rst_n is low. The simulator then applies a
+    // reset that has no falling edge, as the core reset has at power-up.
+    wire check_clk;
+
+    clock_gate u_check_gate (
+        .clk(clk),
+        .enable(~rst_n | (~clear & ((byte_pop & is_marker) | take))),
+        .scan_en(scan_en),
+        .gated_clk(check_clk)
+    );
+
+    always @(posedge check_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            check <= 8'h00;
+        end else if (is_marker) begin
+            check <= 8'h00;
+        end else begin
+            check <= check ^ value;
+        end
+    end
+
     // address and data
-    always @(posedge clk or negedge rst_n) begin
+    wire addr_clk;
+    wire data_clk;
+
+    clock_gate u_addr_gate (
+        .clk(clk),
+        .enable(~rst_n | (take & (state == ADDR))),
+        .scan_en(scan_en),
+        .gated_clk(addr_clk)
+    );
+
+    clock_gate u_data_gate (
+        .clk(clk),
+        .enable(~rst_n | (take & (state == DATA))),
+        .scan_en(scan_en),
+        .gated_clk(data_clk)
+    );
+
+    always @(posedge addr_clk or negedge rst_n) begin
         if (!rst_n) begin
             cfg_addr <= 8'h00;
-            cfg_wdata <= 32'h00000000;
-        end else if (take & (state == ADDR)) begin
+        end else begin
             cfg_addr <= value;
-        end else if (take & (state == DATA)) begin
+        end
+    end
+
+    always @(posedge data_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cfg_wdata <= 32'h00000000;
+        end else begin
             cfg_wdata <= {cfg_wdata[23:0], value};
         end
     end
@@ -127,14 +168,29 @@ module packet_parser (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             reply_req <= 1'b0;
-            reply_word <= 32'h00000000;
         end else if (clear) begin
             reply_req <= 1'b0;
         end else if (cfg_rd) begin
             reply_req <= 1'b1;
-            reply_word <= cfg_rdata;
         end else if (reply_ack) begin
             reply_req <= 1'b0;
+        end
+    end
+
+    wire reply_clk;
+
+    clock_gate u_reply_gate (
+        .clk(clk),
+        .enable(~rst_n | (~clear & cfg_rd)),
+        .scan_en(scan_en),
+        .gated_clk(reply_clk)
+    );
+
+    always @(posedge reply_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reply_word <= 32'h00000000;
+        end else begin
+            reply_word <= cfg_rdata;
         end
     end
 

@@ -9,6 +9,7 @@ module sample_fifo (
     output wire [31:0] rd_data,
     output wire        rd_valid,
     input  wire        test_mode,
+    input  wire        scan_en,
     output reg         lost_flag,
     output wire        lost_flag_core,
     output reg         lost_event,
@@ -41,11 +42,12 @@ module sample_fifo (
         .near_open(write_released)
     );
 
-    reg  [3:0] rd_ptr;
+    // the binary pointers keep their low bits, the top bit is the Gray one
+    reg  [2:0] rd_ptr;
     reg  [3:0] rd_gray;
 
     // write half
-    reg  [3:0] wr_ptr;
+    reg  [2:0] wr_ptr;
     reg  [3:0] wr_gray;
     reg        lost_toggle;
     wire [3:0] rd_gray_sync;
@@ -59,17 +61,17 @@ module sample_fifo (
     assign full = (wr_gray == {~rd_gray_sync[3:2], rd_gray_sync[1:0]});
     assign write = wr_valid & write_open & ~full;
     assign lose = wr_valid & write_open & full;
-    assign wr_ptr_next = wr_ptr + 4'd1;
+    assign wr_ptr_next = {wr_gray[3], wr_ptr} + 4'd1;
 
     always @(posedge wr_clk or negedge wr_rst_n) begin
         if (!wr_rst_n) begin
-            wr_ptr <= 4'd0;
+            wr_ptr <= 3'd0;
             wr_gray <= 4'd0;
         end else if (write_clear) begin
-            wr_ptr <= 4'd0;
+            wr_ptr <= 3'd0;
             wr_gray <= 4'd0;
         end else if (write) begin
-            wr_ptr <= wr_ptr_next;
+            wr_ptr <= wr_ptr_next[2:0];
             wr_gray <= wr_ptr_next ^ {1'b0, wr_ptr_next[3:1]};
         end
     end
@@ -120,12 +122,18 @@ module sample_fifo (
     genvar entry;
     generate
         for (entry = 0; entry < 8; entry = entry + 1) begin : g_entry
+            wire       word_clk;
             reg [31:0] word;
 
-            always @(posedge wr_clk) begin
-                if (write & (wr_ptr[2:0] == entry)) begin
-                    word <= wr_data;
-                end
+            clock_gate u_clock_gate (
+                .clk(wr_clk),
+                .enable(write & (wr_ptr == entry)),
+                .scan_en(scan_en),
+                .gated_clk(word_clk)
+            );
+
+            always @(posedge word_clk) begin
+                word <= wr_data;
             end
 
             assign storage[32*entry+31:32*entry] = word;
@@ -178,18 +186,18 @@ module sample_fifo (
     assign read_open = open_delay[1] & ~read_clear;
     assign empty = (rd_gray == wr_gray_sync);
     assign load = read_open & ~empty & (~out_valid | rd_pop);
-    assign rd_ptr_next = rd_ptr + 4'd1;
-    assign head_word = storage[32*rd_ptr[2:0]+:32];
+    assign rd_ptr_next = {rd_gray[3], rd_ptr} + 4'd1;
+    assign head_word = storage[32*rd_ptr+:32];
 
     always @(posedge rd_clk or negedge rd_rst_n) begin
         if (!rd_rst_n) begin
-            rd_ptr <= 4'd0;
+            rd_ptr <= 3'd0;
             rd_gray <= 4'd0;
         end else if (read_clear) begin
-            rd_ptr <= 4'd0;
+            rd_ptr <= 3'd0;
             rd_gray <= 4'd0;
         end else if (load) begin
-            rd_ptr <= rd_ptr_next;
+            rd_ptr <= rd_ptr_next[2:0];
             rd_gray <= rd_ptr_next ^ {1'b0, rd_ptr_next[3:1]};
         end
     end
@@ -197,14 +205,31 @@ module sample_fifo (
     always @(posedge rd_clk or negedge rd_rst_n) begin
         if (!rd_rst_n) begin
             out_valid <= 1'b0;
-            out_word <= 32'd0;
         end else if (read_clear) begin
             out_valid <= 1'b0;
         end else if (load) begin
             out_valid <= 1'b1;
-            out_word <= head_word;
         end else if (rd_pop) begin
             out_valid <= 1'b0;
+        end
+    end
+
+    // load is low while read_clear is high, and the gate is open in reset so
+    // that the simulator applies a reset without a falling edge
+    wire out_clk;
+
+    clock_gate u_out_gate (
+        .clk(rd_clk),
+        .enable(~rd_rst_n | load),
+        .scan_en(scan_en),
+        .gated_clk(out_clk)
+    );
+
+    always @(posedge out_clk or negedge rd_rst_n) begin
+        if (!rd_rst_n) begin
+            out_word <= 32'd0;
+        end else begin
+            out_word <= head_word;
         end
     end
 

@@ -1,6 +1,7 @@
 module sfd_detect (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        start,
     input  wire [8:0]  fp_bin,
     input  wire [3:0]  ref_i,
@@ -73,14 +74,12 @@ module sfd_detect (
         end
     end
 
+    wire begin_search;
+
+    assign begin_search = start & ~abort;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            bin_group_judged <= 7'd0;
-            lane_pick <= 4'd0;
-            reference_i <= 4'sd0;
-            reference_q <= 4'sd0;
-            history <= 16'd0;
-            judged <= 8'd0;
             busy <= 1'b0;
             match <= 1'b0;
             timeout <= 1'b0;
@@ -89,8 +88,6 @@ module sfd_detect (
             timeout <= 1'b0;
 
             if (judged_valid) begin
-                history <= history_next;
-                judged <= judged_next;
                 if (pattern_seen) begin
                     match <= 1'b1;
                     busy <= 1'b0;
@@ -103,14 +100,54 @@ module sfd_detect (
             if (abort) begin
                 busy <= 1'b0;
             end else if (start) begin
-                bin_group_judged <= fp_bin[8:2];
-                lane_pick <= 4'd1 << fp_bin[1:0];
-                reference_i <= ref_i;
-                reference_q <= ref_q;
-                history <= 16'd0;
-                judged <= 8'd0;
                 busy <= 1'b1;
             end
+        end
+    end
+
+    // Every gate is open while rst_n is low. The simulator then applies a
+    // reset that has no falling edge, as the core reset has at power-up.
+    wire search_clk;
+    wire history_clk;
+
+    clock_gate u_search_gate (
+        .clk(clk),
+        .enable(~rst_n | begin_search),
+        .scan_en(scan_en),
+        .gated_clk(search_clk)
+    );
+
+    always @(posedge search_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bin_group_judged <= 7'd0;
+            lane_pick <= 4'd0;
+            reference_i <= 4'sd0;
+            reference_q <= 4'sd0;
+        end else begin
+            bin_group_judged <= fp_bin[8:2];
+            lane_pick <= 4'd1 << fp_bin[1:0];
+            reference_i <= ref_i;
+            reference_q <= ref_q;
+        end
+    end
+
+    clock_gate u_history_gate (
+        .clk(clk),
+        .enable(~rst_n | begin_search | judged_valid),
+        .scan_en(scan_en),
+        .gated_clk(history_clk)
+    );
+
+    always @(posedge history_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            history <= 16'd0;
+            judged <= 8'd0;
+        end else if (begin_search) begin
+            history <= 16'd0;
+            judged <= 8'd0;
+        end else begin
+            history <= history_next;
+            judged <= judged_next;
         end
     end
 

@@ -267,6 +267,7 @@ module uwbrx_core (
         .rd_data(fifo_data),
         .rd_valid(fifo_valid),
         .test_mode(test_mode),
+        .scan_en(scan_en),
         .lost_flag(lost_flag),
         .lost_flag_core(lost_flag_core),
         .lost_event(lost_event),
@@ -278,6 +279,7 @@ module uwbrx_core (
     gearbox u_gearbox (
         .clk(clk_core),
         .rst_n(core_rst_n),
+        .scan_en(scan_en),
         .clear(sample_reset_event),
         .fifo_data(fifo_data),
         .fifo_valid(fifo_valid),
@@ -381,6 +383,7 @@ module uwbrx_core (
     sfd_detect u_sfd_detect (
         .clk(clk_core),
         .rst_n(core_rst_n),
+        .scan_en(scan_en),
         .start(sfd_start),
         .fp_bin(le_fp_bin),
         .ref_i(le_ref_i),
@@ -573,12 +576,14 @@ module uwbrx_core (
         .byte_data(byte_data),
         .byte_pop(byte_pop),
         .host_reset_event(host_reset_event),
-        .test_mode(test_mode)
+        .test_mode(test_mode),
+        .scan_en(scan_en)
     );
 
     packet_parser u_packet_parser (
         .clk(clk_core),
         .rst_n(core_rst_n),
+        .scan_en(scan_en),
         .clear(host_reset_event),
         .byte_valid(byte_valid),
         .byte_data(byte_data),
@@ -598,6 +603,7 @@ module uwbrx_core (
     config_regs u_config_regs (
         .clk(clk_core),
         .rst_n(core_rst_n),
+        .scan_en(scan_en),
         .cfg_wr(cfg_wr),
         .cfg_addr(cfg_addr),
         .cfg_wdata(cfg_wdata),
