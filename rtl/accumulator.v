@@ -59,17 +59,20 @@ module accumulator (
     // bin of the output in this cycle
     reg       out_counted;
     reg [6:0] out_group;
+    reg       out_first;
     reg       out_last;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             out_counted <= 1'b0;
             out_group <= 7'd0;
+            out_first <= 1'b1;
             out_last <= 1'b0;
         end else begin
             out_counted <= output_next & next_counted;
             if (output_next) begin
                 out_group <= next_bin;
+                out_first <= (next_bin == 7'd0);
                 out_last <= (next_bin == 7'd123);
             end
         end
@@ -96,7 +99,7 @@ module accumulator (
     wire done_now;
 
     assign stop_now = acc_abort | count_start | count_stop;
-    assign start_now = bin_valid & (out_group == 7'd0) & ~active & (pending | acc_start) & ~stop_now;
+    assign start_now = bin_valid & out_first & ~active & (pending | acc_start) & ~stop_now;
     assign start_half = acc_start ? acc_half : pending_half;
     assign write_now = bin_valid & (active | start_now) & ~stop_now;
     assign symbol_end = bin_valid & active & out_last & ~stop_now;
@@ -198,11 +201,11 @@ module accumulator (
         end
     end
 
-    // add and port B write register
+    // add and port B write
     wire [127:0] sum;
-    reg          write_enable;
-    reg  [7:0]   write_addr;
-    reg  [127:0] write_data;
+    wire         write_enable;
+    wire [7:0]   write_addr;
+    wire [127:0] write_data;
 
     genvar lane;
     generate
@@ -217,17 +220,12 @@ module accumulator (
         end
     endgenerate
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            write_enable <= 1'b0;
-            write_addr <= 8'd0;
-            write_data <= 128'd0;
-        end else begin
-            write_enable <= write_now;
-            write_addr <= {(start_now ? start_half : half), out_group};
-            write_data <= sum;
-        end
-    end
+    // The sum goes to port B in its own cycle, two cycles after the read, and
+    // its enable and address are taken in that cycle too. The group 0 flag
+    // keeps the group compare off the macro enables.
+    assign write_enable = write_now;
+    assign write_addr = {(start_now ? start_half : half), out_group};
+    assign write_data = sum;
 
     // accumulation memories, lane j and rail at {half, group}
     sram_2p_256x16 u_acc_l0_i (

@@ -105,10 +105,13 @@ module cir_dump (
         end
     end
 
+    // The words shift on every cycle without a load. A load is always
+    // followed by its four valid cycles, so the word out is only read right
+    // after a load or a shift.
     always @(posedge clk) begin
         if (rd_data_valid) begin
             hold <= rd_data;
-        end else if (seg_valid) begin
+        end else begin
             hold <= {32'h00000000, hold[127:32]};
         end
     end

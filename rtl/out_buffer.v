@@ -37,7 +37,7 @@ module out_buffer (
     input  wire        host_clk,
     input  wire        host_rst_n,
     output reg         word_valid,
-    output reg  [31:0] word_data,
+    output wire [31:0] word_data,
     input  wire        word_ready,
     input  wire        tx_busy,
     output wire        tx_clear,
@@ -81,6 +81,8 @@ module out_buffer (
     wire [2:0]  drop_total;
     wire [2:0]  drop_rest;
     wire [9:0]  publish_next;
+    wire [9:0]  publish_code;
+    wire [9:0]  read_code;
     wire [9:0]  read_gray_core;
     wire [9:0]  read_gray_bin;
     wire [9:0]  publish_gray_host;
@@ -92,6 +94,12 @@ module out_buffer (
     wire        read_open;
     wire        issue;
     wire        port_rst_n;
+    wire        write_en;
+    wire [8:0]  write_addr;
+    wire [31:0] write_data;
+    wire        report_clk;
+    wire        event_clk;
+    wire        time_clk;
 
     reg         start;
     reg         lose_data;
@@ -101,15 +109,16 @@ module out_buffer (
 
     reg         report_full;
     reg  [31:0] report_store0;
-    reg  [31:0] report_store1;
-    reg  [31:0] report_store2;
-    reg  [31:0] report_store3;
+    reg  [7:0]  report_store1_high;
+    reg  [8:0]  report_store1_low;
+    reg  [25:0] report_store2;
+    reg  [16:0] report_store3;
     reg         event_full;
-    reg  [7:0]  event_code_store;
-    reg  [31:0] event_store;
+    reg  [2:0]  event_code_store;
+    reg  [23:0] event_store;
     reg         time_full;
     reg  [31:0] time_store0;
-    reg  [31:0] time_store1;
+    reg  [7:0]  time_store1;
     reg  [1:0]  drop_backlog;
 
     reg  [1:0]  state;
@@ -120,10 +129,7 @@ module out_buffer (
     reg  [9:0]  packet_start;
     reg  [9:0]  commit;
     reg  [9:0]  publish;
-    reg  [9:0]  publish_gray;
-    reg         write_en;
-    reg  [8:0]  write_addr;
-    reg  [31:0] write_data;
+    reg  [8:0]  publish_gray;
     reg         write_last;
     reg  [9:0]  read_view;
 
@@ -131,9 +137,10 @@ module out_buffer (
     reg  [1:0]  open_delay;
     reg         core_hold;
     reg  [9:0]  read_bin;
-    reg  [9:0]  read_gray;
+    reg  [8:0]  read_gray;
     reg         fetch_issued;
     reg         fetch_ready;
+    reg         word_bank;
 
     // a core reset clears the host half, a host reset the core half
     reset_bridge u_core_bridge (
@@ -195,21 +202,46 @@ module out_buffer (
         end
     end
 
-    always @(posedge clk) begin
-        if (report_take) begin
-            report_store0 <= report_word0;
-            report_store1 <= report_word1;
-            report_store2 <= report_word2;
-            report_store3 <= report_word3;
-        end
-        if (event_take) begin
-            event_code_store <= event_code;
-            event_store <= event_word;
-        end
-        if (time_take) begin
-            time_store0 <= time_word0;
-            time_store1 <= time_word1;
-        end
+    // slot clock gates
+    clock_gate u_report_gate (
+        .clk(clk),
+        .enable(report_take),
+        .scan_en(scan_en),
+        .gated_clk(report_clk)
+    );
+
+    clock_gate u_event_gate (
+        .clk(clk),
+        .enable(event_take),
+        .scan_en(scan_en),
+        .gated_clk(event_clk)
+    );
+
+    clock_gate u_time_gate (
+        .clk(clk),
+        .enable(time_take),
+        .scan_en(scan_en),
+        .gated_clk(time_clk)
+    );
+
+    // Only the fields that the control unit can set are stored, and the
+    // packet words put its constant zeros back.
+    always @(posedge report_clk) begin
+        report_store0 <= report_word0;
+        report_store1_high <= report_word1[31:24];
+        report_store1_low <= report_word1[8:0];
+        report_store2 <= report_word2[25:0];
+        report_store3 <= report_word3[16:0];
+    end
+
+    always @(posedge event_clk) begin
+        event_code_store <= event_code[2:0];
+        event_store <= event_word[23:0];
+    end
+
+    always @(posedge time_clk) begin
+        time_store0 <= time_word0;
+        time_store1 <= time_word1[7:0];
     end
 
     // room against the read pointer seen from the host
@@ -261,21 +293,21 @@ module out_buffer (
                 case (word_index)
                     3'd0: word = {8'h10, 8'h00, 16'd4};
                     3'd1: word = report_store0;
-                    3'd2: word = report_store1;
-                    3'd3: word = report_store2;
-                    default: word = report_store3;
+                    3'd2: word = {report_store1_high, 15'd0, report_store1_low};
+                    3'd3: word = {6'd0, report_store2};
+                    default: word = {15'd0, report_store3};
                 endcase
             end
             KIND_EVENT: begin
                 last_index = 3'd1;
-                word = (word_index == 3'd0) ? {8'h15, event_code_store, 16'd1} : event_store;
+                word = (word_index == 3'd0) ? {8'h15, 5'd0, event_code_store, 16'd1} : {8'd0, event_store};
             end
             KIND_TIME: begin
                 last_index = 3'd2;
                 case (word_index)
                     3'd0: word = {8'h14, 8'h00, 16'd2};
                     3'd1: word = time_store0;
-                    default: word = time_store1;
+                    default: word = {24'd0, time_store1};
                 endcase
             end
             KIND_REPLY: begin
@@ -311,17 +343,14 @@ module out_buffer (
             stream_count <= 7'd0;
             write_ptr <= 10'd0;
             packet_start <= 10'd0;
-            write_en <= 1'b0;
             write_last <= 1'b0;
             seg_grant <= 1'b0;
         end else if (core_clear) begin
             state <= IDLE;
             write_ptr <= 10'd0;
-            write_en <= 1'b0;
             write_last <= 1'b0;
             seg_grant <= 1'b0;
         end else begin
-            write_en <= 1'b0;
             write_last <= 1'b0;
             seg_grant <= 1'b0;
 
@@ -337,7 +366,6 @@ module out_buffer (
                 state <= IDLE;
                 write_ptr <= packet_start;
             end else if (writing) begin
-                write_en <= 1'b1;
                 write_ptr <= write_ptr + 10'd1;
                 word_index <= word_index + 3'd1;
                 stream_count <= 7'd0;
@@ -346,7 +374,6 @@ module out_buffer (
                     write_last <= kind != KIND_SEGMENT;
                 end
             end else if (streaming) begin
-                write_en <= 1'b1;
                 write_ptr <= write_ptr + 10'd1;
                 stream_count <= stream_count + 7'd1;
                 if (stream_last) begin
@@ -357,12 +384,12 @@ module out_buffer (
         end
     end
 
-    always @(posedge clk) begin
-        write_addr <= write_ptr[8:0];
-        write_data <= writing ? word : seg_word;
-    end
+    // words to the memory in the cycle they are chosen
+    assign write_en = ~core_clear & ~abandon & (writing | streaming);
+    assign write_addr = write_ptr[8:0];
+    assign write_data = writing ? word : seg_word;
 
-    // the commit point moves when the last word reaches the memory, and the
+    // the commit point moves a cycle after the last word reaches the memory, and the
     // published copy follows it one word a cycle so that its gray code never
     // changes in more than one bit
     assign publish_next = publish + 10'd1;
@@ -371,30 +398,32 @@ module out_buffer (
         if (!rst_n) begin
             commit <= 10'd0;
             publish <= 10'd0;
-            publish_gray <= 10'd0;
+            publish_gray <= 9'd0;
         end else if (core_clear) begin
             commit <= 10'd0;
             publish <= 10'd0;
-            publish_gray <= 10'd0;
+            publish_gray <= 9'd0;
         end else begin
             if (write_last) begin
                 commit <= write_ptr;
             end
             if (publish != commit) begin
                 publish <= publish_next;
-                publish_gray <= publish_next ^ {1'b0, publish_next[9:1]};
+                publish_gray <= publish_next[8:0] ^ publish_next[9:1];
             end
         end
     end
 
-    // read pointer from the host
+    // read pointer from the host, whose gray top bit is the binary one
     genvar bit_index;
+
+    assign read_code = {read_bin[9], read_gray};
     generate
         for (bit_index = 0; bit_index < 10; bit_index = bit_index + 1) begin : g_read_sync
             sync_2ff u_sync (
                 .clk(clk),
                 .rst_n(rst_n),
-                .d(read_gray[bit_index]),
+                .d(read_code[bit_index]),
                 .q(read_gray_core[bit_index])
             );
         end
@@ -443,13 +472,15 @@ module out_buffer (
         .rd_data(out1_data)
     );
 
-    // published pointer in the host domain
+    // published pointer in the host domain, whose gray top bit is the binary one
+    assign publish_code = {publish[9], publish_gray};
+
     generate
         for (bit_index = 0; bit_index < 10; bit_index = bit_index + 1) begin : g_publish_sync
             sync_2ff u_sync (
                 .clk(host_clk),
                 .rst_n(host_rst_n),
-                .d(publish_gray[bit_index]),
+                .d(publish_code[bit_index]),
                 .q(publish_gray_host[bit_index])
             );
         end
@@ -497,13 +528,14 @@ module out_buffer (
     always @(posedge host_clk or negedge host_rst_n) begin
         if (!host_rst_n) begin
             read_bin <= 10'd0;
-            read_gray <= 10'd0;
+            read_gray <= 9'd0;
             fetch_issued <= 1'b0;
             fetch_ready <= 1'b0;
             word_valid <= 1'b0;
+            word_bank <= 1'b0;
         end else if (flush) begin
             read_bin <= 10'd0;
-            read_gray <= 10'd0;
+            read_gray <= 9'd0;
             fetch_issued <= 1'b0;
             fetch_ready <= 1'b0;
             word_valid <= 1'b0;
@@ -512,19 +544,19 @@ module out_buffer (
             fetch_ready <= fetch_issued;
             if (fetch_ready) begin
                 read_bin <= read_next;
-                read_gray <= read_next ^ {1'b0, read_next[9:1]};
+                read_gray <= read_next[8:0] ^ read_next[9:1];
                 word_valid <= 1'b1;
+                word_bank <= read_bin[8];
             end else if (word_ready) begin
                 word_valid <= 1'b0;
             end
         end
     end
 
-    always @(posedge host_clk) begin
-        if (fetch_ready) begin
-            word_data <= read_bin[8] ? out1_data : out0_data;
-        end
-    end
+    // The word is taken from the read data registers. They hold it, as the
+    // macro outputs do between reads, because no read is issued while it is
+    // offered.
+    assign word_data = word_bank ? out1_data : out0_data;
 
     // interrupt port
     assign port_rst_n = host_rst_n & rst_n;

@@ -61,15 +61,15 @@ module rx_control (
     output wire [31:0]  report_word2,
     output wire [31:0]  report_word3,
     output reg          event_req,
-    output reg  [7:0]   event_code,
-    output reg  [31:0]  event_word,
+    output wire [7:0]   event_code,
+    output wire [31:0]  event_word,
     input  wire         event_ack,
     output reg          time_req,
     output wire [31:0]  time_word0,
     output wire [31:0]  time_word1,
     input  wire         time_ack,
     output wire [4:0]   status,
-    output reg  [7:0]   last_event
+    output wire [7:0]   last_event
 );
 
     localparam IDLE = 3'd0;
@@ -100,11 +100,9 @@ module rx_control (
     reg         ts_ready;
     reg  [2:0]  ts_phase;
     reg  [29:0] ts_base;
-    reg  [5:0]  offset_part;
     reg         ts_carry;
     reg  [1:0]  d0_carry;
     reg  [15:0] last_count;
-    reg  [15:0] decided_plus;
     reg  [7:0]  lost_plus;
     reg         lost_full;
     reg         lost_seen;
@@ -112,6 +110,8 @@ module rx_control (
     reg  [15:0] decided;
     reg  [7:0]  frame_lost;
     reg  [31:0] collect;
+    reg  [2:0]  last_code;
+    reg  [23:0] event_counts;
     reg         last_error;
 
     wire        receiving;
@@ -157,6 +157,8 @@ module rx_control (
     wire [11:0] d0_low;
     wire [10:0] ts_high;
     wire [11:0] d0_high;
+    wire [5:0]  offset_part;
+    wire [15:0] decided_plus;
 
     // conditions of the cycle
     assign receiving = (state == LISTEN) | (state == SEARCH) | (state == DATA);
@@ -416,6 +418,7 @@ module rx_control (
     // symbol can begin before the last chunk.
     assign ts_low = {1'b0, sym_start[9:0]} + {2'd0, le_fp_bin};
     assign d0_low = {2'd0, sym_start[9:0]} + {3'd0, le_fp_bin} + {2'd0, data_offset[9:0]};
+    assign offset_part = ts_phase[0] ? data_offset[15:10] : 6'd0;
     assign ts_high = {1'b0, ts_base[9:0]} + {10'd0, ts_carry};
     assign d0_high = {2'd0, ts_base[9:0]} + {6'd0, offset_part} + {10'd0, d0_carry};
 
@@ -425,7 +428,6 @@ module rx_control (
             ts_ready <= 1'b0;
             ts_phase <= 3'd0;
             ts_base <= 30'd0;
-            offset_part <= 6'd0;
             ts_carry <= 1'b0;
             d0_carry <= 2'd0;
             d0_index <= 40'd0;
@@ -437,11 +439,9 @@ module rx_control (
             report_req <= ts_ready;
             data_start <= ts_ready & in_data & ~finishing;
             ts_base <= {10'd0, ts_base[29:10]};
-            offset_part <= 6'd0;
 
             if (matched) begin
                 ts_base <= sym_start[39:10];
-                offset_part <= data_offset[15:10];
                 ts[9:0] <= ts_low[9:0];
                 ts_carry <= ts_low[10];
                 d0_index[9:0] <= d0_low[9:0];
@@ -475,6 +475,7 @@ module rx_control (
     // data symbols, sixteen to a word
     assign slot = decided[3:0];
     assign slot_plus = {1'b0, slot} + 5'd1;
+    assign decided_plus = decided + 16'd1;
     assign pair = {30'd0, sym_pol, sym_pos};
     assign merged = collect | (pair << {slot, 1'b0});
     assign flush = decision ? ((slot == 4'd15) | last_decision | cut_short) : (cut_short & (slot != 4'd0));
@@ -485,7 +486,6 @@ module rx_control (
             decided <= 16'd0;
             frame_lost <= 8'd0;
             last_count <= 16'd0;
-            decided_plus <= 16'd1;
             lost_plus <= 8'd1;
             lost_full <= 1'b0;
             lost_seen <= 1'b0;
@@ -502,10 +502,10 @@ module rx_control (
                 finishing <= 1'b0;
             end
 
-            // counts a decision or a lost packet apart, so their increments
-            // are kept ready
+            // The last symbol's count is kept ready for the compare. The
+            // increment and full flag of the lost count follow the count a
+            // cycle late.
             last_count <= data_symbols - 16'd1;
-            decided_plus <= decided + 16'd1;
             lost_plus <= frame_lost + 8'd1;
             lost_full <= frame_lost == 8'hff;
 
@@ -536,20 +536,19 @@ module rx_control (
         end
     end
 
-    // events and status
+    // Event codes run from 1 to 6, so only their low three bits are stored,
+    // once for the event packet and the status register alike.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             event_req <= 1'b0;
-            event_code <= 8'd0;
-            event_word <= 32'd0;
-            last_event <= 8'd0;
+            last_code <= 3'd0;
+            event_counts <= 24'd0;
             last_error <= 1'b0;
         end else begin
             if (raise) begin
                 event_req <= 1'b1;
-                event_code <= raise_code;
-                event_word <= {8'd0, (lost_seen & ~lost_full) ? lost_plus : frame_lost, decided};
-                last_event <= raise_code;
+                last_code <= raise_code[2:0];
+                event_counts <= {(lost_seen & ~lost_full) ? lost_plus : frame_lost, decided};
             end else if (event_ack) begin
                 event_req <= 1'b0;
             end
@@ -562,6 +561,9 @@ module rx_control (
         end
     end
 
+    assign event_code = {5'd0, last_code};
+    assign last_event = {5'd0, last_code};
+    assign event_word = {8'd0, event_counts};
     assign status = {last_error, lost_flag, state};
 
     // time-sync capture, held until the output buffer takes it

@@ -135,5 +135,6 @@ Step  Candidate    Estimate    Measured     Cells um2      Utilization     Tree 
 1     C2           26,300      31,052       848,174        53.32 %         +0.789
 2     C4           15,000      65,375       782,799        51.07 %         +0.948
 3     C3           18,000      16,961       765,838        50.49 %         +0.984
-4     C5, C8       9,000 (e)   20,247       745,591        49.79 %         +0.863
+4     C5, C8       in C5       20,247       745,591        49.79 %         +0.863
+5     C5 to C7     in C5 to C7 28,052       717,539        48.83 %         +0.719
 ====  ===========  ==========  ===========  =============  ==============  ===============
