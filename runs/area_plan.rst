@@ -1,5 +1,5 @@
 area plan: cell area for the ADC corner of release 2.0
-=====================================================
+======================================================
 
 Release 1.2 leaves the next revision's ADC a corner of 111.4 um by
 109.6 um. The die is pad-limited, so the corner is what the L does not need
@@ -136,5 +136,5 @@ Step  Candidate    Estimate    Measured     Cells um2      Utilization     Tree 
 2     C4           15,000      65,375       782,799        51.07 %         +0.948
 3     C3           18,000      16,961       765,838        50.49 %         +0.984
 4     C5, C8       in C5       20,247       745,591        49.79 %         +0.863
-5     C5 to C7     in C5 to C7 28,052       717,539        48.83 %         +0.719
+5     C5 to C7     in C5, C7   28,052       717,539        48.83 %         +0.719
 ====  ===========  ==========  ===========  =============  ==============  ===============
