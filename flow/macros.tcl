@@ -92,10 +92,17 @@ proc place_pair {lane llx top} {
     return $bottom
 }
 
-# lanes 0 and 1 in the south arm under the notch, clear of the capture band
+# lanes 0 and 1 in the south arm under the notch, clear of the capture band: lane 0 below lane 1 where the
+# arm is tall enough above the output buffer, and beside it, to the west, under a larger notch
 set east_x [expr {$core_urx - $capture_band - $acc_width}]
-set upper_bottom [place_pair 1 $east_x [expr {$notch_lly - $capture_band}]]
-place_pair 0 $east_x [expr {$upper_bottom - $macro_spacing}]
+set lane_top [expr {$notch_lly - $capture_band}]
+set upper_bottom [place_pair 1 $east_x $lane_top]
+set out_top [expr {$out_y + $out_height}]
+if {$upper_bottom - $macro_spacing - $pair_height >= $out_top + $macro_spacing} {
+    place_pair 0 $east_x [expr {$upper_bottom - $macro_spacing}]
+} else {
+    place_pair 0 [snap_down [expr {$east_x - $macro_spacing - $acc_width}] $core_llx $site_width] $lane_top
+}
 
 # lanes 2 and 3 in the west arm, clear of a strip along the core edge that holds spare cells
 set west_x [expr {$core_llx + $spare_strip + $macro_halo}]

@@ -19,12 +19,12 @@ pins, registers, packets and resets are in
 
 ## Status
 
-The design is **not signed off**. The source tree holds release 1.2's
-function: release 1.1's RTL with the two reset values of revision 1
-(`fp_ratio` 0x30, `dll_thresh` 512) merged into `rtl/`, and the bench of
-release 1.2 with its `defaults` run. Work on release 2.0, which recovers
-cell area so that the north-east corner can hold the next revision's ADC,
-has started from this tree; its figures will come from its own whole run.
+The design is **not signed off**. The source tree holds the RTL of release
+2.0 as it stands, which recovers cell area so that the north-east corner can
+hold the next revision's ADC, on release 1.2's function (release 1.1's RTL
+with the two reset values of revision 1, `fp_ratio` 0x30 and `dll_thresh`
+512, and the bench of release 1.2 with its `defaults` run). Release 2.0 has
+no whole run yet; its state is in the section below.
 
 The last whole sign-off, run signoff_03 (`make signoff` from a clean
 checkout of commit be6a1fb, record in `runs/signoff_03.rst` and
@@ -67,6 +67,36 @@ Open:
   configuration cannot change; whole runs read the kit's views alone.
 - The design is flat with one level, so there is no flat timing across
   levels to check.
+
+## Release 2.0, in progress
+
+Release 2.0 keeps every function of release 1.2 and gives the ADC corner at
+least 540 um each way at 52 % utilization (`runs/area_plan.rst`). So far:
+
+- The layout's stages estimate and extract with the kit's via resistance,
+  and the ECO stage repairs each mode in a session of its own, as
+  `make eco-mode-probe` shows.
+- The core ring stands 5 um from the pads in place of 25 um, which grows
+  the core to 1789.4 um by 1787.9 um (3.199 mm2), and the north side's second
+  core Vss pad is moved clear of the corner.
+- Five RTL steps took the cells from 879,226 um2 to 717,539 um2 (18.4 %):
+  the leading edge, the template unit, the matched filter, clock gates in
+  place of hold multiplexers, and the output buffer, accumulator, sequence
+  control and dump. Each passed the locked bench (14 of 14), the reset check
+  and the loop proof, and was timed on the trial floorplan (`make trial`,
+  corner held at 540 um): placement starts at 48.83 %, and the clock-tree
+  stage gives +0.719 ns of setup at the slow corner, sample inputs
+  +0.678 ns and host outputs +3.766 ns.
+- At that cell area the corner's rule gives about 685 um each way. The
+  corner is sized at RTL freeze, which has not been reached: the despreader
+  at 8 taps (design review, A1) is still open, and the mutants are drawn
+  again at freeze.
+
+Not yet done for release 2.0: the RTL freeze, the layout to GDS, the whole
+sign-off run, the release run and the hand-off views. `make formal` fails on
+the tree because two proofs of release 1.1's mutant survivors edit the old
+leading edge by line (design review, A5); `make formal-loop` is the gate of
+each step until the freeze.
 
 ## Rebuilding a release
 
@@ -206,7 +236,7 @@ gate simulation and the four-state reset check do.
 | `signoff/` | sign-off configuration of each level, the specification's limits and the pending list |
 | `runs/` | run table and records, and `signoff.csv` |
 | `doc/` | specification, interface, integration and hand-off notes, design review, pad list, layout and drop pictures |
-| `Makefile`, `*.mk` | the flow (`Makefile`), scan, hand-off, drop analysis, measurements, density windows, the mode probe of the ECO stage and CI |
+| `Makefile`, `*.mk` | the flow (`Makefile`), scan, hand-off, drop analysis, measurements, density windows, the mode probe of the ECO stage, the trial floorplan and CI |
 | `tests/cases/` | inputs written for the checks, including the spoiled inputs that each check must reject |
 
 ## Building
@@ -224,6 +254,8 @@ verdict. `build/` holds every result and can be a link to a cache folder.
 | `make ir-report` | static drop of each rail from the ten core supply pads, at the workload's power and 1.25 times it, with drop maps (`doc/ir_drop.rst`) |
 | `make clock-report` | insertion delay and skew of each clock at each corner, and the SRAM clock pins against their logic |
 | `make handoff` | the views for chip integration in `build/handoff/` (`doc/handoff.rst`) |
+| `make trial` | the trial floorplan of release 2.0 with the corner held at 540 um, through the clock trees, with the port budgets (`build/trial/flow/cts_ports.rpt`) |
+| `make formal-loop` | the loop proof alone, the gate of each RTL step |
 | `make eco-mode-probe` | that each mode's repair in the ECO stage reads that mode's constraints and is timed on its own scenes, and (`eco-mode-probe-bad`) that the probe flags the capture mode of a single session as timed on the shift mode's scenes |
 | `make signoff` | the whole layout, a whole sign-off run with `--record`, and the project's own checks |
 | `make size-units`, `make measure-defaults` | the size of each unit against the plan (`runs/size_units.rst`), and the effect of the reset values of `fp_ratio` and `dll_thresh` (`runs/defaults.rst`) |
