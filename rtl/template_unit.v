@@ -571,6 +571,8 @@ module template_unit (
     // negative, in nine-bit digits whose carries move up a step later
     wire [19:0] phase_wide_real;
     wire [19:0] phase_wide_imag;
+    wire [31:0] phase_bits_real;
+    wire [31:0] phase_bits_imag;
     wire [26:0] partial_real;
     wire [26:0] partial_imag;
     wire [26:0] doubled;
@@ -582,6 +584,9 @@ module template_unit (
 
     assign phase_wide_real = {phase_real[18], phase_real};
     assign phase_wide_imag = {phase_imag[18], phase_imag};
+    // the pointer's five bits reach past bit 19, so the select reads sign bits there, not an unknown
+    assign phase_bits_real = {{13{phase_real[18]}}, phase_real};
+    assign phase_bits_imag = {{13{phase_imag[18]}}, phase_imag};
     assign partial_real = {{9{real1[17]}}, real1} & {27{bit_real}};
     assign partial_imag = {{9{imag1[17]}}, imag1} & {27{bit_imag}};
     assign doubled = {product[25:0], 1'b0};
@@ -668,8 +673,8 @@ module template_unit (
 
                 // projection and its sign
                 if (step[CHOOSE] | (step[MULTIPLY] & (step_count != 3'd0))) begin
-                    bit_real <= phase_wide_real[pointer];
-                    bit_imag <= phase_wide_imag[pointer];
+                    bit_real <= phase_bits_real[pointer];
+                    bit_imag <= phase_bits_imag[pointer];
                     pointer <= pointer - 5'd1;
                 end
                 if (step[CHOOSE]) begin
