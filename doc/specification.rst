@@ -165,8 +165,9 @@ On a completed half, with I(b) and Q(b) its bins:
    that order with mag(b) > thr, or ``peak_bin`` where none is.
 
 The leading-edge unit reads each group of all eight SRAMs in one port-A read
-and needs 124 reads for the peak, 16 for the noise and at most 33 for the
-search. While accumulation runs, port A has about eight free cycles a
+and needs 124 reads for the peak, 16 for the noise, two more of the
+first-path group for the reference's scale and the reference, and at most
+33 for the search. While accumulation runs, port A has about eight free cycles a
 symbol, so a pass takes up to 22 symbols; the delimiter search therefore
 begins at most 22 symbols after the detected half completes, and a frame's
 preamble must last that long beyond the half that detects it.

@@ -137,4 +137,18 @@ Step  Candidate    Estimate    Measured     Cells um2      Utilization     Tree 
 3     C3           18,000      16,961       765,838        50.49 %         +0.984
 4     C5, C8       in C5       20,247       745,591        49.79 %         +0.863
 5     C5 to C7     in C5, C7   28,052       717,539        48.83 %         +0.719
+6     (fix)        none        497          717,042        not run         not run
 ====  ===========  ==========  ===========  =============  ==============  ===============
+
+Step 6 makes the template unit's reference bit select read sign bits past
+bit 19 in place of an unknown, which the project's equivalence job needed;
+its area change is within one synthesis's spread.
+
+So far the cells fell by 162,184 um2 (18.4 %), more than the 144,300 um2
+that a 540 um corner needs even on release 1.2's core. With the core of
+release 2.0 the rule gives a corner of 684.96 um by 684.18 um, which
+route_08 took to GDS (``runs/route_08.rst``). The measured savings exceeded
+the estimates where a unit's arithmetic could be spread over more cycles
+(C2, C4) and fell short of none by more than their spread. C9, the
+despreader at 8 taps, is still open, and the corner is sized again at the
+RTL freeze.

@@ -29,6 +29,8 @@ signoff_01  922a051   GDS     +0.919           0.00    +0.100   0         0     
 signoff_02  2ef198c   GDS     +0.907           0.00    +0.101   0         0        1,707,984
 signoff_03  2ef198c   GDS     +0.907           0.00    +0.101   0         0        1,707,984
 eco_1       2ef198c+  GDS     +0.769           0.00    +0.101   not run   0        1,707,984
+trial_01    9e521cf   GDS     +1.173           0.00    +0.100   0         0        1,715,959
+route_08    f0a537e   GDS     +0.836           0.00    +0.101   0         0        1,549,663
 ==========  ========  ======  ===============  ======  =======  ========  =======  =========
 
 Sign-off timing (slack, electrical and clocks alone) failed on route_02 in the
@@ -57,5 +59,11 @@ release's, its slack and hold come from its own stage's timing of each mode
 in a session of its own, and no global route with overflow figures was run,
 only an incremental one of the 24 changed nets (``runs/eco_1.rst``). Both
 levels' sign-off records are in ``runs/signoff_03.rst``.
+
+trial_01 is release 1.2's RTL (the tree at commit 9e521cf) on the floorplan
+of release 2.0 with the corner held at 540 um (``runs/trial_01.rst``), and
+route_08 the RTL of release 2.0's first five area steps with the corner
+that the rule gives for it, 685 um (``runs/route_08.rst``). Both extract
+with the kit's via resistance, which the earlier runs did not.
 
 The record of each run is ``runs/<run>.rst``.

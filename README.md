@@ -87,10 +87,17 @@ least 540 um each way at 52 % utilization (`runs/area_plan.rst`). So far:
   corner held at 540 um): placement starts at 48.83 %, and the clock-tree
   stage gives +0.719 ns of setup at the slow corner, sample inputs
   +0.678 ns and host outputs +3.766 ns.
-- At that cell area the corner's rule gives about 685 um each way. The
-  corner is sized at RTL freeze, which has not been reached: the despreader
-  at 8 taps (design review, A1) is still open, and the mutants are drawn
-  again at freeze.
+- A sixth step removed an unknown from the template unit's reference bit
+  select, after which the project's equivalence job proves the placed
+  netlist equal to the RTL again; cells are 717,042 um2.
+- At that cell area the corner's rule gives 684.96 um by 684.18 um. Run
+  route_08 (`runs/route_08.rst`, RTL of commit f0a537e) took that floorplan
+  to GDS: +0.836 ns of setup at the slow corner and +0.086 ns of hold at the
+  fast corner in the flow's own extraction, no overflow and no router
+  violation, and sign-off's slack (63 of 63) and electrical checks passed.
+  The corner is sized again at the RTL freeze, which has not been reached:
+  the despreader at 8 taps (design review, A1) is still open, and the
+  mutants are drawn again at the freeze (`signoff/pending`).
 
 Not yet done for release 2.0: the RTL freeze, the layout to GDS, the whole
 sign-off run, the release run and the hand-off views. `make formal` fails on
@@ -266,7 +273,7 @@ verdict. `build/` holds every result and can be a link to a cache folder.
 that counts the steps, such as `ci: 12 passed, 0 failed`. `.ci/run` installs
 the distribution packages that the checks need where they are missing,
 makes `build/` a real folder and runs `make ci THREADS=4 CI_JOBS=3`; a fresh
-clone of commit bf718bc took 7 min 24 s on 2026-12-24. Each step is a make target of its
+clone of commit f40d5e5 took 8 min 27 s on 2026-12-24. Each step is a make target of its
 own and writes to `build/ci/`.
 
 | Target | What is checked | Passes when |
