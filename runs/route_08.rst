@@ -39,9 +39,23 @@ spare groups, farthest point of the L       110, 139.1 um
 decap                                       5.00 % of placed cells
 sign-off slack                              63 of 63 items passed
 sign-off electrical                         28 of 28 items passed
-sign-off grid, antenna, routing             passed
+sign-off grid, antenna, routing, macros     passed
+sign-off clocks                             17 of 18, port skew failed
 ==========================================  =======================
 
-Not run here: sign-off's drc, clocks and macros when this record was
-written, LVS, IR drop, the bench on the routed netlist, the density windows
-and a whole sign-off run.
+Sign-off's clocks check failed on the sample port registers' skew in the
+functional mode at the slow corner::
+
+    fail port_skew/func/slow_1p08V_125C/clk_sample: 0.6083 ns (at most 0.5),
+    u_core.u_sample_capture.word[26]$_DFF_PN0_/CLK at 1.268, mean 1.876
+
+The 31 capture registers stand beside their pads along the north and east
+edges, which now run past a 685 um corner, so the tree reaches the nearest
+one 0.61 ns before the mean. The tree stage balances them only as leaves of
+the whole ``clk_sample`` tree. The capture registers need a tree of their
+own, balanced around the corner, before the layout of the release; this is
+open.
+
+Not run here: sign-off's drc (still running when this record was written),
+LVS, IR drop, the bench on the routed netlist, the density windows and a
+whole sign-off run.

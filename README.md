@@ -95,6 +95,9 @@ least 540 um each way at 52 % utilization (`runs/area_plan.rst`). So far:
   to GDS: +0.836 ns of setup at the slow corner and +0.086 ns of hold at the
   fast corner in the flow's own extraction, no overflow and no router
   violation, and sign-off's slack (63 of 63) and electrical checks passed.
+  Its clocks check failed on the sample port registers' skew (0.608 ns
+  against 0.5): the capture registers beside the pads now wrap around a
+  685 um corner and need a tree balanced for them, which is open.
   The corner is sized again at the RTL freeze, which has not been reached:
   the despreader at 8 taps (design review, A1) is still open, and the
   mutants are drawn again at the freeze (`signoff/pending`).
