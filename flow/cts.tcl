@@ -159,6 +159,31 @@ if {[llength $sinks(1)]} {
 }
 puts "scan enable: [llength $replaced] repair cells replaced"
 
+# the capture registers get a tree of their own below the sample clock multiplexer; as leaves of its tree they were
+# clocked about 0.6 ns before the FIFO registers behind their clock gates, which sign-off holds to 0.5 ns of the mean
+set sample_clock [[$sample_mux findITerm X] getNet]
+set capture_clock_pins {}
+foreach iterm [$sample_clock getITerms] {
+    if {[$iterm isInputSignal] && [string match *u_sample_capture.* [[$iterm getInst] getName]]} {
+        lappend capture_clock_pins $iterm
+    }
+}
+if {![llength $capture_clock_pins]} {
+    error "no capture register on the sample clock multiplexer's output"
+}
+set capture_root [odb::dbInst_create $block [$db findMaster $capture_delay_cell] sample_capture_clock_root]
+set capture_clock [odb::dbNet_create $block sample_capture_clock]
+$capture_clock setSigType CLOCK
+[$capture_root findITerm A] connect $sample_clock
+[$capture_root findITerm X] connect $capture_clock
+foreach iterm $capture_clock_pins {
+    $iterm disconnect
+    $iterm connect $capture_clock
+}
+$capture_root setLocation [[$sample_mux getBBox] xMin] [expr {[[$sample_mux getBBox] yMin] - [[$capture_root getMaster] getHeight]}]
+$capture_root setPlacementStatus PLACED
+puts "sample capture clock: [llength $capture_clock_pins] registers"
+
 source $flow_dir/connect.tcl
 detailed_placement
 
@@ -193,6 +218,7 @@ set front {}
 foreach pad {u_pad_clk_core u_pad_clk_sample u_pad_clk_host} {
     lappend front [[[find_one $pad] findITerm p2c] getNet]
 }
+lappend front $capture_clock
 while {[llength $front]} {
     set net [lindex $front 0]
     set front [lrange $front 1 end]
@@ -274,6 +300,51 @@ set ::clock_tree_built 1
 source $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# capture registers against the rest of the sample domain, with delay cells at the root of their tree if early
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+set capture_pins {}
+set other_pins {}
+foreach pin [all_registers -clock_pins -clock clk_sample] {
+    set name [get_full_name $pin]
+    if {[string match *u_sample_capture.* $name]} {
+        lappend capture_pins $pin
+    } elseif {![string match scan_lockup* $name]} {
+        lappend other_pins $pin
+    }
+}
+set delays 0
+while 1 {
+    set capture_mean [mean_arrival $capture_pins]
+    set other_mean [mean_arrival $other_pins]
+    puts [format "sample capture clock: %d delay cells, capture registers at %.3f ns, the others at %.3f ns" $delays $capture_mean $other_mean]
+    if {$capture_mean > $other_mean + $capture_balance_tolerance} {
+        error "the capture registers are clocked [format %.3f [expr {$capture_mean - $other_mean}]] ns after the sample domain"
+    }
+    if {$capture_mean >= $other_mean - $capture_balance_tolerance} {
+        break
+    }
+    if {$delays >= $capture_delay_limit} {
+        error "the capture registers stay [format %.3f [expr {$other_mean - $capture_mean}]] ns early after $delays delay cells"
+    }
+    lassign [centre $capture_root] x y
+    insert_buffer -buffer_cell $capture_delay_cell -net [get_nets sample_capture_clock] \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name sample_capture_delay
+    incr delays
+    estimate_parasitics -placement
+}
+if {$delays} {
+    source $flow_dir/connect.tcl
+    set_dont_touch [get_cells sample_capture_delay*]
+}
+
 report_clock_skew
 write_slack_report cts_before_repair
 
