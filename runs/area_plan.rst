@@ -144,11 +144,21 @@ Step 6 makes the template unit's reference bit select read sign bits past
 bit 19 in place of an unknown, which the project's equivalence job needed;
 its area change is within one synthesis's spread.
 
-So far the cells fell by 162,184 um2 (18.4 %), more than the 144,300 um2
-that a 540 um corner needs even on release 1.2's core. With the core of
-release 2.0 the rule gives a corner of 684.96 um by 684.18 um, which
-route_08 took to GDS (``runs/route_08.rst``). The measured savings exceeded
-the estimates where a unit's arithmetic could be spread over more cycles
-(C2, C4) and fell short of none by more than their spread. C9, the
-despreader at 8 taps, is still open, and the corner is sized again at the
-RTL freeze.
+The RTL of release 2.0 was frozen after step 6. The cells fell by 162,184
+um2 (18.4 %), more than the 144,300 um2 that a 540 um corner needs even on
+release 1.2's core. With the core of release 2.0 the rule gives a corner of
+684.96 um by 684.18 um, which route_08 took to GDS (``runs/route_08.rst``).
+The measured savings exceeded the estimates where a unit's arithmetic could
+be spread over more cycles (C2, C4) and fell short of none by more than
+their spread.
+
+C9 did not enter the release. An 8-tap despreader with fixed-stage reads in
+three passes a window was built outside the main line: 5,418 instances and
+90,566 um2 against 6,169 and 104,040 um2 at 16 taps, 41,101 instances in the
+core against 41,990. The locked testbench, the data runs at 8, 16 and 32 taps
+and the four-state reset check passed on it, and the loop proof with a new
+assertion of the six-cycle window spacing passed at 8 and 16 taps. The
+spacing assertion was not seen to fail on a spoiled copy, because its
+counterexample needs about 130 cycles and the bounded searches on such a
+copy ran out of time, so the proof is not yet a check. ``DESPREAD_TAPS``
+stays 16 in release 2.0, and the 13,474 um2 of C9 are not in the sum.

@@ -49,12 +49,43 @@ functional mode at the slow corner::
     fail port_skew/func/slow_1p08V_125C/clk_sample: 0.6083 ns (at most 0.5),
     u_core.u_sample_capture.word[26]$_DFF_PN0_/CLK at 1.268, mean 1.876
 
-The 31 capture registers stand beside their pads along the north and east
-edges, which now run past a 685 um corner, so the tree reaches the nearest
-one 0.61 ns before the mean. The tree stage balances them only as leaves of
-the whole ``clk_sample`` tree. The capture registers need a tree of their
-own, balanced around the corner, before the layout of the release; this is
-open.
+The mean is that of every register of ``clk_sample``, 319 in all. In
+sign-off's own timing the 36 registers of the capture unit were clocked at
+1.265 ns to 1.298 ns, tightly among themselves, but the 279 registers of
+the sample FIFO at 1.952 ns on average, since area step 4 put their entries
+behind clock gates. The tree stage builds a tree from each gate's output on
+its own, so the gated branches came out one gate and one tree later than the
+capture registers, which were leaves of the multiplexer's tree.
+
+Fix
+---
+
+Two ways were tried on the trial floorplan's placed database (RTL f40d5e5,
+corner held at 540 um), judged at the clock tree with the flow's estimates:
+
+- Trees built only from the clock pads and multiplexers, to let the tree
+  builder balance the branches behind the gates. It leaves the nets behind
+  the gates as they stand, unbuffered, and the core tree reached 9.86 ns of
+  slew at a register. Rejected.
+- The capture registers moved to a net of their own below the multiplexer
+  before the tree is built, with that net as a tree root, and delay cells
+  at its root after the tree if the capture registers still come out more
+  than 0.2 ns before the mean of the domain's other registers. The tree
+  builder then gave them 2.319 ns against 2.355 ns for the others, with no
+  delay cell. Taken into ``flow/cts.tcl`` (commit 75e8261).
+
+====================================  ==============  ==============
+After the clock tree (flow, slow)     before          after
+====================================  ==============  ==============
+capture registers, mean arrival       1.617 ns        2.319 ns
+other ``clk_sample`` registers        2.352 ns        2.355 ns
+sample inputs, setup / hold           +0.678/+0.142   +0.833/+0.214
+``clk_core`` setup after repair       +0.719          +0.820
+====================================  ==============  ==============
+
+The later capture clock costs the sample inputs hold at the fast corner,
+which the hold repair mends on the data side (+0.576 ns after it). The
+whole run of the frozen RTL judges the fix with sign-off's clocks check.
 
 Not run here: sign-off's drc (still running when this record was written),
 LVS, IR drop, the bench on the routed netlist, the density windows and a
