@@ -9,7 +9,7 @@ set side_pads(north) {
 set side_pads(east) {
     u_pad_fe_ctrl_1 u_pad_fe_ctrl_0 u_pad_iovss_east_0 u_pad_sample_q_14 u_pad_sample_q_13
     u_pad_sample_q_12 u_pad_vdd_east u_pad_sample_q_11 u_pad_sample_q_10 u_pad_sample_q_9
-    u_pad_iovdd_east u_pad_sample_q_8 u_pad_sample_q_7 u_pad_sample_q_6 u_pad_vss_east
+    u_pad_iovdd_east u_pad_sample_q_8 u_pad_vss_east u_pad_sample_q_7 u_pad_sample_q_6
     u_pad_sample_q_5 u_pad_sample_q_4 u_pad_sample_q_3 u_pad_iovss_east_1 u_pad_sample_q_2
     u_pad_sample_q_1 u_pad_sample_q_0
 }

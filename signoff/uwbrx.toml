@@ -95,8 +95,9 @@ reason = "eight scan chains are stitched after placement from sample_i[7:0] to h
 # normal operation
 [[crossing]]
 scheme = "synchroniser"
-from = ["*wr_gray*", "*rd_gray*", "*write_gray*", "*read_gray*", "*publish_gray*"]
-reason = "Gray pointers of the sample FIFO, the host receive FIFO and the output buffer"
+from = ["*wr_gray*", "*rd_gray*", "*write_gray*", "*read_gray*", "*publish_gray*", "u_core.u_out_buffer.publish[9]",
+    "u_core.u_out_buffer.read_bin[9]"]
+reason = "Gray pointers of the sample FIFO, the host receive FIFO and the output buffer; the output buffer's two pointers send their top bit from the binary pointer's own register, since a Gray code's top bit equals the binary one"
 
 [[crossing]]
 scheme = "synchroniser"
