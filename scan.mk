@@ -4,7 +4,7 @@ SCAN_FLOW ?= $(FLOW_DIR)
 SCAN_DB ?= $(firstword $(shell ls -t $(SCAN_FLOW)/final.odb $(SCAN_FLOW)/5_place.odb 2>/dev/null))
 SCAN_NETLIST = $(SCAN_DIR)/uwbrx_chip_scan.v
 
-.PHONY: scan-netlist scan-shift scan-shift-bad
+.PHONY: scan-netlist scan-shift scan-shift-bad scan-shift-mutant23
 
 scan-netlist:
 	@test -n "$(SCAN_DB)" || (echo "SCAN SHIFT FAIL: no placed or routed database in $(SCAN_FLOW)"; exit 1)
@@ -39,3 +39,18 @@ scan-shift-bad: scan-netlist
 		case "$$message" in *"$$expected"*) ;; *) echo "FAIL: $$record refused for another reason"; exit 1 ;; esac; \
 	done
 	@echo "PASS: every spoiled chain failed, the others passed, and every bad chain record was refused"
+
+# mutant 23 of release 2.0's draw, the scan enable of sample FIFO entry 6's clock gate tied low, shows only in a
+# shift: the chains through that gate's flops must fail and the others pass
+scan-shift-mutant23: scan-netlist
+	tests/cases/scan_mutant23_netlist.tcl $(SCAN_FLOW)/chains.txt $(SCAN_NETLIST) $(SCAN_DIR)/mutant23
+	@if SIM="$(SIM)" SIM_GATE_OPTIONS="$(SIM_GATE_OPTIONS)" scripts/scan_shift.sh $(SCAN_FLOW)/chains.txt \
+		$(SCAN_DIR)/mutant23/uwbrx_chip_scan_mutant23.v $(SCAN_DIR)/mutant23/shift; then \
+		echo "FAIL: the simulation passed the netlist of mutant 23"; exit 1; \
+	fi
+	@for chain in 0 1 2 3 4 5 6 7; do \
+		if grep -qx $$chain $(SCAN_DIR)/mutant23/spoiled_chains.txt; then verdict=FAIL; else verdict=PASS; fi; \
+		grep -q "^chain $$chain length .* $$verdict$$" $(SCAN_DIR)/mutant23/shift/sim.log \
+			|| { echo "FAIL: chain $$chain is not reported as $$verdict"; exit 1; }; \
+	done
+	@echo "PASS: the shift simulation caught mutant 23 in chain $$(paste -sd, $(SCAN_DIR)/mutant23/spoiled_chains.txt) and passed the others"
