@@ -5,9 +5,265 @@ Sign-off draws 30 mutants over all modules of the RTL, of which the bench must
 catch 26, and 20 more in control logic, of which it must catch 14. A mutant
 that sign-off's own proof shows unable to change an output is replaced by
 another from the same draw. One that the proof leaves undecided stays in the
-count as a survivor. Three attempts on the frozen RTL have taken the all draw
-from 23 to 25 of 30, one short of its bar, while the control draw passes at 16
-of 20. The row ``uwbrx:mutants:all`` stays open in ``signoff/pending``.
+count as a survivor. The row ``uwbrx:mutants:all`` stays open in
+``signoff/pending``.
+
+Release 2.0 draw
+----------------
+
+The draw on release 2.0's RTL was read from CI's function check in the run
+at commit f40d5e5 (``build/ci/function/mutants/mutants.csv`` of that run,
+whose RTL equals this tree's file by file). The bench caught 25 of 30 in the
+all draw, four others being proved equivalent, and 15 of 20 in control
+logic, one other being proved equivalent. The mutants check took 473.5 s.
+The all draw is one short of its bar, and the control draw passes.
+
+=======  ========  ====  ===========  ====================
+Draw     caught    bar   proved       survivors
+                         equivalent
+=======  ========  ====  ===========  ====================
+all      25 of 30  26    4            6, 10, 23, 24, 33
+control  15 of 20  14    1            92, 98, 99, 103, 110
+=======  ========  ====  ===========  ====================
+
+Survivors
+~~~~~~~~~
+
+====  =======  ============================================  ====================  =========================
+No.   Draw     Mutation                                      Outcome               Job
+====  =======  ============================================  ====================  =========================
+6     all      ``range_bits[6]`` of the template unit read   a port can show it,   none, listed as a bench
+               inverted (template_unit.v:294)                the bench never does  weakness
+10    all      template reader granted while accumulation    no output changes in  ``formal-monitor``
+               reads (accumulator.v:168)                     the bench runs
+23    all      scan enable of sample FIFO entry 6's clock    shows in scan shift   ``scan-shift-mutant23``
+               gate held at 0 (clock_gate.v:8)               only
+24    all      capture ``word`` never reset                  no output changes     ``sample_word_reset``
+               (sample_capture.v:31)
+33    all      ``le_start`` never reset (rx_control.v:332)   no output changes     ``le_start_reset``
+92    control  ``sym_pos`` loaded in every cycle but the     no port can show it   none
+               last decision step (template_unit.v:716)
+98    control  abort ignored by ``peak`` alone               no port can show it   none
+               (leading_edge.v:221)
+99    control  ``error_high_imag`` loaded in every cycle     no port can show it   none
+               but its own step (template_unit.v:704)
+103   control  template build's term lost from ``use0``      no port can show it   none
+               (rx_control.v:199)
+110   control  ``template_late`` only while the frame is     a port can show it    none, open
+               finishing (rx_control.v:183)                  at event 0x06, the
+                                                             bench never does
+====  =======  ============================================  ====================  =========================
+
+Mutant 10 is release 1.2's survivor 10 at its new line. Mutant 12, which
+sign-off proved equivalent, is release 1.2's survivor 13 limited to the
+streaming state, and ``dump_start_busy`` still covers it. Release 1.2's
+survivor 34 is mutant 29 here, and the bench now catches it (``resets``,
+seed 7).
+
+Proofs in make formal
+~~~~~~~~~~~~~~~~~~~~~
+
+The jobs follow the pattern of release 1.2 (see `Proofs of the survivors`_).
+A mutation that removes a register's reset is rebuilt with the register in a
+block of its own that loads the non-reset value in every cycle, as a flop
+whose reset pin is tied off does. The original register sits beside the
+mutated unit in the wrapper, with its reset. The reset is free in every
+cycle after the first, so resets may come at any time.
+
+=================  ======  =====  ======  =======================================  ===========
+Job                Mutant  Depth  Proof   Spoiled copy                             Spoiled
+                                                                                   failure
+=================  ======  =====  ======  =======================================  ===========
+dump_start_busy    12      3      1 s     dump for every tested half, also during  step 7
+                                          a dump, fill of one group
+le_start_reset     33      2      1 s     ``le_start`` kept through a reset        step 2
+sample_word_reset  24      2      1 s     ``word_valid`` also out of the reset     step 2
+loop_check         none    12     1 s     none, skipped                            none
+=================  ======  =====  ======  =======================================  ===========
+
+``make formal THREADS=4`` at commit 9e67430 passed in 60 s on 2026-12-24,
+with the four proofs, the three spoiled tasks, the grant monitor over the
+nine runs of ``design.json`` and its spoiled case.
+
+In mutant 33, ``le_start`` is loaded under reset too. Reception control reads
+as idle under reset, so ``half_done`` is low and the register loads 0 at a
+clock edge in reset. The proof shows that it then equals the original in
+every cycle outside a reset. ``le_start`` is read nowhere inside the unit.
+The proof needs every reset to cover a core clock edge. In functional mode
+the core reset's synchronizer holds the core in reset until the second clock
+edge after the pin's release, and
+in test mode the Interface document (Resets) gives ``rst_core_n`` a least
+low time of 60 ns, eight core periods.
+
+In mutant 24, the capture word is loaded under reset too, so it differs from
+the original while ``word_valid`` is low. The flag is cleared at once by the
+reset and set at the first edge after the release, at which both words load
+the same sample. The proof shows the flags equal and the words equal whenever
+the flag is set. The sample FIFO writes an entry and counts a lost word only
+with ``wr_valid``, so it never takes the mutant's word. This holds for a
+reset of any length, also with the sample clock stopped.
+
+Mutant 23 in scan shift
+~~~~~~~~~~~~~~~~~~~~~~~
+
+With the scan enable of the gate held at 0, the 32 flops of sample FIFO entry
+6 take no shift clock while their write enable is low. ``make
+scan-shift-mutant23`` ties the pin SCE of
+``u_core.u_sample_fifo.g_entry[6].u_clock_gate.u_cell`` low in a copy of the
+stitched netlist, finds the chains that hold a flop on that gate's clock, and
+requires the shift simulation to fail those chains and pass the others. On
+the placed netlist of this tree (``make place THREADS=4``, eight chains of
+922 flops) it took 6.7 s::
+
+    chain 6 length 922 lockups 2 expected 922 flush 922 pattern 922 PASS
+    chain 7 length 922 lockups 2 expected 922 flush none pattern none FAIL
+    SCAN SHIFT FAIL: 7 of 8 chains shift correctly
+    PASS: the shift simulation caught mutant 23 in chain 7 and passed the others
+
+Run by hand on a copy of the unchanged netlist, the same commands passed all
+eight chains, and the target's test printed its failure line.
+
+Mutant 6, a bench weakness
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``range_bits`` collects the magnitude bits of the template span, and the
+scale ``kt`` follows its leading one (bit p gives p - 2, from bit 3 up). In
+the mutant every reader of bit 6 sees its complement, the register's own
+feedback included. The bit that the mutant reads is 1 after the build's start
+and becomes the complement of itself OR the word's bit 6 at each word. The
+scale differs from the original in two cases.
+
+- The span's largest magnitude is 64 to 127 and an even number of words,
+  possibly none, follow the last word with bit 6 set. The mutant reads bit 6
+  as 0 and takes a smaller scale.
+- The span's largest magnitude is 8 to 63 and ``tmpl_groups`` is odd, so an
+  even number of words is read. The mutant reads bit 6 as 1 and takes a scale
+  of 4.
+
+A smaller scale wraps template values of 8 or more in their four bits, and
+a larger one drops their low bits. Either changes D and E and can change the
+position and polarity decisions in the data packets. No run showed a changed packet, because the bench is locked.
+
+A monitor bound to the template unit by hand, outside ``make formal``,
+recorded the leading one of every build over the nine runs of
+``design.json`` with the project's simulator. Of 49 builds, two in
+``frames`` had it at bit 6 (``range_bits`` 0x007f, 8 groups), and in both
+the mutant's bit 6 ends at 1, so its scale is the original's 4. The other
+47 had it at bit 7 to 14. A copy of the RTL with the mutation made by hand
+passed ``frames`` and ``edges`` with scale 4 in both of those builds. No
+build of the bench meets either case, so the mutant's scale always equals
+the original's.
+
+Mutant 10, grant monitor
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the mutant, ``grant[1]`` is 1 whenever the leading edge does not request.
+The template reader takes a grant only with its own request, and its data
+flag only two cycles after such a grant, so the mutant changes nothing unless
+the template reader requests during an accumulation read. The monitor flags
+that meeting. It ran over the nine runs, 44 s in the simulator, and every
+run ended BENCH PASS with the two never together.
+
+===========  ================  ============  ===============  ===============
+Run          template request  accumulation  least gap,       least gap,
+             cycles            reads         template to      accumulation to
+                                             accumulation     template
+===========  ================  ============  ===============  ===============
+workload     0                 11,989        none             none
+capacity     0                 13,020        none             none
+frames       270               34,002        7,615            1
+edges        144               57,118        5,492            1
+impairments  180               37,283        13,953           1
+timing       72                12,001        10,700           1
+resets       54                18,286        10,976           1
+config       36                42,529        10,656           1
+defaults     126               58,393        7,478            1
+===========  ================  ============  ===============  ===============
+
+On the copy of reception control in which a detection no longer stops
+accumulation, the ``frames`` run met the two 3,960 times and the monitor
+failed it, while the bench alone reported BENCH PASS.
+
+Control survivors
+~~~~~~~~~~~~~~~~~
+
+Mutant 92 loads ``sym_pos`` from ``position_bit`` in every cycle except the
+last decision step, where the original loads it. ``position_bit`` changes
+only in the step COMPARE_HIGH, seventeen cycles before the last step, so the
+mutant holds the decided position when ``sym_valid`` rises. Reception control
+reads ``sym_pos`` only in a decision, which needs ``sym_valid``. No port can
+show it.
+
+Mutant 98 lets ``peak`` change in an abort cycle, raised by a magnitude of
+the peak state or cleared by a start in the idle state. ``peak`` leaves the
+leading edge only in report word 2, sent after a delimiter match, and is
+compared only in the decide state of a pass. Both need a new pass after the
+abort, whose start clears ``peak`` in both units. In search and data the
+leading edge is idle and gets no start. No port can show it.
+
+Mutant 99 loads ``error_high_imag`` in every cycle except ERROR_HIGH, where
+the original loads it. It is read in UPDATE_LOW (bits 1 and 0) and
+UPDATE_HIGH (bits 8 to 2). The mutant's value in those cycles was formed in
+WAIT and UPDATE_LOW, from ``imag1``, bits 18 to 11 of ``phase_imag`` and
+``error_carry_imag``. None of these change from ERROR_HIGH to UPDATE_LOW.
+``imag1`` changes last at NEGATE and next at the following symbol's window,
+bits 18 to 10 of ``phase_imag`` change only at UPDATE_HIGH, and the carry
+only at ERROR_LOW. An abort or data start clears the step. No port can show
+it.
+
+Mutant 103 drops the template build from ``use0``. ``use0`` is read when a
+half completes in listen and when accumulation restarts. The build runs from
+a detection, which leaves listen, until its end in the delimiter search or a
+time-out or template-late event, which restarts accumulation in the same
+cycle. At such a restart accumulation's half differs from the build's,
+so ``use0`` is read only when the build holds half 1, where the
+lost term is 0 anyway. No port can show it. This is release 1.2's mutant 103
+on the same logic.
+
+Mutant 110 raises ``template_late`` only while the frame is finishing. Both
+forms need ``build_done`` low in the data state, and ``build_done`` stays set
+from the build's end until the next build start or abort. The original
+raises the event only when the first data window comes before the build is
+done (event 0x06, template not ready). The mutant then goes on with the
+frame instead. A port can show it in such a reception. The bench has no
+case that delays the build, so no run raises event 0x06. The build reads at
+most 34 words with accumulation stopped and the leading edge idle, and the
+first data window comes at least ``data_offset`` (496 samples or more) after
+the first path of the matched delimiter symbol. Whether a setting within the
+specification makes the build late was not settled.
+
+Jobs removed from release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make formal`` failed on the rewritten units. ``noise_sum_reset`` edited a
+``noise_sum`` register that the rewritten leading edge no longer has, and
+its sed script changed nothing. ``reference_load`` still applied its edit
+by text, but the edit matches no mutant of release 2.0's draw and its
+induction failed on the rewritten unit. ``gearbox_count`` no longer
+elaborated, and the bench now catches its mutation as mutant 29. The three
+jobs and their six sed scripts were removed.
+
+Not checked
+~~~~~~~~~~~
+
+Sign-off's mutants check was not run again, so its count stays at 25 of 30.
+The project's checks answer survivors 10, 23, 24 and 33 but do not change
+that count, and survivor 6 is a bench weakness that no check answers. No
+proof was written for the control survivors, whose outcomes rest on the RTL
+as read above. Mutant 10 is shown by simulation only. The proof of mutant 33
+does not cover a reset in test mode with the core clock stopped from before
+the reset to after its release. There the mutant keeps a ``le_start`` pulse
+from before the reset, and whether a port shows that was not studied.
+Whether the template build can be late within the specification, which
+would let a port show mutant 110, was not settled.
+``scan-shift-mutant23`` is not part of ``make ci`` or of the project's checks
+in ``make signoff``.
+
+Release 1.2 attempts
+--------------------
+
+Three attempts on release 1.2's frozen RTL took the all draw from 23 to 25
+of 30, one short of its bar, while the control draw passed at 16 of 20.
 
 =======  ====================================  ========  ========  =============
 Attempt  Run                                   all       control   mutants check
@@ -24,7 +280,7 @@ last of those runs the RTL changed only in supply pad instances of the chip
 top, which hold no expression to draw from.
 
 Attempt 1
----------
+~~~~~~~~~
 
 The sign-off of the frozen RTL in ``runs/route_06.rst`` caught 23 of the 30
 counted mutants of the all draw and 16 of 20 in control logic::
@@ -36,7 +292,7 @@ Seven mutants of the all draw survived every run of the bench (3, 10, 13, 17,
 22, 29 and 34).
 
 Attempt 2
----------
+~~~~~~~~~
 
 Two checks were added to the ``resets`` run, and each catches one survivor.
 
@@ -78,13 +334,13 @@ Run so_1 (``signoff run signoff/uwbrx.toml --only design,bench,mutants -j 4
             fail all: 83.333 % (at least 85), 25 of 30 caught (6 others proved equivalent)
 
 Attempt 3
----------
+~~~~~~~~~
 
 The third attempt tried to give sign-off's proofs more time and read the four
 control survivors for a bench check. Neither moved a count.
 
 Longer proofs
-~~~~~~~~~~~~~
+^^^^^^^^^^^^^
 
 On this design the survivors' proofs stop at CPU limits that each command
 line sets. The limits were the same with ``patience = 15`` at the top level
@@ -117,8 +373,8 @@ the two runs without the setting took 424 s and 457 s, so the 461 s with it
 shows no cost. The setting gives the proofs no time either, so it was left
 out of the configuration.
 
-Survivors
-~~~~~~~~~
+Release 1.2 survivors
+^^^^^^^^^^^^^^^^^^^^^
 
 =====  =======  =================================================  ==============================
 No.    Draw     Mutation                                           Outcome
@@ -189,10 +445,12 @@ seven core resets in the ``resets`` run left ``sym_next`` at 199,961, and no
 bin was counted before the next fill.
 
 Proofs of the survivors
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
-The four survivors that no output can show are proved in ``make formal``,
-and survivor 10 is checked by a monitor over the bench. The text of the
+The four survivors that no output can show were proved in ``make formal``,
+and survivor 10 is checked by a monitor over the bench. Of these jobs only
+``dump_start_busy`` and the monitor remain in release 2.0 (see `Jobs removed
+from release 1.2`_). The text of the
 drawn mutants was not kept. Each mutation is rebuilt from its description as
 a sed script in ``tests/cases`` and applied at run time to a copy of the
 unit, and the copy fails to build where the script changes nothing. The
@@ -290,7 +548,7 @@ spoiled case and ``make formal-bad`` lists it as skipped. These proofs do
 not change sign-off's count.
 
 Bench run times
----------------
+~~~~~~~~~~~~~~~
 
 The bench is that of attempt 2, unchanged. Wall times of one run each, from
 sign-off's bench in Verilator in runs final and so_1, and from the project's
@@ -313,8 +571,8 @@ all eight    8.87 s     9.25 s     36.18 s
 Coverage in run final reached 98.772 % of lines (2,092 of 2,118) and
 97.232 % of branches (843 of 867).
 
-Not checked
------------
+Not checked in release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 No proof was run for mutants 92, 97, 103 and 107. Their outcomes rest on the
 RTL as read above and on the monitored copies, over the eight runs and, for

@@ -103,10 +103,10 @@ least 540 um each way at 52 % utilization (`runs/area_plan.rst`). So far:
   mutants are drawn again at the freeze (`signoff/pending`).
 
 Not yet done for release 2.0: the RTL freeze, the layout to GDS, the whole
-sign-off run, the release run and the hand-off views. `make formal` fails on
-the tree because two proofs of release 1.1's mutant survivors edit the old
-leading edge by line (design review, A5); `make formal-loop` is the gate of
-each step until the freeze.
+sign-off run, the release run and the hand-off views. `make formal` passes
+on the present RTL with the proofs of release 2.0's survivors 24 and 33,
+and `make scan-shift-mutant23` shows survivor 23 in scan shift
+(`runs/mutants.rst`). Survivor 6 is a bench weakness that no check answers.
 
 ## Rebuilding a release
 
@@ -266,6 +266,7 @@ verdict. `build/` holds every result and can be a link to a cache folder.
 | `make handoff` | the views for chip integration in `build/handoff/` (`doc/handoff.rst`) |
 | `make trial` | the trial floorplan of release 2.0 with the corner held at 540 um, through the clock trees, with the port budgets (`build/trial/flow/cts_ports.rpt`) |
 | `make formal-loop` | the loop proof alone, the gate of each RTL step |
+| `make scan-shift-mutant23` | that the scan shift simulation fails the chain through sample FIFO entry 6's flops when that entry's clock gate has its scan enable tied low |
 | `make eco-mode-probe` | that each mode's repair in the ECO stage reads that mode's constraints and is timed on its own scenes, and (`eco-mode-probe-bad`) that the probe flags the capture mode of a single session as timed on the shift mode's scenes |
 | `make signoff` | the whole layout, a whole sign-off run with `--record`, and the project's own checks |
 | `make size-units`, `make measure-defaults` | the size of each unit against the plan (`runs/size_units.rst`), and the effect of the reset values of `fp_ratio` and `dll_thresh` (`runs/defaults.rst`) |
