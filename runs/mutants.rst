@@ -41,9 +41,9 @@ No.   Draw     Mutation                                      Outcome            
 24    all      capture ``word`` never reset                  no output changes     ``sample_word_reset``
                (sample_capture.v:31)
 33    all      ``le_start`` never reset (rx_control.v:332)   no output changes     ``le_start_reset``
-92    control  ``sym_pos`` loaded in every cycle but the     no port can show it   none
+92    control  ``sym_pos`` loaded in every cycle but the     no port can show it   ``sym_pos_load``
                last decision step (template_unit.v:716)
-98    control  abort ignored by ``peak`` alone               no port can show it   none
+98    control  abort ignored by ``peak`` alone               no port can show it   ``peak_abort``
                (leading_edge.v:221)
 99    control  ``error_high_imag`` loaded in every cycle     no port can show it   none
                but its own step (template_unit.v:704)
@@ -68,7 +68,12 @@ A mutation that removes a register's reset is rebuilt with the register in a
 block of its own that loads the non-reset value in every cycle, as a flop
 whose reset pin is tied off does. The original register sits beside the
 mutated unit in the wrapper, with its reset. The reset is free in every
-cycle after the first, so resets may come at any time.
+cycle after the first, so resets may come at any time. Control mutants 92
+and 98 change the condition under which a register loads, and are rebuilt
+in the same way from their descriptions. The template unit reads
+``position_bit`` above its declaration, which the formal front end takes only
+with ``--allow-use-before-declare``. The RTL is frozen, so ``sym_pos_load``
+sets that option.
 
 =================  ======  =====  ======  =======================================  ===========
 Job                Mutant  Depth  Proof   Spoiled copy                             Spoiled
@@ -78,12 +83,17 @@ dump_start_busy    12      3      1 s     dump for every tested half, also durin
                                           a dump, fill of one group
 le_start_reset     33      2      1 s     ``le_start`` kept through a reset        step 2
 sample_word_reset  24      2      1 s     ``word_valid`` also out of the reset     step 2
-loop_check         none    12     1 s     none, skipped                            none
+sym_pos_load       92      4      1 s     ``sym_pos`` loaded with the live energy  step 28
+                                          bit
+peak_abort         98      3      0 s     ``peak`` also kept through the start     step 8
+loop_check         none    12     2 s     none, skipped                            none
 =================  ======  =====  ======  =======================================  ===========
 
-``make formal THREADS=4`` at commit 9e67430 passed in 60 s on 2026-12-24,
-with the four proofs, the three spoiled tasks, the grant monitor over the
-nine runs of ``design.json`` and its spoiled case.
+``make formal THREADS=4`` at commit 4006442 passed in 140 s on 2026-12-24,
+with the six proofs, the five spoiled tasks, the grant monitor over the nine
+runs of ``design.json`` and its spoiled case. The spoiled task of
+``sym_pos_load`` took 85 s of that, a search to step 28 over a whole
+decision, and every other part took 2 s or less beside the monitor.
 
 In mutant 33, ``le_start`` is loaded under reset too. Reception control reads
 as idle under reset, so ``half_done`` is low and the register loads 0 at a
@@ -192,14 +202,18 @@ last decision step, where the original loads it. ``position_bit`` changes
 only in the step COMPARE_HIGH, seventeen cycles before the last step, so the
 mutant holds the decided position when ``sym_valid`` rises. Reception control
 reads ``sym_pos`` only in a decision, which needs ``sym_valid``. No port can
-show it.
+show it. ``sym_pos_load`` proves the register equal to the original whenever
+``sym_valid`` is set, with the template memory's data free, and uses the
+one-hot steps and the held position in the last step as helper claims.
 
 Mutant 98 lets ``peak`` change in an abort cycle, raised by a magnitude of
 the peak state or cleared by a start in the idle state. ``peak`` leaves the
 leading edge only in report word 2, sent after a delimiter match, and is
 compared only in the decide state of a pass. Both need a new pass after the
 abort, whose start clears ``peak`` in both units. In search and data the
-leading edge is idle and gets no start. No port can show it.
+leading edge is idle and gets no start. No port can show it. ``peak_abort``
+proves the register equal to the original except from an abort until the
+next start is taken, and the unit idle in that time.
 
 Mutant 99 loads ``error_high_imag`` in every cycle except ERROR_HIGH, where
 the original loads it. It is read in UPDATE_LOW (bits 1 and 0) and
@@ -249,8 +263,12 @@ Not checked
 Sign-off's mutants check was not run again, so its count stays at 25 of 30.
 The project's checks answer survivors 10, 23, 24 and 33 but do not change
 that count, and survivor 6 is a bench weakness that no check answers. No
-proof was written for the control survivors, whose outcomes rest on the RTL
-as read above. Mutant 10 is shown by simulation only. The proof of mutant 33
+proof was written for control survivors 99, 103 and 110, whose outcomes rest
+on the RTL as read above. Mutant 99 holds only because no window of the next
+symbol reaches ``imag1`` during a decision, which the despreader's timing
+gives and the template unit's free inputs do not. Mutant 103 holds only
+because accumulation's half differs from the build's, which needs the
+accumulator's ``acc_done_half`` beside reception control. Mutant 10 is shown by simulation only. The proof of mutant 33
 does not cover a reset in test mode with the core clock stopped from before
 the reset to after its release. There the mutant keeps a ``le_start`` pulse
 from before the reset, and whether a port shows that was not studied.

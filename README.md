@@ -104,8 +104,8 @@ least 540 um each way at 52 % utilization (`runs/area_plan.rst`). So far:
 
 Not yet done for release 2.0: the RTL freeze, the layout to GDS, the whole
 sign-off run, the release run and the hand-off views. `make formal` passes
-on the present RTL with the proofs of release 2.0's survivors 24 and 33,
-and `make scan-shift-mutant23` shows survivor 23 in scan shift
+on the present RTL with the proofs of release 2.0's survivors 24 and 33 and
+control survivors 92 and 98, and `make scan-shift-mutant23` shows survivor 23 in scan shift
 (`runs/mutants.rst`). Survivor 6 is a bench weakness that no check answers.
 
 ## Rebuilding a release
