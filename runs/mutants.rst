@@ -243,8 +243,11 @@ frame instead. A port can show it in such a reception. The bench has no
 case that delays the build, so no run raises event 0x06. The build reads at
 most 34 words with accumulation stopped and the leading edge idle, and the
 first data window comes at least ``data_offset`` (496 samples or more) after
-the first path of the matched delimiter symbol. Whether a setting within the
-specification makes the build late was not settled.
+the first path of the matched delimiter symbol. The search history starts
+at zero, so a pattern whose highest set bit is bit h can match after h + 1
+judged symbols. A pattern of 0x0001 can thus match on the first, less than
+a symbol after the build starts, while the default 0xB4 needs eight. Whether such a setting
+makes the build late was not settled.
 
 Jobs removed from release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
