@@ -199,7 +199,7 @@ formal-bad:
 
 # whole sign-off from the sources: the layout to GDS with its views, the sign-off command and the
 # project's own checks; every step runs, and any failure fails
-SIGNOFF_OWN = check-layout check-bad-layout scan-shift xcheck formal size density density-windows sim-taps clock-report \
+SIGNOFF_OWN = check-layout check-bad-layout scan-shift scan-shift-mutant23 xcheck formal size density density-windows sim-taps clock-report \
 	eco-mode-probe eco-mode-probe-bad
 SIGNOFF_DIR = $(BUILD)/signoff/uwbrx
 SIGNOFF_JOBS ?= $(THREADS)
