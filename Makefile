@@ -48,12 +48,15 @@ LAYOUT_PICTURE_KEY := $(call keyed,$(FINAL_KEY)$(call key,flow/picture.tcl flow/
 
 # A stage that runs leaves its results in one folder, so it drops its own older stamps and those of every stage
 # after it: inputs that return to an earlier content then run the stages again, and no stale result is taken.
-FLOW_STAGES = synth floorplan scan macros pdn place pictures spares cts global_route route eco final layout_picture gds handoff
+# The pictures hang off the chain, so a picture drops only its own stamps, and a stage of the chain drops theirs.
+FLOW_STAGES = synth floorplan scan macros pdn place spares cts global_route route eco final gds handoff
+PICTURE_STAGES = pictures layout_picture
 define stamp
 	@found=0; for stage in $(FLOW_STAGES); do \
 		if [ $$stage = $(1) ]; then found=1; fi; \
 		if [ $$found = 1 ]; then rm -f $(STAMPS)/$$stage-*; fi; \
 	done; \
+	if [ $$found = 1 ]; then for stage in $(PICTURE_STAGES); do rm -f $(STAMPS)/$$stage-*; done; fi; \
 	rm -f $(dir $@)$(1)-*
 	touch $@
 endef
