@@ -30,11 +30,33 @@ set gated_clock [string trim $gated_clock]
 set scan_enable_net [string trim [string range $netlist {*}$net]]
 set netlist [string replace $netlist {*}$net "1'b0"]
 
-# flops whose clock pin is on the gated clock net
-set plain_clock [regsub -all {[][\\$.*+?(){}^|]} $gated_clock {\\&}]
+# flops on the gated clock, directly or behind the clock tree's buffers and inverters
+foreach {instance body} [regexp -all -inline {\ssg13g2_(?:buf|inv)_\d+\s+\S+\s+\(([^;]*)\);} $netlist] {
+    if {[regexp {\.A\(([^()]*)\)} $body -> input] && [regexp {\.[XY]\(([^()]*)\)} $body -> output]} {
+        lappend driven([string trim $input]) [string trim $output]
+    }
+}
+set tree_nets [list $gated_clock]
+set front [list $gated_clock]
+while {[llength $front]} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    if {![info exists driven($net)]} {
+        continue
+    }
+    foreach output $driven($net) {
+        if {$output ni $tree_nets} {
+            lappend tree_nets $output
+            lappend front $output
+        }
+    }
+}
 set clocked {}
-foreach {instance name} [regexp -all -inline "\\ssg13g2_sdfrbpq_1\\s+(\\\\?\\S+)\\s+\\(\[^;\]*?\\.CLK\\($plain_clock\\)" $netlist] {
-    lappend clocked [string trimleft $name \\]
+foreach net $tree_nets {
+    set plain_clock [regsub -all {[][\\$.*+?(){}^|]} $net {\\&}]
+    foreach {instance name} [regexp -all -inline "\\ssg13g2_sdfrbpq_1\\s+(\\\\?\\S+)\\s+\\(\[^;\]*?\\.CLK\\($plain_clock\\)" $netlist] {
+        lappend clocked [string trimleft $name \\]
+    }
 }
 if {[llength $clocked] == 0} {
     error "no flop is clocked by $gated_clock"
