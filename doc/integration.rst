@@ -50,52 +50,49 @@ bond wires and package design should take positions from it.
 Supply pads
 ~~~~~~~~~~~
 
-Each side holds five supply pads at positions 3, 7, 11, 15 and 19, counted
-west to east on the north and south sides and south to north on the east
-and west sides. The core ring and the pad ring's supply rails run through
-every pad cell, filler and corner, so each supply is common to all four
-sides.
+Each side holds five supply pads. Positions are counted west to east on
+the north and south sides and south to north on the east and west sides.
+The core ring and the pad ring's supply rails run through every pad cell,
+filler and corner, so each supply is common to all four sides.
 
 .. list-table::
    :header-rows: 1
 
    * - Side
-     - Position 3
-     - Position 7
-     - Position 11
-     - Position 15
-     - Position 19
+     - IOVdd
+     - IOVss
+     - Vdd
+     - Vss
    * - north
-     - IOVdd
-     - Vdd
-     - IOVss
-     - Vss
-     - Vss
+     - 3
+     - 9
+     - 6
+     - 11, 13
    * - east
-     - IOVss
-     - Vdd
-     - IOVdd
-     - Vss
-     - IOVss
+     - 11
+     - 3, 19
+     - 7
+     - 13
    * - south
-     - Vdd
-     - Vss
-     - IOVss
-     - Vdd
-     - IOVdd
+     - 19
+     - 11
+     - 3, 15
+     - 7
    * - west
-     - IOVdd
-     - Vdd
-     - IOVss
-     - Vss
-     - IOVdd
+     - 3, 19
+     - 11
+     - 7
+     - 15
 
 Every side has at least one core supply pad of each polarity. The south
 side holds a second Vdd, beside the accumulation memories of its arm, and
 the north side a second Vss. Every side with output drivers has an IOVdd
 and an IOVss pad among its supply pads, placed between or beside those
 drivers. The north side drives no output, and its IOVdd and IOVss serve the
-sample inputs.
+sample inputs. No core supply pad faces the ADC corner. The north side's
+second Vss (position 13) and the east side's Vss (position 13) stand just
+beyond its west and south edges, where their ring legs have the L's mesh
+under them.
 
 .. list-table::
    :header-rows: 1
@@ -105,7 +102,7 @@ sample inputs.
      - I/O supply pads (position)
    * - north
      - none
-     - IOVdd (3), IOVss (11)
+     - IOVdd (3), IOVss (9)
    * - east
      - ``fe_ctrl[1:0]`` (1, 2), static
      - IOVss (3), IOVdd (11), IOVss (19)
@@ -131,6 +128,71 @@ shoot-through current left out, and so are estimates. The board should
 decouple IOVdd to IOVss next to the south side's IOVdd (position 19) and
 IOVss (position 11) pads. The noise that this current makes across the
 bond wires and the pad ring was not simulated.
+
+ADC corner
+----------
+
+The north-east corner of the core is kept for the front end's
+analog-to-digital converter of the next revision. In release 2.0 it holds
+no cell, wire, via or supply grid, only the kit's fill, and every layer
+from Metal1 to TopMetal2 has a routing obstruction over it in the layout.
+Coordinates are in microns from the die's lower-left corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Lower left
+     - Upper right
+     - Size
+   * - die
+     - (0, 0)
+     - (2500, 2500)
+     - 2500 x 2500
+   * - core
+     - (355.20, 355.32)
+     - (2144.64, 2143.26)
+     - 1789.44 x 1787.94
+   * - ADC corner (keep-out)
+     - (1459.20, 1459.08)
+     - (2144.64, 2143.26)
+     - 685.44 x 684.18
+   * - VSS ring, north leg (TopMetal2)
+     - (340.20, 2148.26)
+     - (2159.64, 2158.26)
+     - 10 wide
+   * - VSS ring, east leg (TopMetal1)
+     - (2149.64, 340.32)
+     - (2159.64, 2158.26)
+     - 10 wide
+   * - VDD ring, north leg (TopMetal2)
+     - (327.00, 2163.26)
+     - (2173.00, 2173.26)
+     - 10 wide
+   * - VDD ring, east leg (TopMetal1)
+     - (2164.64, 325.32)
+     - (2174.64, 2173.26)
+     - 10 wide
+
+The corner is whole rows and sites, and the row just below it also ends at
+its west edge. The standard-cell rows, the mesh and the Metal1 rails stop at its
+west and south edges. The VSS ring (inner) and the VDD ring (outer) run
+whole past it on its north and east sides, 5 um and 20 um outside the core,
+and are the nearest supply metal. A converter placed in the corner can take
+its core supply from those two legs, and must keep its own wiring clear of
+them and of the pad ring beyond them.
+
+The sample bus faces the corner. On the north side, positions 14 to 22
+(``sample_i[8]`` to ``sample_i[14]``, ``sample_valid`` and ``clk_sample``,
+pad centres at x = 1500 to 2140 um) stand above it, and on the east side
+positions 14 to 22 (``sample_q[7]`` to ``sample_q[0]`` and the IOVss pad at
+position 19, centres at y = 1480 to 2140 um) beside it. Their wires run
+around the corner to the capture registers along its west and south edges,
+and ``clk_sample`` enters at its inner corner. The nearest core supply pads
+are the north side's Vss at position 13 (x = 1410 um) and the east side's
+Vss at position 13 (y = 1390 um). The next revision, which puts the front
+end's converter here, will change which pads the sample bus needs, so these
+positions describe release 2.0 alone.
 
 Board loads
 -----------
@@ -272,13 +334,6 @@ latency equals its number of flops.
 Known limitations
 -----------------
 
-The north-east notch that the next revision's analog-to-digital converter
-is to use is 111.4 um by 109.6 um. The plan wanted about 540 um square.
-The netlist is 42,020 instances against the estimate of 32,000, and the
-notch was sized at the RTL freeze so that placement starts at 52% over the
-rest of the core. A notch of the planned size needs that area back or a
-larger die.
-
 The delay loop's integrator has no decay. It returns to 0 only when the
 offset steps, so noise and the chip signs' own early and late sidelobes add
 up over the whole data phase. In 400-symbol frames at the testbench's noise
@@ -298,6 +353,11 @@ that spacing. In simulation it was at least 8 cycles at ``DESPREAD_TAPS`` 16
 six-cycle spacing does not hold, although the testbench's data runs still
 pass there. The die is not affected, and a revision at 8 taps needs the
 spacing mended first.
+
+A reading of the sequence control's RTL, not confirmed in simulation, found
+that two data packets dropped in consecutive cycles may raise ``lost`` by
+one only. It needs a pending data packet and a flush while the output buffer
+has no room. No testbench run was examined for the case.
 
 Revision 1
 ----------

@@ -31,17 +31,22 @@ list does, and coordinates are in microns.
 ====  =====================  =====  ========  =======  =======
 Rail  Pad                    Side   Position  x        y
 ====  =====================  =====  ========  =======  =======
-VDD   ``u_pad_vdd_north``    north  7         870.00   2149.36
-VDD   ``u_pad_vdd_east``     east   7         2149.96  870.00
-VDD   ``u_pad_vdd_south_0``  south  3         530.00   353.00
-VDD   ``u_pad_vdd_south_1``  south  15        1550.00  353.00
-VDD   ``u_pad_vdd_west``     west   7         350.36   870.00
-VSS   ``u_pad_vss_north_0``  north  15        1550.00  2134.36
-VSS   ``u_pad_vss_north_1``  north  19        1890.00  2134.36
-VSS   ``u_pad_vss_east``     east   15        2134.96  1550.00
-VSS   ``u_pad_vss_south``    south  7         877.00   368.00
-VSS   ``u_pad_vss_west``     west   15        365.36   1550.00
+VDD   ``u_pad_vdd_north``    north  6         790.00   2168.26
+VDD   ``u_pad_vdd_east``     east   7         2169.64  870.00
+VDD   ``u_pad_vdd_south_0``  south  3         530.00   330.32
+VDD   ``u_pad_vdd_south_1``  south  15        1550.00  330.32
+VDD   ``u_pad_vdd_west``     west   7         330.20   870.00
+VSS   ``u_pad_vss_north_0``  north  11        1230.00  2153.26
+VSS   ``u_pad_vss_north_1``  north  13        1410.00  2153.26
+VSS   ``u_pad_vss_east``     east   13        2154.64  1390.00
+VSS   ``u_pad_vss_south``    south  7         870.00   345.32
+VSS   ``u_pad_vss_west``     west   15        345.20   1534.00
 ====  =====================  =====  ========  =======  =======
+
+The table is that of release 2.0 (run signoff_05), with the core ring 5 um
+from the pads and no core supply pad beside the ADC corner. Release 1.2 had
+the ring 25 um from the pads and the north side's second Vss and the east
+side's Vss at positions 19 and 15, beside the corner.
 
 The report fails when a supply pad of the pad list has no feed point or lies
 on another side, when a strap crosses its ring other than once, when a
@@ -122,6 +127,8 @@ signoff_02  VDD   93.02 mW    9.05 mV   0.754 %  116.28 mW   11.31 mV  0.943 %
 signoff_02  VSS   93.02 mW    7.86 mV   0.655 %  116.28 mW   9.82 mV   0.819 %
 signoff_03  VDD   93.02 mW    9.05 mV   0.754 %  116.28 mW   11.31 mV  0.943 %
 signoff_03  VSS   93.02 mW    7.86 mV   0.655 %  116.28 mW   9.82 mV   0.819 %
+signoff_05  VDD   80.08 mW    10.43 mV  0.869 %  100.10 mW   13.03 mV  1.086 %
+signoff_05  VSS   80.08 mW    7.53 mV   0.628 %  100.10 mW   9.41 mV   0.785 %
 limit                                   1.6 %                          2.0 %
 ==========  ====  ==========  ========  =======  ==========  ========  =======
 
@@ -143,6 +150,15 @@ each from its own routed database, parasitics and workload run
 (``make ir-report`` and, at commit be6a1fb, ``make eco1-ir``), and sign-off 0.91 % at both
 levels. The table's signoff_03 rows hold for both, which agreed to the report's
 0.01 mV and 0.01 mW.
+
+In release 2.0 (signoff_05, commit f7a3155) the grid carries 80.08 mW,
+less than release 1.2's 93.02 mW because of the recovered cells, but the
+mesh covers an L of 2.730 mm2 in place of 3.043 mm2. The worst VDD pin is a
+clock buffer at (1615.9, 1357.5), just below the corner's south edge, where
+the nearest Vdd feed points are the east side's at y = 870 um and the north
+side's at x = 790 um, and the worst VSS pin a
+delay-line flop at (1449.1, 1686.2), beside the corner's west edge. VDD
+drop rose from 0.754 % to 0.869 % at the workload's power.
 
 The VSS ring's north leg, which route_06 and route_07 had cut for 131 um
 beside the notch, is whole in signoff_02. The two changes to the ring came

@@ -424,13 +424,15 @@ starts at 52% utilization over the L-shaped remainder:
 The first estimate of 0.74 mm2 of cells and 0.702 mm2 of macros gave an L of
 2.77 mm2 out of a 3.06 mm2 core and a notch of 0.29 mm2, about 0.54 mm square.
 
-The RTL is frozen. At the freeze the netlist with scan flops has 0.880 mm2 of
-cells, and with the 0.702 mm2 of macros this fixes the notch at 111.4 um by
-109.6 um (0.012 mm2), with placement starting at 52.00% over the L. The die
-is 2.5 mm square (6.25 mm2) and the core 1749.6 um by 1746.4 um (3.055 mm2).
-The notch is far smaller than planned, because the design is about 31%
-larger than the first estimate of 32,000 instances (42,020 after synthesis);
-a notch for the next revision's ADC needs that area back or a larger die.
+The RTL of release 2.0 is frozen. At the freeze the netlist with scan flops
+has 0.717 mm2 of cells, and with the 0.702 mm2 of macros this fixes the
+notch at 685.44 um by 684.18 um (0.469 mm2), with placement starting at
+51.98% over the L. The die is 2.5 mm square (6.25 mm2), and the core ring
+stands 5 um inside the pads, so the core is 1789.44 um by 1787.94 um
+(3.199 mm2). The notch spans (1459.20, 1459.08) to (2144.64, 2143.26) in die
+coordinates. Release 1.2, with 0.880 mm2 of cells and the ring 25 um inside
+the pads, left a notch of 111.4 um by 109.6 um; the area that release 2.0
+recovered is given by unit in the run records.
 
 .. list-table::
    :header-rows: 1

@@ -17,6 +17,11 @@ whose RTL equals this tree's file by file). The bench caught 25 of 30 in the
 all draw, four others being proved equivalent, and 15 of 20 in control
 logic, one other being proved equivalent. The mutants check took 473.5 s.
 The all draw is one short of its bar, and the control draw passes.
+The whole runs signoff_04 and signoff_05 drew the same 50 mutants with the
+same verdicts (mutants check 656 s and 651 s). In signoff_05 sign-off's
+second proof of survivors 6, 10 and 33 stopped at its CPU limit, and that of
+23 and 24 ended with an output of its miter asserted in frames 12 and 7, on
+a model that holds the registers away from the mutant at zero.
 
 =======  ========  ====  ===========  ====================
 Draw     caught    bar   proved       survivors

@@ -31,6 +31,8 @@ signoff_03  2ef198c   GDS     +0.907           0.00    +0.101   0         0     
 eco_1       2ef198c+  GDS     +0.769           0.00    +0.101   not run   0        1,707,984
 trial_01    9e521cf   GDS     +1.173           0.00    +0.100   0         0        1,715,959
 route_08    f0a537e   GDS     +0.836           0.00    +0.101   0         0        1,549,663
+signoff_04  75e8261   GDS     +0.956           0.00    +0.101   0         0        1,555,479
+signoff_05  f7a3155   GDS     +0.875           0.00    +0.100   0         0        1,546,338
 ==========  ========  ======  ===============  ======  =======  ========  =======  =========
 
 Sign-off timing (slack, electrical and clocks alone) failed on route_02 in the
@@ -65,5 +67,11 @@ of release 2.0 with the corner held at 540 um (``runs/trial_01.rst``), and
 route_08 the RTL of release 2.0's first five area steps with the corner
 that the rule gives for it, 685 um (``runs/route_08.rst``). Both extract
 with the kit's via resistance, which the earlier runs did not.
+
+signoff_04 and signoff_05 are ``make signoff`` from clean checkouts of the
+frozen RTL of release 2.0 (RTL equal to commit f40d5e5) with the 685 um
+corner. signoff_04 failed sign-off's crossings check on two unlisted Gray
+pointer bits (``runs/signoff_04.rst``); signoff_05 is the release's run
+(``runs/signoff_05.rst``).
 
 The record of each run is ``runs/<run>.rst``.
