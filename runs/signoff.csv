@@ -2,19 +2,19 @@ name,figure,value
 uwbrx,bench_peak_end_ns,110413
 uwbrx,bench_peak_start_ns,30395.5
 uwbrx,bench_sample_msps,499.201
-uwbrx,cell_area_um2,1.0058e+06
-uwbrx,core_area_um2,3.05543e+06
+uwbrx,cell_area_um2,844151
+uwbrx,core_area_um2,3.19941e+06
 uwbrx,die_area_um2,6.25e+06
-uwbrx,excepted_endpoints,247
+uwbrx,excepted_endpoints,249
 uwbrx,exceptions,19
-uwbrx,hold_slack_ns,0.050536
+uwbrx,hold_slack_ns,0.069489
 uwbrx,max_delays_ns,22.554
 uwbrx,period_ns,7.518
-uwbrx,power_mw,125.352
-uwbrx,setup_slack_ns,0.874577
-uwbrx,synth_cells,41989
-uwbrx,timed_endpoints,79182
-uwbrx,wire_length_um,2.78193e+06
+uwbrx,power_mw,105.594
+uwbrx,setup_slack_ns,0.862102
+uwbrx,synth_cells,33704
+uwbrx,timed_endpoints,64956
+uwbrx,wire_length_um,2.48555e+06
 uwbrx_eco1,bench_peak_end_ns,110413
 uwbrx_eco1,bench_peak_start_ns,30395.5
 uwbrx_eco1,bench_sample_msps,499.201
