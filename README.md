@@ -19,100 +19,85 @@ pins, registers, packets and resets are in
 
 ## Status
 
-The design is **not signed off**. The source tree holds the RTL of release
-2.0 as it stands, which recovers cell area so that the north-east corner can
-hold the next revision's ADC, on release 1.2's function (release 1.1's RTL
-with the two reset values of revision 1, `fp_ratio` 0x30 and `dll_thresh`
-512, and the bench of release 1.2 with its `defaults` run). Release 2.0 has
-no whole run yet; its state is in the section below.
+The design is **not signed off**. Release 2.0 is commit 198103c with the
+database of run signoff_06 (`make signoff` from a clean checkout, record in
+`runs/signoff_06.rst` and `runs/signoff.csv`). The sign-off command ended
+`SIGNOFF OPEN`: 27 checks passed, DRC (the kit's main, extra and density
+rules) and LVS among them, on the final GDS with pad ring, bond pads, seal
+ring and fill, and the one open check is mutants, which caught 25 of 30
+mutants against a bar of 26. Its row in `signoff/pending` starts with
+`tool:`, because sign-off's proofs stop each mutant at fixed CPU limits and
+count the undecided ones as survivors. The project's own proofs, monitor
+and scan shift answer four of the five survivors, and the fifth shows only
+with template spans that the locked testbench never builds
+(`runs/mutants.rst`). Every one of the project's own checks passed. The
+release run (`--release`, `runs/release_2_0.rst`) admits no open item.
 
-The last whole sign-off, run signoff_03 (`make signoff` from a clean
-checkout of commit be6a1fb, record in `runs/signoff_03.rst` and
-`runs/signoff.csv`), built release 1.1's database and then revision 1's on
-it, and ended `SIGNOFF OPEN` at both levels: 28 checks passed for `uwbrx`
-and 29 for `uwbrx_eco1`, DRC (the kit's main, extra and density rules) and
-LVS among them, on each final GDS with pad ring, bond pads, seal ring and
-fill. At each level the one open check was mutants, which caught 25 of 30
-mutants against a bar of 26 (`signoff/pending`, `runs/mutants.rst`). Every
-one of the project's own checks passed at both levels.
-
-Closed in release 1.2: the RTL and its testbench, constraints in three
-modes, scan with eight chains, the floorplan with the notch, the pad ring
-with an IOVdd and an IOVss pad on every side that drives outputs, the power
-grid with both core rings whole, clock trees, routing with no overflow at
-global route, ECO, bond pads, fill, seal ring, the GDS and the hand-off
-views; timing in every mode and corner, electrical limits, power and IR
-drop, crossings and equivalence. Sign-off, the layout and the hand-off read
-the same kit views (`doc/handoff.rst`).
-
-The die is 2500 um by 2500 um (6.25 mm2) and the core 1749.6 um by
-1746.4 um (3.055 mm2); in release 1.2 the notch at the core's north-east
-corner is 111.4 um by 109.6 um, sized so that placement starts at 52% over
-the L.
+Release 2.0 recovers cell area so that the north-east corner of the core
+can hold the next revision's ADC: 685.44 um by 684.18 um, from
+(1459.20, 1459.08) to (2144.64, 2143.26) on the 2.5 mm die, in place of
+release 1.2's 111.4 um by 109.6 um. The function is release 1.2's, checked
+by its locked testbench. The corner, its keep-out, the rings and the sample
+pads beside it are given in `doc/integration.rst`.
 
 Open:
 
-- The mutant bar. The row in `signoff/pending` starts with `tool:`:
-  sign-off proves each mutant under fixed CPU limits of 20 s and 22 s, which
-  its `patience` setting does not raise, so on release 1.2 it left five
-  survivors undecided and counted them. The project's own proofs and monitor
-  stood in (`make formal`): four of the five are proved unable to change an
-  output, and the condition of the fifth never arises in any bench run. The
-  mutants are drawn again on release 2.0's RTL.
-- The size is 42,020 instances against the estimate of 32,000
-  (`runs/size_units.rst`), which leaves a notch of 111 um square where the
-  plan had 540 um. Release 2.0 is the work on this.
+- The mutant bar (above).
+- The 8-tap despreader, which would save 13,474 um2 more, is not in the
+  release: its proof of the six-cycle window spacing has not yet been seen
+  to fail on a spoiled copy (`runs/area_plan.rst`). `DESPREAD_TAPS` is 16.
+- The size is 33,735 instances against the estimate of 32,000
+  (`runs/size_units.rst`).
+- Weaknesses of the locked testbench, listed and not mended: two statements
+  that draw several random values in one expression, which Verilator and
+  the simulator order differently (`runs/simulators.rst`); template spans
+  that would show mutant 6; scan enable at 1 checked only on the host
+  transmit path; the 16-symbol leading-edge bound exercised only at the
+  nominal rate.
+- A reading of the sequence control found that two data packets dropped in
+  consecutive cycles may count once in `lost`; not confirmed in simulation
+  (`doc/integration.rst`).
 - Sign-off's early run on a placed DEF (CI's `early` step) adds the layout
   flow platform's pad and bond pad LEF to the configured views, which its
   configuration cannot change; whole runs read the kit's views alone.
 - The design is flat with one level, so there is no flat timing across
   levels to check.
 
-## Release 2.0, in progress
+## Release 2.0
 
-Release 2.0 keeps every function of release 1.2 and gives the ADC corner at
-least 540 um each way at 52 % utilization (`runs/area_plan.rst`). So far:
+Changed since release 1.2 (run signoff_03, commit be6a1fb):
 
-- The layout's stages estimate and extract with the kit's via resistance,
-  and the ECO stage repairs each mode in a session of its own, as
-  `make eco-mode-probe` shows.
-- The core ring stands 5 um from the pads in place of 25 um, which grows
-  the core to 1789.4 um by 1787.9 um (3.199 mm2), and the north side's second
-  core Vss pad is moved clear of the corner.
-- Five RTL steps took the cells from 879,226 um2 to 717,539 um2 (18.4 %):
-  the leading edge, the template unit, the matched filter, clock gates in
-  place of hold multiplexers, and the output buffer, accumulator, sequence
-  control and dump. Each passed the locked bench (14 of 14), the reset check
-  and the loop proof, and was timed on the trial floorplan (`make trial`,
-  corner held at 540 um): placement starts at 48.83 %, and the clock-tree
-  stage gives +0.719 ns of setup at the slow corner, sample inputs
-  +0.678 ns and host outputs +3.766 ns.
-- A sixth step removed an unknown from the template unit's reference bit
-  select, after which the project's equivalence job proves the placed
-  netlist equal to the RTL again; cells are 717,042 um2.
-- At that cell area the corner's rule gives 684.96 um by 684.18 um. Run
-  route_08 (`runs/route_08.rst`, RTL of commit f0a537e) took that floorplan
-  to GDS: +0.836 ns of setup at the slow corner and +0.086 ns of hold at the
-  fast corner in the flow's own extraction, no overflow and no router
-  violation, and sign-off's slack (63 of 63) and electrical checks passed.
-  Its clocks check failed on the sample port registers' skew (0.608 ns
-  against 0.5): the capture registers beside the pads now wrap around a
-  685 um corner and need a tree balanced for them, which is open.
-  The corner is sized again at the RTL freeze, which has not been reached:
-  the despreader at 8 taps (design review, A1) is still open, and the
-  mutants are drawn again at the freeze (`signoff/pending`).
-
-Not yet done for release 2.0: the RTL freeze, the layout to GDS, the whole
-sign-off run, the release run and the hand-off views. `make formal` passes
-on the present RTL with the proofs of release 2.0's survivors 24 and 33 and
-control survivors 92 and 98, and `make scan-shift-mutant23` shows survivor 23 in scan shift
-(`runs/mutants.rst`). Survivor 6 is a bench weakness that no check answers.
+- Six RTL steps took the cells from 880,182 um2 to 717,042 um2 (18.5 %) and
+  42,020 instances to 33,735: the leading edge and the template unit share
+  their arithmetic over more cycles, the matched filter's first stage holds
+  three partial sums a tree, six control units use clock gates in place of
+  hold multiplexers, and the output buffer, accumulator, sequence control
+  and dump shed copies and registers kept only for timing
+  (`runs/area_plan.rst`). Every
+  register, field, reset value, packet and width of the Interface document
+  is unchanged, and the locked testbench passes 14 of 14.
+- The core ring stands 5 um from the pads in place of 25 um, so the core is
+  1789.44 um by 1787.94 um (3.199 mm2), and no core supply pad faces the
+  corner: the north side's second Vss moved from position 19 to 13 and the
+  east side's Vss from 15 to 13.
+- The capture registers beside the sample pads have a clock tree of their
+  own, held to the sample domain's mean arrival (`runs/route_08.rst`).
+- Every layout stage estimates and extracts with the kit's via resistance,
+  and the ECO stage repairs each mode in a session of its own
+  (`make eco-mode-probe`).
+- Setup at the slow corner reads +0.862 ns (release 1.2: +0.716 ns), the
+  worst hold +0.069 ns (+0.051 ns), power over the peak workload 105.6 mW
+  (125.4 mW), and IR drop 1.29 % at that power (0.91 %), because the mesh
+  covers a smaller L.
+- `make formal` holds the proofs of release 2.0's survivors 24 and 33 and
+  control survivors 92 and 98, with the grant monitor of survivor 10, and
+  `make scan-shift-mutant23` shows survivor 23 in scan shift.
 
 ## Rebuilding a release
 
 Releases 1.0 to 1.2 are rebuilt from their own commits (1.0 e1ba55a,
 1.1 ab75701, 1.2 be6a1fb, which builds release 1.1 and then revision 1 with
-`make signoff`). The locked testbench has moved on to release 1.2's bench
+`make signoff`), and release 2.0 from commit 198103c. The locked testbench has moved on to release 1.2's bench
 since, so sign-off's `lock` item fails on those commits. Such a rebuild is
 judged on every other check and on its figures against that commit's
 `runs/signoff.csv`.
@@ -185,48 +170,47 @@ Changed since release 1.0 (commit e1ba55a, run signoff_01):
 
 ## Targets and results
 
-Figures are from run signoff_03 (commit be6a1fb): `signoff` is the sign-off
-command's run at the level named, and the project's own checks ran in the
-same `make signoff`. Release 1.1's figures equal those of signoff_02. The
-revision's own checks (`make eco1-*`) and `scripts/def_changes.py` are
-those of commit be6a1fb; they left the tree with the revision's patches.
+Figures of release 2.0 are from run signoff_06 (commit 198103c), those of
+release 1.2 from run signoff_03 (commit be6a1fb, level `uwbrx_eco1`).
+`signoff` is the sign-off command's run, and the project's own checks ran
+in the same `make signoff`.
 
-| Target | Limit | Release 1.1 (`uwbrx`) | Revision 1 (`uwbrx_eco1`) | Source |
+| Target | Limit | Release 2.0 | Release 1.2 | Source |
 |---|---|---|---|---|
-| Core clock 133 MHz, setup at the slow corner with 5% OCV, every mode | slack >= 0 | +0.875 ns (func), +15.840 ns (shift, capture) | +0.716 ns (func), +15.840 ns (shift, capture) | `signoff` slack |
-| Hold at slow and fast, every mode | slack >= 0 | +0.051 ns (fast, shift and capture), +0.081 ns (fast, func), +0.253 ns (slow) | the same | `signoff` slack |
+| Core clock 133 MHz, setup at the slow corner with 5% OCV, every mode | slack >= 0 | +0.862 ns (func), +16.480 ns (shift, capture) | +0.716 ns (func), +15.840 ns (shift, capture) | `signoff` slack |
+| Hold at slow and fast, every mode | slack >= 0 | +0.069 ns (fast, every mode), +0.277 ns (slow) | +0.051 ns (fast, shift and capture), +0.253 ns (slow) | `signoff` slack |
 | Setup uncertainty 3% of each period, hold 50 ps | as the limits | applied in every mode | applied in every mode | `signoff` sdc |
-| Sample and host port budgets | limits file | met, port skew 0.757 ns | met, port skew 0.757 ns | `signoff` sdc, clocks |
+| Sample and host port budgets and skew at port registers | limits file | met; sample 0.109 ns (func, bar 0.5), 1.183 ns in shift (bar 1.2) | met, port skew 0.757 ns | `signoff` sdc, clocks |
 | Slew, capacitance, fanout | Liberty and SDC | met (board-facing pad pins held to their tables) | met, likewise | `signoff` electrical |
 | Sustained sample rate of the peak workload | >= 499.2 MS/s | 499.201 MS/s | 499.201 MS/s | bench `workload`, `signoff` goals |
 | No sample lost near the 532 MS/s capacity | none lost | none lost | none lost | bench `capacity` |
-| Static IR drop at the workload's power | <= 1.6% per rail | 0.91% (10.87 mV) at 125.4 mW | 0.91% (10.87 mV) at 125.4 mW | `signoff` ir |
-| Static IR drop at 1.25 times the workload's power | < 2% per rail | VDD 0.943%, VSS 0.819% (typical corner, estimate) | the same | `make ir-report`, `make eco1-ir` |
-| Spare group within 150 um of every point of the L | <= 150 um | 142.2 um, 109 groups | 142.2 um over the unused cells of 109 groups; 205.6 um counting only the 105 untouched groups | `scripts/check_spares` |
-| Decap in free row sites | >= 4% of cell area | 5.00% | 5.00% | `scripts/check_decap` |
-| Utilization over the L at the start of placement | 52% | 52.00% | the release's placement | `scripts/check_floorplan` |
-| Notch empty but for fill | no cell, wire or grid | empty | empty | `scripts/check_floorplan` |
-| Supply pads | 5 Vdd and 5 Vss, one of each a side, 10 I/O supply | met, with an IOVdd and an IOVss on every side with outputs | the release's ring | `scripts/check_floorplan` |
-| Global route | no overflow | 0 gcell edges, first and repaired route | incremental route of 24 nets, no router violation | flow report |
+| Static IR drop at the workload's power | <= 1.6% per rail | 1.29% (15.44 mV) at 105.6 mW | 0.91% (10.87 mV) at 125.4 mW | `signoff` ir |
+| Static IR drop at 1.25 times the workload's power | < 2% per rail | VDD 1.086%, VSS 0.785% (typical corner, estimate) | VDD 0.943%, VSS 0.819% (estimate) | `make ir-report` |
+| ADC corner | >= 540 um each way, whole rows and sites | 685.44 um x 684.18 um | 111.4 um x 109.6 um | floorplan stage's record (`build/flow/floorplan.txt`), read; no check of the project holds the 540 um |
+| Utilization over the L at the start of placement | 52% | 51.98% | 52.00% | `scripts/check_floorplan` |
+| Corner empty but for fill | no cell, wire or grid | empty | empty | `scripts/check_floorplan` |
+| Spare group within 150 um of every point of the L | <= 150 um | 141.3 um, 110 groups | 142.2 um, 109 groups | `scripts/check_spares` |
+| Decap in free row sites | >= 4% of cell area | 4.99% | 5.00% | `scripts/check_decap` |
+| Supply pads | 5 Vdd and 5 Vss, one of each a side, 10 I/O supply | met, none facing the corner | met | `scripts/check_floorplan` |
+| Global route | no overflow | 0 gcell edges | 0 gcell edges | flow report |
 | Antenna | no violation | 0 | 0 | `signoff` antenna |
-| Fill density in every window, notch included | kit rules | no violation; Activ 39.03% (lowest window 35.62%), GatPoly 18.26% | the same | kit density deck and `signoff` drc, `make density-windows`, `make eco1-density-windows` |
-| Bond pads | one on every pad | 88, at the pad list's centres | 88, at the pad list's centres | bond pad check of the GDS steps |
+| Fill density in every window, corner included | kit rules | no violation; Activ 39.54% (lowest window 35.97%, over the corner 53.17%), GatPoly 18.41% | no violation; Activ 39.03% (lowest 35.62%), GatPoly 18.26% | kit density deck, `signoff` drc, `make density-windows` |
+| Bond pads | one on every pad | 88, at the pad list's centres | 88 | bond pad check of the GDS step |
 | DRC on the final GDS with pad ring, bond pads and seal ring | no marker | no marker, 3 of 3 items | no marker, 3 of 3 items | `signoff` drc |
 | LVS on the final GDS | clean | clean, 20 of 20 items | clean, 20 of 20 items | `signoff` lvs |
 | Routing layers | signals on Metal1 to Metal5 | met | met | `signoff` routing |
-| Metal-only change | no cell added, removed, moved or resized; base layers and top metals kept | | 0, 0, 0, 0; ports, pins, outline, placement, base layers, clock tree and TopVia1 to TopMetal2 unchanged; 24 nets rerouted | `signoff` frozen, `scripts/def_changes.py` |
-| Size | about 32,000 instances (estimate) | 42,020 (`DESPREAD_TAPS` 16, the smallest of 8, 16 and 32) | the release's cells | `make size`, `runs/size_units.rst` |
-| Die outline at RTL freeze | <= 6,250,000 um2 | 6,250,000 um2 | 6,250,000 um2 | `signoff` goals |
-| Bench on RTL and netlists | every run passes | 8 of 8 runs, from random and all-ones starts | 9 of 9 runs with `defaults`, likewise | `signoff` bench, gatesim |
-| Coverage | 90% of lines and branches | 98.8% lines, 97.2% branches | 98.8% lines, 97.2% branches | `signoff` coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open, `tool:` row), 16 of 20 | 25 of 30 (open, `tool:` row), 16 of 20 | `signoff` mutants, `make formal` |
+| Size | about 32,000 instances (estimate) | 33,735 (`DESPREAD_TAPS` 16) | 42,020 | `make size`, `runs/size_units.rst` |
+| Die outline | <= 6,250,000 um2 | 6,250,000 um2 | 6,250,000 um2 | `signoff` goals |
+| Bench on RTL and netlists | every run passes | 9 of 9 runs, from random and all-ones starts | 9 of 9 runs | `signoff` bench, gatesim |
+| Coverage | 90% of lines and branches | 98.6% lines, 97.1% branches | 98.8% lines, 97.2% branches | `signoff` coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open, `tool:` row), 15 of 20 | 25 of 30 (open, `tool:` row), 16 of 20 | `signoff` mutants, `make formal`, `make scan-shift-mutant23` |
 | Equivalence of the final netlist with the synthesized netlist | proved | 6 of 6 items | 6 of 6 items | `signoff` equiv |
-| Match of the final netlist with the RTL | every compare point | 29,211 of 29,262 points proved, 51 bits of the despreader's `partial_i2` on 20,000 random cycles (the check's note) | the same | `signoff` rtl |
-| Equivalence job of the project | proved | the placed, scan-stitched netlist against the RTL | the routed netlist against the patched RTL | `make equivalence`, `make eco1-equiv` |
-| Data phase at `DESPREAD_TAPS` 8, 16 and 32 | every data run passes | 12 of 12 runs | RTL unchanged there | `make sim-taps` |
-| Scan shift through every chain | every chain | 8 of 8 chains of 1,127 to 1,128 flops on the routed netlist | 8 of 8 on the revision's routed netlist | `make scan-shift`, `make eco1-scan-shift` |
-| No control output unknown after reset | none | none, 85 edges checked | none, 85 edges checked on the patched RTL | `make xcheck`, `make eco1-xcheck` |
-| Loop from tracking output to applied offset, alignment unchanged inside a window | <= 6 core cycles | proved by induction (DESPREAD_TAPS 16); the same proof fails on a despreader three cycles slower | RTL unchanged there | `make formal` |
+| Match of the final netlist with the RTL | every compare point | 24,169 of 24,324 points proved, 155 (the despreader's `partial_i2` among them) on 20,000 random cycles (the check's note) | 29,211 of 29,262 points proved, the rest on random cycles | `signoff` rtl |
+| Equivalence job of the project | proved | the placed, scan-stitched netlist against the RTL | the routed netlist against the patched RTL | `make equivalence` |
+| Data phase at `DESPREAD_TAPS` 8, 16 and 32 | every data run passes | 12 of 12 runs | 12 of 12 runs | `make sim-taps` |
+| Scan shift through every chain | every chain | 8 of 8 chains of 922 flops on the routed netlist | 8 of 8 chains of 1,127 to 1,128 | `make scan-shift` |
+| No control output unknown after reset | none | none, 85 edges checked | none, 85 edges checked | `make xcheck` |
+| Loop from tracking output to applied offset, alignment unchanged inside a window | <= 6 core cycles | proved by induction (`DESPREAD_TAPS` 16); the window spacing is not in the proof at 16 taps, and at least 8 cycles in simulation | the same | `make formal` |
 
 The equivalence job of the project pairs no registers and lets the
 reference start in any state, with `scan_en` and `test_mode` at 0 and the
@@ -294,8 +278,9 @@ own and writes to `build/ci/`.
 
 Outside CI: `make signoff` builds the layout with its hand-off views and
 runs the sign-off command and the project's own checks (`check-layout`,
-`check-bad-layout`, `scan-shift`, `xcheck`, `formal` with its spoiled cases,
-`size`, `density`, `density-windows`, `sim-taps`, `clock-report`, and through
+`check-bad-layout`, `scan-shift`, `scan-shift-mutant23`, `xcheck`, `formal`
+with its spoiled cases, `size`, `density`, `density-windows`, `sim-taps`,
+`clock-report`, `eco-mode-probe`, `eco-mode-probe-bad`, and through
 the hand-off `ir-report` and the bond pad check of the GDS stage). `make equivalence-bad`, `make ir-report-bad`,
 `make handoff-bad`, `make size-units-bad` and `make measure-defaults-bad`
 show those checks failing on spoiled inputs. The tool behind each step is
