@@ -236,7 +236,7 @@ the specification, the locked testbench and the layout flow of release 1.2.
      - high
      - A smaller despreader at 8 taps picks the tap count nearest the size, but at 8 taps the gap from a loop update to the next window's first step falls to one cycle, so an update changes the alignment inside a window (R3). The loop proof covered only the latency at 16 taps, and the testbench still passes at 8.
      - The 8-tap saving counts only once the window schedule is mended and the proof shows both the six-cycle loop and the six-cycle spacing at the tap count chosen; otherwise the parameter stays at 16.
-     - ``make formal-loop``: the loop proof with the spacing, at the tap count chosen
+     - ``DESPREAD_TAPS`` stays 16 in release 2.0, where the spacing is at least 8 cycles in simulation and the loop proof covers the latency; the proof with the spacing ran only on the 8-tap design, which did not enter the release because its spoiled copy was not seen to fail (area plan, C9)
    * - A2
      - high
      - RTL steps judged by placed timing before the flow was corrected: placement extracted vias at a tenth of the kit's resistance, the corner was sized again from each step's netlist, the sample capture around a larger corner could not be judged without clock trees, and a simulator-dependent cycle left for later could reopen a frozen RTL.
@@ -256,4 +256,4 @@ the specification, the locked testbench and the layout flow of release 1.2.
      - medium
      - Each RTL step was to pass ``make formal``, whose proofs of release 1.1's mutant survivors edit the old units by line and stop when an edit no longer applies, so the first rewrite fails the gate by construction.
      - The loop proof alone (``make formal-loop``) gates each step; the survivors of the new mutant draw get their tests at RTL freeze.
-     - ``make formal-loop`` on every step; the new draw's survivors at freeze
+     - ``make formal-loop`` on every step; at the freeze ``make formal`` holds the new draw's survivor proofs, and ``make scan-shift-mutant23`` the scan shift of survivor 23 (mutant record, release 2.0 draw)
