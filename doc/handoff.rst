@@ -478,7 +478,7 @@ into 10 pF, above the 16 mA pad's Liberty limit but inside its delay tables.
 Revision 1
 ----------
 
-Release 1.2 is revision 1. At commit be6a1fb, ``make eco1`` built its
+Release 1.2 is revision 1 of release 1.1. At commit be6a1fb, ``make eco1`` built its
 hand-off into ``build/eco1/handoff/`` with the same recipe, from the revision's layout (``build/eco1/flow/``), its IR
 report (``build/eco1/ir/``) and the patched RTL. The views are the same set
 as the release's. The equivalence job there compares the revision's routed
@@ -486,6 +486,33 @@ netlist, which the recipe reads in place of a placed one, with the patched
 RTL. Chip integration receives the revision's GDS, netlists, SPEF and
 Liberty models in place of the release's; the LEF, the SDC and the pad list
 are equal to the release's.
+
+Figures of signoff_06
+---------------------
+
+The hand-off that ``make signoff`` built in run signoff_06 (release 2.0,
+commit 198103c, ``RUN_NAME=signoff_06``) gave the worst slack below, in ns,
+with the kit's via resistance in the SPEF. Its reports name the commit
+without ``+uncommitted``, and its equivalence job proved the placed,
+scan-stitched netlist equal to the RTL. Sign-off gave +0.862 ns of setup at
+the slow corner and +0.069 ns of hold at the fast corner.
+
+=======  ======  ================
+Mode     Corner  setup / hold
+=======  ======  ================
+func     slow    +0.775 / +0.283
+func     typ     +1.503 / +0.168
+func     fast    +1.802 / +0.068
+shift    slow    +16.474 / +0.284
+shift    typ     +17.031 / +0.156
+shift    fast    +17.388 / +0.068
+capture  slow    +16.474 / +0.283
+capture  typ     +17.031 / +0.156
+capture  fast    +17.388 / +0.068
+=======  ======  ================
+
+The hand-off's setup at the slow corner lies 0.087 ns below sign-off's and
+its worst hold 0.001 ns below, for the extraction difference given below.
 
 Figures of signoff_03
 ---------------------

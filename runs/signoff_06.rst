@@ -2,14 +2,42 @@ signoff_06: release 2.0
 =======================
 
 ``make signoff THREADS=4 SIGNOFF_JOBS=12 RUN_NAME=signoff_06`` ran on
-2026-12-24 from 16:31 UTC, from a clean checkout of commit 198103c with an
+2026-12-24 from 16:31 to 17:58 UTC, from a clean checkout of commit 198103c with an
 empty build folder. It built the frozen RTL of release 2.0 (equal file by
 file to commit f40d5e5) through synthesis, the layout with the rule's
 685 um corner, the GDS with bond pads, seal ring and fill and the hand-off
 views, then ran the sign-off command whole with ``--record`` and every one
 of the project's own checks.
 
-VERDICT
+The sign-off command ended ``SIGNOFF OPEN`` after 42 minutes, with mutants
+the one open check as ``signoff/pending`` lists it, and ``make signoff``
+ended with exit status 0: every one of the project's own checks passed.
+Every figure that the command recorded equals signoff_05's (commit f7a3155,
+``runs/signoff_05.rst``), and the checkout's generated pad list, layout
+picture and figure file came out equal to the committed ones::
+
+    PASS  bench        14 of 14 items passed, 69 s
+    PASS  crossings    12 of 12 items passed, 89 s
+    PASS  slack        63 of 63 items passed, 106 s
+    PASS  clocks       18 of 18 items passed, 172 s
+    PASS  coverage     3 of 3 items passed, 187 s
+    PASS  gatesim      18 of 18 items passed, 342 s
+    PASS  ir           2 of 2 items passed, 458 s
+    OPEN  mutants      1 of 2 items passed, 604 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (4 others proved equivalent)
+    PASS  lvs          20 of 20 items passed, 914 s
+    PASS  drc          3 of 3 items passed, 2510 s
+    SIGNOFF OPEN uwbrx (not signed off): 27 passed; open: mutants;
+    not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The project's checks in the same run::
+
+    PASS: 23 checks on build/flow/final.def
+    SCAN SHIFT PASS
+    PASS: the shift simulation caught mutant 23 in chain 7 and passed the others
+    XCHECK PASS
+    formal: 0 failed
+    PASS: global and window densities of Activ and GatPoly within the kit's limits
 
 Before and after
 ----------------
