@@ -126,5 +126,6 @@ now sit beside the corner, away from the Vdd feed points
 
 Not compared by this run: the lock, which the sign-off command found not
 applicable in the build's checkout (``signoff lock`` passed at the same
-commit in the project's working copy, and the release run compares it).
+commit in the project's working copy, and the release run compared it and
+passed, ``runs/release_2_0.rst``).
 Not in this release: the 8-tap despreader (``runs/area_plan.rst``).

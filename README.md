@@ -31,7 +31,11 @@ count the undecided ones as survivors. The project's own proofs, monitor
 and scan shift answer four of the five survivors, and the fifth shows only
 with template spans that the locked testbench never builds
 (`runs/mutants.rst`). Every one of the project's own checks passed. The
-release run (`--release`, `runs/release_2_0.rst`) admits no open item.
+release run on that build (`--release`, `runs/release_2_0.rst`) compared
+the lock, which passed, and ended `SIGNOFF FAIL` on the mutant check alone,
+with 29 checks passed, because a release admits no open item. The hand-off
+views of signoff_06 (`make handoff`, `doc/handoff.rst`) go to chip
+integration from this database.
 
 Release 2.0 recovers cell area so that the north-east corner of the core
 can hold the next revision's ADC: 685.44 um by 684.18 um, from
