@@ -57,7 +57,14 @@ Open:
   the simulator order differently (`runs/simulators.rst`); template spans
   that would show mutant 6; scan enable at 1 checked only on the host
   transmit path; the 16-symbol leading-edge bound exercised only at the
-  nominal rate.
+  nominal rate; one Q tap of the matched filter held at zero passes 4 of 9
+  runs, and a phase-reference update one LSB off passes.
+- No check of the project holds the corner to 540 um; the figure is read
+  from the floorplan stage's record. The tightest sign-off margin is the
+  port skew in the test modes at the slow corner, 1.183 ns against 1.2 ns.
+- `rtl/template_unit.v` reads `position_bit` above its declaration. The
+  tools accept it, and the survivor proof that reads the unit needs an
+  option of its reader to allow it; the frozen RTL was left as it is.
 - A reading of the sequence control found that two data packets dropped in
   consecutive cycles may count once in `lost`; not confirmed in simulation
   (`doc/integration.rst`).
