@@ -319,9 +319,24 @@ restores the reset values.
      - 0x5557_4231
      - 0x5557_4231
      - read only
+   * - 0x13
+     - ``REV``
+     - 15:8 ``release``, 3:0 ``metal``
+     - (unused, reads 0)
+     - (unused, reads 0)
+     - read only, from release 2.1: 0x0000_2100 on release 2.1
 
 Values outside a field's range are clamped to the range when written, and
 the register reads back the clamped value.
+
+``REV.release`` holds the release as two hexadecimal digits (0x21 for
+release 2.1) and is set in the RTL. ``REV.metal`` is the metal revision,
+0 on a release's first tape-out. Each of its four bits is driven by a tie
+cell, so that a later revision made on via and metal layers alone can change
+it. On release 2.0 and every earlier release address 0x13 is unused and
+reads 0, so a host tells 2.1 and later from earlier dies by a non-zero
+``REV``, and earlier dies apart by the values given in `Recommended
+settings`_. ``ID`` reads 0x5557_4231 on every release.
 
 Recommended settings
 ~~~~~~~~~~~~~~~~~~~~
@@ -451,3 +466,50 @@ The far half then releases its request at its next edge, and the request's
 release passes a two-stage synchronizer on each side before the port's
 output register opens. After ``rst_host_n`` this is at most 147.5 ns on the
 host port, and after ``rst_core_n`` at most 122.6 ns.
+
+Test mode
+---------
+
+In test mode (``test_mode`` = 1) every flop is clocked from ``clk_core``, the
+reset synchronizers are bypassed (see `Resets`_), and ``scan_en`` enables
+the scan shift. In the design as written, and in a netlist before its chains
+are stitched, ``sample_i[7:0]`` are not yet scan inputs and
+``host_tx_data[7:0]`` is held low in test mode. There ``scan_en`` = 1 opens
+every clock gate, so every register behind a gate loads in every core cycle
+what it loads when its gate is enabled, and the SRAM enables are held off.
+This is seen at the ports as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - While ``scan_en`` is 1
+     - Seen afterwards
+   * - sample FIFO
+     - each of the eight entries takes the word captured in that cycle, with its ``sample_valid`` bit and its ``time_sync`` mark; the pointers, the full test and the overflow flag move as in normal operation
+     - every entry written before and not yet read holds the last word captured while ``scan_en`` was 1, and is read in its turn
+   * - host receive FIFO and packet parser
+     - each of the eight entries takes ``host_rx_data`` in every cycle, the byte at the FIFO's head is loaded in every cycle, and the parser's data word shifts that byte in from the right in every cycle; the pointers move as in normal operation
+     - with ``host_rx_valid`` at 0, no packet in progress and ``host_rx_data`` held at a byte b, after eight or more cycles the data word is {b, b, b, b}
+   * - configuration registers
+     - each register from 0x01 to 0x0A loads in every cycle the value that a write of the parser's data word gives it, whatever ``CTRL.rx_enable``; ``CTRL`` keeps its value
+     - registers 0x01 to 0x0A read the value that a write of the last data word gives them
+   * - ``ERRORS``
+     - each of the three counters counts one in every cycle, and wraps from 255 to 0, because the counters saturate only on counted events
+     - each field has grown by the number of rising ``clk_core`` edges at which ``scan_en`` was 1, modulo 256
+   * - accumulation, template, delimiter search, output buffer
+     - registers of a reception or of a waiting packet load values that have no defined meaning
+     - a reception or packet in progress has no defined outcome; a core reset restores normal operation
+
+A core reset in test mode clears only the core domain, and with it the
+sample FIFO's read half. While ``rst_core_n`` is low after a sample reset,
+the FIFO therefore fills with the first eight words captured and then counts
+the rest as lost (``status[3]``). When ``rst_core_n`` rises the core reads
+the eight held words in order, and a word that carries a ``time_sync`` mark
+gives a time-sync packet. An entry rewritten while ``scan_en`` was 1 carries
+the mark of the last word captured then, and none if ``time_sync`` had been
+low for three or more cycles before it.
+
+In a netlist whose chains are stitched, ``scan_en`` = 1 shifts every chain
+from ``sample_i[7:0]`` to ``host_tx_data[7:0]`` and the table above does not
+apply. A test-mode sequence ends with a reset of every domain.
