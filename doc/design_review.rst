@@ -257,3 +257,46 @@ the specification, the locked testbench and the layout flow of release 1.2.
      - Each RTL step was to pass ``make formal``, whose proofs of release 1.1's mutant survivors edit the old units by line and stop when an edit no longer applies, so the first rewrite fails the gate by construction.
      - The loop proof alone (``make formal-loop``) gates each step; the survivors of the new mutant draw get their tests at RTL freeze.
      - ``make formal-loop`` on every step; at the freeze ``make formal`` holds the new draw's survivor proofs, and ``make scan-shift-mutant23`` the scan shift of survivor 23 (mutant record, release 2.0 draw)
+
+Release 2.1 review
+------------------
+
+The plan of release 2.1, which completes the testbench, fixes what it finds
+in the RTL, adds a revision register and signs the die off, was read against
+the requirements, the sign-off command's rules for benches and run records,
+and release 2.0's testbench, RTL and run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 6 34 30 26
+
+   * - Id
+     - Sev.
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - B1
+     - high
+     - The plan bound the leading-edge pass to 16 symbols at the ``capacity`` run's rate too. At 530.8 MS/s accumulation reads port A in about 124 of every 124.3 core cycles and the leading edge is granted only in free cycles, so a pass of 142 to 175 reads takes hundreds of symbols. That run would fail for good, and with it the bench, gate simulation and the mutant count.
+     - The 16-symbol bound stays at the nominal rate. The specification states the pass length at the capacity rate, and the ``capacity`` run checks what it derives there.
+     - ``capacity`` run against the Specification, section Leading edge
+   * - B2
+     - medium
+     - Each weakness was to get a run of its own, and the time budget was read as a bound on each run. Sign-off allows twelve runs at most, all under 40 s together; nine runs took about 11 s, and eight more would fail the design check.
+     - New cases are folded into existing runs, at most three runs are added, and the measured total is stated.
+     - sign-off's design and bench checks; bench record of release 2.1 with the total
+   * - B3
+     - medium
+     - The loop's window spacing was to be asserted by the testbench, which may not reach inside the design, and the spoiled copy's counterexample needs about 130 cycles, beyond the bounded searches (area plan, C9). A gate that can't finish fails every RTL step.
+     - The assertion is placed in the RTL of the loop, and the spoiled copy uses a span or window schedule short enough for a shallow counterexample.
+     - the RTL assertion over every data run and the extended loop proof, each failing on its spoiled copy
+   * - B4
+     - medium
+     - The release run holds the figures to the checkout's ``runs/signoff.csv`` within 2 %. Run from a commit that still carries release 2.0's figures, a new RTL and a rebalanced test-mode tree can move setup, power or wire length past 2 % and fail the release.
+     - A whole run with ``--record`` on the final layout, its figures committed, then the clean-checkout run and the release run of that commit.
+     - run records signoff_07 and release_2_1, naming the recorded commit
+   * - B5
+     - medium
+     - A case judging the sample path with ``scan_en`` at 1 would also run in gate simulation of the final netlist, whose chains are stitched from the sample pins, so the words go into the chains and the case fails there. The behaviour checked was not in the Interface document either.
+     - The case judges only where the chains are not stitched (RTL and synthesized netlist) and resets afterwards, as the test-mode run does for host transmit. The Interface document's Test mode section gives the behaviour.
+     - the case catching release 2.0's mutant 23 on the RTL, and gate simulation passing on the final netlist
