@@ -172,6 +172,14 @@ symbol, so a pass takes up to 22 symbols; the delimiter search therefore
 begins at most 22 symbols after the detected half completes, and a frame's
 preamble must last that long beyond the half that detects it.
 
+Near the core's capacity the free cycles vanish. At 530.8 MS/s a symbol of
+124 valid groups takes 124.28 core cycles, so port A has about 0.28 free
+cycles a symbol, and a pass of 142 to 175 reads takes about 510 to 630
+symbols. No sample is lost at that rate. The halves that complete while a
+pass runs are not tested and accumulation restarts in them (Interface
+document, Where requests meet), so at that rate a frame is detected only
+if its preamble outlasts the pass.
+
 Delimiter detection
 ~~~~~~~~~~~~~~~~~~~
 
