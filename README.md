@@ -108,9 +108,12 @@ Changed since release 1.2 (run signoff_03, commit be6a1fb):
 
 Releases 1.0 to 1.2 are rebuilt from their own commits (1.0 e1ba55a,
 1.1 ab75701, 1.2 be6a1fb, which builds release 1.1 and then revision 1 with
-`make signoff`), and release 2.0 from commit 198103c. The locked testbench has moved on to release 1.2's bench
-since, so sign-off's `lock` item fails on those commits. Such a rebuild is
-judged on every other check and on its figures against that commit's
+`make signoff`), and release 2.0 from commit 198103c. The lock now holds the
+specification's limits alone, which no release has changed, so sign-off's
+`lock` item passes on those commits again when they are checked out in the
+project's working folder (2 of 2 items on be6a1fb and on 198103c,
+2026-12-24). The testbench of each commit is that release's own. A rebuild
+is judged on every check and on its figures against that commit's
 `runs/signoff.csv`.
 
 ## Release 1.2
