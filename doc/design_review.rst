@@ -277,7 +277,7 @@ and release 2.0's testbench, RTL and run records.
      - Covered by
    * - B1
      - high
-     - The plan bound the leading-edge pass to 16 symbols at the ``capacity`` run's rate too. At 530.8 MS/s accumulation reads port A in about 124 of every 124.3 core cycles and the leading edge is granted only in free cycles, so a pass of 142 to 175 reads takes hundreds of symbols. That run would fail for good, and with it the bench, gate simulation and the mutant count.
+     - The plan bound the leading-edge pass to 16 symbols at the ``capacity`` run's rate too. At 530.8 MS/s accumulation reads port A in about 124 of every 124.3 core cycles and the leading edge is granted only in free cycles, so once the first symbol of the next half has passed, a pass of 142 to 175 reads takes up to about 180 more symbols. That run would fail for good, and with it the bench, gate simulation and the mutant count.
      - The 16-symbol bound stays at the nominal rate. The specification states the pass length at the capacity rate, and the ``capacity`` run checks what it derives there.
      - ``capacity`` run against the Specification, section Leading edge
    * - B2

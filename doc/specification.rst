@@ -172,13 +172,16 @@ symbol, so a pass takes up to 22 symbols; the delimiter search therefore
 begins at most 22 symbols after the detected half completes, and a frame's
 preamble must last that long beyond the half that detects it.
 
-Near the core's capacity the free cycles vanish. At 530.8 MS/s a symbol of
-124 valid groups takes 124.28 core cycles, so port A has about 0.28 free
-cycles a symbol, and a pass of 142 to 175 reads takes about 510 to 630
-symbols. No sample is lost at that rate. The halves that complete while a
-pass runs are not tested and accumulation restarts in them (Interface
-document, Where requests meet), so at that rate a frame is detected only
-if its preamble outlasts the pass.
+Near the core's capacity almost every free cycle comes from the first
+symbol of an accumulation, which writes without reading. At 530.8 MS/s a
+symbol of 124 valid groups takes 124.28 core cycles, so each later symbol
+leaves about 0.28 free cycles, and a half of N symbols about 124 + 0.28 N.
+A pass of R reads (142 to 175) that begins when a half completes takes
+1 + (R - 124) / 0.28 symbols, 65 to 183 at N = 256, when the next half
+leaves that many cycles. Otherwise the next half completes while the pass
+runs, is discarded and accumulated again, and the pass ends in its first
+symbol. At N = 16 that is after 17 or 18 symbols, with one half discarded.
+No sample is lost at that rate.
 
 Delimiter detection
 ~~~~~~~~~~~~~~~~~~~
