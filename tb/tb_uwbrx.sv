@@ -1077,8 +1077,14 @@ module tb_uwbrx;
     task frame_setup(input int acc, input int data_symbols);
       bit [31:0] code_pos;
       bit [31:0] code_neg;
+      int scrambler_seed;
+      int offset;
       random_code(code_pos, code_neg);
-      configure(code_pos, code_neg, acc, 256, 32'hFF08_00B4, {16'(496 + random.range(0, 600)), 16'(data_symbols)}, 32'(random.range(1, 32767)));
+
+      // one draw a statement, the seed first, so that every simulator takes the same values
+      scrambler_seed = random.range(1, 32767);
+      offset = random.range(0, 600);
+      configure(code_pos, code_neg, acc, 256, 32'hFF08_00B4, {16'(496 + offset), 16'(data_symbols)}, 32'(scrambler_seed));
 
       // the first-path threshold at six times the noise, so that a noise bin ahead of the path never wins
       if (model.peak_ratio != 8'h30 || model.fp_ratio != 8'h30 || model.noise_gap != 32 || model.search_len != 8)
@@ -2363,7 +2369,11 @@ module tb_uwbrx;
 
       // writes and clamping
       for (int addr = 1; addr <= 10; addr++) begin
-        patterns = '{32'hFFFF_FFFF, 32'h0, random.next(), random.next(), random.next() & 32'h00FF_00FF};
+        patterns[0] = 32'hFFFF_FFFF;
+        patterns[1] = 32'h0;
+        patterns[2] = random.next();
+        patterns[3] = random.next();
+        patterns[4] = random.next() & 32'h00FF_00FF;
         foreach (patterns[k]) begin
           reg_write(addr, patterns[k]);
           expect_register(addr, model.read_register(8'(addr)), $sformatf("write 0x%08x", patterns[k]));
