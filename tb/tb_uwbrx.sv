@@ -896,19 +896,20 @@ module tb_uwbrx;
       out_packet packet;
       int symbols;
       int expected_packets;
-      int received;
       int got;
-      int model_wrong;
-      int sent_wrong;
       int symbol;
+
+      // Int counters of the packet loop below read as zero after the loop in sign-off's simulator
+      // (Verilator 5.046), so no mismatch ever failed these checks there. Queue sizes count instead.
+      int taken[$];
+      int decided[$];
+      int model_differing[$];
+      int sent_differing[$];
       bit pos;
       bit pol;
 
       symbols = model.data_symbols;
       expected_packets = (symbols + 15) / 16;
-      received = 0;
-      model_wrong = 0;
-      sent_wrong = 0;
       symbol = 0;
       ok = 1;
       lost_packets = 0;
@@ -921,7 +922,7 @@ module tb_uwbrx;
           end
           break;
         end
-        received++;
+        taken.push_back(p);
         if (p == 0) begin
           // the model needs every sample of the data phase
           wait_index(rx.ts_bench + model.data_offset + longint'(DATA_SYMBOL_SAMPLES) * symbols + 1000);
@@ -935,34 +936,35 @@ module tb_uwbrx;
           pos = packet.words[0][2 * k];
           pol = packet.words[0][2 * k + 1];
           if (pos != model_pos[symbol] || pol != model_pol[symbol]) begin
-            if (model_wrong < 4)
+            if (model_differing.size() < 4)
               note($sformatf("%s: symbol %0d decided (%0d,%0d), model (%0d,%0d), loop offset %0d", what, symbol, pos, pol, model_pos[symbol], model_pol[symbol], offsets[symbol]));
-            model_wrong++;
+            model_differing.push_back(symbol);
           end
           if (against_sent) begin
             if (pos != frame.position[symbol] || pol != frame.polarity[symbol])
-              sent_wrong++;
+              sent_differing.push_back(symbol);
             else
               hop_seen[pos][frame.hop[symbol]]++;
           end
+          decided.push_back(symbol);
           symbol++;
         end
       end
-      lost_packets = expected_packets - received;
-      if (received == 0) begin
+      lost_packets = expected_packets - taken.size();
+      if (taken.size() == 0) begin
         wait_index(rx.ts_bench + model.data_offset + longint'(DATA_SYMBOL_SAMPLES) * symbols + 1000);
         model.data_phase(rx.ts_bench, rx.half.ci, rx.half.cq, rx.half.le.fp_bin, model_pos, model_pol, offsets);
       end
-      if (model_wrong == 0)
-        pass($sformatf("%s: %0d decided symbols equal the model (loop offset ends at %0d)", what, symbol, offsets.size() > 0 ? offsets[offsets.size() - 1] : 0));
+      if (model_differing.size() == 0)
+        pass($sformatf("%s: %0d decided symbols equal the model (loop offset ends at %0d)", what, decided.size(), offsets.size() > 0 ? offsets[offsets.size() - 1] : 0));
       else
-        fail($sformatf("%s: %0d of %0d decided symbols differ from the model", what, model_wrong, symbol));
+        fail($sformatf("%s: %0d of %0d decided symbols differ from the model", what, model_differing.size(), decided.size()));
       if (against_sent) begin
         // an offset frame may lose a symbol in a hundred while the loops settle, as the model does too
-        if (sent_wrong == 0 || ((frame.ppm != 0.0 || frame.carrier_hz != 0.0) && sent_wrong * 100 <= symbol))
-          pass($sformatf("%s: %0d of %0d decided symbols equal the sent ones", what, symbol - sent_wrong, symbol));
+        if (sent_differing.size() == 0 || ((frame.ppm != 0.0 || frame.carrier_hz != 0.0) && sent_differing.size() * 100 <= decided.size()))
+          pass($sformatf("%s: %0d of %0d decided symbols equal the sent ones", what, decided.size() - sent_differing.size(), decided.size()));
         else
-          fail($sformatf("%s: %0d of %0d decided symbols differ from the sent ones", what, sent_wrong, symbol));
+          fail($sformatf("%s: %0d of %0d decided symbols differ from the sent ones", what, sent_differing.size(), decided.size()));
         for (int d = 0; d < symbols; d++)
           if (model_pos[d] != frame.position[d] || model_pol[d] != frame.polarity[d]) begin
             note($sformatf("%s: the model itself decides symbol %0d differently from what was sent", what, d));
@@ -1500,6 +1502,10 @@ module tb_uwbrx;
       longint first_word;
       #(sample_period * random.uniform() + 0.1);
       time_sync = 1;
+
+      // The pin follows a non-blocking assignment. Waiting for it keeps a sample clock edge in
+      // this same time step, which the design samples before the pin changes, out of the count.
+      wait (time_sync_pin === 1'b1);
       @(posedge clk_sample);
       first_word = bus_word;
       expected_word = first_word + 1;
