@@ -1265,6 +1265,79 @@ module tb_uwbrx;
       end
     endtask
 
+    // Spans of one to sixteen groups: weak single-path frames whose span peaks at 64 to 127
+    // (scale 4), and the bench's usual frames with a span that ends before the first path, so
+    // that it holds noise alone (scale 1 or 2).
+    task template_spans();
+      int groups[7] = '{1, 4, 2, 16, 1, 3, 2};
+      int pres[7] = '{3, 15, 4, 8, 15, 15, 12};
+      int peaks[7] = '{110, 110, 110, 120, 0, 0, 0};
+      int scale_seen[2][13];
+      tx_frame frame;
+      longint enable_index;
+      reception rx;
+      real angle;
+      real larger;
+      int t_i[64];
+      int t_q[64];
+      int kt;
+      int largest;
+      int missing[$];
+      string what;
+
+      foreach (scale_seen[parity, k])
+        scale_seen[parity][k] = 0;
+      foreach (groups[c]) begin
+        frame_setup(16, 48);
+        reg_write(8, {20'd0, 4'(pres[c]), 3'd0, 5'(groups[c])});
+        frame = make_frame(now_index() + 3000, 60, model.data_symbols);
+        if (peaks[c] > 0) begin
+          // detection at three times the noise, for a peak well below the bench's usual frames
+          reg_write(4, 32'h0820_3018);
+          reg_write(5, 32'd32);
+          angle = TWO_PI * random.uniform();
+          larger = (iabs(int'(1000.0 * $cos(angle))) > iabs(int'(1000.0 * $sin(angle)))) ? $cos(angle) : $sin(angle);
+          if (larger < 0.0)
+            larger = -larger;
+          frame.tap_delay.delete();
+          frame.tap_i.delete();
+          frame.tap_q.delete();
+          frame.add_tap(random.range(0, 5), real'(peaks[c]) / 230.0 / larger * $cos(angle), real'(peaks[c]) / 230.0 / larger * $sin(angle));
+        end
+        launch(frame);
+        start_reception(32'h18, enable_index);
+        what = $sformatf("template of %0d groups from %0d bins ahead", groups[c], pres[c]);
+        receive_frame(frame, what, 0, 0, rx);
+        if (rx != null && rx.half != null && rx.half.found) begin
+          model.build_template(rx.half.ci, rx.half.cq, rx.half.le.fp_bin, t_i, t_q, kt);
+          largest = 0;
+          for (int r = 0; r < 4 * groups[c]; r++) begin
+            int bin;
+            bin = int'(wrap_mod(rx.half.le.fp_bin - pres[c] + r, SYMBOL_SAMPLES));
+            if (iabs(rx.half.ci[bin]) > largest)
+              largest = iabs(rx.half.ci[bin]);
+            if (iabs(rx.half.cq[bin]) > largest)
+              largest = iabs(rx.half.cq[bin]);
+          end
+          note($sformatf("%s: span peaks at %0d, scale %0d", what, largest, kt));
+          scale_seen[groups[c] % 2][kt]++;
+        end
+        stop_reception(32'h18);
+      end
+
+      // the builds must have reached scale 4 at both parities of tmpl_groups, and a small scale at an odd one
+      if (scale_seen[0][4] == 0)
+        missing.push_back(0);
+      if (scale_seen[1][4] == 0)
+        missing.push_back(1);
+      if (scale_seen[1][1] + scale_seen[1][2] == 0)
+        missing.push_back(2);
+      if (missing.size() == 0)
+        pass("template spans: builds of scale 4 at odd and even tmpl_groups, and of scale 1 or 2 at odd ones");
+      else
+        fail($sformatf("template spans: %0d of the three wanted scales were never built", missing.size()));
+    endtask
+
     task run_frames();
       int starts[6] = '{-300, -1, 0, 247, 249, 600};
       tx_frame frame;
@@ -1288,6 +1361,7 @@ module tb_uwbrx;
         stop_reception(32'h1A);
       end
       first_path_windows();
+      template_spans();
 
       missing = 0;
       for (int w = 0; w < 2; w++)
@@ -1437,6 +1511,27 @@ module tb_uwbrx;
       return $sqrt(real'(rx.half.ci[b]) * real'(rx.half.ci[b]) + real'(rx.half.cq[b]) * real'(rx.half.cq[b])) / share;
     endfunction
 
+
+    // a weak data phase at 1 kHz with phase tracking, where the reference holds few bits
+    // and every update of it decides later polarities
+    task phase_reference();
+      tx_frame frame;
+      longint enable_index;
+      reception rx;
+      int symbols;
+
+      symbols = 400;
+      frame_setup(16, symbols);
+      frame = make_frame(now_index() + 3000, 80, symbols);
+      frame.carrier_hz = 1000.0;
+      frame.phase0 = TWO_PI * random.uniform();
+      frame.data_gain = 0.08;
+      launch(frame);
+      start_reception(32'h18, enable_index);
+      receive_frame(frame, "weak data at 1 kHz", 0, 0, rx);
+      stop_reception(32'h18);
+    endtask
+
     task run_impairments();
       tx_frame frame;
       longint enable_index;
@@ -1495,6 +1590,7 @@ module tb_uwbrx;
       stop_reception(32'h18);
 
       loop_tracking();
+      phase_reference();
       expect_quiet("impairments", 5000.0);
     endtask
 

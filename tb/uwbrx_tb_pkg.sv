@@ -227,6 +227,7 @@ package uwbrx_tb_pkg;
     real tap_q[$];
     real carrier_hz;
     real phase0;
+    real data_gain = 1.0;
     real ppm;
     real rate;
     longint preamble_chips;
@@ -338,6 +339,8 @@ package uwbrx_tb_pkg;
           fraction = tau - real'(k);
           value = (1.0 - fraction) * real'(chip(k)) + fraction * real'(chip(k + 1));
         end
+        if (data_gain != 1.0 && real'(n - start - tap_delay[t]) >= real'(data_base) * rate)
+          value *= data_gain;
         if (value != 0.0) begin
           part_i += value * tap_i[t];
           part_q += value * tap_q[t];
