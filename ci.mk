@@ -121,6 +121,20 @@ sim-taps:
 	done; \
 	[ $$failed -eq 0 ]
 
+# each tests/cases/bench_fault_*.sed spoils a copy of the RTL, and its named bench run must fail
+.PHONY: bench-faults bench-simulators
+
+bench-faults:
+	THREADS=$(THREADS) scripts/bench_faults.sh $(CI_DIR)/bench_faults
+
+# the nine runs on seeds 1 to 9, and frames, edges and timing on 11 to 20, print the same lines in
+# Verilator and in the four-state simulator
+SIM_JOBS ?= 1
+
+bench-simulators:
+	THREADS=$(THREADS) JOBS=$(SIM_JOBS) SIM="$(SIM)" SIM_OPTIONS="$(SIM_GATE_OPTIONS)" \
+		scripts/bench_simulators.sh $(CI_DIR)/bench_simulators
+
 FORMAL = $(wildcard scripts/formal/*.sby)
 FORMAL_DIR = $(CI_DIR)/formal
 FORMAL_TIMEOUT = 900
