@@ -1241,6 +1241,7 @@ module tb_uwbrx;
       reception rx;
       int peak_bin;
       int first_bin;
+      string place;
       string what;
 
       for (int c = 0; c < 3; c++) begin
@@ -1251,7 +1252,11 @@ module tb_uwbrx;
         for (int k = 0; k < 3; k++) begin
           peak_bin = 4 * peak_groups[c][k] + peak_lanes[c][k];
           first_bin = 4 * int'(wrap_mod(peak_groups[c][k] - backs[c][k], 124)) + first_lanes[c][k];
-          what = $sformatf("noise gap %0d, search %0d, peak %s bin %0d, first path %s bin %0d", gaps[c], lengths[c], k == 0 ? "near" : "at", peak_bin, k == 0 ? "near" : "at", first_bin);
+          // a string variable, because Verilator pads a conditional between two literals to the longer one
+          place = "at";
+          if (k == 0)
+            place = "near";
+          what = $sformatf("noise gap %0d, search %0d, peak %s bin %0d, first path %s bin %0d", gaps[c], lengths[c], place, peak_bin, place, first_bin);
           frame = two_path_frame(s0, first_bin, int'(wrap_mod(peak_bin - first_bin, SYMBOL_SAMPLES)), 45);
           launch(frame);
           receive_frame(frame, what, 0, 0, rx);
