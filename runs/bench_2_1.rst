@@ -173,8 +173,9 @@ the nine runs with its build, at four jobs.
 Mutants
 -------
 
-``signoff run signoff/uwbrx.toml --only design,bench,mutants -j 4`` on this
-record's bench drew the same 50 mutants as release 2.0's whole run
+``signoff run signoff/uwbrx.toml --only design,bench,mutants -j 4`` at
+commit fcb5991, whose bench differs from this record's only in the text of
+the first-path window labels, drew the same 50 mutants as release 2.0's whole run
 signoff_06, with the same changes. Mutant 6 is now caught by ``frames``,
 seed 3, and every other verdict is signoff_06's. The all draw meets its bar,
 and the mutants check passed (2 of 2 items, 513 s). Sign-off noted that
@@ -197,8 +198,9 @@ Not checked
   count in a loop around a timed task were not examined for it.
 - Sign-off's ``lock`` item had no lock to compare against in the clone and
   was not applicable. ``signoff run signoff/uwbrx.toml --only
-  lock,design,bench -j 4`` otherwise passed design and bench (14 of 14 items
-  each).
+  lock,design,bench -j 4`` at commit fcb5991 otherwise passed design and
+  bench (14 of 14 items each), and was not run again after the label
+  change.
 - Gate simulation and coverage were not run on this bench.
 - The faults were seen to fail on the design file's seeds only. The
   template spans check guards that the stimulus reaches scale 4 and the
