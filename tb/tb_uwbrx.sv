@@ -184,6 +184,8 @@ module tb_uwbrx;
   bit edge_checks = 0;
   realtime core_rise = -1.0;
   int late_changes = 0;
+  real functional_period = 7.518;
+  real test_period = 40.0;
 
   // registers
   int expected_rejected = 0;
@@ -1908,6 +1910,8 @@ module tb_uwbrx;
       else if (known && high_seen == 8'h00) begin
         note($sformatf("scan: host_tx_data stays low through %0d shifts, the tie-off of the unstitched scan outputs", 2 * shifts));
         fetch_with_scan_en();
+        sample_fifo_gates();
+        receive_path_gates();
       end
       else
         fail($sformatf("scan: host_tx_data neither tied low nor passing the shifted level (0x%02x after ones, 0x%02x after zeros)", level_end[0], level_end[1]));
@@ -1940,6 +1944,180 @@ module tb_uwbrx;
       @(posedge clk_core);
       #(0.25 * core_period);
       scan_en = 0;
+    endtask
+
+    // the host and sample domains stay in reset while test_mode falls and their
+    // clocks change, and the bridges then clear both halves of every crossing; the
+    // core domain is not reset, so what scan_en loaded there can be read
+    task leave_test_mode_keeping_core();
+      rst_sample_n = 0;
+      rst_host_n = 0;
+      #(core_period);
+      test_mode = 0;
+      host_on_core = 0;
+      core_period = functional_period;
+      #(3.0 * host_period + 10.0);
+      rst_sample_n = 1;
+      rst_host_n = 1;
+      #2000;
+      disturbed = $realtime;
+      decoder.clear();
+      decode_output = 1;
+    endtask
+
+    task return_to_test_mode();
+      decode_output = 0;
+      test_mode = 1;
+      core_period = test_period;
+      host_on_core = 1;
+      #400;
+      test_mode_reset();
+    endtask
+
+    // the core held in reset after a sample reset keeps the first eight words in the
+    // sample FIFO; time_sync toggles in every core cycle, while the FIFO fills or
+    // while scan_en is 1, and marks every other word
+    task hold_sample_words(input int shift, input bit marks_in_fill, input int scan_edges, output longint bytes);
+      longint bytes_before;
+
+      test_mode_reset();
+      rst_core_n = 0;
+
+      // fill
+      @(posedge clk_core);
+      for (int cycle = 0; cycle < 40; cycle++) begin
+        #(0.5 * core_period);
+        if (cycle == 0)
+          rst_sample_n = 0;
+        if (cycle == 4)
+          rst_sample_n = 1;
+        time_sync = marks_in_fill && ((cycle + shift) % 2 == 0);
+        @(posedge clk_core);
+      end
+      #(0.5 * core_period);
+      time_sync = 0;
+      repeat (8) @(posedge clk_core);
+
+      // rewrite
+      if (scan_edges > 0) begin
+        @(posedge clk_core);
+        for (int cycle = 0; cycle <= scan_edges; cycle++) begin
+          #(0.25 * core_period);
+          scan_en = (cycle < scan_edges);
+          #(0.25 * core_period);
+          time_sync = !marks_in_fill && cycle < scan_edges && ((cycle + shift) % 2 == 0);
+          @(posedge clk_core);
+        end
+      end
+      repeat (8) @(posedge clk_core);
+
+      // the core reads the eight held words
+      #(0.5 * core_period);
+      bytes_before = test_bytes;
+      rst_core_n = 1;
+      #8000;
+      bytes = test_bytes - bytes_before;
+    endtask
+
+    // a scan_en pulse after time_sync has been low must clear every mark of the
+    // fill, so no time-sync packet follows the core's release
+    // the first two words after a sample reset never carry a mark, so entries 0
+    // and 1 are checked the other way round: a pulse that ends on a marked word
+    // marks all eight entries, and each mark gives a time-sync packet (14 bytes
+    // with the small indexes of test mode) or counts in ERRORS.dropped
+    task sample_fifo_gates();
+      longint bytes;
+      bit [31:0] value;
+      bit ok;
+      int marks[2];
+      string what;
+
+      tx_ready_mode = 1;
+      for (int shift = 0; shift < 2; shift++) begin
+        what = $sformatf("test mode: full sample FIFO with time_sync marks from word %0d", shift);
+        hold_sample_words(shift, 1, 0, bytes);
+        if (bytes >= 14)
+          pass($sformatf("%s: %0d bytes sent after the core reset", what, bytes));
+        else
+          fail($sformatf("%s: %0d bytes sent after the core reset, fewer than one time-sync packet", what, bytes));
+        hold_sample_words(shift, 1, 4, bytes);
+        expect_equal({what, ", rewritten with scan_en at 1: bytes sent after the core reset, where no word keeps a mark"}, bytes, 0);
+      end
+
+      for (int shift = 0; shift < 2; shift++) begin
+        hold_sample_words(shift, 0, 8, bytes);
+        leave_test_mode_keeping_core();
+        reg_read(8'h11, value, ok);
+        marks[shift] = -1;
+        if (ok && bytes % 14 == 0)
+          marks[shift] = bytes / 14 + value[23:16];
+        else if (ok)
+          fail($sformatf("test mode: %0d bytes after the core reset are not whole time-sync packets", bytes));
+        note($sformatf("test mode: sample FIFO rewritten as time_sync toggles from word %0d: %0d bytes, ERRORS.dropped %0d", shift, bytes, value[23:16]));
+        return_to_test_mode();
+      end
+      if ((marks[0] == 8 && marks[1] == 0) || (marks[0] == 0 && marks[1] == 8))
+        pass($sformatf("test mode: sample FIFO rewritten with scan_en at 1 as time_sync toggles: %0d and %0d marked words", marks[0], marks[1]));
+      else
+        fail($sformatf("test mode: sample FIFO rewritten with scan_en at 1 as time_sync toggles: %0d and %0d marked words, where every entry takes the last word's mark", marks[0], marks[1]));
+      test_mode_reset();
+    endtask
+
+    // the receive FIFO's head at each entry in turn, every entry holding 0x00, then
+    // scan_en at 1 with host_rx_data held at a byte b loads {b, b, b, b} through the
+    // head and the parser's data word into registers 0x01 to 0x0A; CODE_POS and
+    // ERRORS are read in every pass, and every register for two complementary bytes
+    task receive_path_gates();
+      byte unsigned levels[8] = '{8'hA5, 8'h3C, 8'hC3, 8'h96, 8'h69, 8'h0F, 8'hF0, 8'h5A};
+      int edges[8] = '{12, 45, 78, 111, 144, 177, 210, 300};
+      byte unsigned filler[$];
+      bit [31:0] word;
+      bit [7:0] count;
+      bit sent;
+      string what;
+
+      tx_ready_mode = 1;
+      foreach (levels[head]) begin
+        bit all_registers;
+        all_registers = (head == 0 || head == 7);
+        what = $sformatf("test mode: receive FIFO head at entry %0d, host_rx_data 0x%02x through %0d edges of scan_en", head, levels[head], edges[head]);
+        test_mode_reset();
+
+        // head at the entry
+        filler.delete();
+        repeat (8 + head)
+          filler.push_back(8'h00);
+        host_send(filler, 5000.0, sent);
+        if (!sent)
+          fail($sformatf("%s: host port did not take the filler bytes", what));
+        #1000;
+
+        host_rx_data = levels[head];
+        repeat (4) @(posedge clk_core);
+        #(0.25 * core_period);
+        scan_en = 1;
+        repeat (edges[head]) @(posedge clk_core);
+        #(0.25 * core_period);
+        scan_en = 0;
+        repeat (4) @(posedge clk_core);
+        leave_test_mode_keeping_core();
+
+        // what a write of the data word gives each register
+        word = {4{levels[head]}};
+        for (int addr = 1; addr <= 10; addr++)
+          void'(model.write_register(8'(addr), word));
+        count = 8'(edges[head]);
+        if (all_registers) begin
+          expect_register(8'h00, 32'h18, {what, ", CTRL kept"});
+          for (int addr = 1; addr <= 10; addr++)
+            expect_register(addr, model.read_register(8'(addr)), what);
+        end
+        else
+          expect_register(8'h01, model.read_register(8'h01), what);
+        expect_register(8'h11, {8'd0, count, count, count}, what);
+        return_to_test_mode();
+      end
+      host_rx_data = 0;
     endtask
 
     // a host reset in test mode keeps the core half's packets and clears both
@@ -1990,7 +2168,6 @@ module tb_uwbrx;
     // register exchange in test mode
     // host_tx_data carries scan outputs in test mode, so only the handshakes are counted
     task test_mode_exchange();
-      real functional_period;
       realtime give_up;
       longint bytes_before;
       byte unsigned body[$];
@@ -2000,7 +2177,7 @@ module tb_uwbrx;
       tx_ready_mode = 0;
       cut_allowed = 1;
       test_mode = 1;
-      core_period = 40.0;
+      core_period = test_period;
       host_on_core = 1;
       #400;
       test_mode_reset();
