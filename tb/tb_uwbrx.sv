@@ -1905,7 +1905,7 @@ module tb_uwbrx;
 
       if (known && (level_end[0] ^ level_end[1]) == 8'hFF) begin
         pass($sformatf("scan: all eight chains pass the shifted level within %0d shifts", shifts));
-        note("scan: the shift overwrites the host half, so the fetch with scan_en at 1 is not judged on this netlist");
+        note("scan: the shift overwrites the host half, so the fetch and the clock gate cases with scan_en at 1 are not judged on this netlist");
       end
       else if (known && high_seen == 8'h00) begin
         note($sformatf("scan: host_tx_data stays low through %0d shifts, the tie-off of the unstitched scan outputs", 2 * shifts));
