@@ -2620,6 +2620,13 @@ module tb_uwbrx;
       endcase
     endfunction
 
+    // REV reads the model's revision, before and after a write to it
+    task check_revision();
+      expect_register(8'h13, model.read_register(8'h13), "REV");
+      reg_write(8'h13, 32'hA5A5_A5A5);
+      expect_register(8'h13, model.read_register(8'h13), "REV after a write");
+    endtask
+
     task run_config();
       int addresses[16] = '{8'h00, 8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h07, 8'h08, 8'h09, 8'h0A, 8'h10, 8'h11, 8'h12, 8'h0B, 8'hFF};
       bit [31:0] patterns[5];
@@ -2675,6 +2682,7 @@ module tb_uwbrx;
       expect_register(8'h10, 32'h0, "STATUS after a write");
       expect_register(8'h12, 32'h5557_4231, "ID after a write");
       expect_register(8'h0B, 32'h0, "unused address after a write");
+      check_revision();
 
       // escaped bytes in address, data, check byte and reply
       reg_write(1, 32'h7E7D_7E7D);

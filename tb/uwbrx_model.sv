@@ -52,6 +52,9 @@ package uwbrx_model_pkg;
     bit [14:0] scr_seed;
     int dll_thresh;
 
+    // REV of the release that the model stands for, not changed by a reset
+    bit [31:0] revision = 32'h0000_2100;
+
     // sample store
     longint store_tag[];
     byte store_i[];
@@ -182,6 +185,7 @@ package uwbrx_model_pkg;
         8'h0a: value = 32'(dll_thresh);
         8'h10, 8'h11: $error("uwbrx_model: register 0x%02h is not modelled", addr);
         8'h12: value = 32'h5557_4231;
+        8'h13: value = revision;
         default: ;
       endcase
       return value;
