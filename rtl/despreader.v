@@ -806,4 +806,53 @@ module despreader #(
     assign zs_lead = (valid1 & ~tracking1 & ((DESPREAD_TAPS != 8) | half1)) | (valid2 & pair2 & ~tracking2);
     assign zs_lead_group = (valid2 & pair2 & ~tracking2) ? group2 + 4'd1 : group1;
 
+`ifndef SYNTHESIS
+    // window checks for simulation
+    wire       first_step = issue & ~abort & ~tracking & (group == 4'd0) & ~half;
+    reg        window_open;
+    reg  [8:0] window_offset;
+    reg  [1:0] window_rot;
+    reg  [3:0] since_track;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            window_open <= 1'b0;
+            window_offset <= 9'd0;
+            window_rot <= 2'd0;
+            since_track <= 4'd15;
+        end else begin
+            if (abort | (issue & step_done)) begin
+                window_open <= 1'b0;
+            end else if (first_step) begin
+                window_open <= 1'b1;
+                window_offset <= offset;
+                window_rot <= rot;
+            end
+            if (track_valid) begin
+                since_track <= 4'd1;
+            end else if (since_track != 4'd15) begin
+                since_track <= since_track + 4'd1;
+            end
+        end
+    end
+
+    // every step of a window is taken at the offset of its first step
+    always @(posedge clk) begin
+        if (rst_n && window_open && issue && !abort) begin
+            assert (offset == window_offset && rot == window_rot)
+                else $error("despreader: window offset changed inside a window (offset %0d rot %0d, window began at offset %0d rot %0d)",
+                    offset, rot, window_offset, window_rot);
+        end
+    end
+
+    // A window's first bin leaves at least six cycles after the tracking
+    // output before it, the most that the loop takes to apply its offset.
+    always @(posedge clk) begin
+        if (rst_n && zs_valid && zs_group == 4'd0) begin
+            assert (since_track >= 4'd6)
+                else $error("despreader: first bin of a window %0d cycles after a tracking output, under six", since_track);
+        end
+    end
+`endif
+
 endmodule
