@@ -320,11 +320,21 @@ at least six cycles later, because the tracking correlator runs after the
 last span bin and window 0 of the next symbol begins at least 144 samples
 after window 1's span. An update therefore never changes the alignment
 inside a window. A proof by induction over the ``despreader`` and ``dll``
-modules (``make formal``) shows both for every update, with
-``DESPREAD_TAPS`` at 16. The gap between an update and the next window's
-first step is not part of the proof. In simulation it was at least 8 cycles
-at 16 taps and 17 at 32, but as little as one cycle at 8 taps, so at 8 taps
-the six-cycle spacing does not hold.
+modules (``make formal-loop``) shows both with ``DESPREAD_TAPS`` at 16: the
+new offset is applied within six cycles of window 1's tracking output, and
+the first bin of every window leaves the despreader at least six cycles
+after the tracking output before it. The despreader also checks in
+simulation that every step of a window is taken at the offset and rotation
+of its first step, and that no window's first bin follows a tracking output
+by fewer than six cycles. Both checks run in every bench run and in the
+data runs at 8, 16 and 32 taps (``make sim-taps``). The proof does not
+show that the next symbol's window arrives in time. A window whose first
+group has passed the taps before the jump ends is not despread but ends
+the data phase with a late error, so the 144-sample margin itself rests on
+the timing above. The gap from an update to the next window's first step
+was at least 8 cycles in simulation at 16 taps and 17 at 32, but as little
+as one cycle at 8 taps, so at 8 taps that gap is shorter than the loop's
+six cycles.
 
 Reception sequence
 ------------------

@@ -22,6 +22,10 @@ module loop_check (
     localparam [3:0] ST_IDLE = 4'd0;
     localparam [3:0] ST_SEED = 4'd1;
     localparam [3:0] ST_BASE = 4'd2;
+    localparam [3:0] ST_DIFF = 4'd3;
+    localparam [3:0] ST_CLAMP = 4'd4;
+    localparam [3:0] ST_ROUND = 4'd5;
+    localparam [3:0] ST_POS = 4'd6;
     localparam [3:0] ST_RUN = 4'd7;
     localparam [3:0] ST_WAIT = 4'd8;
     localparam [3:0] ST_JUMP = 4'd9;
@@ -192,6 +196,79 @@ module loop_check (
                 assert (offset == $past(offset));
                 assert (rot == $past(rot));
             end
+        end
+    end
+
+    // Spacing. A tracking step enters the pipeline three cycles before its
+    // output, as every step does, so the cycles from a tracking step to the
+    // next window's first step equal those from the tracking output to that
+    // window's first bin. Both counts read 1 in the cycle after the event and
+    // stop at 15.
+    wire        issue = u_despreader.issue & ~abort;
+    wire        tracking = u_despreader.tracking;
+    wire        window = u_despreader.window;
+    wire [3:0]  group = u_despreader.group;
+    wire [17:0] sel = u_despreader.sel;
+    wire [10:0] pos = u_despreader.pos;
+    wire [8:0]  sel_lower = u_despreader.sel_lower;
+    wire [8:0]  sel_upper = u_despreader.sel_upper;
+    wire [8:0]  sel_upper_plus = u_despreader.sel_upper_plus;
+    wire [4:0]  track_base = u_despreader.track_base;
+    wire [3:0]  pre = u_despreader.pre;
+    wire [4:0]  groups = u_despreader.groups;
+    wire        first_pending = (state == ST_RUN) & ~tracking & (group == 4'd0);
+    wire [10:0] step_group = tracking ? {8'd0, track_base[4:2]} : {7'd0, group};
+    reg  [3:0]  since_step = 4'd15;
+    reg  [3:0]  since_output = 4'd15;
+
+    always @(posedge clk) begin
+        if (issue & tracking) begin
+            since_step <= 4'd1;
+        end else if (since_step != 4'd15) begin
+            since_step <= since_step + 4'd1;
+        end
+        if (track_valid) begin
+            since_output <= 4'd1;
+        end else if (since_output != 4'd15) begin
+            since_output <= since_output + 4'd1;
+        end
+    end
+
+    // The select and the position agree in their low eleven bits, window 1
+    // starts 64 groups behind window 0's tracking group, and the data phase's
+    // set-up and the symbol's wait and jump take a cycle each step. The
+    // spoiled task leaves these out, so that its search ends on the spacing.
+`ifndef SPOILED
+    always @(posedge clk) begin
+        if (rst_n && started) begin
+            assert (sel_upper_plus == sel_upper + 9'd1 || sel_lower == 9'd0);
+            assert ({1'b0, since_output} + 5'd3 >= {1'b0, since_step});
+            if (state != ST_IDLE) assert (groups >= 5'd1 && groups <= 5'd16 && pre >= 4'd1);
+            if (state == ST_RUN) begin
+                assert ({1'b0, group} < groups);
+                assert (sel[10:0] + step_group == pos);
+                assert (track_base == {3'b000, rot} + {1'b0, pre} - 5'd1);
+            end
+            if (state == ST_WAIT || state == ST_JUMP) assert (!tracking && group == 4'd0);
+            if (state == ST_WAIT) assert (since_step == dll_wait + 4'd1 - wait_count);
+            if (state == ST_JUMP) assert ((chunk == 4'b0001 && since_step == 4'd7) || (chunk == 4'b0010 && since_step == 4'd8)
+                || (chunk == 4'b0100 && since_step == 4'd9));
+            if (state == ST_SEED) assert (since_step >= 4'd3);
+            if (state == ST_BASE) assert (since_step >= 4'd4);
+            if (state == ST_DIFF) assert (since_step >= 4'd5);
+            if (state == ST_CLAMP) assert (since_step >= 4'd6);
+            if (state == ST_ROUND) assert (since_step >= 4'd7);
+            if (state == ST_POS) assert (since_step >= 4'd8);
+            if (first_pending && !window) assert (since_step >= 4'd9);
+            if (first_pending && window && since_step != 4'd15) assert ($signed(sel) <= $signed({14'd0, since_step}) + 18'sd28);
+        end
+    end
+`endif
+
+    // the first bin of every window leaves at least six cycles after the last tracking output
+    always @(posedge clk) begin
+        if (rst_n && started && zs_valid && zs_group == 4'd0) begin
+            assert (since_output >= 4'd6);
         end
     end
 
