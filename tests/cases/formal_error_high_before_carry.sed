@@ -1,0 +1,1 @@
+s/^\( *\)error_high_imag <= target_imag\[19:11\] + ~phase_wide_imag\[19:11\] + {7'd0, error_carry_imag};/\1end\n\1if (step[NEGATE]) begin\n\1    error_high_imag <= target_imag[19:11] + ~phase_wide_imag[19:11] + {7'd0, error_carry_imag};/
