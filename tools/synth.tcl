@@ -31,9 +31,9 @@ read_rtl -top uwbrx_chip {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 link_design
 
-# hand-placed cells: pads, clock gates and muxes, synchronizers, reset bypass, scan placeholders, macros
+# hand-placed cells: pads, clock gates and muxes, synchronizers, reset bypass, scan placeholders, revision ties, macros
 set kept [get_cells u_pad_*]
-foreach pattern {*u_cell *u_stage1 *u_stage2 *u_bypass *u_tie *u_scan_out_tie_* *u_macro} {
+foreach pattern {*u_cell *u_stage1 *u_stage2 *u_bypass *u_tie *u_scan_out_tie_* *u_high *u_low *u_macro} {
     set kept [concat $kept [get_cells -quiet -hierarchical $pattern]]
 }
 set_dont_touch $kept
