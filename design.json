@@ -21,6 +21,7 @@
     "rtl/despreader.v",
     "rtl/template_unit.v",
     "rtl/rx_control.v",
+    "rtl/revision_ties.v",
     "rtl/config_regs.v",
     "rtl/host_rx.v",
     "rtl/packet_parser.v",

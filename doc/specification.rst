@@ -415,6 +415,19 @@ the read pointer are 10-bit counters. The end of the last complete packet
 crosses to the host domain and the read pointer to the core domain, each
 as a Gray code through two-stage synchronizers.
 
+Revision
+--------
+
+The register ``REV`` (Interface, Registers) reads the release in bits 15:8,
+set in the RTL (0x21 for release 2.1), and the metal revision in bits 3:0.
+Each metal-revision bit has a pair of tie cells in ``revision_ties``, an
+``sg13g2_tiehi`` (``u_core.u_config_regs.u_revision.g_bit[k].u_high``) and
+an ``sg13g2_tielo`` (``u_core.u_config_regs.u_revision.g_bit[k].u_low``),
+and synthesis keeps both. The bit's net is joined to one of them, and the
+other's output is left open, so a metal revision sets the bit by moving
+that net in vias and metal alone. Release 2.1 joins every bit to its
+``u_low`` cell.
+
 Test
 ----
 

@@ -53,6 +53,10 @@ module config_regs (
     localparam ADDR_STATUS = 8'h10;
     localparam ADDR_ERRORS = 8'h11;
     localparam ADDR_ID = 8'h12;
+    localparam ADDR_REV = 8'h13;
+
+    // release 2.1
+    localparam [7:0] RELEASE = 8'h21;
 
     wire       config_addr;
     wire       rejected;
@@ -346,6 +350,13 @@ module config_regs (
         end
     end
 
+    // metal revision from tie cells
+    wire [3:0] metal_revision;
+
+    revision_ties u_revision (
+        .metal_revision(metal_revision)
+    );
+
     // read mux
     always @(*) begin
         case (rd_addr)
@@ -390,6 +401,9 @@ module config_regs (
             end
             ADDR_ID: begin
                 rd_data = 32'h55574231;
+            end
+            ADDR_REV: begin
+                rd_data = {16'd0, RELEASE, 4'd0, metal_revision};
             end
             default: begin
                 rd_data = 32'h00000000;
