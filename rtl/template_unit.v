@@ -397,6 +397,7 @@ module template_unit (
     reg  signed [17:0] imag0;
     reg  signed [17:0] real1;
     reg  signed [17:0] imag1;
+    reg                position_bit;
     reg                decide_early;
     reg                decide_wait;
     reg                decide;
@@ -495,7 +496,6 @@ module template_unit (
     reg  [12:0]        step;
     reg  [2:0]         step_count;
     reg  [2:0]         energy_carry;
-    reg                position_bit;
     reg  [4:0]         pointer;
     reg                first_bit;
     reg                bit_real;
