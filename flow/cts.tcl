@@ -345,6 +345,155 @@ if {$delays} {
     set_dont_touch [get_cells sample_capture_delay*]
 }
 
+# The tree builder hangs each clock multiplexer's test input on a leaf of the core tree, which clocked the sample
+# and host domains about 0.8 ns later in the test modes than in normal operation. In the test modes every domain
+# runs on clk_core, so the test input is taken off its leaf and tapped from the branch above it, where its domain's
+# registers come out at the core registers' mean arrival or as near it as the tree allows. The pad's own net is
+# left out, since its load would delay the whole core tree.
+set core_root [[[find_one u_pad_clk_core] findITerm p2c] getNet]
+set clock_muxes [list $sample_mux [find_one *u_host_clk_mux.u_cell]]
+set branch_start {}
+foreach mux $clock_muxes {
+    set iterm [$mux findITerm A1]
+    set net [$iterm getNet]
+    $iterm disconnect
+    set pruned 0
+    while {$net ne $core_root && [llength [$net getITerms]] == 1} {
+        set driver [[$net getFirstOutput] getInst]
+        set up NULL
+        foreach term [$driver getITerms] {
+            if {[$term isInputSignal]} {
+                set up [$term getNet]
+            }
+        }
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        incr pruned
+        set net $up
+    }
+    dict set branch_start [$mux getName] $net
+    puts "[$mux getName]: test input off the core tree, $pruned cells of its leaf removed"
+}
+
+set parent [dict create $core_root ""]
+set inverted [dict create $core_root 0]
+set front [list $core_root]
+while {[llength $front]} {
+    set next {}
+    foreach net $front {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![$iterm isInputSignal] || !([string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master])} {
+                continue
+            }
+            foreach term [$inst getITerms] {
+                if {[$term isOutputSignal] && [$term getNet] ne "NULL" && ![dict exists $parent [$term getNet]]} {
+                    dict set parent [$term getNet] $net
+                    dict set inverted [$term getNet] [expr {[dict get $inverted $net] ^ [string match sg13g2_inv_* $master]}]
+                    lappend next [$term getNet]
+                }
+            }
+        }
+    }
+    set front $next
+}
+
+proc nearest_pin {net x y} {
+    set best -1
+    set found {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] placed pin_x pin_y
+        if {!$placed} {
+            lassign [centre [$iterm getInst]] pin_x pin_y
+        }
+        set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+        if {$best < 0 || $distance < $best} {
+            set best $distance
+            set found [list $pin_x $pin_y $distance]
+        }
+    }
+    return $found
+}
+
+# a tap cell from a net of the core tree to a test input, beside the net's pin nearest the multiplexer; an inverted
+# net takes an inverter. Gives the test input's arrival.
+proc tap_test_input {mux tap_net net tap_name} {
+    global db block inverted test_tap_cells
+    set old [$block findInst $tap_name]
+    if {$old ne "NULL"} {
+        odb::dbInst_destroy $old
+    }
+    set inverting [dict get $inverted $net]
+    set tap [odb::dbInst_create $block [$db findMaster [lindex $test_tap_cells $inverting]] $tap_name]
+    [$tap findITerm A] connect $net
+    [$tap findITerm [expr {$inverting ? "Y" : "X"}]] connect $tap_net
+    lassign [centre $mux] mux_x mux_y
+    lassign [nearest_pin $net $mux_x $mux_y] x y
+    $tap setLocation $x $y
+    $tap setPlacementStatus PLACED
+    estimate_parasitics -placement
+    return [get_property [get_pins [$mux getName]/A1] arrival_max_rise]
+}
+
+# the core mean is taken with every test input off the tree, since the register query also follows a connected test input
+set core_mean [mean_arrival [all_registers -clock_pins -clock clk_core]]
+foreach mux $clock_muxes {
+    set name [$mux getName]
+    set prefix [string range [lindex [split $name .] end-1] 2 end]
+    lassign [centre $mux] mux_x mux_y
+    set functional [get_property [get_pins $name/A0] arrival_max_rise]
+    set domain [get_name [get_property [get_pins $name/A0] clocks]]
+    set domain_mean [mean_arrival [all_registers -clock_pins -clock $domain]]
+    set target [expr {$functional + $core_mean - $domain_mean}]
+
+    set branch {}
+    for {set net [dict get $branch_start $name]} {$net ne $core_root} {set net [dict get $parent $net]} {
+        if {[llength [$net getITerms]] <= $cts_cluster_size} {
+            lappend branch $net
+        }
+    }
+
+    set tap_net [odb::dbNet_create $block ${prefix}_test_clock]
+    $tap_net setSigType CLOCK
+    [$mux findITerm A1] connect $tap_net
+    set best {}
+    foreach net $branch {
+        set test [tap_test_input $mux $tap_net $net ${prefix}_test_tap]
+        puts [format "%s: test input at %.3f ns from %s, target %.3f ns" $name $test [$net getName] $target]
+        if {![llength $best] || abs($test - $target) < [lindex $best 1]} {
+            set best [list $net [expr {abs($test - $target)}]]
+        }
+        if {$test <= $target + $test_clock_tolerance} {
+            break
+        }
+    }
+    if {[lindex $best 0] ne $net} {
+        set test [tap_test_input $mux $tap_net [lindex $best 0] ${prefix}_test_tap]
+    }
+    if {$test > max($target, $functional) + $test_clock_tolerance} {
+        error "$name: the test input comes [format %.3f [expr {$test - $functional}]] ns after the functional one"
+    }
+    source $flow_dir/connect.tcl
+
+    set delays 0
+    while {$test < $target - $test_clock_tolerance} {
+        if {$delays >= $capture_delay_limit} {
+            error "$name: the test input stays [format %.3f [expr {$target - $test}]] ns early after $delays delay cells"
+        }
+        insert_buffer -buffer_cell $capture_delay_cell -net [get_nets [$tap_net getName]] \
+            -location [list [expr {$mux_x / 1000.0}] [expr {$mux_y / 1000.0}]] -buffer_name ${prefix}_test_delay
+        incr delays
+        estimate_parasitics -placement
+        set test [get_property [get_pins $name/A1] arrival_max_rise]
+    }
+    source $flow_dir/connect.tcl
+    set_dont_touch [get_cells ${prefix}_test_*]
+    puts [format "%s: test input at %.3f ns with %d delay cells, functional input at %.3f ns, %s registers at %.3f ns in\
+        normal operation and about %.3f ns in the test modes against %.3f ns for clk_core" $name $test $delays $functional \
+        $domain $domain_mean [expr {$domain_mean + $test - $functional}] $core_mean]
+}
+
 report_clock_skew
 write_slack_report cts_before_repair
 

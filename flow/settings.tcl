@@ -53,6 +53,8 @@ set memory_clock_drive 8
 set capture_delay_cell sg13g2_buf_2
 set capture_balance_tolerance 0.2
 set capture_delay_limit 12
+set test_tap_cells {sg13g2_buf_4 sg13g2_inv_4}
+set test_clock_tolerance 0.1
 set hold_margin 0.1
 set test_modes {shift capture}
 set test_hold_margin 0.05
