@@ -183,19 +183,47 @@ line [string trimright $text]
 line "The grid carries [format %.2f [expr {$core_power * 1e3}]] mW, all but the pads' [format %.2f [expr {$pad_power * 1e3}]] mW."
 line
 
+# two shapes of a rail, {x0 y0 x1 y1 layer}, touch on one layer or overlap where a via joins their layers
+proc joined {a b vias} {
+    lassign $a ax0 ay0 ax1 ay1 a_layer
+    lassign $b bx0 by0 bx1 by1 b_layer
+    set x0 [expr {max($ax0, $bx0)}]
+    set y0 [expr {max($ay0, $by0)}]
+    set x1 [expr {min($ax1, $bx1)}]
+    set y1 [expr {min($ay1, $by1)}]
+    if {$a_layer eq $b_layer} {
+        return [expr {$x0 <= $x1 && $y0 <= $y1}]
+    }
+    if {$x0 >= $x1 || $y0 >= $y1} {
+        return 0
+    }
+    foreach via $vias {
+        lassign $via vx0 vy0 vx1 vy1 bottom top
+        if {[lsort [list $bottom $top]] eq [lsort [list $a_layer $b_layer]] && $vx0 < $x1 && $vx1 > $x0 && $vy0 < $y1 && $vy1 > $y0} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # feed points: where each core supply pad's strap crosses its own leg of the core ring
 set die [$block getDieArea]
 set die_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set die_y [expr {([$die yMin] + [$die yMax]) / 2}]
-set reach [expr {5 * $dbu}]
 set feeds {}
 foreach rail $rails {
     set net [$block findNet $rail]
     set legs {}
     set straps {}
+    set vias {}
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
             if {[$box isVia]} {
+                set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+                set top [[$via getTopLayer] getName]
+                if {$top in {TopMetal1 TopMetal2}} {
+                    lappend vias [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$via getBottomLayer] getName] $top]
+                }
                 continue
             }
             set shape [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$box getTechLayer] getName]]
@@ -220,33 +248,90 @@ foreach rail $rails {
         } else {
             set side [expr {($px0 + $px1) / 2 > $die_x ? "east" : "west"}]
         }
-        # the pad's strap pieces lie across the pad and reach into it or to within a few microns of it
-        set found {}
-        foreach strap $straps {
-            lassign $strap sx0 sy0 sx1 sy1 layer
-            if {$vertical} {
-                set across [expr {$sx0 >= $px0 && $sx1 <= $px1}]
-                set near [expr {$sy0 <= $py1 + $reach && $sy1 >= $py0 - $reach}]
-            } else {
-                set across [expr {$sy0 >= $py0 && $sy1 <= $py1}]
-                set near [expr {$sx0 <= $px1 + $reach && $sx1 >= $px0 - $reach}]
-            }
-            if {!$across || !$near} {
+        # The strap is followed piece by piece from the pad's own bus: a piece joins on its own layer by
+        # overlap, and on the other layer only where a via of the rail lies in the overlap. A piece that stops
+        # short of the next one leaves the pad unfed, however close it comes.
+        set bus {}
+        foreach geometry [[$inst findITerm [string tolower $rail]] getGeometries] {
+            lassign $geometry bus_layer rect
+            lappend bus [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] [$bus_layer getName]]
+        }
+        set own_leg {}
+        set best -1
+        foreach leg $legs {
+            lassign $leg lx0 ly0 lx1 ly1
+            if {($lx1 - $lx0 > $ly1 - $ly0) != $vertical} {
                 continue
             }
-            foreach leg $legs {
-                lassign $leg lx0 ly0 lx1 ly1 leg_layer
-                if {($lx1 - $lx0 > $ly1 - $ly0) != $vertical} {
-                    continue
-                }
-                set x0 [expr {max($sx0, $lx0)}]
-                set y0 [expr {max($sy0, $ly0)}]
-                set x1 [expr {min($sx1, $lx1)}]
-                set y1 [expr {min($sy1, $ly1)}]
-                if {$x0 < $x1 && $y0 < $y1} {
-                    lappend found [list $x0 $y0 $x1 $y1 "$layer/$leg_layer"]
+            set distance [expr {$vertical ? abs($ly0 + $ly1 - $py0 - $py1) : abs($lx0 + $lx1 - $px0 - $px1)}]
+            if {$best < 0 || $distance < $best} {
+                set best $distance
+                set own_leg $leg
+            }
+        }
+        if {![llength $own_leg]} {
+            fail "no $rail ring leg faces [$inst getName]"
+            continue
+        }
+
+        # the strap's pieces lie across the pad, between the pad and its own leg
+        lassign $own_leg lx0 ly0 lx1 ly1
+        set pieces {}
+        foreach strap $straps {
+            lassign $strap sx0 sy0 sx1 sy1
+            if {$vertical} {
+                set inside [expr {$sx0 >= $px0 && $sx1 <= $px1 && $sy0 >= min($py0, $ly0) && $sy1 <= max($py1, $ly1)}]
+            } else {
+                set inside [expr {$sy0 >= $py0 && $sy1 <= $py1 && $sx0 >= min($px0, $lx0) && $sx1 <= max($px1, $lx1)}]
+            }
+            if {$inside} {
+                lappend pieces $strap
+            }
+        }
+        set joined {}
+        foreach piece $pieces {
+            foreach shape $bus {
+                if {[joined $piece $shape $vias]} {
+                    lappend joined $piece
+                    break
                 }
             }
+        }
+        set grown 1
+        while {$grown} {
+            set grown 0
+            foreach piece $pieces {
+                if {$piece in $joined} {
+                    continue
+                }
+                foreach other $joined {
+                    if {[joined $piece $other $vias]} {
+                        lappend joined $piece
+                        set grown 1
+                        break
+                    }
+                }
+            }
+        }
+        set found {}
+        set leg_layer [lindex $own_leg 4]
+        foreach piece $joined {
+            if {[joined $piece $own_leg $vias]} {
+                lassign $piece sx0 sy0 sx1 sy1 layer
+                lappend found [list [expr {max($sx0, $lx0)}] [expr {max($sy0, $ly0)}] [expr {min($sx1, $lx1)}] \
+                    [expr {min($sy1, $ly1)}] "$layer/$leg_layer"]
+            }
+        }
+        if {[llength $joined] == 0} {
+            fail "the strap of [$inst getName] does not reach the pad's own $rail bus"
+            continue
+        }
+        if {[llength $found] == 0} {
+            set ends [lmap piece $joined {format "%s (%.2f, %.2f) (%.2f, %.2f)" [lindex $piece 4] \
+                {*}[lmap value [lrange $piece 0 3] {expr {double($value) / $dbu}}]}]
+            fail "the strap of [$inst getName] does not join its pad to the $rail ring: [llength $joined] of\
+                [llength $pieces] pieces from the pad's bus, [join $ends {, }]"
+            continue
         }
         if {[llength $found] != 1} {
             fail "[llength $found] crossings of the strap of [$inst getName] with the $rail ring, 1 expected"
