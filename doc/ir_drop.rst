@@ -3,12 +3,19 @@ Static IR drop
 
 The core supply is a ring of TopMetal1 and TopMetal2 around the square core,
 a mesh of both over the L, Metal1 rails in every row and Metal5 straps over
-the SRAMs. Five ``sg13g2_IOPadVdd`` and five ``sg13g2_IOPadVss`` pads feed
-it, each through a 30 um strap from the pad's own bus to its rail's leg of
-the ring. ``make ir-report`` solves each rail's grid from the crossings of
-these straps with the ring, at the power of the peak workload and at 1.25
-times that power, and fails when a rail exceeds the specification's budget
-of 1.6 % and 2 % of the 1.2 V supply.
+the SRAMs. Five ``sg13g2_IOPadVdd`` and five ``sg13g2_IOPadVss`` pads are
+placed for it, each with a 30 um strap from the pad's own bus to its rail's
+leg of the ring. ``make ir-report`` solves each rail's grid from the
+crossings of these straps with the ring, at the power of the peak workload
+and at 1.25 times that power, and fails when a rail exceeds the
+specification's budget of 1.6 % and 2 % of the 1.2 V supply, or when a
+supply pad does not feed its ring.
+
+The specification's target, 2 % at 1.25 times the peak workload's power, is
+judged on sign-off's drop check at the workload's own power against 1.6 % on
+each rail (``ir_drop_pct`` in the sign-off limits), with the power that
+sign-off's power check gives each instance. The report is the project's
+estimate of the same drop, made with the router's power.
 
 Both rings, VDD outside and VSS inside, run whole around the square core,
 past the notch as well. The grid generator had cut the VSS ring's north leg
@@ -21,35 +28,61 @@ same rule at the notch. The mesh stops at the notch's edges.
 Feed points
 -----------
 
-Every supply pad is found in the routed database by its cell. Its feed point
-is the crossing of its strap with its own leg of the ring, which is TopMetal2
-on the north and south sides and TopMetal1 on the east and west. Each
-crossing becomes three voltage sources of 10 um along its 30 um length, at
-1.2 V for VDD and 0 V for VSS. Positions count along each side as the pad
-list does, and coordinates are in microns.
+Every supply pad is found in the routed database by its cell. Its strap is
+followed from the pad's own bus, the shapes of the pad's supply pin, piece
+by piece between the pad and its own leg of the ring: a piece joins another
+on the same layer where they overlap, and on the other layer only where a
+via of the rail lies in their overlap. The feed point is the crossing of a
+joined piece with the pad's leg, which is TopMetal2 on the north and south
+sides and TopMetal1 on the east and west. Each crossing becomes three
+voltage sources of 10 um along its 30 um length, at 1.2 V for VDD and 0 V
+for VSS. Positions count along each side as the pad list does, and
+coordinates are in microns.
 
-====  =====================  =====  ========  =======  =======
-Rail  Pad                    Side   Position  x        y
-====  =====================  =====  ========  =======  =======
-VDD   ``u_pad_vdd_north``    north  6         790.00   2168.26
-VDD   ``u_pad_vdd_east``     east   7         2169.64  870.00
-VDD   ``u_pad_vdd_south_0``  south  3         530.00   330.32
-VDD   ``u_pad_vdd_south_1``  south  15        1550.00  330.32
-VDD   ``u_pad_vdd_west``     west   7         330.20   870.00
-VSS   ``u_pad_vss_north_0``  north  11        1230.00  2153.26
-VSS   ``u_pad_vss_north_1``  north  13        1410.00  2153.26
-VSS   ``u_pad_vss_east``     east   13        2154.64  1390.00
-VSS   ``u_pad_vss_south``    south  7         870.00   345.32
-VSS   ``u_pad_vss_west``     west   15        345.20   1534.00
-====  =====================  =====  ========  =======  =======
+====  =====================  =====  ========  =======  =======  ==========
+Rail  Pad                    Side   Position  x        y        Feeds
+====  =====================  =====  ========  =======  =======  ==========
+VDD   ``u_pad_vdd_north``    north  6         790.00   2168.26  yes
+VDD   ``u_pad_vdd_east``     east   7         2169.64  870.00   yes
+VDD   ``u_pad_vdd_south_0``  south  3         530.00   330.32   yes
+VDD   ``u_pad_vdd_south_1``  south  15        1550.00  330.32   yes
+VDD   ``u_pad_vdd_west``     west   7         330.20   870.00   yes
+VSS   ``u_pad_vss_north_0``  north  11        1230.00  2153.26  yes
+VSS   ``u_pad_vss_north_1``  north  13        1410.00  2153.26  yes
+VSS   ``u_pad_vss_east``     east   13        2154.64  1390.00  strap open
+VSS   ``u_pad_vss_south``    south  7         870.00   345.32   yes
+VSS   ``u_pad_vss_west``     west   15        345.20   1534.00  strap open
+====  =====================  =====  ========  =======  =======  ==========
 
-The table is that of release 2.0 (run signoff_05), with the core ring 5 um
-from the pads and no core supply pad beside the ADC corner. Release 1.2 had
-the ring 25 um from the pads and the north side's second Vss and the east
-side's Vss at positions 19 and 15, beside the corner.
+The table is that of release 2.0 (runs signoff_05 and signoff_06, and
+route_09, which kept that grid), with the core ring 5 um from the pads and no
+core supply pad beside the ADC corner. Release 1.2 had the ring 25 um from
+the pads and the north side's second Vss and the east side's Vss at
+positions 19 and 15, beside the corner. The coordinates of an open strap are
+those of its crossing with the ring.
 
-The report fails when a supply pad of the pad list has no feed point or lies
-on another side, when a strap crosses its ring other than once, when a
+On the east and west sides the VSS strap leaves the pad on TopMetal1 and
+climbs to TopMetal2 to cross the VDD leg. In release 2.0's grid the
+TopMetal1 piece stops 3 um before the VDD leg, at x = 2177.64 um on the east
+side and 322.20 um on the west, and the TopMetal2 piece starts 3 um outside
+the pad, at 2177.00 um and 323.00 um. The pieces do not overlap, so the grid
+script placed no via between them, and these two pads reach the core only
+through the pad ring's own Vss bus, which lies outside the solved grid. VSS
+is therefore fed from the two north pads and the south pad. The report
+failed on both pads on signoff_06 and route_09::
+
+    IR FAIL: the strap of u_pad_vss_east does not join its pad to the VSS ring: 1 of 2 pieces
+        from the pad's bus, TopMetal1 (2177.64, 1375.00) (2200.00, 1405.00)
+    IR FAIL: the strap of u_pad_vss_west does not join its pad to the VSS ring: 1 of 2 pieces
+        from the pad's bus, TopMetal1 (300.00, 1519.00) (322.20, 1549.00)
+
+The earlier report took any strap piece that came within 5 um of its pad, so
+it fed VSS at the crossings of the two loose TopMetal2 pieces as well. The
+grid of release 2.0 is kept, so the report fails until those straps are
+joined.
+
+The report also fails when a supply pad of the pad list has no feed point or
+lies on another side, when a strap crosses its ring other than once, when a
 source lies on no feed point and when a feed point has no source. The last
 check is needed because the solver moves a source that lies off the grid to
 the nearest node without a message.
@@ -105,6 +138,43 @@ OpenROAD adds it to the matching group and so counts each clock edge twice.
 The second solve, at 116.3 mW on the grid and about 125 mW with the pads,
 therefore stands close to sign-off's power.
 
+Comparison with sign-off
+------------------------
+
+Sign-off's drop check feeds each rail at the pads' terminals on TopMetal2,
+prices every cell with the power of sign-off's power check and solves at the
+typical corner with the kit's resistances, as the report does. On signoff_06
+it gave VDD 1.015 % (12.2 mV) and VSS 1.287 % (15.4 mV, at ``max_cap4032``,
+(1574.4, 1209.4)), above the earlier report's VSS figure at 1.25 times the
+workload's power (0.785 %). The parts of the model were exchanged one at a
+time on signoff_06's routed database, in sessions of the report script that
+took their feed points from the earlier or the present rule and their
+instance powers from the router or from sign-off's IR script:
+
+=======================  ===================  ================  ================
+Feed points              Power on the grid    VDD               VSS
+=======================  ===================  ================  ================
+five crossings a rail    router, 80.08 mW     10.43 mV, 0.869%  7.53 mV, 0.628%
+five crossings a rail    sign-off, 96.82 mW   12.83 mV, 1.069%  9.13 mV, 0.761%
+joined straps (5 and 3)  router, 80.08 mW     10.43 mV, 0.869%  12.43 mV, 1.035%
+joined straps (5 and 3)  sign-off, 96.82 mW   12.83 mV, 1.069%  14.65 mV, 1.221%
+sign-off's drop check    sign-off, 96.82 mW   12.2 mV, 1.015%   15.4 mV, 1.287%
+=======================  ===================  ================  ================
+
+The feed points make most of the difference: without the two open straps
+the VSS drop is 1.65 times what five crossings gave, and the worst VSS pin
+moves to a clock buffer at (1560.0, 1209.3), beside sign-off's. Sign-off's
+power is 1.21 times the router's on the grid, for the reason given under
+Power, and the solve at 1.25 times the router's power covers it. The rest,
++0.8 mV on VSS and -0.6 mV on VDD against sign-off, lies in where the rails
+are fed, since sign-off carries the current through the straps and the
+pads' pin shapes, which the report leaves outside its grid. Corner, layer
+resistances and mesh are the same in both.
+
+With the corrected feed points the report's VSS figure at 1.25 times the
+workload's power, 1.294 % on signoff_06, lies 0.007 points above sign-off's
+at the workload's own power.
+
 Results
 -------
 
@@ -129,6 +199,10 @@ signoff_03  VDD   93.02 mW    9.05 mV   0.754 %  116.28 mW   11.31 mV  0.943 %
 signoff_03  VSS   93.02 mW    7.86 mV   0.655 %  116.28 mW   9.82 mV   0.819 %
 signoff_05  VDD   80.08 mW    10.43 mV  0.869 %  100.10 mW   13.03 mV  1.086 %
 signoff_05  VSS   80.08 mW    7.53 mV   0.628 %  100.10 mW   9.41 mV   0.785 %
+signoff_06  VDD   80.08 mW    10.43 mV  0.869 %  100.10 mW   13.03 mV  1.086 %
+signoff_06  VSS   80.08 mW    12.43 mV  1.035 %  100.10 mW   15.53 mV  1.294 %
+route_09    VDD   80.09 mW    10.42 mV  0.868 %  100.11 mW   13.02 mV  1.085 %
+route_09    VSS   80.09 mW    12.44 mV  1.036 %  100.11 mW   15.54 mV  1.295 %
 limit                                   1.6 %                          2.0 %
 ==========  ====  ==========  ========  =======  ==========  ========  =======
 
@@ -151,6 +225,13 @@ each from its own routed database, parasitics and workload run
 levels. The table's signoff_03 rows hold for both, which agreed to the report's
 0.01 mV and 0.01 mW.
 
+The rows up to signoff_05 come from the earlier feed rule, which fed VSS at
+the two open straps as well. The grids before release 2.0 were not checked
+for open straps. The signoff_06 and route_09 rows come from ``make
+ir-report`` at commit 9686cfd, the first on signoff_06's database
+(``IR_FLOW`` set to it) and the second on route_09's, and both reports ended
+``IR FAIL`` on the two open straps alone.
+
 In release 2.0 (signoff_05, commit f7a3155) the grid carries 80.08 mW,
 less than release 1.2's 93.02 mW because of the recovered cells, but the
 mesh covers an L of 2.730 mm2 in place of 3.043 mm2. The worst VDD pin is a
@@ -166,16 +247,18 @@ in the same run, so their shares of the VSS figure were not separated.
 
 .. figure:: ir_vdd.png
 
-   VDD drop on signoff_02 at the workload's power
+   VDD drop on signoff_06 at the workload's power
 
 .. figure:: ir_vss.png
 
-   VSS drop on signoff_02 at the workload's power
+   VSS drop on signoff_06 at the workload's power, fed from three pads
 
-``make ir-pictures`` made both maps from the signoff_02 report. Each pixel is
-5 um square and shows the largest drop of the pins in it, on a scale up to
-the limit of 1.6 %. The white squares are the feed points, and the cross
-marks the worst pin.
+Both maps are those that ``scripts/ir_map.py`` drew in the signoff_06 report
+of commit 9686cfd. That report failed on the open straps, so ``make
+ir-pictures`` did not run, and the maps were copied to ``doc/`` by hand.
+Each pixel is 5 um square and shows the largest drop of the pins in it, on a
+scale up to the limit of 1.6 %. The white squares are the feed points, and
+the cross marks the worst pin.
 
 Estimates and open points
 -------------------------
@@ -184,7 +267,8 @@ The analysis is static, at the typical corner, and the 1.25 times case scales
 every cell's power rather than running another workload. The straps between
 each pad's bus and the ring, the pads' own buses and the bond wires lie
 outside the solved grid. A strap is about 2.5 squares of TopMetal2, or
-0.04 ohm, which adds about 0.6 mV at a fifth of the grid's 78 mA. Of the
+0.04 ohm, which adds about 0.6 mV at a fifth of the grid's 67 mA, and about
+0.9 mV on a VSS strap that carries a third of it while two straps are open. Of the
 workload's nets, 1,018 stay unknown through the whole window and 3,595 for
 part of it, mostly registers that are never written, an output buffer SRAM's
 read data and the template unit's products. Changes to and from unknown count
@@ -199,7 +283,7 @@ Targets
    * - Target
      - Result
    * - ``make ir-report``
-     - the report in ``build/ir/``: ``ir_report.txt``, the feed points (``feeds.csv``), each rail's source file (``VDD.vsrc``, ``VSS.vsrc``), pin voltages (``VDD.voltage.csv``, ``VSS.voltage.csv``) and drop map (``ir_vdd.png``, ``ir_vss.png``), which fails over the budget or on a missing feed point
+     - the report in ``build/ir/``: ``ir_report.txt``, the feed points (``feeds.csv``), each rail's source file (``VDD.vsrc``, ``VSS.vsrc``), pin voltages (``VDD.voltage.csv``, ``VSS.voltage.csv``) and drop map (``ir_vdd.png``, ``ir_vss.png``), which fails over the budget, on a missing feed point or on a strap that does not join its pad to the ring
    * - ``make ir-pictures``
      - the report, then both drop maps copied to ``doc/``
    * - ``make ir-report-bad``
@@ -212,5 +296,4 @@ Targets
 The run takes about 50 s at four threads, most of it in the two bench runs.
 
 Run signoff_02 ran ``make ir-report`` inside ``make signoff`` on its own
-layout. The pictures ``doc/ir_vdd.png`` and ``doc/ir_vss.png`` are those of
-signoff_02.
+layout.
