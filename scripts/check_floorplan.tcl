@@ -50,6 +50,69 @@ if {[llength $blockages] != 1} {
     result "notch at the north-east core corner" "yes" [expr {$corner ? "yes" : "no"}] $corner
 }
 lassign $notch_box notch_llx notch_lly notch_urx notch_ury
+
+# The ADC corner is the one that release 2.0 froze (specification, section Floorplan), and the next revision's
+# converter needs at least 540 um each way in whole sites and rows. Its placement blockage and the routing
+# obstruction on every blocked layer must stand on the frozen coordinates, at the same point of the
+# manufacturing grid.
+set corner_frozen {1459.20 1459.08 2144.64 2143.26}
+set corner_least 540.0
+set tech [[ord::get_db] getTech]
+set die [$block getDieArea]
+if {[$tech hasManufacturingGrid]} {
+    set grid [$tech getManufacturingGrid]
+} else {
+    set grid 0
+}
+result "manufacturing grid (um)" "> 0" [expr {$grid ? [microns $grid] : "none"}] [expr {$grid > 0}]
+set frozen [list]
+foreach value $corner_frozen origin [list [$die xMin] [$die yMin] [$die xMin] [$die yMin]] {
+    lappend frozen [expr {[ord::microns_to_dbu $value] + $origin}]
+}
+proc on_frozen {box frozen grid} {
+    foreach value $box expected $frozen {
+        if {!$grid || abs($value - $expected) >= $grid} {
+            return 0
+        }
+    }
+    return 1
+}
+proc die_point {x y} {
+    global die
+    return [format "(%.3f, %.3f)" [microns [expr {$x - [$die xMin]}]] [microns [expr {$y - [$die yMin]}]]]
+}
+set corner_width [microns [expr {$notch_urx - $notch_llx}]]
+set corner_height [microns [expr {$notch_ury - $notch_lly}]]
+result "corner size (um)" ">= $corner_least x $corner_least" [format "%.2f x %.2f" $corner_width $corner_height] \
+    [expr {$corner_width >= $corner_least && $corner_height >= $corner_least}]
+result "corner lower left on the die (um)" [format "(%.2f, %.2f)" {*}[lrange $corner_frozen 0 1]] \
+    [die_point $notch_llx $notch_lly] [on_frozen [list $notch_llx $notch_lly] [lrange $frozen 0 1] $grid]
+result "corner upper right on the die (um)" [format "(%.2f, %.2f)" {*}[lrange $corner_frozen 2 3]] \
+    [die_point $notch_urx $notch_ury] [on_frozen [list $notch_urx $notch_ury] [lrange $frozen 2 3] $grid]
+set first_row [lindex [$block getRows] 0]
+set site_width [[$first_row getSite] getWidth]
+set row_height [[$first_row getSite] getHeight]
+set whole [expr {($notch_urx - $notch_llx) % $site_width == 0 && ($notch_ury - $notch_lly) % $row_height == 0 &&
+    ($notch_llx - [$core xMin]) % $site_width == 0 && ($notch_lly - [$core yMin]) % $row_height == 0}]
+result "corner in whole sites and rows" "yes" [expr {$whole ? "yes" : "no"}] $whole
+set kept {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[on_frozen [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $frozen $grid]} {
+        lappend kept [[$box getTechLayer] getName]
+    }
+}
+set unkept {}
+foreach layer $blocked_layers {
+    if {$layer ni $kept} {
+        lappend unkept $layer
+    }
+}
+result "layers without a keep-out on the corner" 0 [llength $unkept] [expr {[llength $unkept] == 0}]
+if {[llength $unkept]} {
+    puts "  no keep-out on [join $unkept {, }]"
+}
+
 set l_area [expr {double([$core dx]) * [$core dy] - double($notch_urx - $notch_llx) * ($notch_ury - $notch_lly)}]
 
 # utilization over the L, from the start of placement
@@ -202,7 +265,6 @@ foreach inst [$block getInsts] {
 result "cells inside a macro halo of $macro_halo um" 0 $intruders [expr {$intruders == 0}]
 
 # pads on their planned side and in their planned order
-set die [$block getDieArea]
 set misplaced {}
 foreach side {north east south west} {
     set positions {}
@@ -409,7 +471,6 @@ foreach layer $signal_layers {
     }
 }
 result "signal layers in the flow settings" [join $allowed ,] [join $signal_layers ,] [expr {[llength $extra_layers] == 0}]
-set tech [[ord::get_db] getTech]
 set high_wires 0
 foreach segment $segments {
     set layer [lindex $segment 0]
