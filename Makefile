@@ -258,10 +258,15 @@ check-bad-layout: final
 # the check must reject each layout that the generator spoils
 check-bad: place
 	tests/cases/bad_floorplan.py $(FLOW_DIR)/5_place.def $(FLOW_DIR)/cases
-	for case in notch_cell high_wire supply_swapped; do \
-		if scripts/check_floorplan $(FLOW_DIR)/cases/$$case.def $(FLOW_DIR)/4_pdn.def; then \
-			echo "FAIL: the check passed $$case"; exit 1; \
+	for case in notch_cell:"cells in the notch" high_wire:"signal route pieces above Metal5" \
+			supply_swapped:"sides with outputs but no iovdd" corner_small:"corner size" \
+			corner_shifted:"corner lower left on the die" keepout_missing:"layers without a keep-out on the corner"; do \
+		name=$${case%%:*}; row=$${case#*:}; \
+		if scripts/check_floorplan $(FLOW_DIR)/cases/$$name.def $(FLOW_DIR)/4_pdn.def > $(FLOW_DIR)/cases/$$name.log; then \
+			echo "FAIL: the check passed $$name"; exit 1; \
 		fi; \
+		grep "^$$row.* FAIL$$" $(FLOW_DIR)/cases/$$name.log || { echo "FAIL: $$name failed for another reason"; \
+			tail -3 $(FLOW_DIR)/cases/$$name.log; exit 1; }; \
 	done
 	@echo "PASS: the check rejected every spoiled layout"
 

@@ -48,3 +48,28 @@ for index, line in enumerate(swapped):
 else:
     sys.exit("no iovdd pad u_pad_iovdd_south in " + placed)
 open(os.path.join(out_dir, "supply_swapped.def"), "w").write("\n".join(swapped))
+
+# the corner's blockages, placement and routing alike, rewritten with a new lower left corner
+def corner_moved(lower_left):
+    def move(match):
+        return "%s( %d %d ) ( %s %s )" % (match.group(1), lower_left[0], lower_left[1], match.group(4), match.group(5))
+    return [re.sub(r"(\s*- (?:PLACEMENT|LAYER \S+) RECT )\( (\d+) (\d+) \) \( (\d+) (\d+) \)", move, line) for line in lines]
+
+# the corner cut to 1105 sites by 140 rows, 530.40 um by 529.20 um, below the 540 um that the converter needs
+small = corner_moved((notch[2] - 1105 * 480, notch[3] - 140 * 3780))
+open(os.path.join(out_dir, "corner_small.def"), "w").write("\n".join(small))
+
+# the corner's west edge one manufacturing grid step (5 nm) further west, still far above 540 um
+shifted = corner_moved((notch[0] - 5, notch[1]))
+open(os.path.join(out_dir, "corner_shifted.def"), "w").write("\n".join(shifted))
+
+# the corner's keep-out on Metal3 left out
+unkept = list(lines)
+for index, line in enumerate(unkept):
+    if re.match(r"\s*- LAYER Metal3 RECT ", line):
+        del unkept[index]
+        break
+else:
+    sys.exit("no Metal3 blockage in " + placed)
+unkept = [re.sub(r"^BLOCKAGES (\d+) ;", lambda match: "BLOCKAGES %d ;" % (int(match.group(1)) - 1), line) for line in unkept]
+open(os.path.join(out_dir, "keepout_missing.def"), "w").write("\n".join(unkept))
