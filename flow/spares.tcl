@@ -156,9 +156,111 @@ foreach spot $spots {
     incr group_index
 }
 
+# Each metal-revision bit of the revision register has a tie-high and a tie-low cell behind a wrapper, and one
+# of them drives the bit. The pair stands side by side beside the logic that reads the bit and is fixed there, so
+# that a metal revision moves the bit from one cell to the other on metal and vias alone.
+set revision_bits [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^(.*u_revision.*g_bit.*)u_(high|low)$} [$inst getName] -> bit level]} {
+        dict set revision_bits $bit $level $inst
+    }
+}
+set revision_pairs {}
+set revision_boxes {}
+dict for {bit pair} $revision_bits {
+    foreach level {high low} master {sg13g2_tiehi sg13g2_tielo} {
+        if {![dict exists $pair $level]} {
+            error "revision bit [string trimright $bit .]: no u_$level cell"
+        }
+        if {[[[dict get $pair $level] getMaster] getName] ne $master} {
+            error "revision bit ${bit}u_$level is [[[dict get $pair $level] getMaster] getName], not $master"
+        }
+    }
+    set high [dict get $pair high]
+    set low [dict get $pair low]
+
+    set loads {}
+    foreach tie [list $high $low] {
+        foreach iterm [$tie getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                foreach load [[$iterm getNet] getITerms] {
+                    if {[$load isInputSignal]} {
+                        lappend loads [$load getInst]
+                    }
+                }
+            }
+        }
+    }
+    if {![llength $loads]} {
+        error "revision bit [string trimright $bit .]: neither tie cell drives a load"
+    }
+    set x 0.0
+    set y 0.0
+    foreach load $loads {
+        set box [$load getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    lassign [free_spot [microns [expr {round($x / [llength $loads])}]] [microns [expr {round($y / [llength $loads])}]]] x y
+
+    # the row and site under the spot, with room for both cells
+    set width [expr {[[$high getMaster] getWidth] + [[$low getMaster] getWidth]}]
+    set spot_x [ord::microns_to_dbu $x]
+    set spot_y [ord::microns_to_dbu $y]
+    set best {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMax] - [$box xMin] < $width} {
+            continue
+        }
+        set site [[$row getSite] getWidth]
+        set left [expr {min(max($spot_x, [$box xMin]), [$box xMax] - $width)}]
+        set left [expr {[$box xMin] + ($left - [$box xMin]) / $site * $site}]
+        foreach taken $revision_boxes {
+            lassign $taken taken_left taken_bottom taken_right
+            if {$taken_bottom == [$box yMin] && $left < $taken_right && $left + $width > $taken_left} {
+                set left $taken_right
+            }
+        }
+        if {$left + $width > [$box xMax]} {
+            continue
+        }
+        set distance [expr {abs($left - $spot_x) + abs([$box yMin] - $spot_y)}]
+        if {![llength $best] || $distance < [lindex $best 0]} {
+            set best [list $distance $left [$box yMin] [$row getOrient]]
+        }
+    }
+    lassign $best - left bottom orient
+    lappend revision_boxes [list $left $bottom [expr {$left + $width}]]
+    foreach tie [list $high $low] {
+        $tie setOrient $orient
+        $tie setLocation $left $bottom
+        $tie setPlacementStatus FIRM
+        $tie setDoNotTouch 1
+        set left [expr {$left + [[$tie getMaster] getWidth]}]
+    }
+    lappend revision_pairs [list $bit $high $low [llength $loads]]
+}
+if {[llength $revision_pairs]} {
+    puts "metal revision: [llength $revision_pairs] tie pairs fixed beside their read logic"
+} else {
+    puts "metal revision: no revision register tie cells in the netlist, nothing placed"
+}
+
 source $flow_dir/connect.tcl
 detailed_placement
 check_placement -verbose
+
+foreach entry $revision_pairs {
+    lassign $entry bit high low loads
+    set high_box [$high getBBox]
+    set low_box [$low getBBox]
+    if {[$high_box xMax] != [$low_box xMin] || [$high_box yMin] != [$low_box yMin] || [$low getPlacementStatus] ne "FIRM"} {
+        error "revision bit [string trimright $bit .]: the tie cells are not side by side and fixed"
+    }
+    puts [format "metal revision bit %s: tie pair at (%.2f, %.2f), %d loads" [string trimright $bit .] [microns [$high_box xMin]] \
+        [microns [$high_box yMin]] $loads]
+}
 
 write_db $build_dir/5_1_spares.odb
 write_def $build_dir/5_1_spares.def
