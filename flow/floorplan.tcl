@@ -152,6 +152,14 @@ if {$notch_area <= 0} {
 set notch_width [snap_down [expr {sqrt($notch_area)}] $site_width]
 set notch_height [snap_down [expr {$notch_area / $notch_width}] $row_height]
 
+# The RTL freeze of release 2.0 fixed the notch, so later netlists keep its size. The size that the netlist
+# would give is still printed, so that the utilization it leaves can be seen.
+if {[info exists frozen_notch]} {
+    puts [format "notch for this netlist %.2f x %.2f um, held at release 2.0's %.2f x %.2f um" $notch_width $notch_height \
+        {*}$frozen_notch]
+    lassign $frozen_notch notch_width notch_height
+}
+
 # a trial floorplan holds the notch at a given size in whole sites and rows, whatever the netlist needs
 if {[info exists ::env(NOTCH_SIZE)] && $::env(NOTCH_SIZE) ne ""} {
     set notch_width [snap_up $::env(NOTCH_SIZE) $site_width]

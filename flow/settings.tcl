@@ -5,6 +5,7 @@ set supply_filler_width 10.0
 set bond_and_seal_width 140.0
 set pad_to_ring_clearance 5.0
 set target_utilization 0.52
+set frozen_notch {685.44 684.18}
 set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set blocked_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
