@@ -50,8 +50,10 @@ wire to the multiplexer at the corner. The host domain's tap stands on
 Results
 -------
 
-The layout was rebuilt from the clock tree stage on (``make final
-THREADS=4``, commit 9141845) from signoff_06's placed database. Global and
+The layout was rebuilt with ``make final THREADS=4`` at commit 9141845 from
+signoff_06's build folder. The new settings redid every stage from the
+floorplan on, and the stages up to the spares wrote the same DEF files as
+signoff_06's, so the change starts at the clock tree. Global and
 detailed routing ended with 0 overflowed edges and 0 violations, and the
 final stage's antenna check found none. Sign-off's items come from
 ``signoff run signoff/uwbrx.toml --only slack,electrical,clocks -j 4 --out
@@ -95,6 +97,14 @@ hold is now in shift and capture at the fast corner, from
 the ECO stage's test-mode margin of 0.05 ns, so that stage left those modes
 unrepaired.
 
-Not run: the GDS, DRC, LVS, IR drop, the bench on the routed netlist and a
-whole sign-off run. The equivalence of the routed netlist was not checked
-again, since the change adds and removes only clock buffers.
+On the same layout ``make check``, ``make check-bad``, ``make check-layout``
+and ``make check-bad-layout`` passed, and ``make ir-report`` gave VDD
+0.868 % and VSS 1.036 % at the workload's power and ended ``IR FAIL`` on the
+open east and west Vss straps of release 2.0's grid (IR note, section Feed
+points). Later commits (the spares stage's revision pairs, the frozen notch)
+rebuilt the layout to the same final DEF.
+
+Not run: the GDS, DRC, LVS, sign-off's power and IR checks, the bench on the
+routed netlist and a whole sign-off run. The equivalence of the routed
+netlist was not checked again, since the change adds and removes only clock
+buffers.
