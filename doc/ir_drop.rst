@@ -66,8 +66,10 @@ climbs to TopMetal2 to cross the VDD leg. In release 2.0's grid the
 TopMetal1 piece stops 3 um before the VDD leg, at x = 2177.64 um on the east
 side and 322.20 um on the west, and the TopMetal2 piece starts 3 um outside
 the pad, at 2177.00 um and 323.00 um. The pieces do not overlap, so the grid
-script placed no via between them, and these two pads reach the core only
-through the pad ring's own Vss bus, which lies outside the solved grid. VSS
+script placed no via between them. By the pads' LEF views these two pads
+then reach the core only through the Vss bus that runs along the pad ring
+(their ``vss`` pin on Metal3 to TopMetal1), which lies outside the solved
+grid. VSS
 is therefore fed from the two north pads and the south pad. The report
 failed on both pads on signoff_06 and route_09::
 
