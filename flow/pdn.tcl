@@ -204,9 +204,11 @@ foreach inst [$block getInsts] {
     } elseif {$vertical} {
         set segments [list [list $top_metal1 $bus_start $leg_far]]
     } else {
+        # The TopMetal2 piece starts inside the pad so that it always overlaps the TopMetal1
+        # piece and takes a via; started beyond the pad, it left the east and west Vss straps open.
         set step_point [expr {$other_near - $toward * $leg_clearance}]
         set segments [list [list $top_metal1 $bus_start $step_point] \
-            [list $top_metal2 [expr {$pad_inner + $toward * $leg_clearance}] $leg_far]]
+            [list $top_metal2 [expr {$pad_inner - $toward * [ord::microns_to_dbu 6.0]}] $leg_far]]
     }
 
     # slide the strap along the pad, up to the pad's edges, clear of the other rail on each layer
