@@ -292,6 +292,11 @@ is harmless on either revision, and software that must serve both should
 keep doing so. The two revisions read the same ``ID``, and only ``LE`` and
 ``DLL`` read after a reset tell them apart.
 
+Software that serves several releases reads ``REV`` (0x13) first. It reads
+0x0000_2100 on release 2.1 and 0 on every earlier release, where the address
+is unused. ``REV.metal`` counts metal revisions of a release and is 0 on its
+first tape-out.
+
 Configuration writes while the receiver runs are rejected. The host should
 read the output whenever ``irq`` is high: data packets that find the output
 buffer full are lost, and a register read waits for room, holding
@@ -346,13 +351,12 @@ half and the packets that it holds stay as they were. Only a core reset
 empties the buffer in test mode.
 
 The loop's update reaches the tap select at most six cycles after the later
-tracking output, and the window layout is meant to leave at least six
-cycles before the next window's first step. The formal proof does not cover
-that spacing. In simulation it was at least 8 cycles at ``DESPREAD_TAPS`` 16
-(the die's value) and 17 at 32, but only one cycle at 8, so at 8 taps the
-six-cycle spacing does not hold, although the testbench's data runs still
-pass there. The die is not affected, and a revision at 8 taps needs the
-spacing mended first.
+tracking output, and the window layout leaves at least six cycles before the
+next window's first step. From release 2.1 the loop proof covers both at
+``DESPREAD_TAPS`` 16 (the die's value), and the despreader's simulation
+checks hold them in every data run. At 8 taps the spacing fell to one cycle
+in simulation, so a revision at 8 taps needs the window schedule mended
+first.
 
 A reading of the sequence control's RTL, not confirmed in simulation, found
 that two data packets dropped in consecutive cycles may raise ``lost`` by
