@@ -1737,6 +1737,8 @@ module tb_uwbrx;
       expect_quiet("timing", 5000.0);
       sample_overflow();
       expect_quiet("sample overflow", 5000.0);
+      lost_back_to_back();
+      expect_quiet("lost back to back", 5000.0);
     endtask
 
     // sample FIFO overflow while listening
@@ -2919,6 +2921,76 @@ module tb_uwbrx;
       reg_read(8'h11, value, ok);
       if (ok)
         expect_equal("report behind a data packet: ERRORS.dropped", value[23:16], dropped + 1);
+    endtask
+
+    // two data packets of one frame lost back to back
+    // reads are sent until one waits for room, so the buffer is full before the frame starts and
+    // stays full, with the host reading nothing, until the frame has ended
+    task lost_back_to_back();
+      tx_frame frame;
+      longint enable_index;
+      reception rx;
+      out_packet packet;
+      byte unsigned body[$];
+      byte unsigned line[$];
+      int sent[$];
+      int replies[$];
+      int expected_lost;
+      realtime ready_low_since;
+      bit blocked;
+      bit ok;
+
+      frame_setup(16, 17);
+      start_reception(32'h18, enable_index);
+      tx_ready_mode = 0;
+      body = {8'h02, 8'h12};
+      frame_bytes(body, line);
+      blocked = 0;
+      fork
+        begin
+          for (int k = 0; k < 300 && !blocked; k++) begin
+            host_send(line, 1000000.0, ok);
+            if (!ok) begin
+              fail("lost back to back: a read was never taken");
+              blocked = 1;
+            end
+            else
+              sent.push_back(k);
+          end
+        end
+        begin
+          ready_low_since = $realtime;
+          while ($realtime < ready_low_since + 5000.0) begin
+            @(posedge clk_host);
+            if (host_rx_ready !== 1'b0)
+              ready_low_since = $realtime;
+          end
+          blocked = 1;
+          frame = make_frame(now_index() + 2000, 60, model.data_symbols);
+          launch(frame);
+          wait_index(frame.last_index + 5000);
+          if (host_rx_ready === 1'b0)
+            pass("lost back to back: host_rx_ready low through the frame while a reply waited");
+          else
+            fail("lost back to back: host_rx_ready rose while the buffer stayed full");
+          tx_ready_mode = 1;
+        end
+      join
+      #60000;
+
+      // the model's count: with the buffer full, every data packet of the frame is lost
+      expected_lost = (model.data_symbols + 15) / 16;
+      foreach (sent[k]) begin
+        take_packet(PKT_REPLY, 1000.0, packet, ok);
+        if (ok && packet.words[0] == 32'h5557_4231)
+          replies.push_back(k);
+      end
+      expect_equal($sformatf("lost back to back: replies to %0d reads", sent.size()), replies.size(), sent.size());
+      check_report(frame, "lost back to back", 1, 1000.0, 0, rx, ok);
+      if (find_packet(PKT_DATA) >= 0)
+        fail("lost back to back: a data packet was written while a reply waited for room");
+      check_event(EV_FRAME_DONE, model.data_symbols, expected_lost, "lost back to back", 1000.0);
+      stop_reception(32'h18);
     endtask
 
     // one frame from a fresh enable, its report, data and loop offset against the model
