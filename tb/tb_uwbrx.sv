@@ -2923,9 +2923,11 @@ module tb_uwbrx;
         expect_equal("report behind a data packet: ERRORS.dropped", value[23:16], dropped + 1);
     endtask
 
-    // two data packets of one frame lost back to back
+    // data packets of one frame lost back to back
     // reads are sent until one waits for room, so the buffer is full before the frame starts and
     // stays full, with the host reading nothing, until the frame has ended
+    // Of the three packets of 33 symbols the last two are lost one data symbol apart. Only the
+    // count before the last loss is judged by the event, because the event follows the last loss.
     task lost_back_to_back();
       tx_frame frame;
       longint enable_index;
@@ -2940,7 +2942,7 @@ module tb_uwbrx;
       bit blocked;
       bit ok;
 
-      frame_setup(16, 17);
+      frame_setup(16, 33);
       start_reception(32'h18, enable_index);
       tx_ready_mode = 0;
       body = {8'h02, 8'h12};

@@ -1,6 +1,6 @@
 # file: rtl/rx_control.v
 # run: +test=timing +seed=6
-# expect: lost back to back: expected event 0x01 with 17 symbols and 2 lost
+# expect: lost back to back: expected event 0x01 with 33 symbols and 3 lost
 # release 2.0's lost count on the fixed RTL: the increment and full flag follow the count a cycle late, so two packets lost in consecutive cycles count one
 /^                lost_plus <= 8'd1;$/d
 /^                lost_full <= 1'b0;$/d
