@@ -1101,7 +1101,16 @@ module tb_uwbrx;
         reg_write(10, 32'd512);
     endtask
 
-    task stream_and_measure(input string what, input real window_us, input bit figures);
+    function int count_packets(int kind);
+      int count;
+      count = 0;
+      foreach (inbox[k])
+        if (inbox[k].kind == kind)
+          count++;
+      return count;
+    endfunction
+
+    task stream_and_measure(input string what, input real window_us, input bit figures, input bit spacing);
       bit [31:0] code_pos;
       bit [31:0] code_neg;
       tx_frame frame;
@@ -1124,6 +1133,11 @@ module tb_uwbrx;
       bit matched;
       half_result half;
       longint last;
+      realtime give_up;
+      longint firsts[$];
+      longint starts[$];
+      longint arrivals[$];
+      longint gap;
 
       random_code(code_pos, code_neg);
       configure(code_pos, code_neg, 16, 32'h1FFFF, 32'h4008_00B4, 32'h01F0_0010, 32'h1);
@@ -1174,6 +1188,13 @@ module tb_uwbrx;
         $display("FIGURE peak_end_ns %0.1f", end_ns);
       end
 
+      // three whole dumps give two spacings
+      if (spacing) begin
+        give_up = $realtime + 140000.0;
+        while (count_packets(PKT_CIR) < 12 && $realtime < give_up)
+          @(posedge clk_host);
+      end
+
       stop_reception(32'h1C);
       #20000;
 
@@ -1182,8 +1203,34 @@ module tb_uwbrx;
       if (figures && pending_dumps.size() < 2)
         fail($sformatf("%s: only %0d cir dumps arrived", what, pending_dumps.size()));
       peak_index = frame.start + frame.tap_delay[0];
-      while (pending_dumps.size() > 0)
-        void'(check_dump_by_peak(pending_dumps.pop_front(), peak_index, 16, what, half));
+      while (pending_dumps.size() > 0) begin
+        dump = pending_dumps.pop_front();
+        if (check_dump_by_peak(dump, peak_index, 16, what, half)) begin
+          firsts.push_back(half.first);
+          starts.push_back(half.s0 + longint'(SYMBOL_SAMPLES) * (half.first + 32));
+          arrivals.push_back(dump.arrival_index);
+        end
+      end
+
+      // A pass that begins when a half completes ends in the first symbol of the half after
+      // next, so that half is dumped at the earliest. The dump then needs more port-A reads than
+      // the rest of that half leaves free, so the half is not tested either.
+      if (spacing) begin
+        if (firsts.size() < 3)
+          fail($sformatf("%s: %0d cir dumps matched the model, three are needed for their spacing", what, firsts.size()));
+        for (int k = 1; k < firsts.size(); k++) begin
+          gap = firsts[k] - firsts[k - 1];
+          if (gap % 16 == 0 && gap >= 48)
+            pass($sformatf("%s: dumped halves from symbols %0d and %0d, %0d halves apart", what, firsts[k - 1], firsts[k], gap / 16));
+          else
+            fail($sformatf("%s: dumped halves from symbols %0d and %0d are %0d symbols apart, where a multiple of 16 from 48 up is due", what, firsts[k - 1], firsts[k], gap));
+        end
+        foreach (firsts[k])
+          if (arrivals[k] > starts[k])
+            pass($sformatf("%s: first segment of the half from symbol %0d arrived %0d samples after symbol %0d began", what, firsts[k], arrivals[k] - starts[k], firsts[k] + 32));
+          else
+            fail($sformatf("%s: first segment of the half from symbol %0d arrived at sample %0d, before symbol %0d began at %0d", what, firsts[k], arrivals[k], firsts[k] + 32, starts[k]));
+      end
 
       events = 0;
       foreach (inbox[k])
@@ -1199,13 +1246,13 @@ module tb_uwbrx;
     task run_workload();
       watchdog_us = 400.0;
       power_up();
-      stream_and_measure("workload", 80.0, 1);
+      stream_and_measure("workload", 80.0, 1, 0);
     endtask
 
     task run_capacity();
       watchdog_us = 300.0;
       power_up();
-      stream_and_measure("capacity", 60.0, 0);
+      stream_and_measure("capacity", 60.0, 0, 1);
     endtask
 
     // weak first path, stronger later one
