@@ -53,6 +53,20 @@ Weak data phase at 1 kHz                   ``phase_reference`` in ``impairments`
                                                                                              is taken at a small scale and its low bits
                                                                                              decide later polarities. Decisions are
                                                                                              judged against the model only.
+Data packets lost back to back             ``lost_back_to_back`` in ``timing``               Reads are sent until one waits for room,
+                                                                                             so the buffer is full through a frame of
+                                                                                             33 data symbols. All three data packets
+                                                                                             are lost, the last two one data symbol
+                                                                                             apart, and the event must count 3. The
+                                                                                             lost field was judged before only in
+                                                                                             ``config``, as more than zero.
+Dumped halves near capacity                ``stream_and_measure`` in ``capacity``            The run listens until three dumps have
+                                                                                             arrived. Consecutive dumped halves must
+                                                                                             lie a multiple of 16 symbols and at least
+                                                                                             48 symbols apart, and each first segment
+                                                                                             must arrive after symbol first + 32 has
+                                                                                             begun (see the section on the capacity
+                                                                                             run). It saw 80 symbols twice.
 =========================================  ================================================  ==========================================
 
 Faults
@@ -75,13 +89,26 @@ Fault file                     Fault                            Run             
 ``template_late_finishing``    ``template_late`` raised only    ``edges``, seed 4     not caught: the run passes, and the target fails on it
                                while the frame is finishing
                                (control mutant 110)
+``lost_first_only``            only the first loss of a frame   ``timing``, seed 6    ``BENCH FAIL [699161.5 ns] lost back to back: expected event
+                               moves the lost count                                   0x01 with 33 symbols and 3 lost, seen 0x01 with 33 symbols and
+                                                                                      2 lost``, on release 2.0's and on the fixed reception control
+``lost_increment_late``        release 2.0's increment and      ``timing``, seed 6    not caught: the run passes, see the section on lost packets
+                               full flag, a cycle behind the
+                               count, on the fixed RTL
+``discard_no_restart``         a half discarded while the       ``capacity``, seed 2  ``BENCH FAIL [258804.1 ns] capacity: 1 cir dumps matched the
+                               other is read is not                                   model, three are needed for their spacing``
+                               accumulated again
 =============================  ===============================  ====================  ==================================================================
 
 With only the counting and time-sync changes (commit b329e63), both of the
 first two faults passed their runs. The new frames are therefore what
 catches them. The script was also seen to fail on a sed script that changes
 nothing, a header that names a missing RTL file, a file without a header and
-a missing fault file.
+a missing fault file. The three faults added with the lost and capacity
+cases were run alone (``scripts/bench_faults.sh`` with the three files) on
+this tree's RTL and on a copy with the reception control of commit eee90a0
+of the RTL branch, with the outcomes above on both. ``discard_no_restart``
+passes the ``capacity`` run of commit 333fc82, which checked one dump only.
 
 Template not ready (event 0x06)
 -------------------------------
@@ -98,12 +125,64 @@ ended with event 0x01. Within the specification's settings the build was
 therefore never seen to be late, and whether it can be was not settled. The
 probe is not part of the bench.
 
-Two data packets lost back to back
-----------------------------------
+Data packets lost back to back
+------------------------------
 
-Not done. The bench has no case in which two data packets are dropped in
-consecutive cycles, and the ``lost`` field is checked only in the
-``config`` run's stall, where all four data packets of the frame are lost.
+The ``timing`` run ends with ``lost_back_to_back``. With the host reading
+nothing, reads of ``ID`` are sent until ``host_rx_ready`` has stayed low for
+5 us, which by the Interface document (Configuration packets) means that a
+reply waits for room. A frame of 33 data symbols then runs with the buffer
+full. Its three data packets (after symbols 16, 32 and 33) find no room, and
+the event must count 3 lost and 33 symbols. The frame's report and all
+replies must arrive once the host reads again, and no data packet may.
+
+On the RTL of this tree (release 2.0) and on a copy with the reception
+control of commit eee90a0 (the RTL branch's lost-count fix), both built as
+the fault script builds the bench, the run passed with the same line:
+
+====================  ===================  ===========================================================
+RTL                   Run                  Line
+====================  ===================  ===========================================================
+release 2.0           ``timing``, seed 6   ``[699161.5 ns] ok   lost back to back: event 0x01, 33
+                                           symbols, 3 lost``, BENCH PASS
+eee90a0's control     ``timing``, seed 6   the same line, BENCH PASS
+====================  ===================  ===========================================================
+
+The last two packets are lost one data symbol apart (141 core cycles in a
+probe on a 17-symbol frame that printed the drop cycles inside the
+design), not in consecutive
+cycles, so the case does not show release 2.0's fault. No arrangement at
+the ports was found that does. Two data packets are ready at most once a
+data symbol (about 136 core cycles at 499.2 MS/s and 128 at 530.8 MS/s).
+Two losses in consecutive cycles therefore need a packet that has waited
+while the writer was busy for a whole data symbol, and that becomes free in
+the very cycle in which the next packet is ready. The longest write, a CIR
+segment of 125 words, takes about 126 cycles when port A is free, which it
+is in the data phase. The fault file ``lost_increment_late``, which puts
+release 2.0's increment into the fixed reception control, stays in as a
+listed miss. On this tree its sed script adds release 2.0's two lines a
+second time, which changes nothing, so it is reported as passing there too.
+
+Dumped halves near capacity
+---------------------------
+
+The ``capacity`` run sets ``dump_every_half`` at 530.8 MS/s and 16 symbols a
+half, with no detection. By the Specification (Datapath, Leading edge), a
+pass that begins when half H completes ends in the first symbol of the half
+after next, so the next half is discarded and H's dump starts in symbol
+first + 32 at the earliest. That pass uses more than 13 of the free cycles
+of symbol first + 32, and a half then leaves at most 257 - R free cycles
+for R reads (115 or fewer), fewer than the 124 reads of a dump. The half
+from first + 32 therefore completes while the dump runs and is neither
+tested nor dumped. Halves are accumulated back to back, so the next dumped
+half starts a multiple of 16 symbols after H, at least 48 symbols after.
+The run now listens until three dumps have arrived and checks these two
+bounds and that each first segment reaches the host after symbol first +
+32 has begun, the halves being found in the model. It saw halves from
+symbols 6, 86 and 166 (80 symbols apart), and first segments 13,910 to
+13,925 samples after that symbol began. The exact spacing follows from the
+dump's read rate, which the specification does not give, and is therefore
+not checked. The run now simulates 267 us against its 300 us watchdog.
 
 Simulators
 ----------
@@ -170,6 +249,35 @@ release 2.0's bench took 11.3 s in a later run beside this record's 14.61 s,
 so the added frames cost about 3 s. Sign-off's bench check took 31 s for
 the nine runs with its build, at four jobs.
 
+The bench of commit 8f1f9e6 (the lost and capacity cases) and that of
+commit 333fc82 were timed in the same way, one after the other:
+
+===============  ===========  ===========
+Run              333fc82      8f1f9e6
+===============  ===========  ===========
+workload         0.31 s       0.35 s
+capacity         0.30 s       0.68 s
+frames           3.25 s       3.16 s
+edges            1.38 s       1.56 s
+impairments      3.94 s       3.70 s
+timing           0.65 s       1.00 s
+resets           1.01 s       1.00 s
+config           0.16 s       0.10 s
+defaults         2.23 s       1.15 s
+total            13.23 s      12.70 s
+===============  ===========  ===========
+
+``config`` stops at the REV check on release 2.0's RTL in both. Without that
+check it took 1.14 s, so the nine runs come to about 13.7 s once REV reads
+right. The lost case adds about 0.35 s to ``timing`` and the dump spacing
+about 0.4 s to ``capacity``. ``defaults`` varied by 1 s between the two
+columns with the same run, so the machine's load moved the totals by about
+that much. ``signoff run signoff/uwbrx.toml --only lock,design,bench -j 4``
+at commit f775032 took 24 s: design passed (14 of 14 items) and bench
+failed 13 of 14 items, on the ``config`` run alone (``BENCH FAIL [48988.0
+ns] REV: register 0x13 reads 0x00000000, expected 0x00002100``). The lock
+item had no lock to compare against and was not applicable.
+
 Mutants
 -------
 
@@ -194,8 +302,20 @@ Control mutant 110 still survives, as the section on event 0x06 explains.
 Not checked
 -----------
 
-- The int counter fault was found in ``check_data`` alone. Other tasks that
-  count in a loop around a timed task were not examined for it.
+- Every task of ``tb/tb_uwbrx.sv`` was read for the int counter fault. In
+  small cases built with Verilator 5.046, a local of a class task that
+  changes inside a loop whose body holds a timed statement and a ``break``
+  or ``continue`` of that loop reads its value from before the loop once the
+  loop ends. A ``return``, a ``break`` of an inner loop, an output argument,
+  a queue, a fork branch and a module task were not affected. Besides
+  ``check_data``, only ``first_path_windows`` (its ``break`` after a frame
+  without a half) and ``check_report`` (a ``continue`` in an inner loop)
+  have such loops, and neither reads a local changed in them after the
+  loop. None was mended, so no fault was found that passed before and fails
+  now. The new cases count in queues.
+- Cycle-adjacent losses of data packets were not produced at the ports, and
+  release 2.0's lost count is not caught, as the section on lost packets
+  explains.
 - Sign-off's ``lock`` item had no lock to compare against in the clone and
   was not applicable. ``signoff run signoff/uwbrx.toml --only
   lock,design,bench -j 4`` at commit fcb5991 otherwise passed design and
@@ -206,5 +326,7 @@ Not checked
   template spans check guards that the stimulus reaches scale 4 and the
   small scales on any seed, but whether a spoiled bit 6 is caught on other
   seeds was not tried.
-- ``make bench-faults`` fails, because the fault of control mutant 110 is not
-  caught. The file stays in as a listed miss.
+- ``make bench-faults`` fails, because the fault of control mutant 110 and
+  release 2.0's lost-count increment are not caught. Both files stay in as
+  listed misses. The whole of ``make bench-faults`` was not run on this
+  branch, only the three new files.
