@@ -90,26 +90,28 @@ for fault in $faults; do
         continue
     fi
 
-    # the named run must end in a failure whose line holds the expected text
+    # the named run must end in a failure whose line holds the expected text: the bench's own
+    # BENCH FAIL line, or a failed assertion of the RTL, which stops the run before the bench can print one
     status=0
     timeout "$limit" "$work/obj/bench" $run +period_ns=$period > "$work/run.log" 2>&1 || status=$?
+    grep -E '^BENCH FAIL|%Error: .*Assertion failed' "$work/run.log" > "$work/fail.log" || true
     last=$(grep -v '^- ' "$work/run.log" | grep -v '^$' | tail -1)
     if [ "$status" -eq 124 ]; then
         echo "FAULT $name: FAIL, $run timed out after $limit s"
         failed=$((failed + 1))
-    elif [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$work/run.log"; then
+    elif [ "$last" = "BENCH PASS" ] && [ ! -s "$work/fail.log" ]; then
         echo "FAULT $name: FAIL, $run passed on the spoiled copy"
         failed=$((failed + 1))
-    elif ! grep -q '^BENCH FAIL' "$work/run.log"; then
+    elif [ ! -s "$work/fail.log" ]; then
         tail -5 "$work/run.log"
-        echo "FAULT $name: FAIL, $run stopped without a BENCH FAIL line (status $status)"
+        echo "FAULT $name: FAIL, $run stopped without a BENCH FAIL line or a failed assertion (status $status)"
         failed=$((failed + 1))
-    elif ! grep '^BENCH FAIL' "$work/run.log" | grep -qF -- "$expect"; then
-        grep '^BENCH FAIL' "$work/run.log" | head -5
-        echo "FAULT $name: FAIL, $run failed, but no BENCH FAIL line holds \"$expect\""
+    elif ! grep -qF -- "$expect" "$work/fail.log"; then
+        head -5 "$work/fail.log"
+        echo "FAULT $name: FAIL, $run failed, but no failure line holds \"$expect\""
         failed=$((failed + 1))
     else
-        echo "FAULT $name: caught by $run: $(grep '^BENCH FAIL' "$work/run.log" | grep -F -- "$expect" | head -1)"
+        echo "FAULT $name: caught by $run: $(grep -F -- "$expect" "$work/fail.log" | head -1)"
         caught=$((caught + 1))
     fi
 done
