@@ -244,6 +244,41 @@ set_cts_config -sink_clustering_size $cts_cluster_size -sink_clustering_max_diam
 clock_tree_synthesis -clk_nets [lmap net $tree_roots {$net getName}] -max_skew $cts_max_skew \
     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
 
+# The tree builder hangs the capture tree's root on a leaf of the sample tree, so the capture registers came
+# out up to 0.23 ns after the rest of the domain, which no delay cell can take back. The root is moved to the
+# multiplexer's output, ahead of the sample tree, and the delay cells below then bring it to the domain's mean.
+set capture_input [$capture_root findITerm A]
+set mux_output [[$sample_mux findITerm X] getNet]
+if {[$capture_input getNet] ne $mux_output} {
+    set leaf [$capture_input getNet]
+    $capture_input disconnect
+    $capture_input connect $mux_output
+    puts "sample capture clock: root moved from [$leaf getName] to [$mux_output getName]"
+
+    # tree buffers left driving nothing are removed
+    while {$leaf ne $mux_output} {
+        set loads 0
+        foreach term [$leaf getITerms] {
+            if {[$term isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads} {
+            break
+        }
+        set driver [$leaf getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        set inst [$driver getInst]
+        set above [[$inst findITerm A] getNet]
+        puts "sample capture clock: [$inst getName] removed, it drove nothing"
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $leaf
+        set leaf $above
+    }
+}
+
 # each memory clock pin on the leaf of its nearest register, or on the nearest net above it of the same
 # polarity with room under the fanout limit, since the tree is partly built from inverters
 foreach entry $memory_clocks {
