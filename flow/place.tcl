@@ -34,6 +34,13 @@ global_placement -density $place_density -timing_driven -skip_io
 source $flow_dir/stitch.tcl
 
 # one tie cell beside each tied pin, in place of buffer trees behind a shared one
+# The revision register's tie cells stay as they are, because a metal revision moves a bit between the two
+# cells of its pair, and the repair would replace the used one and delete the other.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {u_revision.*g_bit.*u_(high|low)$} [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
 repair_tie_fanout -separation 1 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 1 sg13g2_tiehi/L_HI
 source $flow_dir/connect.tcl
