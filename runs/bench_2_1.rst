@@ -2,11 +2,12 @@ bench_2_1: testbench of release 2.1 on release 2.0's RTL
 ========================================================
 
 Release 2.1 completes the testbench on release 2.0's frozen RTL before the
-RTL changes. The bench now counts its data decisions in sign-off's
+RTL changes, except the ``REV`` read, which lands beside the RTL change. The bench now counts its data decisions in sign-off's
 simulator, takes one random draw a statement, times the time-sync pin as
 the design sees it, and builds template spans and a weak data phase at a
-carrier offset that the bench of release 2.0 never built. The RTL is
-unchanged. The number of runs in the design file stays at nine.
+carrier offset that the bench of release 2.0 never built. It also checks every clock gate's scan
+enable at the ports in test mode. The number of runs in the design file
+stays at nine.
 
 Changes
 -------
@@ -60,6 +61,22 @@ Data packets lost back to back             ``lost_back_to_back`` in ``timing``  
                                                                                              apart, and the event must count 3. The
                                                                                              lost field was judged before only in
                                                                                              ``config``, as more than zero.
+Clock gates with ``scan_en`` at 1          ``sample_fifo_gates``,                            The Interface document (Test mode) gives
+                                           ``hold_sample_words``,                            what the ports show with ``scan_en`` at 1
+                                           ``receive_path_gates``,                           before the chains are stitched. The
+                                           ``leave_test_mode_keeping_core``,                 ``resets`` run checks every sample FIFO
+                                           ``return_to_test_mode`` in ``resets``             entry, every host receive FIFO entry and
+                                                                                             its head byte, the parser's data word,
+                                                                                             registers 0x01 to 0x0A and the three
+                                                                                             ``ERRORS`` counters, only where the chains
+                                                                                             are not stitched, and resets every domain
+                                                                                             afterwards. Release 2.0's bench set
+                                                                                             ``scan_en`` at 1 only on the host transmit
+                                                                                             path.
+Revision register                          ``check_revision`` in ``config``,                 ``REV`` (0x13) read at reset and after a
+                                           ``revision`` in the model                         write against the model's value, set in
+                                                                                             one place. It fails on release 2.0's RTL,
+                                                                                             which reads 0 there.
 Dumped halves near capacity                ``stream_and_measure`` in ``capacity``            The run listens until three dumps have
                                                                                              arrived. Consecutive dumped halves must
                                                                                              lie a multiple of 16 symbols and at least
@@ -74,31 +91,53 @@ Faults
 
 ``make bench-faults`` applies each ``tests/cases/bench_fault_*.sed`` to a
 copy of the RTL, builds the bench in Verilator and requires the run that the
-file names to fail with a ``BENCH FAIL`` line that holds the expected text.
+file names to fail with a ``BENCH FAIL`` line, or a failed assertion of the
+RTL, that holds the expected text.
 On the bench of this record it gave:
 
-=============================  ===============================  ====================  ==================================================================
-Fault file                     Fault                            Run                   Outcome
-=============================  ===============================  ====================  ==================================================================
-``template_range_bit6``        every reader of ``range_bits``   ``frames``, seed 3    ``BENCH FAIL [1687592.4 ns] template of 4 groups from 15 bins
-                               bit 6 sees its complement                              ahead: 2 of 48 decided symbols differ from the model``
-                               (mutant 6 of release 2.0)
-``phase_update_lsb``           the real part of the phase       ``impairments``,      ``BENCH FAIL [2699899.5 ns] weak data at 1 kHz: 18 of 400 decided
-                               reference moves one LSB more     seed 5                symbols differ from the model``
-                               at each update
-``template_late_finishing``    ``template_late`` raised only    ``edges``, seed 4     not caught: the run passes, and the target fails on it
-                               while the frame is finishing
-                               (control mutant 110)
-``lost_first_only``            only the first loss of a frame   ``timing``, seed 6    ``BENCH FAIL [699161.5 ns] lost back to back: expected event
-                               moves the lost count                                   0x01 with 33 symbols and 3 lost, seen 0x01 with 33 symbols and
-                                                                                      2 lost``, on release 2.0's and on the fixed reception control
-``lost_increment_late``        release 2.0's increment and      ``timing``, seed 6    not caught: the run passes, see the section on lost packets
-                               full flag, a cycle behind the
-                               count, on the fixed RTL
-``discard_no_restart``         a half discarded while the       ``capacity``, seed 2  ``BENCH FAIL [258804.1 ns] capacity: 1 cir dumps matched the
-                               other is read is not                                   model, three are needed for their spacing``
-                               accumulated again
-=============================  ===============================  ====================  ==================================================================
+================================  ===============================  ====================  ==================================================================
+Fault file                        Fault                            Run                   Outcome
+================================  ===============================  ====================  ==================================================================
+``template_range_bit6``           every reader of ``range_bits``   ``frames``, seed 3    ``BENCH FAIL [1687592.4 ns] template of 4 groups from 15 bins
+                                  bit 6 sees its complement                              ahead: 2 of 48 decided symbols differ from the model``
+                                  (mutant 6 of release 2.0)
+``phase_update_lsb``              the real part of the phase       ``impairments``,      ``BENCH FAIL [2699899.5 ns] weak data at 1 kHz: 18 of 400 decided
+                                  reference moves one LSB more     seed 5                symbols differ from the model``
+                                  at each update
+``template_late_finishing``       ``template_late`` raised only    ``edges``, seed 4     not caught: the run passes, and the target fails on it
+                                  while the frame is finishing
+                                  (control mutant 110)
+``lost_first_only``               only the first loss of a frame   ``timing``, seed 6    ``BENCH FAIL [699161.5 ns] lost back to back: expected event
+                                  moves the lost count                                   0x01 with 33 symbols and 3 lost, seen 0x01 with 33 symbols and
+                                                                                         2 lost``, on release 2.0's and on the fixed reception control
+``lost_increment_late``           release 2.0's increment and      ``timing``, seed 6    not caught: the run passes, see the section on lost packets
+                                  full flag, a cycle behind the
+                                  count, on the fixed RTL
+``discard_no_restart``            a half discarded while the       ``capacity``, seed 2  ``BENCH FAIL [258804.1 ns] capacity: 1 cir dumps matched the
+                                  other is read is not                                   model, three are needed for their spacing``
+                                  accumulated again
+``sample_fifo_entry6_scan_en``    scan enable of sample FIFO       ``resets``, seed 7    ``BENCH FAIL [587318.0 ns] test mode: full sample FIFO with
+                                  entry 6's clock gate at 0                              time_sync marks from word 0, rewritten with scan_en at 1: bytes
+                                  (mutant 23 of release 2.0)                             sent after the core reset, where no word keeps a mark: expected
+                                                                                         0, seen 14``
+``sample_fifo_entry0_scan_en``    the same on entry 0              ``resets``, seed 7    ``BENCH FAIL [648246.6 ns] test mode: sample FIFO rewritten with
+                                                                                         scan_en at 1 as time_sync toggles: 7 and 0 marked words, where
+                                                                                         every entry takes the last word's mark``
+``host_rx_entry3_scan_en``        the same on host receive FIFO    ``resets``, seed 7    ``BENCH FAIL [700716.6 ns] test mode: receive FIFO head at entry
+                                  entry 3                                                3, host_rx_data 0x96 through 111 edges of scan_en: register 0x01
+                                                                                         reads 0x00000000, expected 0x16969696``
+``template_gate_scan_en``         the same on the ``TEMPLATE``     ``resets``, seed 7    ``BENCH FAIL [661526.6 ns] test mode: receive FIFO head at entry
+                                  register's gate                                        0, host_rx_data 0xa5 through 12 edges of scan_en: register 0x08
+                                                                                         reads 0x00000408, expected 0x00000505``
+``dropped_gate_scan_en``          the same on                      ``resets``, seed 7    ``BENCH FAIL [663126.6 ns] ... register 0x11 reads 0x00000c0c,
+                                  ``ERRORS.dropped``'s gate                              expected 0x000c0c0c``
+``window_spacing``                window 1 placed 22 groups after  ``frames``, seed 3    ``%Error: despreader.v:853: Assertion failed ... despreader: first
+                                  window 0, within the loop's                            bin of a window 5 cycles after a tracking output, under six``
+                                  six cycles
+``window_offset``                 the rotation moved at the        ``frames``, seed 3    ``%Error: despreader.v:843: Assertion failed ... despreader: window
+                                  tracking step                                          offset changed inside a window (offset 0 rot 3, window began at
+                                                                                         offset 0 rot 2)``
+================================  ===============================  ====================  ==================================================================
 
 With only the counting and time-sync changes (commit b329e63), both of the
 first two faults passed their runs. The new frames are therefore what
