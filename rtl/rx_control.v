@@ -502,12 +502,8 @@ module rx_control (
                 finishing <= 1'b0;
             end
 
-            // The last symbol's count is kept ready for the compare. The
-            // increment and full flag of the lost count follow the count a
-            // cycle late.
+            // the last symbol's count is kept ready for the compare
             last_count <= data_symbols - 16'd1;
-            lost_plus <= frame_lost + 8'd1;
-            lost_full <= frame_lost == 8'hff;
 
             if (detect | raise | stop_all) begin
                 decided <= 16'd0;
@@ -518,12 +514,18 @@ module rx_control (
             end
 
             // A lost data packet is counted a cycle later, and an event in
-            // that cycle takes the count with it.
+            // that cycle takes the count with it. The increment and the full
+            // flag move with the count, so that packets lost in consecutive
+            // cycles count one each.
             lost_seen <= data_lost & ~(detect | raise | stop_all);
             if (detect | raise | stop_all) begin
                 frame_lost <= 8'd0;
+                lost_plus <= 8'd1;
+                lost_full <= 1'b0;
             end else if (lost_seen & ~lost_full) begin
                 frame_lost <= lost_plus;
+                lost_plus <= lost_plus + 8'd1;
+                lost_full <= lost_plus == 8'hff;
             end
 
             if (flush) begin
