@@ -198,7 +198,11 @@ The event codes are 0x01 frame complete, 0x02 delimiter time-out, 0x03 gap
 in ``sample_valid``, 0x04 sample FIFO overflow, 0x05 sample reset, 0x06
 template not ready at the first data window. ``symbols`` is the number of
 data symbols decided and ``lost`` the number of data packets lost to a full
-output buffer in that frame (saturating at 255).
+output buffer in that frame (saturating at 255). A data packet belongs to the
+frame in which its symbols were decided. Because data packets are written
+ahead of events, the frame's last packet can still be waiting when the event
+is raised, and if it is then dropped it counts in that event. A packet that
+is still waiting when ``CTRL.rx_enable`` is cleared counts in no event.
 
 Output buffer
 ~~~~~~~~~~~~~

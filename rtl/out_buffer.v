@@ -80,6 +80,7 @@ module out_buffer (
     wire [1:0]  drop_count;
     wire [2:0]  drop_total;
     wire [2:0]  drop_rest;
+    wire [7:0]  event_lost;
     wire [9:0]  publish_next;
     wire [9:0]  publish_code;
     wire [9:0]  read_code;
@@ -116,6 +117,8 @@ module out_buffer (
     reg         event_full;
     reg  [2:0]  event_code_store;
     reg  [23:0] event_store;
+    reg         event_owed;
+    reg         event_late;
     reg         time_full;
     reg  [31:0] time_store0;
     reg  [7:0]  time_store1;
@@ -186,6 +189,28 @@ module out_buffer (
             time_full <= time_take | (time_full & ~time_free);
         end
     end
+
+    // A data packet that was waiting when the stored event was taken is
+    // written or lost before the event, because data goes first. Its loss
+    // belongs to the event's frame and is added to the event's count.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            event_owed <= 1'b0;
+            event_late <= 1'b0;
+        end else if (event_take) begin
+            event_owed <= data_req & ~data_ack;
+            event_late <= lose_data;
+        end else begin
+            if (data_ack) begin
+                event_owed <= 1'b0;
+            end
+            if (event_owed & lose_data) begin
+                event_late <= 1'b1;
+            end
+        end
+    end
+
+    assign event_lost = (event_late & ~&event_store[23:16]) ? event_store[23:16] + 8'd1 : event_store[23:16];
 
     // drops in one cycle are passed on one pulse a cycle
     assign drop_count = {1'b0, report_ack & ~report_free} + {1'b0, event_ack & ~event_free} + {1'b0, time_ack & ~time_free};
@@ -300,7 +325,7 @@ module out_buffer (
             end
             KIND_EVENT: begin
                 last_index = 3'd1;
-                word = (word_index == 3'd0) ? {8'h15, 5'd0, event_code_store, 16'd1} : {8'd0, event_store};
+                word = (word_index == 3'd0) ? {8'h15, 5'd0, event_code_store, 16'd1} : {8'd0, event_lost, event_store[15:0]};
             end
             KIND_TIME: begin
                 last_index = 3'd2;

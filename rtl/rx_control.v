@@ -106,6 +106,7 @@ module rx_control (
     reg  [7:0]  lost_plus;
     reg         lost_full;
     reg         lost_seen;
+    reg         data_owed;
     reg         finishing;
     reg  [15:0] decided;
     reg  [7:0]  frame_lost;
@@ -159,6 +160,9 @@ module rx_control (
     wire [11:0] d0_high;
     wire [5:0]  offset_part;
     wire [15:0] decided_plus;
+    wire [7:0]  lost_counted;
+    wire [7:0]  lost_counted_plus;
+    wire [7:0]  event_lost;
 
     // conditions of the cycle
     assign receiving = (state == LISTEN) | (state == SEARCH) | (state == DATA);
@@ -489,6 +493,7 @@ module rx_control (
             lost_plus <= 8'd1;
             lost_full <= 1'b0;
             lost_seen <= 1'b0;
+            data_owed <= 1'b0;
             collect <= 32'd0;
             data_req <= 1'b0;
             data_count <= 5'd0;
@@ -517,7 +522,18 @@ module rx_control (
             // that cycle takes the count with it. The increment and the full
             // flag move with the count, so that packets lost in consecutive
             // cycles count one each.
-            lost_seen <= data_lost & ~(detect | raise | stop_all);
+            lost_seen <= data_lost & ~(detect | raise | stop_all) & ~data_owed;
+
+            // A data packet still waiting when its reception ends is no
+            // longer counted here. The output buffer adds its loss to the
+            // event it holds, and a stopped reception has no event.
+            if (flush) begin
+                data_owed <= 1'b0;
+            end else if ((raise | stop_all) & data_req & ~data_ack) begin
+                data_owed <= 1'b1;
+            end else if (data_ack) begin
+                data_owed <= 1'b0;
+            end
             if (detect | raise | stop_all) begin
                 frame_lost <= 8'd0;
                 lost_plus <= 8'd1;
@@ -538,6 +554,11 @@ module rx_control (
         end
     end
 
+    // the event's count, with a packet lost in the cycle of the event
+    assign lost_counted = (lost_seen & ~lost_full) ? lost_plus : frame_lost;
+    assign lost_counted_plus = (lost_counted == 8'hff) ? 8'hff : lost_counted + 8'd1;
+    assign event_lost = (data_lost & ~data_owed) ? lost_counted_plus : lost_counted;
+
     // Event codes run from 1 to 6, so only their low three bits are stored,
     // once for the event packet and the status register alike.
     always @(posedge clk or negedge rst_n) begin
@@ -550,7 +571,7 @@ module rx_control (
             if (raise) begin
                 event_req <= 1'b1;
                 last_code <= raise_code[2:0];
-                event_counts <= {(lost_seen & ~lost_full) ? lost_plus : frame_lost, decided};
+                event_counts <= {event_lost, decided};
             end else if (event_ack) begin
                 event_req <= 1'b0;
             end

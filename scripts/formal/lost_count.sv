@@ -183,4 +183,68 @@ module lost_count (
         end
     end
 
+    // The frame's checks need a buffer that drops only waiting packets. The
+    // count's own spoiled task goes without them and drops in any cycle.
+`ifndef COUNT_ONLY
+    // the output buffer drops only a waiting data packet, and acknowledges it
+    always @(*) begin
+        assume (!data_lost || (data_req && data_ack));
+    end
+
+    // frame of the waiting data packet
+    wire flush = u_rx_control.flush;
+    wire raise = u_rx_control.raise;
+    reg  packet_current;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            packet_current <= 1'b0;
+        end else if (flush) begin
+            packet_current <= 1'b1;
+        end else if (clear) begin
+            packet_current <= 1'b0;
+        end
+    end
+
+    // drops of the current frame's packets before this cycle, and with this cycle's
+    wire       frame_drop = data_lost && packet_current;
+    reg  [8:0] frame_drops;
+    wire [8:0] frame_drops_now = (frame_drop && frame_drops != 9'd255) ? frame_drops + 9'd1 : frame_drops;
+
+    always @(posedge clk) begin
+        if (!rst_n || clear) begin
+            frame_drops <= 9'd0;
+        end else begin
+            frame_drops <= frame_drops_now;
+        end
+    end
+
+    // the count that reception control holds, its last drop included
+    wire [7:0] counted = (lost_seen && !u_rx_control.lost_full) ? u_rx_control.lost_plus : frame_lost;
+
+    // lost of the event word as the output buffer takes it
+    reg        offered;
+    reg  [7:0] expected_lost;
+
+    always @(posedge clk) begin
+        offered <= rst_n && raise;
+        expected_lost <= frame_drops_now[7:0];
+    end
+
+    always @(posedge clk) begin
+        if (rst_n) begin
+            assert (!(flush && clear));
+            assert (frame_drops <= 9'd255);
+            assert (counted == frame_drops[7:0]);
+`ifdef OWED
+            assert (!packet_current || u_rx_control.state == 3'd4);
+            assert (u_rx_control.data_owed == (data_req && !packet_current));
+`endif
+            if (offered) begin
+                assert (event_word[23:16] == expected_lost);
+            end
+        end
+    end
+`endif
+
 endmodule
