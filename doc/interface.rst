@@ -2,10 +2,9 @@ Interface
 =========
 
 This document gives what is seen at the pins and in the registers of the
-Eder-UWBRX die, release 1.2 (the metal revision 1 of release 1.1) and the
-RTL of this tree, which has release 1.2's reset values. Release 1.1 differs
-only in two reset values (see `Registers`_). The receiver's algorithms are given in
-the Specification, sections Datapath and Reception sequence.
+Eder-UWBRX die, release 2.1, which is the RTL of this tree. The receiver's
+algorithms are given in the Specification, sections Datapath and Reception
+sequence. Earlier releases differ as `Releases`_ lists.
 
 Pins
 ----
@@ -237,7 +236,7 @@ restores the reset values.
      - Name
      - Bits
      - Reset, release 1.1
-     - Reset, release 1.2
+     - Reset, release 1.2 and later
      - Meaning
    * - 0x00
      - ``CTRL``
@@ -413,6 +412,30 @@ Where requests meet
    * - ``time_sync``
      - edge while a time-sync packet waits
      - the new edge's packet is dropped and counted in ``ERRORS.dropped``
+
+Releases
+--------
+
+A host sees release 2.1 differ from release 2.0 in two places, and a host
+program written for 2.0 runs unchanged on 2.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.1
+     - Release 2.0
+   * - ``REV`` (0x13)
+     - 0x0000_2100
+     - unused address, reads 0
+   * - ``lost`` in an event packet
+     - every data packet of the frame lost to a full buffer, also two lost in consecutive cycles and one lost in the event's own cycle or while the event waits
+     - a second loss in the cycle after a loss, a loss in the event's own cycle and a loss of the frame's waiting packet after its event are not counted, so the field can read low when the host stalls
+
+Releases 1.2 and 2.0 behave alike at the pins and in the registers, with
+release 1.2's reset values. Release 1.1 differs from 1.2 only in two reset
+values (see `Recommended settings`_). Pins, packets, resets and the other
+registers are the same on every release.
 
 Resets
 ------
