@@ -358,10 +358,15 @@ checks hold them in every data run. At 8 taps the spacing fell to one cycle
 in simulation, so a revision at 8 taps needs the window schedule mended
 first.
 
-A reading of the sequence control's RTL, not confirmed in simulation, found
-that two data packets dropped in consecutive cycles may raise ``lost`` by
-one only. It needs a pending data packet and a flush while the output buffer
-has no room. No testbench run was examined for the case.
+On release 2.0 and earlier the ``lost`` field of an event can read low when
+the host stalls: a second data packet lost in the cycle after a loss, one
+lost in the event's own cycle and the frame's waiting packet lost after its
+event are not counted. Release 2.1 counts them (Interface document,
+Releases). The testbench's stalled frame loses its packets one data symbol
+apart, so it does not show release 2.0's miss, and the counting in release
+2.1 is held by a proof of reception control. The output buffer's part of it,
+which adds a loss that follows the event, is covered by neither the proof
+nor a testbench case.
 
 Revision 1
 ----------
