@@ -336,6 +336,10 @@ on in the low half of the period and the next domain's first flop takes it
 at the following edge. The latches add no shift cycle, and a chain's
 latency equals its number of flops.
 
+In the RTL and in a netlist before its chains are stitched, ``scan_en`` high
+in test mode opens every clock gate instead. The Interface document (Test
+mode) gives what the ports then show, and the testbench checks it there.
+
 Known limitations
 -----------------
 
