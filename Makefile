@@ -291,3 +291,5 @@ include ci.mk
 include mode_probe.mk
 
 include trial.mk
+
+include revision.mk
