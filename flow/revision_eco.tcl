@@ -65,8 +65,11 @@ proc metal_revision {pairs} {
 
 set release_revision [metal_revision $pairs]
 set target_revision [expr {[info exists ::env(METAL_REVISION)] ? $::env(METAL_REVISION) : 1}]
-if {$target_revision == $release_revision || $target_revision < 0 || $target_revision > 15} {
-    error "metal revision $target_revision: the database reads $release_revision, so there is nothing to change"
+if {![string is integer -strict $target_revision] || $target_revision < 0 || $target_revision > 15} {
+    error "metal revision $target_revision is not a value of four bits"
+}
+if {$target_revision == $release_revision} {
+    error "the database already reads metal revision $release_revision, so there is nothing to change"
 }
 puts "metal revision $release_revision to $target_revision"
 

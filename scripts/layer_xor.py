@@ -51,18 +51,13 @@ dbu = release.dbu
 layers = sorted({(info.layer, info.datatype) for layout in (release, edited) for info in layout.layer_infos()})
 
 
-def layer_index(layout, key):
-    index = layout.find_layer(*key)
-    return index
-
-
 def own_region(layout, cell, key):
-    index = layer_index(layout, key)
+    index = layout.find_layer(*key)
     return db.Region() if index is None else db.Region(cell.shapes(index))
 
 
 def own_texts(layout, cell, key):
-    index = layer_index(layout, key)
+    index = layout.find_layer(*key)
     if index is None:
         return collections.Counter()
     return collections.Counter(str(shape.text) for shape in cell.shapes(index).each(db.Shapes.STexts))
@@ -116,7 +111,7 @@ moved_placements = sum(abs(count) for count in placements.values())
 
 
 def flat_region(layout, top, key, area):
-    index = layer_index(layout, key)
+    index = layout.find_layer(*key)
     region = db.Region()
     if index is not None:
         for piece in area.each():
