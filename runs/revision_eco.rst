@@ -8,8 +8,8 @@ beside the gate that reads the bit. On release 2.1 every bit's load is on
 the tie-low cell and the tie-high cell's output is open. This run shows on a
 copy of the routed database that a later metal revision can set bit 0 by
 moving that load to the tie-high cell, with every cell left where it is and
-only metal and via shapes changed. It is not a release: the edited database,
-GDS and netlist stay in ``build/revision_eco/``.
+only metal and via shapes changed. It is not a release, and the edited
+database, GDS and netlist stay in ``build/revision_eco/``.
 
 The figures are from a build of commit 756a274, whose RTL, constraints and
 layout scripts are those of 63733f3 (release 2.1 before the fix in reception
@@ -17,9 +17,9 @@ control). The stages up to ``final`` were taken from that build, and ``make
 revision-eco`` then ran the gds stage again, because the include line in the
 Makefile changes its key, and the steps below. That took 42 minutes, 20.5 of
 them in the gds stage. The GDS it made is equal layer by layer to the one
-that the build's own gds stage made before. The RTL
-will change once more before the release, so the target must be run again
-on the release build, and its figures will differ.
+that the build's own gds stage made before. The RTL will change once more
+before the release, so the target must be run again on the release build,
+and its figures will differ.
 
 The edit
 --------
@@ -54,9 +54,9 @@ One pin moved (``_48212_ B2``, an ``sg13g2_a221oi_1``)::
 The detailed route took 1.2 s. The edited DEF differs from
 ``build/flow/final.def`` in the two nets alone. ``_26906_`` now runs from
 the tie-high cell over Metal2, Metal3 and Metal2 to the gate, and
-``_21930_`` keeps only the tie-low cell's pin. The router warns that
-``_21930_`` keeps its global route guides with no wire (ANT-9311), which
-is harmless on a net with one pin. A trial with ``METAL_REVISION = 6``
+``_21930_`` keeps only the tie-low cell's pin. The antenna check warns that
+``_21930_`` keeps its global route guides with no wire, which is harmless on
+a net with one pin. A trial with ``METAL_REVISION = 6``
 moved the loads of bits 1 and 2 in the same way, with no violation and no
 cell changed, and its netlist read REV as 0x00002106.
 
