@@ -2,19 +2,19 @@ name,figure,value
 uwbrx,bench_peak_end_ns,110413
 uwbrx,bench_peak_start_ns,30395.5
 uwbrx,bench_sample_msps,499.201
-uwbrx,cell_area_um2,844151
+uwbrx,cell_area_um2,851162
 uwbrx,core_area_um2,3.19941e+06
 uwbrx,die_area_um2,6.25e+06
-uwbrx,excepted_endpoints,249
+uwbrx,excepted_endpoints,247
 uwbrx,exceptions,19
-uwbrx,hold_slack_ns,0.069489
+uwbrx,hold_slack_ns,0.066298
 uwbrx,max_delays_ns,22.554
 uwbrx,period_ns,7.518
-uwbrx,power_mw,105.594
-uwbrx,setup_slack_ns,0.862102
-uwbrx,synth_cells,33704
-uwbrx,timed_endpoints,64956
-uwbrx,wire_length_um,2.48555e+06
+uwbrx,power_mw,105.643
+uwbrx,setup_slack_ns,1.08691
+uwbrx,synth_cells,33793
+uwbrx,timed_endpoints,64977
+uwbrx,wire_length_um,2.45387e+06
 uwbrx_eco1,bench_peak_end_ns,110413
 uwbrx_eco1,bench_peak_start_ns,30395.5
 uwbrx_eco1,bench_sample_msps,499.201
