@@ -49,14 +49,15 @@ VDD   ``u_pad_vdd_south_1``  south  15        1550.00  330.32   yes
 VDD   ``u_pad_vdd_west``     west   7         330.20   870.00   yes
 VSS   ``u_pad_vss_north_0``  north  11        1230.00  2153.26  yes
 VSS   ``u_pad_vss_north_1``  north  13        1410.00  2153.26  yes
-VSS   ``u_pad_vss_east``     east   13        2154.64  1390.00  strap open
+VSS   ``u_pad_vss_east``     east   13        2154.64  1390.00  yes
 VSS   ``u_pad_vss_south``    south  7         870.00   345.32   yes
-VSS   ``u_pad_vss_west``     west   15        345.20   1534.00  strap open
+VSS   ``u_pad_vss_west``     west   15        345.20   1534.00  yes
 ====  =====================  =====  ========  =======  =======  ==========
 
-The table is that of release 2.0 (runs signoff_05 and signoff_06, and
-route_09, which kept that grid), with the core ring 5 um from the pads and no
-core supply pad beside the ADC corner. Release 1.2 had the ring 25 um from
+The table is that of release 2.1 (run signoff_07), with the core ring 5 um
+from the pads and no core supply pad beside the ADC corner. In release 2.0
+(runs signoff_05, signoff_06 and route_09) the east and west Vss straps
+were open, as described below. Release 1.2 had the ring 25 um from
 the pads and the north side's second Vss and the east side's Vss at
 positions 19 and 15, beside the corner. The coordinates of an open strap are
 those of its crossing with the ring.
@@ -80,8 +81,9 @@ failed on both pads on signoff_06 and route_09::
 
 The earlier report took any strap piece that came within 5 um of its pad, so
 it fed VSS at the crossings of the two loose TopMetal2 pieces as well. The
-grid of release 2.0 is kept, so the report fails until those straps are
-joined.
+power grid script of release 2.1 starts the TopMetal2 piece 6 um inside
+the pad, so that it overlaps the TopMetal1 piece and takes a via, and both
+pads feed their ring (signoff_07).
 
 The report also fails when a supply pad of the pad list has no feed point or
 lies on another side, when a strap crosses its ring other than once, when a
@@ -205,6 +207,8 @@ signoff_06  VDD   80.08 mW    10.43 mV  0.869 %  100.10 mW   13.03 mV  1.086 %
 signoff_06  VSS   80.08 mW    12.43 mV  1.035 %  100.10 mW   15.53 mV  1.294 %
 route_09    VDD   80.09 mW    10.42 mV  0.868 %  100.11 mW   13.02 mV  1.085 %
 route_09    VSS   80.09 mW    12.44 mV  1.036 %  100.11 mW   15.54 mV  1.295 %
+signoff_07  VDD   80.12 mW    10.83 mV  0.903 %  100.15 mW   13.54 mV  1.128 %
+signoff_07  VSS   80.12 mW    7.81 mV   0.651 %  100.15 mW   9.76 mV   0.814 %
 limit                                   1.6 %                          2.0 %
 ==========  ====  ==========  ========  =======  ==========  ========  =======
 
@@ -234,6 +238,12 @@ ir-report`` at commit 9686cfd, the first on signoff_06's database
 (``IR_FLOW`` set to it) and the second on route_09's, and both reports ended
 ``IR FAIL`` on the two open straps alone.
 
+In release 2.1 (signoff_07, commit 18f8bca) both Vss straps feed, and the
+report passed inside ``make signoff``. Sign-off's drop check gave 0.99 %
+(11.85 mV) at 105.6 mW there, against 1.29 % on signoff_06. The worst VDD
+pin is a clock buffer at (1610.6, 1123.2) and the worst VSS pin a spare
+group's clock gate at (1454.9, 1580.4), beside the corner's west edge.
+
 In release 2.0 (signoff_05, commit f7a3155) the grid carries 80.08 mW,
 less than release 1.2's 93.02 mW because of the recovered cells, but the
 mesh covers an L of 2.730 mm2 in place of 3.043 mm2. The worst VDD pin is a
@@ -249,15 +259,14 @@ in the same run, so their shares of the VSS figure were not separated.
 
 .. figure:: ir_vdd.png
 
-   VDD drop on signoff_06 at the workload's power
+   VDD drop on signoff_07 at the workload's power
 
 .. figure:: ir_vss.png
 
-   VSS drop on signoff_06 at the workload's power, fed from three pads
+   VSS drop on signoff_07 at the workload's power, fed from five pads
 
-Both maps are those that ``scripts/ir_map.py`` drew in the signoff_06 report
-of commit 9686cfd. That report failed on the open straps, so ``make
-ir-pictures`` did not run, and the maps were copied to ``doc/`` by hand.
+Both maps are those that ``scripts/ir_map.py`` drew in the report of run
+signoff_07, copied from its build.
 Each pixel is 5 um square and shows the largest drop of the pins in it, on a
 scale up to the limit of 1.6 %. The white squares are the feed points, and
 the cross marks the worst pin.

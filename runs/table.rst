@@ -33,6 +33,9 @@ trial_01    9e521cf   GDS     +1.173           0.00    +0.100   0         0     
 route_08    f0a537e   GDS     +0.836           0.00    +0.101   0         0        1,549,663
 signoff_04  75e8261   GDS     +0.956           0.00    +0.101   0         0        1,555,479
 signoff_05  f7a3155   GDS     +0.875           0.00    +0.100   0         0        1,546,338
+signoff_06  198103c   GDS     +0.875           0.00    +0.100   0         0        1,546,338
+route_09    198103c+  GDS     +0.807           0.00    +0.101   0         0        1,545,409
+signoff_07  18f8bca   GDS     +1.167           0.00    +0.100   0         0        1,553,348
 ==========  ========  ======  ===============  ======  =======  ========  =======  =========
 
 Sign-off timing (slack, electrical and clocks alone) failed on route_02 in the
@@ -73,5 +76,11 @@ frozen RTL of release 2.0 (RTL equal to commit f40d5e5) with the 685 um
 corner. signoff_04 failed sign-off's crossings check on two unlisted Gray
 pointer bits (``runs/signoff_04.rst``); signoff_05 is the release's run
 (``runs/signoff_05.rst``).
+
+signoff_06 is release 2.0's run from a clean checkout of commit 198103c
+(``runs/signoff_06.rst``). route_09 is release 2.0's RTL with the test-mode
+taps of the clock multiplexers (``runs/route_09.rst``), and signoff_07
+``make signoff`` from a clean clone of commit 18f8bca, the frozen RTL of
+release 2.1 with its layout (``runs/signoff_07.rst``).
 
 The record of each run is ``runs/<run>.rst``.
