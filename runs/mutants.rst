@@ -5,8 +5,64 @@ Sign-off draws 30 mutants over all modules of the RTL, of which the bench must
 catch 26, and 20 more in control logic, of which it must catch 14. A mutant
 that sign-off's own proof shows unable to change an output is replaced by
 another from the same draw. One that the proof leaves undecided stays in the
-count as a survivor. The row ``uwbrx:mutants:all`` stays open in
-``signoff/pending``.
+count as a survivor. From release 2.1 on both bars are met, and
+``signoff/pending`` holds no mutant row.
+
+Release 2.1 draw
+----------------
+
+The draw on release 2.1's frozen RTL (commit 18f8bca) was read from the
+whole run signoff_07 (``build/signoff/uwbrx/mutants/mutants.csv`` of that
+run). The mutants check passed in 2,727 s. The all draw holds release 2.0's
+30 mutants at the same numbers, and the bench now catches mutant 6
+(``frames``, seed 3, template spans) and mutant 23 (``resets``, seed 7,
+``scan_en`` at 1 on every sample FIFO entry). The control draw moved with
+the new lines of reception control: release 2.0's survivor 103 is 104 here,
+release 2.0's survivor 110 (``template_late``) was not drawn, and a new
+survivor 103 lies on the lost count's owed flag.
+
+=======  ========  ====  ===========  ======================
+Draw     caught    bar   proved       survivors
+                         equivalent
+=======  ========  ====  ===========  ======================
+all      27 of 30  26    4            10, 24, 33
+control  15 of 20  14    1            92, 98, 99, 103, 104
+=======  ========  ====  ===========  ======================
+
+====  =======  ==============================================  ======================  ==========================
+No.   Draw     Mutation                                        Outcome                 Test or proof
+====  =======  ==============================================  ======================  ==========================
+10    all      template reader granted while accumulation      no output changes in    ``formal-monitor``
+               reads (accumulator.v:168)                       the bench runs
+24    all      capture ``word`` never reset                    no output changes       ``sample_word_reset``
+               (sample_capture.v:31)
+33    all      ``le_start`` never reset (rx_control.v:336)     no output changes       ``le_start_reset``
+92    control  ``sym_pos`` loaded in every cycle but the       no port can show it     ``sym_pos_load``
+               last decision step (template_unit.v:716)
+98    control  abort ignored by ``peak`` alone                 no port can show it     ``peak_abort``
+               (leading_edge.v:221)
+99    control  ``error_high_imag`` loaded in every cycle but   no port can show it     ``error_high_load``
+               its own step (template_unit.v:704)
+103   control  owed flag set whenever a waiting data packet    a port can show it      none, a bench weakness
+               does not meet an event or a stop                when a data packet
+               (rx_control.v:533)                              waits behind another
+                                                               write and then finds
+                                                               no room
+104   control  template build's term lost from ``use0``        no port can show it     ``build_half_use``
+               (rx_control.v:203)
+====  =======  ==============================================  ======================  ==========================
+
+Mutant 103 keeps a data packet's later loss out of the frame's count. A
+data packet is dropped at once when it finds no room, in the cycle in which
+it is offered, and the owed flag then plays no part. Only a packet that waits
+while the buffer writes another packet, and then finds no room, is dropped
+later, and the bench's stalled frame never builds that case
+(``runs/bench_2_1.rst``, Data packets lost back to back). The proof
+``lost_count`` holds the owed flag exact on the RTL, but it is not a test of
+the bench. Survivors 99 and 104 (release 2.0's 99 and 103) each rest on an
+assumption of their proof: window 1's last groups at least 26 cycles apart
+(the symbol timing gives 99), and no accumulation completing while the
+template build runs, read in the RTL and not proved.
 
 Release 2.0 draw
 ----------------
