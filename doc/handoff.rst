@@ -487,6 +487,34 @@ RTL. Chip integration receives the revision's GDS, netlists, SPEF and
 Liberty models in place of the release's; the LEF, the SDC and the pad list
 are equal to the release's.
 
+Figures of signoff_07
+---------------------
+
+The hand-off that ``make signoff`` built in run signoff_07 (release 2.1,
+commit 18f8bca) gave the worst slack below, in ns, with the kit's via
+resistance in the SPEF. The run was started without ``RUN_NAME``, so its
+reports name the run ``unnamed`` and the commit 18f8bca. Its equivalence job
+proved the placed, scan-stitched netlist equal to the RTL. Sign-off gave
++1.087 ns of setup at the slow corner and +0.066 ns of hold at the fast
+corner.
+
+=======  ======  ================
+Mode     Corner  setup / hold
+=======  ======  ================
+func     slow    +1.030 / +0.277
+func     typ     +1.533 / +0.156
+func     fast    +1.811 / +0.064
+shift    slow    +17.187 / +0.210
+shift    typ     +17.482 / +0.121
+shift    fast    +17.685 / +0.068
+capture  slow    +17.187 / +0.210
+capture  typ     +17.482 / +0.121
+capture  fast    +17.685 / +0.064
+=======  ======  ================
+
+The hand-off's setup at the slow corner lies 0.057 ns below sign-off's and
+its worst hold 0.002 ns below, for the extraction difference given below.
+
 Figures of signoff_06
 ---------------------
 

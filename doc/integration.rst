@@ -389,42 +389,47 @@ release's (``doc/handoff.rst``).
 Sign-off figures
 ----------------
 
-The figures of release 2.0 come from run signoff_06, the whole sign-off
-from a clean checkout of commit 198103c, and those of release 1.2 from run
-signoff_03 (revision 1 of release 1.1, commit be6a1fb). Each ended
-``SIGNOFF OPEN`` with the mutant bar the only open item, so neither die is
-signed off.
+The figures of release 2.1 come from run signoff_07, the whole sign-off
+from a clean clone of commit 18f8bca, which ended ``SIGNOFF PASS``, and
+those of release 2.0 from run signoff_06 (commit 198103c), which ended
+``SIGNOFF OPEN`` on the mutant bar.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
+     - Release 2.1
      - Release 2.0
-     - Release 1.2
    * - ADC corner
      - 685.44 um x 684.18 um
-     - 111.4 um x 109.6 um
+     - 685.44 um x 684.18 um
    * - setup slack, functional mode, slow corner with 5 % OCV
+     - +1.087 ns
      - +0.862 ns
-     - +0.716 ns
    * - hold slack, worst of every mode and corner
+     - +0.066 ns (shift and capture, fast corner)
      - +0.069 ns (fast corner)
-     - +0.051 ns (shift and capture, fast corner)
+   * - port skew, host port, functional mode (limit 0.6 ns)
+     - 0.435 ns
+     - 0.454 ns
+   * - port skew, test modes (limit 1.2 ns)
+     - 0.643 ns
+     - 1.183 ns
    * - power over the peak workload
      - 105.6 mW
-     - 125.4 mW
+     - 105.6 mW
    * - static IR drop at that power
+     - 0.99 % (11.85 mV)
      - 1.29 % (15.44 mV)
-     - 0.91 % (10.87 mV)
    * - static IR drop at 1.25 times that power (typical corner, estimate)
+     - VDD 1.128 %, VSS 0.814 %
      - VDD 1.086 %, VSS 0.785 %
-     - VDD 0.943 %, VSS 0.819 %
    * - DRC and LVS of the final GDS with bond pads
      - no marker, clean
      - no marker, clean
    * - fill density, Activ and GatPoly (minimum 35 % and 15 %)
+     - 39.56 % and 18.39 %
      - 39.54 % and 18.41 %
-     - 39.03 % and 18.26 %
    * - sustained sample rate
      - 499.201 MS/s
      - 499.201 MS/s
