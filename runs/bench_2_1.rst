@@ -365,7 +365,13 @@ Not checked
   template spans check guards that the stimulus reaches scale 4 and the
   small scales on any seed, but whether a spoiled bit 6 is caught on other
   seeds was not tried.
-- ``make bench-faults`` fails, because the fault of control mutant 110 and
-  release 2.0's lost-count increment are not caught. Both files stay in as
-  listed misses. The whole of ``make bench-faults`` was not run on this
-  branch, only the three new files.
+- ``make bench-faults`` fails, because the fault of release 2.0's control
+  mutant 110 and release 2.0's lost-count increment are not caught. Both
+  files stay in as listed misses. On the frozen RTL of release 2.1 (commit
+  18f8bca, run in the tree at commit ca75bfb) it caught 11 of its 13
+  faults, the despreader's two through the RTL's own assertions, and failed
+  on those two alone.
+- Release 2.1's own mutant draw (run signoff_07, ``runs/mutants.rst``) did
+  not draw ``template_late`` again. Its new control survivor 103, on the
+  lost count's owed flag, needs a data packet that waits behind another
+  write and then finds no room, which no case builds.

@@ -19,90 +19,99 @@ pins, registers, packets and resets are in
 
 ## Status
 
-The design is **not signed off**. Release 2.0 is commit 198103c with the
-database of run signoff_06 (`make signoff` from a clean checkout, record in
-`runs/signoff_06.rst` and `runs/signoff.csv`). The sign-off command ended
-`SIGNOFF OPEN`: 27 checks passed, DRC (the kit's main, extra and density
-rules) and LVS among them, on the final GDS with pad ring, bond pads, seal
-ring and fill, and the one open check is mutants, which caught 25 of 30
-mutants against a bar of 26. Its row in `signoff/pending` starts with
-`tool:`, because sign-off's proofs stop each mutant at fixed CPU limits and
-count the undecided ones as survivors. The project's own proofs, monitor
-and scan shift answer four of the five survivors, and the fifth shows only
-with template spans that the locked testbench never builds
-(`runs/mutants.rst`). Every one of the project's own checks passed. The
-release run on that build (`--release`, `runs/release_2_0.rst`) compared
-the lock, which passed, and ended `SIGNOFF FAIL` on the mutant check alone,
-with 29 checks passed, because a release admits no open item. The hand-off
-views of signoff_06 (`make handoff`, `doc/handoff.rst`) go to chip
-integration from this database.
+Release 2.1 is commit c7c7df7, whose RTL and layout scripts are those of
+commit 18f8bca, with the database of run signoff_07: `make signoff` from a
+clean clone of 18f8bca with an empty build folder, in the project's working
+folder (record in `runs/signoff_07.rst`, figures in `runs/signoff.csv`).
+The sign-off command ended **`SIGNOFF PASS`** at level `uwbrx`, with 29
+checks passed and the lock compared, DRC (the kit's main, extra and
+density rules) and LVS among them on the final GDS with pad ring, bond
+pads, seal ring and fill, and every one of the project's own checks passed.
+The mutant check caught 27 of 30 against a bar of 26, and 15 of 20 in
+control logic against 14, so `signoff/pending` is empty. RELEASE_LINE
 
-Release 2.0 recovers cell area so that the north-east corner of the core
-can hold the next revision's ADC: 685.44 um by 684.18 um, from
-(1459.20, 1459.08) to (2144.64, 2143.26) on the 2.5 mm die, in place of
-release 1.2's 111.4 um by 109.6 um. The function is release 1.2's, checked
-by its locked testbench. The corner, its keep-out, the rings and the sample
-pads beside it are given in `doc/integration.rst`.
+Release 2.1 completes the testbench, fixes the lost count that it and the
+proofs found wrong, adds the revision register `REV` and lays the die out
+again on release 2.0's floorplan, with the ADC corner at release 2.0's
+coordinates, (1459.20, 1459.08) to (2144.64, 2143.26), and the same pads
+and macros. A host program written for release 2.0 runs unchanged; the
+Interface document (Releases) gives what a host sees differ.
 
 Open:
 
-- The mutant bar (above).
-- The 8-tap despreader, which would save 13,474 um2 more, is not in the
-  release: its proof of the six-cycle window spacing has not yet been seen
-  to fail on a spoiled copy (`runs/area_plan.rst`). `DESPREAD_TAPS` is 16.
-- The size is 33,735 instances against the estimate of 32,000
-  (`runs/size_units.rst`).
-- Weaknesses of the locked testbench, listed and not mended: two statements
-  that draw several random values in one expression, which Verilator and
-  the simulator order differently (`runs/simulators.rst`); template spans
-  that would show mutant 6; scan enable at 1 checked only on the host
-  transmit path; the 16-symbol leading-edge bound exercised only at the
-  nominal rate; one Q tap of the matched filter held at zero passes 4 of 9
-  runs, and a phase-reference update one LSB off passes.
-- No check of the project holds the corner to 540 um; the figure is read
-  from the floorplan stage's record. The tightest sign-off margin is the
-  port skew in the test modes at the slow corner, 1.183 ns against 1.2 ns.
-- `rtl/template_unit.v` reads `position_bit` above its declaration. The
-  tools accept it, and the survivor proof that reads the unit needs an
-  option of its reader to allow it; the frozen RTL was left as it is.
-- A reading of the sequence control found that two data packets dropped in
-  consecutive cycles may count once in `lost`; not confirmed in simulation
-  (`doc/integration.rst`).
+- The second whole run that the release plan asks for, `make signoff` from
+  a clean checkout of commit c7c7df7 (the commit that holds signoff_07's
+  figures), has not been made; the release run above is on signoff_07's
+  own build.
+- The metal revision of `REV` (`make revision-eco`, `runs/revision_eco.rst`)
+  was shown on the layout of commit 756a274, whose RTL lacks the final
+  lost-count fix, and not yet on signoff_07's database.
+- Bench weaknesses, listed and not mended: control mutant 103 of 2.1's draw
+  (the lost count's owed flag) shows only when a data packet waits behind
+  another write and then finds no room, which no case builds; the stalled
+  frame loses its data packets one data symbol apart, so release 2.0's
+  lost-count fault is held by the proof `lost_count` alone, and the output
+  buffer's part of release 2.1's count by neither proof nor case; no frame
+  within the specification's settings was seen to raise event 0x06
+  (`runs/bench_2_1.rst`). `make bench-faults` therefore fails on two of its
+  thirteen faults, which stay in as listed misses.
+- The test-mode cases judge four units' clock gates only (sample FIFO, host
+  receive FIFO and parser, configuration registers, `ERRORS`); the
+  Interface document gives no defined outcome for the others with
+  `scan_en` at 1.
+- The size is 33,824 instances against the estimate of 32,000
+  (`runs/size_units.rst`). The 8-tap despreader stays out: its window
+  schedule at 8 taps leaves one cycle where the loop needs six.
+- The narrowest sign-off margin is the host port skew in the functional
+  mode, 0.435 ns against 0.6 ns; the test modes' port skew is 0.643 ns
+  against 1.2 ns.
 - Sign-off's early run on a placed DEF (CI's `early` step) adds the layout
   flow platform's pad and bond pad LEF to the configured views, which its
   configuration cannot change; whole runs read the kit's views alone.
 - The design is flat with one level, so there is no flat timing across
   levels to check.
 
+## Release 2.1
+
+Changed since release 2.0 (run signoff_06, commit 198103c):
+
+- Testbench (`runs/bench_2_1.rst`): one random draw a statement, so that
+  Verilator and the four-state simulator print the same lines on 111 runs;
+  data decisions counted so that a wrong one fails under Verilator; template
+  spans of 1 to 16 groups; a weak data phase at 1 kHz that catches a phase
+  reference one LSB off; `scan_en` at 1 in test mode on every sample FIFO
+  and host receive FIFO entry, the parser, registers 0x01 to 0x0A and
+  `ERRORS`; a stalled frame's lost count; three dumps near capacity; the
+  `REV` read. Still nine runs, about 14 s in Verilator.
+- RTL: the event's `lost` counts every data packet lost in its frame;
+  `REV` (0x13) reads 0x0000_2100, its four metal-revision bits from tie
+  pairs placed for a metal-only change; `position_bit` declared before use;
+  simulation checks in the despreader that the window offset never changes
+  inside a window and that six cycles separate a tracking output from the
+  next window. `make formal` proves the loop's six-cycle spacing at 16 taps,
+  the lost count and control survivors 99 and 104.
+- Layout: the east and west Vss pad straps reach their ring (release 2.0's
+  stopped 0.64 and 0.8 um short, so those pads fed only the pad ring's bus),
+  and sign-off's IR drop fell from 1.29 % to 0.99 %; the clock
+  multiplexers' test inputs are tapped above the core tree's leaves, so the
+  test modes' port skew fell from 1.183 ns to 0.643 ns; the capture tree's
+  root sits on the sample multiplexer's output; the floorplan check holds
+  the corner to 540 um and to release 2.0's coordinates; the IR estimate
+  follows each strap from its pad.
+- Setup at the slow corner +1.087 ns (2.0: +0.862 ns), worst hold
+  +0.066 ns (+0.069 ns), power 105.6 mW (105.6 mW).
+
 ## Release 2.0
 
-Changed since release 1.2 (run signoff_03, commit be6a1fb):
-
-- Six RTL steps took the cells from 880,182 um2 to 717,042 um2 (18.5 %) and
-  42,020 instances to 33,735: the leading edge and the template unit share
-  their arithmetic over more cycles, the matched filter's first stage holds
-  three partial sums a tree, six control units use clock gates in place of
-  hold multiplexers, and the output buffer, accumulator, sequence control
-  and dump shed copies and registers kept only for timing
-  (`runs/area_plan.rst`). Every
-  register, field, reset value, packet and width of the Interface document
-  is unchanged, and the locked testbench passes 14 of 14.
-- The core ring stands 5 um from the pads in place of 25 um, so the core is
-  1789.44 um by 1787.94 um (3.199 mm2), and no core supply pad faces the
-  corner: the north side's second Vss moved from position 19 to 13 and the
-  east side's Vss from 15 to 13.
-- The capture registers beside the sample pads have a clock tree of their
-  own, held to the sample domain's mean arrival (`runs/route_08.rst`).
-- Every layout stage estimates and extracts with the kit's via resistance,
-  and the ECO stage repairs each mode in a session of its own
-  (`make eco-mode-probe`).
-- Setup at the slow corner reads +0.862 ns (release 1.2: +0.716 ns), the
-  worst hold +0.069 ns (+0.051 ns), power over the peak workload 105.6 mW
-  (125.4 mW), and IR drop 1.29 % at that power (0.91 %), because the mesh
-  covers a smaller L.
-- `make formal` holds the proofs of release 2.0's survivors 24 and 33 and
-  control survivors 92 and 98, with the grant monitor of survivor 10, and
-  `make scan-shift-mutant23` shows survivor 23 in scan shift.
+Release 2.0 is commit 198103c with the database of run signoff_06 (`make
+signoff` from a clean checkout). Sign-off ended `SIGNOFF OPEN` on the
+mutant bar (25 of 30 against 26) and its release run `SIGNOFF FAIL` on that
+check alone, with 29 checks passed (`runs/release_2_0.rst`), so it is not
+signed off. It recovered cell area for the ADC corner, 685.44 um by
+684.18 um, from 880,182 um2 to 717,042 um2 of cells with release 1.2's
+function, moved the core ring 5 um from the pads and no core supply pad
+facing the corner, and gave the capture registers a clock tree of their own
+(`runs/area_plan.rst`, `runs/route_08.rst`).
 
 ## Rebuilding a release
 
@@ -184,47 +193,46 @@ Changed since release 1.0 (commit e1ba55a, run signoff_01):
 
 ## Targets and results
 
-Figures of release 2.0 are from run signoff_06 (commit 198103c), those of
-release 1.2 from run signoff_03 (commit be6a1fb, level `uwbrx_eco1`).
-`signoff` is the sign-off command's run, and the project's own checks ran
-in the same `make signoff`.
+Figures of release 2.1 are from run signoff_07 (commit 18f8bca), those of
+release 2.0 from run signoff_06 (commit 198103c). `signoff` is the sign-off
+command's run, and the project's own checks ran in the same `make signoff`.
 
-| Target | Limit | Release 2.0 | Release 1.2 | Source |
+| Target | Limit | Release 2.1 | Release 2.0 | Source |
 |---|---|---|---|---|
-| Core clock 133 MHz, setup at the slow corner with 5% OCV, every mode | slack >= 0 | +0.862 ns (func), +16.480 ns (shift, capture) | +0.716 ns (func), +15.840 ns (shift, capture) | `signoff` slack |
-| Hold at slow and fast, every mode | slack >= 0 | +0.069 ns (fast, every mode), +0.277 ns (slow) | +0.051 ns (fast, shift and capture), +0.253 ns (slow) | `signoff` slack |
+| Core clock 133 MHz, setup at the slow corner with 5% OCV, every mode | slack >= 0 | +1.087 ns (func), +17.198 ns (shift, capture) | +0.862 ns (func), +16.480 ns (shift, capture) | `signoff` slack |
+| Hold at slow and fast, every mode | slack >= 0 | +0.066 ns (fast, shift and capture), +0.202 ns (slow) | +0.069 ns (fast, every mode), +0.277 ns (slow) | `signoff` slack |
 | Setup uncertainty 3% of each period, hold 50 ps | as the limits | applied in every mode | applied in every mode | `signoff` sdc |
-| Sample and host port budgets and skew at port registers | limits file | met; sample 0.109 ns (func, bar 0.5), 1.183 ns in shift (bar 1.2) | met, port skew 0.757 ns | `signoff` sdc, clocks |
+| Sample and host port budgets and skew at port registers | limits file | met; sample 0.090 ns, host 0.435 ns (func, bars 0.5 and 0.6), 0.643 ns in shift and capture (bar 1.2) | met; sample 0.109 ns (func), 1.183 ns in shift and capture | `signoff` sdc, clocks |
 | Slew, capacitance, fanout | Liberty and SDC | met (board-facing pad pins held to their tables) | met, likewise | `signoff` electrical |
 | Sustained sample rate of the peak workload | >= 499.2 MS/s | 499.201 MS/s | 499.201 MS/s | bench `workload`, `signoff` goals |
-| No sample lost near the 532 MS/s capacity | none lost | none lost | none lost | bench `capacity` |
-| Static IR drop at the workload's power | <= 1.6% per rail | 1.29% (15.44 mV) at 105.6 mW | 0.91% (10.87 mV) at 125.4 mW | `signoff` ir |
-| Static IR drop at 1.25 times the workload's power | < 2% per rail | VDD 1.086%, VSS 0.785% (typical corner, estimate) | VDD 0.943%, VSS 0.819% (estimate) | `make ir-report` |
-| ADC corner | >= 540 um each way, whole rows and sites | 685.44 um x 684.18 um | 111.4 um x 109.6 um | floorplan stage's record (`build/flow/floorplan.txt`), read; no check of the project holds the 540 um |
-| Utilization over the L at the start of placement | 52% | 51.98% | 52.00% | `scripts/check_floorplan` |
+| No sample lost near the 532 MS/s capacity | none lost | none lost, three dumps spaced as the specification derives | none lost | bench `capacity` |
+| Static IR drop at the workload's power (the 2 % target's measure) | <= 1.6% per rail | 0.99% (11.85 mV) at 105.6 mW | 1.29% (15.44 mV) at 105.6 mW | `signoff` ir |
+| Static IR drop at 1.25 times the workload's power | < 2% per rail | VDD 1.128%, VSS 0.814% (typical corner, estimate) | VDD 1.086%, VSS 0.785% (estimate, two Vss pads counted that did not feed) | `make ir-report` |
+| ADC corner | >= 540 um each way, whole rows and sites, at release 2.0's coordinates | 685.44 um x 684.18 um at (1459.20, 1459.08) to (2144.64, 2143.26) | the same, read from the floorplan record | `scripts/check_floorplan` |
+| Utilization over the L at the start of placement | 52% | 52.03% | 51.98% | `scripts/check_floorplan` |
 | Corner empty but for fill | no cell, wire or grid | empty | empty | `scripts/check_floorplan` |
-| Spare group within 150 um of every point of the L | <= 150 um | 141.3 um, 110 groups | 142.2 um, 109 groups | `scripts/check_spares` |
-| Decap in free row sites | >= 4% of cell area | 4.99% | 5.00% | `scripts/check_decap` |
-| Supply pads | 5 Vdd and 5 Vss, one of each a side, 10 I/O supply | met, none facing the corner | met | `scripts/check_floorplan` |
+| Spare group within 150 um of every point of the L | <= 150 um | 143.1 um, 110 groups | 141.3 um, 110 groups | `scripts/check_spares` |
+| Decap in free row sites | >= 4% of cell area | 5.00% | 4.99% | `scripts/check_decap` |
+| Supply pads | 5 Vdd and 5 Vss, one of each a side, 10 I/O supply | met, every core supply pad feeding its ring | met, two Vss straps open | `scripts/check_floorplan`, `make ir-report` |
 | Global route | no overflow | 0 gcell edges | 0 gcell edges | flow report |
 | Antenna | no violation | 0 | 0 | `signoff` antenna |
-| Fill density in every window, corner included | kit rules | no violation; Activ 39.54% (lowest window 35.97%, over the corner 53.17%), GatPoly 18.41% | no violation; Activ 39.03% (lowest 35.62%), GatPoly 18.26% | kit density deck, `signoff` drc, `make density-windows` |
+| Fill density in every window, corner included | kit rules | no violation; Activ 39.56% (lowest window 35.97%, highest 53.17%), GatPoly 18.39% | no violation; Activ 39.54% (35.97%, 53.17%), GatPoly 18.41% | kit density deck, `signoff` drc, `make density-windows` |
 | Bond pads | one on every pad | 88, at the pad list's centres | 88 | bond pad check of the GDS step |
 | DRC on the final GDS with pad ring, bond pads and seal ring | no marker | no marker, 3 of 3 items | no marker, 3 of 3 items | `signoff` drc |
 | LVS on the final GDS | clean | clean, 20 of 20 items | clean, 20 of 20 items | `signoff` lvs |
 | Routing layers | signals on Metal1 to Metal5 | met | met | `signoff` routing |
-| Size | about 32,000 instances (estimate) | 33,735 (`DESPREAD_TAPS` 16) | 42,020 | `make size`, `runs/size_units.rst` |
+| Size | about 32,000 instances (estimate) | 33,824 (`DESPREAD_TAPS` 16) | 33,735 | `make size`, `runs/size_units.rst` |
 | Die outline | <= 6,250,000 um2 | 6,250,000 um2 | 6,250,000 um2 | `signoff` goals |
 | Bench on RTL and netlists | every run passes | 9 of 9 runs, from random and all-ones starts | 9 of 9 runs | `signoff` bench, gatesim |
-| Coverage | 90% of lines and branches | 98.6% lines, 97.1% branches | 98.8% lines, 97.2% branches | `signoff` coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open, `tool:` row), 15 of 20 | 25 of 30 (open, `tool:` row), 16 of 20 | `signoff` mutants, `make formal`, `make scan-shift-mutant23` |
+| Coverage | 90% of lines and branches | 98.5% lines, 96.7% branches | 98.6% lines, 97.1% branches | `signoff` coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 15 of 20 | 25 of 30 (open, `tool:` row), 15 of 20 | `signoff` mutants, `runs/mutants.rst` |
 | Equivalence of the final netlist with the synthesized netlist | proved | 6 of 6 items | 6 of 6 items | `signoff` equiv |
-| Match of the final netlist with the RTL | every compare point | 24,169 of 24,324 points proved, 155 (the despreader's `partial_i2` among them) on 20,000 random cycles (the check's note) | 29,211 of 29,262 points proved, the rest on random cycles | `signoff` rtl |
-| Equivalence job of the project | proved | the placed, scan-stitched netlist against the RTL | the routed netlist against the patched RTL | `make equivalence` |
+| Match of the final netlist with the RTL | every compare point | 24,178 of 24,333 points proved, 155 (the despreader's `partial_i2` among them) on 64 random runs of 20,000 cycles (the check's note) | 24,169 of 24,324 proved, 155 on random cycles | `signoff` rtl |
+| Equivalence job of the project | proved | the placed, scan-stitched netlist against the RTL | the same | `make equivalence` |
 | Data phase at `DESPREAD_TAPS` 8, 16 and 32 | every data run passes | 12 of 12 runs | 12 of 12 runs | `make sim-taps` |
-| Scan shift through every chain | every chain | 8 of 8 chains of 922 flops on the routed netlist | 8 of 8 chains of 1,127 to 1,128 | `make scan-shift` |
+| Scan shift through every chain | every chain | 8 of 8 chains of 922 to 923 flops on the routed netlist | 8 of 8 chains of 922 | `make scan-shift` |
 | No control output unknown after reset | none | none, 85 edges checked | none, 85 edges checked | `make xcheck` |
-| Loop from tracking output to applied offset, alignment unchanged inside a window | <= 6 core cycles | proved by induction (`DESPREAD_TAPS` 16); the window spacing is not in the proof at 16 taps, and at least 8 cycles in simulation | the same | `make formal` |
+| Loop from tracking output to applied offset, alignment unchanged inside a window | <= 6 core cycles | proved by induction with the six-cycle window spacing (`DESPREAD_TAPS` 16); checked in every data run | latency proved, spacing at least 8 cycles in simulation | `make formal`, despreader's simulation checks |
 
 The equivalence job of the project pairs no registers and lets the
 reference start in any state, with `scan_en` and `test_mode` at 0 and the
@@ -264,6 +272,9 @@ verdict. `build/` holds every result and can be a link to a cache folder.
 | `make handoff` | the views for chip integration in `build/handoff/` (`doc/handoff.rst`) |
 | `make trial` | the trial floorplan of release 2.0 with the corner held at 540 um, through the clock trees, with the port budgets (`build/trial/flow/cts_ports.rpt`) |
 | `make formal-loop` | the loop proof alone, the gate of each RTL step |
+| `make bench-faults` | each fault of `tests/cases/bench_fault_*.sed` applied to a copy of the RTL, and the bench run that it names seen to fail on it (`runs/bench_2_1.rst`) |
+| `make bench-simulators` | the nine runs on seeds 1 to 9 and three runs on seeds 11 to 20 in Verilator and the four-state simulator, every printed line compared |
+| `make revision-eco` | a metal revision of `REV` on a copy of the routed database, its GDS compared layer by layer with the release's, and `REV` read on both netlists (`runs/revision_eco.rst`) |
 | `make scan-shift-mutant23` | that the scan shift simulation fails the chain through sample FIFO entry 6's flops when that entry's clock gate has its scan enable tied low |
 | `make eco-mode-probe` | that each mode's repair in the ECO stage reads that mode's constraints and is timed on its own scenes, and (`eco-mode-probe-bad`) that the probe flags the capture mode of a single session as timed on the shift mode's scenes |
 | `make signoff` | the whole layout, a whole sign-off run with `--record`, and the project's own checks |
@@ -296,6 +307,6 @@ runs the sign-off command and the project's own checks (`check-layout`,
 with its spoiled cases, `size`, `density`, `density-windows`, `sim-taps`,
 `clock-report`, `eco-mode-probe`, `eco-mode-probe-bad`, and through
 the hand-off `ir-report` and the bond pad check of the GDS stage). `make equivalence-bad`, `make ir-report-bad`,
-`make handoff-bad`, `make size-units-bad` and `make measure-defaults-bad`
-show those checks failing on spoiled inputs. The tool behind each step is
+`make handoff-bad`, `make size-units-bad`, `make measure-defaults-bad` and
+`make revision-eco-bad` show those checks failing on spoiled inputs. The tool behind each step is
 named in `tools/README.rst`.
