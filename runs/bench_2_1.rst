@@ -317,6 +317,10 @@ failed 13 of 14 items, on the ``config`` run alone (``BENCH FAIL [48988.0
 ns] REV: register 0x13 reads 0x00000000, expected 0x00002100``). The lock
 item had no lock to compare against and was not applicable.
 
+On release 2.1's frozen RTL, where ``config`` runs whole, sign-off's own
+measure of the nine runs in whole run signoff_07 (figure
+``rtl_simulation_s``) was 18.1 s against its limit of 40 s.
+
 Mutants
 -------
 
