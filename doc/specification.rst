@@ -468,6 +468,12 @@ coordinates. Release 1.2, with 0.880 mm2 of cells and the ring 25 um inside
 the pads, left a notch of 111.4 um by 109.6 um; the area that release 2.0
 recovered is given by unit in the run records.
 
+Release 2.1 holds the notch at release 2.0's size and coordinates, because
+the next revision's ADC is placed against them. Its frozen RTL (commit
+18f8bca) has 0.719 mm2 of cells with scan flops, so placement starts at
+52.03% over the L. The floorplan check fails on a notch smaller than
+540 um either way or off these coordinates.
+
 .. list-table::
    :header-rows: 1
 
