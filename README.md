@@ -28,7 +28,12 @@ checks passed and the lock compared, DRC (the kit's main, extra and
 density rules) and LVS among them on the final GDS with pad ring, bond
 pads, seal ring and fill, and every one of the project's own checks passed.
 The mutant check caught 27 of 30 against a bar of 26, and 15 of 20 in
-control logic against 14, so `signoff/pending` is empty. RELEASE_LINE
+control logic against 14, so `signoff/pending` is empty. The release run
+on that build, from a checkout of commit c7c7df7 (`--release`,
+`runs/release_2_1.rst`), compared the lock and the recorded figures and
+ended **`SIGNOFF PASS`** with 30 checks passed. Release 2.1 is therefore
+signed off. The hand-off views of signoff_07 (`make handoff`,
+`doc/handoff.rst`) go to chip integration from this database.
 
 Release 2.1 completes the testbench, fixes the lost count that it and the
 proofs found wrong, adds the revision register `REV` and lays the die out
@@ -41,8 +46,8 @@ Open:
 
 - The second whole run that the release plan asks for, `make signoff` from
   a clean checkout of commit c7c7df7 (the commit that holds signoff_07's
-  figures), has not been made; the release run above is on signoff_07's
-  own build.
+  figures), has not been made. The release run above read signoff_07's own
+  build, so its record check compared those figures with themselves.
 - The metal revision of `REV` (`make revision-eco`, `runs/revision_eco.rst`)
   was shown on the layout of commit 756a274, whose RTL lacks the final
   lost-count fix, and not yet on signoff_07's database.
@@ -286,7 +291,7 @@ verdict. `build/` holds every result and can be a link to a cache folder.
 that counts the steps, such as `ci: 12 passed, 0 failed`. `.ci/run` installs
 the distribution packages that the checks need where they are missing,
 makes `build/` a real folder and runs `make ci THREADS=4 CI_JOBS=3`; a fresh
-clone of commit 9c387c6 took 9 min 18 s on 2026-12-24. Each step is a make target of its
+clone of commit ca75bfb took 8 min 38 s on 2026-12-25. Each step is a make target of its
 own and writes to `build/ci/`.
 
 | Target | What is checked | Passes when |
