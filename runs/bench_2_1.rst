@@ -13,7 +13,10 @@ Changes
 -------
 
 Every change to ``tb/`` and ``design.json`` since commit 198103c is listed
-below. ``design.json`` is unchanged.
+below. ``design.json`` changed in one line: its RTL file list gained
+``rtl/revision_ties.v``, the wrapper of the revision register's tie cells,
+read before ``rtl/config_regs.v``, which instantiates it. Its bench runs,
+seeds and time limit are release 2.0's.
 
 =========================================  ================================================  ==========================================
 Change                                     Where                                             Reason
