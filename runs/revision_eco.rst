@@ -11,15 +11,45 @@ moving that load to the tie-high cell, with every cell left where it is and
 only metal and via shapes changed. It is not a release, and the edited
 database, GDS and netlist stay in ``build/revision_eco/``.
 
-The figures are from a build of commit 756a274, whose RTL, constraints and
-layout scripts are those of 63733f3 (release 2.1 before the fix in reception
-control). The stages up to ``final`` were taken from that build, and ``make
-revision-eco`` then ran the gds stage again, because the include line in the
-Makefile changes its key, and the steps below. That took 42 minutes, 20.5 of
-them in the gds stage. The GDS it made is equal layer by layer to the one
-that the build's own gds stage made before. The RTL will change once more
-before the release, so the target must be run again on the release build,
-and its figures will differ.
+The figures below the next section are from a first build of commit
+756a274, whose RTL lacks the final fix in reception control. The target was
+then run on release 2.1's own database, as the next section gives.
+
+On release 2.1's database
+-------------------------
+
+``make -j2 revision-eco THREADS=4`` ran on 2026-12-25 from 00:33 to 00:56
+UTC in a clone of commit eb71349, on a copy of the synthesis, flow and
+stamp folders of run signoff_07 (commit 18f8bca, release 2.1). The gds stage
+ran again in the copy because the include line in the Makefile changes its
+key, and its GDS came out equal on every layer to signoff_07's
+(``scripts/layer_xor.py`` on the two found no difference and failed as a
+missing edit, as it must). Bit 0 was set::
+
+    metal_revision_before 0
+    metal_revision_after 1
+    nets_rerouted 2
+    cells_before 130236
+    cells_after 130236
+    cells_changed 0
+    router_violations 0
+    antenna_violations 0
+    unrouted_nets 0
+
+    cells compared 603, changed 0, top placements not in both 2
+    layer      name                      xor_um2  texts verdict
+    10/0       Metal2.drawing             0.8730      0 allowed
+    10/22      Metal2.filler              3.7764      0 allowed
+    19/0       Via1.drawing               0.0722      0 allowed
+    LAYER XOR PASS: 3 layers differ, all metal or via
+
+    REVISION READ PASS: build/flow/final.v reads REV 0x00002100
+    REV reads 0x00002101, expected 0x00002101
+    PASS: metal revision 1 on metal and vias alone, REV 00002100 and 00002101
+
+Only Metal2, its fill and Via1 changed, and no base layer, contact or top
+metal. The edited GDS was not run through DRC or LVS. The sections below
+describe the steps, with the figures of the first build.
 
 The edit
 --------

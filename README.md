@@ -49,8 +49,9 @@ Open:
   figures), has not been made. The release run above read signoff_07's own
   build, so its record check compared those figures with themselves.
 - The metal revision of `REV` (`make revision-eco`, `runs/revision_eco.rst`)
-  was shown on the layout of commit 756a274, whose RTL lacks the final
-  lost-count fix, and not yet on signoff_07's database.
+  was shown on a copy of signoff_07's database: bit 0 set with Metal2, its
+  fill and Via1 alone changed, and `REV` read as 0x0000_2101 in gate
+  simulation. The edited GDS was not run through DRC or LVS.
 - Bench weaknesses, listed and not mended: control mutant 103 of 2.1's draw
   (the lost count's owed flag) shows only when a data packet waits behind
   another write and then finds no room, which no case builds; the stalled
