@@ -88,7 +88,7 @@ Changed since release 2.0 (run signoff_06, commit 198103c):
   reference one LSB off; `scan_en` at 1 in test mode on every sample FIFO
   and host receive FIFO entry, the parser, registers 0x01 to 0x0A and
   `ERRORS`; a stalled frame's lost count; three dumps near capacity; the
-  `REV` read. Still nine runs, about 14 s in Verilator.
+  `REV` read. Still nine runs, 18.1 s by sign-off's measure (signoff_07).
 - RTL: the event's `lost` counts every data packet lost in its frame;
   `REV` (0x13) reads 0x0000_2100, its four metal-revision bits from tie
   pairs placed for a metal-only change; `position_bit` declared before use;
