@@ -123,7 +123,8 @@ facing the corner, and gave the capture registers a clock tree of their own
 
 Releases 1.0 to 1.2 are rebuilt from their own commits (1.0 e1ba55a,
 1.1 ab75701, 1.2 be6a1fb, which builds release 1.1 and then revision 1 with
-`make signoff`), and release 2.0 from commit 198103c. The lock now holds the
+`make signoff`), release 2.0 from commit 198103c and release 2.1 from commit
+c7c7df7. The lock now holds the
 specification's limits alone, which no release has changed, so sign-off's
 `lock` item passes on those commits again when they are checked out in the
 project's working folder (2 of 2 items on be6a1fb and on 198103c,
