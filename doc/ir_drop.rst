@@ -298,7 +298,7 @@ Targets
    * - ``make ir-pictures``
      - the report, then both drop maps copied to ``doc/``
    * - ``make ir-report-bad``
-     - three spoiled source files in ``tests/cases/`` (one pad's feeds alone, a source moved along the ring, a line cut short), each of which must fail
+     - three spoiled source files in ``tests/cases/``, each one change from the source files that the report writes for release 2.1's layout (the first south VDD pad's feeds alone, the east VSS pad's first source moved 20 um inward, one VDD line cut short), each of which must fail
    * - ``make power-compare``
      - the routed netlist and one scan flop priced in the router and in OpenROAD
 
