@@ -1786,6 +1786,8 @@ module tb_uwbrx;
       expect_quiet("sample overflow", 5000.0);
       lost_back_to_back();
       expect_quiet("lost back to back", 5000.0);
+      lost_after_waiting();
+      expect_quiet("lost after waiting", 5000.0);
     endtask
 
     // sample FIFO overflow while listening
@@ -3040,6 +3042,164 @@ module tb_uwbrx;
         fail("lost back to back: a data packet was written while a reply waited for room");
       check_event(EV_FRAME_DONE, model.data_symbols, expected_lost, "lost back to back", 1000.0);
       stop_reception(32'h18);
+    endtask
+
+    // a data packet that waits behind a CIR segment and then finds no room
+    // Reads are sent until one waits, so the buffer is full to within a word, and from then on
+    // the host reads whole replies only. Those reads leave room for the report and then for
+    // segment 0 alone, whose last two words come free in the data phase shortly before the
+    // packet of symbols 0 to 15 is ready. That packet waits while segment 0 is written.
+    task lost_after_waiting();
+      string what;
+      tx_frame frame;
+      longint enable_index;
+      longint release_index;
+      realtime give_up;
+      reception rx;
+      out_buffer_model buffer;
+      byte unsigned body[$];
+      byte unsigned line[$];
+      byte unsigned filler[$];
+      int sent[$];
+      int replies[$];
+      int expected_lost;
+      int packets;
+      int malformed;
+      bit [31:0] value;
+      bit waited;
+      bit filler_ok;
+      bit ok;
+
+      what = "lost after waiting";
+      reg_read(8'h11, value, ok);
+      malformed = value[7:0];
+      frame_setup(16, 20);
+      start_reception(32'h1A, enable_index);
+      tx_ready_mode = 0;
+      body = {8'h02, 8'h12};
+      frame_bytes(body, line);
+      for (int k = 0; k < 250; k++) begin
+        host_send(line, 20000.0, ok);
+        if (!ok) begin
+          fail($sformatf("%s: read %0d not taken with the buffer short of full", what, k));
+          tx_ready_mode = 1;
+          return;
+        end
+        sent.push_back(k);
+      end
+
+      // bytes outside a packet are discarded at once, unless a read ahead of them waits for room
+      for (int k = 0; k < 16; k++)
+        filler.push_back(8'h00);
+      waited = 0;
+      for (int k = 0; k < 20 && !waited; k++) begin
+        host_send(line, 20000.0, ok);
+        if (!ok) begin
+          fail($sformatf("%s: read %0d not taken", what, sent.size()));
+          tx_ready_mode = 1;
+          return;
+        end
+        sent.push_back(sent.size());
+        fork
+          host_send(filler, 1.0e7, filler_ok);
+        join_none
+        #3000;
+        waited = sender_busy;
+      end
+      if (!waited) begin
+        fail($sformatf("%s: no read waited for room after %0d reads", what, sent.size()));
+        tx_ready_mode = 1;
+        return;
+      end
+      note($sformatf("%s: read %0d waits for room with the host reading nothing", what, sent.size()));
+
+      // The full buffer leaves 0 or 1 word. The count must not depend on which.
+      packets = (model.data_symbols + 15) / 16;
+      for (int left = 0; left < 2; left++) begin
+        buffer = new(left);
+        buffer.offer(out_buffer_model::REPLY, 2);
+        buffer.read(122);
+        for (int segment = 0; segment < 4; segment++)
+          buffer.offer(out_buffer_model::CIR, 125);
+        buffer.offer(out_buffer_model::REPORT, 5);
+        buffer.read(8);
+        if (buffer.waiting_words.size() != 4)
+          fail($sformatf("%s: the model writes segment 0 before the data phase", what));
+        buffer.read(2);
+        if (buffer.waiting_words.size() != 3)
+          fail($sformatf("%s: the model leaves segment 0 waiting after the last reply", what));
+        for (int p = 0; p < packets; p++)
+          buffer.offer_data();
+        buffer.offer(out_buffer_model::EVENT, 2);
+        if (left == 0)
+          expected_lost = buffer.lost;
+        else if (buffer.lost != expected_lost)
+          fail($sformatf("%s: the model counts %0d or %0d lost, by the word that the full buffer leaves", what, expected_lost, buffer.lost));
+      end
+
+      // room for the waiting reply, the report and 115 words more
+      read_replies(61, what, ok);
+      frame = make_frame(now_index() + 2000, 60, model.data_symbols);
+      launch(frame);
+      while (status[2:0] !== 3'd4 && now_index() < frame.last_index)
+        @(posedge clk_core);
+      if (status[2:0] !== 3'd4) begin
+        fail($sformatf("%s: the receiver never entered the data phase", what));
+        tx_ready_mode = 1;
+        return;
+      end
+      #1000;
+      read_replies(4, what, ok);
+
+      // The last reply makes room for segment 0. The documents give no time from a window to its
+      // data packet, so the read starts 50 samples after window 1 of data symbol 15 reaches the
+      // pins, the middle of the span over which a probe saw the packet wait behind segment 0.
+      release_index = longint'($floor(frame.burst_index(15, 1))) + 50;
+      if (now_index() >= release_index)
+        fail($sformatf("%s: the reads before the last one ran past its time", what));
+      wait_index(release_index);
+      read_replies(1, what, ok);
+      note($sformatf("%s: last reply read from bench index %0d, window 1 of data symbol 15 at %0.1f", what, release_index, frame.burst_index(15, 1)));
+
+      wait_index(frame.last_index + 5000);
+      tx_ready_mode = 1;
+      give_up = $realtime + 200000.0;
+      while (find_packet(PKT_EVENT) < 0 && $realtime < give_up)
+        @(posedge clk_host);
+      foreach (inbox[k])
+        if (inbox[k].kind == PKT_REPLY && inbox[k].field == 8'h12 && inbox[k].words[0] == 32'h5557_4231)
+          replies.push_back(k);
+      expect_equal($sformatf("%s: replies to %0d reads", what, sent.size()), replies.size(), sent.size());
+      for (int k = inbox.size() - 1; k >= 0; k--)
+        if (inbox[k].kind == PKT_REPLY)
+          inbox.delete(k);
+      check_report(frame, what, 1, 1000.0, 1, rx, ok);
+      if (find_packet(PKT_DATA) >= 0)
+        fail($sformatf("%s: a data packet was written, so segment 0 had not begun when it was ready", what));
+      check_event(EV_FRAME_DONE, model.data_symbols, expected_lost, what, 1000.0);
+      stop_reception(32'h18);
+      reg_read(8'h11, value, ok);
+      if (ok)
+        expect_equal($sformatf("%s: ERRORS.malformed after the filler bytes", what), value[7:0], malformed);
+    endtask
+
+    // whole replies to reads of ID, with the host port held after them
+    task read_replies(input int count, input string what, output bit ok);
+      byte unsigned body[$];
+      byte unsigned line[$];
+      realtime give_up;
+      int bytes;
+      body = {8'h13, 8'h12, 8'h00, 8'h01, 8'h55, 8'h57, 8'h42, 8'h31};
+      frame_bytes(body, line);
+      bytes = line.size() * count;
+      tx_budget = bytes;
+      tx_ready_mode = 3;
+      give_up = $realtime + 4.0 * host_period * bytes + 5000.0;
+      while (tx_budget > 0 && $realtime < give_up)
+        @(posedge clk_host);
+      ok = tx_budget == 0;
+      if (!ok)
+        fail($sformatf("%s: %0d of %0d bytes of replies read", what, bytes - tx_budget, bytes));
     endtask
 
     // one frame from a fresh enable, its report, data and loop offset against the model

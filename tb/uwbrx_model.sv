@@ -562,4 +562,67 @@ package uwbrx_model_pkg;
 
   endclass
 
+  // Room of the output buffer by the Interface document (Output buffer), stepped in the order in
+  // which a case has arranged its packets. A data packet that waits behind another write is
+  // judged on the room after that write, so the case offers it after the write.
+  class out_buffer_model;
+
+    localparam int WORDS = 512;
+
+    // order of priority
+    localparam int REPORT = 1;
+    localparam int EVENT = 2;
+    localparam int TIME_SYNC = 3;
+    localparam int REPLY = 4;
+    localparam int CIR = 5;
+
+    int held;
+    int lost;
+    int waiting_rank[$];
+    int waiting_words[$];
+
+    function new(int room_left);
+      held = WORDS - room_left;
+      lost = 0;
+    endfunction
+
+    function int room();
+      return WORDS - held;
+    endfunction
+
+    function void offer(int rank, int words);
+      int place;
+      place = waiting_rank.size();
+      foreach (waiting_rank[k])
+        if (waiting_rank[k] > rank) begin
+          place = k;
+          break;
+        end
+      waiting_rank.insert(place, rank);
+      waiting_words.insert(place, words);
+      settle();
+    endfunction
+
+    function void offer_data();
+      if (room() >= 2)
+        held += 2;
+      else if (lost < 255)
+        lost++;
+    endfunction
+
+    function void read(int words);
+      held -= words;
+      settle();
+    endfunction
+
+    function void settle();
+      while (waiting_words.size() > 0 && waiting_words[0] <= room()) begin
+        held += waiting_words[0];
+        void'(waiting_rank.pop_front());
+        void'(waiting_words.pop_front());
+      end
+    endfunction
+
+  endclass
+
 endpackage
