@@ -382,3 +382,127 @@ Not checked
   not draw ``template_late`` again. Its new control survivor 103, on the
   lost count's owed flag, needs a data packet that waits behind another
   write and then finds no room, which no case builds.
+
+Data packet lost after waiting, after release 2.1's sign-off
+------------------------------------------------------------
+
+Control mutant 103 of release 2.1's draw (run signoff_07) survived sign-off.
+It inverts the condition that sets the lost count's owed flag in the
+reception control, so a data packet that waits while the output buffer
+writes another packet and then finds no room is dropped without being
+counted in its frame's ``lost``. A packet dropped in the cycle in which it
+is offered is still counted, and the stalled frame of ``lost_back_to_back``
+builds only that kind. The ``timing`` run now ends with
+``lost_after_waiting``, which builds the other kind from the Interface
+document (Output packets, Output buffer, Configuration packets) and the
+Specification (Reception sequence). The design file still lists nine runs.
+
+The frame has 20 data symbols and ``dump_on_detect`` set. It gives a report,
+a dump of four segments of 125 words, data packets after symbols 16 and 20
+and an event. With the host reading nothing, reads of ``ID`` are sent until
+one waits for room. A read is taken to wait when 16 bytes sent after it,
+outside any packet, are not all taken within 3 us. Such bytes are discarded
+at once unless a read ahead of them waits, in which case they fill the
+receive FIFO. The full buffer then leaves r words, 0 or 1, and from then on
+the host reads whole replies only:
+
+==============================================  ===========  ==============================================
+Step                                            Room after   Written
+==============================================  ===========  ==============================================
+reads until one waits                           r            replies
+61 replies read before the frame                r + 120      the waiting reply
+delimiter search and match                      r + 115      the report, while segment 0 waits for room
+4 replies read once ``status`` shows data       r + 123      nothing
+last reply read                                 r            segment 0
+packet of symbols 0 to 15                       r            nothing, the packet waits behind segment 0 and
+                                                             is then lost
+packet of symbols 16 to 19                      r            nothing, the packet is lost at once
+event                                           r            nothing, the event waits
+==============================================  ===========  ==============================================
+
+The model's ``out_buffer_model`` steps through these writes by the Interface
+document's rules and predicts 2 lost for r = 0 and for r = 1. The run fails
+if the two predictions differ, if the model writes segment 0 before the
+data phase or if it leaves segment 0 waiting after the last reply. Once the
+host reads again, every reply, the report against the model, the dump
+against the model's detected half and the event with 20 symbols and 2 lost
+must arrive, and no data packet may. ``ERRORS.malformed`` must not change.
+
+The documents give neither the time from a data window to its packet nor
+the rate at which a segment is written, so the time of the last read comes
+from a probe outside the bench. A scratch version of the case read the last
+reply at offsets from the arrival of window 1 of data symbol 15 at the pins,
+on seeds 6 and 11 to 20, on this RTL and on a copy with mutant 103:
+
+=================  ===============================================  ===============================================
+Offset (samples)   This RTL                                         Mutant 103
+=================  ===============================================  ===============================================
+-250, -200         passes on all 11 seeds                           passes on all 11 seeds
+-150 to +250       passes on all 11 seeds                           fails on all 11 seeds, 1 lost where 2 are due
++300               fails on seeds 6, 16 and 19 with a data packet   the same three fail with a data packet, the
+                   written and 0 lost                               other eight with 1 lost
+=================  ===============================================  ===============================================
+
+The case reads at +50 samples, 200 samples inside either end of that span.
+A read that comes too late lets the first packet be written and fails the
+run. One that comes too early lets segment 0 end before the packet is
+ready, which loses the packet at once. The count is then the same, so only
+the fault file shows that the packet waited.
+
+With the host reading nothing, 257 replies were written and read 258 waited,
+so the die held 514 words of replies where the Interface document gives a
+512-word buffer. The documents do not say whether a packet that the
+transmitter has begun to offer, with no byte moved, still takes room. The
+case does not depend on it, because it fills until a read waits and then
+counts only whole packets read. ``report_behind_data`` assumes that 256
+replies fill the buffer exactly. Its checks hold with either count, and it
+was not changed.
+
+======================================================  ==========================================================
+Run (commit 96e7782)                                    Result
+======================================================  ==========================================================
+``timing``, seed 6                                      ``[950377.5 ns] ok   lost after waiting: event 0x01, 20
+                                                        symbols, 2 lost``, BENCH PASS, 956 us simulated (704 us
+                                                        before) against the watchdog's 1,200 us
+``timing``, seeds 1 to 20                               pass, and fail on all 20 with mutant 103
+``timing`` at 8 and 32 taps                             pass in ``scripts/sim_taps.sh``, and fail with mutant
+                                                        103 at both
+``make bench-faults THREADS=4``                         14 faults, 12 caught, ``lost_owed_any_wait`` among them;
+                                                        ``lost_increment_late`` and ``template_late_finishing``
+                                                        not caught, as before
+``make bench-simulators THREADS=1 SIM_JOBS=4``          111 runs print the same lines in both simulators, all
+                                                        pass
+four-state simulator, mutant 103, seed 6                ``BENCH FAIL [950377.5 ns] lost after waiting: expected
+                                                        event 0x01 with 20 symbols and 2 lost, seen 0x01 with 20
+                                                        symbols and 1 lost``
+``signoff run ... --only lock,design,bench -j 4``       design 14 of 14 items and bench 14 of 14 items (23 s),
+                                                        ``rtl_simulation_s`` 17.4 s against 40 s, lock not
+                                                        applicable with no lock in the clone
+======================================================  ==========================================================
+
+The ``timing`` run took 1.13 s before and 1.71 s after the change, the
+median of three runs of each in Verilator one after the other on a loaded
+machine. Sign-off's 17.4 s for the nine runs compares with 18.1 s in whole
+run signoff_07, taken at another load.
+
+The case's checks were seen to fail on scratch copies of the bench. The
+model's three checks failed with the reads before the frame raised from 122
+to 126 words and with the last read set to 1 or 3 words. With the host
+reading during the fill, the run failed with ``no read waited for room
+after 270 reads``, and with the last read set 9,000 samples early, with
+``the reads before the last one ran past its time``. The late offsets of
+the probe failed with ``a data packet was written``, and mutant 103 fails
+the event's count. The checks that a read is taken, that the receiver
+enters the data phase, that every reply arrives and that
+``ERRORS.malformed`` stays unchanged were not seen to fail.
+
+Not checked:
+
+- That the packet of symbols 0 to 15 waited behind segment 0 is not seen
+  at the pins. It follows from the mutant's outcome over the probe's span.
+- The last read's time was probed at the core, sample and host periods of
+  the ``timing`` run only, and at 16 taps with seeds 6 and 11 to 20. At 8
+  and 32 taps only seed 6 was run.
+- Sign-off's mutant check was not run, so mutant 103's verdict in a
+  sign-off draw was not seen to change. The fault file applies the same
+  change to a copy of the RTL.
