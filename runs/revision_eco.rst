@@ -48,7 +48,22 @@ missing edit, as it must). Bit 0 was set::
     PASS: metal revision 1 on metal and vias alone, REV 00002100 and 00002101
 
 Only Metal2, its fill and Via1 changed, and no base layer, contact or top
-metal. The edited GDS was not run through DRC or LVS. The sections below
+metal.
+
+The sign-off command's DRC, LVS and antenna checks then ran on the edited
+layout on 2026-12-25, from 01:08 to 01:48 UTC: ``signoff run
+signoff/uwbrx.toml --only drc,lvs,antenna -j 4`` in a clean clone of commit
+ccc7427 whose build folder held only the edited ``final.def`` and
+``final.gds`` of this section. Each check passed, with the pad ring and
+SRAM macros read as black boxes as in a whole run::
+
+    PASS  antenna      1 of 1 items passed, 44 s
+    PASS  lvs          20 of 20 items passed, 1276 s
+    PASS  drc          3 of 3 items passed, 2376 s
+    SIGNOFF PARTIAL uwbrx (not signed off): 3 passed; not run: lock, ...
+
+LVS compared 130,236 instances, 46,380 nets and 72 ports with 0 opens and
+0 shorts, and DRC ran the kit's 863 rules with density. The sections below
 describe the steps, with the figures of the first build.
 
 The edit
@@ -191,12 +206,12 @@ runs each step is given in ``tools/README.rst``.
 Not checked
 -----------
 
-* DRC of the whole edited GDS, its antenna and density rules, and LVS were
-  not run. The router's own check and its antenna check found no violation.
+* DRC, LVS and antenna checks of the first build's edited GDS were not run
+  (those of release 2.1's edited GDS passed, as given above).
 * Timing of the edited database was not reported. The moved pin is held at
   a constant, so only the two nets' capacitance changed.
 * The edited netlist was not proved equal to the RTL built with
   ``METAL_REVISION = 1``, and neither the scan shift simulation nor
-  sign-off was run on it.
+  sign-off's checks other than DRC, LVS and antenna were run on it.
 * The register read covers REV alone. No other register, packet or
   reception was simulated on either netlist.
