@@ -487,14 +487,19 @@ RTL. Chip integration receives the revision's GDS, netlists, SPEF and
 Liberty models in place of the release's; the LEF, the SDC and the pad list
 are equal to the release's.
 
-Figures of signoff_07
----------------------
+Figures of signoff_07 and signoff_08
+------------------------------------
 
 The hand-off that ``make signoff`` built in run signoff_07 (release 2.1,
 commit 18f8bca) gave the worst slack below, in ns, with the kit's via
 resistance in the SPEF. The run was started without ``RUN_NAME``, so its
 reports name the run ``unnamed`` and the commit 18f8bca. Its equivalence job
-proved the placed, scan-stitched netlist equal to the RTL. Sign-off gave
+proved the placed, scan-stitched netlist equal to the RTL. Release 2.1's
+hand-off is that of run signoff_08 (commit ccc7427, ``RUN_NAME=signoff_08``),
+a second build from a clean checkout: its LEF, netlists, SPEF and Liberty
+files are equal byte for byte to signoff_07's, its GDS is equal on every
+layer, and its reports equal line for line but for the run and commit that
+they name, so the table holds for both. Sign-off gave
 +1.087 ns of setup at the slow corner and +0.066 ns of hold at the fast
 corner.
 

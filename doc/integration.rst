@@ -391,6 +391,8 @@ Sign-off figures
 
 The figures of release 2.1 come from run signoff_07, the whole sign-off
 from a clean clone of commit 18f8bca, which ended ``SIGNOFF PASS``, and
+which run signoff_08 from a clean clone of commit ccc7427 repeated figure
+for figure, and
 those of release 2.0 from run signoff_06 (commit 198103c), which ended
 ``SIGNOFF OPEN`` on the mutant bar.
 

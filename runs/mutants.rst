@@ -43,9 +43,9 @@ No.   Draw     Mutation                                        Outcome          
                (leading_edge.v:221)
 99    control  ``error_high_imag`` loaded in every cycle but   no port can show it     ``error_high_load``
                its own step (template_unit.v:704)
-103   control  owed flag set whenever a waiting data packet    a port can show it      none, a bench weakness
-               does not meet an event or a stop                when a data packet
-               (rx_control.v:533)                              waits behind another
+103   control  owed flag set whenever a waiting data packet    a port can show it      ``lost after waiting``
+               does not meet an event or a stop                when a data packet      (``timing``), after
+               (rx_control.v:533)                              waits behind another    release 2.1's sign-off
                                                                write and then finds
                                                                no room
 104   control  template build's term lost from ``use0``        no port can show it     ``build_half_use``
@@ -56,10 +56,23 @@ Mutant 103 keeps a data packet's later loss out of the frame's count. A
 data packet is dropped at once when it finds no room, in the cycle in which
 it is offered, and the owed flag then plays no part. Only a packet that waits
 while the buffer writes another packet, and then finds no room, is dropped
-later, and the bench's stalled frame never builds that case
+later, and release 2.1's stalled frame never builds that case
 (``runs/bench_2_1.rst``, Data packets lost back to back). The proof
-``lost_count`` holds the owed flag exact on the RTL, but it is not a test of
-the bench. Survivors 99 and 104 (release 2.0's 99 and 103) each rest on an
+``lost_count`` holds the owed flag exact on the RTL.
+
+After release 2.1's sign-off the ``timing`` run gained the case ``lost after
+waiting``, in which the packet of data symbols 0 to 15 waits behind CIR
+segment 0 and then finds no room (``runs/bench_2_1.rst``, Data packet lost
+after waiting). Sign-off's mutants check on commit 25a1147, which adds that
+case to release 2.1's bench and changes no RTL (``signoff run
+signoff/uwbrx.toml --only design,bench,mutants -j 4``, 2026-12-25, 414 s),
+drew the same 50 mutants and caught 103 with ``test=timing,seed=6``::
+
+    all: 90 % (at least 85), 27 of 30 caught (4 others proved equivalent)
+    control: 80 % (at least 70), 16 of 20 caught (1 others proved equivalent)
+
+The release run of release 2.1 reads its own commit's bench, so its mutant
+record stays at 15 of 20 in control logic. Survivors 99 and 104 (release 2.0's 99 and 103) each rest on an
 assumption of their proof: window 1's last groups at least 26 cycles apart
 (the symbol timing gives 99), and no accumulation completing while the
 template build runs, read in the RTL and not proved.

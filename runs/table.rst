@@ -36,6 +36,7 @@ signoff_05  f7a3155   GDS     +0.875           0.00    +0.100   0         0     
 signoff_06  198103c   GDS     +0.875           0.00    +0.100   0         0        1,546,338
 route_09    198103c+  GDS     +0.807           0.00    +0.101   0         0        1,545,409
 signoff_07  18f8bca   GDS     +1.167           0.00    +0.100   0         0        1,553,348
+signoff_08  ccc7427   GDS     +1.167           0.00    +0.100   0         0        1,553,348
 ==========  ========  ======  ===============  ======  =======  ========  =======  =========
 
 Sign-off timing (slack, electrical and clocks alone) failed on route_02 in the
@@ -81,6 +82,9 @@ signoff_06 is release 2.0's run from a clean checkout of commit 198103c
 (``runs/signoff_06.rst``). route_09 is release 2.0's RTL with the test-mode
 taps of the clock multiplexers (``runs/route_09.rst``), and signoff_07
 ``make signoff`` from a clean clone of commit 18f8bca, the frozen RTL of
-release 2.1 with its layout (``runs/signoff_07.rst``).
+release 2.1 with its layout (``runs/signoff_07.rst``). signoff_08 is
+``make signoff`` from a clean clone of commit ccc7427, whose design inputs
+equal those of 18f8bca; its 62 flow reports equal signoff_07's byte for byte
+(``runs/signoff_08.rst``).
 
 The record of each run is ``runs/<run>.rst``.

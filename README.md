@@ -19,21 +19,24 @@ pins, registers, packets and resets are in
 
 ## Status
 
-Release 2.1 is commit c7c7df7, whose RTL and layout scripts are those of
-commit 18f8bca, with the database of run signoff_07: `make signoff` from a
-clean clone of 18f8bca with an empty build folder, in the project's working
-folder (record in `runs/signoff_07.rst`, figures in `runs/signoff.csv`).
-The sign-off command ended **`SIGNOFF PASS`** at level `uwbrx`, with 29
-checks passed and the lock compared, DRC (the kit's main, extra and
-density rules) and LVS among them on the final GDS with pad ring, bond
-pads, seal ring and fill, and every one of the project's own checks passed.
-The mutant check caught 27 of 30 against a bar of 26, and 15 of 20 in
-control logic against 14, so `signoff/pending` is empty. The release run
-on that build, from a checkout of commit c7c7df7 (`--release`,
-`runs/release_2_1.rst`), compared the lock and the recorded figures and
+Release 2.1 is commit ccc7427, whose RTL, testbench and layout scripts are
+those of commit 18f8bca, with the database of run signoff_08: `make signoff`
+from a clean clone of ccc7427 with an empty build folder, in the project's
+working folder (record in `runs/signoff_08.rst`). The sign-off command
+ended **`SIGNOFF PASS`** at level `uwbrx`, with 29 checks passed and the lock
+compared, DRC (the kit's main, extra and density rules) and LVS among them
+on the final GDS with pad ring, bond pads, seal ring and fill, and every one
+of the project's own checks passed. The mutant check caught 27 of 30 against
+a bar of 26, and 15 of 20 in control logic against 14, so `signoff/pending`
+is empty. The release run on that build, from the same checkout
+(`--release`, `runs/release_2_1.rst`), compared the lock and held every
+figure to `runs/signoff.csv`, which the first whole run of the same design
+inputs (signoff_07, commit 18f8bca, `runs/signoff_07.rst`) had recorded; it
 ended **`SIGNOFF PASS`** with 30 checks passed. Release 2.1 is therefore
-signed off. The hand-off views of signoff_07 (`make handoff`,
-`doc/handoff.rst`) go to chip integration from this database.
+signed off. The two whole runs gave equal figures, byte-equal netlists,
+DEF, SPEF and timing models, and GDS files equal on every layer. The
+hand-off views of signoff_08 (`make handoff`, `doc/handoff.rst`) go to chip
+integration from this database.
 
 Release 2.1 completes the testbench, fixes the lost count that it and the
 proofs found wrong, adds the revision register `REV` and lays the die out
@@ -42,25 +45,32 @@ coordinates, (1459.20, 1459.08) to (2144.64, 2143.26), and the same pads
 and macros. A host program written for release 2.0 runs unchanged; the
 Interface document (Releases) gives what a host sees differ.
 
+Since the release, the `timing` run of the bench has gained the case `lost
+after waiting`, a data packet that waits behind CIR segment 0 and then finds
+no room (`runs/bench_2_1.rst`). With it sign-off's mutant check on commit
+25a1147, which changes no RTL, caught control mutant 103 as well: 27 of 30
+and 16 of 20 (`runs/mutants.rst`). The release's own record keeps 15 of 20.
+
 Open:
 
-- The second whole run that the release plan asks for, `make signoff` from
-  a clean checkout of commit c7c7df7 (the commit that holds signoff_07's
-  figures), has not been made. The release run above read signoff_07's own
-  build, so its record check compared those figures with themselves.
 - The metal revision of `REV` (`make revision-eco`, `runs/revision_eco.rst`)
   was shown on a copy of signoff_07's database: bit 0 set with Metal2, its
   fill and Via1 alone changed, and `REV` read as 0x0000_2101 in gate
-  simulation. The edited GDS was not run through DRC or LVS.
-- Bench weaknesses, listed and not mended: control mutant 103 of 2.1's draw
-  (the lost count's owed flag) shows only when a data packet waits behind
-  another write and then finds no room, which no case builds; the stalled
-  frame loses its data packets one data symbol apart, so release 2.0's
-  lost-count fault is held by the proof `lost_count` alone, and the output
-  buffer's part of release 2.1's count by neither proof nor case; no frame
-  within the specification's settings was seen to raise event 0x06
+  simulation. Sign-off's DRC, LVS and antenna checks passed on the edited
+  GDS; timing, equivalence and the other checks were not run on it.
+- Bench weaknesses, listed and not mended: the stalled frame loses its data
+  packets one data symbol apart, so release 2.0's lost-count fault is held
+  by the proof `lost_count` alone, and the output buffer's part of release
+  2.1's count by neither proof nor case; no frame within the
+  specification's settings was seen to raise event 0x06
   (`runs/bench_2_1.rst`). `make bench-faults` therefore fails on two of its
-  thirteen faults, which stay in as listed misses.
+  fourteen faults, which stay in as listed misses. The `lost after waiting`
+  case rests on a read time that a probe chose, since the documents give no
+  time from a data window to its packet; a read too early passes and no
+  longer catches mutant 103. With the host reading nothing the output
+  buffer took 257 two-word replies (514 words) before a read waited, where
+  the Interface document gives 512 words; the documents do not say whether
+  a packet that the host port has begun to send still takes room.
 - The test-mode cases judge four units' clock gates only (sample FIFO, host
   receive FIFO and parser, configuration registers, `ERRORS`); the
   Interface document gives no defined outcome for the others with
@@ -88,7 +98,8 @@ Changed since release 2.0 (run signoff_06, commit 198103c):
   reference one LSB off; `scan_en` at 1 in test mode on every sample FIFO
   and host receive FIFO entry, the parser, registers 0x01 to 0x0A and
   `ERRORS`; a stalled frame's lost count; three dumps near capacity; the
-  `REV` read. Still nine runs, 18.1 s by sign-off's measure (signoff_07).
+  `REV` read. Still nine runs, 18.1 s by sign-off's measure (signoff_07;
+  20.1 s in signoff_08 on a machine running other work).
 - RTL: the event's `lost` counts every data packet lost in its frame;
   `REV` (0x13) reads 0x0000_2100, its four metal-revision bits from tie
   pairs placed for a metal-only change; `position_bit` declared before use;
@@ -124,7 +135,7 @@ facing the corner, and gave the capture registers a clock tree of their own
 Releases 1.0 to 1.2 are rebuilt from their own commits (1.0 e1ba55a,
 1.1 ab75701, 1.2 be6a1fb, which builds release 1.1 and then revision 1 with
 `make signoff`), release 2.0 from commit 198103c and release 2.1 from commit
-c7c7df7. The lock now holds the
+ccc7427 (c7c7df7 builds the same design). The lock now holds the
 specification's limits alone, which no release has changed, so sign-off's
 `lock` item passes on those commits again when they are checked out in the
 project's working folder (2 of 2 items on be6a1fb and on 198103c,
@@ -200,7 +211,8 @@ Changed since release 1.0 (commit e1ba55a, run signoff_01):
 
 ## Targets and results
 
-Figures of release 2.1 are from run signoff_07 (commit 18f8bca), those of
+Figures of release 2.1 are from run signoff_07 (commit 18f8bca), which run
+signoff_08 (commit ccc7427) repeated figure for figure, those of
 release 2.0 from run signoff_06 (commit 198103c). `signoff` is the sign-off
 command's run, and the project's own checks ran in the same `make signoff`.
 
