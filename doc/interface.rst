@@ -210,7 +210,10 @@ Packets wait in a 512-word buffer. A packet is written only when the buffer
 has room for all of it, and becomes visible to the host port only when its
 last word is written, so the host never sees a partial packet unless a
 reset cuts one during transmission. ``irq`` is 1 while the buffer holds a
-complete packet that has not been fully read.
+complete packet that has not been fully read. The host port takes up to
+two words out of the buffer ahead of the bytes that it sends, and a word
+taken out no longer counts against the room, so with the host stalled at a
+packet the die holds up to 514 words.
 
 When several packets are ready, they are written in this order of priority:
 data, report, event, time sync, register reply, CIR segment. A data packet

@@ -451,9 +451,10 @@ the fault file shows that the packet waited.
 
 With the host reading nothing, 257 replies were written and read 258 waited,
 so the die held 514 words of replies where the Interface document gives a
-512-word buffer. The documents do not say whether a packet that the
-transmitter has begun to offer, with no byte moved, still takes room. The
-case does not depend on it, because it fills until a read waits and then
+512-word buffer. The host port takes up to two words out of the buffer
+ahead of the bytes that it sends, and those no longer count against the
+room, which the Interface document (Output buffer) now states. The case
+does not depend on it, because it fills until a read waits and then
 counts only whole packets read. ``report_behind_data`` assumes that 256
 replies fill the buffer exactly. Its checks hold with either count, and it
 was not changed.

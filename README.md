@@ -68,9 +68,11 @@ Open:
   case rests on a read time that a probe chose, since the documents give no
   time from a data window to its packet; a read too early passes and no
   longer catches mutant 103. With the host reading nothing the output
-  buffer took 257 two-word replies (514 words) before a read waited, where
-  the Interface document gives 512 words; the documents do not say whether
-  a packet that the host port has begun to send still takes room.
+  buffer took 257 two-word replies (514 words) before a read waited: the
+  host port's two words taken ahead no longer count against the 512-word
+  room, which the Interface document (Output buffer) now states; the
+  bench's `report_behind_data` case still assumes that 256 replies fill the
+  buffer, and its checks hold.
 - The test-mode cases judge four units' clock gates only (sample FIFO, host
   receive FIFO and parser, configuration registers, `ERRORS`); the
   Interface document gives no defined outcome for the others with
