@@ -307,7 +307,7 @@ verdict. `build/` holds every result and can be a link to a cache folder.
 that counts the steps, such as `ci: 12 passed, 0 failed`. `.ci/run` installs
 the distribution packages that the checks need where they are missing,
 makes `build/` a real folder and runs `make ci THREADS=4 CI_JOBS=3`; a fresh
-clone of commit ca75bfb took 8 min 38 s on 2026-12-25. Each step is a make target of its
+clone of commit eac5ced took 8 min 18 s on 2026-12-25. Each step is a make target of its
 own and writes to `build/ci/`.
 
 | Target | What is checked | Passes when |
