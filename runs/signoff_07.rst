@@ -108,8 +108,31 @@ the sample tree, as in release 2.0, the tree builder had clocked them
 now the host port skew in the functional mode, 0.435 ns against 0.6 ns, and
 then hold at the fast corner, +0.066 ns.
 
-Functional setup at the slow corner rose from +0.862 ns to +1.087 ns. The
-paths were not compared, so the cause is not known.
+Functional setup at the slow corner rose from +0.862 ns to +1.087 ns,
+because the binding path changed. Release 2.0's worst path runs from the
+leading edge's ``mags[34]`` to ``sum[20]``, and release 2.1's from the
+configuration's ``code_pos[18]`` into the matched filter's adder tree
+(``g_tree[5].part_2[4]``), as sign-off's reports of signoff_06's layout
+(rebuilt from commit 198103c with ``make final``, equal in slack) and of
+signoff_08 give. Both paths were then timed by hand on both layouts in a
+router session at the slow corner with SPEF extracted as the hand-off
+extracts it:
+
+==============================================  ===========  ===========
+Path, func, slow (hand-off extraction)          Release 2.0  Release 2.1
+==============================================  ===========  ===========
+``mags[34]`` to ``sum[20]`` (leading edge)      +0.77 ns     +1.29 ns
+``code_pos[18]`` to ``part_2[4]``               +1.63 ns     +1.03 ns
+==============================================  ===========  ===========
+
+The leading edge's RTL is the same in both releases. In release 2.0 its
+path held 38 cells, 16 of them restructured by the layout's timing repair,
+and in release 2.1 29 cells with larger flops, so the gain comes from
+synthesis and repair reaching a shorter adder on the changed netlist, not
+from a change of the design. The code register's path lost 0.6 ns to a
+chain of four buffers on its fanout into the matched filter, behind the
+register's clock gate. The two runs' paths were compared by hand, and no
+other path was.
 
 The mutant draw keeps release 2.0's numbering in the all draw, and the
 bench now catches mutants 6 and 23. In the control draw release 2.0's
