@@ -294,7 +294,7 @@ and release 2.0's testbench, RTL and run records.
      - medium
      - The release run holds the figures to the checkout's ``runs/signoff.csv`` within 2 %. Run from a commit that still carries release 2.0's figures, a new RTL and a rebalanced test-mode tree can move setup, power or wire length past 2 % and fail the release.
      - A whole run with ``--record`` on the final layout, its figures committed, then the clean-checkout run and the release run of that commit.
-     - run records signoff_07 and release_2_1, naming the recorded commit
+     - run records signoff_07 (recorded figures, commit 18f8bca), signoff_08 (clean checkout of commit ccc7427, which holds them) and release_2_1 (the release run on signoff_08's build)
    * - B5
      - medium
      - A case judging the sample path with ``scan_en`` at 1 would also run in gate simulation of the final netlist, whose chains are stitched from the sample pins, so the words go into the chains and the case fails there. The behaviour checked was not in the Interface document either.
