@@ -2891,6 +2891,8 @@ module tb_uwbrx;
       expect_quiet("config", 5000.0);
       report_behind_data();
       expect_quiet("report behind a data packet", 5000.0);
+      lost_owed_at_event();
+      expect_quiet("lost owed at the event", 5000.0);
     endtask
 
     // report behind a data packet
@@ -3045,12 +3047,28 @@ module tb_uwbrx;
     endtask
 
     // a data packet that waits behind a CIR segment and then finds no room
+    // The packet of symbols 0 to 15 waits while segment 0 is written and is lost before the
+    // event is raised, and the packet of symbols 16 to 19 is lost at once.
+    task lost_after_waiting();
+      lost_behind_segment("lost after waiting", 20, 15, 50, 0, 0);
+    endtask
+
+    // the frame's last data packet waits behind segment 0 while its event is raised
+    // A gap in sample_valid during symbol 16 ends the frame with event 0x03 while the packet of
+    // symbols 0 to 15 waits, so that packet is lost after its event was raised and must count in
+    // it. A frame that ends on its last symbol was not used, because there the receiver was seen
+    // to stay in the data state until its last packet had been written or dropped.
+    task lost_owed_at_event();
+      lost_behind_segment("lost owed at the event", 20, 15, 125, 1, 575);
+    endtask
+
     // Reads are sent until one waits, so the buffer is full to within a word, and from then on
     // the host reads whole replies only. Those reads leave room for the report and then for
     // segment 0 alone, whose last two words come free in the data phase shortly before the
-    // packet of symbols 0 to 15 is ready. That packet waits while segment 0 is written.
-    task lost_after_waiting();
-      string what;
+    // packet that ends with symbol release_symbol is ready, so that this packet waits while
+    // segment 0 is written.
+    task lost_behind_segment(input string what, input int data_symbols, input int release_symbol, input int release_offset,
+                             input bit cut, input int cut_offset);
       tx_frame frame;
       longint enable_index;
       longint release_index;
@@ -3064,16 +3082,18 @@ module tb_uwbrx;
       int replies[$];
       int expected_lost;
       int packets;
+      int decided;
+      int code;
+      longint gap_word;
       int malformed;
       bit [31:0] value;
       bit waited;
       bit filler_ok;
       bit ok;
 
-      what = "lost after waiting";
       reg_read(8'h11, value, ok);
       malformed = value[7:0];
-      frame_setup(16, 20);
+      frame_setup(16, data_symbols);
       start_reception(32'h1A, enable_index);
       tx_ready_mode = 0;
       body = {8'h02, 8'h12};
@@ -3114,7 +3134,9 @@ module tb_uwbrx;
       note($sformatf("%s: read %0d waits for room with the host reading nothing", what, sent.size()));
 
       // The full buffer leaves 0 or 1 word. The count must not depend on which.
-      packets = (model.data_symbols + 15) / 16;
+      decided = cut ? release_symbol + 1 : model.data_symbols;
+      code = cut ? EV_GAP : EV_FRAME_DONE;
+      packets = (decided + 15) / 16;
       for (int left = 0; left < 2; left++) begin
         buffer = new(left);
         buffer.offer(out_buffer_model::REPLY, 2);
@@ -3141,6 +3163,14 @@ module tb_uwbrx;
       read_replies(61, what, ok);
       frame = make_frame(now_index() + 2000, 60, model.data_symbols);
       launch(frame);
+
+      // gap from cut_offset samples after window 1 of release_symbol, inside the span over which
+      // a probe saw the event raised while the packet waited
+      if (cut) begin
+        gap_word = (longint'($floor(frame.burst_index(release_symbol, 1))) + cut_offset) / 5;
+        fe.gap_start.push_back(gap_word);
+        fe.gap_end.push_back(gap_word + 1);
+      end
       while (status[2:0] !== 3'd4 && now_index() < frame.last_index)
         @(posedge clk_core);
       if (status[2:0] !== 3'd4) begin
@@ -3152,14 +3182,14 @@ module tb_uwbrx;
       read_replies(4, what, ok);
 
       // The last reply makes room for segment 0. The documents give no time from a window to its
-      // data packet, so the read starts 50 samples after window 1 of data symbol 15 reaches the
-      // pins, the middle of the span over which a probe saw the packet wait behind segment 0.
-      release_index = longint'($floor(frame.burst_index(15, 1))) + 50;
+      // data packet, so the read starts release_offset samples after window 1 of release_symbol
+      // reaches the pins, inside the span over which a probe saw the packet wait behind segment 0.
+      release_index = longint'($floor(frame.burst_index(release_symbol, 1))) + release_offset;
       if (now_index() >= release_index)
         fail($sformatf("%s: the reads before the last one ran past its time", what));
       wait_index(release_index);
       read_replies(1, what, ok);
-      note($sformatf("%s: last reply read from bench index %0d, window 1 of data symbol 15 at %0.1f", what, release_index, frame.burst_index(15, 1)));
+      note($sformatf("%s: last reply read from bench index %0d, window 1 of data symbol %0d at %0.1f", what, release_index, release_symbol, frame.burst_index(release_symbol, 1)));
 
       wait_index(frame.last_index + 5000);
       tx_ready_mode = 1;
@@ -3176,7 +3206,7 @@ module tb_uwbrx;
       check_report(frame, what, 1, 1000.0, 1, rx, ok);
       if (find_packet(PKT_DATA) >= 0)
         fail($sformatf("%s: a data packet was written, so segment 0 had not begun when it was ready", what));
-      check_event(EV_FRAME_DONE, model.data_symbols, expected_lost, what, 1000.0);
+      check_event(code, decided, expected_lost, what, 1000.0);
       stop_reception(32'h18);
       reg_read(8'h11, value, ok);
       if (ok)
