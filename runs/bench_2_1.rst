@@ -507,3 +507,134 @@ Not checked:
 - Sign-off's mutant check was not run, so mutant 103's verdict in a
   sign-off draw was not seen to change. The fault file applies the same
   change to a copy of the RTL.
+
+Loss owed to an event raised while the packet waits
+---------------------------------------------------
+
+By the Interface document (Output packets), the last data packet of a frame
+can still be waiting when the frame's event is raised, and if it is then
+dropped it counts in that event. The output buffer adds such a loss to the
+event that it holds. With that addition removed (fault file
+``lost_owed_at_event``), every one of the nine runs passed on commit
+0e6227f's bench. The ``config`` run now ends with ``lost_owed_at_event``,
+built from the Interface document (Output packets, Output buffer) and the
+Specification (Reception sequence). The design file still lists nine runs.
+
+The case shares its steps with ``lost after waiting``, which is now one
+call of the same task, ``lost_behind_segment``, and prints the same lines
+as before. The frame has 20 data symbols and ``dump_on_detect`` set. The
+host fills the buffer with replies until a read waits, reads 61 replies
+before the frame and 4 once ``status`` shows data, and reads the last reply
+from 125 samples after window 1 of data symbol 15 reaches the pins. That
+reply makes room for segment 0 alone, and the packet of symbols 0 to 15
+waits while segment 0 is written. A gap of one sample word reaches the
+pins 575 samples after the same window. It ends the frame in symbol 16
+with event 0x03 while the packet still waits. The packet then finds no
+room and must count in that event:
+
+==============================================  ===========  ==============================================
+Step                                            Room after   Written
+==============================================  ===========  ==============================================
+as in ``lost after waiting``, to the last read  r            segment 0
+packet of symbols 0 to 15                       r            nothing, the packet waits behind segment 0
+gap in ``sample_valid``, event 0x03             r            nothing, the event is raised while the packet
+                                                             waits
+end of segment 0                                r            nothing, the packet is lost and the event
+                                                             waits
+==============================================  ===========  ==============================================
+
+``out_buffer_model`` predicts 1 lost for r = 0 and r = 1, with the
+checks of ``lost after waiting`` on its steps. Once the host reads again,
+every reply, the report, the dump against the model's detected half and
+event 0x03 with 16 symbols and 1 lost must arrive, and no data packet
+may. ``ERRORS.malformed`` must not change, and no further packet may
+follow.
+
+A frame that ends on its last symbol was tried first and not kept. With 12
+data symbols, one short packet, and the last read at offsets of -400 to
++600 samples in steps of 50 from window 1 of data symbol 11, on seeds 8 and
+11 to 20, this RTL and the fault gave the same outcome at every offset:
+1 lost up to +300, and a data packet written from +350. On seed 8 the
+receiver left the data state 643 samples after the last read began at
++250 and at +300, and 473 samples after the window when the packet was
+written at once. The event 0x01 therefore came only after the last packet
+had been written or dropped, and no read time made that packet wait across
+it. The documents do not say which comes first, so event 0x01 was not
+pursued further. A gap ends the reception at once (Specification,
+Reception sequence), so the case uses event 0x03.
+
+The documents give neither the time from a window to its data packet nor
+the delay of a gap's event, so both offsets come from a probe outside the
+bench. A scratch version of the case, run after ``power_up`` alone, varied
+one offset with the other fixed, on seeds 8 and 11 to 20, on this RTL and
+on a copy with the fault:
+
+====================  ====================  ==========================================  ==========================================
+Last read (samples)   Gap (samples)         This RTL                                    Fault
+====================  ====================  ==========================================  ==========================================
+-150 to -50           +600                  passes on all 11 seeds                      passes on all 11 seeds
+0 to +250             +600                  passes on all 11 seeds                      fails on all 11 seeds, 0 lost where 1 is
+                                                                                        due
++300                  +600                  seeds 13 and 20 fail with a data packet     the same two fail with a data packet, the
+                                            written                                     other nine with 0 lost
++350, +400            +600                  fails with a data packet written            fails with a data packet written
++125                  +400, +425            fails, event 0x03 with 15 symbols           fails, event 0x03 with 15 symbols
++125                  +450 to +725          passes on all 11 seeds                      fails on all 11 seeds, 0 lost where 1 is
+                                                                                        due
++125                  +750 to +800          passes on all 11 seeds                      passes on all 11 seeds
+====================  ====================  ==========================================  ==========================================
+
+The case reads at +125 and places the gap at +575, at least 125 samples
+inside each end of both spans. A gap that comes too early ends the frame
+before symbol 15 is decided and fails the symbol count. One that comes too
+late finds the packet already lost, and the count is then the same, so only
+the fault file shows that the event was raised while the packet waited. A
+read that comes too early has the same effect, and one too late lets the
+packet be written and fails the run.
+
+======================================================  ==========================================================
+Run (commits c095206 and 1415d38)                       Result
+======================================================  ==========================================================
+``config``, seed 8                                      ``[925388.0 ns] ok   lost owed at the event: event 0x03,
+                                                        16 symbols, 1 lost``, BENCH PASS, 931 us simulated (679
+                                                        us before) against the watchdog's 1,500 us
+``config``, seeds 1 to 20                               pass, and fail on all 20 with the fault
+``config`` at 8 and 32 taps                             pass in ``scripts/sim_taps.sh``, and fail with the fault
+                                                        at both
+``timing``, seed 6                                      the same lines as on commit 0e6227f
+``make bench-faults THREADS=4``                         15 faults, 13 caught, ``lost_owed_at_event`` among them;
+                                                        ``lost_increment_late`` and ``template_late_finishing``
+                                                        not caught, as before
+``make bench-simulators THREADS=1 SIM_JOBS=4``          111 runs print the same lines in both simulators, all
+                                                        pass (2 minutes)
+four-state simulator, fault, ``config`` seed 8          ``BENCH FAIL [925388.0 ns] lost owed at the event:
+                                                        expected event 0x03 with 16 symbols and 1 lost, seen 0x03
+                                                        with 16 symbols and 0 lost``
+``signoff run ... --only lock,design,bench -j 4``       design 14 of 14 items and bench 14 of 14 items (22 s),
+                                                        ``rtl_simulation_s`` 19.1 s against 40 s, lock not
+                                                        applicable with no lock in the clone
+======================================================  ==========================================================
+
+The ``config`` run took 1.06 s before and 1.79 s after the change, the
+median of three runs of each in Verilator one after the other on a loaded
+machine. Sign-off's figure moves with the load: a second bench check of
+this branch gave 18.1 s, and one of commit 0e6227f, run between the two,
+22.1 s.
+
+The two waiting cases hold different faults. On ``config`` seed 8 the
+fault ``lost_owed_any_wait`` (mutant 103) passes ``lost owed at the
+event``, and on ``timing`` seed 6 the fault ``lost_owed_at_event`` passes
+``lost after waiting``. The new case loses one packet only, so
+``lost_increment_late`` passes it as well and stays a listed miss.
+
+Not checked:
+
+- That the packet waited while event 0x03 was raised is not seen at the
+  pins. It follows from the fault's outcome over the probe's span.
+- A frame that ends on its last symbol, and events 0x04 and 0x05, do not
+  reach this part of the count in the bench. Event 0x01 was not seen to be
+  raised while a packet waits, and the others were not tried.
+- The offsets were probed at the core, sample and host periods of the
+  ``config`` run only, and at 16 taps. At 8 and 32 taps only seed 8 was
+  run.
+- Sign-off's mutant check was not run.
