@@ -572,21 +572,24 @@ on a copy with the fault:
 ====================  ====================  ==========================================  ==========================================
 Last read (samples)   Gap (samples)         This RTL                                    Fault
 ====================  ====================  ==========================================  ==========================================
--150 to -50           +600                  passes on all 11 seeds                      passes on all 11 seeds
-0 to +250             +600                  passes on all 11 seeds                      fails on all 11 seeds, 0 lost where 1 is
+-100 to -50           +575                  passes on all 11 seeds                      passes on all 11 seeds
+-25                   +575                  passes on all 11 seeds                      fails on 10 seeds, 0 lost where 1 is due,
+                                                                                        and passes on seed 11
+0 to +275             +575                  passes on all 11 seeds                      fails on all 11 seeds, 0 lost where 1 is
                                                                                         due
-+300                  +600                  seeds 13 and 20 fail with a data packet     the same two fail with a data packet, the
++300                  +575                  seeds 13 and 20 fail with a data packet     the same two fail with a data packet, the
                                             written                                     other nine with 0 lost
-+350, +400            +600                  fails with a data packet written            fails with a data packet written
++325                  +575                  fails with a data packet written            fails with a data packet written
 +125                  +400, +425            fails, event 0x03 with 15 symbols           fails, event 0x03 with 15 symbols
 +125                  +450 to +725          passes on all 11 seeds                      fails on all 11 seeds, 0 lost where 1 is
                                                                                         due
 +125                  +750 to +800          passes on all 11 seeds                      passes on all 11 seeds
 ====================  ====================  ==========================================  ==========================================
 
-The case reads at +125 and places the gap at +575, at least 125 samples
-inside each end of both spans. A gap that comes too early ends the frame
-before symbol 15 is decided and fails the symbol count. One that comes too
+The offsets went in steps of 25 samples. The case reads at +125 and places
+the gap at +575, at least 125 samples inside each end of both spans. A gap
+that comes too early ends the frame before symbol 15 is decided and fails
+the symbol count. One that comes too
 late finds the packet already lost, and the count is then the same, so only
 the fault file shows that the event was raised while the packet waited. A
 read that comes too early has the same effect, and one too late lets the
