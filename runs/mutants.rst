@@ -71,8 +71,10 @@ drew the same 50 mutants and caught 103 with ``test=timing,seed=6``::
     all: 90 % (at least 85), 27 of 30 caught (4 others proved equivalent)
     control: 80 % (at least 70), 16 of 20 caught (1 others proved equivalent)
 
-The release run of release 2.1 reads its own commit's bench, so its mutant
-record stays at 15 of 20 in control logic. Survivors 99 and 104 (release 2.0's 99 and 103) each rest on an
+The same check on commit ba670ae, whose ``config`` run also gained the case
+``lost owed at the event`` (2026-12-25, 425 s), gave the same verdicts, 27
+of 30 and 16 of 20. The release run of release 2.1 reads its own commit's
+bench, so its mutant record stays at 15 of 20 in control logic. Survivors 99 and 104 (release 2.0's 99 and 103) each rest on an
 assumption of their proof: window 1's last groups at least 26 cycles apart
 (the symbol timing gives 99), and no accumulation completing while the
 template build runs, read in the RTL and not proved.

@@ -45,11 +45,15 @@ coordinates, (1459.20, 1459.08) to (2144.64, 2143.26), and the same pads
 and macros. A host program written for release 2.0 runs unchanged; the
 Interface document (Releases) gives what a host sees differ.
 
-Since the release, the `timing` run of the bench has gained the case `lost
-after waiting`, a data packet that waits behind CIR segment 0 and then finds
-no room (`runs/bench_2_1.rst`). With it sign-off's mutant check on commit
-25a1147, which changes no RTL, caught control mutant 103 as well: 27 of 30
-and 16 of 20 (`runs/mutants.rst`). The release's own record keeps 15 of 20.
+Since the release, the bench has gained two cases, each with a fault file
+that it is seen to fail on (`runs/bench_2_1.rst`): `lost after waiting` in
+the `timing` run, a data packet that waits behind CIR segment 0 and then
+finds no room, and `lost owed at the event` in the `config` run, where a
+gap in the sample stream ends the frame with event 0x03 while such a packet
+waits, so that its loss must count in that event. With the first, sign-off's
+mutant check on commit 25a1147, which changes no RTL, caught control mutant
+103 as well: 27 of 30 and 16 of 20 (`runs/mutants.rst`). The release's own
+record keeps 15 of 20.
 
 Open:
 
@@ -60,14 +64,17 @@ Open:
   GDS; timing, equivalence and the other checks were not run on it.
 - Bench weaknesses, listed and not mended: the stalled frame loses its data
   packets one data symbol apart, so release 2.0's lost-count fault is held
-  by the proof `lost_count` alone, and the output buffer's part of release
-  2.1's count by neither proof nor case; no frame within the
-  specification's settings was seen to raise event 0x06
-  (`runs/bench_2_1.rst`). `make bench-faults` therefore fails on two of its
-  fourteen faults, which stay in as listed misses. The `lost after waiting`
-  case rests on a read time that a probe chose, since the documents give no
-  time from a data window to its packet; a read too early passes and no
-  longer catches mutant 103. With the host reading nothing the output
+  by the proof `lost_count` alone; no frame within the specification's
+  settings was seen to raise event 0x06 (`runs/bench_2_1.rst`). `make
+  bench-faults` therefore fails on two of its fifteen faults, which stay in
+  as listed misses. Both waiting cases rest on read and gap times that a
+  probe chose, since the documents give no time from a data window to its
+  packet; outside the probed spans a case still passes and no longer
+  catches its fault, which only the fault files show. A frame that ends on
+  its last symbol (event 0x01) raised its event only after its last data
+  packet was settled in every probe, so the output buffer's part of the
+  count is reached through event 0x03 alone; events 0x04 and 0x05 were not
+  tried. With the host reading nothing the output
   buffer took 257 two-word replies (514 words) before a read waited: the
   host port's two words taken ahead no longer count against the 512-word
   room, which the Interface document (Output buffer) now states; the
@@ -307,7 +314,7 @@ verdict. `build/` holds every result and can be a link to a cache folder.
 that counts the steps, such as `ci: 12 passed, 0 failed`. `.ci/run` installs
 the distribution packages that the checks need where they are missing,
 makes `build/` a real folder and runs `make ci THREADS=4 CI_JOBS=3`; a fresh
-clone of commit eac5ced took 8 min 18 s on 2026-12-25. Each step is a make target of its
+clone of commit ba670ae took 7 min 48 s on 2026-12-25. Each step is a make target of its
 own and writes to `build/ci/`.
 
 | Target | What is checked | Passes when |
