@@ -640,4 +640,15 @@ Not checked:
 - The offsets were probed at the core, sample and host periods of the
   ``config`` run only, and at 16 taps. At 8 and 32 taps only seed 8 was
   run.
-- Sign-off's mutant check was not run.
+
+After both waiting cases were on the main line, sign-off's checks ran on
+commit 074edfd with the database and netlists of run signoff_08 (release
+2.1), on 2026-12-25:
+
+* ``--only design,bench,mutants -j 4`` on commit ba670ae: mutants 27 of 30
+  and 16 of 20 in control logic, mutant 103 caught by ``timing`` seed 6
+  (``runs/mutants.rst``);
+* ``--only design,bench,gatesim,coverage -j 8`` on commit 074edfd: every
+  run passes on the synthesized and the final netlist from each of the four
+  starts (gatesim 18 of 18 items), and coverage is 98.65 % of lines and
+  97.08 % of branches (98.5 % and 96.7 % in signoff_08).
