@@ -642,8 +642,8 @@ Not checked:
   run.
 
 After both waiting cases were on the main line, sign-off's checks ran on
-commit 074edfd with the database and netlists of run signoff_08 (release
-2.1), on 2026-12-25:
+it on 2026-12-25, the gate simulation with the netlists of run signoff_08
+(release 2.1):
 
 * ``--only design,bench,mutants -j 4`` on commit ba670ae: mutants 27 of 30
   and 16 of 20 in control logic, mutant 103 caught by ``timing`` seed 6
