@@ -2,7 +2,7 @@
 # REV read over the host port on both netlists; not part of CI
 REVISION_DIR = $(BUILD)/revision_eco
 METAL_REVISION = 1
-REV_RELEASED = 00002100
+REV_RELEASED = 00003000
 REV_EDITED = $(shell printf '%08x' $$((0x$(REV_RELEASED) | $(METAL_REVISION))))
 
 .PHONY: revision-eco revision-eco-edit revision-eco-merge revision-eco-gds revision-eco-xor revision-eco-read \

@@ -56,7 +56,7 @@ module config_regs (
     localparam ADDR_REV = 8'h13;
 
     // release 2.1
-    localparam [7:0] RELEASE = 8'h21;
+    localparam [7:0] RELEASE = 8'h30;
 
     wire       config_addr;
     wire       rejected;

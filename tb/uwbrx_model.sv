@@ -53,7 +53,7 @@ package uwbrx_model_pkg;
     int dll_thresh;
 
     // REV of the release that the model stands for, not changed by a reset
-    bit [31:0] revision = 32'h0000_2100;
+    bit [31:0] revision = 32'h0000_3000;
 
     // sample store
     longint store_tag[];
