@@ -2,9 +2,10 @@ Interface
 =========
 
 This document gives what is seen at the pins and in the registers of the
-Eder-UWBRX die, release 2.1, which is the RTL of this tree. The receiver's
-algorithms are given in the Specification, sections Datapath and Reception
-sequence. Earlier releases differ as `Releases`_ lists.
+Eder-UWBRX die, release 3.0, which is the RTL of this tree, with ``clk_core``
+at 133 MHz or at 160 MHz. The receiver's algorithms are given in the
+Specification, sections Datapath and Reception sequence. Earlier releases
+differ as `Releases`_ lists.
 
 Pins
 ----
@@ -21,7 +22,7 @@ Directions are seen from the die.
      - Function
    * - ``clk_core``
      - in
-     - (133 MHz)
+     - (133 or 160 MHz)
      - core clock; scan clock at 25 MHz in test mode
    * - ``clk_sample``
      - in
@@ -330,13 +331,13 @@ restores the reset values.
      - 15:8 ``release``, 3:0 ``metal``
      - (unused, reads 0)
      - (unused, reads 0)
-     - read only, from release 2.1: 0x0000_2100 on release 2.1
+     - read only, from release 2.1: 0x0000_2100 on release 2.1, 0x0000_3000 on release 3.0
 
 Values outside a field's range are clamped to the range when written, and
 the register reads back the clamped value.
 
 ``REV.release`` holds the release as two hexadecimal digits (0x21 for
-release 2.1) and is set in the RTL. ``REV.metal`` is the metal revision,
+release 2.1, 0x30 for release 3.0) and is set in the RTL. ``REV.metal`` is the metal revision,
 0 on a release's first tape-out. Each of its four bits is driven by a tie
 cell, so that a later revision made on via and metal layers alone can change
 it. On release 2.0 and every earlier release address 0x13 is unused and
@@ -419,6 +420,28 @@ Where requests meet
 Releases
 --------
 
+Release 3.0 is release 2.1 closed for a core clock of 160 MHz as well as
+133 MHz. Pins, pad order, registers, reset values, packets and their
+priorities are those of release 2.1, and only ``REV`` reads differently, so a
+host program written for 2.1 runs unchanged on 3.0 at either clock. Every die
+of release 3.0 runs at either clock, and the board sets which one. The
+figures that follow the core clock, and the bounds that hold at each, are
+given in the Specification (section Throughput and section Exact figures
+and bounds) and in `Resets`_.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 3.0
+     - Release 2.1
+   * - ``REV`` (0x13)
+     - 0x0000_3000
+     - 0x0000_2100
+   * - ``clk_core``
+     - 133 MHz or 160 MHz
+     - 133 MHz
+
 A host sees release 2.1 differ from release 2.0 in two places, and a host
 program written for 2.0 runs unchanged on 2.1.
 
@@ -479,23 +502,73 @@ through the reset and starts again before the half has cleared.
      - receive FIFO read half cleared and the parser waits for a marker, so a partial configuration packet is abandoned; the output buffer is emptied and a packet being written is abandoned; CIR segments and replies not yet written are dropped
 
 The least low time is three periods of the slowest clock that the reset
-reaches. A reset may be asserted at any time, in any cycle of a transfer,
-and with any clock stopped.
+reaches. That clock is never ``clk_core``, so the times are the same at
+either core clock. A reset may be asserted at any time, in any cycle of a
+transfer, and with any clock stopped.
 
 In test mode the reset bridges are bypassed and every reset pin drives its
 own domain's asynchronous resets directly, so a reset clears only its own
 domain's flops. In particular a host reset then leaves the output buffer's
 core half, and the packets that it holds, as they were.
 
-After the release, once every clock of the crossing runs, a port reopens
-within two periods of the released domain's own clock, five periods of the
-slower clock of the crossing and one period of the faster one, counted from
-the release at the pin to the first clock edge at which the port accepts or
-offers a transfer. The own clock's periods cover the reset synchronizer.
-The far half then releases its request at its next edge, and the request's
-release passes a two-stage synchronizer on each side before the port's
-output register opens. After ``rst_host_n`` this is at most 147.5 ns on the
-host port, and after ``rst_core_n`` at most 122.6 ns.
+The host port has reopened at the first rising edge of ``clk_host`` at which
+it takes a byte that the host offers. The time to it is counted from the
+release at the pin, or from the first rising edge of a clock that was
+stopped through the reset and starts after it. Every step after the release
+is taken on a clock edge, and the host port's steps on edges of
+``clk_host``:
+
+- After ``rst_core_n`` the core's reset synchronizer takes two core periods,
+  which end within one host period at either core clock. The host half's
+  request is released at the next host edge, its release passes the host
+  half's two-stage synchronizer at the two edges after that,
+  ``host_rx_ready`` is registered at the third and the byte is taken at the
+  fourth. This is at most two core periods and five host periods.
+- When ``rst_host_n`` is released with ``rst_core_n``, the host half's
+  synchronizer stays cleared until the host's own reset synchronizer
+  releases at the second host edge, and the byte is taken at the sixth.
+- When ``clk_host`` is stopped through a core reset, the host half sees the
+  request at its first two edges and clears, releases the request at the
+  third, and takes the byte at the seventh, six host periods after the first.
+- After ``rst_host_n`` the host's reset synchronizer releases at the second
+  host edge. The core half releases its request at the next core edge,
+  which comes before the third host edge at either core clock, the host
+  half sees that release at the third and fourth, ``host_rx_ready`` is
+  registered at the fifth and the byte is taken at the sixth.
+- When ``clk_core`` is stopped through a host reset, the core half sees the
+  request at its first two edges and releases it at the third. The host
+  half then takes the byte three host periods after its next edge.
+
+The core part is therefore rounded up to the next host edge and the rest
+counted in whole host periods, so neither bound follows the core period.
+The host port is open again at most this long after the release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - 133 MHz
+     - 160 MHz
+     - Case that sets the bound
+   * - ``rst_core_n``
+     - 120.0 ns
+     - 120.0 ns
+     - ``clk_host`` stopped through the reset, or ``rst_host_n`` released with it
+   * - ``rst_host_n``
+     - 120.0 ns
+     - 120.0 ns
+     - ``clk_core`` running
+   * - ``rst_sample_n``
+     - not affected
+     - not affected
+     -
+
+These are bounds, because the phase of the clocks sets where in them the
+port reopens. Release 2.1's figures of 122.6 ns after ``rst_core_n`` and
+147.5 ns after ``rst_host_n`` also hold at 133 MHz. After a core reset the
+output buffer is empty, so the port offers its first byte only once a packet
+has been written, and ``host_tx_valid`` and ``irq`` stay low until the host
+half has cleared.
 
 Test mode
 ---------
