@@ -208,12 +208,38 @@ load. The constraints assume a 1 ns transition at every input pad.
 Clocks
 ------
 
-``clk_core`` (133 MHz), ``clk_sample`` (99.84 MHz, forwarded by the front
-end with the sample bus) and ``clk_host`` (50 MHz) are independent. Any
-phase relation between them is allowed. ``clk_sample`` may stop, for example
-while the front end is off; the die then receives nothing and resumes when
-the clock returns. The core must have capacity for the sample rate, so
-``clk_core`` must not run below 499.2 / 4 = 124.8 MHz while samples arrive.
+``clk_core``, ``clk_sample`` (99.84 MHz, forwarded by the front end with the
+sample bus) and ``clk_host`` (50 MHz) are independent. Any phase relation
+between them is allowed. ``clk_sample`` may stop, for example while the front
+end is off; the die then receives nothing and resumes when the clock
+returns.
+
+The board drives ``clk_core`` at one of the two clocks that the die is
+specified for. Release 3.0 runs at either, and every earlier release at
+133 MHz alone. The other clocks and every pin are the same at both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk_core``
+     - Period
+     - Releases
+     - Capacity
+   * - 133 MHz
+     - 7.518 ns
+     - every release
+     - 532 MS/s
+   * - 160 MHz
+     - 6.25 ns
+     - 3.0
+     - 640 MS/s
+
+The core must have capacity for the sample rate, so ``clk_core`` must not
+run below 499.2 / 4 = 124.8 MHz while samples arrive. A faster core clock
+leaves more free cycles for the leading edge and the CIR dumps, so a pass
+ends sooner and more halves can be dumped, but every reported index and
+timestamp is the same at either clock (Specification, section Exact figures
+and bounds).
 
 Resets and power-up
 -------------------
@@ -230,19 +256,19 @@ stay low for at least three periods of the slowest clock that it reaches.
      - Port open again after the release, at most
    * - ``rst_core_n``
      - 60 ns
-     - 122.6 ns
+     - 120.0 ns
    * - ``rst_sample_n``
      - 31 ns
      - host port not affected
    * - ``rst_host_n``
      - 60 ns
-     - 147.5 ns on the host port
+     - 120.0 ns on the host port
 
-The reopen times hold once every clock of the crossing runs. A port reopens
-within two periods of the released domain's own clock, five periods of the
-slower clock of the crossing and one period of the faster one, counted from
-the release at the pin. Until then the die holds ``host_rx_ready`` and
-``host_tx_valid`` low.
+Both columns hold at either core clock. The reopen times are six periods of
+``clk_host``, counted from the release at the pin, or from the first edge of
+a clock that was stopped through the reset, and hold once every clock of the
+crossing runs. The Interface document (section Resets) derives them. Until
+then the die holds ``host_rx_ready`` and ``host_tx_valid`` low.
 
 After power-up, hold all three resets low until every clock runs, then
 release them. The order of release does not matter. A reset cuts packets in
@@ -293,8 +319,9 @@ keep doing so. The two revisions read the same ``ID``, and only ``LE`` and
 ``DLL`` read after a reset tell them apart.
 
 Software that serves several releases reads ``REV`` (0x13) first. It reads
-0x0000_2100 on release 2.1 and 0 on every earlier release, where the address
-is unused. ``REV.metal`` counts metal revisions of a release and is 0 on its
+0x0000_3000 on release 3.0, 0x0000_2100 on release 2.1 and 0 on every
+earlier release, where the address is unused. Software for release 2.1 runs
+unchanged on release 3.0 at either core clock. ``REV.metal`` counts metal revisions of a release and is 0 on its
 first tape-out.
 
 Configuration writes while the receiver runs are rejected. The host should
