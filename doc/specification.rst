@@ -18,7 +18,8 @@ the floorplan. A reference model in the testbench implements the datapath
 sections exactly, bit for bit.
 
 This document holds for release 1.2, the metal revision 1 of release 1.1,
-and for the RTL in this tree, which carries release 1.2's reset values.
+for every later release, and for the RTL in this tree, which carries release
+1.2's reset values.
 Release 1.1 differs only in two reset values. ``LE.fp_ratio`` resets to 24
 in release 1.1 and to 48 in release 1.2, and ``DLL.dll_thresh`` to 64 and
 to 512, the values recommended for release 1.1 (Interface, section
@@ -35,8 +36,8 @@ Clocks
      - Period
      - Logic
    * - ``clk_core``
-     - 133 MHz
-     - 7.518 ns
+     - 133 MHz or 160 MHz
+     - 7.518 ns or 6.25 ns
      - everything not listed below
    * - ``clk_sample``
      - 99.84 MHz
@@ -46,6 +47,11 @@ Clocks
      - 50 MHz
      - 20 ns
      - host receive FIFO write half, output buffer read half, transmitter
+
+The die is specified for two core clocks. Releases up to 2.1 run at
+133 MHz. Release 3.0 adds the 160 MHz grade, and because it is signed off at
+the slow corner, every die of release 3.0 runs at either clock, so no die is
+sorted by speed. The sample and host clocks are the same at both.
 
 The clocks are mutually asynchronous. Every crossing is a Gray-coded FIFO
 pointer or a single-bit level through a two-stage synchronizer (module
@@ -58,11 +64,42 @@ Throughput
 ~~~~~~~~~~
 
 The front end gives 499.2 MS/s, five samples per sample clock. The gearbox
-delivers four samples per core cycle, 532 MS/s of capacity, so a sample
-group is valid in about 94% of core cycles and one 496-chip preamble symbol
-takes 124 valid cycles. The remaining cycles, about eight per symbol, are
-the only ones in which the accumulation SRAMs' read port is free while
-accumulation runs.
+delivers at most four samples per core cycle, and one 496-chip preamble
+symbol takes 124 cycles with a valid group. The remaining cycles of a
+symbol are the only ones in which the accumulation SRAMs' read port is free
+while accumulation runs, except in the first symbol of an accumulation,
+which writes without reading and leaves every cycle free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 133 MHz
+     - 160 MHz
+   * - capacity, four samples a core cycle
+     - 532 MS/s
+     - 640 MS/s
+   * - core cycles a symbol at 499.2 MS/s
+     - 132.15
+     - 158.97
+   * - share of core cycles with a valid group at 499.2 MS/s
+     - 94%
+     - 78%
+   * - port A cycles left a symbol at 499.2 MS/s, after the first symbol of an accumulation
+     - 8.15
+     - 34.97
+   * - sample FIFO overflow, sustained rate above
+     - 532 MS/s (``clk_sample`` above 106.4 MHz)
+     - 640 MS/s (``clk_sample`` above 128 MHz)
+   * - the delay-locked loop's update, six core cycles at most
+     - 45.1 ns
+     - 37.5 ns
+
+Capacity and the overflow point are the same figure. The sample FIFO
+empties at four samples a core cycle, so it never overflows at a steady
+rate at or below capacity, and at any steady rate above it the backlog
+grows until words are lost with event 0x04. How soon the first word is lost
+depends on the phase of the clocks.
 
 Datapath
 --------
@@ -165,23 +202,54 @@ On a completed half, with I(b) and Q(b) its bins:
    that order with mag(b) > thr, or ``peak_bin`` where none is.
 
 The leading-edge unit reads each group of all eight SRAMs in one port-A read
-and needs 124 reads for the peak, 16 for the noise, two more of the
-first-path group for the reference's scale and the reference, and at most
-33 for the search. While accumulation runs, port A has about eight free cycles a
-symbol, so a pass takes up to 22 symbols; the delimiter search therefore
-begins at most 22 symbols after the detected half completes, and a frame's
-preamble must last that long beyond the half that detects it.
+and needs 124 reads for the peak, 16 for the noise, at most
+``search_len`` + 1 for the search, and two more of the first-path group for
+the reference's scale and the reference. A pass therefore makes R reads,
+140 when the half is not detected and 143 to 175 when it is (151 at most at
+the reset value of ``search_len``). The search issues its next read only
+when the last one has been judged, at most one every four cycles. The pass
+begins in the cycle after the half's last group, when the next accumulation
+starts, so it has every cycle of that accumulation's first symbol and then
+the free cycles of the later symbols.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass at 499.2 MS/s, from the half's completion to its end
+     - 133 MHz
+     - 160 MHz
+   * - half not detected, 140 reads
+     - about 2.9 symbols
+     - about 1.0 symbol
+   * - detection at ``search_len`` 8
+     - about 4.3 symbols
+     - about 1.5 symbols
+   * - longest, 175 reads
+     - about 7.3 symbols
+     - about 2.5 symbols
+   * - bound
+     - 22 symbols
+     - 5 symbols
+
+The bound counts all 175 reads against the free cycles of the later
+symbols alone, so an added pipeline stage in the unit leaves it true. At
+the nominal rate and every accepted ``acc_symbols`` a pass ends before the
+next half completes. The delimiter search begins when the pass ends, so the
+first symbol judged and the symbol at which ``sfd_timeout`` ends the search
+depend on the core clock. A frame's preamble must last for the bound beyond
+the half that detects it, 22 symbols at 133 MHz and 5 at 160 MHz.
 
 Near the core's capacity almost every free cycle comes from the first
-symbol of an accumulation, which writes without reading. At 530.8 MS/s a
-symbol of 124 valid groups takes 124.28 core cycles, so each later symbol
-leaves about 0.28 free cycles, and a half of N symbols about 124 + 0.28 N.
-A pass of R reads (142 to 175) that begins when a half completes takes
-1 + (R - 124) / 0.28 symbols, 65 to 183 at N = 256, when the next half
-leaves that many cycles. Otherwise the next half completes while the pass
-runs, is discarded and accumulated again, and the pass ends in its first
-symbol. At N = 16 that is after 17 or 18 symbols, with one half discarded.
-No sample is lost at that rate.
+symbol of an accumulation, which writes without reading. The testbench's
+capacity rate is each clock's capacity less 0.23%, 530.8 MS/s at 133 MHz and
+638.6 MS/s at 160 MHz. At either, a symbol of 124 valid groups takes 124.28
+core cycles, so each later symbol leaves about 0.28 free cycles, and a half
+of N symbols about 124 + 0.28 N. A pass of R reads that begins when a half
+completes takes 1 + (R - 124) / 0.28 symbols, 58 to 183 at N = 256, when
+the next half leaves that many cycles. Otherwise the next half completes
+while the pass runs, is discarded and accumulated again, and the pass ends
+in its first symbol. At N = 16 that is after 17 or 18 symbols, with one half
+discarded. No sample is lost at that rate.
 
 Delimiter detection
 ~~~~~~~~~~~~~~~~~~~
@@ -381,7 +449,42 @@ segments after the template build. With ``dump_every_half`` set, every half
 that the leading-edge unit tests is dumped. A half that completes while a dump
 runs is neither tested nor dumped, because a dump starts only when none runs. A dump reads port A only in
 cycles that accumulation, the leading-edge unit and the template build leave
-free.
+free, at most one group every four cycles, and each segment waits for room
+for its 125 words in the output buffer.
+
+Which halves are tested and dumped therefore depends on the core clock and on
+how fast the host reads. At 499.2 MS/s a dump's 124 reads take about 14
+symbols at 133 MHz and about 5 at 160 MHz while accumulation runs, and about
+3 during a delimiter search or data phase, when it does not. With
+``dump_every_half`` and N = 16, every other half is dumped at 133 MHz, and at
+160 MHz consecutive halves are dumped for as long as the output buffer has
+room, after which the host port sets the spacing. Every dumped half is a
+complete half that was tested, and a host must not depend on which halves
+those are.
+
+Exact figures and bounds
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every index that the die reports counts sample periods, so it is exact and
+the same at either core clock: the report's ``ts``, ``peak``, ``peak_bin``,
+``noise`` and ``fp_bin``, the time-sync index, the data symbols' positions and
+the loop's offset. The contents and order of packets, the fill of 121 valid
+groups and the capacity are exact too.
+
+The following depend on the core clock, and the host may rely only on
+their bounds:
+
+- the length of a leading-edge pass, and with it the symbol at which the
+  delimiter search begins and the symbol at which it times out
+- which halves are tested and dumped, and how long a dump takes
+- the time from a match, an event, a time-sync edge or a read packet to its
+  packet at the host port
+- the time from a reset's release to its port reopening (Interface, section
+  Resets)
+- the time from an overflow to its event
+
+A pipeline stage added in a unit whose timing the host does not see changes
+none of the exact figures and keeps every bound.
 
 Memories
 --------
@@ -404,11 +507,11 @@ Memories
 
 Each macro stands behind a wrapper that ties ``A_DLY`` and ``B_DLY`` to 1,
 holds the BIST inputs off, holds the enables off while ``scan_en`` is 1 and
-registers the read data in flops at the macro pins. The slow-corner read
-access (5.14 ns for 256x16, 5.19 ns for the single-port 256x32 and 5.32 ns
-for the two-port 256x32) leaves about 1.7 ns of the 7.518 ns period, so no
-logic stands between a macro output and its register. Read data is
-therefore available two cycles after the address.
+registers the read data in flops at the macro pins. The slow-corner clock to
+output of 5.07 to 5.21 ns, with a 5% derate, the setup uncertainty and about
+0.31 ns of flop setup, leaves about 1.5 ns of the 7.518 ns period and about
+0.3 ns of the 6.25 ns period, so no logic stands between a macro output and
+its register. Read data is therefore available two cycles after the address.
 
 The output buffer's write pointer, the end of the last complete packet and
 the read pointer are 10-bit counters. The end of the last complete packet
@@ -419,13 +522,14 @@ Revision
 --------
 
 The register ``REV`` (Interface, Registers) reads the release in bits 15:8,
-set in the RTL (0x21 for release 2.1), and the metal revision in bits 3:0.
+set in the RTL (0x21 for release 2.1 and 0x30 for release 3.0), and the metal
+revision in bits 3:0.
 Each metal-revision bit has a pair of tie cells in ``revision_ties``, an
 ``sg13g2_tiehi`` (``u_core.u_config_regs.u_revision.g_bit[k].u_high``) and
 an ``sg13g2_tielo`` (``u_core.u_config_regs.u_revision.g_bit[k].u_low``),
 and synthesis keeps both. The bit's net is joined to one of them, and the
 other's output is left open, so a metal revision sets the bit by moving
-that net in vias and metal alone. Release 2.1 joins every bit to its
+that net in vias and metal alone. Releases 2.1 and 3.0 join every bit to its
 ``u_low`` cell.
 
 Test
@@ -514,9 +618,9 @@ Budgets
    * - Item
      - Derivation
    * - core period
-     - 7.518 ns less 0.226 ns setup uncertainty, 5% derate and about 0.18 ns for the scan mux: about 6 ns of logic and wire at the slow corner
+     - 7.518 ns less 0.226 ns setup uncertainty, 5% derate and about 0.18 ns for the scan mux: about 6 ns of logic and wire at the slow corner. At 160 MHz, 6.25 ns less 0.1875 ns: about 4.8 ns
    * - SRAM read
-     - 5.1 to 5.3 ns access plus 5% derate leaves about 1.7 ns from the pin to the capturing flop
+     - 5.07 to 5.21 ns clock to output plus 5% derate and the capturing flop's setup leaves about 1.5 ns at 133 MHz and about 0.3 ns at 160 MHz
    * - matched filter
      - a 31-input tree is about eight carry-save levels and an 8-bit carry-propagate add: three pipeline stages
    * - host outputs
@@ -524,7 +628,7 @@ Budgets
    * - sample inputs
      - data window 4.5 ns to 11.0 ns after the forwarded edge; capture flops beside the pads
    * - throughput
-     - 499.2 MS/s needs 124.8 million groups of four a second, 94% of the core's 133 million cycles
+     - 499.2 MS/s needs 124.8 million groups of four a second, 94% of the core's 133 million cycles and 78% of 160 million
    * - IR drop
      - 2% at 1.25 times the peak workload's power is 1.6% at the workload's own power, on each rail
    * - size
