@@ -2,6 +2,8 @@ include tools/tools.mk
 
 RTL = $(wildcard rtl/*.v) $(RTL_EXTRA)
 SDC = constraints/uwbrx_func.sdc
+SDC_COMMON = constraints/uwbrx_func_common.sdc
+SDC_FILES = $(SDC) $(SDC_COMMON)
 TEST_SDC = constraints/uwbrx_shift.sdc constraints/uwbrx_capture.sdc
 BUILD = build
 SYNTH_DIR = $(BUILD)/synth
@@ -26,21 +28,21 @@ keyed = $(shell echo $(1) | sha256sum | cut -c1-16)
 MODES = func shift capture
 
 FLOW_COMMON = flow/setup.tcl flow/settings.tcl flow/rc.tcl flow/connect.tcl tools/tools.mk
-SYNTH_KEY := $(call key,$(RTL) $(SDC) tools/synth.tcl tools/tools.mk)
+SYNTH_KEY := $(call key,$(RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk)
 FLOORPLAN_KEY := $(call keyed,$(SYNTH_KEY)$(call key,flow/floorplan.tcl flow/pads.tcl $(FLOW_COMMON)))
 SCAN_KEY := $(call keyed,$(FLOORPLAN_KEY)$(call key,flow/scan.tcl $(FLOW_COMMON)))
 MACROS_KEY := $(call keyed,$(SCAN_KEY)$(call key,flow/macros.tcl flow/macro_plan.tcl $(FLOW_COMMON)))
 PDN_KEY := $(call keyed,$(MACROS_KEY)$(call key,flow/pdn.tcl $(FLOW_COMMON)))
-PLACE_KEY := $(call keyed,$(PDN_KEY)$(call key,flow/place.tcl flow/stitch.tcl $(SDC) $(FLOW_COMMON)))
+PLACE_KEY := $(call keyed,$(PDN_KEY)$(call key,flow/place.tcl flow/stitch.tcl $(SDC_FILES) $(FLOW_COMMON)))
 SPARES_KEY := $(call keyed,$(PLACE_KEY)$(call key,flow/spares.tcl $(FLOW_COMMON)))
-CTS_KEY := $(call keyed,$(SPARES_KEY)$(call key,flow/cts.tcl flow/report.tcl $(SDC) $(FLOW_COMMON)))
-GRT_KEY := $(call keyed,$(CTS_KEY)$(call key,flow/global_route.tcl flow/report.tcl $(SDC) $(FLOW_COMMON)))
-ROUTE_KEY := $(call keyed,$(GRT_KEY)$(call key,flow/route.tcl flow/report.tcl $(SDC) $(FLOW_COMMON)))
-ECO_KEY := $(call keyed,$(ROUTE_KEY)$(call key,flow/eco.tcl flow/report.tcl flow/mode_timing.tcl $(SDC) $(TEST_SDC) $(FLOW_COMMON),$(MODES)))
-FINAL_KEY := $(call keyed,$(ECO_KEY)$(call key,flow/final.tcl flow/report.tcl flow/mode_timing.tcl $(SDC) $(TEST_SDC) $(FLOW_COMMON)))
+CTS_KEY := $(call keyed,$(SPARES_KEY)$(call key,flow/cts.tcl flow/report.tcl $(SDC_FILES) $(FLOW_COMMON)))
+GRT_KEY := $(call keyed,$(CTS_KEY)$(call key,flow/global_route.tcl flow/report.tcl $(SDC_FILES) $(FLOW_COMMON)))
+ROUTE_KEY := $(call keyed,$(GRT_KEY)$(call key,flow/route.tcl flow/report.tcl $(SDC_FILES) $(FLOW_COMMON)))
+ECO_KEY := $(call keyed,$(ROUTE_KEY)$(call key,flow/eco.tcl flow/report.tcl flow/mode_timing.tcl $(SDC_FILES) $(TEST_SDC) $(FLOW_COMMON),$(MODES)))
+FINAL_KEY := $(call keyed,$(ECO_KEY)$(call key,flow/final.tcl flow/report.tcl flow/mode_timing.tcl $(SDC_FILES) $(TEST_SDC) $(FLOW_COMMON)))
 GDS_KEY := $(call keyed,$(FINAL_KEY)$(call key,flow/gds.py flow/bond_pads.tcl flow/fill_metal.py scripts/pad_list.tcl \
 	scripts/check_bond_pads.py tests/cases/bad_bond_pads.py tools/tools.mk Makefile))
-HANDOFF_KEY := $(call keyed,$(GDS_KEY)$(call key,flow/handoff.tcl flow/setup.tcl $(SDC) $(TEST_SDC) doc/pad_list.csv \
+HANDOFF_KEY := $(call keyed,$(GDS_KEY)$(call key,flow/handoff.tcl flow/setup.tcl $(SDC_FILES) $(TEST_SDC) doc/pad_list.csv \
 	flow/handoff_timing.tcl scripts/clock_report.tcl scripts/clock_latency.tcl scripts/write_netlist.tcl power.mk \
 	scripts/ir_report.tcl scripts/ir_workload.sh scripts/ir_map.py scripts/net_activity.tcl tools/activity.mk tools/tools.mk handoff.mk))
 PICTURES_KEY := $(call keyed,$(PLACE_KEY)$(call key,flow/picture.tcl tools/tools.mk Makefile))

@@ -13,11 +13,13 @@ RUN_ENV = FLOW_BUILD=$(HANDOFF_FLOW) RUN_NAME=$(RUN_NAME) RUN_COMMIT=$(RUN_COMMI
 RC_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 RC_SCALE = slow 1.12 typ 1 fast 0.88
 CORNERS = slow typ fast
-MODES = $(patsubst constraints/uwbrx_%.sdc,%,$(SDC) $(TEST_SDC))
+MODES = func $(patsubst constraints/uwbrx_%.sdc,%,$(TEST_SDC))
+# a mode's constraints in a shell loop over $$mode
+MODE_SDC = $$([ $$mode = func ] && echo $(SDC) || echo constraints/uwbrx_$$mode.sdc)
 TIMING_REPORTS = $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),reports/timing_$(mode)_$(corner).rpt))
 HANDOFF_VIEWS = uwbrx_chip.gds uwbrx_chip.lef uwbrx_chip.v uwbrx_chip_pg.v uwbrx_chip_compared.v \
 	$(foreach corner,$(CORNERS),uwbrx_chip_$(corner).spef uwbrx_chip_$(corner).lib) \
-	$(foreach mode,$(MODES),sdc/uwbrx_$(mode).sdc) pad_list.csv $(TIMING_REPORTS) reports/clock.rpt reports/equivalence.txt reports/inputs.sha256
+	$(foreach mode,$(MODES),sdc/uwbrx_$(mode).sdc) sdc/$(notdir $(SDC_COMMON)) pad_list.csv $(TIMING_REPORTS) reports/clock.rpt reports/equivalence.txt reports/inputs.sha256
 
 # the Makefile's key leaves these scripts out, so they count by date
 HANDOFF_SCRIPTS = flow/handoff_timing.tcl scripts/clock_report.tcl scripts/clock_latency.tcl scripts/write_netlist.tcl
@@ -43,7 +45,7 @@ endef
 define clock_table
 	rm -f $(2)/clock.rpt $(2)/clock_table.part $(2)/clock_macros.part
 	for mode in $(MODES); do for corner in $(CORNERS); do \
-		$(RUN_ENV) VIEW_CORNER=$$corner CLOCK_MODE=$$mode CLOCK_SDC=constraints/uwbrx_$$mode.sdc \
+		$(RUN_ENV) VIEW_CORNER=$$corner CLOCK_MODE=$$mode CLOCK_SDC=$(MODE_SDC) \
 			CLOCK_SPEF=$(1)/uwbrx_chip_$$corner.spef CLOCK_TABLE=$(2)/clock_table.part CLOCK_MACROS=$(2)/clock_macros.part \
 			$(PNR) scripts/clock_report.tcl > $(2)/clock_$${mode}_$$corner.log 2>&1 \
 			|| { tail -20 $(2)/clock_$${mode}_$$corner.log; exit 1; }; \
@@ -74,7 +76,7 @@ handoff-views:
 	cp $(HANDOFF_WORK)/equivalence/in/uwbrx_chip_compared.v $(HANDOFF_DIR)/
 
 	for mode in $(MODES); do for corner in $(CORNERS); do \
-		$(RUN_ENV) VIEW_CORNER=$$corner TIMING_MODE=$$mode TIMING_SDC=constraints/uwbrx_$$mode.sdc \
+		$(RUN_ENV) VIEW_CORNER=$$corner TIMING_MODE=$$mode TIMING_SDC=$(MODE_SDC) \
 			TIMING_SPEF=$(HANDOFF_DIR)/uwbrx_chip_$$corner.spef TIMING_REPORT=$(HANDOFF_DIR)/reports/timing_$${mode}_$$corner.rpt \
 			$(PNR) flow/handoff_timing.tcl > $(HANDOFF_WORK)/timing_$${mode}_$$corner.log 2>&1 \
 			|| { tail -20 $(HANDOFF_WORK)/timing_$${mode}_$$corner.log; exit 1; }; \
@@ -83,7 +85,8 @@ handoff-views:
 	cp $(HANDOFF_WORK)/clock.rpt $(HANDOFF_DIR)/reports/
 
 	cp $(HANDOFF_FLOW)/final.gds $(HANDOFF_DIR)/uwbrx_chip.gds
-	cp $(SDC) $(TEST_SDC) $(HANDOFF_DIR)/sdc/
+	cp $(SDC) $(HANDOFF_DIR)/sdc/uwbrx_func.sdc
+	cp $(SDC_COMMON) $(TEST_SDC) $(HANDOFF_DIR)/sdc/
 	cp doc/pad_list.csv $(HANDOFF_DIR)/
 	cp -r $(IR_DIR)/. $(HANDOFF_DIR)/ir/
 

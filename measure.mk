@@ -37,8 +37,9 @@ size-units: synth
 		|| (tail -20 $(SIZE_DIR)/hierarchy/synth.log; exit 1)
 	$(SYNTH_VARIANT) merged $(SIZE_DIR)/merged $(SDC) $(RTL) > $(SIZE_DIR)/merged/synth.log 2>&1 \
 		|| (tail -20 $(SIZE_DIR)/merged/synth.log; exit 1)
-	sed -E 's/-period ([0-9.]+)/-period [expr {2 * \1}]/' $(SDC) > $(SIZE_DIR)/relaxed/relaxed.sdc
-	grep -c 'period \[expr' $(SIZE_DIR)/relaxed/relaxed.sdc | grep -qx 3
+	cp $(SDC) $(SIZE_DIR)/relaxed/relaxed.sdc
+	sed -E 's/-period ([0-9.]+|\$$core_period)/-period [expr {2 * \1}]/' $(SDC_COMMON) > $(SIZE_DIR)/relaxed/$(notdir $(SDC_COMMON))
+	grep -c 'period \[expr' $(SIZE_DIR)/relaxed/$(notdir $(SDC_COMMON)) | grep -qx 3
 	$(SYNTH) $(SIZE_DIR)/relaxed $(SIZE_DIR)/relaxed/relaxed.sdc $(RTL) > $(SIZE_DIR)/relaxed/synth.log 2>&1 \
 		|| (tail -20 $(SIZE_DIR)/relaxed/synth.log; exit 1)
 	scripts/unit_size.py $(SYNTH_DIR)/uwbrx_chip.v $(SYNTH_DIR)/cell_count.rpt rtl \

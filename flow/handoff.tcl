@@ -55,8 +55,14 @@ close $file
 # written, read after the constraints so that their loads are timed with it
 if {"model" in $views} {
     set sdc $::env(SDC_FILE)
-    if {[regexp -line {^\s*set_driving_cell} [read [open $sdc]]]} {
-        error "$sdc sets a driving cell, which the timing model would count into every arc"
+    set sdc_files [list $sdc]
+    foreach {line name} [regexp -all -inline -line {^\s*source\s.*?([^\s\]]+\.sdc)\]?\s*$} [read [open $sdc]]] {
+        lappend sdc_files [file join [file dirname $sdc] $name]
+    }
+    foreach file $sdc_files {
+        if {[regexp -line {^\s*set_driving_cell} [read [open $file]]]} {
+            error "$file sets a driving cell, which the timing model would count into every arc"
+        }
     }
     read_sdc $sdc
     set_propagated_clock [all_clocks]
