@@ -1,9 +1,23 @@
 include tools/tools.mk
 
 RTL = $(wildcard rtl/*.v) $(RTL_EXTRA)
-SDC = constraints/uwbrx_func.sdc
+
+# speed grade: the functional constraints, the sign-off configuration and the design file
+GRADE ?= 133
+ifeq ($(GRADE),133)
+GRADE_SUFFIX =
+else ifeq ($(GRADE),160)
+GRADE_SUFFIX = _160
+else
+$(error GRADE is 133 or 160, not $(GRADE))
+endif
+SDC = constraints/uwbrx_func$(GRADE_SUFFIX).sdc
 SDC_COMMON = constraints/uwbrx_func_common.sdc
 SDC_FILES = $(SDC) $(SDC_COMMON)
+SIGNOFF_NAME = uwbrx$(GRADE_SUFFIX)
+SIGNOFF_CONFIG = signoff/$(SIGNOFF_NAME).toml
+DESIGN_FILE = design$(GRADE_SUFFIX).json
+CORE_PERIOD := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(DESIGN_FILE))
 TEST_SDC = constraints/uwbrx_shift.sdc constraints/uwbrx_capture.sdc
 BUILD = build
 SYNTH_DIR = $(BUILD)/synth
@@ -17,6 +31,7 @@ export PDK_ROOT FLOW_HOME
 export FLOW_BUILD = $(FLOW_DIR)
 export SYNTH_NETLIST = $(SYNTH_DIR)/uwbrx_chip.v
 export SDC_FILE = $(SDC)
+export DESIGN_FILE
 export NOTCH_SIZE
 
 # a stage is keyed by the content of its inputs and by the key of the stage before it, so a new

@@ -9,7 +9,7 @@ RUN_NAME ?= unnamed
 RUN_COMMIT ?= $(shell git rev-parse HEAD)$(if $(shell git status --porcelain --untracked-files=no),+uncommitted)
 
 # the specification's budget: 2 % at 1.25 times the peak workload's power, so 1.6 % at its own power
-IR_WORKLOAD = +test=workload +seed=1
+IR_WORKLOAD = +test=workload +seed=1 +period_ns=$(CORE_PERIOD)
 IR_SUPPLY = 1.2
 IR_LIMIT = 1.6
 IR_SCALE = 1.25

@@ -11,7 +11,7 @@ if {$mode ne "func" && $mode ni $test_modes} {
 set output $build_dir/$::env(ECO_OUTPUT)
 read_db $build_dir/$::env(ECO_INPUT)
 set ::clock_tree_built 1
-read_sdc [file dirname $::env(SDC_FILE)]/uwbrx_$mode.sdc
+read_sdc [mode_sdc $::env(SDC_FILE) $mode]
 set_propagated_clock [all_clocks]
 source $flow_dir/rc.tcl
 set_dont_use {sg13g2_IOPad* sg13g2_df* sg13g2_dlh* sg13g2_dll* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}

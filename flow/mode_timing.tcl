@@ -8,7 +8,7 @@ set mode $::env(TIMING_MODE)
 set stage $::env(TIMING_STAGE)
 read_db $build_dir/$::env(TIMING_DB)
 set ::clock_tree_built 1
-read_sdc [file dirname $::env(SDC_FILE)]/uwbrx_$mode.sdc
+read_sdc [mode_sdc $::env(SDC_FILE) $mode]
 set_propagated_clock [all_clocks]
 source $flow_dir/rc.tcl
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules -for_timing

@@ -56,3 +56,11 @@ if {[info exists view_corner]} {
 }
 
 source $flow_dir/settings.tcl
+
+# a mode's constraints lie beside the functional ones, which follow the grade
+proc mode_sdc {functional mode} {
+    if {$mode eq "func"} {
+        return $functional
+    }
+    return [file join [file dirname $functional] uwbrx_$mode.sdc]
+}

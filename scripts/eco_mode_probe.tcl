@@ -8,7 +8,6 @@ set sequence_kind [expr {[info exists ::env(PROBE_SEQUENCE)] ? $::env(PROBE_SEQU
 set probe_dir [expr {[info exists ::env(PROBE_DIR)] ? $::env(PROBE_DIR) : "build/eco_mode_probe"}]
 set database [expr {[info exists ::env(PROBE_DB)] ? $::env(PROBE_DB) : "$build_dir/6_route.odb"}]
 set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/uwbrx_func.sdc"}]
-set constraints_dir [file dirname $sdc_file]
 set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
 set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 foreach path [list $database $sdc_file $rules $flow_home/platforms/ihp-sg13g2/setRC.tcl] {
@@ -30,7 +29,7 @@ if {$session ne "sequence"} {
 } else {
     error "no sequence $sequence_kind"
 }
-if {![file readable $constraints_dir/uwbrx_$mode.sdc]} {
+if {![file readable [mode_sdc $sdc_file $mode]]} {
     error "no constraints for mode $mode"
 }
 file mkdir $probe_dir
@@ -143,7 +142,7 @@ if {[array size memory_cells] == 0} {
     error "no memory in $database"
 }
 
-read_sdc $constraints_dir/uwbrx_$mode.sdc
+read_sdc [mode_sdc $sdc_file $mode]
 set_propagated_clock [all_clocks]
 source $flow_dir/rc.tcl
 extract_parasitics -ext_model_file $rules -for_timing
@@ -158,7 +157,7 @@ if {$session eq "sequence" && $sequence_kind eq "sessions"} {
 if {$session eq "sequence" && $sequence_kind eq "single"} {
     foreach mode $test_modes {
         set_mode $mode
-        read_sdc $constraints_dir/uwbrx_$mode.sdc
+        read_sdc [mode_sdc $sdc_file $mode]
         set_propagated_clock [all_clocks]
         record $mode
     }
