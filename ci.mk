@@ -2,7 +2,6 @@
 
 CI_DIR = $(BUILD)/ci
 CI_RESULTS = $(CI_DIR)/results
-SIGNOFF_CONFIG = signoff/uwbrx.toml
 PLACED_DB = $(FLOW_DIR)/5_place.odb
 PLACED_DEF = $(FLOW_DIR)/5_place.def
 SCAN_OUTPUTS = host_tx_data
@@ -11,10 +10,10 @@ SCAN_OUTPUTS = host_tx_data
 # coverage joined at RTL freeze
 FUNCTION_CHECKS = mutants,coverage
 
-CI_STEPS = bench function place constraints constraints-bad equivalence early check check-bad xcheck xcheck-bad size
+CI_STEPS = bench bench-160 function place constraints constraints-bad equivalence early early-160 check check-bad xcheck xcheck-bad size
 CI_JOBS ?= 2
 
-.PHONY: ci bench function constraints constraints-bad equivalence equivalence-bad early xcheck xcheck-bad size sim-taps formal
+.PHONY: ci bench bench-160 function constraints constraints-bad equivalence equivalence-bad early early-160 xcheck xcheck-bad size sim-taps formal
 
 # every step runs, and the summary counts those that passed
 ci:
@@ -38,16 +37,20 @@ ci-%:
 	@touch $(CI_RESULTS)/$*
 
 ci-function: ci-bench
-ci-constraints ci-constraints-bad ci-equivalence ci-early ci-check ci-check-bad ci-size: ci-place
+ci-constraints ci-constraints-bad ci-equivalence ci-early ci-early-160 ci-check ci-check-bad ci-size: ci-place
 
 # sign-off's function checks
 bench:
 	mkdir -p $(CI_DIR)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(CI_DIR)/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(CI_DIR)/bench$(GRADE_SUFFIX)
+
+# the same at the 160 MHz grade, whose limits and design file are its own
+bench-160:
+	$(MAKE) --no-print-directory bench GRADE=160
 
 function:
 	mkdir -p $(CI_DIR)
-	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(CI_DIR)/function
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(CI_DIR)/function$(GRADE_SUFFIX)
 
 # constraints and placement legality on the placed database
 CONSTRAINTS_CHECK = CHECK_DB=$(PLACED_DB) CHECK_WAIVERS=scripts/check_constraints.waivers $(PNR) scripts/check_constraints.tcl
@@ -93,7 +96,12 @@ equivalence-bad: place
 
 early: place
 	mkdir -p $(CI_DIR)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out $(CI_DIR)/early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out $(CI_DIR)/early$(GRADE_SUFFIX)
+
+# the 160 MHz grade's constraints on the default grade's placement, which the grade's own keys would rebuild
+early-160: place
+	mkdir -p $(CI_DIR)
+	signoff run signoff/uwbrx_160.toml --early $(PLACED_DEF) -j $(THREADS) --out $(CI_DIR)/early_160
 
 # control outputs known after reset, in four states
 xcheck:
@@ -215,7 +223,7 @@ formal-bad:
 # project's own checks; every step runs, and any failure fails
 SIGNOFF_OWN = check-layout check-bad-layout scan-shift scan-shift-mutant23 xcheck formal size density density-windows sim-taps clock-report \
 	eco-mode-probe eco-mode-probe-bad
-SIGNOFF_DIR = $(BUILD)/signoff/uwbrx
+SIGNOFF_DIR = $(BUILD)/signoff/$(SIGNOFF_NAME)
 SIGNOFF_JOBS ?= $(THREADS)
 
 # the installed tools that the flow and the checks call
