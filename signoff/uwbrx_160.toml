@@ -141,6 +141,6 @@ from = ["test_mode", "scan_en"]
 reason = "tied low in normal operation and held by case analysis in every mode"
 
 [power]
-workload = "test=workload,seed=1"
+workload = "test=workload,seed=1,period_ns=6.25"
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
