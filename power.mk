@@ -4,6 +4,8 @@ include tools/activity.mk
 IR_DIR ?= $(BUILD)/ir
 IR_WORK = $(IR_DIR)_work
 IR_FLOW ?= $(if $(HANDOFF_FLOW),$(HANDOFF_FLOW),$(FLOW_DIR))
+# the final layout, or an earlier stage whose netlist and estimated parasitics make stage-views writes
+IR_STAGE ?= final
 IR_SIM = $(IR_WORK)/sim
 RUN_NAME ?= unnamed
 RUN_COMMIT ?= $(shell git rev-parse HEAD)$(if $(shell git status --porcelain --untracked-files=no),+uncommitted)
@@ -16,20 +18,23 @@ IR_SCALE = 1.25
 IR_SCALED_LIMIT = 2.0
 # least share of the signal pins, in %, whose activity comes from the simulation
 IR_MIN_ANNOTATED = 95
-IR_ENV = IR_DB=$(IR_FLOW)/final.odb IR_SPEF=$(IR_FLOW)/final.spef IR_SAIF=$(IR_SIM)/workload.saif IR_PAD_LIST=doc/pad_list.csv \
+IR_ENV = IR_DB=$(IR_FLOW)/$(IR_STAGE).odb IR_SPEF=$(IR_FLOW)/$(IR_STAGE).spef IR_SAIF=$(IR_SIM)/workload.saif IR_PAD_LIST=doc/pad_list.csv \
 	IR_WINDOW=$(IR_SIM)/window.txt IR_WORKLOAD="$(IR_WORKLOAD)" IR_WORK=$(IR_WORK) IR_SUPPLY=$(IR_SUPPLY) \
 	IR_LIMIT=$(IR_LIMIT) IR_SCALE=$(IR_SCALE) IR_SCALED_LIMIT=$(IR_SCALED_LIMIT) IR_MIN_ANNOTATED=$(IR_MIN_ANNOTATED) \
 	RUN_NAME=$(RUN_NAME) RUN_COMMIT=$(RUN_COMMIT)
 
 # the bench's workload on the routed netlist, and its toggle counts over the peak window
 IR_WORKLOAD_RUN = SIM="$(SIM) $(SIM_GATE_OPTIONS)" ACTIVITY="$(ACTIVITY)" \
-	scripts/ir_workload.sh $(IR_FLOW)/final.v $(IR_SIM) $(IR_WORKLOAD)
+	scripts/ir_workload.sh $(IR_FLOW)/$(IR_STAGE).v $(IR_SIM) $(IR_WORKLOAD)
 
-.PHONY: ir-report ir-pictures ir-report-bad power-compare
+.PHONY: ir-report ir-pictures ir-report-bad power-compare stage-views
+
+stage-views:
+	STAGE_DB=$(IR_FLOW)/$(IR_STAGE).odb $(PNR) scripts/stage_views.tcl
 
 ir-report:
 	test -n "$(RUN_COMMIT)" || { echo "IR FAIL: no commit to name the report by"; exit 1; }
-	for input in final.odb final.spef final.v; do \
+	for input in $(IR_STAGE).odb $(IR_STAGE).spef $(IR_STAGE).v; do \
 		test -s $(IR_FLOW)/$$input || { echo "IR FAIL: no $$input in $(IR_FLOW)"; exit 1; }; \
 	done
 	$(IR_WORKLOAD_RUN)
@@ -70,7 +75,7 @@ ir-report-bad: $(IR_SIM)/workload.saif
 
 # the routed netlist with the workload's activity, and one scan flop with its clock alone toggling, each in the
 # router and in OpenROAD, which count a flop's clock edges differently
-POWER_ENV = POWER_NETLIST=$(IR_FLOW)/final.v POWER_SPEF=$(IR_FLOW)/final.spef POWER_SAIF=$(IR_SIM)/workload.saif
+POWER_ENV = POWER_NETLIST=$(IR_FLOW)/$(IR_STAGE).v POWER_SPEF=$(IR_FLOW)/$(IR_STAGE).spef POWER_SAIF=$(IR_SIM)/workload.saif
 
 power-compare: $(IR_SIM)/workload.saif
 	@line=$$($(POWER_ENV) $(PNR) scripts/power_compare.tcl 2>&1 | grep '^uwbrx_chip, ') && echo "router:   $$line"
