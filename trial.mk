@@ -10,3 +10,16 @@ trial: synth
 		SYNTH_STAMPS=$(STAMPS)
 	grep 'notch\|utilization' $(TRIAL_DIR)/flow/floorplan.log
 	cat $(TRIAL_DIR)/flow/place_timing.rpt $(TRIAL_DIR)/flow/cts_timing.rpt $(TRIAL_DIR)/flow/cts_ports.rpt
+
+# setup endpoints of a stage within CLASS_SLACK_MAX of failing, by class of path
+CLASS_STAGE ?= 5_3_global_route
+CLASS_PARASITICS ?= $(if $(filter 5_3_global_route 6_%,$(CLASS_STAGE)),global_routing,placement)
+CLASS_SLACK_MAX ?= 0.5
+
+.PHONY: setup-classes
+
+setup-classes:
+	CLASS_DB=$(FLOW_DIR)/$(CLASS_STAGE).odb CLASS_REPORT=$(FLOW_DIR)/$(CLASS_STAGE)_classes.rpt \
+		CLASS_PARASITICS=$(CLASS_PARASITICS) CLASS_SLACK_MAX=$(CLASS_SLACK_MAX) $(PNR) scripts/setup_classes.tcl \
+		> $(FLOW_DIR)/$(CLASS_STAGE)_classes.log 2>&1 || (tail -20 $(FLOW_DIR)/$(CLASS_STAGE)_classes.log; exit 1)
+	sed -n '1,13p' $(FLOW_DIR)/$(CLASS_STAGE)_classes.rpt
