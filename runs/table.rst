@@ -37,6 +37,7 @@ signoff_06  198103c   GDS     +0.875           0.00    +0.100   0         0     
 route_09    198103c+  GDS     +0.807           0.00    +0.101   0         0        1,545,409
 signoff_07  18f8bca   GDS     +1.167           0.00    +0.100   0         0        1,553,348
 signoff_08  ccc7427   GDS     +1.167           0.00    +0.100   0         0        1,553,348
+trial_160   4693b39   GR      -0.178 at GR     -0.35   +0.100   0         not run  1,551,478
 ==========  ========  ======  ===============  ======  =======  ========  =======  =========
 
 Sign-off timing (slack, electrical and clocks alone) failed on route_02 in the
@@ -86,5 +87,12 @@ release 2.1 with its layout (``runs/signoff_07.rst``). signoff_08 is
 ``make signoff`` from a clean clone of commit ccc7427, whose design inputs
 equal those of 18f8bca; its 62 flow reports equal signoff_07's byte for byte
 (``runs/signoff_08.rst``).
+
+trial_160 is the RTL of commit 4693b39 synthesized and laid out at 160 MHz
+(``make GRADE=160 global_route``) on release 2.1's floorplan, through global
+route alone. Its slack and hold are estimates on the global routes with the
+160 grade's constraints, and its WNS and TNS are those of the scan inputs'
+one-period bound, while the ``clk_core`` group alone has +0.034 ns. Its area
+is at the global route, without decap (``runs/trial_160.rst``).
 
 The record of each run is ``runs/<run>.rst``.
