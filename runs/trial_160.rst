@@ -68,8 +68,8 @@ The grade's limits differ from the specification's in two lines:
    > uncertainty_ns = [0.05, 0.1875]
 
 ``signoff validate`` reads both configurations and both limits files, and
-``signoff run signoff/uwbrx_160.toml --only lock``, with the shared lock
-beside the checkout, passes with this note::
+``signoff run signoff/uwbrx_160.toml --only lock``, with the locked files
+in place, passes with this note::
 
     PASS  lock         1 of 1 items passed, 0 s
             note: this configuration includes no locked *.limits.toml, so its limits are its own
