@@ -47,7 +47,10 @@ Views
      - timing model of the die at each corner, from the functional constraints
      - ``write_timing_model`` after reading that corner's SPEF
    * - ``sdc/uwbrx_MODE.sdc``
-     - constraints of ``func``, ``shift`` and ``capture``
+     - constraints of ``func``, ``shift`` and ``capture``; ``uwbrx_func.sdc`` is the built grade's file, which sets the core period and its setup uncertainty
+     - copied from ``constraints/`` (``uwbrx_func_160.sdc`` is copied as ``uwbrx_func.sdc`` when the 160 MHz grade is built)
+   * - ``sdc/uwbrx_func_common.sdc``
+     - the functional constraints of both grades, which ``uwbrx_func.sdc`` reads from its own folder
      - copied from ``constraints/``
    * - ``pad_list.csv``
      - every pad with its side, position, cell and signal

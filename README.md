@@ -273,7 +273,7 @@ gate simulation and the four-state reset check do.
 |---|---|
 | `rtl/` | Verilog, one module per file; `uwbrx_chip` is the top with the pads |
 | `tb/` | self-checking testbench, the bit-exact reference model and the reset value measurement |
-| `constraints/` | SDC for the modes `func`, `shift` and `capture` |
+| `constraints/` | SDC for the modes `func` (one file for each grade, 133 and 160 MHz, over a common body), `shift` and `capture` |
 | `flow/` | layout stages from floorplan to GDS, OpenROAD commands |
 | `tools/` | tool command lines, the synthesis script and the equivalence job; `tools/README.rst` names the tool behind each step |
 | `scripts/` | the project's own checks (floorplan, spares, decap, constraints, scan shift, reset X check, size, pad list, bond pads, IR drop, clock report, density windows) and the proofs under `scripts/formal/` |
