@@ -310,3 +310,5 @@ include mode_probe.mk
 include trial.mk
 
 include revision.mk
+
+include at_speed.mk

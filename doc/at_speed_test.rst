@@ -1,0 +1,237 @@
+At-speed test
+=============
+
+Production test of the die is stuck-at scan with the scan clock at 40 ns,
+which screens no delay defect. At the grade's core clock of 160 MHz a die
+keeps little slack, so every die of release 3.0 is also tested at speed by a
+functional pattern with ``clk_core`` at 6.25 ns. The pattern is the pins of
+chosen bench runs, written as the bench drove them, together with the host
+bytes that the die sent. A tester drives the same pins and compares the bytes
+that the die sends back, in order, wherever ``host_tx_valid`` and
+``host_tx_ready`` are high at a host clock edge.
+
+Pattern
+-------
+
+``make at-speed-pattern`` runs each chosen bench run at ``+period_ns=6.25``
+with ``tb/at_speed_recorder.sv`` as the top. The recorder instantiates
+``tb_uwbrx`` unchanged and reads its pins from outside, because the bench may
+not write files under sign-off. It is therefore not in the design files. A
+run is taken only if the bench passes it (``BENCH PASS``), the recorder
+found every group of inputs driven at one fixed time after its clock edge,
+and every host byte offered to the die was held until the die took it.
+Each run becomes a burst, and the bursts are joined into
+``build/at_speed/uwbrx_at_speed.pat``.
+
+The runs are chosen to drive the logic that limits the clock at 160 MHz:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Seed
+     - What it exercises
+   * - ``workload``
+     - 1
+     - listen on a preamble that is never detected, at the full sample
+       rate: the matched filter and the accumulators' read-modify-write on
+       every symbol, the leading-edge unit on each half and the dump of
+       every half it tests (``dump_every_half``)
+   * - ``frames``
+     - 3
+     - frames from idle at several start offsets and bins: acquisition, the
+       leading edge, the delimiter, the tracking loop, the data phase and its
+       packets, CIR dumps, hop positions in both windows
+
+Each burst starts from the bench's own power-up, with all three resets
+asserted, so a burst does not depend on the state that the one before it
+left. Between bursts the three clocks are held low for 1 us.
+
+Tester timing
+-------------
+
+Times in the pattern are in picoseconds from the start of the burst. Each
+clock is given as runs of equal half periods, and the runs that the chosen
+bursts hold are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - First rising edge
+   * - ``clk_core``
+     - 6.250 ns
+     - the burst's own phase, within one period of its start
+   * - ``clk_sample``
+     - 10.016 ns
+     - the same
+   * - ``clk_host``
+     - 20.000 ns
+     - the same
+
+The synchronous inputs change a fixed time after a rising edge of their
+clock and are taken by the next rising edge. The pattern gives that time once
+for each group (``drive`` records):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - Driven after the rising edge of
+   * - ``sample``
+     - ``sample_i``, ``sample_q``, ``sample_valid``
+     - ``clk_sample``, 6.5 ns
+   * - ``host_rx``
+     - ``host_rx_data``, ``host_rx_valid``
+     - ``clk_host``, 4.5 ns
+   * - ``host_tx_ready``
+     - ``host_tx_ready``
+     - ``clk_host``, 4.0 ns
+
+The resets, ``test_mode``, ``scan_en`` and ``time_sync`` are given as
+changes at their own times, since each enters a synchronizer or is static.
+``test_mode`` and ``scan_en`` stay low in both bursts.
+
+Host port
+---------
+
+A tester cannot hold the die's clock-domain crossings to the exact cycle, so
+the host port is driven and compared by its handshake and not by the cycle:
+
+- Bytes into the die are offered in their recorded order. Byte k is driven
+  with ``host_rx_valid`` high from the host edge at which the bench first
+  offered it, or from the edge after byte k-1 was taken if that came later,
+  and it is held until a rising edge of ``clk_host`` finds
+  ``host_rx_ready`` high. The value of ``host_rx_ready`` is the one it had
+  before that edge. ``host_rx_valid`` is low while no byte is due.
+- ``host_tx_ready`` is an input of the die and follows the recording edge
+  for edge.
+- A byte out of the die is taken at each rising edge of ``clk_host`` where
+  ``host_tx_valid``, as it stood before the edge, and ``host_tx_ready`` are
+  both high. Byte k taken is compared with expected byte k. The edge at which
+  it comes may differ from the recording.
+- After the burst's last recorded edge the clocks run on for 2 us with the
+  last inputs held. By then every expected byte must have come, every byte in
+  must have been taken, and no further byte may come.
+
+``host_tx_valid`` unknown at a host edge while ``rst_core_n`` and
+``rst_host_n`` are both high fails the pattern. ``irq``, ``status`` and
+``fe_ctrl`` are not compared.
+
+Pattern file
+------------
+
+The file is text, one record a line. Lines that start with ``#`` name the
+commit and runs that wrote it. The first other line is ``pattern
+uwbrx_at_speed 1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Fields
+     - Meaning
+   * - ``burst``
+     - test, seed, core period in ns
+     - opens a burst
+   * - ``clock``
+     - clock, start, half period, count, level
+     - ``count`` changes of the clock, the first at ``start`` to ``level``,
+       then one every half period
+   * - ``pin``
+     - pin, time, value
+     - a reset, test pin or ``time_sync`` changes
+   * - ``s``
+     - edge, ``sample_i``, ``sample_q`` (hexadecimal), ``sample_valid``
+     - the word that rising edge ``edge`` of ``clk_sample`` takes, counted
+       from 0 in the burst
+   * - ``ready``
+     - edge, value
+     - ``host_tx_ready`` from host edge ``edge`` on
+   * - ``in``
+     - edge, byte
+     - the next byte into the die, first offered at host edge ``edge``
+   * - ``out``
+     - edge, byte
+     - the next expected byte out of the die, taken by the bench at host edge
+       ``edge``
+   * - ``drive``
+     - group, time
+     - the group's drive time after its clock edge
+   * - ``end``
+     - time, bench checks, failed checks, sample edges, host edges, recorder
+       errors
+     - closes the burst at the bench's last time step
+
+Replay
+------
+
+``make at-speed-replay`` drives the pattern into ``uwbrx_chip`` with
+``tb/at_speed_replay.sv`` as a tester would, with the RTL, and
+``AT_SPEED_NETLIST=FILE`` replays a netlist instead (the final netlist,
+say). The replay passes with ``AT-SPEED PASS`` only if every line of the
+pattern parsed, each burst was written at ``clk_core`` 6.25 ns, at least one
+byte is expected, and every expected byte came with its value. Anything else
+ends in ``AT-SPEED FAIL`` with the reason, among them a missing or cut-off
+pattern and one that expects nothing. Each burst's line gives how far, in host
+edges, the bytes came from their recorded edges.
+
+``make at-speed-replay-bad`` replays copies of the pattern that
+``tests/cases/at_speed_spoil.py`` spoils, and each must fail with its own
+message:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Spoil
+     - Message
+   * - ``spoiled_byte``
+     - expected byte 999 has its lowest bit changed
+     - ``host byte 999 at host edge N is 0xV, expected 0xW``
+   * - ``no_end``
+     - the last burst's ``end`` record is cut off
+     - ``ends inside burst frames, with no end line``
+   * - ``nothing_out``
+     - every ``out`` record is removed
+     - ``expects no host byte out, so it compares nothing``
+   * - ``missing``
+     - no pattern file
+     - ``can't read the pattern``
+
+Toggle share
+------------
+
+The pattern reaches a path only if it makes the path's launching flop
+change. ``make at-speed-toggle`` reports the share of the 1,000 worst setup
+paths whose launching flop the pattern toggles:
+
+1. ``scripts/at_speed_paths.tcl`` times a layout database (``AT_SPEED_DB``)
+   or, where none is named, the synthesized netlist, with the grade's
+   functional constraints at the slow corner. It lists the worst setup path
+   to each endpoint over every clock, worst first, with the instance that
+   launches it and the net through which it leaves that instance, and writes
+   the netlist of the same session. Recovery checks on reset pins are left
+   out, because a reset is released once and not at the pattern's rate.
+2. The pattern is replayed on that netlist, and the replay's toggle counts of
+   every net are written.
+3. ``scripts/at_speed_toggle.py`` checks each launching instance and net
+   against the netlist and counts a path as reached if its launching net
+   changed at least once during the pattern. It gives the share, the count
+   for paths launched by registers, memories and ports, the count for each
+   unit, and the launching nets that never toggle.
+
+A missing or unparsed input, a launching instance or net that the netlist
+does not hold, or a launching net without activity fails the report with
+``AT-SPEED TOGGLE FAIL``.
+
+Limits
+------
+
+The pattern tests the die at 6.25 ns and the nominal sample and host clocks.
+It does not raise the sample rate to the grade's capacity, and it drives no
+``time_sync`` pulse and no test mode. A path that a toggle reaches need not
+be sensitized along its whole length, so the share is an upper bound on the
+paths that the pattern tests at speed.
