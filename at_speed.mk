@@ -4,9 +4,9 @@ include tools/at_speed.mk
 
 AT_SPEED_DIR = $(BUILD)/at_speed
 AT_SPEED_PERIOD = 6.25
-# the matched filter and accumulators at full rate with their dumps, then frames through the leading edge, the
-# loop and the data phase
-AT_SPEED_RUNS = workload:1 frames:3
+# the matched filter and accumulators at full rate with their dumps, frames through the leading edge, the loop and
+# the data phase, the host port stalled and its packets malformed, and frames with drift and a carrier offset
+AT_SPEED_RUNS = workload:1 frames:3 config:8 impairments:5
 AT_SPEED_PATTERN = $(AT_SPEED_DIR)/uwbrx_at_speed.pat
 AT_SPEED_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
@@ -38,7 +38,7 @@ at-speed-replay: $(AT_SPEED_PATTERN)
 at-speed-replay-bad: $(AT_SPEED_PATTERN)
 	rm -rf $(AT_SPEED_DIR)/bad && mkdir -p $(AT_SPEED_DIR)/bad
 	for case in spoiled_byte:"host byte 999 at host edge [0-9]* is 0x[0-9a-f]*, expected 0x" \
-			no_end:"ends inside burst frames, with no end line" \
+			no_end:"ends inside burst [a-z_]*, with no end line" \
 			nothing_out:"expects no host byte out, so it compares nothing" \
 			missing:"can't read the pattern"; do \
 		name=$${case%%:*}; message=$${case#*:}; \

@@ -42,6 +42,19 @@ The runs are chosen to drive the logic that limits the clock at 160 MHz:
      - frames from idle at several start offsets and bins: acquisition, the
        leading edge, the delimiter, the tracking loop, the data phase and its
        packets, CIR dumps, hop positions in both windows
+   * - ``config``
+     - 8
+     - registers written, clamped and read with escaped bytes, malformed
+       packets, writes refused while receiving, the host port stalled with
+       ``host_tx_ready`` low until the output buffer is full, data packets
+       lost behind a full buffer and behind a CIR segment, and their counts
+       in the events
+   * - ``impairments``
+     - 5
+     - long frames with a 1 kHz carrier offset and phase tracking and with a
+       20 ppm chip rate, then the loop's tracking and the phase reference,
+       so that the loop and the data phase work through 300 and 400 data
+       symbols
 
 Each burst starts from the bench's own power-up, with all three resets
 asserted, so a burst does not depend on the state that the one before it
@@ -92,7 +105,7 @@ for each group (``drive`` records):
 
 The resets, ``test_mode``, ``scan_en`` and ``time_sync`` are given as
 changes at their own times, since each enters a synchronizer or is static.
-``test_mode`` and ``scan_en`` stay low in both bursts.
+``test_mode`` and ``scan_en`` stay low in every burst.
 
 Host port
 ---------
@@ -193,7 +206,7 @@ message:
      - ``host byte 999 at host edge N is 0xV, expected 0xW``
    * - ``no_end``
      - the last burst's ``end`` record is cut off
-     - ``ends inside burst frames, with no end line``
+     - ``ends inside burst B, with no end line``
    * - ``nothing_out``
      - every ``out`` record is removed
      - ``expects no host byte out, so it compares nothing``
