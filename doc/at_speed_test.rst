@@ -23,6 +23,29 @@ and every host byte offered to the die was held until the die took it.
 Each run becomes a burst, and the bursts are joined into
 ``build/at_speed/uwbrx_at_speed.pat``.
 
+The recorder reads these variables of ``tb_uwbrx`` by name, so the bench
+must keep them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variables
+     - Use
+   * - ``clk_core``, ``clk_sample``, ``clk_host``
+     - the clocks as driven
+   * - ``rst_core_pin``, ``rst_sample_pin``, ``rst_host_pin``,
+       ``test_mode_pin``, ``scan_en_pin``, ``time_sync_pin``,
+       ``sample_i_pin``, ``sample_q_pin``, ``sample_valid_pin``,
+       ``host_rx_data_pin``, ``host_rx_valid_pin``, ``host_tx_ready``
+     - the die's inputs as driven
+   * - ``rx_ready_now``, ``rx_ready_before``, ``rx_ready_changed`` and the
+       same three of ``tx_valid`` and ``tx_data``
+     - the die's host outputs as they stood before a host clock edge
+   * - ``test_name``, ``seed``, ``core_period``, ``checks``, ``failures``,
+       ``tx_bytes``, ``test_bytes``
+     - the burst's name and period, and the bench's own counts, which the
+       recording must match
+
 The runs are chosen to drive the logic that limits the clock at 160 MHz:
 
 .. list-table::
