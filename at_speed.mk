@@ -22,13 +22,27 @@ AT_SPEED_CLOCKS ?= $(if $(AT_SPEED_DB),propagated,ideal)
 AT_SPEED_PARASITICS ?= $(if $(AT_SPEED_DB),global_routing,none)
 AT_SPEED_TOGGLE = $(AT_SPEED_DIR)/toggle
 
-.PHONY: at-speed-pattern at-speed-replay at-speed-replay-bad at-speed-toggle at-speed-toggle-bad
+.PHONY: at-speed-pattern at-speed-pattern-bad at-speed-replay at-speed-replay-bad at-speed-toggle at-speed-toggle-bad
 
 at-speed-pattern: $(AT_SPEED_PATTERN)
 
 $(AT_SPEED_PATTERN): $(RTL) $(AT_SPEED_BENCH) tb/at_speed_recorder.sv design.json scripts/at_speed_pattern.sh \
 		scripts/at_speed_files.sh tools/at_speed.mk at_speed.mk
 	SIM="$(AT_SPEED_SIM)" scripts/at_speed_pattern.sh $(AT_SPEED_DIR)/record $@ $(AT_SPEED_PERIOD) $(AT_SPEED_RUNS)
+
+# The recorder must refuse a run that leaves the functional mode. The resets run does, with its test-mode cases,
+# and it is recorded at the specification's period, where the bench passes it.
+at-speed-pattern-bad:
+	rm -rf $(AT_SPEED_DIR)/record_bad
+	if SIM="$(AT_SPEED_SIM)" scripts/at_speed_pattern.sh $(AT_SPEED_DIR)/record_bad $(AT_SPEED_DIR)/record_bad/resets.pat \
+			7.518 resets:7 > $(AT_SPEED_DIR)/record_bad.log 2>&1; then \
+		echo "FAIL: the recorder took the resets run"; exit 1; \
+	fi
+	grep -q '^BENCH PASS$$' $(AT_SPEED_DIR)/record_bad/resets.log || { echo "FAIL: the resets run did not pass at 7.518 ns"; exit 1; }
+	grep -m1 '^AT-SPEED RECORD FAIL .*test_mode 1, scan_en [01]: the pattern holds the functional mode alone' \
+		$(AT_SPEED_DIR)/record_bad.log || { echo "FAIL: the resets run was refused for another reason"; tail -3 $(AT_SPEED_DIR)/record_bad.log; exit 1; }
+	test ! -e $(AT_SPEED_DIR)/record_bad/resets.pat || { echo "FAIL: a pattern was written from the refused run"; exit 1; }
+	@echo "PASS: the recorder refused the resets run"
 
 at-speed-replay: $(AT_SPEED_PATTERN)
 	$(AT_SPEED_REPLAY) $(AT_SPEED_PATTERN) $(AT_SPEED_PERIOD) $(AT_SPEED_DIR)/$(if $(AT_SPEED_NETLIST),replay_netlist,replay) \

@@ -17,9 +17,14 @@ Pattern
 with ``tb/at_speed_recorder.sv`` as the top. The recorder instantiates
 ``tb_uwbrx`` unchanged and reads its pins from outside, because the bench may
 not write files under sign-off. It is therefore not in the design files. A
-run is taken only if the bench passes it (``BENCH PASS``), the recorder
-found every group of inputs driven at one fixed time after its clock edge,
-and every host byte offered to the die was held until the die took it.
+run is taken only if the bench passes it (``BENCH PASS``) and the recorder
+found the pins as the pattern can give them: every group of inputs driven
+at one fixed time after its clock edge, every host byte offered to the die
+held until the die took it, ``host_rx_data`` changed only with a byte
+offered, and ``test_mode`` and ``scan_en`` low throughout. ``make
+at-speed-pattern-bad`` records the ``resets`` run, whose test-mode cases
+break the last rule, at 7.518 ns, where its bench passes, and must see it
+refused.
 Each run becomes a burst, and the bursts are joined into
 ``build/at_speed/uwbrx_at_speed.pat``.
 

@@ -16,7 +16,8 @@ module at_speed_recorder;
 
   function automatic void record_error(string what);
     errors++;
-    $display("AT-SPEED RECORD FAIL [%0.3f ns] %s", $realtime, what);
+    if (errors <= 20)
+      $display("AT-SPEED RECORD FAIL [%0.3f ns] %s", $realtime, what);
   endfunction
 
   initial begin
@@ -80,6 +81,12 @@ module at_speed_recorder;
   always @(clocks[1]) clock_change(1, clocks[1]);
   always @(clocks[2]) clock_change(2, clocks[2]);
 
+  // the pattern holds the functional mode alone
+  always @(bench.test_mode_pin or bench.scan_en_pin)
+    if (bench.test_mode_pin !== 1'b0 || bench.scan_en_pin !== 1'b0)
+      record_error($sformatf("test_mode %b, scan_en %b: the pattern holds the functional mode alone",
+                             bench.test_mode_pin, bench.scan_en_pin));
+
   // pins driven outside any clock
   always @(bench.rst_core_pin) $fdisplay(out, "pin rst_core_n %0d %0d", now_ps(), bench.rst_core_pin);
   always @(bench.rst_sample_pin) $fdisplay(out, "pin rst_sample_n %0d %0d", now_ps(), bench.rst_sample_pin);
@@ -126,6 +133,7 @@ module at_speed_recorder;
   bit byte_open = 0;
   longint offered_edge = 0;
   logic [7:0] offered_byte = 0;
+  logic [7:0] held_byte = 0;
   longint bytes_in = 0;
   longint bytes_out = 0;
 
@@ -154,6 +162,7 @@ module at_speed_recorder;
         byte_open = 1;
         offered_edge = host_edge;
         offered_byte = bench.host_rx_data_pin;
+        held_byte = offered_byte;
       end
       else if (bench.host_rx_data_pin !== offered_byte)
         record_error($sformatf("host byte 0x%02x offered at host edge %0d was replaced by 0x%02x before it was taken",
@@ -169,6 +178,9 @@ module at_speed_recorder;
                              offered_byte, offered_edge));
       byte_open = 0;
     end
+    else if (bench.host_rx_data_pin !== held_byte)
+      record_error($sformatf("host_rx_data 0x%02x at host edge %0d with host_rx_valid low, where a byte is driven only with valid",
+                             bench.host_rx_data_pin, host_edge));
 
     if (tx_valid_before_edge() === 1'b1 && bench.host_tx_ready) begin
       $fdisplay(out, "out %0d %02x", host_edge, tx_data_before_edge());
