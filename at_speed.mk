@@ -27,7 +27,7 @@ AT_SPEED_TOGGLE = $(AT_SPEED_DIR)/toggle
 at-speed-pattern: $(AT_SPEED_PATTERN)
 
 $(AT_SPEED_PATTERN): $(RTL) $(AT_SPEED_BENCH) tb/at_speed_recorder.sv design.json scripts/at_speed_pattern.sh \
-		scripts/at_speed_files.sh tools/at_speed.mk at_speed.mk
+		scripts/at_speed_files.sh scripts/at_speed_margins.py tools/at_speed.mk at_speed.mk
 	SIM="$(AT_SPEED_SIM)" scripts/at_speed_pattern.sh $(AT_SPEED_DIR)/record $@ $(AT_SPEED_PERIOD) $(AT_SPEED_RUNS)
 
 # The recorder must refuse a run that leaves the functional mode. The resets run does, with its test-mode cases,

@@ -131,6 +131,22 @@ for each group (``drive`` records):
      - ``host_tx_ready``
      - ``clk_host``, 4.0 ns
 
+The bench draws each clock's phase from its seed, and ``clk_sample`` at
+10.016 ns has no common grid with ``clk_core``, so rising edges of the two
+come arbitrarily close, and in the ``workload`` burst ``clk_host`` edges
+fall on ``clk_core`` edges exactly. Where a crossing's source edge is that
+close to the sampling edge, the synchronizer may take the change a cycle
+early or late. The die's output is not only delayed then: a host command
+can land on another sample word, and every later index, dump and report
+changes. A die can therefore fail the pattern with no defect. ``make
+at-speed-pattern`` prints each burst's least distance from a
+``clk_sample`` and a ``clk_host`` rising edge to a ``clk_core`` rising edge,
+and the count of edges within 0.3 ns. A pattern for production must be
+recorded with periods on a common grid (``clk_sample`` at 10.0 ns with
+``clk_core`` at 6.25 ns and ``clk_host`` at 20 ns gives a grid of 1.25 ns)
+and with phases that keep every edge at least 0.5 ns from a ``clk_core``
+edge, which the bench does not yet allow.
+
 The resets, ``test_mode``, ``scan_en`` and ``time_sync`` are given as
 changes at their own times, since each enters a synchronizer or is static.
 ``test_mode`` and ``scan_en`` stay low in every burst.
@@ -271,7 +287,9 @@ does not hold, or a launching net without activity fails the report with
 Limits
 ------
 
-The pattern tests the die at 6.25 ns and the nominal sample and host clocks.
+The expected bytes hold for the recorded clock phases alone, as `Tester
+timing`_ gives. The pattern tests the die at 6.25 ns and the nominal sample
+and host clocks.
 It does not raise the sample rate to the grade's capacity, and it drives no
 ``time_sync`` pulse and no test mode. A path that a toggle reaches need not
 be sensitized along its whole length, so the share is an upper bound on the

@@ -68,3 +68,4 @@ awk -v file="$pattern" '
             file, bursts, total / 1e6, all_samples, all_out
     }' "$pattern"
 echo "$(wc -l < "$pattern") lines, $(wc -c < "$pattern") bytes, sha256 $(sha256sum "$pattern" | cut -c1-16)"
+"$root/scripts/at_speed_margins.py" "$pattern" || fail "no clock margins for $pattern"
