@@ -142,10 +142,11 @@ changes. A die can therefore fail the pattern with no defect. ``make
 at-speed-pattern`` prints each burst's least distance from a
 ``clk_sample`` and a ``clk_host`` rising edge to a ``clk_core`` rising edge,
 and the count of edges within 0.3 ns. A pattern for production must be
-recorded with periods on a common grid (``clk_sample`` at 10.0 ns with
-``clk_core`` at 6.25 ns and ``clk_host`` at 20 ns gives a grid of 1.25 ns)
-and with phases that keep every edge at least 0.5 ns from a ``clk_core``
-edge, which the bench does not yet allow.
+recorded with periods on a common grid (``clk_sample`` at 10.0 ns, which is
+500 MS/s and within the grade's capacity, with ``clk_core`` at 6.25 ns and
+``clk_host`` at 20 ns gives a grid of 1.25 ns) and with phases that keep
+every edge at least 0.5 ns from a ``clk_core`` edge, which the bench does not
+yet allow.
 
 The resets, ``test_mode``, ``scan_en`` and ``time_sync`` are given as
 changes at their own times, since each enters a synchronizer or is static.
