@@ -1,0 +1,192 @@
+at_speed_3_0: the at-speed pattern at 6.25 ns, its replay and its toggle share
+===============================================================================
+
+This run wrote the at-speed pattern of release 3.0's first step from the
+bench at ``+period_ns=6.25``, replayed it on the RTL and on the 160 MHz
+trial layout's netlist, saw the replay fail on each spoiled copy, and
+measured the share of the trial's 1,000 worst setup paths whose launching
+flop the pattern toggles. The RTL is that of commit 4693b39 (release 2.1's
+with ``REV`` at 0x0000_3000), and the scripts those of commit e6fa680, to
+which 10785f1 adds the clock margins.
+Every simulation ran in the four-state simulator at four threads on
+2026-12-25. The pattern and the replays are described in the at-speed test
+document.
+
+Pattern
+-------
+
+``make at-speed-pattern`` recorded four runs of the design file, each of
+which passed its bench at 6.25 ns::
+
+    burst workload (seed 1): 126.2 us, 12599 sample words, 6310 host edges, 84 bytes in, 5022 bytes out
+    burst frames (seed 3): 2329.9 us, 232618 sample words, 116495 host edges, 1404 bytes in, 13186 bytes out
+    burst config (seed 8): 930.3 us, 92886 sample words, 46516 host edges, 4792 bytes in, 11501 bytes out
+    burst impairments (seed 5): 2704.7 us, 270041 sample words, 135237 host edges, 5974 bytes in, 14214 bytes out
+    build/at_speed/uwbrx_at_speed.pat: 4 bursts, 6091.2 us of clocks, 608144 sample words, 43923 host bytes out
+    664434 lines, 13131609 bytes
+
+A tester applies it in about 6.1 ms a die, with 1 us between bursts and the
+replay's 2 us after each. Its records, less the two comment lines that name
+the commit, have the SHA-256 prefix c3dea136538b083d in every run below.
+
+Of the nine runs, ``capacity``, ``edges``, ``timing`` and ``resets`` failed
+their bench at 6.25 ns on this bench and were not candidates. The
+``resets`` run also leaves the functional mode: recorded anyway as a probe,
+its replay on the RTL gave 101 wrong bytes from 648 us on, in its test-mode
+cases, where the bench drives ``host_rx_data`` with ``host_rx_valid`` low
+and the host clock from the core clock. The recorder now refuses such a run
+(``make at-speed-pattern-bad``)::
+
+    AT-SPEED RECORD FAIL [430417.561 ns] test_mode 1, scan_en 0: the pattern holds the functional mode alone
+    PASS: the recorder refused the resets run
+
+Replay
+------
+
+On the RTL (``make at-speed-replay``), every byte came at its recorded host
+edge::
+
+    at_speed_replay: burst workload (seed 1), 126.2 us, 12599 sample words, 84 bytes in, 5022 of 5022 bytes out compared, 0 to 0 host edges from the recording, 0 failures
+    at_speed_replay: burst frames (seed 3), 2329.9 us, 232618 sample words, 1404 bytes in, 13186 of 13186 bytes out compared, 0 to 0 host edges from the recording, 0 failures
+    at_speed_replay: burst config (seed 8), 930.3 us, 92886 sample words, 4792 bytes in, 11501 of 11501 bytes out compared, 0 to 0 host edges from the recording, 0 failures
+    at_speed_replay: burst impairments (seed 5), 2704.7 us, 270041 sample words, 5974 bytes in, 14214 of 14214 bytes out compared, 0 to 0 host edges from the recording, 0 failures
+    at_speed_replay: 43923 of 43923 host bytes compared, 0 failures
+    AT-SPEED PASS
+
+``make at-speed-replay-bad`` failed every spoiled copy with its message::
+
+    spoiled_byte: AT-SPEED FAIL [45750.741 ns] burst workload: host byte 999 at host edge 2287 is 0xff, expected 0xfe (recorded at edge 2287)
+    no_end: AT-SPEED FAIL build/at_speed/bad/no_end.pat ends inside burst impairments, with no end line
+    nothing_out: AT-SPEED FAIL build/at_speed/bad/nothing_out.pat expects no host byte out, so it compares nothing
+    missing: AT-SPEED FAIL can't read the pattern build/at_speed/bad/missing.pat
+    PASS: the replay failed every spoiled pattern
+
+The trial layout's netlist was written from its global-route database (see
+below) and replayed with the kit's cell models, untimed, with the same
+result, 43,923 of 43,923 bytes at their recorded edges, in 23 min 25 s
+including the toggle counts.
+
+Clock phases
+------------
+
+The bench draws each clock's phase from its seed, and the 10.016 ns sample
+clock shares no grid with the 6.25 ns core clock. ``make at-speed-pattern``
+at 10785f1 printed how close the other clocks' rising edges come to a core
+clock edge::
+
+    burst workload: clk_sample 0.001 ns from clk_core, 1212 edges within 0.3 ns, clk_host 0.000 ns from clk_core, 1262 edges within 0.3 ns
+    burst frames: clk_sample 0.001 ns from clk_core, 22322 edges within 0.3 ns, clk_host 0.416 ns from clk_core, 0 edges within 0.3 ns
+    burst config: clk_sample 0.000 ns from clk_core, 8883 edges within 0.3 ns, clk_host 0.231 ns from clk_core, 9303 edges within 0.3 ns
+    burst impairments: clk_sample 0.000 ns from clk_core, 25831 edges within 0.3 ns, clk_host 0.279 ns from clk_core, 27048 edges within 0.3 ns
+
+Where a crossing's source edge is that close, a synchronizer on the die may
+take the change a cycle early or late, and the expected bytes change with
+it. A probe showed how far: with the host clock's runs moved 1 ns later in a
+copy of the pattern, the RTL replay gave 3,670 wrong bytes of 43,923
+(3,656 in ``frames``, 14 in ``impairments``), and with 3 ns and 7 ns later
+7,745 and 14,264. A whole frame's output moves by up to 3,845 host edges,
+because the enable lands on another sample word. Verilator, built as
+sign-off builds the bench, gave 15 wrong bytes in ``impairments`` (6 with
+that burst alone), the report fields of two frames, where poppy gave none
+on the same pins. The pattern as recorded is therefore right for the
+simulator and the recorded phases only, and a good die can fail it on a
+tester. The at-speed test document gives the rule for a production pattern
+(clocks on a 1.25 ns grid, every edge 0.5 ns or more from a core clock
+edge), which needs the bench hook below.
+
+Toggle share
+------------
+
+``make at-speed-toggle`` ran on a copy of the trial's
+``5_3_global_route.odb`` (SHA-256 prefix 98338c016326ee47), written on
+2026-12-25 at 04:46 UTC by the trial layout's flow, with the grade's
+functional constraints that the trial used (``uwbrx_func_160.sdc``, which
+sets the period and sources ``uwbrx_func_common.sdc``), at the slow corner
+with propagated clocks and parasitics from the global routes. The 1,000
+worst setup paths, one an endpoint, run from -0.178 ns to +1.627 ns::
+
+    launching net toggles             850 of 1000 paths    85.0 %
+    distinct launching nets           254 of 257 toggle
+
+    launching nets that never toggle, worst path of each
+      +0.176 ns    26 paths  u_core.u_leading_edge.mags[64]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+      +0.814 ns   109 paths  u_core.u_sample_fifo.sample_reset_event$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+      +0.821 ns    15 paths  u_core.u_gearbox.head_low[1]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist and paths
+     - Bursts
+     - Replay
+     - Share
+   * - synthesized at 6.25 ns, ideal clocks, no wires
+     - workload, frames
+     - pass, 18,208 bytes
+     - 96.9 %
+   * - trial, global routes
+     - workload, frames
+     - pass, 18,208 bytes
+     - 83.0 %
+   * - trial, global routes
+     - all four
+     - pass, 43,923 bytes
+     - 85.0 %
+
+The synthesized netlist was made with the project's synthesis script and a
+copy of the functional SDC with the core period, its crossing bounds and
+uncertainty set for 6.25 ns. Its list is led by the unbuffered core reset
+net into the clock gates' enables (-90.2 ns), so its share is not a figure
+for the layout. Adding the ``config`` and ``impairments`` runs reached the
+configuration registers (data length, noise gap, data offset) and the
+parser's address register, which the first two runs never change: their
+163 of 178 paths became 178 of 178.
+
+Left unreached
+--------------
+
+- The sample FIFO's ``sample_reset_event`` (109 paths, into reception
+  control and the gearbox's clear) changes only when the sample reset is
+  asserted while the core runs. The ``resets`` run does that, but it fails its bench's reset bound
+  at 6.25 ns and leaves the functional mode, so it can't be recorded. A
+  functional run with a sample reset alone, once the bench passes at
+  6.25 ns, would reach these paths.
+- The leading edge's ``mags[64]`` is bit 13 of the 17-bit fourth
+  magnitude (26 paths into the peak and its bin). No frame of the four runs
+  is strong enough to set it.
+- The gearbox's ``head_low[1]`` (15 paths into its sync index) moves by
+  four a group and changes bit 1 only when a gap or clear realigns the head.
+  The ``config`` run's gap did not.
+- The seven port paths from ``sample_i`` end on scan inputs (``SCD``) of
+  delay-line and gearbox flops. They count as toggled, but the functional
+  mode does not use them, and the three failing paths of the trial are
+  among them.
+
+Not run or not checked
+----------------------
+
+- A toggle counts a launching net that changed, not a path sensitized along
+  its length, so 85.0 % is an upper bound on the paths that the pattern
+  tests.
+- Every replay was untimed. No replay ran with delays from the layout, and
+  the final netlist does not exist yet.
+- ``irq``, ``status`` and ``fe_ctrl`` are not compared, and the pattern
+  holds no ``time_sync`` pulse and no sample rate near the grade's capacity.
+- The pattern was recorded in the four-state simulator. Built in
+  Verilator, the recorder read the bench's times to the nanosecond only, so
+  no pattern was taken from it.
+
+Needed in the bench
+-------------------
+
+A production pattern needs the bench's sample period and the three clock
+phases to be set from outside. In ``tb_uwbrx``'s last ``initial`` block,
+after the three phases are drawn from ``random`` (so that every later draw
+stays as it is), plusargs ``+core_phase_ns``, ``+sample_phase_ns`` and
+``+host_phase_ns`` would replace the drawn phases, and a plusarg
+``+sample_period_ns`` would set ``sample_period`` before
+``steady_sample_period`` is taken from it. With ``+sample_period_ns=10.0``
+and all three phases 0, the core clock rises at 3.125 ns and every 6.25 ns
+after, and every sample and host clock edge falls on the 1.25 ns grid,
+0.625 ns from the nearest core clock edge. The bench was not changed in this
+run.
