@@ -300,3 +300,52 @@ and release 2.0's testbench, RTL and run records.
      - A case judging the sample path with ``scan_en`` at 1 would also run in gate simulation of the final netlist, whose chains are stitched from the sample pins, so the words go into the chains and the case fails there. The behaviour checked was not in the Interface document either.
      - The case judges only where the chains are not stitched (RTL and synthesized netlist) and resets afterwards, as the test-mode run does for host transmit. The Interface document's Test mode section gives the behaviour.
      - the case catching release 2.0's mutant 23 on the RTL, and gate simulation passing on the final netlist
+
+Release 3.0 review
+------------------
+
+The plan of the 160 MHz speed grade was read against the requirements, the
+sign-off command's rules for locks, pending lists and levels, release 2.1's
+RTL, testbench, floorplan check and run records, and the kit's SRAM and flop
+timing. Five faults were reported. Three held and the plan was changed for
+each. Two did not hold when the sign-off command (1.6d) was run on a scratch
+copy of the project with a locked pending list, and the plan keeps them as
+they were. The review also found the
+SRAM read path's margin at 160 MHz to be about 0.3 ns, not 0.6 ns, once the
+capturing flop's setup of about 0.31 ns at the slow corner is counted; the
+Specification gives the corrected figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 6 34 30 26
+
+   * - Id
+     - Sev.
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - G1
+     - high, did not hold
+     - The grade's limits file is the project's own, and the lock check asks that a configuration include locked limits, so level ``uwbrx_160`` would fail ``lock`` on every run.
+     - None. With a configuration that includes only its own limits file, ``lock`` passes and notes that the limits are the configuration's own. The grade's limits stay a later target outside the lock and differ from the specification's only in the core clock's functional period and setup uncertainty.
+     - ``lock`` at ``uwbrx_160`` in CI (``make bench-160``), which passes with the note "this configuration includes no locked ``*.limits.toml``, so its limits are its own"; the limits compared with the specification's in run record trial_160
+   * - G2
+     - medium
+     - Every testbench bound was to follow the core period. The first host byte after a core reset is taken on a host edge, so at 6.25 ns release 2.1 takes it 120.0 ns after the release, above the 118.75 ns that scaling gives, and the testbench fails with no RTL change allowed.
+     - Each bound that follows the clocks is derived from the logic that sets it. For this one the core part is rounded up to the next host edge and the rest counted in whole host periods. The Interface document states the bound at both grades.
+     - ``resets`` run at both periods on several seeds, and its fault files at 6.25 and 7.518 ns (run record bench_3_0)
+   * - G3
+     - medium
+     - The ADC corner is held at its coordinates and release 2.1 starts placement at 52.03 %. The floorplan check allows 52 +/- 0.5 %, about 12,700 um2 of growth. One copy of the code registers per lane adds about 11,900 um2, one per tree about 27,800 um2 (53.05 %, failing), and synthesis at 6.25 ns adds more.
+     - Release 3.0 has about 12,700 um2 of cells at the start of placement in all. Timing is closed first by means that add no synthesized cells, and a pipeline stage or register copy is paid for by area recovered elsewhere.
+     - the floorplan check on every RTL step; the trial layout's cells at 6.25 ns, 719,952 um2 at 52.08 % with 11,347 um2 left (run record trial_160)
+   * - G4
+     - medium, did not hold
+     - A locked pending row ``*`` has no colon, so it would cover no sign-off item, and a row ``uwbrx_160:slack`` listed while closing would fail ``lock``.
+     - None. With the locked row ``*`` a project row ``uwbrx_160:slack`` passes ``lock`` at both levels, and with an empty locked list the same row fails with "1 pending rows are not on the locked list".
+     - the scratch copy's ``lock`` runs: a row ``uwbrx_160:slack`` passed at both levels under a locked row ``*`` and failed under an empty locked list; later ``lock`` in CI while the testbench is locked
+   * - G5
+     - medium
+     - Production test is stuck-at scan at 40 ns, which screens no delay defect. A die with a resistive via that adds 0.2 ns to a path signed off at +0.05 ns passes test and fails at 160 MHz, where at 133 MHz it would keep about 1.2 ns.
+     - Every die is tested at speed by a functional pattern at 6.25 ns, written from chosen testbench runs with the expected host bytes compared in order on valid, so that the crossings' latency may vary, and reported with the share of the worst setup paths whose launching flop it toggles. What the testbench needs for it lands before the testbench is locked.
+     - ``make at-speed-replay`` at 6.25 ns on the RTL and the trial's netlist, and ``make at-speed-replay-bad`` failing on a spoiled expected byte; the toggle share on the trial layout (run record at_speed_3_0); later the replay on the final netlist
