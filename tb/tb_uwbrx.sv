@@ -1138,6 +1138,8 @@ module tb_uwbrx;
       longint starts[$];
       longint arrivals[$];
       longint gap;
+      int pass_end;
+      int least_gap;
 
       random_code(code_pos, code_neg);
       configure(code_pos, code_neg, 16, 32'h1FFFF, 32'h4008_00B4, 32'h01F0_0010, 32'h1);
@@ -1198,6 +1200,18 @@ module tb_uwbrx;
       stop_reception(32'h1C);
       #20000;
 
+      // the model's pass and dump spacing at this run's sample and core clocks
+      pass_end = model.pass_end_symbol(sample_period, model.pass_reads(0), model.acc_symbols);
+      least_gap = model.dump_spacing(sample_period, model.pass_reads(0), model.acc_symbols);
+      if (spacing) begin
+        note($sformatf("%s: %0.3f core cycles a symbol, %0.2f of them free; a pass of %0d reads ends in symbol %0d of its half's count and the next half is tested %0d symbols after a dumped one at the earliest",
+                       what, model.symbol_cycles(sample_period), model.free_cycles(sample_period), model.pass_reads(0), pass_end, least_gap));
+        if (pass_end == 2 * model.acc_symbols)
+          pass($sformatf("%s: at %0.2f MS/s, %0.2f%% of capacity, a pass outlasts the next half, which is discarded", what, 5000.0 / sample_period, 500000.0 / sample_period / model.capacity_msps()));
+        else
+          fail($sformatf("%s: at %0.2f MS/s, %0.2f%% of capacity, a pass ends in symbol %0d, within the next half, so the run is not near capacity", what, 5000.0 / sample_period, 500000.0 / sample_period / model.capacity_msps(), pass_end));
+      end
+
       // every dump against the model, S0 taken from the strongest path
       gather_dumps();
       if (figures && pending_dumps.size() < 2)
@@ -1207,29 +1221,29 @@ module tb_uwbrx;
         dump = pending_dumps.pop_front();
         if (check_dump_by_peak(dump, peak_index, 16, what, half)) begin
           firsts.push_back(half.first);
-          starts.push_back(half.s0 + longint'(SYMBOL_SAMPLES) * (half.first + 32));
+          starts.push_back(half.s0 + longint'(SYMBOL_SAMPLES) * (half.first + pass_end));
           arrivals.push_back(dump.arrival_index);
         end
       end
 
-      // A pass that begins when a half completes ends in the first symbol of the half after
-      // next, so that half is dumped at the earliest. The dump then needs more port-A reads than
-      // the rest of that half leaves free, so the half is not tested either.
+      // Near capacity a pass that begins when a half completes ends in the first symbol of the half
+      // after next, so that half is dumped at the earliest. The dump then needs more port-A reads
+      // than the rest of that half leaves free, so the half is not tested either.
       if (spacing) begin
         if (firsts.size() < 3)
           fail($sformatf("%s: %0d cir dumps matched the model, three are needed for their spacing", what, firsts.size()));
         for (int k = 1; k < firsts.size(); k++) begin
           gap = firsts[k] - firsts[k - 1];
-          if (gap % 16 == 0 && gap >= 48)
-            pass($sformatf("%s: dumped halves from symbols %0d and %0d, %0d halves apart", what, firsts[k - 1], firsts[k], gap / 16));
+          if (gap % model.acc_symbols == 0 && gap >= least_gap)
+            pass($sformatf("%s: dumped halves from symbols %0d and %0d, %0d halves apart", what, firsts[k - 1], firsts[k], gap / model.acc_symbols));
           else
-            fail($sformatf("%s: dumped halves from symbols %0d and %0d are %0d symbols apart, where a multiple of 16 from 48 up is due", what, firsts[k - 1], firsts[k], gap));
+            fail($sformatf("%s: dumped halves from symbols %0d and %0d are %0d symbols apart, where a multiple of %0d from %0d up is due", what, firsts[k - 1], firsts[k], gap, model.acc_symbols, least_gap));
         end
         foreach (firsts[k])
           if (arrivals[k] > starts[k])
-            pass($sformatf("%s: first segment of the half from symbol %0d arrived %0d samples after symbol %0d began", what, firsts[k], arrivals[k] - starts[k], firsts[k] + 32));
+            pass($sformatf("%s: first segment of the half from symbol %0d arrived %0d samples after symbol %0d began", what, firsts[k], arrivals[k] - starts[k], firsts[k] + pass_end));
           else
-            fail($sformatf("%s: first segment of the half from symbol %0d arrived at sample %0d, before symbol %0d began at %0d", what, firsts[k], arrivals[k], firsts[k] + 32, starts[k]));
+            fail($sformatf("%s: first segment of the half from symbol %0d arrived at sample %0d, before symbol %0d began at %0d", what, firsts[k], arrivals[k], firsts[k] + pass_end, starts[k]));
       end
 
       events = 0;
@@ -1795,16 +1809,26 @@ module tb_uwbrx;
       tx_frame frame;
       longint enable_index;
       longint old_offset;
+      real burst_period;
+      real fill_ns;
       reception rx;
       bit [31:0] value;
       bit ok;
+
+      // 8.5 ns at 133 MHz, 10.6 % above capacity, and the same share above it at any core clock
+      burst_period = 8.5 * core_period / 7.518;
+      fill_ns = model.overflow_ns(burst_period);
+      if (fill_ns > 0.0 && fill_ns < 1500.0)
+        pass($sformatf("sample overflow while listening: %0.2f MS/s against a capacity of %0.1f MS/s fills the sample FIFO in %0.0f ns", 5000.0 / burst_period, model.capacity_msps(), fill_ns));
+      else
+        fail($sformatf("sample overflow while listening: %0.2f MS/s against a capacity of %0.1f MS/s does not fill the sample FIFO within half the burst", 5000.0 / burst_period, model.capacity_msps()));
 
       start_reception(32'h18, enable_index);
       wait (status[2:0] == 3'd2);
       #3000;
       lost_seen = 0;
       error_flag_seen = 0;
-      sample_period = 8.5;
+      sample_period = burst_period;
       #3000;
       sample_period = steady_sample_period;
       check_event(EV_OVERFLOW, 0, 0, "sample overflow while listening", 50000.0);
@@ -3494,15 +3518,18 @@ module tb_uwbrx;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period));
+    model = new();
+    model.set_defaults();
+    model.core_period = core_period;
+
+    // 530.8 MS/s at 133 MHz, and the same share of capacity at any core clock
     if (test_name == "capacity")
-      sample_period = 9.42;
+      sample_period = 9.42 * core_period / 7.518;
     steady_sample_period = sample_period;
     random = new(seed);
     core_phase = core_period * random.uniform();
     sample_phase = sample_period * random.uniform();
     host_phase = host_period * random.uniform();
-    model = new();
-    model.set_defaults();
     fe = new(longint'(seed) * 7919 + 17);
     decoder = new();
     tb = new();

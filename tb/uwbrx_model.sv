@@ -560,6 +560,72 @@ package uwbrx_model_pkg;
       end
     endfunction
 
+    // core clock timing
+
+    localparam int SAMPLE_FIFO_WORDS = 8;
+
+    real core_period = 7.518;
+
+    // four samples a core cycle
+    function real capacity_msps();
+      return 4000.0 / core_period;
+    endfunction
+
+    function real symbol_cycles(real sample_period);
+      return real'(BINS) * sample_period / (5.0 * core_period);
+    endfunction
+
+    // port A cycles a symbol that accumulation leaves free, apart from a first symbol
+    function real free_cycles(real sample_period);
+      return symbol_cycles(sample_period) - real'(GROUPS);
+    endfunction
+
+    // port A reads of a leading-edge pass
+    function int pass_reads(bit detected);
+      return detected ? GROUPS + 16 + search_len + 1 + 2 : GROUPS + 16;
+    endfunction
+
+    // Free port A cycles from the symbol after a half completes up to the end of its k-th symbol. The
+    // next half's first symbol writes without reading, so all of its cycles but the five before a pass
+    // starts are free.
+    function real free_through(real sample_period, int k);
+      return symbol_cycles(sample_period) - 5.0 + free_cycles(sample_period) * real'(k);
+    endfunction
+
+    // Symbol, counted from the first symbol of half H, in which a pass on H of the given reads ends at
+    // the earliest, leaving out the pass's steps without reads. When the next half completes first, it
+    // is discarded and accumulated again, and the pass ends in that accumulation's first symbol.
+    function int pass_end_symbol(real sample_period, int reads, int n_symbols);
+      for (int k = 0; k < n_symbols; k++)
+        if (free_through(sample_period, k) >= real'(reads))
+          return n_symbols + k;
+      return 2 * n_symbols;
+    endfunction
+
+    // Least spacing in symbols from a half dumped by dump_every_half to the next half tested. The dump
+    // takes a read from every group and starts when the pass ends. The half accumulating then is
+    // discarded when the dump still runs at its completion, since a dump reads the other half.
+    function int dump_spacing(real sample_period, int reads, int n_symbols);
+      int pass_end;
+      int half_start;
+      real left;
+      pass_end = pass_end_symbol(sample_period, reads, n_symbols);
+      half_start = (pass_end < 2 * n_symbols) ? n_symbols : 2 * n_symbols;
+      if (half_start == n_symbols)
+        left = free_through(sample_period, n_symbols - 1) - real'(reads);
+      else
+        left = free_through(sample_period, n_symbols - 1) - (real'(reads) - free_through(sample_period, n_symbols - 1));
+      return (left >= real'(GROUPS)) ? half_start : half_start + n_symbols;
+    endfunction
+
+    // A sample word arrives every sample clock and the gearbox takes four fifths of one a core cycle,
+    // so the FIFO fills only above capacity. Returns the time to fill it from empty, or 0 below capacity.
+    function real overflow_ns(real sample_period);
+      real excess;
+      excess = 1.0 / sample_period - 0.8 / core_period;
+      return (excess > 0.0) ? real'(SAMPLE_FIFO_WORDS) / excess : 0.0;
+    endfunction
+
   endclass
 
   // Room of the output buffer by the Interface document (Output buffer), stepped in the order in
