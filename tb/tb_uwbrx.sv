@@ -1878,13 +1878,14 @@ module tb_uwbrx;
       byte unsigned line[$];
       byte unsigned body[$];
       out_packet packet;
-      real own;
-      real far;
+      real core_part;
 
+      // The port opens on host edges, so the core part of the bound (the core's reset synchronizer
+      // after a core reset, the core edge that frees the request after the others) rounds up to whole
+      // host periods, and the rest is five host periods.
       released = $realtime;
-      own = (which == 0) ? core_period : host_period;
-      far = (which == 0) ? host_period : core_period;
-      bound = 2.0 * own + 5.0 * ((own > far) ? own : far) + ((own > far) ? far : own);
+      core_part = (which == 0) ? 2.0 * core_period : core_period;
+      bound = host_period * $ceil(core_part / host_period) + 5.0 * host_period;
       body = {8'h02, 8'h12};
       frame_bytes(body, line);
       @(posedge clk_host);
@@ -1901,7 +1902,8 @@ module tb_uwbrx;
       accepted = $realtime;
       #(host_drive_ns);
       host_rx_valid = 0;
-      if (accepted - released <= bound)
+      // both times lie on the 1 ps grid, so the compare allows for the rounding of their difference
+      if (accepted - released <= bound + 0.0005)
         pass($sformatf("%s: first byte taken %0.1f ns after the release (bound %0.1f)", what, accepted - released, bound));
       else
         fail($sformatf("%s: first byte taken %0.1f ns after the release, bound %0.1f ns", what, accepted - released, bound));
