@@ -1447,6 +1447,7 @@ module tb_uwbrx;
       tx_frame frame;
       tx_frame second;
       longint enable_index;
+      longint stop_index;
       longint start;
       longint symbol;
       reception rx;
@@ -1518,8 +1519,10 @@ module tb_uwbrx;
       end
       stop_reception(32'h18);
 
-      // shortest delimiter and data offset while dumps are pending
-      reg_write(6, 32'h4004_000B);
+      // Shortest delimiter and data offset while dumps are pending. The time-out is the longest,
+      // because the half detected may hold only the first preamble symbols, and the first symbol
+      // judged follows the pass, whose length moves with the core clock.
+      reg_write(6, 32'hFF04_000B);
       reg_write(7, {16'd496, 16'd16});
       reg_write(5, 32'd256);
       pending_dumps.delete();
@@ -1532,11 +1535,14 @@ module tb_uwbrx;
         check_event(EV_FRAME_DONE, 16, 0, "short delimiter", 150000.0);
       end
       stop_reception(32'h1E);
+      stop_index = now_index();
       #30000;
       gather_dumps();
-      if (rx != null && rx.half != null)
+      if (rx != null && rx.half != null) begin
         while (pending_dumps.size() > 0)
           check_dump_against(pending_dumps.pop_front(), rx.s0, 16, "short delimiter");
+        dump_cut_by_stop(rx.s0, stop_index, "short delimiter");
+      end
       expect_quiet("short delimiter", 1000.0);
 
       // full-scale samples, every chip +1, 256 symbols
@@ -1553,6 +1559,73 @@ module tb_uwbrx;
         note($sformatf("full scale: peak %0d, largest bin %s", rx.half.le.peak, complex_text(rx.half.ci[rx.half.le.peak_bin], rx.half.cq[rx.half.le.peak_bin])));
       stop_reception(32'h1A);
       expect_quiet("edges", 5000.0);
+    endtask
+
+    // With dump_every_half set, the half that listening accumulates first after a frame is tested and
+    // dumped. A stop that comes after that half has completed abandons its dump, so the segments
+    // already written arrive alone. They must be the first ones, equal to the model's half.
+    task dump_cut_by_stop(input longint s0, input longint stop_index, input string what);
+      out_packet segments[$];
+      symbol_cir entry;
+      int sum_i[496];
+      int sum_q[496];
+      longint restart;
+      longint first;
+      longint done_index;
+      bit order_ok;
+      bit same;
+      bit matched;
+
+      for (int k = 0; k < inbox.size(); k++)
+        if (inbox[k].kind == PKT_CIR) begin
+          segments.push_back(inbox[k]);
+          inbox.delete(k);
+          k--;
+        end
+      if (segments.size() == 0)
+        return;
+      order_ok = segments.size() < 4;
+      foreach (segments[k])
+        if (segments[k].field != k || segments[k].length != 124)
+          order_ok = 0;
+      if (!order_ok) begin
+        fail($sformatf("%s: %0d cir segments after the frame, which are not the first segments of one dump", what, segments.size()));
+        return;
+      end
+
+      // listening restarts at the first bin group 0 after the frame's last state change
+      restart = (5 * listen_word - 483 - s0) / SYMBOL_SAMPLES + 1;
+      matched = 0;
+      for (first = restart - 1; first <= restart + 1 && !matched; first++) begin
+        foreach (sum_i[b]) begin
+          sum_i[b] = 0;
+          sum_q[b] = 0;
+        end
+        for (longint symbol = first; symbol < first + model.acc_symbols; symbol++) begin
+          entry = symbol_bins(s0, symbol);
+          foreach (sum_i[b]) begin
+            sum_i[b] += entry.ci[b];
+            sum_q[b] += entry.cq[b];
+          end
+        end
+        same = 1;
+        foreach (segments[k])
+          for (int n = 0; n < 124; n++)
+            if (int'($signed(segments[k].words[n][15:0])) != sum_i[124 * k + n] || int'($signed(segments[k].words[n][31:16])) != sum_q[124 * k + n])
+              same = 0;
+        if (same) begin
+          matched = 1;
+          done_index = s0 + longint'(SYMBOL_SAMPLES) * (first + model.acc_symbols);
+          if (done_index <= stop_index)
+            pass($sformatf("%s: segments 0 to %0d of the dump of symbols %0d to %0d, the half after listening restarted, equal the model, and the stop abandoned the rest",
+                           what, segments.size() - 1, first, first + model.acc_symbols - 1));
+          else
+            fail($sformatf("%s: segments 0 to %0d of the dump of symbols %0d to %0d, a half that completes at sample %0d, after the stop at %0d",
+                           what, segments.size() - 1, first, first + model.acc_symbols - 1, done_index, stop_index));
+        end
+      end
+      if (!matched)
+        fail($sformatf("%s: %0d cir segments after the frame equal no half of %0d symbols from listening's restart near symbol %0d", what, segments.size(), model.acc_symbols, restart));
     endtask
 
     function real preamble_share(tx_frame frame, half_result half);
