@@ -1,5 +1,6 @@
 #!/bin/sh
 # usage: scripts/bench_faults.sh OUT_DIR [tests/cases/bench_fault_NAME.sed ..]
+# a fault runs at the core period of its 'period' field, or at design.json's first clock
 set -u
 out=$1
 shift
@@ -45,6 +46,8 @@ for fault in $faults; do
     file=$(field file "$fault")
     run=$(field run "$fault")
     expect=$(field expect "$fault")
+    fault_period=$(field period "$fault")
+    fault_period=${fault_period:-$period}
     if [ -z "$file" ] || [ -z "$run" ] || [ -z "$expect" ]; then
         echo "FAULT $name: FAIL, the header lacks file, run or expect"
         failed=$((failed + 1))
@@ -93,7 +96,7 @@ for fault in $faults; do
     # the named run must end in a failure whose line holds the expected text: the bench's own
     # BENCH FAIL line, or a failed assertion of the RTL, which stops the run before the bench can print one
     status=0
-    timeout "$limit" "$work/obj/bench" $run +period_ns=$period > "$work/run.log" 2>&1 || status=$?
+    timeout "$limit" "$work/obj/bench" $run +period_ns=$fault_period > "$work/run.log" 2>&1 || status=$?
     grep -E '^BENCH FAIL|%Error: .*Assertion failed' "$work/run.log" > "$work/fail.log" || true
     last=$(grep -v '^- ' "$work/run.log" | grep -v '^$' | tail -1)
     if [ "$status" -eq 124 ]; then
@@ -111,7 +114,7 @@ for fault in $faults; do
         echo "FAULT $name: FAIL, $run failed, but no failure line holds \"$expect\""
         failed=$((failed + 1))
     else
-        echo "FAULT $name: caught by $run: $(grep -F -- "$expect" "$work/fail.log" | head -1)"
+        echo "FAULT $name: caught by $run at $fault_period ns: $(grep -F -- "$expect" "$work/fail.log" | head -1)"
         caught=$((caught + 1))
     fi
 done
