@@ -858,9 +858,10 @@ module tb_uwbrx;
         end
       end
       else begin
-        // The detected half ended before the delimiter search began. The bound keeps out a later half
-        // whose peak, noise and first path read the same, as short halves at low noise can.
-        last_symbol = (5 * search_word - 480 - rx.s0) / SYMBOL_SAMPLES - 1;
+        // The detected half ended a whole pass before the delimiter search began. The bound keeps out
+        // a later half whose peak, noise and first path read the same, as short halves at low noise
+        // and halves inside a long preamble can.
+        last_symbol = (5 * search_word - 480 - model.least_detection_samples(sample_period) - rx.s0) / SYMBOL_SAMPLES - 1;
         if (last_symbol > rx.match_symbol - 1)
           last_symbol = rx.match_symbol - 1;
         rx.half = find_half(rx.s0, last_symbol, rx.match_symbol - model.sfd_timeout - 3 * n_symbols - 80, n_symbols, peak, peak_bin, noise, fp_bin);

@@ -580,9 +580,22 @@ package uwbrx_model_pkg;
       return symbol_cycles(sample_period) - real'(GROUPS);
     endfunction
 
-    // port A reads of a leading-edge pass
+    // port A reads of a leading-edge pass, with the longest search for a detection
     function int pass_reads(bit detected);
       return detected ? GROUPS + 16 + search_len + 1 + 2 : GROUPS + 16;
+    endfunction
+
+    // Least time in samples from a detected half's last filter output to the end of its pass. The
+    // pass takes one read a core cycle at most, the search one read at least, and no fewer symbols
+    // than its earliest end.
+    function longint least_detection_samples(real sample_period);
+      int reads;
+      real by_reads;
+      real by_symbols;
+      reads = GROUPS + 16 + 1 + 2;
+      by_reads = real'(reads) * core_period * 5.0 / sample_period;
+      by_symbols = real'(BINS) * real'(pass_end_symbol(sample_period, reads, acc_symbols) - acc_symbols);
+      return longint'($floor((by_reads > by_symbols) ? by_reads : by_symbols));
     endfunction
 
     // Free port A cycles from the symbol after a half completes up to the end of its k-th symbol. The
