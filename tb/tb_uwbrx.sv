@@ -3601,11 +3601,18 @@ module tb_uwbrx;
     // 530.8 MS/s at 133 MHz, and the same share of capacity at any core clock
     if (test_name == "capacity")
       sample_period = 9.42 * core_period / 7.518;
+    void'($value$plusargs("sample_period_ns=%f", sample_period));
     steady_sample_period = sample_period;
     random = new(seed);
     core_phase = core_period * random.uniform();
     sample_phase = sample_period * random.uniform();
     host_phase = host_period * random.uniform();
+
+    // A tester pattern sets the phases on its own grid. They replace the drawn ones, so every later draw is
+    // the same with or without them.
+    void'($value$plusargs("core_phase_ns=%f", core_phase));
+    void'($value$plusargs("sample_phase_ns=%f", sample_phase));
+    void'($value$plusargs("host_phase_ns=%f", host_phase));
     fe = new(longint'(seed) * 7919 + 17);
     decoder = new();
     tb = new();
