@@ -4,10 +4,22 @@ include tools/at_speed.mk
 
 AT_SPEED_DIR = $(BUILD)/at_speed
 AT_SPEED_PERIOD = 6.25
-# the matched filter and accumulators at full rate with their dumps, frames through the leading edge, the loop and
-# the data phase, the host port stalled and its packets malformed, and frames with drift and a carrier offset
-AT_SPEED_RUNS = workload:1 frames:3 config:8 impairments:5
+# The matched filter and accumulators at full rate with their dumps, frames through the leading edge, the loop and
+# the data phase, the host port stalled and its packets malformed, and frames with drift and a carrier offset.
+# The config run takes seed 11, because seed 8 raises time_sync 0.143 ns before a sample edge at any phase.
+AT_SPEED_RUNS = workload:1 frames:3 config:11 impairments:5
 AT_SPEED_PATTERN = $(AT_SPEED_DIR)/uwbrx_at_speed.pat
+
+# Every clock is placed on the tester's 1.25 ns grid. The core clock rises at 4.25 ns and every 6.25 ns after,
+# and every sample and host edge falls 0.625 ns from the nearest core edge. The sample clock of 10.0 ns stands in
+# for 10.016 ns, which has no common grid with 6.25 ns. The phases also keep each reset's release 1.2 ns or more
+# from the edges of its clock in these four runs.
+AT_SPEED_SAMPLE_PERIOD = 10.0
+AT_SPEED_CLOCKS_ARGS = +sample_period_ns=$(AT_SPEED_SAMPLE_PERIOD) +core_phase_ns=1.125 +sample_phase_ns=7.375 \
+	+host_phase_ns=16.125
+AT_SPEED_MARGIN = 0.5
+AT_SPEED_RECORD = SIM="$(AT_SPEED_SIM)" BENCH_ARGS="$(AT_SPEED_CLOCKS_ARGS)" MARGIN_NS=$(AT_SPEED_MARGIN) \
+	scripts/at_speed_pattern.sh
 AT_SPEED_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
 # replay on the RTL, or on the netlist named here (the final netlist, say)
@@ -28,7 +40,7 @@ at-speed-pattern: $(AT_SPEED_PATTERN)
 
 $(AT_SPEED_PATTERN): $(RTL) $(AT_SPEED_BENCH) tb/at_speed_recorder.sv design.json scripts/at_speed_pattern.sh \
 		scripts/at_speed_files.sh scripts/at_speed_margins.py tools/at_speed.mk at_speed.mk
-	SIM="$(AT_SPEED_SIM)" scripts/at_speed_pattern.sh $(AT_SPEED_DIR)/record $@ $(AT_SPEED_PERIOD) $(AT_SPEED_RUNS)
+	$(AT_SPEED_RECORD) $(AT_SPEED_DIR)/record $@ $(AT_SPEED_PERIOD) $(AT_SPEED_RUNS)
 
 # The recorder must refuse a run that leaves the functional mode. The resets run does, with its test-mode cases,
 # and it is recorded at the specification's period, where the bench passes it.
@@ -43,6 +55,16 @@ at-speed-pattern-bad:
 		$(AT_SPEED_DIR)/record_bad.log || { echo "FAIL: the resets run was refused for another reason"; tail -3 $(AT_SPEED_DIR)/record_bad.log; exit 1; }
 	test ! -e $(AT_SPEED_DIR)/record_bad/resets.pat || { echo "FAIL: a pattern was written from the refused run"; exit 1; }
 	@echo "PASS: the recorder refused the resets run"
+	rm -rf $(AT_SPEED_DIR)/record_margins_bad
+	if SIM="$(AT_SPEED_SIM)" BENCH_ARGS="+core_phase_ns=0 +sample_phase_ns=0 +host_phase_ns=0" MARGIN_NS=$(AT_SPEED_MARGIN) \
+			scripts/at_speed_pattern.sh $(AT_SPEED_DIR)/record_margins_bad $(AT_SPEED_DIR)/record_margins_bad/workload.pat \
+			$(AT_SPEED_PERIOD) workload:1 > $(AT_SPEED_DIR)/record_margins_bad.log 2>&1; then \
+		echo "FAIL: the pattern was written with the 10.016 ns sample clock"; exit 1; \
+	fi
+	grep -m1 '^AT-SPEED MARGINS FAIL: burst workload: [0-9]* clk_sample edges within' $(AT_SPEED_DIR)/record_margins_bad.log \
+		|| { echo "FAIL: the 10.016 ns sample clock was refused for another reason"; tail -3 $(AT_SPEED_DIR)/record_margins_bad.log; exit 1; }
+	test ! -e $(AT_SPEED_DIR)/record_margins_bad/workload.pat || { echo "FAIL: a pattern was written without its margins"; exit 1; }
+	@echo "PASS: the recorder refused the 10.016 ns sample clock"
 
 at-speed-replay: $(AT_SPEED_PATTERN)
 	$(AT_SPEED_REPLAY) $(AT_SPEED_PATTERN) $(AT_SPEED_PERIOD) $(AT_SPEED_DIR)/$(if $(AT_SPEED_NETLIST),replay_netlist,replay) \

@@ -1,5 +1,7 @@
 #!/bin/sh
-# usage: SIM="SIMULATOR COMMAND" scripts/at_speed_pattern.sh WORK_DIR PATTERN PERIOD_NS TEST:SEED..
+# usage: SIM="SIMULATOR COMMAND" [BENCH_ARGS="+PLUSARG.."] [MARGIN_NS=0.5] \
+#        scripts/at_speed_pattern.sh WORK_DIR PATTERN PERIOD_NS TEST:SEED..
+# BENCH_ARGS go to every bench run, and MARGIN_NS is the least distance of an edge from the edges that take it
 fail() {
     echo "AT-SPEED PATTERN FAIL: $*"
     exit 1
@@ -32,8 +34,8 @@ for run in "$@"; do
     [ -n "$test" ] && [ "$seed" -ge 1 ] 2>/dev/null || fail "run $run is not TEST:SEED"
     burst=$work/$test.burst
     log=$work/$test.log
-    timeout 1800 $SIM -f "$work/files.f" --top at_speed_recorder +test=$test +seed=$seed +period_ns=$period \
-        +at_speed_pattern=$burst > "$log" 2>&1
+    timeout 1800 $SIM -f "$work/files.f" --top at_speed_recorder +test=$test +seed=$seed ${BENCH_ARGS:-} \
+        +period_ns=$period +at_speed_pattern=$burst > "$log" 2>&1
     status=$?
     [ $status -ne 124 ] || fail "the $test run ran out of time (see $log)"
     grep -q '^BENCH PASS$' "$log" || fail "the $test run on seed $seed did not pass at $period ns, exit code $status (see $log)"
@@ -48,9 +50,14 @@ commit=$(git -C "$root" rev-parse --short HEAD 2>/dev/null)$(git -C "$root" stat
 {
     echo "# at-speed pattern of uwbrx_chip at clk_core $period ns, written by make at-speed-pattern"
     echo "# (scripts/at_speed_pattern.sh, tb/at_speed_recorder.sv) from the bench runs $* at commit ${commit:-unknown}"
+    echo "# bench clocks: ${BENCH_ARGS:-as each seed draws them}"
     echo "pattern uwbrx_at_speed 1"
     cat $bursts
 } > "$work/pattern.tmp" || fail "can't write the pattern"
+
+# a pattern whose edges come too close to the edges that take them is not written
+"$root/scripts/at_speed_margins.py" "$work/pattern.tmp" "${MARGIN_NS:-0.5}" \
+    || fail "the bursts have edges within ${MARGIN_NS:-0.5} ns of the edges that take them (see $work/pattern.tmp)"
 mv "$work/pattern.tmp" "$pattern"
 
 awk -v file="$pattern" '
@@ -68,4 +75,3 @@ awk -v file="$pattern" '
             file, bursts, total / 1e6, all_samples, all_out
     }' "$pattern"
 echo "$(wc -l < "$pattern") lines, $(wc -c < "$pattern") bytes, sha256 $(sha256sum "$pattern" | cut -c1-16)"
-"$root/scripts/at_speed_margins.py" "$pattern" || fail "no clock margins for $pattern"
