@@ -34,7 +34,8 @@ AT_SPEED_CLOCKS ?= $(if $(AT_SPEED_DB),propagated,ideal)
 AT_SPEED_PARASITICS ?= $(if $(AT_SPEED_DB),global_routing,none)
 AT_SPEED_TOGGLE = $(AT_SPEED_DIR)/toggle
 
-.PHONY: at-speed-pattern at-speed-pattern-bad at-speed-replay at-speed-replay-bad at-speed-toggle at-speed-toggle-bad
+.PHONY: at-speed-pattern at-speed-pattern-bad at-speed-replay at-speed-shifts \
+	at-speed-shifts-bad at-speed-replay-bad at-speed-toggle at-speed-toggle-bad
 
 at-speed-pattern: $(AT_SPEED_PATTERN)
 
@@ -69,6 +70,33 @@ at-speed-pattern-bad:
 at-speed-replay: $(AT_SPEED_PATTERN)
 	$(AT_SPEED_REPLAY) $(AT_SPEED_PATTERN) $(AT_SPEED_PERIOD) $(AT_SPEED_DIR)/$(if $(AT_SPEED_NETLIST),replay_netlist,replay) \
 		$(or $(AT_SPEED_NETLIST),-)
+
+# The expected bytes must hold with each clock moved against the others by up to the margin less 0.1 ns, as a
+# tester and the die's clock trees may place them. Moved by 0.7 ns, past the nearest core edge, they must not.
+AT_SPEED_SHIFTS = sample:+0.4 sample:-0.4 host:+0.4 host:-0.4 sample:+0.2,host:-0.2 sample:-0.4,host:+0.4 \
+	sample:+0.4,host:+0.4 core:+0.4 core:-0.4
+
+at-speed-shifts: $(AT_SPEED_PATTERN)
+	rm -rf $(AT_SPEED_DIR)/shifts && mkdir -p $(AT_SPEED_DIR)/shifts
+	for shift in $(AT_SPEED_SHIFTS); do \
+		name=$$(echo $$shift | tr ':,+' '__p'); \
+		args=$$(echo $$shift | tr ',' ' ' | sed 's/\([a-z]*\):\([^ ]*\)/+at_speed_shift_\1_ns=\2/g'); \
+		$(AT_SPEED_REPLAY) $(AT_SPEED_PATTERN) $(AT_SPEED_PERIOD) $(AT_SPEED_DIR)/shifts/$$name $(or $(AT_SPEED_NETLIST),-) \
+			$$args > $(AT_SPEED_DIR)/shifts/$$name.log 2>&1 \
+			|| { echo "FAIL: $$shift"; grep '^AT-SPEED FAIL\|^at_speed_replay: [0-9]' $(AT_SPEED_DIR)/shifts/$$name.log | head -5; exit 1; }; \
+		echo "$$shift: $$(grep '^at_speed_replay: [0-9]* of' $(AT_SPEED_DIR)/shifts/$$name.log)"; \
+	done
+	@echo "PASS: the pattern held with every clock moved"
+
+at-speed-shifts-bad: $(AT_SPEED_PATTERN)
+	rm -rf $(AT_SPEED_DIR)/shifts_bad
+	if $(AT_SPEED_REPLAY) $(AT_SPEED_PATTERN) $(AT_SPEED_PERIOD) $(AT_SPEED_DIR)/shifts_bad $(or $(AT_SPEED_NETLIST),-) \
+			+at_speed_shift_sample_ns=0.7 > $(AT_SPEED_DIR)/shifts_bad.log 2>&1; then \
+		echo "FAIL: the expected bytes held with the sample clock 0.7 ns later"; exit 1; \
+	fi
+	grep -m1 '^AT-SPEED FAIL .*burst [a-z]*: host byte [0-9]* at host edge' $(AT_SPEED_DIR)/shifts_bad/replay.log \
+		|| { echo "FAIL: the replay failed for another reason"; tail -3 $(AT_SPEED_DIR)/shifts_bad.log; exit 1; }
+	@echo "PASS: the expected bytes changed with the sample clock 0.7 ns later"
 
 # the replay must fail on each spoiled copy of the pattern, with the message of its case
 at-speed-replay-bad: $(AT_SPEED_PATTERN)

@@ -111,6 +111,10 @@ module at_speed_replay;
   real gap_ns = 1000.0;
   int max_reports = 20;
 
+  // a tester's clock placement, moved by up to the pattern's margin against the core clock
+  real shift_ns[3] = '{0.0, 0.0, 0.0};
+  longint shift_ps[3] = '{0, 0, 0};
+
   int failures = 0;
   longint compared = 0;
   longint shift_least = 0;
@@ -336,7 +340,7 @@ module at_speed_replay;
           if (clock_runs[r].clock != k)
             continue;
           for (longint n = 0; n < clock_runs[r].count; n++) begin
-            wait_until(clock_runs[r].start_ps + n * clock_runs[r].half_ps);
+            wait_until(clock_runs[r].start_ps + n * clock_runs[r].half_ps + shift_ps[k]);
             drive_clock(k, clock_runs[r].level ^ n[0]);
           end
         end
@@ -488,11 +492,24 @@ module at_speed_replay;
     void'($value$plusargs("at_speed_pattern=%s", pattern_file));
     void'($value$plusargs("at_speed_period_ns=%f", expected_period_ns));
     void'($value$plusargs("at_speed_drain_ns=%f", drain_ns));
+    void'($value$plusargs("at_speed_shift_core_ns=%f", shift_ns[0]));
+    void'($value$plusargs("at_speed_shift_sample_ns=%f", shift_ns[1]));
+    void'($value$plusargs("at_speed_shift_host_ns=%f", shift_ns[2]));
     if (pattern_file == "")
       stop("no +at_speed_pattern=FILE given");
     load_pattern();
+    foreach (shift_ns[k]) begin
+      shift_ps[k] = longint'(shift_ns[k] * 1000.0);
+      foreach (bursts[b])
+        for (int r = bursts[b].clock_first; r < bursts[b].clock_first + bursts[b].clock_count; r++)
+          if (clock_runs[r].clock == k && clock_runs[r].start_ps + shift_ps[k] < 0)
+            stop($sformatf("burst %s: %s moved by %0.3f ns starts before the burst", bursts[b].name,
+                           clock_names[k], shift_ns[k]));
+    end
     $display("at_speed_replay: %s, %0d bursts, clk_core %0.3f ns, %0d host bytes out expected", pattern_file,
              bursts.size(), expected_period_ns, expected_total);
+    $display("at_speed_replay: clocks moved by %0.3f ns (clk_core), %0.3f ns (clk_sample), %0.3f ns (clk_host)",
+             shift_ns[0], shift_ns[1], shift_ns[2]);
 
     foreach (bursts[b]) begin
       int failures_before;
