@@ -14,7 +14,8 @@ Pattern
 -------
 
 ``make at-speed-pattern`` runs each chosen bench run at ``+period_ns=6.25``
-with ``tb/at_speed_recorder.sv`` as the top. The recorder instantiates
+with ``tb/at_speed_recorder.sv`` as the top, and with the clocks on the
+tester's grid (see `Tester timing`_). The recorder instantiates
 ``tb_uwbrx`` unchanged and reads its pins from outside, because the bench may
 not write files under sign-off. It is therefore not in the design files. A
 run is taken only if the bench passes it (``BENCH PASS``) and the recorder
@@ -71,7 +72,7 @@ The runs are chosen to drive the logic that limits the clock at 160 MHz:
        leading edge, the delimiter, the tracking loop, the data phase and its
        packets, CIR dumps, hop positions in both windows
    * - ``config``
-     - 8
+     - 11
      - registers written, clamped and read with escaped bytes, malformed
        packets, writes refused while receiving, the host port stalled with
        ``host_tx_ready`` low until the output buffer is full, data packets
@@ -92,24 +93,94 @@ Tester timing
 -------------
 
 Times in the pattern are in picoseconds from the start of the burst. Each
-clock is given as runs of equal half periods, and the runs that the chosen
-bursts hold are these:
+clock is given as runs of equal half periods. Every clock is placed on a
+common grid of 1.25 ns, so that a tester can give each edge at its recorded
+time and no sample or host edge comes close to a core clock edge. The
+recorder passes these plusargs to every bench run (``AT_SPEED_CLOCKS_ARGS``
+in ``at_speed.mk``). A phase plusarg replaces the phase after the bench has
+drawn it, so the draws that follow are still those of the seed:
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Period
+     - Bench plusargs
      - First rising edge
    * - ``clk_core``
      - 6.250 ns
-     - the burst's own phase, within one period of its start
+     - ``+period_ns=6.25 +core_phase_ns=1.125``
+     - 4.250 ns
    * - ``clk_sample``
-     - 10.016 ns
-     - the same
+     - 10.000 ns
+     - ``+sample_period_ns=10.0 +sample_phase_ns=7.375``
+     - 12.375 ns
    * - ``clk_host``
      - 20.000 ns
-     - the same
+     - ``+host_phase_ns=16.125``
+     - 26.125 ns
+
+The sample clock of 10.0 ns (500 MS/s) stands in for the nominal 99.84 MHz
+(10.016 ns, 499.2 MS/s), which shares no grid with 6.25 ns. It is within the
+grade's capacity of 640 MS/s, and the bench derives its expected results from
+the sample period it runs at.
+
+Because 1.25 ns is the largest common step of 6.25, 10 and 20 ns, the
+sample and host edges take every distance from the core edges that is an odd
+multiple of 0.625 ns, and 0.625 ns is the most that any placement keeps. The
+pattern must keep a margin of 0.5 ns (``AT_SPEED_MARGIN``):
+
+- every rising edge of ``clk_sample`` and ``clk_host`` 0.5 ns or more from
+  every rising edge of ``clk_core``,
+- the release of each reset 0.5 ns or more from the rising edges of the clock
+  that synchronizes it (``rst_core_n`` at ``clk_core``, ``rst_sample_n`` at
+  ``clk_sample``, ``rst_host_n`` at ``clk_host``), and
+- every rise of ``time_sync`` 0.5 ns or more from the rising edges of
+  ``clk_sample``. Its fall is not checked, because only the synchronized rise
+  marks a word and each pulse lasts 10 ns or more.
+
+The margin covers the difference between the clock trees' insertion delays
+at a crossing's launching and capturing flops, which the tester can't see.
+In the 160 MHz trial layout (global-route database, slow corner with the
+derates, propagated clocks), the clocks reach the crossing flops at these
+times from their pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Launching flops
+     - First synchronizer stage
+   * - sample FIFO, write pointer into ``clk_core``
+     - 1.21 to 1.38 ns
+     - 1.10 to 1.27 ns
+   * - sample FIFO, read pointer into ``clk_sample``
+     - 1.10 to 1.27 ns
+     - 1.21 to 1.38 ns
+   * - host receiver, write pointer into ``clk_core``
+     - 1.13 to 1.32 ns
+     - 1.08 to 1.24 ns
+   * - host receiver, read pointer into ``clk_host``
+     - 1.07 to 1.23 ns
+     - 1.13 to 1.32 ns
+   * - output buffer, publish pointer into ``clk_host``
+     - 1.06 to 1.26 ns
+     - 1.13 to 1.31 ns
+   * - output buffer, read pointer into ``clk_core``
+     - 1.13 to 1.31 ns
+     - 1.05 to 1.27 ns
+
+Within one crossing the two trees differ by 0.28 ns at most, which leaves
+0.22 ns of the margin for the tester's edge placement and 0.125 ns more to
+the grid's 0.625 ns. The reset releases (1.27 ns or more from their clock
+edges in the four bursts) and the ``time_sync`` rises are chosen with the
+same margin. Seed 8 of the ``config`` run raises ``time_sync`` 0.143 ns
+before a sample edge at any placement of the clocks, because the bench
+times the rise from a sample edge, so the pattern takes seed 11.
+
+``make at-speed-pattern`` prints each burst's least distances and writes no
+pattern if any falls below the margin. ``make at-speed-pattern-bad`` records
+the ``workload`` run with the 10.016 ns sample clock and must see it refused.
 
 The synchronous inputs change a fixed time after a rising edge of their
 clock and are taken by the next rising edge. The pattern gives that time once
@@ -130,23 +201,6 @@ for each group (``drive`` records):
    * - ``host_tx_ready``
      - ``host_tx_ready``
      - ``clk_host``, 4.0 ns
-
-The bench draws each clock's phase from its seed, and ``clk_sample`` at
-10.016 ns has no common grid with ``clk_core``, so rising edges of the two
-come arbitrarily close, and in the ``workload`` burst ``clk_host`` edges
-fall on ``clk_core`` edges exactly. Where a crossing's source edge is that
-close to the sampling edge, the synchronizer may take the change a cycle
-early or late. The die's output is not only delayed then: a host command
-can land on another sample word, and every later index, dump and report
-changes. A die can therefore fail the pattern with no defect. ``make
-at-speed-pattern`` prints each burst's least distance from a
-``clk_sample`` and a ``clk_host`` rising edge to a ``clk_core`` rising edge,
-and the count of edges within 0.3 ns. A pattern for production must be
-recorded with periods on a common grid (``clk_sample`` at 10.0 ns, which is
-500 MS/s and within the grade's capacity, with ``clk_core`` at 6.25 ns and
-``clk_host`` at 20 ns gives a grid of 1.25 ns) and with phases that keep
-every edge at least 0.5 ns from a ``clk_core`` edge, which the bench does not
-yet allow.
 
 The resets, ``test_mode``, ``scan_en`` and ``time_sync`` are given as
 changes at their own times, since each enters a synchronizer or is static.
@@ -236,6 +290,15 @@ ends in ``AT-SPEED FAIL`` with the reason, among them a missing or cut-off
 pattern and one that expects nothing. Each burst's line gives how far, in host
 edges, the bytes came from their recorded edges.
 
+The plusargs ``+at_speed_shift_core_ns``, ``+at_speed_shift_sample_ns`` and
+``+at_speed_shift_host_ns`` move every edge of one clock, and the drive
+times of its inputs with it, against the pattern's other times. ``make
+at-speed-shifts`` replays the pattern with each placement in
+``AT_SPEED_SHIFTS``, up to 0.4 ns (the margin less 0.1 ns) either way, and
+every expected byte must still come with its value. ``make
+at-speed-shifts-bad`` moves the sample clock by 0.7 ns, past the
+nearest core edge, and the replay must fail on a host byte.
+
 ``make at-speed-replay-bad`` replays copies of the pattern that
 ``tests/cases/at_speed_spoil.py`` spoils, and each must fail with its own
 message:
@@ -288,10 +351,19 @@ does not hold, or a launching net without activity fails the report with
 Limits
 ------
 
-The expected bytes hold for the recorded clock phases alone, as `Tester
-timing`_ gives. The pattern tests the die at 6.25 ns and the nominal sample
-and host clocks.
-It does not raise the sample rate to the grade's capacity, and it drives no
-``time_sync`` pulse and no test mode. A path that a toggle reaches need not
-be sensitized along its whole length, so the share is an upper bound on the
-paths that the pattern tests at speed.
+The expected bytes hold wherever the tester places each clock within 0.4 ns
+of its recorded edges. The margin does not cover the time that a crossing
+itself takes on the die: from the launching flop's clock pin to the first
+synchronizer stage, 0.41 to 0.88 ns, and that stage's setup, 0.36 to
+0.52 ns, at the slow corner of the trial. A slow die can therefore take a crossing whose
+source edge comes 0.625 ns before a core edge one core cycle later than the
+RTL does, and no placement on the 1.25 ns grid avoids such edges in both
+directions of a crossing. Whether the expected bytes hold on such a die is
+shown only by a timed replay of the final netlist at the slow and fast
+corners.
+
+The pattern tests the die at 6.25 ns and a sample clock of 10.0 ns. It does
+not raise the sample rate to the grade's capacity, and it drives no test
+mode. A path that a toggle reaches need not be sensitized along its whole
+length, so the share is an upper bound on the paths that the pattern tests
+at speed.
