@@ -7,7 +7,8 @@ trial layout's netlist, saw the replay fail on each spoiled copy, and
 measured the share of the trial's 1,000 worst setup paths whose launching
 flop the pattern toggles. The RTL is that of commit 4693b39 (release 2.1's
 with ``REV`` at 0x0000_3000), and the scripts those of commit e6fa680, to
-which 10785f1 adds the clock margins.
+which 10785f1 adds the clock margins. The last section records the pattern
+on the tester's clock grid, made at commit 0378cf1 on the same RTL.
 Every simulation ran in the four-state simulator at four threads on
 2026-12-25. The pattern and the replays are described in the at-speed test
 document.
@@ -92,7 +93,7 @@ on the same pins. The pattern as recorded is therefore right for the
 simulator and the recorded phases only, and a good die can fail it on a
 tester. The at-speed test document gives the rule for a production pattern
 (clocks on a 1.25 ns grid, every edge 0.5 ns or more from a core clock
-edge), which needs the bench hook below.
+edge), which the section `Common clock grid`_ applies.
 
 Toggle share
 ------------
@@ -171,22 +172,156 @@ Not run or not checked
 - Every replay was untimed. No replay ran with delays from the layout, and
   the final netlist does not exist yet.
 - ``irq``, ``status`` and ``fe_ctrl`` are not compared, and the pattern
-  holds no ``time_sync`` pulse and no sample rate near the grade's capacity.
+  holds no sample rate near the grade's capacity. Its ``time_sync`` pulses,
+  four in the ``config`` burst, are compared only through the events that
+  they mark.
 - The pattern was recorded in the four-state simulator. Built in
   Verilator, the recorder read the bench's times to the nanosecond only, so
   no pattern was taken from it.
 
-Needed in the bench
--------------------
+Common clock grid
+-----------------
 
-A production pattern needs the bench's sample period and the three clock
-phases to be set from outside. In ``tb_uwbrx``'s last ``initial`` block,
-after the three phases are drawn from ``random`` (so that every later draw
-stays as it is), plusargs ``+core_phase_ns``, ``+sample_phase_ns`` and
-``+host_phase_ns`` would replace the drawn phases, and a plusarg
-``+sample_period_ns`` would set ``sample_period`` before
-``steady_sample_period`` is taken from it. With ``+sample_period_ns=10.0``
-and all three phases 0, the core clock rises at 3.125 ns and every 6.25 ns
-after, and every sample and host clock edge falls on the 1.25 ns grid,
-0.625 ns from the nearest core clock edge. The bench was not changed in this
-run.
+The bench now takes ``+core_phase_ns``, ``+sample_phase_ns`` and
+``+host_phase_ns``, which replace the drawn phases after the draws, and
+``+sample_period_ns``, which sets the sample period before the steady period
+is taken from it (commit 9097864). Without them the nine runs print the same
+lines as before. ``signoff run --only design,bench`` passed 14 of 14 bench
+items at both levels before and after the change, and the 18 run logs
+differ only in the bench's path and the wall time.
+
+``make at-speed-pattern`` at 0378cf1 recorded the four runs with
+``+sample_period_ns=10.0 +core_phase_ns=1.125 +sample_phase_ns=7.375
++host_phase_ns=16.125``, and each passed its bench at 6.25 ns::
+
+    burst workload: clk_sample 0.625 ns from clk_core, 0 edges within 0.500 ns, clk_host 0.625 ns from clk_core, 0 edges within 0.500 ns, pins 2.712 ns from their clock (rst_core_n at clk_core)
+    burst frames: clk_sample 0.625 ns from clk_core, 0 edges within 0.500 ns, clk_host 0.625 ns from clk_core, 0 edges within 0.500 ns, pins 1.631 ns from their clock (rst_core_n at clk_core)
+    burst config: clk_sample 0.625 ns from clk_core, 0 edges within 0.500 ns, clk_host 0.625 ns from clk_core, 0 edges within 0.500 ns, pins 1.268 ns from their clock (rst_sample_n at clk_sample)
+    burst impairments: clk_sample 0.625 ns from clk_core, 0 edges within 0.500 ns, clk_host 0.625 ns from clk_core, 0 edges within 0.500 ns, pins 1.608 ns from their clock (rst_core_n at clk_core)
+    AT-SPEED MARGINS PASS: every sample and host edge, reset release and time_sync rise 0.500 ns or more from the edges that take it
+    burst workload (seed 1): 126.2 us, 12614 sample words, 6307 host edges, 84 bytes in, 5022 bytes out
+    burst frames (seed 3): 2326.3 us, 232626 sample words, 116313 host edges, 1404 bytes in, 13184 bytes out
+    burst config (seed 11): 928.8 us, 92882 sample words, 46440 host edges, 4792 bytes in, 11500 bytes out
+    burst impairments (seed 5): 2700.2 us, 270020 sample words, 135010 host edges, 5958 bytes in, 14176 bytes out
+    build/at_speed/uwbrx_at_speed.pat: 4 bursts, 6081.5 us of clocks, 608142 sample words, 43882 host bytes out
+
+Its records, less the three comment lines, have the SHA-256 prefix
+d1380e58c8a5cf88, as at an earlier commit of the same scripts, whose pattern
+the netlist replays below used. The phases were chosen from the reset
+release times of the four runs, which the seeds set: every phase on a 0.125
+ns step that keeps the sample and host edges 0.625 ns from the core edges
+was tried, and this one kept each release 1.6 ns or more from its clock's
+edges. With the ``config`` run on seed 11 the least is 1.27 ns
+(``rst_sample_n``). The ``config`` run on seed 8 could not be recorded: the
+bench raises ``time_sync`` a drawn time after a sample edge, and its fourth
+rise came 0.143 ns before the next edge at each of ten placements tried.
+Seeds 9, 10 and 13 had a rise or a release within 0.5 ns as well, and seed
+11 is the first that passed.
+
+``make at-speed-pattern-bad`` recorded the ``workload`` run with the
+phases at 0 and the 10.016 ns sample clock and saw it refused::
+
+    AT-SPEED MARGINS FAIL: burst workload: 2014 clk_sample edges within 0.500 ns of a clk_core edge
+    PASS: the recorder refused the 10.016 ns sample clock
+
+On the RTL the pattern passed with every byte at its recorded edge, 43,882
+of 43,882, and ``make at-speed-replay-bad`` failed each spoiled copy with its
+own message. ``make at-speed-shifts`` moved one or two clocks against
+the rest, and ``make at-speed-shifts-bad`` moved the sample clock past
+the nearest core edge::
+
+    sample:+0.4: at_speed_replay: 43882 of 43882 host bytes compared, 0 failures
+    sample:-0.4: at_speed_replay: 43882 of 43882 host bytes compared, 0 failures
+    host:+0.4: at_speed_replay: 43882 of 43882 host bytes compared, 0 failures
+    host:-0.4: at_speed_replay: 43882 of 43882 host bytes compared, 0 failures
+    sample:+0.2,host:-0.2: at_speed_replay: 43882 of 43882 host bytes compared, 0 failures
+    sample:-0.4,host:+0.4: at_speed_replay: 43882 of 43882 host bytes compared, 0 failures
+    sample:+0.4,host:+0.4: at_speed_replay: 43882 of 43882 host bytes compared, 0 failures
+    core:+0.4: at_speed_replay: 43882 of 43882 host bytes compared, 0 failures
+    core:-0.4: at_speed_replay: 43882 of 43882 host bytes compared, 0 failures
+    PASS: the pattern held with every clock moved
+    AT-SPEED FAIL [1146776.250 ns] burst frames: host byte 12509 at host edge 50880 is 0xa5, expected 0xa1 (recorded at edge 50880)
+    PASS: the expected bytes changed with the sample clock 0.7 ns later
+
+Three of the shifts were replayed by hand on the pattern of 10785f1 (records
+c3dea136538b083d), and larger ones on the grid pattern:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Seeded phases, 10.016 ns
+     - Grid, 10.0 ns
+   * - least distance of a sample edge from a core edge
+     - 0.000 ns
+     - 0.625 ns
+   * - sample edges within 0.5 ns of a core edge
+     - 97,209
+     - 0
+   * - least distance of a host edge from a core edge
+     - 0.000 ns
+     - 0.625 ns
+   * - host edges within 0.5 ns of a core edge
+     - 60,912
+     - 0
+   * - least distance of a reset release or ``time_sync`` rise from its clock
+     - 0.453 ns
+     - 1.268 ns
+   * - wrong bytes, host clock 0.4 ns later
+     - 14
+     - 0
+   * - wrong bytes, sample clock 0.4 ns later
+     - 6
+     - 0
+   * - wrong bytes, host clock 0.4 ns earlier
+     - 0
+     - 0
+   * - wrong bytes, host clock 0.7 ns later
+     - not run
+     - 9
+   * - wrong bytes, host clock 1 ns later
+     - 3,670
+     - 9
+   * - wrong bytes, sample clock 0.7 ns later and earlier
+     - not run
+     - 24 and 23,583
+
+A shift of 0.7 ns or more takes an edge past the nearest core edge, and the
+grid pattern's bytes then change as the old one's did with 0.4 ns.
+
+The trial layout's global-route netlist (the trial's ``5_3_global_route.v``,
+SHA-256 prefix d866334dbed9b9db) replayed the grid pattern untimed with the
+kit's cell models in 66 s, 43,882 of 43,882 bytes at their recorded edges,
+and so it did with the host clock 0.4 ns later and with the sample clock
+0.4 ns earlier.
+
+``make at-speed-toggle`` on the same copy of ``5_3_global_route.odb``
+(98338c016326ee47) took 20 min 32 s in all. Its replay with toggle counts
+passed, 43,882 of 43,882 bytes, and the share is that of the first
+pattern::
+
+    launching net toggles             850 of 1000 paths    85.0 %
+    distinct launching nets           254 of 257 toggle
+
+The same three launching nets never toggle (``mags[64]``,
+``sample_reset_event`` and ``head_low[1]``), and ``config`` on seed 11
+reaches the configuration registers' 178 paths as seed 8 did.
+
+The clock latencies that the margin must cover were read from the trial's
+global-route database with the grade's functional SDC, propagated clocks and
+global-route parasitics at the slow corner (``report_clock_latency`` and the
+arrival at each crossing flop's clock pin). The at-speed test document gives
+them. Within a crossing the launching and capturing trees differ by 0.28 ns
+at most, inside the 0.5 ns margin. Each crossing path itself takes 0.41 to
+0.88 ns from the launching clock pin to the synchronizer, whose setup is
+0.36 to 0.52 ns, at the same corner. That is more than the grid leaves, so a
+slow die may take a crossing a core cycle later than the RTL where the
+source edge comes 0.625 ns before a core edge. The shifts above move the
+clocks at the pins of an untimed model and do not show this. A sample clock
+of 12.5 ns, two core periods, would allow 3.125 ns for the sample crossings,
+but the ``frames`` run then overran the bench's 2,500 us watchdog, and the
+host clock can't be set from outside the bench.
+
+Not run here: a replay with delays from a layout, a replay in Verilator, the
+other seven shifts on the netlist, and the toggle share of the synthesized
+netlist.
