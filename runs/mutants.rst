@@ -8,6 +8,30 @@ another from the same draw. One that the proof leaves undecided stays in the
 count as a survivor. From release 2.1 on both bars are met, and
 ``signoff/pending`` holds no mutant row.
 
+Release 3.0 first step, both grades
+-----------------------------------
+
+The bench now runs at both core clocks (``runs/bench_3_0.rst``) on release
+2.1's RTL with ``REV`` at 0x0000_3000. Sign-off's mutants check ran at each
+level on the RTL and bench of commit 7c6625d, in a clone without the lock
+(``signoff run signoff/uwbrx.toml --only design,bench,mutants -j 4`` and the
+same with ``signoff/uwbrx_160.toml``, side by side, 2026-12-25, 463 s and
+493 s)::
+
+    uwbrx      all: 90 % (at least 85), 27 of 30 caught (4 others proved equivalent)
+               control: 80 % (at least 70), 16 of 20 caught (1 others proved equivalent)
+    uwbrx_160  all: 90 % (at least 85), 27 of 30 caught (4 others proved equivalent)
+               control: 80 % (at least 70), 16 of 20 caught (1 others proved equivalent)
+
+Both levels drew the same 55 mutants (30 and 20 counted, five proved
+equivalent) with the same verdicts. Eight were caught by a different run at
+6.25 ns than at 7.518 ns. The survivors are release 2.1's, 10, 24 and 33 in
+the all draw and 92, 98, 99 and 104 in control logic, each answered by the
+test or proof in the table below. Mutant 103 is caught at both clocks by
+``test=timing,seed=6``. The run that catches it at 6.25 ns was not
+re-probed for its read and gap times, which a probe chose at 7.518 ns
+(``runs/bench_2_1.rst``).
+
 Release 2.1 draw
 ----------------
 
