@@ -116,6 +116,7 @@ module tb_uwbrx;
   real sample_period = 10.016;
   real host_period = 20.0;
   real watchdog_us = 2000.0;
+  real watchdog_scale = 1.0;
 
   uwbrx_model model;
   front_end fe;
@@ -3594,6 +3595,8 @@ module tb_uwbrx;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("host_period_ns=%f", host_period));
+    void'($value$plusargs("watchdog_scale=%f", watchdog_scale));
     model = new();
     model.set_defaults();
     model.core_period = core_period;
@@ -3635,9 +3638,10 @@ module tb_uwbrx;
 
   initial begin
     #1;
-    while ($realtime < watchdog_us * 1000.0)
+    // a tester pattern recorded at a slower sample clock stretches every run's watchdog by the same factor
+    while ($realtime < watchdog_us * watchdog_scale * 1000.0)
       #1000;
-    tb.fail($sformatf("watchdog: run still going after %0.0f us", watchdog_us));
+    tb.fail($sformatf("watchdog: run still going after %0.0f us", watchdog_us * watchdog_scale));
     tb.finish_run();
   end
 
