@@ -1168,6 +1168,11 @@ module tb_uwbrx;
       bytes_start = tx_bytes;
       edges_start = host_edges;
       lost_seen = 0;
+
+      // The window must see whole dumps leave the host port, so a host clock slower than 20 ns stretches it by
+      // the same factor.
+      if (host_period > 20.0)
+        window_us = window_us * host_period / 20.0;
       while ($realtime < start_ns + window_us * 1000.0) begin
         @(posedge clk_host);
         if (status[2:0] !== 3'd2)
