@@ -6,20 +6,23 @@ AT_SPEED_DIR = $(BUILD)/at_speed
 AT_SPEED_PERIOD = 6.25
 # The matched filter and accumulators at full rate with their dumps, frames through the leading edge, the loop and
 # the data phase, the host port stalled and its packets malformed, and frames with drift and a carrier offset.
-# The config run takes seed 11, because seed 8 raises time_sync 0.143 ns before a sample edge at any phase.
-AT_SPEED_RUNS = workload:1 frames:3 config:11 impairments:5
+# The config run takes seed 17, whose time_sync rises come 3.347 ns or more from a sample edge at 12.5 ns, where
+# those of seeds 8 and 11 come 1.772 and 2.387 ns from one.
+AT_SPEED_RUNS = workload:1 frames:3 config:17 impairments:5
 AT_SPEED_PATTERN = $(AT_SPEED_DIR)/uwbrx_at_speed.pat
 
-# Every clock is placed on the tester's 1.25 ns grid. The core clock rises at 4.25 ns and every 6.25 ns after,
-# and every sample and host edge falls 0.625 ns from the nearest core edge. The sample clock of 10.0 ns stands in
-# for 10.016 ns, which has no common grid with 6.25 ns. The phases also keep each reset's release 1.2 ns or more
-# from the edges of its clock in these four runs.
-AT_SPEED_SAMPLE_PERIOD = 10.0
-AT_SPEED_CLOCKS_ARGS = +sample_period_ns=$(AT_SPEED_SAMPLE_PERIOD) +core_phase_ns=1.125 +sample_phase_ns=7.375 \
-	+host_phase_ns=16.125
-AT_SPEED_MARGIN = 0.5
+# The tester's clocks are harmonics of the core clock: clk_sample at two core periods (400 MS/s) and clk_host at
+# four, so every sample and host edge falls 3.125 ns, half a core period, from the nearest core edge. That is
+# more than a crossing takes on a slow die from its launching flop to the synchronizer's setup. The core clock
+# rises at 4.75 ns and every 6.25 ns after. The seeds set the reset release times, and no single set of phases
+# keeps the four runs' releases more than 1.13 ns from their clocks, so resets have a margin of their own.
+# The runs take 1.25 times as long at 12.5 ns, and their watchdogs are stretched by half.
+AT_SPEED_HARMONICS = +sample_period_ns=12.5 +host_period_ns=25 +core_phase_ns=1.625 +watchdog_scale=1.5
+AT_SPEED_CLOCKS_ARGS = $(AT_SPEED_HARMONICS) +sample_phase_ns=7.875 +host_phase_ns=7.875
+AT_SPEED_MARGIN = 3.0
+AT_SPEED_RESET_MARGIN = 1.0
 AT_SPEED_RECORD = SIM="$(AT_SPEED_SIM)" BENCH_ARGS="$(AT_SPEED_CLOCKS_ARGS)" MARGIN_NS=$(AT_SPEED_MARGIN) \
-	scripts/at_speed_pattern.sh
+	RESET_MARGIN_NS=$(AT_SPEED_RESET_MARGIN) scripts/at_speed_pattern.sh
 AT_SPEED_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
 # replay on the RTL, or on the netlist named here (the final netlist, say)
@@ -43,6 +46,11 @@ $(AT_SPEED_PATTERN): $(RTL) $(AT_SPEED_BENCH) tb/at_speed_recorder.sv design.jso
 		scripts/at_speed_files.sh scripts/at_speed_margins.py tools/at_speed.mk at_speed.mk
 	$(AT_SPEED_RECORD) $(AT_SPEED_DIR)/record $@ $(AT_SPEED_PERIOD) $(AT_SPEED_RUNS)
 
+# The margins must refuse the seeded phases with the 10.016 ns sample clock, the former 1.25 ns grid, whose edges
+# come 0.625 ns from a core edge, the config run on seed 11, and the harmonic clocks with the sample phase that
+# puts the workload run's sample reset release 0.143 ns from a sample edge.
+AT_SPEED_GRID_ARGS = +sample_period_ns=10.0 +core_phase_ns=1.125 +sample_phase_ns=7.375 +host_phase_ns=16.125
+
 # The recorder must refuse a run that leaves the functional mode. The resets run does, with its test-mode cases,
 # and it is recorded at the specification's period, where the bench passes it.
 at-speed-pattern-bad:
@@ -56,25 +64,36 @@ at-speed-pattern-bad:
 		$(AT_SPEED_DIR)/record_bad.log || { echo "FAIL: the resets run was refused for another reason"; tail -3 $(AT_SPEED_DIR)/record_bad.log; exit 1; }
 	test ! -e $(AT_SPEED_DIR)/record_bad/resets.pat || { echo "FAIL: a pattern was written from the refused run"; exit 1; }
 	@echo "PASS: the recorder refused the resets run"
-	rm -rf $(AT_SPEED_DIR)/record_margins_bad
-	if SIM="$(AT_SPEED_SIM)" BENCH_ARGS="+core_phase_ns=0 +sample_phase_ns=0 +host_phase_ns=0" MARGIN_NS=$(AT_SPEED_MARGIN) \
-			scripts/at_speed_pattern.sh $(AT_SPEED_DIR)/record_margins_bad $(AT_SPEED_DIR)/record_margins_bad/workload.pat \
-			$(AT_SPEED_PERIOD) workload:1 > $(AT_SPEED_DIR)/record_margins_bad.log 2>&1; then \
-		echo "FAIL: the pattern was written with the 10.016 ns sample clock"; exit 1; \
-	fi
-	grep -m1 '^AT-SPEED MARGINS FAIL: burst workload: [0-9]* clk_sample edges within' $(AT_SPEED_DIR)/record_margins_bad.log \
-		|| { echo "FAIL: the 10.016 ns sample clock was refused for another reason"; tail -3 $(AT_SPEED_DIR)/record_margins_bad.log; exit 1; }
-	test ! -e $(AT_SPEED_DIR)/record_margins_bad/workload.pat || { echo "FAIL: a pattern was written without its margins"; exit 1; }
-	@echo "PASS: the recorder refused the 10.016 ns sample clock"
+	rm -rf $(AT_SPEED_DIR)/record_margins_bad && mkdir -p $(AT_SPEED_DIR)/record_margins_bad
+	for case in seeded grid config_seed_11 sample_release; do \
+		run=workload:1; args="$(AT_SPEED_CLOCKS_ARGS)"; message="[0-9]* clk_sample edges within"; \
+		case $$case in \
+			seeded) args="+core_phase_ns=0 +sample_phase_ns=0 +host_phase_ns=0";; \
+			grid) args="$(AT_SPEED_GRID_ARGS)";; \
+			config_seed_11) run=config:11; message="time_sync rises at [0-9.]* ns, 2.387 ns from a clk_sample edge";; \
+			sample_release) args="$(AT_SPEED_HARMONICS) +sample_phase_ns=1.625 +host_phase_ns=7.875"; \
+				message="rst_sample_n is released at [0-9.]* ns, 0.143 ns from a clk_sample edge";; \
+		esac; \
+		work=$(AT_SPEED_DIR)/record_margins_bad/$$case; \
+		if SIM="$(AT_SPEED_SIM)" BENCH_ARGS="$$args" MARGIN_NS=$(AT_SPEED_MARGIN) RESET_MARGIN_NS=$(AT_SPEED_RESET_MARGIN) \
+				scripts/at_speed_pattern.sh $$work $$work/bad.pat $(AT_SPEED_PERIOD) $$run > $$work.log 2>&1; then \
+			echo "FAIL: the pattern was written with the $$case clocks"; exit 1; \
+		fi; \
+		grep -m1 "^AT-SPEED MARGINS FAIL: burst $${run%%:*}: $$message" $$work.log \
+			|| { echo "FAIL: the $$case clocks were refused for another reason"; tail -3 $$work.log; exit 1; }; \
+		test ! -e $$work/bad.pat || { echo "FAIL: a pattern was written without its margins"; exit 1; }; \
+	done
+	@echo "PASS: the recorder refused the seeded, grid, config_seed_11 and sample_release clocks"
 
 at-speed-replay: $(AT_SPEED_PATTERN)
 	$(AT_SPEED_REPLAY) $(AT_SPEED_PATTERN) $(AT_SPEED_PERIOD) $(AT_SPEED_DIR)/$(if $(AT_SPEED_NETLIST),replay_netlist,replay) \
 		$(or $(AT_SPEED_NETLIST),-)
 
-# The expected bytes must hold with each clock moved against the others by up to the margin less 0.1 ns, as a
-# tester and the die's clock trees may place them. Moved by 0.7 ns, past the nearest core edge, they must not.
-AT_SPEED_SHIFTS = sample:+0.4 sample:-0.4 host:+0.4 host:-0.4 sample:+0.2,host:-0.2 sample:-0.4,host:+0.4 \
-	sample:+0.4,host:+0.4 core:+0.4 core:-0.4
+# The expected bytes must hold with each clock moved against the others by up to 2.5 ns, as a tester and the
+# die's clock trees may place them. Moved by 3.5 ns, past the nearest core edge, they must not.
+AT_SPEED_SHIFTS = sample:+2.5 sample:-2.5 host:+2.5 host:-2.5 sample:+1.25,host:-1.25 sample:-2.5,host:+2.5 \
+	sample:+2.5,host:+2.5 core:+2.5 core:-2.5
+AT_SPEED_SHIFT_BAD = 3.5
 
 at-speed-shifts: $(AT_SPEED_PATTERN)
 	rm -rf $(AT_SPEED_DIR)/shifts && mkdir -p $(AT_SPEED_DIR)/shifts
@@ -91,12 +110,12 @@ at-speed-shifts: $(AT_SPEED_PATTERN)
 at-speed-shifts-bad: $(AT_SPEED_PATTERN)
 	rm -rf $(AT_SPEED_DIR)/shifts_bad
 	if $(AT_SPEED_REPLAY) $(AT_SPEED_PATTERN) $(AT_SPEED_PERIOD) $(AT_SPEED_DIR)/shifts_bad $(or $(AT_SPEED_NETLIST),-) \
-			+at_speed_shift_sample_ns=0.7 > $(AT_SPEED_DIR)/shifts_bad.log 2>&1; then \
-		echo "FAIL: the expected bytes held with the sample clock 0.7 ns later"; exit 1; \
+			+at_speed_shift_sample_ns=$(AT_SPEED_SHIFT_BAD) > $(AT_SPEED_DIR)/shifts_bad.log 2>&1; then \
+		echo "FAIL: the expected bytes held with the sample clock $(AT_SPEED_SHIFT_BAD) ns later"; exit 1; \
 	fi
 	grep -m1 '^AT-SPEED FAIL .*burst [a-z]*: host byte [0-9]* at host edge' $(AT_SPEED_DIR)/shifts_bad/replay.log \
 		|| { echo "FAIL: the replay failed for another reason"; tail -3 $(AT_SPEED_DIR)/shifts_bad.log; exit 1; }
-	@echo "PASS: the expected bytes changed with the sample clock 0.7 ns later"
+	@echo "PASS: the expected bytes changed with the sample clock $(AT_SPEED_SHIFT_BAD) ns later"
 
 # the replay must fail on each spoiled copy of the pattern, with the message of its case
 at-speed-replay-bad: $(AT_SPEED_PATTERN)

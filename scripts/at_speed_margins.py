@@ -1,12 +1,14 @@
 #!/usr/bin/env python3
-# usage: scripts/at_speed_margins.py PATTERN MARGIN_NS
-# least distance of each burst's sample and host clock edges from a core clock edge, and of each reset release
-# and time_sync rise from the edges of the clock that synchronizes it; any distance below the margin fails
+# usage: scripts/at_speed_margins.py PATTERN MARGIN_NS [RESET_MARGIN_NS]
+# least distance of each burst's sample and host clock edges from a core clock edge and of each time_sync rise
+# from a sample clock edge (MARGIN_NS), and of each reset release from the edges of the clock that synchronizes
+# it (RESET_MARGIN_NS, by default MARGIN_NS); any distance below its margin fails
 import bisect
 import sys
 
 # A reset is checked where it is released. Only the synchronized rise of time_sync marks a word, and its pulses
-# last 10 ns or more, so its fall is not checked.
+# last 10 ns or more, so its fall is not checked. The word that the rise marks is compared exactly, so the rise
+# keeps the clocks' margin, while a reset released one cycle later moves no byte that the pattern compares.
 SYNCHRONIZED_BY = {
     "rst_core_n": ("clk_core", 1),
     "rst_sample_n": ("clk_sample", 1),
@@ -33,12 +35,13 @@ def nearest(edges, time):
     return min(abs(time - edges[j]) for j in (k - 1, k) if 0 <= j < len(edges))
 
 
-if len(sys.argv) != 3:
-    fail("usage: scripts/at_speed_margins.py PATTERN MARGIN_NS")
+if len(sys.argv) not in (3, 4):
+    fail("usage: scripts/at_speed_margins.py PATTERN MARGIN_NS [RESET_MARGIN_NS]")
 try:
     margin_ps = round(float(sys.argv[2]) * 1000)
+    reset_margin_ps = round(float(sys.argv[-1]) * 1000)
 except ValueError:
-    fail(f"margin {sys.argv[2]} is not a number of nanoseconds")
+    fail(f"margin {' or '.join(sys.argv[2:])} is not a number of nanoseconds")
 try:
     lines = open(sys.argv[1]).read().splitlines()
 except OSError as error:
@@ -81,7 +84,7 @@ for name, clocks, pins in bursts:
         distance = nearest(edges[clock], time)
         if least_pin is None or distance < least_pin[0]:
             least_pin = (distance, pin, clock)
-        if distance < margin_ps:
+        if distance < (margin_ps if pin == "time_sync" else reset_margin_ps):
             short.append(f"burst {name}: {pin} {'rises' if pin == 'time_sync' else 'is released'} at {time / 1000:.3f} ns, {distance / 1000:.3f} ns from a {clock} edge")
     if least_pin:
         text.append(f"pins {least_pin[0] / 1000:.3f} ns from their clock ({least_pin[1]} at {least_pin[2]})")
@@ -91,5 +94,5 @@ for line in short[:20]:
     print(f"AT-SPEED MARGINS FAIL: {line}")
 if short:
     sys.exit(1)
-print(f"AT-SPEED MARGINS PASS: every sample and host edge, reset release and time_sync rise {margin_ps / 1000:.3f} ns "
-      "or more from the edges that take it")
+print(f"AT-SPEED MARGINS PASS: every sample and host edge and time_sync rise {margin_ps / 1000:.3f} ns or more from "
+      f"the edges that take it, and every reset release {reset_margin_ps / 1000:.3f} ns or more")

@@ -1,7 +1,8 @@
 #!/bin/sh
-# usage: SIM="SIMULATOR COMMAND" [BENCH_ARGS="+PLUSARG.."] [MARGIN_NS=0.5] \
+# usage: SIM="SIMULATOR COMMAND" [BENCH_ARGS="+PLUSARG.."] [MARGIN_NS=0.5] [RESET_MARGIN_NS=MARGIN_NS] \
 #        scripts/at_speed_pattern.sh WORK_DIR PATTERN PERIOD_NS TEST:SEED..
-# BENCH_ARGS go to every bench run, and MARGIN_NS is the least distance of an edge from the edges that take it
+# BENCH_ARGS go to every bench run; MARGIN_NS is the least distance of a sample or host edge from a core edge and
+# of a time_sync rise from a sample edge, and RESET_MARGIN_NS that of a reset release from its clock's edges
 fail() {
     echo "AT-SPEED PATTERN FAIL: $*"
     exit 1
@@ -56,8 +57,10 @@ commit=$(git -C "$root" rev-parse --short HEAD 2>/dev/null)$(git -C "$root" stat
 } > "$work/pattern.tmp" || fail "can't write the pattern"
 
 # a pattern whose edges come too close to the edges that take them is not written
-"$root/scripts/at_speed_margins.py" "$work/pattern.tmp" "${MARGIN_NS:-0.5}" \
-    || fail "the bursts have edges within ${MARGIN_NS:-0.5} ns of the edges that take them (see $work/pattern.tmp)"
+margin=${MARGIN_NS:-0.5}
+reset_margin=${RESET_MARGIN_NS:-$margin}
+"$root/scripts/at_speed_margins.py" "$work/pattern.tmp" "$margin" "$reset_margin" \
+    || fail "the bursts have edges within $margin ns or resets within $reset_margin ns of the edges that take them (see $work/pattern.tmp)"
 mv "$work/pattern.tmp" "$pattern"
 
 awk -v file="$pattern" '
