@@ -62,8 +62,8 @@ The runs are chosen to drive the logic that limits the clock at 160 MHz:
      - What it exercises
    * - ``workload``
      - 1
-     - listen on a preamble that is never detected, at the full sample
-       rate: the matched filter and the accumulators' read-modify-write on
+     - listen on a preamble that is never detected, with a word on every
+       sample clock: the matched filter and the accumulators' read-modify-write on
        every symbol, the leading-edge unit on each half and the dump of
        every half it tests (``dump_every_half``)
    * - ``frames``
@@ -72,7 +72,7 @@ The runs are chosen to drive the logic that limits the clock at 160 MHz:
        leading edge, the delimiter, the tracking loop, the data phase and its
        packets, CIR dumps, hop positions in both windows
    * - ``config``
-     - 11
+     - 17
      - registers written, clamped and read with escaped bytes, malformed
        packets, writes refused while receiving, the host port stalled with
        ``host_tx_ready`` low until the output buffer is full, data packets
@@ -93,11 +93,11 @@ Tester timing
 -------------
 
 Times in the pattern are in picoseconds from the start of the burst. Each
-clock is given as runs of equal half periods. Every clock is placed on a
-common grid of 1.25 ns, so that a tester can give each edge at its recorded
-time and no sample or host edge comes close to a core clock edge. The
-recorder passes these plusargs to every bench run (``AT_SPEED_CLOCKS_ARGS``
-in ``at_speed.mk``). A phase plusarg replaces the phase after the bench has
+clock is given as runs of equal half periods. The tester's sample and host
+clocks are harmonics of the core clock, so that every sample and host edge
+falls half a core period from the nearest core edge. The recorder passes
+these plusargs to every bench run (``AT_SPEED_CLOCKS_ARGS`` in
+``at_speed.mk``). A phase plusarg replaces the phase after the bench has
 drawn it, so the draws that follow are still those of the seed:
 
 .. list-table::
@@ -108,42 +108,70 @@ drawn it, so the draws that follow are still those of the seed:
      - Bench plusargs
      - First rising edge
    * - ``clk_core``
-     - 6.250 ns
-     - ``+period_ns=6.25 +core_phase_ns=1.125``
-     - 4.250 ns
+     - 6.25 ns
+     - ``+period_ns=6.25 +core_phase_ns=1.625``
+     - 4.750 ns
    * - ``clk_sample``
-     - 10.000 ns
-     - ``+sample_period_ns=10.0 +sample_phase_ns=7.375``
-     - 12.375 ns
+     - 12.5 ns, two core periods
+     - ``+sample_period_ns=12.5 +sample_phase_ns=7.875``
+     - 14.125 ns
    * - ``clk_host``
-     - 20.000 ns
-     - ``+host_phase_ns=16.125``
-     - 26.125 ns
+     - 25 ns, four core periods
+     - ``+host_period_ns=25 +host_phase_ns=7.875``
+     - 20.375 ns
 
-The sample clock of 10.0 ns (500 MS/s) stands in for the nominal 99.84 MHz
-(10.016 ns, 499.2 MS/s), which shares no grid with 6.25 ns. It is within the
-grade's capacity of 640 MS/s, and the bench derives its expected results from
-the sample period it runs at.
+The sample clock of 12.5 ns (400 MS/s) and the host clock of 25 ns (40 MHz)
+are slower than the nominal 99.84 MHz and 50 MHz, which share no grid with
+6.25 ns. The bench derives its expected results from the periods it runs at.
+A run takes about 1.25 times as long, so ``+watchdog_scale=1.5`` stretches
+every run's watchdog. The workload run's measurement window grows with the
+host period, so that two whole dumps still leave the host port at 25 ns.
 
-Because 1.25 ns is the largest common step of 6.25, 10 and 20 ns, the
-sample and host edges take every distance from the core edges that is an odd
-multiple of 0.625 ns, and 0.625 ns is the most that any placement keeps. The
-pattern must keep a margin of 0.5 ns (``AT_SPEED_MARGIN``):
+Every crossing from ``clk_sample`` or ``clk_host`` into ``clk_core`` and
+back then has 3.125 ns between the launching edge and the nearest capturing
+edge. At the slow corner of the trial layout the crossing itself takes 0.41
+to 0.88 ns from the launching flop's clock pin to the first synchronizer
+stage, that stage's setup is 0.36 to 0.52 ns, and the two clock trees differ
+by up to 0.28 ns (see below), 1.68 ns at most in all. The remaining 1.44 ns
+is left for the tester's edge placement. The pattern must keep these margins
+(``AT_SPEED_MARGIN`` and ``AT_SPEED_RESET_MARGIN``):
 
-- every rising edge of ``clk_sample`` and ``clk_host`` 0.5 ns or more from
-  every rising edge of ``clk_core``,
-- the release of each reset 0.5 ns or more from the rising edges of the clock
-  that synchronizes it (``rst_core_n`` at ``clk_core``, ``rst_sample_n`` at
-  ``clk_sample``, ``rst_host_n`` at ``clk_host``), and
-- every rise of ``time_sync`` 0.5 ns or more from the rising edges of
-  ``clk_sample``. Its fall is not checked, because only the synchronized rise
-  marks a word and each pulse lasts 10 ns or more.
+.. list-table::
+   :header-rows: 1
 
-The margin covers the difference between the clock trees' insertion delays
-at a crossing's launching and capturing flops, which the tester can't see.
-In the 160 MHz trial layout (global-route database, slow corner with the
-derates, propagated clocks), the clocks reach the crossing flops at these
-times from their pins:
+   * - Edge
+     - Measured from
+     - Margin
+     - In the pattern
+   * - every rising edge of ``clk_sample`` and ``clk_host``
+     - the nearest rising edge of ``clk_core``
+     - 3.0 ns
+     - 3.125 ns
+   * - every rise of ``time_sync``
+     - the nearest rising edge of ``clk_sample``
+     - 3.0 ns
+     - 3.347 ns
+   * - the release of each reset
+     - the nearest rising edge of its clock (``rst_core_n`` at
+       ``clk_core``, ``rst_sample_n`` at ``clk_sample``, ``rst_host_n`` at
+       ``clk_host``)
+     - 1.0 ns
+     - 1.131 ns
+
+The fall of ``time_sync`` is not checked, because only the synchronized rise
+marks a word and each pulse lasts 10 ns or more. That word is compared
+exactly in the event that reports it, so the rise keeps the clocks' margin.
+In the shift replays a reset released one core cycle later moved no
+compared byte (run record at_speed_3_0), so the releases have a margin of
+their own. The seeds set the release times, and no single set of phases
+keeps the four runs' releases more than 1.131 ns from their clocks. The
+bench times each ``time_sync`` rise from a sample edge, so its distance is
+set by the seed alone. On seeds 8 and 11 the ``config`` run has a rise
+1.772 and 2.387 ns from a sample edge, so the pattern takes seed 17.
+
+The clocks reach the crossing flops at these times from their pins in the
+160 MHz trial layout (global-route database, slow corner with the derates,
+propagated clocks):
 
 .. list-table::
    :header-rows: 1
@@ -170,17 +198,14 @@ times from their pins:
      - 1.13 to 1.31 ns
      - 1.05 to 1.27 ns
 
-Within one crossing the two trees differ by 0.28 ns at most, which leaves
-0.22 ns of the margin for the tester's edge placement and 0.125 ns more to
-the grid's 0.625 ns. The reset releases (1.27 ns or more from their clock
-edges in the four bursts) and the ``time_sync`` rises are chosen with the
-same margin. Seed 8 of the ``config`` run raises ``time_sync`` 0.143 ns
-before a sample edge at any placement of the clocks, because the bench
-times the rise from a sample edge, so the pattern takes seed 11.
-
 ``make at-speed-pattern`` prints each burst's least distances and writes no
-pattern if any falls below the margin. ``make at-speed-pattern-bad`` records
-the ``workload`` run with the 10.016 ns sample clock and must see it refused.
+pattern if any falls below its margin. ``make at-speed-pattern-bad`` must see
+four recordings refused: the ``workload`` run with the seeded phases and the
+10.016 ns sample clock, the same run on the former 1.25 ns grid (sample
+clock 10.0 ns, every sample and host edge 0.625 ns from a core edge), the
+``config`` run on seed 11, and the ``workload`` run on the harmonic clocks
+with the sample phase at 1.625 ns, which releases ``rst_sample_n`` 0.143 ns
+from a sample edge.
 
 The synchronous inputs change a fixed time after a rising edge of their
 clock and are taken by the next rising edge. The pattern gives that time once
@@ -294,10 +319,10 @@ The plusargs ``+at_speed_shift_core_ns``, ``+at_speed_shift_sample_ns`` and
 ``+at_speed_shift_host_ns`` move every edge of one clock, and the drive
 times of its inputs with it, against the pattern's other times. ``make
 at-speed-shifts`` replays the pattern with each placement in
-``AT_SPEED_SHIFTS``, up to 0.4 ns (the margin less 0.1 ns) either way, and
-every expected byte must still come with its value. ``make
-at-speed-shifts-bad`` moves the sample clock by 0.7 ns, past the
-nearest core edge, and the replay must fail on a host byte.
+``AT_SPEED_SHIFTS``, up to 2.5 ns either way, and every expected byte must
+still come with its value. ``make at-speed-shifts-bad`` moves the sample
+clock by 3.5 ns, past the nearest core edge, and the replay must fail on a
+host byte.
 
 ``make at-speed-replay-bad`` replays copies of the pattern that
 ``tests/cases/at_speed_spoil.py`` spoils, and each must fail with its own
@@ -351,19 +376,16 @@ does not hold, or a launching net without activity fails the report with
 Limits
 ------
 
-The expected bytes hold wherever the tester places each clock within 0.4 ns
-of its recorded edges. The margin does not cover the time that a crossing
-itself takes on the die: from the launching flop's clock pin to the first
-synchronizer stage, 0.41 to 0.88 ns, and that stage's setup, 0.36 to
-0.52 ns, at the slow corner of the trial. A slow die can therefore take a crossing whose
-source edge comes 0.625 ns before a core edge one core cycle later than the
-RTL does, and no placement on the 1.25 ns grid avoids such edges in both
-directions of a crossing. Whether the expected bytes hold on such a die is
-shown only by a timed replay of the final netlist at the slow and fast
-corners.
+The expected bytes hold in the RTL wherever the tester places each clock
+within 2.5 ns of its recorded edges. A crossing on a slow die needs at most
+1.68 ns of the 3.125 ns, so it should be taken on the same core edge as in
+the RTL. That is an estimate from the trial layout's timing and the untimed
+replays, and only a timed replay of the final netlist at the slow and fast
+corners shows it for the die.
 
-The pattern tests the die at 6.25 ns and a sample clock of 10.0 ns. It does
-not raise the sample rate to the grade's capacity, and it drives no test
-mode. A path that a toggle reaches need not be sensitized along its whole
+The pattern tests the die at 6.25 ns with a sample clock of 12.5 ns and a
+host clock of 25 ns. It does not raise the sample rate to the nominal
+499.2 MS/s or to the grade's capacity, so the core has more free port A
+cycles a symbol than in operation, and it drives no test mode. A path that a toggle reaches need not be sensitized along its whole
 length, so the share is an upper bound on the paths that the pattern tests
 at speed.
