@@ -325,3 +325,168 @@ host clock can't be set from outside the bench.
 Not run here: a replay with delays from a layout, a replay in Verilator, the
 other seven shifts on the netlist, and the toggle share of the synthesized
 netlist.
+
+Harmonic tester clocks
+----------------------
+
+The grid pattern keeps every sample and host edge 0.625 ns from a core edge,
+less than a crossing needs on a slow die (above). With a sample clock of two
+core periods and a host clock of four, every such edge falls 3.125 ns from
+the nearest core edge, and the pattern is now recorded that way.
+
+The bench takes ``+host_period_ns``, which sets the host period before its
+phase is drawn, and ``+watchdog_scale``, which multiplies the watchdog that
+each run sets (commit 2b41823). Without them the nine runs print the same
+lines as before. ``signoff run --only design,bench`` passed 14 of 14 bench
+items at both levels before and after the change, and the 18 run logs
+differ only in the bench's path, the line of its ``$finish`` and the wall
+time.
+
+The first recording, with ``clk_sample`` at 12.5 ns, ``clk_host`` at 25 ns
+and every phase at 1.125 ns, passed the ``frames``, ``config`` and
+``impairments`` runs and failed the ``workload`` run::
+
+    tb_uwbrx: test workload, seed 1, clk_core 6.250 ns, clk_sample 12.500 ns, clk_host 25.000 ns
+    BENCH FAIL [131492.6 ns] workload: only 1 cir dumps arrived
+
+The cause is the host clock and not the sample clock. The workload run
+measures over a fixed window of 80 us, and at 25 ns the host port moves
+a fifth fewer bytes in it, so the second dump had not left when the window
+closed. The run passed at 12.5 and 20 ns and failed in the same way at
+10.0 and 25 ns and at 9.375 and 25 ns, so a sample clock of 9.375 ns does
+not help. A host clock harmonic of 6.25 ns and within the specification's
+50 MHz has to be 25 ns, so the window of the workload and capacity runs now
+grows by the host period over 20 ns (commit c2af9cb). At 20 ns nothing
+changes, and the 18 sign-off logs at both levels were again the same.
+
+A replay with the sample clock 2.5 ns later then gave 2 wrong bytes in the
+``config`` burst on seed 11, because its third ``time_sync`` rise comes
+2.387 ns after a sample edge at 12.5 ns and the shift moves that edge past
+it, so the event counts the word before. The bench draws each rise a time
+after a sample edge, so the distance is set by the seed and no phase moves
+it. Of seeds 8 to 34, only seed 17 keeps all four rises 3.0 ns or more from
+a sample edge (3.347 ns), and the ``config`` burst now takes it. The
+margins script checks ``time_sync`` rises at the clocks' margin of 3.0 ns.
+The phases were then chosen from the four runs' reset release times.
+Every core phase on a 0.125 ns step, with the sample and host phases that
+keep their edges 3.125 ns from the core edges, was tried, and 1.625 ns
+keeps every release 1.131 ns or more from its clock's edges (the ``frames``
+run's ``rst_core_n``). Resets are checked at a margin of their own, 1.0 ns.
+
+``make at-speed-pattern`` at c7b58b3 recorded the four runs with
+``+sample_period_ns=12.5 +host_period_ns=25 +core_phase_ns=1.625
++watchdog_scale=1.5 +sample_phase_ns=7.875 +host_phase_ns=7.875``, and each
+passed its bench at 6.25 ns::
+
+    burst workload: clk_sample 3.125 ns from clk_core, 0 edges within 3.000 ns, clk_host 3.125 ns from clk_core, 0 edges within 3.000 ns, pins 3.038 ns from their clock (rst_core_n at clk_core)
+    burst frames: clk_sample 3.125 ns from clk_core, 0 edges within 3.000 ns, clk_host 3.125 ns from clk_core, 0 edges within 3.000 ns, pins 1.131 ns from their clock (rst_core_n at clk_core)
+    burst config: clk_sample 3.125 ns from clk_core, 0 edges within 3.000 ns, clk_host 3.125 ns from clk_core, 0 edges within 3.000 ns, pins 1.176 ns from their clock (rst_core_n at clk_core)
+    burst impairments: clk_sample 3.125 ns from clk_core, 0 edges within 3.000 ns, clk_host 3.125 ns from clk_core, 0 edges within 3.000 ns, pins 2.108 ns from their clock (rst_core_n at clk_core)
+    AT-SPEED MARGINS PASS: every sample and host edge and time_sync rise 3.000 ns or more from the edges that take it, and every reset release 1.000 ns or more
+    burst workload (seed 1): 151.5 us, 12119 sample words, 6060 host edges, 84 bytes in, 4822 bytes out
+    burst frames (seed 3): 2906.4 us, 232515 sample words, 116258 host edges, 1404 bytes in, 13186 bytes out
+    burst config (seed 17): 1100.8 us, 88063 sample words, 44031 host edges, 4791 bytes in, 11501 bytes out
+    burst impairments (seed 5): 3373.7 us, 269895 sample words, 134948 host edges, 6730 bytes in, 16107 bytes out
+    build/at_speed/uwbrx_at_speed.pat: 4 bursts, 7532.4 us of clocks, 602592 sample words, 45616 host bytes out
+
+Its records, less the three comment lines, have the SHA-256 prefix
+cbe6469116c35a32. The replays on the RTL below ran on this file.
+
+``make at-speed-pattern-bad`` saw the resets run and four margin cases
+refused::
+
+    AT-SPEED RECORD FAIL [430417.561 ns] test_mode 1, scan_en 0: the pattern holds the functional mode alone
+    PASS: the recorder refused the resets run
+    AT-SPEED MARGINS FAIL: burst workload: 12091 clk_sample edges within 3.000 ns of a clk_core edge
+    AT-SPEED MARGINS FAIL: burst workload: 10091 clk_sample edges within 3.000 ns of a clk_core edge
+    AT-SPEED MARGINS FAIL: burst config: time_sync rises at 578829.012 ns, 2.387 ns from a clk_sample edge
+    AT-SPEED MARGINS FAIL: burst workload: rst_sample_n is released at 145.518 ns, 0.143 ns from a clk_sample edge
+    PASS: the recorder refused the seeded, grid, config_seed_11 and sample_release clocks
+
+The second line is the former grid (10.0 ns, phases 1.125, 7.375 and
+16.125 ns), which the raised margin now refuses.
+
+On the RTL the pattern passed with every byte at its recorded edge, 45,616
+of 45,616, and ``make at-speed-replay-bad`` failed each spoiled copy with its
+own message (``spoiled_byte``: ``host byte 999 at host edge 2237 is 0xff,
+expected 0xfe``). ``make at-speed-shifts`` and ``make at-speed-shifts-bad``
+gave::
+
+    sample:+2.5: at_speed_replay: 45616 of 45616 host bytes compared, 0 failures
+    sample:-2.5: at_speed_replay: 45616 of 45616 host bytes compared, 0 failures
+    host:+2.5: at_speed_replay: 45616 of 45616 host bytes compared, 0 failures
+    host:-2.5: at_speed_replay: 45616 of 45616 host bytes compared, 0 failures
+    sample:+1.25,host:-1.25: at_speed_replay: 45616 of 45616 host bytes compared, 0 failures
+    sample:-2.5,host:+2.5: at_speed_replay: 45616 of 45616 host bytes compared, 0 failures
+    sample:+2.5,host:+2.5: at_speed_replay: 45616 of 45616 host bytes compared, 0 failures
+    core:+2.5: at_speed_replay: 45616 of 45616 host bytes compared, 0 failures
+    core:-2.5: at_speed_replay: 45616 of 45616 host bytes compared, 0 failures
+    PASS: the pattern held with every clock moved
+    AT-SPEED FAIL [31370.375 ns] burst workload: host byte 16 at host edge 1254 is 0x00, expected 0x09 (recorded at edge 1254)
+    PASS: the expected bytes changed with the sample clock 3.5 ns later
+
+With the sample clock 3.5 ns later, 30,195 bytes were wrong. The shifts of
+2.5 ns of the core clock move the ``rst_core_n`` release of the ``frames``
+and ``config`` bursts, 1.131 and 1.176 ns from a core edge, by a core cycle,
+and no byte changed. On the pattern with ``config`` on seed 11, a shift of
+3.5 ns gave 29,859 wrong bytes with the sample clock, 15,777 with the host
+clock and none with the core clock, and shifts of 1.5 and 2.0 ns gave none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Grid, 10.0 and 20 ns
+     - Harmonic, 12.5 and 25 ns
+   * - least distance of a sample or host edge from a core edge
+     - 0.625 ns
+     - 3.125 ns
+   * - least distance of a ``time_sync`` rise from a sample edge
+     - 1.268 ns or more
+     - 3.347 ns
+   * - least distance of a reset release from its clock
+     - 1.268 ns
+     - 1.131 ns
+   * - margins checked (edges and ``time_sync``, resets)
+     - 0.5 ns, 0.5 ns
+     - 3.0 ns, 1.0 ns
+   * - ``config`` seed
+     - 11
+     - 17
+   * - clocks, sample words, bytes out
+     - 6,081.5 us, 608,142, 43,882
+     - 7,532.4 us, 602,592, 45,616
+   * - largest shift held on the RTL, first shift failed
+     - 0.4 ns, 0.7 ns
+     - 2.5 ns, 3.5 ns
+   * - wrong bytes, sample clock moved past the nearest core edge
+     - 24 (0.7 ns)
+     - 30,195 (3.5 ns)
+
+The trial layout's global-route netlist (SHA-256 prefix d866334dbed9b9db)
+replayed the pattern untimed with the kit's cell models in 53 s, 45,616 of
+45,616 bytes at their recorded edges.
+
+``make at-speed-toggle`` ran on the same copy of ``5_3_global_route.odb``
+(98338c016326ee47) with ``uwbrx_func_160.sdc``, as above, and took 13 min
+56 s in all. Its replay with toggle counts passed, 45,616 of 45,616 bytes::
+
+    launching net toggles             865 of 1000 paths    86.5 %
+    distinct launching nets           255 of 257 toggle
+
+    launching nets that never toggle, worst path of each
+      +0.176 ns    26 paths  u_core.u_leading_edge.mags[64]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+      +0.814 ns   109 paths  u_core.u_sample_fifo.sample_reset_event$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+
+The gearbox's ``head_low[1]`` (15 paths) now toggles, so the share rises
+from 850 to 865 paths. The ``config`` burst on seed 17 reaches the
+configuration registers' 178 paths as seeds 8 and 11 did. The other two
+launching nets stay unreached for the reasons given above.
+
+Not run with the harmonic pattern: a replay with delays from a layout, a
+replay in Verilator, the shifts on the netlist, the toggle share of the
+synthesized netlist. ``make at-speed-toggle-bad`` refused both spoiled
+inputs of the new share. The pattern's sample
+rate of 400 MS/s is 20 % below the nominal rate, so the matched filter and
+the accumulators run with more idle core cycles a symbol than in operation,
+which the grid pattern's 500 MS/s did not.
