@@ -320,7 +320,9 @@ source edge comes 0.625 ns before a core edge. The shifts above move the
 clocks at the pins of an untimed model and do not show this. A sample clock
 of 12.5 ns, two core periods, would allow 3.125 ns for the sample crossings,
 but the ``frames`` run then overran the bench's 2,500 us watchdog, and the
-host clock can't be set from outside the bench.
+bench of that commit could not set the host clock from outside. The bench
+has both plusargs since, and the section `Harmonic tester clocks`_ uses
+them.
 
 Not run here: a replay with delays from a layout, a replay in Verilator, the
 other seven shifts on the netlist, and the toggle share of the synthesized
