@@ -249,5 +249,11 @@ At-speed pattern
 ----------------
 
 The share of the 1,000 worst setup paths whose launching flop the at-speed
-pattern toggles is measured by the at-speed pattern's own run on this
-trial's global-route database, and is recorded with that run.
+pattern toggles was measured by ``make at-speed-toggle`` on a copy of this
+trial's global-route database, with the pattern on harmonic tester clocks
+(``runs/at_speed_3_0.rst``, section Harmonic tester clocks). The replay of
+the global-route netlist passed, and 865 of the 1,000 paths (86.5 %) start
+at a launching net that toggles. The paths from the leading edge's
+``mags[64]`` and from the sample FIFO's ``sample_reset_event`` are the ones
+that the pattern does not reach. A toggling launching net does not show
+that the whole path was exercised, so the share is an upper bound.

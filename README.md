@@ -300,12 +300,16 @@ verdict. `build/` holds every result and can be a link to a cache folder.
 | `make handoff` | the views for chip integration in `build/handoff/` (`doc/handoff.rst`) |
 | `make trial` | the trial floorplan of release 2.0 with the corner held at 540 um, through the clock trees, with the port budgets (`build/trial/flow/cts_ports.rpt`) |
 | `make formal-loop` | the loop proof alone, the gate of each RTL step |
-| `make bench-faults` | each fault of `tests/cases/bench_fault_*.sed` applied to a copy of the RTL, and the bench run that it names seen to fail on it (`runs/bench_2_1.rst`) |
+| `make bench-faults` | each fault of `tests/cases/bench_fault_*.sed` applied to a copy of the RTL, and the bench run that it names seen to fail on it at the core period that it names (`runs/bench_2_1.rst`, `runs/bench_3_0.rst`) |
 | `make bench-simulators` | the nine runs on seeds 1 to 9 and three runs on seeds 11 to 20 in Verilator and the four-state simulator, every printed line compared |
 | `make revision-eco` | a metal revision of `REV` on a copy of the routed database, its GDS compared layer by layer with the release's, and `REV` read on both netlists (`runs/revision_eco.rst`) |
 | `make scan-shift-mutant23` | that the scan shift simulation fails the chain through sample FIFO entry 6's flops when that entry's clock gate has its scan enable tied low |
 | `make eco-mode-probe` | that each mode's repair in the ECO stage reads that mode's constraints and is timed on its own scenes, and (`eco-mode-probe-bad`) that the probe flags the capture mode of a single session as timed on the shift mode's scenes |
 | `make signoff` | the whole layout, a whole sign-off run with `--record`, and the project's own checks |
+| `make GRADE=160 ...` | any target at the 160 MHz grade: its functional constraints (`constraints/uwbrx_func_160.sdc`), `design_160.json` and `signoff/uwbrx_160.toml`; the default is 133 |
+| `make GRADE=160 global_route setup-classes` | the trial layout at 160 MHz and its setup endpoints by class of path (`runs/trial_160.rst`) |
+| `make at-speed-pattern`, `make at-speed-replay` | the at-speed tester pattern at 6.25 ns from chosen bench runs, and its replay on the RTL or on the netlist that `AT_SPEED_NETLIST` names (`doc/at_speed_test.rst`); `at-speed-replay-bad`, `at-speed-pattern-bad` and `at-speed-shifts-bad` must fail |
+| `make at-speed-toggle` | the share of the 1,000 worst setup paths whose launching net the replay toggles (`runs/at_speed_3_0.rst`) |
 | `make size-units`, `make measure-defaults` | the size of each unit against the plan (`runs/size_units.rst`), and the effect of the reset values of `fp_ratio` and `dll_thresh` (`runs/defaults.rst`) |
 
 ## Test
@@ -319,12 +323,12 @@ own and writes to `build/ci/`.
 
 | Target | What is checked | Passes when |
 |---|---|---|
-| `bench` | sign-off's lock, design and bench checks | every bench run passes |
+| `bench`, `bench-160` | sign-off's lock, design and bench checks at level `uwbrx` (7.518 ns) and `uwbrx_160` (6.25 ns) | every bench run passes at its level |
 | `function` | sign-off's mutants and coverage | the bars are met or the shortfall is listed as open |
 | `place` | synthesis and layout to the placed database | every stage completes |
 | `constraints`, `constraints-bad` | the functional constraints on the placed database (every timing setup category, queries that match nothing), legal placement, macros on grid inside the core, every supply pin on its net; and a constraint on a missing synchronizer | no finding outside `scripts/check_constraints.waivers`; the bad case fails |
 | `equivalence` | the placed, scan-stitched netlist against the RTL with `scan_en` and `test_mode` at 0 and `host_tx_data` not compared | proved equivalent |
-| `early` | sign-off's early run on the placed DEF | SIGNOFF PARTIAL |
+| `early`, `early-160` | sign-off's early run on the placed DEF, with each grade's constraints | SIGNOFF PARTIAL |
 | `check`, `check-bad` | floorplan, supply pad and scan targets on the placed layout, and three spoiled layouts | the layout passes, each spoiled one fails |
 | `xcheck`, `xcheck-bad` | four-state simulation in which every control output is known after reset, and the same without a reset | the first passes, the second fails |
 | `size` | synthesized instances against the 32,000 estimate | the report is read |
