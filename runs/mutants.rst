@@ -23,6 +23,12 @@ same with ``signoff/uwbrx_160.toml``, side by side, 2026-12-25, 463 s and
     uwbrx_160  all: 90 % (at least 85), 27 of 30 caught (4 others proved equivalent)
                control: 80 % (at least 70), 16 of 20 caught (1 others proved equivalent)
 
+The bench then gained plusargs for the at-speed pattern's tester clocks
+(host period, watchdog scale, and a measuring window that grows with a
+slower host clock), which change no run of the design files. The same check
+on the RTL and bench of commit 26b7622 (2026-12-25, 351 s and 362 s) gave
+the same verdicts at both levels, mutant by mutant.
+
 Both levels drew the same 55 mutants (30 and 20 counted, five proved
 equivalent) with the same verdicts. Eight were caught by a different run at
 6.25 ns than at 7.518 ns. The survivors are release 2.1's, 10, 24 and 33 in
