@@ -6,8 +6,8 @@ end, correlates it against a length-31 ternary preamble code, accumulates a
 496-bin channel impulse response in eight SRAMs, finds the first path and the
 start-of-frame delimiter, and despreads and decides the data symbols. A
 byte-wide host port carries the configuration in and reports, data bits,
-CIR dumps and time-sync captures out. The core runs at 133 MHz; the die is
-2.5 mm square with an 88-pad ring, seal ring and fill.
+CIR dumps and time-sync captures out. The core runs at 133 MHz, and release 3.0
+adds a grade at 160 MHz; the die is 2.5 mm square with an 88-pad ring, seal ring and fill.
 
 ![Routed die](doc/layout.png)
 
@@ -95,6 +95,80 @@ Open:
   configuration cannot change; whole runs read the kit's views alone.
 - The design is flat with one level, so there is no flat timing across
   levels to check.
+
+## Release 3.0, first step
+
+Release 3.0 is the same die closed for a core clock of 160 MHz as well as
+133 MHz, signed off on one GDS at two levels: `uwbrx` with the
+specification's limits, and `uwbrx_160` (`signoff/uwbrx_160.toml`), whose
+own limits differ only in the functional period of `clk_core` (6.25 ns) and
+its setup uncertainty (0.1875 ns). Its first step changes no RTL for timing
+and readies the specification, bench and constraints for the second, which
+closes the RTL and layout at 160 MHz against the bench as it now stands.
+Figures below are from commit d8e5520 and the runs named.
+
+Closed in this step:
+
+- `REV` reads 0x0000_3000. The Specification, the Interface document and
+  the integration notes give both clocks and every figure that follows the
+  core clock, and say which are bounds. The host port is open again at most
+  120.0 ns after a core or host reset at either clock (release 2.1's
+  document gave 122.6 and 147.5 ns).
+- The bench and model hold at both clocks (`runs/bench_3_0.rst`): all nine
+  runs pass at 7.518 ns and 6.25 ns, every check at 7.518 ns is as strict as
+  before or stricter, and sign-off's lock, design and bench pass at both
+  levels in the working folder on d8e5520 (13.9 s and 14.9 s of simulation
+  by sign-off's measure) and in CI. `make bench-faults` catches 18 of its 20
+  faults, among them five for the checks that changed with the clock; the
+  two misses are release 2.1's. Sign-off's mutants check catches 27 of 30
+  and 16 of 20 at each level, the same 55 mutants with the same verdicts
+  (`runs/mutants.rst`).
+- Each grade's functional SDC sets the core period once over a common body,
+  and `make GRADE=160` builds any target at the 160 MHz grade; the default
+  stays release 2.1's 133 MHz build. CI runs `lock,design,bench` and the
+  early constraint audit at both levels (14 of 14 steps on a fresh clone of d8e5520 in 6 min 54 s).
+- The at-speed test (`doc/at_speed_test.rst`, `runs/at_speed_3_0.rst`):
+  `make at-speed-pattern` writes a tester pattern at 6.25 ns from four bench
+  runs on harmonic tester clocks (sample 12.5 ns, host 25 ns), which put
+  every sample and host edge 3.125 ns from a core edge. Its replay passes on
+  the RTL and on the trial netlist, holds with any clock moved by up to
+  2.5 ns, and fails on a spoiled expected byte. It toggles the launching
+  net of 865 of the trial's 1,000 worst setup paths (86.5 %). The bench
+  gained the plusargs that such a pattern needs (clock phases, sample and
+  host periods, a watchdog scale), which leave every run unchanged when
+  they are absent.
+- The trial layout at 160 MHz through global route (`runs/trial_160.rst`):
+  719,952 um2 of cells at the start of placement (52.08 %, 11,347 um2 left
+  in the floorplan check's band), three failing endpoints, all scan inputs
+  into the chains' first flops under the one-period crossing bound
+  (-0.178 ns), every other class met, the code registers' fanout into the
+  matched filter at +0.011 ns and the SRAM reads at +0.034 to +0.076 ns,
+  each with a fix that adds no synthesized cell. Hold +0.100 ns at the fast
+  corner. Power (88.6 mW) and IR drop (0.98 %) there are estimates on
+  global-route parasitics at the typical corner.
+
+Open:
+
+- Release 3.0 itself: RTL and layout closed at 160 MHz and sign-off at both
+  levels on one GDS. Only `lock`, `design`, `bench` and `mutants` were run at
+  level `uwbrx_160`.
+- The trial's power did not rise with the clock (88.6 mW against release
+  2.1's 88.9 mW by the same script), because the SRAMs' group fell by 16 %,
+  which was not traced.
+- The at-speed pattern's 3.125 ns between tester clock edges covers the
+  1.68 ns that a crossing takes at the trial's slow corner by estimate;
+  reset releases keep 1.131 ns from their clocks. No timed replay of a
+  netlist was run, so the pattern is not yet shown to give the same bytes
+  on every good die. It runs the samples at 400 MS/s, below the nominal
+  rate, does not reach the sample FIFO's reset event or the leading edge's
+  `mags[64]`, and compares no `irq`, `status` or `fe_ctrl`.
+- The two waiting cases (`lost after waiting`, `lost owed at the event`) were
+  probed for their read and gap times at 7.518 ns only; they catch their
+  faults and mutant 103 at 6.25 ns on the design file's seeds. The
+  `window_spacing` fault is caught at 6.25 ns by the data decisions, not by
+  the despreader's assertion. On other seeds the `defaults` run at reset
+  values loses a data symbol to noise on about one seed in eight at both
+  clocks, with the die equal to the model.
 
 ## Release 2.1
 
@@ -315,10 +389,10 @@ verdict. `build/` holds every result and can be a link to a cache folder.
 ## Test
 
 `make ci` runs every check that a change must pass and ends with a line
-that counts the steps, such as `ci: 12 passed, 0 failed`. `.ci/run` installs
+that counts the steps, such as `ci: 14 passed, 0 failed`. `.ci/run` installs
 the distribution packages that the checks need where they are missing,
 makes `build/` a real folder and runs `make ci THREADS=4 CI_JOBS=3`; a fresh
-clone of commit ba670ae took 7 min 48 s on 2026-12-25. Each step is a make target of its
+clone of commit d8e5520 took 6 min 54 s on 2026-12-25. Each step is a make target of its
 own and writes to `build/ci/`.
 
 | Target | What is checked | Passes when |
