@@ -6,9 +6,9 @@ bench at ``+period_ns=6.25``, replayed it on the RTL and on the 160 MHz
 trial layout's netlist, saw the replay fail on each spoiled copy, and
 measured the share of the trial's 1,000 worst setup paths whose launching
 flop the pattern toggles. The RTL is that of commit 4693b39 (release 2.1's
-with ``REV`` at 0x0000_3000), and the scripts those of commit e6fa680, to
-which 10785f1 adds the clock margins. The last section records the pattern
-on the tester's clock grid, made at commit 0378cf1 on the same RTL.
+with ``REV`` at 0x0000_3000), and the scripts those of commit 841a59e, to
+which 0fa5a68 adds the clock margins. The last section records the pattern
+on the tester's clock grid, made at commit 24cef12 on the same RTL.
 Every simulation ran in the four-state simulator at four threads on
 2026-12-25. The pattern and the replays are described in the at-speed test
 document.
@@ -72,7 +72,7 @@ Clock phases
 
 The bench draws each clock's phase from its seed, and the 10.016 ns sample
 clock shares no grid with the 6.25 ns core clock. ``make at-speed-pattern``
-at 10785f1 printed how close the other clocks' rising edges come to a core
+at 0fa5a68 printed how close the other clocks' rising edges come to a core
 clock edge::
 
     burst workload: clk_sample 0.001 ns from clk_core, 1212 edges within 0.3 ns, clk_host 0.000 ns from clk_core, 1262 edges within 0.3 ns
@@ -185,12 +185,12 @@ Common clock grid
 The bench now takes ``+core_phase_ns``, ``+sample_phase_ns`` and
 ``+host_phase_ns``, which replace the drawn phases after the draws, and
 ``+sample_period_ns``, which sets the sample period before the steady period
-is taken from it (commit 9097864). Without them the nine runs print the same
+is taken from it (commit 7c6625d). Without them the nine runs print the same
 lines as before. ``signoff run --only design,bench`` passed 14 of 14 bench
 items at both levels before and after the change, and the 18 run logs
 differ only in the bench's path and the wall time.
 
-``make at-speed-pattern`` at 0378cf1 recorded the four runs with
+``make at-speed-pattern`` at 24cef12 recorded the four runs with
 ``+sample_period_ns=10.0 +core_phase_ns=1.125 +sample_phase_ns=7.375
 +host_phase_ns=16.125``, and each passed its bench at 6.25 ns::
 
@@ -243,7 +243,7 @@ the nearest core edge::
     AT-SPEED FAIL [1146776.250 ns] burst frames: host byte 12509 at host edge 50880 is 0xa5, expected 0xa1 (recorded at edge 50880)
     PASS: the expected bytes changed with the sample clock 0.7 ns later
 
-Three of the shifts were replayed by hand on the pattern of 10785f1 (records
+Three of the shifts were replayed by hand on the pattern of 0fa5a68 (records
 c3dea136538b083d), and larger ones on the grid pattern:
 
 .. list-table::
@@ -338,7 +338,7 @@ the nearest core edge, and the pattern is now recorded that way.
 
 The bench takes ``+host_period_ns``, which sets the host period before its
 phase is drawn, and ``+watchdog_scale``, which multiplies the watchdog that
-each run sets (commit 2b41823). Without them the nine runs print the same
+each run sets (commit b2af648). Without them the nine runs print the same
 lines as before. ``signoff run --only design,bench`` passed 14 of 14 bench
 items at both levels before and after the change, and the 18 run logs
 differ only in the bench's path, the line of its ``$finish`` and the wall
@@ -358,7 +358,7 @@ closed. The run passed at 12.5 and 20 ns and failed in the same way at
 10.0 and 25 ns and at 9.375 and 25 ns, so a sample clock of 9.375 ns does
 not help. A host clock harmonic of 6.25 ns and within the specification's
 50 MHz has to be 25 ns, so the window of the workload and capacity runs now
-grows by the host period over 20 ns (commit c2af9cb). At 20 ns nothing
+grows by the host period over 20 ns (commit 26b7622). At 20 ns nothing
 changes, and the 18 sign-off logs at both levels were again the same.
 
 A replay with the sample clock 2.5 ns later then gave 2 wrong bytes in the
@@ -375,7 +375,7 @@ keep their edges 3.125 ns from the core edges, was tried, and 1.625 ns
 keeps every release 1.131 ns or more from its clock's edges (the ``frames``
 run's ``rst_core_n``). Resets are checked at a margin of their own, 1.0 ns.
 
-``make at-speed-pattern`` at c7b58b3 recorded the four runs with
+``make at-speed-pattern`` at f413f35 recorded the four runs with
 ``+sample_period_ns=12.5 +host_period_ns=25 +core_phase_ns=1.625
 +watchdog_scale=1.5 +sample_phase_ns=7.875 +host_phase_ns=7.875``, and each
 passed its bench at 6.25 ns::

@@ -216,12 +216,13 @@ Fault file                              Fault                                   
 ======================================  ======================================  ==========================  ==============================================================
 
 ``make bench-faults THREADS=4`` then caught 18 of its 20 faults, with the
-same lines on commits 3096bdf and c55888e. The two listed misses,
+same lines on commits 32a1dae and a52b81c. The two listed misses,
 ``template_late_finishing`` and ``lost_increment_late``, passed their runs
-as before.
+as before. On commit d8e5520, whose bench also holds the at-speed pattern's
+plusargs, the same target gave the same 18 of 20 in 4 min 13 s.
 
 The checks that guard the stimulus against the model were seen to fail on
-scratch copies of commit 3096bdf's bench (not committed), each at 6.25 ns:
+scratch copies of commit 32a1dae's bench (not committed), each at 6.25 ns:
 
 ======================================================  ==========================================================
 Scratch change                                          Result
@@ -241,7 +242,7 @@ listening's restart taken two symbols late              ``short delimiter: 2 cir
 ======================================================  ==========================================================
 
 The fifteen earlier fault files and ``host_open_late`` were also run at
-6.25 ns on commit 3096bdf, from scratch copies that gave each a ``period``
+6.25 ns on commit 32a1dae, from scratch copies that gave each a ``period``
 of 6.25. Each was caught by the run and the line
 that it names at 7.518 ns, apart from the two listed misses, which passed,
 and ``window_spacing``, whose run failed without the despreader's assertion
@@ -253,7 +254,7 @@ Sign-off
 --------
 
 ``signoff run signoff/uwbrx.toml --only lock,design,bench -j 4`` and the
-same with ``signoff/uwbrx_160.toml`` were run on commit c55888e, the second
+same with ``signoff/uwbrx_160.toml`` were run on commit a52b81c, the second
 with an uncommitted copy of the functional SDC as
 ``constraints/uwbrx_func_160.sdc`` so that the design check finds the file
 that design_160.json names.
@@ -267,7 +268,7 @@ Level          design             bench              ``rtl_simulation_s``    clo
                                   (29 s)                                     10.02 ns
 =============  =================  =================  ======================  ==============================================
 
-The figure moves with the machine's load. On commit 3096bdf, one commit
+The figure moves with the machine's load. On commit 32a1dae, one commit
 earlier with the same runs, the same checks gave 21.2 s and 18.0 s. The lock
 item had no lock beside the clone to compare against and was not applicable
 at either level.
@@ -275,7 +276,7 @@ at either level.
 Mutants
 -------
 
-``signoff run ... --only design,bench,mutants -j 4`` on commit c55888e drew
+``signoff run ... --only design,bench,mutants -j 4`` on commit a52b81c drew
 the same mutants at both levels, with the same verdict for each, and five
 that its proof showed equivalent were replaced. The mutants check passed at
 both (477 s and 471 s)::
@@ -289,13 +290,13 @@ each with its test or proof in ``runs/mutants.rst``. Mutant 103 on the lost
 count's owed flag was caught by ``timing`` seed 6 at both periods, so the
 case ``lost after waiting`` still builds a packet that waits behind a segment
 at 160 MHz, although its read offset was probed at 133 MHz only. The check
-on commit 3096bdf gave the same verdicts.
+on commit 32a1dae gave the same verdicts.
 
 Seeds
 -----
 
 The runs that changed were also run on other seeds in Verilator, built as
-``scripts/bench_faults.sh`` builds the bench, on commit c55888e:
+``scripts/bench_faults.sh`` builds the bench, on commit a52b81c:
 
 ====================  ==========  ==========================  ==========================
 Run                   Seeds       7.518 ns                    6.25 ns
@@ -339,7 +340,7 @@ at both periods.
 Simulators
 ----------
 
-``make bench-simulators THREADS=1 SIM_JOBS=4`` on commit c55888e ran the
+``make bench-simulators THREADS=1 SIM_JOBS=4`` on commit a52b81c ran the
 nine runs on seeds 1 to 9 and ``frames``, ``edges`` and ``timing`` on seeds
 11 to 20 in Verilator and in the four-state simulator at design.json's
 7.518 ns. All 111 runs passed in both and printed the same lines (2 min 33 s).

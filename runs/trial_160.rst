@@ -4,7 +4,7 @@ trial_160: release 2.1's floorplan at 160 MHz, through global route
 The 160 MHz grade was tried on the RTL of commit 4693b39 (release 2.1's RTL
 with ``REV`` at 0x0000_3000) and release 2.1's floorplan, ADC corner, pads,
 macros and grid, with no change for timing. ``make GRADE=160 THREADS=4
-global_route`` ran in an empty build folder with the flow of commit 65688f8:
+global_route`` ran in an empty build folder with the flow of commit 80efb66:
 synthesis at 6.25 ns, then floorplan, scan, macros, grid, placement, spares,
 clock tree and global route, each stage's database kept in ``build/flow``.
 All slack below is at the slow corner with the 160 grade's functional
