@@ -152,6 +152,10 @@ Open:
 - Release 3.0 itself: RTL and layout closed at 160 MHz and sign-off at both
   levels on one GDS. Only `lock`, `design`, `bench` and `mutants` were run at
   level `uwbrx_160`.
+- The flow's own stage slack reports read only the path groups named after
+  clocks, so they showed `clk_core` at +0.034 ns in the trial and missed the
+  failing crossing bounds, which only `make setup-classes` shows; the
+  second step must judge closure by both.
 - The trial's power did not rise with the clock (88.6 mW against release
   2.1's 88.9 mW by the same script), because the SRAMs' group fell by 16 %,
   which was not traced.
