@@ -205,6 +205,12 @@ load above 15 pF is outside the characterized range. The other outputs
 (``fe_ctrl``, ``status``, ``irq``) change rarely and may carry the same
 load. The constraints assume a 1 ns transition at every input pad.
 
+A board that reads ``status`` without ``clk_core`` must allow for a step
+that changes several pins at once, such as the state step from 3 to 4, which
+changes all three. The three bits of ``status[2:0]`` change within two core
+periods of one ``clk_core`` edge, so read without that clock a value holds
+when two reads two core periods apart agree.
+
 Clocks
 ------
 
@@ -287,6 +293,11 @@ word with ``sample_valid`` low during a reception ends it with event 0x03,
 so the front end should hold ``sample_valid`` high for the whole of a
 frame.
 
+``time_sync`` must stay high and low for at least two ``clk_sample`` periods
+each, because a shorter pulse can be lost without a count. An edge while
+``clk_sample`` is stopped is seen only if the pin is still high when the
+clock returns.
+
 The die has no carrier rotator. Accumulation is coherent over up to 256
 preamble symbols, so the front end must hold the residual carrier offset at
 the die's input to at most 1 kHz (0.15 ppm at 6.5 GHz). At that offset the
@@ -315,7 +326,11 @@ below the noise per sample that can be missed, and a loop that takes about
 Revision 1 resets ``fp_ratio`` to 0x30 and ``dll_thresh`` to 512, so a host
 may leave ``LE`` and ``DLL`` as they come out of reset. Writing them as above
 is harmless on either revision, and software that must serve both should
-keep doing so. The two revisions read the same ``ID``, and only ``LE`` and
+keep doing so. Writing only the code is not enough on any release, because
+at the reset ``sfd_timeout`` of 64 no preamble is received at every arrival.
+``SFD`` must be written with an ``sfd_timeout`` of at least the preamble's
+length in symbols plus ``sfd_len`` (Interface, Recommended settings). The
+two revisions read the same ``ID``, and only ``LE`` and
 ``DLL`` read after a reset tell them apart.
 
 Software that serves several releases reads ``REV`` (0x13) first. It reads
@@ -379,7 +394,8 @@ on them. Longer frames were not measured.
 A host reset in test mode clears only the host domain's flops, because the
 reset bridges are bypassed. It does not empty the output buffer: the core
 half and the packets that it holds stay as they were. Only a core reset
-empties the buffer in test mode.
+empties the buffer in test mode, and until then the host port's output has
+no defined outcome (Interface, Test mode).
 
 The loop's update reaches the tap select at most six cycles after the later
 tracking output, and the window layout leaves at least six cycles before the

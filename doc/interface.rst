@@ -89,6 +89,11 @@ A byte moves on a rising edge of ``clk_host`` at which both valid and ready
 are 1. Valid, once raised, is held with its data until the byte moves.
 Ready may rise and fall freely.
 
+``time_sync`` must stay high and low for at least two ``clk_sample`` periods
+each, because a shorter pulse can be lost without a count. An edge while
+``clk_sample`` is stopped is seen only if the pin is still high when the
+clock returns.
+
 In test mode (``test_mode`` = 1) ``sample_i[7:0]`` are the scan inputs and
 ``host_tx_data[7:0]`` the scan outputs of eight chains, and every flop is
 clocked from ``clk_core``.
@@ -122,7 +127,8 @@ Byte framing
 
 Both directions carry packets framed for byte streams. Every packet starts
 with the marker byte 0x7E. Inside a packet the bytes 0x7E and 0x7D are sent
-as 0x7D followed by the byte XOR 0x20 (0x7D 0x5E and 0x7D 0x5D). The last
+as 0x7D followed by the byte XOR 0x20 (0x7D 0x5E and 0x7D 0x5D). A 0x7D
+followed by any byte but a marker stands for that byte XOR 0x20. The last
 byte of every packet is a check byte, the XOR of all its unescaped bytes
 after the marker. Packet lengths follow from their contents, so no end
 marker is sent.
@@ -202,7 +208,9 @@ output buffer in that frame (saturating at 255). A data packet belongs to the
 frame in which its symbols were decided. Because data packets are written
 ahead of events, the frame's last packet can still be waiting when the event
 is raised, and if it is then dropped it counts in that event. A packet that
-is still waiting when ``CTRL.rx_enable`` is cleared counts in no event.
+is still waiting when ``CTRL.rx_enable`` is cleared counts in no event. When
+event 0x03, 0x04 or 0x05 ends the data phase, the symbols decided since its
+last data packet are not sent, and the event's ``symbols`` counts them.
 
 Output buffer
 ~~~~~~~~~~~~~
@@ -310,10 +318,10 @@ restores the reset values.
      - loop integrator threshold
    * - 0x10
      - ``STATUS``
-     - 2:0 state, 3 sample lost, 4 last error, 15:8 last event code, 24:16 DLL offset (two's complement, samples)
+     - 2:0 state, 3 sample lost, 4 last error, 15:8 last event code, 26:16 loop offset
      - 0
      - 0
-     - read only
+     - read only. The loop offset (two's complement, samples) holds the last data phase's final offset until the next data phase with at least one data symbol starts, and is 0 while ``dll_enable`` is 0.
    * - 0x11
      - ``ERRORS``
      - 7:0 ``malformed``, 15:8 ``rejected``, 23:16 ``dropped``
@@ -348,15 +356,19 @@ settings`_. ``ID`` reads 0x5557_4231 on every release.
 Recommended settings
 ~~~~~~~~~~~~~~~~~~~~
 
-Two reset values of release 1.1 are not the values to receive with, and a
-host of a release 1.1 die must write these two registers before it sets
-``rx_enable``. Release 1.2 resets them to the recommended values and behaves
-as release 1.1 otherwise, so there a host that writes only the code
-receives at them, and writing them again changes nothing. ``ID`` reads the
-same on both, and a host that serves both tells them apart by reading
-``LE`` or ``DLL`` after a core reset. The testbench receives its frames at
-the recommended values, and on release 1.2 it also receives frames with only
-the code written (run record defaults, section Revision 1). The figures
+The reset values are not a setting to receive with. On every release the
+host must write ``SFD`` with an ``sfd_timeout`` that suits its preamble
+before it sets ``rx_enable``, because at the reset values of ``ACC`` and
+``SFD`` no preamble is received at every arrival (Specification, section
+Delimiter detection). A host of a release 1.1 die must also write ``LE`` and
+``DLL``. Release 1.2 resets these two to the recommended values and behaves
+as release 1.1 otherwise, so writing them again changes nothing. ``ID``
+reads the same on both, and a host that serves both tells them apart by
+reading ``LE`` or ``DLL`` after a core reset. The testbench receives its
+frames at the recommended values of ``LE`` and ``DLL``. On release 1.2 it also receives frames
+with only the code written, whose preambles of 100 symbols begin within
+about a symbol of the enable, so that the first half accumulated is nearly
+all preamble (run record defaults, section Revision 1). The measured figures
 below are from ``make measure-defaults``, 200 frames a setting on the
 bit-exact model (run record defaults, reset values of the first-path ratio
 and the loop threshold).
@@ -366,16 +378,24 @@ and the loop threshold).
 
    * - Field
      - Reset, release 1.1
-     - Recommended, and reset in release 1.2
-     - Measured effect
+     - Reset, release 1.2 and later
+     - Recommended
+     - Effect
    * - ``LE.fp_ratio``
      - 24 (three times the noise)
-     - 48 (six times), ``LE`` = 0x0820_3030
+     - 48 (six times)
+     - 48, ``LE`` = 0x0820_3030
      - At 24 a noise bin ahead of the first path is taken as the first path in 2% to 8% of frames at every noise level tried (14 of 200 at the testbench's), and at 48 in none. At 48 a first path more than 10 dB below the noise per sample can be missed (19 of 200 at -10.5 dB, 166 of 200 at -14 dB), which places ``fp_bin`` on a later path.
    * - ``DLL.dll_thresh``
      - 64
      - 512
+     - 512
      - At 64 the loop steps away from the true position 5.8 times a frame without any drift and 51 times a frame at 20 ppm, where four steps are needed, and the wrong data symbols rise about a hundredfold without drift and nearly fivefold at 20 ppm. At 512 it never leaves the true position without drift and follows 20 ppm with four steps. From a start one sample off it takes 17 data symbols on average (24 at most) to correct, against 3 at 64.
+   * - ``SFD.sfd_timeout``
+     - 64
+     - 64
+     - P + ``sfd_len`` or more for a preamble of P symbols, at most 255
+     - Derived, not measured. At 64, with ``acc_symbols`` at 64 and ``sfd_len`` at 8, a preamble long enough to outlast the half that detects it and the leading-edge pass brings its delimiter too late for the search when that half holds only the preamble's first few symbols, and the frame is lost with event 0x02. P + ``sfd_len`` meets the condition of the Specification (section Delimiter detection) at any signal level.
 
 Where requests meet
 -------------------
@@ -388,7 +408,7 @@ Where requests meet
      - Outcome
    * - configuration register
      - host write while a reception runs
-     - ignored and counted, except ``CTRL``; clearing ``rx_enable`` ends the reception at once without an event, abandons a CIR dump in progress and returns the receiver to idle
+     - ignored and counted, except ``CTRL``. Clearing ``rx_enable`` ends the reception at once without an event, abandons a CIR dump in progress and returns the receiver to idle. The other ``CTRL`` bits act at once (``dll_enable`` at 0 clears the loop's offset in the middle of a frame), and the reception in progress then has no defined outcome for its data and dumps.
    * - accumulation SRAM port A
      - accumulation, leading edge, template build, CIR dump
      - fixed priority in that order, one read per cycle; accumulation reads in every cycle with a sample group, the others use the remaining cycles
@@ -491,7 +511,7 @@ through the reset and starts again before the half has cleared.
    * - ``rst_core_n``
      - 60 ns
      - everything in the core clock domain returns to its reset value: configuration, counters, receiver idle, parser waiting for a marker, output buffer empty
-     - sample FIFO write half cleared, words lost until the core is back; host receive FIFO write half cleared and ``host_rx_ready`` low; output buffer read half and transmitter cleared, ``host_tx_valid`` and ``irq`` low; a packet in transmission is cut
+     - sample FIFO write half cleared; outside test mode, words that arrive while the core is in reset are discarded and do not set ``status[3]``; host receive FIFO write half cleared and ``host_rx_ready`` low; output buffer read half and transmitter cleared, ``host_tx_valid`` and ``irq`` low; a packet in transmission is cut
    * - ``rst_sample_n``
      - 31 ns
      - capture registers and FIFO write half cleared, overflow flag cleared
@@ -508,8 +528,13 @@ transfer, and with any clock stopped.
 
 In test mode the reset bridges are bypassed and every reset pin drives its
 own domain's asynchronous resets directly, so a reset clears only its own
-domain's flops. In particular a host reset then leaves the output buffer's
-core half, and the packets that it holds, as they were.
+domain's flops, with these exceptions of ``rst_core_n``. It also clears the
+flops behind ``host_rx_ready``, ``host_tx_valid`` and ``irq``, and sets both
+hold flops of the host halves, which hold ``host_rx_ready`` low and clear the
+output buffer's host read half and the transmitter until the first
+host-domain clock edge after the release (an edge of ``clk_core`` in test
+mode). A host reset leaves the output buffer's core half, and the packets
+that it holds, as they were.
 
 The host port has reopened at the first rising edge of ``clk_host`` at which
 it takes a byte that the host offers. The time to it is counted from the
@@ -604,14 +629,19 @@ This is seen at the ports as follows.
      - registers of a reception or of a waiting packet load values that have no defined meaning
      - a reception or packet in progress has no defined outcome; a core reset restores normal operation
 
-A core reset in test mode clears only the core domain, and with it the
-sample FIFO's read half. While ``rst_core_n`` is low after a sample reset,
-the FIFO therefore fills with the first eight words captured and then counts
-the rest as lost (``status[3]``). When ``rst_core_n`` rises the core reads
+A core reset in test mode clears the core domain, which holds the sample
+FIFO's read half, and the host-port flops named in `Resets`_, but no other
+flop of the sample and host domains. While ``rst_core_n`` is low after a sample reset, the FIFO therefore fills
+with the first eight words captured and then counts the rest as lost
+(``status[3]``). When ``rst_core_n`` rises the core reads
 the eight held words in order, and a word that carries a ``time_sync`` mark
 gives a time-sync packet. An entry rewritten while ``scan_en`` was 1 carries
 the mark of the last word captured then, and none if ``time_sync`` had been
 low for three or more cycles before it.
+
+After a host reset in test mode the host port's output has no defined
+outcome until a core reset, because the host half restarts at word 0 of the
+buffer and sends again packets that it has sent before.
 
 In a netlist whose chains are stitched, ``scan_en`` = 1 shifts every chain
 from ``sample_i[7:0]`` to ``host_tx_data[7:0]`` and the table above does not

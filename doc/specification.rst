@@ -130,11 +130,12 @@ Gearbox and sample index
 The gearbox reads FIFO words and emits groups of four samples in order, with
 a group-valid flag. Every word read advances the 40-bit sample index by
 five, so the index counts sample periods whether the word was valid or not.
-The index of the first word read after a core reset is 0. A word with the
-valid bit clear discards the samples held in the gearbox and is reported to
-the reception control as a gap. A marked word's first sample index is the
-time-sync capture, sent in a time-sync packet. Each group carries the index
-of its first sample.
+The index of the first word read after a core reset is 0. A sample reset
+leaves the index counting, and the gearbox's groups start at the first word
+read after it. A word with the valid bit clear discards the samples held in
+the gearbox and is reported to the reception control as a gap. A marked
+word's first sample index is the time-sync capture, sent in a time-sync
+packet. Each group carries the index of its first sample.
 
 Delay line
 ~~~~~~~~~~
@@ -271,6 +272,25 @@ symbol times -1 where ``sfd_pattern`` bit ``sfd_len``-1-i is set, and times
 output follows the detection. After ``sfd_timeout`` symbols without a match
 the search ends with event 0x02.
 
+The delimiter's last symbol must therefore come within ``sfd_timeout``
+symbols of the first symbol judged, counting that symbol as the first.
+Otherwise the search times out, and the next accumulation runs over the
+delimiter. Let h be the fewest preamble symbols with which a half is
+detected, a few symbols that depend on the signal, ``PEAK_MIN`` and
+``peak_ratio``. The half that detects a frame ends from about h to about
+``acc_symbols`` + h symbols into its preamble, and the first symbol judged
+comes after the pass. A preamble of P symbols is received at every arrival
+when it lasts the bound of section Leading edge beyond the latest of these
+halves, P >= ``acc_symbols`` + h + bound, and
+
+    ``sfd_timeout`` >= P + ``sfd_len`` - h
+
+For the shortest such preamble this reads ``sfd_timeout`` >=
+``acc_symbols`` + bound + ``sfd_len``, which is 94 at 133 MHz and 77 at
+160 MHz with the reset values of ``acc_symbols`` and ``sfd_len``. At the
+reset value of ``sfd_timeout``, 64, no preamble meets both conditions, so a
+host must set ``sfd_timeout`` for its preamble.
+
 At a match in symbol s, the frame's time of arrival is
 
     ts = S0 + 496 s + fp_bin
@@ -309,11 +329,15 @@ Despreading
 
 The template span is L = 4 ``tmpl_groups`` bins, starting ``tmpl_pre`` bins
 before the first path. For window w of data symbol d, with
-A = B(d, w) - ``tmpl_pre``, the despread value of span bin r (0 to L-1) is
+A = B(d, w) - ``tmpl_pre``, the despread value of bin r is
 
     z(w, r) = sum over i of (1 - 2 e(d, i)) x(A + r + i)
 
-for I and Q, an 8-bit value (magnitude at most 64). ``DESPREAD_TAPS`` (T)
+for I and Q, an 8-bit value (magnitude at most 64). The weighting uses the
+span bins, r = 0 to L-1, and the loop the tracking bins,
+r = ``tmpl_pre`` - 1 and ``tmpl_pre`` + 1. The formulas hold for every
+``tmpl_pre`` and ``tmpl_groups`` in range, also where the span holds neither
+the first path nor a tracking bin. ``DESPREAD_TAPS`` (T)
 taps per lane and rail form these sums; a burst takes 16 / T cycles per bin
 group, or two bin groups per cycle at T = 32. Both windows of a symbol take
 2 L 16 / (4 T) cycles, at most 64 of the symbol's 128, so every accepted T
@@ -376,7 +400,8 @@ e(w, r) = abs(zI(w, r)) + abs(zQ(w, r)),
 after window 1 of each data symbol. The integrator adds err. When it exceeds
 ``dll_thresh`` the offset delta increases by one sample, when it falls below
 minus ``dll_thresh`` it decreases by one, and in either case the integrator
-returns to 0. The new offset applies from the next data symbol. With
+returns to 0. The new offset applies from the next data symbol. The
+integrator and the offset are 0 when the data phase starts. With
 ``CTRL.dll_enable`` at 0 the offset stays 0.
 
 The loop runs through these registers: the tracking correlator's outputs
@@ -428,7 +453,7 @@ The reception control runs these states, shown on ``status[2:0]``:
      - the delimiter matches, or ``sfd_timeout`` symbols pass
      - data, or listen with event 0x02
    * - data
-     - ``data_symbols`` symbols are decided
+     - ``data_symbols`` symbols are decided and the last data packet, if any, has been written or lost
      - listen, with event 0x01
 
 In listen, accumulation runs continuously into alternate halves. Each
@@ -436,17 +461,19 @@ completed half is handed to the leading-edge unit; if the other half is
 still being read, the completed half is discarded and accumulated again. A
 detection stops accumulation at once and the half in progress is
 abandoned. Bin counting continues through the delimiter search and the data
-phase. After a frame, listening restarts at the next bin group 0 in the
-half that no reader uses.
+phase. After a frame, a delimiter time-out or event 0x06, listening restarts
+at the next bin group 0 in the half that no reader uses.
 
 A gap in ``sample_valid`` or a lost sample word during listen, delimiter
 search or data ends the reception with event 0x03 or 0x04 and returns to
 fill. A gap during fill restarts the fill count. Clearing
-``CTRL.rx_enable`` returns to idle at once.
+``CTRL.rx_enable`` returns to idle at once without an event, also in a data
+phase whose symbols are all decided while its last data packet still waits.
 
 With ``dump_on_detect`` set, the detected half is dumped in four CIR
 segments after the template build. With ``dump_every_half`` set, every half
-that the leading-edge unit tests is dumped. A half that completes while a dump
+that the leading-edge unit tests is dumped. With both set, the detected half
+is dumped once. A half that completes while a dump
 runs is neither tested nor dumped, because a dump starts only when none runs. A dump reads port A only in
 cycles that accumulation, the leading-edge unit and the template build leave
 free, at most one group every four cycles, and each segment waits for room

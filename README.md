@@ -247,10 +247,12 @@ release goes on from these databases as release 1.1 did.
 Changed since release 1.1:
 
 - `fp_ratio` resets to 0x30 (48) and `dll_thresh` to 512, the values that
-  the Interface document recommends, so a host that writes only the code
-  receives frames as well as one that writes all registers
-  (`runs/defaults.rst`). The two revisions read the same `ID`; `LE` and
-  `DLL` after a reset tell them apart.
+  the Interface document recommends, so a host need not write `LE` and `DLL`
+  (`runs/defaults.rst`). Writing only the code is still not enough, because
+  at the reset `sfd_timeout` of 64 no preamble is received at every arrival,
+  so the host must write `SFD` for its preamble (Interface document,
+  Recommended settings). The two revisions read the same `ID`; `LE` and `DLL` after a
+  reset tell them apart.
 - Eight spare gates of four groups carry the change, and only the 24 nets
   whose pins changed were routed again. Via1 to Metal5 change (eight masks);
   the base layers, Metal1, the top metals and the pad ring are release
