@@ -167,15 +167,22 @@ module leading_edge (
         end
     end
 
+    // the reference rounds toward zero, as the template does
     wire signed [15:0] found_i;
     wire signed [15:0] found_q;
     wire signed [15:0] scaled_i;
     wire signed [15:0] scaled_q;
+    wire        [15:0] dropped;
+    wire        [3:0]  rounded_i;
+    wire        [3:0]  rounded_q;
 
     assign found_i = rd_data[32*found_lane +: 16];
     assign found_q = rd_data[32*found_lane + 16 +: 16];
     assign scaled_i = found_i >>> scale;
     assign scaled_q = found_q >>> scale;
+    assign dropped = ~(16'hffff << scale);
+    assign rounded_i = scaled_i[3:0] + {3'd0, found_i[15] & (|(found_i & dropped))};
+    assign rounded_q = scaled_q[3:0] + {3'd0, found_q[15] & (|(found_q & dropped))};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -323,8 +330,8 @@ module leading_edge (
 
                     ST_REF: begin
                         if (arrived) begin
-                            ref_i <= scaled_i[3:0];
-                            ref_q <= scaled_q[3:0];
+                            ref_i <= rounded_i;
+                            ref_q <= rounded_q;
                             done <= 1'b1;
                             state <= ST_IDLE;
                         end

@@ -114,17 +114,30 @@ module template_unit (
         end
     end
 
-    // 4-bit template values, I in the low nibble
+    // 4-bit template values, I in the low nibble, rounded toward zero
     reg  [31:0]  scaled_next;
+    reg  [15:0]  bin_i;
+    reg  [15:0]  bin_q;
     reg  [15:0]  shifted_i;
     reg  [15:0]  shifted_q;
+    reg          round_i;
+    reg          round_q;
     integer      nibble_lane;
 
+    wire [15:0]  dropped;
+
+    assign dropped = ~(16'hffff << scale);
+
+    // a negative bin that loses set bits in the shift steps back up by one
     always @* begin
         for (nibble_lane = 0; nibble_lane < 4; nibble_lane = nibble_lane + 1) begin
-            shifted_i = rd_data[32*nibble_lane +: 16] >> scale;
-            shifted_q = rd_data[32*nibble_lane + 16 +: 16] >> scale;
-            scaled_next[8*nibble_lane +: 8] = {shifted_q[3:0], shifted_i[3:0]};
+            bin_i = rd_data[32*nibble_lane +: 16];
+            bin_q = rd_data[32*nibble_lane + 16 +: 16];
+            shifted_i = bin_i >> scale;
+            shifted_q = bin_q >> scale;
+            round_i = bin_i[15] & (|(bin_i & dropped));
+            round_q = bin_q[15] & (|(bin_q & dropped));
+            scaled_next[8*nibble_lane +: 8] = {shifted_q[3:0] + {3'd0, round_q}, shifted_i[3:0] + {3'd0, round_i}};
         end
     end
 
