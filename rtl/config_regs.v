@@ -11,7 +11,7 @@ module config_regs (
     input  wire        status_lost,
     input  wire        status_error,
     input  wire [7:0]  status_event,
-    input  wire [8:0]  status_dll_offset,
+    input  wire [10:0] status_dll_offset,
     input  wire        malformed,
     input  wire        dropped,
     output reg         rx_enable,
@@ -394,7 +394,7 @@ module config_regs (
                 rd_data = {16'd0, dll_thresh};
             end
             ADDR_STATUS: begin
-                rd_data = {7'd0, status_dll_offset, status_event, 3'd0, status_error, status_lost, status_state};
+                rd_data = {5'd0, status_dll_offset, status_event, 3'd0, status_error, status_lost, status_state};
             end
             ADDR_ERRORS: begin
                 rd_data = {8'd0, dropped_count, rejected_count, malformed_count};

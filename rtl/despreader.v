@@ -14,7 +14,7 @@ module despreader #(
     input  wire [3:0]       tmpl_pre,
     input  wire [14:0]      seed,
     input  wire             abort,
-    input  wire [8:0]       dll_offset,
+    input  wire [10:0]      dll_offset,
     input  wire             dll_apply,
     output wire             zs_lead,
     output wire [3:0]       zs_lead_group,
@@ -95,8 +95,8 @@ module despreader #(
     reg  [4:0]         shifts_seen;
     reg  [12:0]        start_high_plus;
     reg                distance_fits;
-    reg  signed [10:0] offset_delta;
-    reg  signed [10:0] rot_sum;
+    reg  signed [11:0] offset_delta;
+    reg  signed [11:0] rot_sum;
     reg  signed [10:0] jump;
     reg  signed [10:0] jump_less;
     reg  [15:0]        symbols_left;
@@ -107,7 +107,7 @@ module despreader #(
     reg  [15:0]        chips;
     reg  [2:0]         next_hop;
     reg  [15:0]        next_chips;
-    reg  [8:0]         offset;
+    reg  [10:0]        offset;
     reg  signed [19:0] diff;
     reg  signed [10:0] pos;
     reg  [1:0]         rot;
@@ -294,15 +294,15 @@ module despreader #(
             chips <= 16'd0;
             next_hop <= 3'd0;
             next_chips <= 16'd0;
-            offset <= 9'd0;
+            offset <= 11'd0;
             base_adjust <= 40'd0;
             distance <= 40'd0;
             chunk_carry <= 1'b0;
             chunk <= 4'd0;
             shifts_seen <= 5'd0;
             start_high_plus <= 13'd0;
-            offset_delta <= 11'sd0;
-            rot_sum <= 11'sd0;
+            offset_delta <= 12'sd0;
+            rot_sum <= 12'sd0;
             jump <= 11'sd0;
             jump_less <= -11'sd1;
             diff <= 20'sd0;
@@ -348,7 +348,7 @@ module despreader #(
                             groups <= tmpl_groups;
                             pre <= tmpl_pre;
                             lfsr <= seed;
-                            offset <= 9'd0;
+                            offset <= 11'd0;
                             chunk <= 4'b0001;
                             if (data_symbols == 16'd0) begin
                                 data_done <= 1'b1;
@@ -485,7 +485,7 @@ module despreader #(
                         wait_count <= wait_count - 4'd1;
                         if (wait_count == 4'd0) begin
                             offset <= dll_offset;
-                            offset_delta <= {{2{dll_offset[8]}}, dll_offset} - {{2{offset[8]}}, offset};
+                            offset_delta <= {dll_offset[10], dll_offset} - {offset[10], offset};
                             chunk <= 4'b0001;
                             state <= ST_JUMP;
                         end
@@ -495,11 +495,11 @@ module despreader #(
                     ST_JUMP: begin
                         chunk <= {chunk[2:0], 1'b0};
                         if (chunk[0]) begin
-                            rot_sum <= {9'd0, rot} + offset_delta;
+                            rot_sum <= {10'd0, rot} + offset_delta;
                         end
                         if (chunk[1]) begin
-                            jump <= 11'sd64 + hop_change + {{2{rot_sum[10]}}, rot_sum[10:2]};
-                            jump_less <= 11'sd63 + hop_change + {{2{rot_sum[10]}}, rot_sum[10:2]};
+                            jump <= 11'sd64 + hop_change + {rot_sum[11], rot_sum[11:2]};
+                            jump_less <= 11'sd63 + hop_change + {rot_sum[11], rot_sum[11:2]};
                             rot <= rot_sum[1:0];
                         end
                         if (chunk[2]) begin
@@ -808,16 +808,16 @@ module despreader #(
 
 `ifndef SYNTHESIS
     // window checks for simulation
-    wire       first_step = issue & ~abort & ~tracking & (group == 4'd0) & ~half;
-    reg        window_open;
-    reg  [8:0] window_offset;
-    reg  [1:0] window_rot;
-    reg  [3:0] since_track;
+    wire        first_step = issue & ~abort & ~tracking & (group == 4'd0) & ~half;
+    reg         window_open;
+    reg  [10:0] window_offset;
+    reg  [1:0]  window_rot;
+    reg  [3:0]  since_track;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             window_open <= 1'b0;
-            window_offset <= 9'd0;
+            window_offset <= 11'd0;
             window_rot <= 2'd0;
             since_track <= 4'd15;
         end else begin

@@ -10,7 +10,7 @@ module dll (
     input  wire [7:0]  track_early_q,
     input  wire [7:0]  track_late_i,
     input  wire [7:0]  track_late_q,
-    output reg  [8:0]  dll_offset,
+    output reg  [10:0] dll_offset,
     output reg         dll_apply
 );
 
@@ -34,8 +34,8 @@ module dll (
     reg                up_inside;
     reg                down_always;
     reg                down_inside;
-    reg  [8:0]         offset_up;
-    reg  [8:0]         offset_down;
+    reg  [10:0]        offset_up;
+    reg  [10:0]        offset_down;
 
     wire [7:0]  early_energy;
     wire [7:0]  late_energy;
@@ -69,8 +69,8 @@ module dll (
     assign down_limit = ~sum_limit;
     assign above = up_always | (up_inside & (dll_err > $signed(up_limit[9:0])));
     assign below = down_always | (down_inside & (dll_err <= $signed(down_limit[9:0])));
-    assign at_top = (dll_offset == 9'h0ff);
-    assign at_bottom = (dll_offset == 9'h100);
+    assign at_top = (dll_offset == 11'h3ff);
+    assign at_bottom = (dll_offset == 11'h400);
     assign integ_low = {1'b0, dll_integ[8:0]} + {1'b0, dll_err[8:0]};
 
     always @(posedge clk or negedge rst_n) begin
@@ -84,8 +84,8 @@ module dll (
             up_inside <= 1'b0;
             down_always <= 1'b0;
             down_inside <= 1'b0;
-            offset_up <= 9'd1;
-            offset_down <= 9'h1ff;
+            offset_up <= 11'd1;
+            offset_down <= 11'h7ff;
         end else begin
             up_low <= up_chunk[9:0];
             sum_low <= sum_chunk[9:0];
@@ -96,8 +96,8 @@ module dll (
             up_inside <= (&up_limit[18:9]) | ~(|up_limit[18:9]);
             down_always <= ~down_limit[18] & (|down_limit[18:9]);
             down_inside <= (&down_limit[18:9]) | ~(|down_limit[18:9]);
-            offset_up <= dll_offset + 9'd1;
-            offset_down <= dll_offset - 9'd1;
+            offset_up <= dll_offset + 11'd1;
+            offset_down <= dll_offset - 11'd1;
         end
     end
 
@@ -114,7 +114,7 @@ module dll (
             integ_high_pending <= 1'b0;
             integ_carry <= 1'b0;
             integ_sign <= 1'b0;
-            dll_offset <= 9'd0;
+            dll_offset <= 11'd0;
             dll_apply <= 1'b0;
         end else begin
             dll_apply <= 1'b0;
@@ -126,8 +126,8 @@ module dll (
                 early_first <= 8'd0;
                 late_first <= 8'd0;
                 dll_integ <= 18'sd0;
-                dll_offset <= 9'd0;
-                dll_apply <= (dll_offset != 9'd0);
+                dll_offset <= 11'd0;
+                dll_apply <= (dll_offset != 11'd0);
             end else begin
                 if (track_valid & ~track_window) begin
                     early_first <= early_energy;
@@ -146,7 +146,7 @@ module dll (
                     err_valid <= 1'b1;
                 end
 
-                // the offset saturates at the ends of its nine bits, and the
+                // the offset saturates at the ends of its eleven bits, and the
                 // upper half of the integrator follows a cycle behind
                 if (err_valid) begin
                     if (above) begin

@@ -124,7 +124,7 @@ module uwbrx_core (
     wire         data_busy;
     wire         data_done;
     wire         late_error;
-    wire [8:0]   dll_offset;
+    wire [10:0]  dll_offset;
     wire         dll_apply;
 
     // configuration

@@ -56,7 +56,7 @@ module loop_check (
     wire        data_busy;
     wire        data_done;
     wire        late_error;
-    wire [8:0]  dll_offset;
+    wire [10:0] dll_offset;
     wire        dll_apply;
 
     despreader u_despreader (
@@ -112,9 +112,9 @@ module loop_check (
         .dll_apply(dll_apply)
     );
 
-    wire [3:0] state = u_despreader.state;
-    wire [8:0] offset = u_despreader.offset;
-    wire [1:0] rot = u_despreader.rot;
+    wire [3:0]  state = u_despreader.state;
+    wire [10:0] offset = u_despreader.offset;
+    wire [1:0]  rot = u_despreader.rot;
 
     // settings as the reception control gives them
     always @(posedge clk) begin
