@@ -17,17 +17,23 @@ module sfd_detect (
     input  wire [31:0] mf_q,
     output reg         busy,
     output reg         match,
-    output reg         timeout
+    output reg         timeout,
+    output wire [10:0] phase_start_real,
+    output wire [10:0] phase_start_imag
 );
 
     reg  [6:0]  bin_group_judged;
     reg  [3:0]  lane_pick;
     reg  signed [3:0] reference_i;
     reg  signed [3:0] reference_q;
+    reg  signed [10:0] follow_i;
+    reg  signed [10:0] follow_q;
     reg  [15:0] history;
     reg  [7:0]  judged;
     reg         judged_valid;
     reg         judged_sign;
+    reg  signed [7:0] judged_i;
+    reg  signed [7:0] judged_q;
 
     reg  signed [7:0] lane_i;
     reg  signed [7:0] lane_q;
@@ -35,7 +41,15 @@ module sfd_detect (
     integer     position;
 
     wire        judge;
-    wire signed [12:0] product_sum;
+    wire signed [5:0]  follow_scaled_i;
+    wire signed [5:0]  follow_scaled_q;
+    wire signed [13:0] product_sum;
+    wire signed [7:0]  toward_i;
+    wire signed [7:0]  toward_q;
+    wire signed [11:0] follow_error_i;
+    wire signed [11:0] follow_error_q;
+    wire signed [10:0] follow_next_i;
+    wire signed [10:0] follow_next_q;
     wire [15:0] history_next;
     wire        pattern_seen;
     wire [7:0]  judged_next;
@@ -48,8 +62,10 @@ module sfd_detect (
 
     assign judge = busy & bin_valid & (bin_group == bin_group_judged);
 
-    // sign of the correlation with the reference
-    assign product_sum = lane_i * reference_i + lane_q * reference_q;
+    // sign of the correlation with the followed reference
+    assign follow_scaled_i = follow_i[10:5];
+    assign follow_scaled_q = follow_q[10:5];
+    assign product_sum = lane_i * follow_scaled_i + lane_q * follow_scaled_q;
     assign history_next = {history[14:0], judged_sign};
 
     always @* begin
@@ -70,9 +86,34 @@ module sfd_detect (
             judged_sign <= 1'b0;
         end else begin
             judged_valid <= judge & ~abort & ~start;
-            judged_sign <= product_sum[12];
+            judged_sign <= product_sum[13];
         end
     end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            judged_i <= 8'sd0;
+            judged_q <= 8'sd0;
+        end else begin
+            judged_i <= lane_i;
+            judged_q <= lane_q;
+        end
+    end
+
+    // The reference moves an eighth of the way toward the judged symbol,
+    // sign removed, in the cycle after the judgement. The filter output stays
+    // within 124, so the reference stays within -1024 to 992 and is kept in
+    // eleven bits, its scaled value in six.
+    assign toward_i = judged_sign ? 8'sd0 - judged_i : judged_i;
+    assign toward_q = judged_sign ? 8'sd0 - judged_q : judged_q;
+    assign follow_error_i = {toward_i[7], toward_i, 3'b000} - {follow_i[10], follow_i};
+    assign follow_error_q = {toward_q[7], toward_q, 3'b000} - {follow_q[10], follow_q};
+    assign follow_next_i = follow_i + {{2{follow_error_i[11]}}, follow_error_i[11:3]};
+    assign follow_next_q = follow_q + {{2{follow_error_q[11]}}, follow_error_q[11:3]};
+
+    // data-phase reference, the turn from the delimiter's bin to the followed one
+    assign phase_start_real = follow_scaled_i * reference_i + follow_scaled_q * reference_q;
+    assign phase_start_imag = follow_scaled_q * reference_i - follow_scaled_i * reference_q;
 
     wire begin_search;
 
@@ -142,12 +183,18 @@ module sfd_detect (
         if (!rst_n) begin
             history <= 16'd0;
             judged <= 8'd0;
+            follow_i <= 11'sd0;
+            follow_q <= 11'sd0;
         end else if (begin_search) begin
             history <= 16'd0;
             judged <= 8'd0;
+            follow_i <= {ref_i, 7'd0};
+            follow_q <= {ref_q, 7'd0};
         end else begin
             history <= history_next;
             judged <= judged_next;
+            follow_i <= follow_next_i;
+            follow_q <= follow_next_q;
         end
     end
 

@@ -24,6 +24,8 @@ module template_unit (
     input  wire [31:0]  zs_i,
     input  wire [31:0]  zs_q,
     input  wire         phase_track,
+    input  wire [10:0]  phase_start_real,
+    input  wire [10:0]  phase_start_imag,
     input  wire         data_start,
     output reg          sym_valid,
     output reg          sym_pos,
@@ -646,7 +648,7 @@ module template_unit (
             error_high_imag <= 9'd0;
             phase_update_carry <= 2'd0;
             phase_moves <= 1'b0;
-            phase_real <= 19'sd16384;
+            phase_real <= 19'sd0;
             phase_imag <= 19'sd0;
             sym_valid <= 1'b0;
             sym_pos <= 1'b0;
@@ -656,8 +658,8 @@ module template_unit (
 
             if (abort | data_start) begin
                 step <= 13'd0;
-                phase_real <= 19'sd16384;
-                phase_imag <= 19'sd0;
+                phase_real <= {{8{phase_start_real[10]}}, phase_start_real};
+                phase_imag <= {{8{phase_start_imag[10]}}, phase_start_imag};
             end else begin
                 // twenty steps, eight of them for the multiplication
                 step_count <= step_count - 3'd1;

@@ -94,6 +94,8 @@ module uwbrx_core (
     wire         sfd_busy;
     wire         sfd_match;
     wire         sfd_timed_out;
+    wire [10:0]  phase_start_real;
+    wire [10:0]  phase_start_imag;
     wire         build_start;
     wire         build_half;
     wire         build_done;
@@ -399,7 +401,9 @@ module uwbrx_core (
         .mf_q(mf_q),
         .busy(sfd_busy),
         .match(sfd_match),
-        .timeout(sfd_timed_out)
+        .timeout(sfd_timed_out),
+        .phase_start_real(phase_start_real),
+        .phase_start_imag(phase_start_imag)
     );
 
     // data phase
@@ -482,6 +486,8 @@ module uwbrx_core (
         .zs_i(zs_i),
         .zs_q(zs_q),
         .phase_track(phase_track),
+        .phase_start_real(phase_start_real),
+        .phase_start_imag(phase_start_imag),
         .data_start(data_start),
         .sym_valid(sym_valid),
         .sym_pos(sym_pos),

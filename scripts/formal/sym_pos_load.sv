@@ -20,6 +20,8 @@ module sym_pos_load (
     input wire [31:0]    zs_i,
     input wire [31:0]    zs_q,
     input wire           phase_track,
+    input wire [10:0]    phase_start_real,
+    input wire [10:0]    phase_start_imag,
     input wire           data_start
 );
 
@@ -69,6 +71,8 @@ module sym_pos_load (
         .zs_i(zs_i),
         .zs_q(zs_q),
         .phase_track(phase_track),
+        .phase_start_real(phase_start_real),
+        .phase_start_imag(phase_start_imag),
         .data_start(data_start),
         .sym_valid(sym_valid),
         .sym_pos(sym_pos),
