@@ -167,22 +167,16 @@ module leading_edge (
         end
     end
 
-    // the reference rounds toward zero, as the template does
-    wire signed [15:0] found_i;
-    wire signed [15:0] found_q;
-    wire signed [15:0] scaled_i;
-    wire signed [15:0] scaled_q;
-    wire        [15:0] dropped;
-    wire        [3:0]  rounded_i;
-    wire        [3:0]  rounded_q;
+    // the reference rounds toward zero, from the magnitudes
+    wire [15:0] found_i;
+    wire [15:0] found_q;
+    wire [3:0]  rounded_i;
+    wire [3:0]  rounded_q;
 
-    assign found_i = rd_data[32*found_lane +: 16];
-    assign found_q = rd_data[32*found_lane + 16 +: 16];
-    assign scaled_i = found_i >>> scale;
-    assign scaled_q = found_q >>> scale;
-    assign dropped = ~(16'hffff << scale);
-    assign rounded_i = scaled_i[3:0] + {3'd0, found_i[15] & (|(found_i & dropped))};
-    assign rounded_q = scaled_q[3:0] + {3'd0, found_q[15] & (|(found_q & dropped))};
+    assign found_i = abs_i[16*found_lane +: 16] >> scale;
+    assign found_q = abs_q[16*found_lane +: 16] >> scale;
+    assign rounded_i = rd_data[32*found_lane + 15] ? 4'd0 - {1'b0, found_i[2:0]} : {1'b0, found_i[2:0]};
+    assign rounded_q = rd_data[32*found_lane + 31] ? 4'd0 - {1'b0, found_q[2:0]} : {1'b0, found_q[2:0]};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

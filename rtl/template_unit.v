@@ -79,19 +79,28 @@ module template_unit (
     // Each word is reduced as it leaves the memory: to the magnitude bits of
     // its bins in the span while ranging, and to its template values while
     // writing. Its place in the span counts the word being processed.
+    reg  [127:0] magnitudes;
     reg  [15:0]  range_next;
     reg  [15:0]  abs_i;
     reg  [15:0]  abs_q;
     reg  [6:0]   span_index;
     reg  [4:0]   word_index;
     integer      lane;
+    integer      part;
+
+    // magnitude of every I and Q value of the word
+    always @* begin
+        for (part = 0; part < 8; part = part + 1) begin
+            magnitudes[16*part +: 16] = rd_data[16*part + 15] ? 16'd0 - rd_data[16*part +: 16] : rd_data[16*part +: 16];
+        end
+    end
 
     always @* begin
         word_index = process_index + {4'd0, data_valid};
         range_next = 16'd0;
         for (lane = 0; lane < 4; lane = lane + 1) begin
-            abs_i = rd_data[32*lane + 15] ? 16'd0 - rd_data[32*lane +: 16] : rd_data[32*lane +: 16];
-            abs_q = rd_data[32*lane + 31] ? 16'd0 - rd_data[32*lane + 16 +: 16] : rd_data[32*lane + 16 +: 16];
+            abs_i = magnitudes[32*lane +: 16];
+            abs_q = magnitudes[32*lane + 16 +: 16];
             span_index = {word_index, 2'b00} + lane[6:0] - {5'd0, first_offset};
             if ((({word_index, 2'b00} + lane[6:0]) >= {5'd0, first_offset}) && (span_index < {groups, 2'b00})) begin
                 range_next = range_next | abs_i | abs_q;
@@ -116,30 +125,16 @@ module template_unit (
         end
     end
 
-    // 4-bit template values, I in the low nibble, rounded toward zero
+    // 4-bit template values, I in the low nibble, rounded toward zero. A span
+    // bin's magnitude is at most 7 after the shift, so three bits of it are kept.
     reg  [31:0]  scaled_next;
-    reg  [15:0]  bin_i;
-    reg  [15:0]  bin_q;
-    reg  [15:0]  shifted_i;
-    reg  [15:0]  shifted_q;
-    reg          round_i;
-    reg          round_q;
-    integer      nibble_lane;
+    reg  [15:0]  reduced;
+    integer      nibble;
 
-    wire [15:0]  dropped;
-
-    assign dropped = ~(16'hffff << scale);
-
-    // a negative bin that loses set bits in the shift steps back up by one
     always @* begin
-        for (nibble_lane = 0; nibble_lane < 4; nibble_lane = nibble_lane + 1) begin
-            bin_i = rd_data[32*nibble_lane +: 16];
-            bin_q = rd_data[32*nibble_lane + 16 +: 16];
-            shifted_i = bin_i >> scale;
-            shifted_q = bin_q >> scale;
-            round_i = bin_i[15] & (|(bin_i & dropped));
-            round_q = bin_q[15] & (|(bin_q & dropped));
-            scaled_next[8*nibble_lane +: 8] = {shifted_q[3:0] + {3'd0, round_q}, shifted_i[3:0] + {3'd0, round_i}};
+        for (nibble = 0; nibble < 8; nibble = nibble + 1) begin
+            reduced = magnitudes[16*nibble +: 16] >> scale;
+            scaled_next[4*nibble +: 4] = rd_data[16*nibble + 15] ? 4'd0 - {1'b0, reduced[2:0]} : {1'b0, reduced[2:0]};
         end
     end
 
