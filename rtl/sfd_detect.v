@@ -18,14 +18,11 @@ module sfd_detect (
     output reg         busy,
     output reg         match,
     output reg         timeout,
-    output wire [10:0] phase_start_real,
-    output wire [10:0] phase_start_imag
+    output wire [10:0] phase_value,
+    output wire        phase_load_real,
+    output reg         phase_load_imag
 );
 
-    reg  [6:0]  bin_group_judged;
-    reg  [3:0]  lane_pick;
-    reg  signed [3:0] reference_i;
-    reg  signed [3:0] reference_q;
     reg  signed [10:0] follow_i;
     reg  signed [10:0] follow_q;
     reg  [15:0] history;
@@ -40,27 +37,38 @@ module sfd_detect (
     reg  [15:0] mask;
     integer     position;
 
+    wire [3:0]  lane_open;
+    wire [4:0]  ref_negated_q;
     wire        judge;
     wire signed [5:0]  follow_scaled_i;
     wire signed [5:0]  follow_scaled_q;
     wire signed [13:0] product_sum;
-    wire signed [7:0]  toward_i;
-    wire signed [7:0]  toward_q;
-    wire signed [11:0] follow_error_i;
-    wire signed [11:0] follow_error_q;
-    wire signed [10:0] follow_next_i;
-    wire signed [10:0] follow_next_q;
+    wire [7:0]  toward_i;
+    wire [7:0]  toward_q;
+    wire [10:0] follow_next_i;
+    wire [10:0] follow_next_q;
     wire [15:0] history_next;
     wire        pattern_seen;
     wire [7:0]  judged_next;
 
-    // filter output at the first-path bin, its lane held one-hot
+    // The leading edge holds fp_bin and the scaled bin from the detection
+    // until the next pass, which starts only after the frame, so they are
+    // read here without a copy.
+
+    // Filter output at the first-path bin. After a match the products take
+    // the scaled bin instead, (rI, rQ) and then (-rQ, rI), to form the data
+    // phase's starting reference.
+    assign lane_open = (4'd1 << fp_bin[1:0]) & {4{busy}};
+    assign ref_negated_q = 5'd0 - {ref_q[3], ref_q};
+
     always @* begin
-        lane_i = (mf_i[7:0] & {8{lane_pick[0]}}) | (mf_i[15:8] & {8{lane_pick[1]}}) | (mf_i[23:16] & {8{lane_pick[2]}}) | (mf_i[31:24] & {8{lane_pick[3]}});
-        lane_q = (mf_q[7:0] & {8{lane_pick[0]}}) | (mf_q[15:8] & {8{lane_pick[1]}}) | (mf_q[23:16] & {8{lane_pick[2]}}) | (mf_q[31:24] & {8{lane_pick[3]}});
+        lane_i = (mf_i[7:0] & {8{lane_open[0]}}) | (mf_i[15:8] & {8{lane_open[1]}}) | (mf_i[23:16] & {8{lane_open[2]}}) | (mf_i[31:24] & {8{lane_open[3]}})
+            | ({{4{ref_i[3]}}, ref_i} & {8{phase_load_real}}) | ({{3{ref_negated_q[4]}}, ref_negated_q} & {8{phase_load_imag}});
+        lane_q = (mf_q[7:0] & {8{lane_open[0]}}) | (mf_q[15:8] & {8{lane_open[1]}}) | (mf_q[23:16] & {8{lane_open[2]}}) | (mf_q[31:24] & {8{lane_open[3]}})
+            | ({{4{ref_q[3]}}, ref_q} & {8{phase_load_real}}) | ({{4{ref_i[3]}}, ref_i} & {8{phase_load_imag}});
     end
 
-    assign judge = busy & bin_valid & (bin_group == bin_group_judged);
+    assign judge = busy & bin_valid & (bin_group == fp_bin[8:2]);
 
     // sign of the correlation with the followed reference
     assign follow_scaled_i = follow_i[10:5];
@@ -84,36 +92,29 @@ module sfd_detect (
         if (!rst_n) begin
             judged_valid <= 1'b0;
             judged_sign <= 1'b0;
-        end else begin
-            judged_valid <= judge & ~abort & ~start;
-            judged_sign <= product_sum[13];
-        end
-    end
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
             judged_i <= 8'sd0;
             judged_q <= 8'sd0;
         end else begin
+            judged_valid <= judge & ~abort & ~start;
+            judged_sign <= product_sum[13];
             judged_i <= lane_i;
             judged_q <= lane_q;
         end
     end
 
-    // The reference moves an eighth of the way toward the judged symbol,
-    // sign removed, in the cycle after the judgement. The filter output stays
-    // within 124, so the reference stays within -1024 to 992 and is kept in
-    // eleven bits, its scaled value in six.
-    assign toward_i = judged_sign ? 8'sd0 - judged_i : judged_i;
-    assign toward_q = judged_sign ? 8'sd0 - judged_q : judged_q;
-    assign follow_error_i = {toward_i[7], toward_i, 3'b000} - {follow_i[10], follow_i};
-    assign follow_error_q = {toward_q[7], toward_q, 3'b000} - {follow_q[10], follow_q};
-    assign follow_next_i = follow_i + {{2{follow_error_i[11]}}, follow_error_i[11:3]};
-    assign follow_next_q = follow_q + {{2{follow_error_q[11]}}, follow_error_q[11:3]};
+    // The reference g moves an eighth of the way toward the judged symbol u,
+    // sign removed, in the cycle after the judgement:
+    // g + ((8u - g) >>> 3) = g - ((g + 7) >>> 3) + u, with u = (y ^ s) + s.
+    // The filter output stays within 124, so g stays within -1024 to 992 and
+    // is kept in eleven bits, its scaled value in six.
+    assign toward_i = judged_i ^ {8{judged_sign}};
+    assign toward_q = judged_q ^ {8{judged_sign}};
+    assign follow_next_i = follow_i + {{3{~follow_i[10]}}, ~follow_i[10:3]} + {{3{toward_i[7]}}, toward_i} + {10'd0, judged_sign} + {10'd0, follow_i[2:0] == 3'd0};
+    assign follow_next_q = follow_q + {{3{~follow_q[10]}}, ~follow_q[10:3]} + {{3{toward_q[7]}}, toward_q} + {10'd0, judged_sign} + {10'd0, follow_q[2:0] == 3'd0};
 
-    // data-phase reference, the turn from the delimiter's bin to the followed one
-    assign phase_start_real = follow_scaled_i * reference_i + follow_scaled_q * reference_q;
-    assign phase_start_imag = follow_scaled_q * reference_i - follow_scaled_i * reference_q;
+    // data-phase reference, the turn from the scaled bin to the followed one
+    assign phase_value = product_sum[10:0];
+    assign phase_load_real = match;
 
     wire begin_search;
 
@@ -124,9 +125,11 @@ module sfd_detect (
             busy <= 1'b0;
             match <= 1'b0;
             timeout <= 1'b0;
+            phase_load_imag <= 1'b0;
         end else begin
             match <= 1'b0;
             timeout <= 1'b0;
+            phase_load_imag <= match;
 
             if (judged_valid) begin
                 if (pattern_seen) begin
@@ -148,29 +151,7 @@ module sfd_detect (
 
     // Every gate is open while rst_n is low. The simulator then applies a
     // reset that has no falling edge, as the core reset has at power-up.
-    wire search_clk;
     wire history_clk;
-
-    clock_gate u_search_gate (
-        .clk(clk),
-        .enable(~rst_n | begin_search),
-        .scan_en(scan_en),
-        .gated_clk(search_clk)
-    );
-
-    always @(posedge search_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            bin_group_judged <= 7'd0;
-            lane_pick <= 4'd0;
-            reference_i <= 4'sd0;
-            reference_q <= 4'sd0;
-        end else begin
-            bin_group_judged <= fp_bin[8:2];
-            lane_pick <= 4'd1 << fp_bin[1:0];
-            reference_i <= ref_i;
-            reference_q <= ref_q;
-        end
-    end
 
     clock_gate u_history_gate (
         .clk(clk),

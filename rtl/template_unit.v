@@ -24,8 +24,9 @@ module template_unit (
     input  wire [31:0]  zs_i,
     input  wire [31:0]  zs_q,
     input  wire         phase_track,
-    input  wire [10:0]  phase_start_real,
-    input  wire [10:0]  phase_start_imag,
+    input  wire [10:0]  phase_value,
+    input  wire         phase_load_real,
+    input  wire         phase_load_imag,
     input  wire         data_start,
     output reg          sym_valid,
     output reg          sym_pos,
@@ -651,10 +652,15 @@ module template_unit (
         end else begin
             sym_valid <= 1'b0;
 
-            if (abort | data_start) begin
+            // the delimiter search hands over the starting reference after its match
+            if (abort | data_start | phase_load_real | phase_load_imag) begin
                 step <= 13'd0;
-                phase_real <= {{8{phase_start_real[10]}}, phase_start_real};
-                phase_imag <= {{8{phase_start_imag[10]}}, phase_start_imag};
+                if (phase_load_real) begin
+                    phase_real <= {{8{phase_value[10]}}, phase_value};
+                end
+                if (phase_load_imag) begin
+                    phase_imag <= {{8{phase_value[10]}}, phase_value};
+                end
             end else begin
                 // twenty steps, eight of them for the multiplication
                 step_count <= step_count - 3'd1;

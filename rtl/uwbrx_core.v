@@ -94,8 +94,9 @@ module uwbrx_core (
     wire         sfd_busy;
     wire         sfd_match;
     wire         sfd_timed_out;
-    wire [10:0]  phase_start_real;
-    wire [10:0]  phase_start_imag;
+    wire [10:0]  phase_value;
+    wire         phase_load_real;
+    wire         phase_load_imag;
     wire         build_start;
     wire         build_half;
     wire         build_done;
@@ -402,8 +403,9 @@ module uwbrx_core (
         .busy(sfd_busy),
         .match(sfd_match),
         .timeout(sfd_timed_out),
-        .phase_start_real(phase_start_real),
-        .phase_start_imag(phase_start_imag)
+        .phase_value(phase_value),
+        .phase_load_real(phase_load_real),
+        .phase_load_imag(phase_load_imag)
     );
 
     // data phase
@@ -486,8 +488,9 @@ module uwbrx_core (
         .zs_i(zs_i),
         .zs_q(zs_q),
         .phase_track(phase_track),
-        .phase_start_real(phase_start_real),
-        .phase_start_imag(phase_start_imag),
+        .phase_value(phase_value),
+        .phase_load_real(phase_load_real),
+        .phase_load_imag(phase_load_imag),
         .data_start(data_start),
         .sym_valid(sym_valid),
         .sym_pos(sym_pos),

@@ -20,8 +20,9 @@ module error_high_load (
     input wire [31:0]    zs_i,
     input wire [31:0]    zs_q,
     input wire           phase_track,
-    input wire [10:0]    phase_start_real,
-    input wire [10:0]    phase_start_imag,
+    input wire [10:0]    phase_value,
+    input wire           phase_load_real,
+    input wire           phase_load_imag,
     input wire           data_start
 );
 
@@ -91,8 +92,9 @@ module error_high_load (
         .zs_i(zs_i),
         .zs_q(zs_q),
         .phase_track(phase_track),
-        .phase_start_real(phase_start_real),
-        .phase_start_imag(phase_start_imag),
+        .phase_value(phase_value),
+        .phase_load_real(phase_load_real),
+        .phase_load_imag(phase_load_imag),
         .data_start(data_start),
         .sym_valid(sym_valid),
         .sym_pos(sym_pos),
@@ -119,7 +121,7 @@ module error_high_load (
     wire [19:0] target_imag = u_mutant.target_imag;
     wire [19:0] phase_wide_imag = u_mutant.phase_wide_imag;
     wire [1:0]  error_carry_imag = u_mutant.error_carry_imag;
-    wire        held = abort | data_start;
+    wire        held = abort | data_start | phase_load_real | phase_load_imag;
     reg  [8:0]  original_error_high_imag;
 
     always @(posedge clk or negedge rst_n) begin

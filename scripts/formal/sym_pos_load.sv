@@ -20,8 +20,9 @@ module sym_pos_load (
     input wire [31:0]    zs_i,
     input wire [31:0]    zs_q,
     input wire           phase_track,
-    input wire [10:0]    phase_start_real,
-    input wire [10:0]    phase_start_imag,
+    input wire [10:0]    phase_value,
+    input wire           phase_load_real,
+    input wire           phase_load_imag,
     input wire           data_start
 );
 
@@ -71,8 +72,9 @@ module sym_pos_load (
         .zs_i(zs_i),
         .zs_q(zs_q),
         .phase_track(phase_track),
-        .phase_start_real(phase_start_real),
-        .phase_start_imag(phase_start_imag),
+        .phase_value(phase_value),
+        .phase_load_real(phase_load_real),
+        .phase_load_imag(phase_load_imag),
         .data_start(data_start),
         .sym_valid(sym_valid),
         .sym_pos(sym_pos),
@@ -87,7 +89,7 @@ module sym_pos_load (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             original_sym_pos <= 1'b0;
-        end else if (!(abort | data_start) && step[12]) begin
+        end else if (!(abort | data_start | phase_load_real | phase_load_imag) && step[12]) begin
             original_sym_pos <= position_bit;
         end
     end
