@@ -19,7 +19,7 @@ module sfd_detect (
     output reg         match,
     output reg         timeout,
     output wire [10:0] phase_value,
-    output wire        phase_load_real,
+    output reg         phase_load_real,
     output reg         phase_load_imag
 );
 
@@ -28,6 +28,7 @@ module sfd_detect (
     reg  [15:0] history;
     reg  [7:0]  judged;
     reg         judged_valid;
+    reg         judged_late;
     reg         judged_sign;
     reg  signed [7:0] judged_i;
     reg  signed [7:0] judged_q;
@@ -43,10 +44,8 @@ module sfd_detect (
     wire signed [5:0]  follow_scaled_i;
     wire signed [5:0]  follow_scaled_q;
     wire signed [13:0] product_sum;
-    wire [7:0]  toward_i;
-    wire [7:0]  toward_q;
-    wire [10:0] follow_next_i;
-    wire [10:0] follow_next_q;
+    wire [7:0]  toward;
+    wire [10:0] follow_next;
     wire [15:0] history_next;
     wire        pattern_seen;
     wire [7:0]  judged_next;
@@ -55,8 +54,9 @@ module sfd_detect (
     // until the next pass, which starts only after the frame, so they are
     // read here without a copy.
 
-    // Filter output at the first-path bin. After a match the products take
-    // the scaled bin instead, (rI, rQ) and then (-rQ, rI), to form the data
+    // Filter output at the first-path bin. In the two cycles after a match,
+    // once both rails of the reference are updated, the products take the
+    // scaled bin instead, (rI, rQ) and then (-rQ, rI), to form the data
     // phase's starting reference.
     assign lane_open = (4'd1 << fp_bin[1:0]) & {4{busy}};
     assign ref_negated_q = 5'd0 - {ref_q[3], ref_q};
@@ -88,33 +88,35 @@ module sfd_detect (
     // The sign is registered before it meets the delimiter logic, so that the
     // filter's output register has a whole cycle for the product. Match and
     // time-out therefore come two cycles after the judged output.
+    // the judged values and sign, Q moved into I's place for the second update
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             judged_valid <= 1'b0;
+            judged_late <= 1'b0;
             judged_sign <= 1'b0;
             judged_i <= 8'sd0;
             judged_q <= 8'sd0;
         end else begin
             judged_valid <= judge & ~abort & ~start;
-            judged_sign <= product_sum[13];
-            judged_i <= lane_i;
+            judged_late <= judged_valid;
+            judged_sign <= judged_valid ? judged_sign : product_sum[13];
+            judged_i <= judged_valid ? judged_q : lane_i;
             judged_q <= lane_q;
         end
     end
 
     // The reference g moves an eighth of the way toward the judged symbol u,
-    // sign removed, in the cycle after the judgement:
-    // g + ((8u - g) >>> 3) = g - ((g + 7) >>> 3) + u, with u = (y ^ s) + s.
-    // The filter output stays within 124, so g stays within -1024 to 992 and
-    // is kept in eleven bits, its scaled value in six.
-    assign toward_i = judged_i ^ {8{judged_sign}};
-    assign toward_q = judged_q ^ {8{judged_sign}};
-    assign follow_next_i = follow_i + {{3{~follow_i[10]}}, ~follow_i[10:3]} + {{3{toward_i[7]}}, toward_i} + {10'd0, judged_sign} + {10'd0, follow_i[2:0] == 3'd0};
-    assign follow_next_q = follow_q + {{3{~follow_q[10]}}, ~follow_q[10:3]} + {{3{toward_q[7]}}, toward_q} + {10'd0, judged_sign} + {10'd0, follow_q[2:0] == 3'd0};
+    // sign removed: g + ((8u - g) >>> 3) = g - ((g + 7) >>> 3) + u, with
+    // u = (y ^ s) + s. One adder serves both rails in the two cycles after
+    // the judgement. It takes I's place and writes Q's, while Q moves to I,
+    // so the pair is in order again after the second cycle. The filter
+    // output stays within 124, so g stays within -1024 to 992 and is kept in
+    // eleven bits, its scaled value in six.
+    assign toward = judged_i ^ {8{judged_sign}};
+    assign follow_next = follow_i + {{3{~follow_i[10]}}, ~follow_i[10:3]} + {{3{toward[7]}}, toward} + {10'd0, judged_sign} + {10'd0, follow_i[2:0] == 3'd0};
 
     // data-phase reference, the turn from the scaled bin to the followed one
     assign phase_value = product_sum[10:0];
-    assign phase_load_real = match;
 
     wire begin_search;
 
@@ -125,11 +127,13 @@ module sfd_detect (
             busy <= 1'b0;
             match <= 1'b0;
             timeout <= 1'b0;
+            phase_load_real <= 1'b0;
             phase_load_imag <= 1'b0;
         end else begin
             match <= 1'b0;
             timeout <= 1'b0;
-            phase_load_imag <= match;
+            phase_load_real <= match;
+            phase_load_imag <= phase_load_real;
 
             if (judged_valid) begin
                 if (pattern_seen) begin
@@ -152,6 +156,7 @@ module sfd_detect (
     // Every gate is open while rst_n is low. The simulator then applies a
     // reset that has no falling edge, as the core reset has at power-up.
     wire history_clk;
+    wire follow_clk;
 
     clock_gate u_history_gate (
         .clk(clk),
@@ -164,18 +169,32 @@ module sfd_detect (
         if (!rst_n) begin
             history <= 16'd0;
             judged <= 8'd0;
-            follow_i <= 11'sd0;
-            follow_q <= 11'sd0;
         end else if (begin_search) begin
             history <= 16'd0;
             judged <= 8'd0;
-            follow_i <= {ref_i, 7'd0};
-            follow_q <= {ref_q, 7'd0};
         end else begin
             history <= history_next;
             judged <= judged_next;
-            follow_i <= follow_next_i;
-            follow_q <= follow_next_q;
+        end
+    end
+
+    clock_gate u_follow_gate (
+        .clk(clk),
+        .enable(~rst_n | begin_search | judged_valid | judged_late),
+        .scan_en(scan_en),
+        .gated_clk(follow_clk)
+    );
+
+    always @(posedge follow_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            follow_i <= 11'sd0;
+            follow_q <= 11'sd0;
+        end else if (begin_search) begin
+            follow_i <= {ref_i, 7'd0};
+            follow_q <= {ref_q, 7'd0};
+        end else begin
+            follow_i <= follow_q;
+            follow_q <= follow_next;
         end
     end
 
