@@ -34,8 +34,6 @@ module dll (
     reg                up_inside;
     reg                down_always;
     reg                down_inside;
-    reg  [10:0]        offset_up;
-    reg  [10:0]        offset_down;
 
     wire [7:0]  early_energy;
     wire [7:0]  late_energy;
@@ -84,8 +82,6 @@ module dll (
             up_inside <= 1'b0;
             down_always <= 1'b0;
             down_inside <= 1'b0;
-            offset_up <= 11'd1;
-            offset_down <= 11'h7ff;
         end else begin
             up_low <= up_chunk[9:0];
             sum_low <= sum_chunk[9:0];
@@ -96,8 +92,6 @@ module dll (
             up_inside <= (&up_limit[18:9]) | ~(|up_limit[18:9]);
             down_always <= ~down_limit[18] & (|down_limit[18:9]);
             down_inside <= (&down_limit[18:9]) | ~(|down_limit[18:9]);
-            offset_up <= dll_offset + 11'd1;
-            offset_down <= dll_offset - 11'd1;
         end
     end
 
@@ -152,13 +146,13 @@ module dll (
                     if (above) begin
                         dll_integ <= 18'sd0;
                         if (!at_top) begin
-                            dll_offset <= offset_up;
+                            dll_offset <= dll_offset + 11'd1;
                             dll_apply <= 1'b1;
                         end
                     end else if (below) begin
                         dll_integ <= 18'sd0;
                         if (!at_bottom) begin
-                            dll_offset <= offset_down;
+                            dll_offset <= dll_offset - 11'd1;
                             dll_apply <= 1'b1;
                         end
                     end else begin
