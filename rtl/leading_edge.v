@@ -168,15 +168,15 @@ module leading_edge (
     end
 
     // the reference rounds toward zero, from the magnitudes
-    wire [15:0] found_i;
-    wire [15:0] found_q;
+    wire [15:0] shifted_i;
+    wire [15:0] shifted_q;
     wire [3:0]  rounded_i;
     wire [3:0]  rounded_q;
 
-    assign found_i = abs_i[16*found_lane +: 16] >> scale;
-    assign found_q = abs_q[16*found_lane +: 16] >> scale;
-    assign rounded_i = rd_data[32*found_lane + 15] ? 4'd0 - {1'b0, found_i[2:0]} : {1'b0, found_i[2:0]};
-    assign rounded_q = rd_data[32*found_lane + 31] ? 4'd0 - {1'b0, found_q[2:0]} : {1'b0, found_q[2:0]};
+    assign shifted_i = abs_i[16*found_lane +: 16] >> scale;
+    assign shifted_q = abs_q[16*found_lane +: 16] >> scale;
+    assign rounded_i = rd_data[32*found_lane + 15] ? 4'd0 - {1'b0, shifted_i[2:0]} : {1'b0, shifted_i[2:0]};
+    assign rounded_q = rd_data[32*found_lane + 31] ? 4'd0 - {1'b0, shifted_q[2:0]} : {1'b0, shifted_q[2:0]};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

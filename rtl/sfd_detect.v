@@ -50,14 +50,12 @@ module sfd_detect (
     wire        pattern_seen;
     wire [7:0]  judged_next;
 
-    // The leading edge holds fp_bin and the scaled bin from the detection
-    // until the next pass, which starts only after the frame, so they are
-    // read here without a copy.
-
-    // Filter output at the first-path bin. In the two cycles after a match,
-    // once both rails of the reference are updated, the products take the
-    // scaled bin instead, (rI, rQ) and then (-rQ, rI), to form the data
-    // phase's starting reference.
+    // Filter output at the first-path bin. The leading edge holds fp_bin and
+    // the scaled bin from the detection until its next pass, which starts
+    // only after the frame, so both are read without a copy. In the two
+    // cycles after a match, once both rails of the reference are updated,
+    // the products take the scaled bin instead, (rI, rQ) and then (-rQ, rI),
+    // to form the data phase's starting reference.
     assign lane_open = (4'd1 << fp_bin[1:0]) & {4{busy}};
     assign ref_negated_q = 5'd0 - {ref_q[3], ref_q};
 
@@ -87,8 +85,9 @@ module sfd_detect (
 
     // The sign is registered before it meets the delimiter logic, so that the
     // filter's output register has a whole cycle for the product. Match and
-    // time-out therefore come two cycles after the judged output.
-    // the judged values and sign, Q moved into I's place for the second update
+    // time-out therefore come two cycles after the judged output. The judged
+    // values and sign are held for the reference's update, Q moving to I's
+    // place for its second cycle.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             judged_valid <= 1'b0;
