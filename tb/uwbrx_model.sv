@@ -24,6 +24,8 @@ package uwbrx_model_pkg;
     localparam int STORE_BITS = 21;
     localparam int STORE_SIZE = 1 << STORE_BITS;
     localparam longint STORE_MASK = (longint'(1) << STORE_BITS) - 1;
+    localparam int OFFSET_MAX = 1023;
+    localparam int OFFSET_MIN = -1024;
 
     // control bits
     bit rx_enable;
@@ -59,6 +61,12 @@ package uwbrx_model_pkg;
     longint store_tag[];
     byte store_i[];
     byte store_q[];
+
+    // delimiter reference (gI, gQ), and the data phase's starting reference that a match hands on
+    int track_i;
+    int track_q;
+    int start_r;
+    int start_i;
 
     // data phase state
     longint data_start;
@@ -239,6 +247,11 @@ package uwbrx_model_pkg;
       return 12;
     endfunction
 
+    // bins scaled to a few bits round toward zero
+    static function int scale_down(int value, int shift);
+      return (value < 0) ? -((-value) >> shift) : (value >> shift);
+    endfunction
+
     // matched filter
 
     function int code_chip(int m);
@@ -346,33 +359,47 @@ package uwbrx_model_pkg;
 
       largest = (magnitude(cir_i[result.fp_bin]) > magnitude(cir_q[result.fp_bin])) ? magnitude(cir_i[result.fp_bin]) : magnitude(cir_q[result.fp_bin]);
       shift = scale_shift(largest, 7);
-      result.ref_i = cir_i[result.fp_bin] >>> shift;
-      result.ref_q = cir_q[result.fp_bin] >>> shift;
+      result.ref_i = scale_down(cir_i[result.fp_bin], shift);
+      result.ref_q = scale_down(cir_q[result.fp_bin], shift);
       return result;
     endfunction
 
     // delimiter
 
-    function int sfd_sign(longint s0, int symbol, int fp_bin, int ref_i, int ref_q);
+    // sign of one judged symbol, after which the reference moves toward it
+    function int sfd_sign(longint s0, int symbol, int fp_bin);
       int yi;
       int yq;
       int d;
+      int sign;
       mf(s0 + longint'(BINS) * longint'(symbol) + longint'(fp_bin), yi, yq);
-      d = yi * ref_i + yq * ref_q;
-      return (d < 0) ? 1 : 0;
+      d = yi * (track_i >>> 5) + yq * (track_q >>> 5);
+      sign = (d < 0) ? 1 : 0;
+      if (sign) begin
+        yi = -yi;
+        yq = -yq;
+      end
+      track_i = track_i + ((8 * yi - track_i) >>> 3);
+      track_q = track_q + ((8 * yq - track_q) >>> 3);
+      return sign;
     endfunction
 
-    // on a time-out match_symbol is the last symbol judged, where the search
-    // ends
+    // The result depends on the first symbol judged, because the reference follows every symbol from
+    // there. On a time-out match_symbol is the last symbol judged, where the search ends. A match
+    // leaves the data phase's starting reference in start_r and start_i.
     function int sfd_search(longint s0, int first_symbol, int fp_bin, int ref_i, int ref_q, output int match_symbol);
       bit [15:0] signs;
       bit [15:0] mask;
       signs = 0;
       mask = 16'((32'd1 << sfd_len) - 1);
+      track_i = 128 * ref_i;
+      track_q = 128 * ref_q;
       for (int s = first_symbol; s < first_symbol + sfd_timeout; s++) begin
-        signs = {signs[14:0], 1'(sfd_sign(s0, s, fp_bin, ref_i, ref_q))};
+        signs = {signs[14:0], 1'(sfd_sign(s0, s, fp_bin))};
         if ((signs & mask) == (sfd_pattern & mask)) begin
           match_symbol = s;
+          start_r = (track_i >>> 5) * ref_i + (track_q >>> 5) * ref_q;
+          start_i = (track_q >>> 5) * ref_i - (track_i >>> 5) * ref_q;
           return 1;
         end
       end
@@ -441,8 +468,8 @@ package uwbrx_model_pkg;
 
       for (int r = 0; r < SPAN_MAX; r++) begin
         bin = wrap(first_bin + r, BINS);
-        t_i[r] = (r < span) ? (cir_i[bin] >>> kt) : 0;
-        t_q[r] = (r < span) ? (cir_q[bin] >>> kt) : 0;
+        t_i[r] = (r < span) ? scale_down(cir_i[bin], kt) : 0;
+        t_q[r] = (r < span) ? scale_down(cir_q[bin], kt) : 0;
       end
     endfunction
 
@@ -468,8 +495,8 @@ package uwbrx_model_pkg;
       data_start = ts + longint'(data_offset);
       data_count = 0;
       scrambler = (scr_seed == 0) ? 15'd1 : scr_seed;
-      phase_r = 16384;
-      phase_i = 0;
+      phase_r = start_r;
+      phase_i = start_i;
       dll_offset = 0;
       dll_integ = 0;
       dll_err = 0;
@@ -533,10 +560,10 @@ package uwbrx_model_pkg;
       if (dll_enable) begin
         dll_integ += dll_err;
         if (dll_integ > dll_thresh) begin
-          dll_offset++;
+          if (dll_offset < OFFSET_MAX) dll_offset++;
           dll_integ = 0;
         end else if (dll_integ < -dll_thresh) begin
-          dll_offset--;
+          if (dll_offset > OFFSET_MIN) dll_offset--;
           dll_integ = 0;
         end
       end
