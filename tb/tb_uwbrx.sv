@@ -734,6 +734,20 @@ module tb_uwbrx;
       return 0;
     endfunction
 
+    // The first symbol judged is the first whose filter output at fp_bin follows the search's start.
+    // That output leaves the filter 31 to 46 samples after its last sample is on the bus, so a start
+    // seen within the band below gives a second candidate, tried when the first does not match.
+    function void search_start(longint s0, int fp_bin, output int first, output int other);
+      longint last_sample;
+      last_sample = s0 + longint'(fp_bin) + 480;
+      first = int'((5 * search_word - 40 - last_sample) / SYMBOL_SAMPLES) + 1;
+      other = first;
+      if (last_sample + longint'(SYMBOL_SAMPLES) * first + 28 <= 5 * search_word)
+        other = first + 1;
+      else if (last_sample + longint'(SYMBOL_SAMPLES) * (first - 1) + 52 > 5 * search_word)
+        other = first - 1;
+    endfunction
+
     // report of a frame, against the model and what was sent
     task check_report(input tx_frame frame, input string what, input bit against_sent, input real limit_ns,
                       input bit use_dumps, output reception rx, output bit ok);
@@ -758,6 +772,8 @@ module tb_uwbrx;
       half_result candidate;
       realtime give_up;
       real latency;
+      int first_judged;
+      int other_judged;
 
       rx = new();
       take_packet(PKT_REPORT, limit_ns, packet, ok);
@@ -885,11 +901,16 @@ module tb_uwbrx;
       latency = real'(5 * search_word - (rx.s0 + longint'(SYMBOL_SAMPLES) * (rx.half.first + n_symbols) + 480)) / real'(SYMBOL_SAMPLES);
       if (latency >= 0.0 && latency < real'(rx.match_symbol - rx.half.first))
         note($sformatf("%s: delimiter search began %0.1f symbols after the half's last filter output", what, latency));
-      found = model.sfd_search(rx.s0, int'(rx.match_symbol) - model.sfd_len + 1, fp_bin, rx.half.le.ref_i, rx.half.le.ref_q, model_match);
+      search_start(rx.s0, fp_bin, first_judged, other_judged);
+      found = model.sfd_search(rx.s0, first_judged, fp_bin, rx.half.le.ref_i, rx.half.le.ref_q, model_match);
+      if ((found == 0 || model_match != rx.match_symbol) && other_judged != first_judged) begin
+        first_judged = other_judged;
+        found = model.sfd_search(rx.s0, first_judged, fp_bin, rx.half.le.ref_i, rx.half.le.ref_q, model_match);
+      end
       if (found != 0 && model_match == rx.match_symbol)
-        pass($sformatf("%s: delimiter matches in symbol %0d, %0d symbols after the half", what, rx.match_symbol, rx.match_symbol - rx.half.first - n_symbols + 1));
+        pass($sformatf("%s: delimiter matches in symbol %0d, %0d symbols after the half, judged from symbol %0d", what, rx.match_symbol, rx.match_symbol - rx.half.first - n_symbols + 1, first_judged));
       else
-        fail($sformatf("%s: the model's delimiter signs do not match in symbol %0d", what, rx.match_symbol));
+        fail($sformatf("%s: the model's delimiter search from symbol %0d does not match in symbol %0d", what, first_judged, rx.match_symbol));
     endtask
 
     task check_data(input tx_frame frame, input reception rx, input string what, input bit against_sent,
@@ -2608,14 +2629,14 @@ module tb_uwbrx;
       bit [31:0] value;
       bit ok;
       bit [31:0] expected;
-      expected = {7'd0, 9'(model.dll_offset), 8'(EV_FRAME_DONE), 8'd2};
+      expected = {5'd0, 11'(model.dll_offset), 8'(EV_FRAME_DONE), 8'd2};
       reg_read(8'h10, value, ok);
       if (!ok)
         return;
       if (value == expected)
         pass($sformatf("%s: STATUS reads 0x%08x, loop offset %0d as in the model", what, value, model.dll_offset));
       else
-        fail($sformatf("%s: STATUS reads 0x%08x (loop offset %0d), expected 0x%08x (offset %0d)", what, value, int'($signed(value[24:16])), expected, model.dll_offset));
+        fail($sformatf("%s: STATUS reads 0x%08x (loop offset %0d), expected 0x%08x (offset %0d)", what, value, int'($signed(value[26:16])), expected, model.dll_offset));
     endtask
 
     // STATUS every 200 ns through a data phase
@@ -2655,7 +2676,7 @@ module tb_uwbrx;
           fail($sformatf("loop offset reads: reply %0d of %0d missing", k, sent));
           return;
         end
-        values.push_back(int'($signed(packet.words[0][24:16])));
+        values.push_back(int'($signed(packet.words[0][26:16])));
       end
     endtask
 
