@@ -207,6 +207,9 @@ module tb_uwbrx;
   // hop positions decoded right, per window
   int hop_seen[2][8];
 
+  // every decided symbol must equal the sent one, also in a frame with a carrier or rate offset
+  bit exact_data = 0;
+
   // least reset low times
   real min_low_core = 60.0;
   real min_low_sample = 31.0;
@@ -986,7 +989,7 @@ module tb_uwbrx;
         fail($sformatf("%s: %0d of %0d decided symbols differ from the model", what, model_differing.size(), decided.size()));
       if (against_sent) begin
         // an offset frame may lose a symbol in a hundred while the loops settle, as the model does too
-        if (sent_differing.size() == 0 || ((frame.ppm != 0.0 || frame.carrier_hz != 0.0) && sent_differing.size() * 100 <= decided.size()))
+        if (sent_differing.size() == 0 || (!exact_data && (frame.ppm != 0.0 || frame.carrier_hz != 0.0) && sent_differing.size() * 100 <= decided.size()))
           pass($sformatf("%s: %0d of %0d decided symbols equal the sent ones", what, decided.size() - sent_differing.size(), decided.size()));
         else
           fail($sformatf("%s: %0d of %0d decided symbols differ from the sent ones", what, sent_differing.size(), decided.size()));
@@ -1701,6 +1704,49 @@ module tb_uwbrx;
       stop_reception(32'h18);
     endtask
 
+    // A 1 kHz carrier offset with halves of 256 symbols, whose template holds the carrier phase of
+    // the detecting half's middle. The preamble starts as the first half after the fill begins, so
+    // that this half detects it. The delimiter comes at the end of the leading-edge bound and three
+    // symbols more, with the data 65535 samples later, and then about 150 symbols after the half.
+    task carrier_late_delimiter();
+      int bound;
+      int preambles[2];
+      int offsets[2];
+      tx_frame frame;
+      longint planned;
+      longint enable_index;
+      reception rx;
+      real angle;
+      string what;
+
+      bound = (core_period > 7.0) ? 22 : 5;
+      preambles = '{257 + bound + 3, 257 + 150 - 8};
+      offsets = '{65535, 496};
+      fe.noise_sigma = 0.3;
+      exact_data = 1;
+      foreach (preambles[k]) begin
+        what = $sformatf("1 kHz, delimiter %0d symbols after a half of 256, data_offset %0d", preambles[k] + 7 - 257, offsets[k]);
+        frame_setup(256, 100);
+        reg_write(7, {16'(offsets[k]), 16'd100});
+        planned = now_index() + 1500;
+        frame = make_frame(planned, preambles[k], 100);
+        angle = TWO_PI * random.uniform();
+        frame.tap_delay.delete();
+        frame.tap_i.delete();
+        frame.tap_q.delete();
+        frame.add_tap(random.range(0, 5), 2.6 * $cos(angle), 2.6 * $sin(angle));
+        frame.carrier_hz = 1000.0;
+        frame.phase0 = TWO_PI * random.uniform();
+        launch(frame);
+        wait_index(planned - 85);
+        start_reception(32'h18, enable_index);
+        receive_frame(frame, what, 1, 0, rx);
+        stop_reception(32'h18);
+      end
+      exact_data = 0;
+      fe.noise_sigma = 0.35;
+    endtask
+
     task run_impairments();
       tx_frame frame;
       longint enable_index;
@@ -1710,7 +1756,7 @@ module tb_uwbrx;
       real loss_db;
       int long_symbols;
 
-      watchdog_us = 4000.0;
+      watchdog_us = 5500.0;
       power_up();
       fe.noise_sigma = 0.35;
 
@@ -1760,6 +1806,7 @@ module tb_uwbrx;
 
       loop_tracking();
       phase_reference();
+      carrier_late_delimiter();
       expect_quiet("impairments", 5000.0);
     endtask
 
@@ -2782,6 +2829,210 @@ module tb_uwbrx;
       stop_reception(32'h10);
     endtask
 
+    // Ten clean frames at the reset values but for the code, ACC 16 and DATA, each of 128 data
+    // symbols on one path of (1.4, 2.45) with 0.3 of noise, then four with a template of 16 groups
+    // from 15 bins ahead. Every data symbol must be decided as sent. Each preamble starts as the
+    // first half after the fill begins, so that a whole half of preamble is detected.
+    task clean_frames();
+      bit [31:0] code_pos;
+      bit [31:0] code_neg;
+      tx_frame frame;
+      longint planned;
+      longint enable_index;
+      reception rx;
+      int delay;
+      string what;
+
+      fe.noise_sigma = 0.3;
+      random_code(code_pos, code_neg);
+      reg_write(1, code_pos);
+      reg_write(2, code_neg);
+      reg_write(3, 32'd16);
+      reg_write(7, {16'd496, 16'd128});
+      for (int k = 0; k < 14; k++) begin
+        if (k == 10)
+          reg_write(8, 32'h0000_0F10);
+        what = $sformatf("clean frame %0d, template of %0d groups from %0d bins ahead", k, model.tmpl_groups, model.tmpl_pre);
+        planned = now_index() + 1500;
+        frame = make_frame(planned, 45, 128);
+        delay = frame.tap_delay[0];
+        frame.tap_delay.delete();
+        frame.tap_i.delete();
+        frame.tap_q.delete();
+        frame.add_tap(delay, 1.4, 2.45);
+        launch(frame);
+        wait_index(planned - 85);
+        start_reception(32'h18, enable_index);
+        receive_frame(frame, what, 1, 0, rx);
+        stop_reception(32'h18);
+      end
+      reg_write(8, reset_value(8'h08));
+    endtask
+
+    // The data timing drifts 0.4 samples a data symbol, late and then early, over 680 symbols,
+    // so that the loop offset passes +255 and -256. The path is a pulse of three samples, on
+    // which the loop follows that drift. An early drift keeps the loop about a sample late of
+    // it, and the model itself then decides a few percent of the symbols otherwise than sent, so
+    // that frame is judged against the model and its offsets alone. Without noise a half that
+    // holds the preamble's first symbols can place fp_bin on a sidelobe, so each preamble
+    // starts as the first half after the fill begins.
+    task drift_past_range();
+      real drifts[2] = '{0.4, -0.4};
+      tx_frame frame;
+      longint planned;
+      longint enable_index;
+      reception rx;
+      real angle;
+      real ideal;
+      bit pos[$];
+      bit pol[$];
+      int offsets[$];
+      int delay;
+      int farthest;
+      int differing;
+      int last;
+      string what;
+
+      fe.noise_sigma = 0.0;
+      foreach (drifts[k]) begin
+        what = $sformatf("data timing drifting %0.1f samples a symbol", drifts[k]);
+        frame_setup(16, 680);
+        reg_write(10, 32'd24);
+        planned = now_index() + 1500;
+        frame = make_frame(planned, 45, model.data_symbols);
+        delay = frame.tap_delay[0];
+        angle = TWO_PI * random.uniform();
+        frame.tap_delay.delete();
+        frame.tap_i.delete();
+        frame.tap_q.delete();
+        frame.add_tap(delay, 1.35 * $cos(angle), 1.35 * $sin(angle));
+        frame.add_tap(delay + 1, 2.7 * $cos(angle), 2.7 * $sin(angle));
+        frame.add_tap(delay + 2, 1.35 * $cos(angle), 1.35 * $sin(angle));
+        frame.data_ppm = drifts[k] / real'(DATA_SYMBOL_SAMPLES) * 1.0e6;
+        launch(frame);
+        wait_index(planned - 85);
+        start_reception(32'h18, enable_index);
+        exact_data = 1;
+        receive_frame(frame, what, drifts[k] > 0.0, 0, rx);
+        exact_data = 0;
+        check_status_after_frame(what);
+        stop_reception(32'h18);
+        if (rx == null || rx.half == null || !rx.half.found)
+          continue;
+
+        // the model's loop against the drift that was sent
+        model.data_phase(rx.ts_bench, rx.half.ci, rx.half.cq, rx.half.le.fp_bin, pos, pol, offsets);
+        farthest = 0;
+        differing = 0;
+        foreach (offsets[d]) begin
+          if (iabs(offsets[d]) > iabs(farthest))
+            farthest = offsets[d];
+          if (pos[d] != frame.position[d] || pol[d] != frame.polarity[d])
+            differing++;
+        end
+        last = model.data_symbols - 1;
+        ideal = frame.burst_index(last, 0) - real'(rx.ts_bench + model.data_offset + DATA_SYMBOL_SAMPLES * last + 16 * frame.hop[last]);
+        if ((farthest > 255 || farthest < -256) && real'(offsets[last]) - ideal <= 2.0 && ideal - real'(offsets[last]) <= 2.0)
+          pass($sformatf("%s: the model's loop offset reaches %0d and ends at %0d, the data %0.1f samples off", what, farthest, offsets[last], ideal));
+        else
+          fail($sformatf("%s: the model's loop offset reaches %0d and ends at %0d, the data %0.1f samples off, where it must pass +255 or -256 and follow", what, farthest, offsets[last], ideal));
+        note($sformatf("%s: the model decides %0d of %0d symbols otherwise than sent", what, differing, offsets.size()));
+      end
+    endtask
+
+    // The transmitter's data timing drifts 20 ppm over 27000 data symbols at the recommended
+    // settings, one clean path. The data phase lasts 28 ms, longer than the model's sample store,
+    // so the model decides each symbol as its data packet arrives.
+    task run_drift_long();
+      tx_frame frame;
+      longint planned;
+      longint enable_index;
+      reception rx;
+      out_packet packet;
+      bit ok;
+      bit got;
+      bit pos;
+      bit pol;
+      int offset;
+      int symbol;
+      int model_differing[$];
+      int sent_differing[$];
+      int farthest[$];
+      real ideal;
+      string what;
+
+      watchdog_us = 40000.0;
+      power_up();
+      fe.noise_sigma = 0.0;
+      what = "20 ppm data timing, 27000 symbols";
+      frame_setup(64, 27000);
+      planned = now_index() + 1500;
+      frame = make_frame(planned, 100, model.data_symbols);
+      frame.tap_delay.delete();
+      frame.tap_i.delete();
+      frame.tap_q.delete();
+      frame.add_tap(random.range(0, 5), 2.7 * $cos(1.0), 2.7 * $sin(1.0));
+      frame.data_ppm = 20.0;
+      launch(frame);
+      wait_index(planned - 85);
+      start_reception(32'h18, enable_index);
+      check_report(frame, what, 1, frame_end_ns(frame) + 150000.0, 0, rx, ok);
+      if (!ok) begin
+        finish_run();
+        return;
+      end
+      model.data_begin(rx.ts_bench, rx.half.ci, rx.half.cq, rx.half.le.fp_bin);
+      farthest.push_back(0);
+      symbol = 0;
+      while (symbol < model.data_symbols) begin
+        take_packet(PKT_DATA, 200000.0, packet, got);
+        if (!got) begin
+          fail($sformatf("%s: no data packet after symbol %0d", what, symbol));
+          break;
+        end
+        for (int k = 0; k < packet.field && symbol < model.data_symbols; k++) begin
+          model.data_symbol(pos, pol, offset);
+          if (offset > farthest[0])
+            farthest[0] = offset;
+          if (packet.words[0][2 * k] != pos || packet.words[0][2 * k + 1] != pol) begin
+            if (model_differing.size() < 4)
+              note($sformatf("%s: symbol %0d decided (%0d,%0d), model (%0d,%0d), loop offset %0d", what, symbol, packet.words[0][2 * k], packet.words[0][2 * k + 1], pos, pol, offset));
+            model_differing.push_back(symbol);
+          end
+          if (packet.words[0][2 * k] != frame.position[symbol] || packet.words[0][2 * k + 1] != frame.polarity[symbol])
+            sent_differing.push_back(symbol);
+          symbol++;
+        end
+        if (symbol % 4096 == 0)
+          note($sformatf("%s: %0d symbols decided, loop offset %0d", what, symbol, offset));
+      end
+      ideal = frame.burst_index(symbol - 1, 0) - real'(rx.ts_bench + model.data_offset + DATA_SYMBOL_SAMPLES * (symbol - 1) + 16 * frame.hop[symbol - 1]);
+      if (model_differing.size() == 0)
+        pass($sformatf("%s: %0d decided symbols equal the model, loop offset up to %0d", what, symbol, farthest[0]));
+      else
+        fail($sformatf("%s: %0d of %0d decided symbols differ from the model", what, model_differing.size(), symbol));
+      if (sent_differing.size() == 0)
+        pass($sformatf("%s: %0d decided symbols equal the sent ones", what, symbol));
+      else
+        fail($sformatf("%s: %0d of %0d decided symbols differ from the sent ones, the first at symbol %0d", what, sent_differing.size(), symbol, sent_differing[0]));
+      if (farthest[0] > 255 && real'(offset) - ideal <= 1.0 && ideal - real'(offset) <= 1.0)
+        pass($sformatf("%s: the loop offset passes +255 and ends at %0d, the data %0.2f samples late", what, offset, ideal));
+      else
+        fail($sformatf("%s: the loop offset reaches %0d and ends at %0d, the data %0.2f samples late", what, farthest[0], offset, ideal));
+      check_event(EV_FRAME_DONE, model.data_symbols, 0, what, 200000.0);
+      check_status_after_frame(what);
+      stop_reception(32'h18);
+      expect_quiet("drift_long", 5000.0);
+    endtask
+
+    task run_data();
+      watchdog_us = 6000.0;
+      power_up();
+      clean_frames();
+      drift_past_range();
+      expect_quiet("data", 5000.0);
+    endtask
+
     function bit [31:0] reset_value(int addr);
       case (addr)
         8'h00: return 32'h18;
@@ -3653,6 +3904,8 @@ module tb_uwbrx;
       "frames": tb.run_frames();
       "edges": tb.run_edges();
       "impairments": tb.run_impairments();
+      "data": tb.run_data();
+      "drift_long": tb.run_drift_long();
       "timing": tb.run_timing();
       "resets": tb.run_resets();
       "config": tb.run_config();

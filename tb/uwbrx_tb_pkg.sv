@@ -230,6 +230,10 @@ package uwbrx_tb_pkg;
     real data_gain = 1.0;
     real ppm;
     real rate;
+
+    // the data phase's own timing offset, on top of ppm
+    real data_ppm;
+    real data_rate;
     longint preamble_chips;
     longint sfd_end;
     longint data_base;
@@ -262,6 +266,7 @@ package uwbrx_tb_pkg;
         polarity[d] = random.below(2);
       end
       rate = 1.0 + ppm * 1.0e-6;
+      data_rate = 1.0 + data_ppm * 1.0e-6;
       preamble_chips = longint'(preamble_symbols) * SYMBOL_SAMPLES;
       sfd_end = preamble_chips + longint'(sfd_len) * SYMBOL_SAMPLES;
       data_base = preamble_chips + longint'(sfd_len - 1) * SYMBOL_SAMPLES + data_offset;
@@ -271,7 +276,7 @@ package uwbrx_tb_pkg;
         if (tap_delay[t] > max_delay)
           max_delay = tap_delay[t];
       first_index = start + tap_delay[0];
-      last_index = start + longint'($ceil(real'(total_chips) * rate)) + max_delay + 2;
+      last_index = start + longint'($ceil((real'(total_chips) + real'(longint'(data_symbols) * DATA_SYMBOL_SAMPLES) * (data_rate - 1.0)) * rate)) + max_delay + 2;
     endfunction
 
     // first-path index of the last delimiter symbol
@@ -281,7 +286,7 @@ package uwbrx_tb_pkg;
 
     // first-path index of data symbol d, window w, chip 0 of its burst
     function real burst_index(int d, int w);
-      return real'(start + tap_delay[0]) + real'(data_base + longint'(d) * DATA_SYMBOL_SAMPLES + 256 * w + 16 * hop[d]) * rate;
+      return real'(start + tap_delay[0]) + (real'(data_base) + real'(longint'(d) * DATA_SYMBOL_SAMPLES + 256 * w + 16 * hop[d]) * data_rate) * rate;
     endfunction
 
     function int chip(longint k);
@@ -330,11 +335,13 @@ package uwbrx_tb_pkg;
       part_i = 0.0;
       part_q = 0.0;
       foreach (tap_delay[t]) begin
-        if (ppm == 0.0) begin
+        if (ppm == 0.0 && data_ppm == 0.0) begin
           value = real'(chip(n - start - tap_delay[t]));
         end
         else begin
           tau = real'(n - start - tap_delay[t]) / rate;
+          if (data_ppm != 0.0 && tau > real'(data_base))
+            tau = real'(data_base) + (tau - real'(data_base)) / data_rate;
           k = longint'($floor(tau));
           fraction = tau - real'(k);
           value = (1.0 - fraction) * real'(chip(k)) + fraction * real'(chip(k + 1));
