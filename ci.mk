@@ -143,6 +143,29 @@ bench-simulators:
 	THREADS=$(THREADS) JOBS=$(SIM_JOBS) SIM="$(SIM)" SIM_OPTIONS="$(SIM_GATE_OPTIONS)" \
 		scripts/bench_simulators.sh $(CI_DIR)/bench_simulators
 
+# the 20 ppm data timing over 27000 data symbols, about 28 ms of simulated time, too long for
+# sign-off's bench and so outside CI
+BENCH_LONG_DIR = $(CI_DIR)/bench_long
+KIT_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+BENCH_LONG_MACROS = RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist \
+	RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal
+BENCH_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_FILE))
+
+.PHONY: bench-long
+
+bench-long:
+	rm -rf $(BENCH_LONG_DIR)
+	mkdir -p $(BENCH_LONG_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+		-DFUNCTIONAL --top-module tb_uwbrx --Mdir $(BENCH_LONG_DIR)/obj -o bench -j $(THREADS) \
+		--output-split 20000 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1" \
+		scripts/sim_cells.v $(addprefix $(KIT_SRAM)/,$(addsuffix .v,$(BENCH_LONG_MACROS))) $(RTL) $(BENCH_FILES) \
+		> $(BENCH_LONG_DIR)/build.log 2>&1 || (tail -20 $(BENCH_LONG_DIR)/build.log; exit 1)
+	timeout 1800 $(BENCH_LONG_DIR)/obj/bench +test=drift_long +seed=11 +period_ns=$(CORE_PERIOD) \
+		> $(BENCH_LONG_DIR)/run.log 2>&1 || true
+	grep 'BENCH FAIL \[\|loop offset\|us simulated' $(BENCH_LONG_DIR)/run.log | tail -12
+	grep -q '^BENCH PASS$$' $(BENCH_LONG_DIR)/run.log
+
 FORMAL = $(wildcard scripts/formal/*.sby)
 FORMAL_DIR = $(CI_DIR)/formal
 FORMAL_TIMEOUT = 900

@@ -56,7 +56,8 @@
                  "+test=timing +seed=6",
                  "+test=resets +seed=7",
                  "+test=config +seed=8",
-                 "+test=defaults +seed=9"]
+                 "+test=defaults +seed=9",
+                 "+test=data +seed=10"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/uwbrx_model.sv",
