@@ -109,6 +109,20 @@ module tb_uwbrx;
     return (tx_data_changed == $realtime) ? tx_data_before : tx_data_now;
   endfunction
 
+  logic irq_now = 0;
+  logic irq_before = 0;
+  realtime irq_changed = -1.0;
+
+  always @(irq) begin
+    irq_before = irq_now;
+    irq_now = irq;
+    irq_changed = $realtime;
+  end
+
+  function automatic logic irq_at_edge();
+    return (irq_changed == $realtime) ? irq_before : irq_now;
+  endfunction
+
   // run setup
   string test_name = "workload";
   int seed = 1;
@@ -169,6 +183,28 @@ module tb_uwbrx;
   int seen_cuts = 0;
   int seen_bad = 0;
   int seen_stray = 0;
+
+  // the byte on offer ends its packet; in ready mode 4 the host holds each such byte for four edges
+  bit offered_last = 0;
+  int offered_kind = 0;
+  int hold_edges = 0;
+  bit hold_irq_low = 0;
+  bit irq_low_run = 0;
+  bit watch_after_move = 0;
+  int moved_kind = 0;
+  int quiet_edges = 0;
+  bit irq_fell = 0;
+  int held_packets[6];
+  int held_irq_low[6];
+  int held_last[6];
+  int held_irq_stuck[6];
+
+  // receiver steps on the status pins
+  bit steps_on = 0;
+  bit [2:0] step_state = 0;
+  realtime step_time[$];
+  int step_from[$];
+  int step_to[$];
 
   // no byte moves or is offered while a reset that reaches the host port is asserted
   bit reset_checks_armed = 0;
@@ -1590,6 +1626,10 @@ module tb_uwbrx;
         note($sformatf("full scale: peak %0d, largest bin %s", rx.half.le.peak, complex_text(rx.half.ci[rx.half.le.peak_bin], rx.half.cq[rx.half.le.peak_bin])));
       stop_reception(32'h1A);
       expect_quiet("edges", 5000.0);
+      irq_through_last_bytes();
+      expect_quiet("irq at held last bytes", 5000.0);
+      ranging_only_order();
+      expect_quiet("ranging-only frame", 5000.0);
     endtask
 
     // With dump_every_half set, the half that listening accumulates first after a frame is tested and
@@ -1950,6 +1990,10 @@ module tb_uwbrx;
       expect_quiet("lost back to back", 5000.0);
       lost_after_waiting();
       expect_quiet("lost after waiting", 5000.0);
+      time_sync_burst();
+      expect_quiet("time_sync at the least spacing", 5000.0);
+      gap_after_frame_end();
+      gap_after_match();
     endtask
 
     // sample FIFO overflow while listening
@@ -3271,6 +3315,8 @@ module tb_uwbrx;
       expect_quiet("report behind a data packet", 5000.0);
       lost_owed_at_event();
       expect_quiet("lost owed at the event", 5000.0);
+      time_sync_during_segment();
+      expect_quiet("time_sync while a segment streams", 5000.0);
     endtask
 
     // report behind a data packet
@@ -3610,6 +3656,394 @@ module tb_uwbrx;
         fail($sformatf("%s: %0d of %0d bytes of replies read", what, bytes - tx_budget, bytes));
     endtask
 
+    // packets in the inbox, in the order in which they arrived
+    function string inbox_text();
+      string text;
+      text = "";
+      foreach (inbox[k])
+        text = {text, (k == 0) ? "" : ", ", $sformatf("%s 0x%02x", inbox[k].name(), inbox[k].field)};
+      return text;
+    endfunction
+
+    // place in the inbox of the n-th packet of a kind, and of a field unless field is -1
+    function int place_of(int kind, int field, int n);
+      int count;
+      count = 0;
+      foreach (inbox[k])
+        if (inbox[k].kind == kind && (field < 0 || inbox[k].field == field)) begin
+          if (count == n)
+            return k;
+          count++;
+        end
+      return -1;
+    endfunction
+
+    task wait_packets(input int kind, input int count, input real limit_ns);
+      realtime give_up;
+      give_up = $realtime + limit_ns;
+      while (count_packets(kind) < count && $realtime < give_up)
+        @(posedge clk_host);
+    endtask
+
+    task read_dropped(output int dropped);
+      bit [31:0] value;
+      bit ok;
+      reg_read(8'h11, value, ok);
+      dropped = ok ? int'(value[23:16]) : -1;
+    endtask
+
+    // a time_sync pulse from now, high for the least time of two sample periods
+    task time_sync_pulse(output longint expected_word);
+      realtime rise;
+      rise = $realtime;
+      time_sync = 1;
+      wait (time_sync_pin === 1'b1);
+      @(posedge clk_sample);
+      expected_word = bus_word + 1;
+      #(rise + 2.0 * sample_period + 0.5 - $realtime);
+      time_sync = 0;
+    endtask
+
+    // The host takes every byte at once except the last one of each packet, which it holds for
+    // four edges. The long data offset lets the host read the whole dump before the first data
+    // packet, so that every kind is at some time the last packet in the buffer.
+    task irq_through_last_bytes();
+      string what;
+      tx_frame frame;
+      longint enable_index;
+      longint word;
+      reception rx;
+      int kind;
+
+      what = "irq at held last bytes";
+      watchdog_us = watchdog_us + 400.0;
+      #3000;
+      foreach (held_packets[k]) begin
+        held_packets[k] = 0;
+        held_irq_low[k] = 0;
+        held_last[k] = 0;
+        held_irq_stuck[k] = 0;
+      end
+      tx_ready_mode = 4;
+      expect_register(8'h12, 32'h5557_4231, what);
+      #2000;
+      pulse_time_sync(word);
+      check_time_sync(word, what);
+      frame_setup(16, 32);
+      reg_write(7, {16'd20000, 16'd32});
+      frame = make_frame(now_index() + 3000, 80, model.data_symbols);
+      launch(frame);
+      start_reception(32'h1A, enable_index);
+      receive_frame(frame, what, 1, 1, rx);
+      stop_reception(32'h1A);
+      #3000;
+      tx_ready_mode = 1;
+
+      for (int k = 0; k < 6; k++) begin
+        kind = PKT_REPORT + k;
+        if (held_last[k] == 0)
+          fail($sformatf("%s: no type 0x%02x packet was held at its last byte as the last packet in the buffer (%0d held)", what, kind, held_packets[k]));
+        if (held_irq_low[k] == 0)
+          pass($sformatf("%s: irq high through the hold at the last byte of %0d type 0x%02x packets, %0d of them the last in the buffer", what, held_packets[k], kind, held_last[k]));
+        else
+          fail($sformatf("%s: irq fell while the last byte was offered and not taken, at %0d of %0d type 0x%02x packets", what, held_irq_low[k], held_packets[k], kind));
+        if (held_irq_stuck[k] != 0)
+          fail($sformatf("%s: irq still high three edges after the last byte of the last packet moved, at %0d of %0d type 0x%02x packets", what, held_irq_stuck[k], held_last[k], kind));
+      end
+    endtask
+
+    // a ranging-only frame, whose event comes out behind its report
+    task ranging_only_order();
+      string what;
+      tx_frame frame;
+      longint enable_index;
+      reception rx;
+      int report;
+      int event_place;
+      bit ok;
+
+      what = "ranging-only frame";
+      watchdog_us = watchdog_us + 200.0;
+      frame_setup(16, 0);
+      reg_write(7, {16'd496, 16'd0});
+      frame = make_frame(now_index() + 3000, 80, 0);
+      launch(frame);
+      start_reception(32'h18, enable_index);
+      wait_packets(PKT_EVENT, 1, frame_end_ns(frame) + 100000.0);
+      #3000;
+      report = place_of(PKT_REPORT, -1, 0);
+      event_place = place_of(PKT_EVENT, -1, 0);
+      if (report >= 0 && event_place > report)
+        pass($sformatf("%s: report, then the event", what));
+      else
+        fail($sformatf("%s: the frame's event came out ahead of its report (%s)", what, inbox_text()));
+      check_report(frame, what, 1, 1000.0, 0, rx, ok);
+      check_event(EV_FRAME_DONE, 0, 0, what, 1000.0);
+      stop_reception(32'h18);
+    endtask
+
+    // Six rising edges with time_sync high and low for the least time each. Each edge's packet
+    // must come out, in order, and none is counted dropped.
+    task time_sync_burst();
+      string what;
+      longint expected[$];
+      longint word;
+      int dropped;
+      int dropped_after;
+
+      what = "time_sync at the least spacing";
+      watchdog_us = watchdog_us + 100.0;
+      read_dropped(dropped);
+      #(sample_period * random.uniform() + 0.1);
+      for (int k = 0; k < 6; k++) begin
+        time_sync_pulse(word);
+        expected.push_back(word);
+        #(2.0 * sample_period + 0.5);
+      end
+      foreach (expected[k])
+        check_time_sync(expected[k], $sformatf("%s, edge %0d of 6", what, k));
+      read_dropped(dropped_after);
+      expect_equal($sformatf("%s: ERRORS.dropped", what), dropped_after, dropped);
+    endtask
+
+    // A word with sample_valid low that the core sees one cycle after the receiver steps from
+    // from_state to to_state (status pins). The first frame places the gap a thousand samples
+    // after the step's anchor, which gives the distance in core cycles. Each later frame moves the
+    // gap against the frame by one sample from what the frame before it showed on the status pins,
+    // and the case ends at the first frame whose gap met that cycle. Every frame is checked
+    // against the rules, whatever cycle its gap met.
+    task gap_behind_step(input string what, input int data_symbols, input int from_state, input int to_state);
+      tx_frame frame;
+      longint enable_index;
+      longint start;
+      longint anchor;
+      longint gap_word;
+      string name;
+      reception rx;
+      int distance;
+      int lead;
+      int residue;
+      int step;
+      int cycles;
+      int dropped;
+      int dropped_after;
+      int lost;
+      int events;
+      int report;
+      int data_place;
+      int first_event;
+      int second_event;
+      bit calibrated;
+      bit hit;
+      bit ok;
+
+      watchdog_us = watchdog_us + 1200.0;
+      frame_setup(16, data_symbols);
+      reg_write(7, {16'd496, 16'(data_symbols)});
+      start_reception(32'h18, enable_index);
+      distance = 1000;
+      calibrated = 0;
+      hit = 0;
+      for (int attempt = 0; attempt < 16 && !hit; attempt++) begin
+        name = $sformatf("%s, frame %0d", what, attempt);
+        read_dropped(dropped);
+        wait (status[2:0] == 3'd2);
+
+        // the first path of the last delimiter symbol residue samples after a word boundary
+        lead = (distance + 4) / 5;
+        residue = 5 * lead - distance;
+        frame = make_frame(0, 48, data_symbols);
+        start = now_index() + 3000;
+        frame.start = start - wrap_mod(start + frame.tap_delay[0] + longint'(48 + model.sfd_len - 1) * SYMBOL_SAMPLES, 5) + residue;
+        launch(frame);
+        anchor = longint'(frame.true_ts()) - residue;
+        if (from_state == 4)
+          anchor += model.data_offset + longint'(DATA_SYMBOL_SAMPLES) * data_symbols;
+        gap_word = anchor / 5 + lead;
+        fe.gap_start.push_back(gap_word);
+        fe.gap_end.push_back(gap_word + 1);
+        step_time.delete();
+        step_from.delete();
+        step_to.delete();
+        steps_on = 1;
+        wait_index(5 * gap_word + 1000);
+        steps_on = 0;
+
+        // the step and the gap's step to fill right behind it
+        step = -1;
+        foreach (step_time[k])
+          if (step < 0 && step_from[k] == from_state && step_to[k] == to_state)
+            step = k;
+        cycles = 0;
+        if (step >= 0 && step + 1 < step_time.size() && step_from[step + 1] == to_state && step_to[step + 1] == 1)
+          cycles = int'((step_time[step + 1] - step_time[step]) / core_period);
+        if (cycles > 0)
+          note($sformatf("%s: gap %0d samples after the anchor, seen %0d core cycles after the step from %0d to %0d", name, distance, cycles, from_state, to_state));
+        else
+          note($sformatf("%s: gap %0d samples after the anchor, seen before the step from %0d to %0d (steps %s)", name, distance, from_state, to_state, list_text(step_to)));
+
+        // the frame's packets: one event, or two when the gap follows the end of the frame
+        events = (from_state == 4 && cycles > 0) ? 2 : 1;
+        wait_packets(PKT_EVENT, events, 60000.0);
+        #3000;
+        report = place_of(PKT_REPORT, -1, 0);
+        data_place = place_of(PKT_DATA, -1, 0);
+        first_event = place_of(PKT_EVENT, -1, 0);
+        second_event = place_of(PKT_EVENT, -1, 1);
+        if (cycles > 0 && from_state == 3) begin
+          if (report >= 0 && first_event > report && data_place < 0)
+            pass($sformatf("%s: report, then the event", name));
+          else
+            fail($sformatf("%s: expected the report and then the event, seen %s", name, inbox_text()));
+          check_report(frame, name, 1, 1000.0, 0, rx, ok);
+          check_event(EV_GAP, 0, 0, name, 1000.0);
+        end
+        else if (cycles > 0) begin
+          if (report >= 0 && data_place > report && first_event > data_place && second_event > first_event)
+            pass($sformatf("%s: report, data, then both events", name));
+          else
+            fail($sformatf("%s: expected the report, the data packet and two events, seen %s", name, inbox_text()));
+          check_report(frame, name, 1, 1000.0, 0, rx, ok);
+          if (ok)
+            check_data(frame, rx, name, 1, 0, 1000.0, lost, ok);
+          check_event(EV_FRAME_DONE, data_symbols, 0, name, 1000.0);
+          check_event(EV_GAP, 0, 0, $sformatf("%s, gap after the frame", name), 1000.0);
+        end
+        else begin
+          // a gap ahead of the step cuts the frame, whose packets are only noted
+          note($sformatf("%s: %s", name, inbox_text()));
+          inbox.delete();
+        end
+        read_dropped(dropped_after);
+        expect_equal($sformatf("%s: ERRORS.dropped", name), dropped_after, dropped);
+        expect_quiet(name, 1000.0);
+
+        // the next gap, a sample at a time once the first frame has given the distance
+        if (cycles == 1) begin
+          hit = 1;
+          pass($sformatf("%s: the gap was seen one core cycle after the step from %0d to %0d", name, from_state, to_state));
+        end
+        else if (cycles > 1) begin
+          distance -= calibrated ? 1 : int'($floor(real'(cycles - 1) * core_period * 5.0 / sample_period));
+          calibrated = 1;
+        end
+        else
+          distance += calibrated ? 1 : 500;
+      end
+      stop_reception(32'h18);
+      if (!hit)
+        fail($sformatf("%s: no frame of sixteen placed its gap one core cycle after the step from %0d to %0d", what, from_state, to_state));
+    endtask
+
+    // a gap one core cycle after the delimiter match: the event follows the frame's report
+    task gap_after_match();
+      gap_behind_step("gap after the match", 16, 3, 4);
+    endtask
+
+    // a gap one core cycle after a frame's end: both events come out and none is dropped
+    task gap_after_frame_end();
+      gap_behind_step("gap after the frame's end", 3, 4, 2);
+    endtask
+
+    // Edges of time_sync at the given offsets from the moment the first bytes of a segment 0 reach
+    // the host port. Segment 1 is then being written, and each segment takes at least 124 core
+    // cycles, because the dump reads at most one group every four cycles. Allowing 400 ns from the
+    // end of segment 0 to its bytes at the port and from an edge to its request, an edge's packet
+    // is written behind segment 1 at the earliest and behind the segment streaming at its latest
+    // request time at the latest. Every packet must come out, in that span.
+    task edges_in_dump(input string what, input real offsets[$], input longint s0_index);
+      longint words[$];
+      longint word;
+      realtime seen;
+      realtime give_up;
+      cir_dump dump;
+      half_result half;
+      int segments[4];
+      int sync_place;
+      int latest;
+      bit in_order;
+      bit ok;
+
+      give_up = $realtime + 200000.0;
+      forever begin
+        @(posedge clk_host);
+        #1;
+        if ((decoder.in_packet && decoder.body.size() >= 2 && decoder.body[0] == PKT_CIR && decoder.body[1] == 0) || $realtime > give_up)
+          break;
+      end
+      if ($realtime > give_up) begin
+        fail($sformatf("%s: no CIR segment 0 began at the host port", what));
+        return;
+      end
+      seen = $realtime;
+      foreach (offsets[k]) begin
+        #(seen + offsets[k] - $realtime);
+        time_sync_pulse(word);
+        words.push_back(word);
+      end
+      wait_packets(PKT_CIR, 4, 100000.0);
+      wait_packets(PKT_TIME_SYNC, offsets.size(), 20000.0);
+      #2000;
+
+      foreach (segments[s])
+        segments[s] = place_of(PKT_CIR, s, 0);
+      in_order = segments[0] >= 0 && segments[1] > segments[0] && segments[2] > segments[1] && segments[3] > segments[2];
+      foreach (offsets[k]) begin
+        sync_place = place_of(PKT_TIME_SYNC, -1, k);
+        latest = 1 + int'($floor((offsets[k] + 400.0) / (124.0 * core_period)));
+        if (sync_place < segments[1] || (k > 0 && sync_place < place_of(PKT_TIME_SYNC, -1, k - 1)) || (latest < 3 && sync_place > segments[latest + 1]))
+          in_order = 0;
+      end
+      if (in_order)
+        pass($sformatf("%s: %s", what, inbox_text()));
+      else
+        fail($sformatf("%s: expected segments 0 to 3 with the %0d time-sync packets in order behind segment 1, each before the segment after the latest that can stream at its edge, seen %s", what, offsets.size(), inbox_text()));
+      foreach (words[k])
+        if (count_packets(PKT_TIME_SYNC) > 0)
+          check_time_sync(words[k], $sformatf("%s, edge %0d", what, k));
+        else
+          fail($sformatf("%s, edge %0d: no time-sync packet", what, k));
+      take_dump(1000.0, dump, ok);
+      if (ok)
+        void'(check_dump_by_peak(dump, s0_index, 64, what, half));
+    endtask
+
+    // two edges 0.8 us apart, then six at the least spacing, each group while a dump streams
+    task time_sync_during_segment();
+      string what;
+      bit [31:0] code_pos;
+      bit [31:0] code_neg;
+      tx_frame frame;
+      longint enable_index;
+      real offsets[$];
+      int dropped;
+      int dropped_after;
+
+      what = "time_sync while a segment streams";
+      watchdog_us = watchdog_us + 500.0;
+      read_dropped(dropped);
+      random_code(code_pos, code_neg);
+      configure(code_pos, code_neg, 64, 32'h1FFFF, 32'h4008_00B4, 32'h01F0_0010, 32'h1);
+
+      // a preamble that is never detected, so that the dumps hold a known half
+      frame = make_frame(now_index() + 2000, 1000000, 0);
+      frame.sfd_len = 0;
+      launch(frame);
+      wait_index(frame.start);
+      start_reception(32'h1C, enable_index);
+      offsets = '{0.0, 800.0};
+      edges_in_dump($sformatf("%s, two edges 0.8 us apart", what), offsets, frame.start + frame.tap_delay[0]);
+      offsets.delete();
+      for (int k = 0; k < 6; k++)
+        offsets.push_back(k * (4.0 * sample_period + 1.0));
+      edges_in_dump($sformatf("%s, six edges at the least spacing", what), offsets, frame.start + frame.tap_delay[0]);
+      stop_reception(32'h1C);
+      frame.last_index = now_index();
+      #5000;
+      read_dropped(dropped_after);
+      expect_equal($sformatf("%s: ERRORS.dropped", what), dropped_after, dropped);
+    endtask
+
     // one frame from a fresh enable, its report, data and loop offset against the model
     task receive_from_enable(input tx_frame frame, input longint planned, input string what, input bit against_sent, output reception rx);
       longint enable_index;
@@ -3808,10 +4242,14 @@ module tb_uwbrx;
 
   always @(posedge clk_host) begin
     #(host_drive_ns);
+    offered_last = host_tx_valid === 1'b1 && decoder.completes(host_tx_data);
+    if (offered_last)
+      offered_kind = decoder.body[0];
     case (tx_ready_mode)
       0: host_tx_ready = 0;
       1: host_tx_ready = 1;
       3: host_tx_ready = tx_budget > 0;
+      4: host_tx_ready = !offered_last || hold_edges >= 4;
       default: host_tx_ready = random.below(4) != 0;
     endcase
   end
@@ -3866,6 +4304,69 @@ module tb_uwbrx;
       if (irq !== 1'b0)
         tb.fail("irq not low while a reset reaching the host port is asserted");
     end
+  end
+
+  // a byte on offer belongs to a complete packet that is not fully read, so irq is high with it
+  always @(posedge clk_host) begin
+    if (monitors_armed && rst_core_n && rst_host_n && !test_mode && !host_on_core && decode_output
+        && tx_valid_at_edge() === 1'b1 && irq_at_edge() !== 1'b1) begin
+      if (!irq_low_run)
+        tb.fail($sformatf("irq low at a clk_host edge while host_tx_valid offers byte 0x%02x%s", tx_data_at_edge(),
+                          offered_last ? $sformatf(", the last byte of a type 0x%02x packet", offered_kind) : ""));
+      irq_low_run = 1;
+    end
+    else
+      irq_low_run = 0;
+  end
+
+  // Last bytes held by the host in ready mode 4. A packet counts as the last one in the buffer when
+  // no byte is offered for six edges after its last byte moved, which is longer than the fetch of a
+  // word that was already visible.
+  always @(posedge clk_host) begin
+    if (tx_ready_mode == 4 && monitors_armed && rst_core_n && rst_host_n) begin
+      if (offered_last && tx_valid_at_edge() === 1'b1 && !host_tx_ready) begin
+        hold_edges++;
+        if (irq_at_edge() !== 1'b1)
+          hold_irq_low = 1;
+      end
+      else if (offered_last && tx_valid_at_edge() === 1'b1) begin
+        if (hold_edges == 4 && offered_kind >= PKT_REPORT && offered_kind <= PKT_EVENT) begin
+          held_packets[offered_kind - PKT_REPORT]++;
+          if (hold_irq_low)
+            held_irq_low[offered_kind - PKT_REPORT]++;
+          watch_after_move = 1;
+          moved_kind = offered_kind;
+          quiet_edges = 0;
+          irq_fell = 0;
+        end
+        hold_edges = 0;
+        hold_irq_low = 0;
+      end
+      else if (watch_after_move) begin
+        if (tx_valid_at_edge() === 1'b1)
+          watch_after_move = 0;
+        else begin
+          quiet_edges++;
+          if (quiet_edges <= 3 && irq_at_edge() === 1'b0)
+            irq_fell = 1;
+          if (quiet_edges == 6) begin
+            held_last[moved_kind - PKT_REPORT]++;
+            if (!irq_fell)
+              held_irq_stuck[moved_kind - PKT_REPORT]++;
+            watch_after_move = 0;
+          end
+        end
+      end
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (steps_on && status[2:0] !== step_state) begin
+      step_time.push_back($realtime);
+      step_from.push_back(step_state);
+      step_to.push_back(status[2:0]);
+    end
+    step_state = status[2:0];
   end
 
   initial begin

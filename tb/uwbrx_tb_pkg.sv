@@ -207,6 +207,13 @@ package uwbrx_tb_pkg;
         done.push_back(packet);
       end
     endfunction
+
+    // the byte on offer would end the packet in progress
+    function bit completes(byte unsigned value);
+      if (!in_packet || body.size() < 4 || body.size() != 4 * length + 4)
+        return 0;
+      return escape || value != 8'h7D;
+    endfunction
   endclass
 
   // one transmitted frame of the front end, before quantization
