@@ -3945,36 +3945,41 @@ module tb_uwbrx;
       gap_behind_step("gap after the frame's end", 3, 4, 2);
     endtask
 
+    // the first bytes of a CIR segment 0 at the host port
+    task wait_segment_start(input string what, output bit ok);
+      realtime give_up;
+      give_up = $realtime + 200000.0;
+      ok = 0;
+      while (!ok && $realtime < give_up) begin
+        @(posedge clk_host);
+        #1;
+        ok = decoder.in_packet && decoder.body.size() >= 2 && decoder.body[0] == PKT_CIR && decoder.body[1] == 0;
+      end
+      if (!ok)
+        fail($sformatf("%s: no CIR segment 0 began at the host port", what));
+    endtask
+
     // Edges of time_sync at the given offsets from the moment the first bytes of a segment 0 reach
     // the host port. Segment 1 is then being written, and each segment takes at least 124 core
     // cycles, because the dump reads at most one group every four cycles. Allowing 400 ns from the
     // end of segment 0 to its bytes at the port and from an edge to its request, an edge's packet
     // is written behind segment 1 at the earliest and behind the segment streaming at its latest
     // request time at the latest. Every packet must come out, in that span.
-    task edges_in_dump(input string what, input real offsets[$], input longint s0_index);
+    task edges_in_dump(input string what, input real offsets[$], input longint peak_index, output half_result half);
       longint words[$];
       longint word;
       realtime seen;
-      realtime give_up;
       cir_dump dump;
-      half_result half;
       int segments[4];
       int sync_place;
       int latest;
       bit in_order;
       bit ok;
 
-      give_up = $realtime + 200000.0;
-      forever begin
-        @(posedge clk_host);
-        #1;
-        if ((decoder.in_packet && decoder.body.size() >= 2 && decoder.body[0] == PKT_CIR && decoder.body[1] == 0) || $realtime > give_up)
-          break;
-      end
-      if ($realtime > give_up) begin
-        fail($sformatf("%s: no CIR segment 0 began at the host port", what));
+      half = null;
+      wait_segment_start(what, ok);
+      if (!ok)
         return;
-      end
       seen = $realtime;
       foreach (offsets[k]) begin
         #(seen + offsets[k] - $realtime);
@@ -4004,23 +4009,121 @@ module tb_uwbrx;
         else
           fail($sformatf("%s, edge %0d: no time-sync packet", what, k));
       take_dump(1000.0, dump, ok);
-      if (ok)
-        void'(check_dump_by_peak(dump, s0_index, 64, what, half));
+      if (ok && !check_dump_by_peak(dump, peak_index, 64, what, half))
+        half = null;
     endtask
 
-    // two edges 0.8 us apart, then six at the least spacing, each group while a dump streams
+    // the first count bins of a dump against the model's halves of n_symbols ending from last down
+    function bit match_dump_start(longint s0, longint last, int n_symbols, cir_dump dump, int count, output longint first);
+      symbol_cir entry;
+      int sum_i[496];
+      int sum_q[496];
+      bit same;
+      foreach (sum_i[b]) begin
+        sum_i[b] = 0;
+        sum_q[b] = 0;
+      end
+      for (longint s = last - n_symbols + 1; s <= last; s++) begin
+        entry = symbol_bins(s0, s);
+        foreach (sum_i[b]) begin
+          sum_i[b] += entry.ci[b];
+          sum_q[b] += entry.cq[b];
+        end
+      end
+      for (longint end_symbol = last; end_symbol > last - 300 && end_symbol - n_symbols >= 0; end_symbol--) begin
+        same = 1;
+        for (int b = 0; b < count; b++)
+          if (sum_i[b] != dump.ci[b] || sum_q[b] != dump.cq[b])
+            same = 0;
+        if (same) begin
+          first = end_symbol - n_symbols + 1;
+          return 1;
+        end
+        entry = symbol_bins(s0, end_symbol);
+        foreach (sum_i[b]) begin
+          sum_i[b] -= entry.ci[b];
+          sum_q[b] -= entry.cq[b];
+        end
+        entry = symbol_bins(s0, end_symbol - n_symbols);
+        foreach (sum_i[b]) begin
+          sum_i[b] += entry.ci[b];
+          sum_q[b] += entry.cq[b];
+        end
+      end
+      return 0;
+    endfunction
+
+    // A stop while segment 1 streams, with a time-sync packet written behind it. Segment 1 is
+    // completed with words of 0 and the time-sync packet is kept. The stop's write takes a few
+    // hundred nanoseconds, well inside the 124 core cycles of segment 1.
+    task stop_behind_sync(input string what, input longint s0);
+      longint word;
+      cir_dump dump;
+      out_packet packet;
+      longint first;
+      int segments[4];
+      int sync_place;
+      int kept;
+      bit ok;
+
+      wait_segment_start(what, ok);
+      if (!ok)
+        return;
+      time_sync_pulse(word);
+      stop_reception(32'h1C);
+      #20000;
+      foreach (segments[s])
+        segments[s] = place_of(PKT_CIR, s, 0);
+      sync_place = place_of(PKT_TIME_SYNC, -1, 0);
+      if (segments[0] >= 0 && segments[1] > segments[0] && sync_place > segments[1] && segments[2] < 0 && segments[3] < 0)
+        pass($sformatf("%s: %s", what, inbox_text()));
+      else
+        fail($sformatf("%s: expected segments 0 and 1 and the time-sync packet, seen %s", what, inbox_text()));
+      if (sync_place >= 0)
+        check_time_sync(word, what);
+      if (segments[0] < 0 || segments[1] < 0) begin
+        inbox.delete();
+        return;
+      end
+
+      // the words of segment 1 that the dump wrote before the stop, then words of 0
+      dump = new();
+      for (int segment = 0; segment < 2; segment++) begin
+        take_packet(PKT_CIR, 1000.0, packet, ok);
+        if (segment == 0)
+          dump.arrival_index = packet.arrival_index;
+        for (int n = 0; n < 124 && n < packet.length; n++) begin
+          dump.ci[124 * segment + n] = int'($signed(packet.words[n][15:0]));
+          dump.cq[124 * segment + n] = int'($signed(packet.words[n][31:16]));
+        end
+      end
+      kept = 248;
+      while (kept > 124 && dump.ci[kept - 1] == 0 && dump.cq[kept - 1] == 0)
+        kept--;
+      if (kept < 248)
+        pass($sformatf("%s: segment 1 ends in %0d words of 0", what, 248 - kept));
+      else
+        fail($sformatf("%s: segment 1 has no words of 0 at its end, so the stop did not cut it", what));
+      if (match_dump_start(s0, (dump.arrival_index - s0) / SYMBOL_SAMPLES - 1, 64, dump, kept, first))
+        pass($sformatf("%s: segment 0 and the first %0d words of segment 1 equal the model's half of symbols %0d to %0d", what, kept - 124, first, first + 63));
+      else
+        fail($sformatf("%s: segment 0 and the first %0d words of segment 1 match no half of 64 symbols in the model", what, kept - 124));
+    endtask
+
+    // two edges 0.8 us apart, then six at the least spacing, each group while a dump streams, then a stop
     task time_sync_during_segment();
       string what;
       bit [31:0] code_pos;
       bit [31:0] code_neg;
       tx_frame frame;
       longint enable_index;
+      half_result half;
       real offsets[$];
       int dropped;
       int dropped_after;
 
       what = "time_sync while a segment streams";
-      watchdog_us = watchdog_us + 500.0;
+      watchdog_us = watchdog_us + 600.0;
       read_dropped(dropped);
       random_code(code_pos, code_neg);
       configure(code_pos, code_neg, 64, 32'h1FFFF, 32'h4008_00B4, 32'h01F0_0010, 32'h1);
@@ -4032,11 +4135,15 @@ module tb_uwbrx;
       wait_index(frame.start);
       start_reception(32'h1C, enable_index);
       offsets = '{0.0, 800.0};
-      edges_in_dump($sformatf("%s, two edges 0.8 us apart", what), offsets, frame.start + frame.tap_delay[0]);
+      edges_in_dump($sformatf("%s, two edges 0.8 us apart", what), offsets, frame.start + frame.tap_delay[0], half);
       offsets.delete();
       for (int k = 0; k < 6; k++)
         offsets.push_back(k * (4.0 * sample_period + 1.0));
-      edges_in_dump($sformatf("%s, six edges at the least spacing", what), offsets, frame.start + frame.tap_delay[0]);
+      edges_in_dump($sformatf("%s, six edges at the least spacing", what), offsets, frame.start + frame.tap_delay[0], half);
+      if (half != null)
+        stop_behind_sync($sformatf("%s, stop behind a time-sync packet", what), half.s0);
+      else
+        fail($sformatf("%s: no dump matched the model, so the stop is not tried", what));
       stop_reception(32'h1C);
       frame.last_index = now_index();
       #5000;
