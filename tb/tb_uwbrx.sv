@@ -4071,7 +4071,8 @@ module tb_uwbrx;
         return;
       time_sync_pulse(word);
       stop_reception(32'h1C);
-      #20000;
+      wait_packets(PKT_TIME_SYNC, 1, 60000.0);
+      #5000;
       foreach (segments[s])
         segments[s] = place_of(PKT_CIR, s, 0);
       sync_place = place_of(PKT_TIME_SYNC, -1, 0);
