@@ -3800,6 +3800,9 @@ module tb_uwbrx;
         expected.push_back(word);
         #(2.0 * sample_period + 0.5);
       end
+      wait_packets(PKT_TIME_SYNC, 6, 20000.0);
+      #2000;
+      expect_equal($sformatf("%s: time-sync packets for 6 edges", what), count_packets(PKT_TIME_SYNC), 6);
       foreach (expected[k])
         check_time_sync(expected[k], $sformatf("%s, edge %0d of 6", what, k));
       read_dropped(dropped_after);
@@ -3812,7 +3815,7 @@ module tb_uwbrx;
     // gap against the frame by one sample from what the frame before it showed on the status pins,
     // and the case ends at the first frame whose gap met that cycle. Every frame is checked
     // against the rules, whatever cycle its gap met.
-    task gap_behind_step(input string what, input int data_symbols, input int from_state, input int to_state);
+    task gap_behind_step(input string what, input int data_symbols, input int from_state, input int to_state, output int found);
       tx_frame frame;
       longint enable_index;
       longint start;
@@ -3844,6 +3847,7 @@ module tb_uwbrx;
       distance = 1000;
       calibrated = 0;
       hit = 0;
+      found = -1;
       for (int attempt = 0; attempt < 16 && !hit; attempt++) begin
         name = $sformatf("%s, frame %0d", what, attempt);
         read_dropped(dropped);
@@ -3921,6 +3925,7 @@ module tb_uwbrx;
         // the next gap, a sample at a time once the first frame has given the distance
         if (cycles == 1) begin
           hit = 1;
+          found = distance;
           pass($sformatf("%s: the gap was seen one core cycle after the step from %0d to %0d", name, from_state, to_state));
         end
         else if (cycles > 1) begin
@@ -3937,12 +3942,95 @@ module tb_uwbrx;
 
     // a gap one core cycle after the delimiter match: the event follows the frame's report
     task gap_after_match();
-      gap_behind_step("gap after the match", 16, 3, 4);
+      int distance;
+      gap_behind_step("gap after the match", 16, 3, 4, distance);
+      if (distance >= 0)
+        time_sync_behind_report(distance);
     endtask
 
     // a gap one core cycle after a frame's end: both events come out and none is dropped
     task gap_after_frame_end();
-      gap_behind_step("gap after the frame's end", 3, 4, 2);
+      int distance;
+      gap_behind_step("gap after the frame's end", 3, 4, 2, distance);
+    endtask
+
+    // Six time_sync edges at the least spacing across the report and the event of ranging-only
+    // frames. The gap case before has found the distance from the first path of the last delimiter
+    // symbol to the word that the core sees one cycle after the match. The report is requested
+    // five cycles after the match and the event follows it, so the first edge marks a word from
+    // none to three words behind that one, a word further in each frame. The edges come every four
+    // words, so the four frames line them up against every phase of the writer's work on the two
+    // packets.
+    task time_sync_behind_report(input int distance);
+      string what;
+      string name;
+      tx_frame frame;
+      longint enable_index;
+      longint start;
+      longint word_after_match;
+      longint expected[$];
+      longint word;
+      realtime first_rise;
+      reception rx;
+      int lead;
+      int residue;
+      int dropped;
+      int dropped_after;
+      int report;
+      int event_place;
+      bit ok;
+
+      what = "time_sync behind a report";
+      watchdog_us = watchdog_us + 600.0;
+      frame_setup(16, 0);
+      reg_write(7, {16'd496, 16'd0});
+      start_reception(32'h18, enable_index);
+      lead = (distance + 4) / 5;
+      residue = 5 * lead - distance;
+      for (int shift = 0; shift < 4; shift++) begin
+        name = $sformatf("%s, first mark %0d words behind the match", what, shift);
+        read_dropped(dropped);
+        wait (status[2:0] == 3'd2);
+        frame = make_frame(0, 48, 0);
+        start = now_index() + 3000;
+        frame.start = start - wrap_mod(start + frame.tap_delay[0] + longint'(48 + model.sfd_len - 1) * SYMBOL_SAMPLES, 5) + residue;
+        launch(frame);
+        word_after_match = (longint'(frame.true_ts()) - residue) / 5 + lead;
+
+        // the first rising edge one word ahead of the word that it marks
+        expected.delete();
+        while (bus_word < word_after_match + shift - 1)
+          @(posedge clk_sample);
+        #1;
+        first_rise = $realtime;
+        for (int k = 0; k < 6; k++) begin
+          #(first_rise + k * (4.0 * sample_period + 1.0) - $realtime);
+          time_sync_pulse(word);
+          expected.push_back(word);
+        end
+        wait_packets(PKT_EVENT, 1, 100000.0);
+        wait_packets(PKT_TIME_SYNC, 6, 10000.0);
+        #3000;
+        note($sformatf("%s: %s", name, inbox_text()));
+        report = place_of(PKT_REPORT, -1, 0);
+        event_place = place_of(PKT_EVENT, -1, 0);
+        if (report >= 0 && event_place > report)
+          pass($sformatf("%s: report, then the event", name));
+        else
+          fail($sformatf("%s: expected the report and then the event, seen %s", name, inbox_text()));
+        expect_equal($sformatf("%s: time-sync packets for 6 edges", name), count_packets(PKT_TIME_SYNC), 6);
+        foreach (expected[k])
+          if (count_packets(PKT_TIME_SYNC) > 0)
+            check_time_sync(expected[k], $sformatf("%s, edge %0d", name, k));
+          else
+            fail($sformatf("%s, edge %0d: no time-sync packet", name, k));
+        check_report(frame, name, 1, 1000.0, 0, rx, ok);
+        check_event(EV_FRAME_DONE, 0, 0, name, 1000.0);
+        read_dropped(dropped_after);
+        expect_equal($sformatf("%s: ERRORS.dropped", name), dropped_after, dropped);
+        expect_quiet(name, 1000.0);
+      end
+      stop_reception(32'h18);
     endtask
 
     // the first bytes of a CIR segment 0 at the host port
@@ -4003,6 +4091,7 @@ module tb_uwbrx;
         pass($sformatf("%s: %s", what, inbox_text()));
       else
         fail($sformatf("%s: expected segments 0 to 3 with the %0d time-sync packets in order behind segment 1, each before the segment after the latest that can stream at its edge, seen %s", what, offsets.size(), inbox_text()));
+      expect_equal($sformatf("%s: time-sync packets for %0d edges", what, offsets.size()), count_packets(PKT_TIME_SYNC), offsets.size());
       foreach (words[k])
         if (count_packets(PKT_TIME_SYNC) > 0)
           check_time_sync(words[k], $sformatf("%s, edge %0d", what, k));
