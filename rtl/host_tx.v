@@ -42,7 +42,8 @@ module host_tx (
     assign load = ~host_tx_valid | host_tx_ready;
     assign raw = (state == CHECK) ? check : shift[31:24];
     assign special = (raw == MARKER) | (raw == ESCAPE);
-    assign busy = state != IDLE;
+    // a byte offered and not yet taken is still part of its packet
+    assign busy = (state != IDLE) | host_tx_valid;
 
     // next byte
     always @(*) begin
