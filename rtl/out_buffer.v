@@ -15,6 +15,7 @@ module out_buffer (
     input  wire [31:0] report_word3,
     output wire        report_ack,
     input  wire        event_req,
+    input  wire        event_hold,
     input  wire [7:0]  event_code,
     input  wire [31:0] event_word,
     output wire        event_ack,
@@ -290,7 +291,7 @@ module out_buffer (
             end else if (report_full) begin
                 start = fits_5;
                 start_kind = KIND_REPORT;
-            end else if (event_full) begin
+            end else if (event_full & ~event_hold) begin
                 start = fits_2;
                 start_kind = KIND_EVENT;
             end else if (time_full) begin

@@ -56,6 +56,7 @@ module rx_control (
     input  wire         data_ack,
     input  wire         data_lost,
     output reg          report_req,
+    output wire         report_due,
     output wire [31:0]  report_word0,
     output wire [31:0]  report_word1,
     output wire [31:0]  report_word2,
@@ -469,6 +470,10 @@ module rx_control (
             end
         end
     end
+
+    // An event raised after the match is held in the output buffer until the
+    // report has been requested, so that the frame's report goes out first.
+    assign report_due = (|ts_phase) | ts_ready | report_req;
 
     // the leading-edge results hold until its next start, which waits for the frame's end
     assign report_word0 = ts[31:0];

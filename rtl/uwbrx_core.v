@@ -179,6 +179,7 @@ module uwbrx_core (
     wire         data_ack;
     wire         data_lost;
     wire         report_req;
+    wire         report_due;
     wire [31:0]  report_word0;
     wire [31:0]  report_word1;
     wire [31:0]  report_word2;
@@ -556,6 +557,7 @@ module uwbrx_core (
         .data_ack(data_ack),
         .data_lost(data_lost),
         .report_req(report_req),
+        .report_due(report_due),
         .report_word0(report_word0),
         .report_word1(report_word1),
         .report_word2(report_word2),
@@ -689,6 +691,7 @@ module uwbrx_core (
         .report_word3(report_word3),
         .report_ack(report_ack),
         .event_req(event_req),
+        .event_hold(report_due),
         .event_code(event_code),
         .event_word(event_word),
         .event_ack(event_ack),
