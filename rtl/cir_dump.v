@@ -16,6 +16,8 @@ module cir_dump (
     output wire [31:0]  seg_word,
     output wire         seg_abort,
     input  wire         seg_cancel,
+    input  wire         seg_pause,
+    output wire         seg_drained,
     output wire         busy
 );
 
@@ -41,12 +43,15 @@ module cir_dump (
 
     // a read is asked for with up to three words still held, because its data
     // arrive two cycles after the grant, as the last of them leaves
-    assign rd_req = (state == STREAM) & ~pending & (reads_left != 5'd0) & (remaining != 3'd4);
+    assign rd_req = (state == STREAM) & ~seg_pause & ~pending & (reads_left != 5'd0) & (remaining != 3'd4);
     assign rd_addr = {dump_half, group};
 
     assign seg_valid = (state == STREAM) & (remaining != 3'd0);
     assign seg_word = hold[31:0];
     assign seg_abort = abort & ((state == STREAM) | ((state == REQUEST) & seg_grant));
+
+    // paused with no read in flight and no word held
+    assign seg_drained = (state == STREAM) & ~pending & (remaining == 3'd0);
 
     assign stop = abort | seg_cancel;
     assign segment_end = (reads_left == 5'd0) & ~pending & (remaining == 3'd1);

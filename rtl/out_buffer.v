@@ -34,6 +34,8 @@ module out_buffer (
     input  wire [31:0] seg_word,
     input  wire        seg_abort,
     output wire        seg_cancel,
+    output reg         seg_pause,
+    input  wire        seg_drained,
     output reg         dropped,
     input  wire        host_clk,
     input  wire        host_rst_n,
@@ -70,11 +72,20 @@ module out_buffer (
     wire        writing;
     wire        word_last;
     wire        streaming;
+    wire        quiet;
+    wire        free;
+    wire        seg_write;
     wire        stream_last;
+    wire        in_segment;
     wire        abandon;
+    wire        room_wait;
     wire        report_free;
     wire        event_free;
+    wire        event_drop;
+    wire        time_pop;
     wire        time_free;
+    wire        time_drop;
+    wire        time_slot;
     wire        report_take;
     wire        event_take;
     wire        time_take;
@@ -101,10 +112,14 @@ module out_buffer (
     wire [31:0] write_data;
     wire        report_clk;
     wire        event_clk;
-    wire        time_clk;
+    wire        time_clk_0;
+    wire        time_clk_1;
+    wire        start;
+    wire        lose_data;
 
-    reg         start;
-    reg         lose_data;
+    reg         pick;
+    reg         pick_lost;
+    reg         pick_short;
     reg  [2:0]  start_kind;
     reg  [31:0] word;
     reg  [2:0]  last_index;
@@ -120,15 +135,22 @@ module out_buffer (
     reg  [23:0] event_store;
     reg         event_owed;
     reg         event_late;
-    reg         time_full;
-    reg  [31:0] time_store0;
-    reg  [7:0]  time_store1;
+    reg  [1:0]  time_count;
+    reg         time_head;
+    reg  [31:0] time_low_0;
+    reg  [7:0]  time_high_0;
+    reg  [31:0] time_low_1;
+    reg  [7:0]  time_high_1;
     reg  [1:0]  drop_backlog;
 
     reg  [1:0]  state;
     reg  [2:0]  kind;
     reg  [2:0]  word_index;
     reg  [6:0]  stream_count;
+    reg  [8:0]  seg_ptr;
+    reg         segment_open;
+    reg         behind;
+    reg         abandoned;
     reg  [9:0]  write_ptr;
     reg  [9:0]  packet_start;
     reg  [9:0]  commit;
@@ -167,27 +189,49 @@ module out_buffer (
         .near_open(host_open)
     );
 
-    // report, event and time-sync slots, each taken in the cycle of its request
+    // Waiting stores: one report, one event and two time-sync packets. A store
+    // is released by its packet's last word, and a request that finds it
+    // occupied is dropped only while a waiting packet finds no room.
+    //
+    // Depths. Reports come once a frame, thousands of cycles apart, and a
+    // packet waits for the writer at most about 20 cycles (a segment's drain,
+    // a report and two events). Two events can come one cycle apart (a frame's
+    // end, then a fault while listening), so the second one is left waiting in
+    // reception control, which keeps it until it is acknowledged. The next
+    // event is at least a fill of 121 groups later. Time-sync requests come at
+    // least five cycles apart at either clock, and a time-sync packet takes
+    // four, so the second store holds the edge that comes while the first
+    // packet waits behind another write.
     assign report_ack = report_req;
-    assign event_ack = event_req;
+    assign event_ack = event_take | event_drop;
     assign time_ack = time_req;
 
     assign report_free = ~report_full | (word_last & (kind == KIND_REPORT));
     assign event_free = ~event_full | (word_last & (kind == KIND_EVENT));
-    assign time_free = ~time_full | (word_last & (kind == KIND_TIME));
+    assign event_drop = event_req & ~event_free & ~event_hold & room_wait;
+    assign time_pop = word_last & (kind == KIND_TIME);
+    assign time_free = (time_count != 2'd2) | time_pop;
+    assign time_drop = time_req & (~time_free | ((time_count != 2'd0) & room_wait));
     assign report_take = report_ack & report_free;
-    assign event_take = event_ack & event_free;
-    assign time_take = time_ack & time_free;
+    assign event_take = event_req & event_free;
+    assign time_take = time_req & ~time_drop;
+
+    // count 0 or 1 writes behind the head, count 2 only into the head being released
+    assign time_slot = time_head ^ time_count[0];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             report_full <= 1'b0;
             event_full <= 1'b0;
-            time_full <= 1'b0;
+            time_count <= 2'd0;
+            time_head <= 1'b0;
         end else begin
             report_full <= report_take | (report_full & ~report_free);
             event_full <= event_take | (event_full & ~event_free);
-            time_full <= time_take | (time_full & ~time_free);
+            time_count <= time_count + {1'b0, time_take} - {1'b0, time_pop};
+            if (time_pop) begin
+                time_head <= ~time_head;
+            end
         end
     end
 
@@ -214,7 +258,7 @@ module out_buffer (
     assign event_lost = (event_late & ~&event_store[23:16]) ? event_store[23:16] + 8'd1 : event_store[23:16];
 
     // drops in one cycle are passed on one pulse a cycle
-    assign drop_count = {1'b0, report_ack & ~report_free} + {1'b0, event_ack & ~event_free} + {1'b0, time_ack & ~time_free};
+    assign drop_count = {1'b0, report_ack & ~report_free} + {1'b0, event_drop} + {1'b0, time_drop};
     assign drop_total = {1'b0, drop_backlog} + {1'b0, drop_count};
     assign drop_rest = drop_total - {2'd0, drop_total != 3'd0};
 
@@ -243,11 +287,18 @@ module out_buffer (
         .gated_clk(event_clk)
     );
 
-    clock_gate u_time_gate (
+    clock_gate u_time_gate_0 (
         .clk(clk),
-        .enable(time_take),
+        .enable(time_take & ~time_slot),
         .scan_en(scan_en),
-        .gated_clk(time_clk)
+        .gated_clk(time_clk_0)
+    );
+
+    clock_gate u_time_gate_1 (
+        .clk(clk),
+        .enable(time_take & time_slot),
+        .scan_en(scan_en),
+        .gated_clk(time_clk_1)
     );
 
     // Only the fields that the control unit can set are stored, and the
@@ -265,9 +316,14 @@ module out_buffer (
         event_store <= event_word[23:0];
     end
 
-    always @(posedge time_clk) begin
-        time_store0 <= time_word0;
-        time_store1 <= time_word1[7:0];
+    always @(posedge time_clk_0) begin
+        time_low_0 <= time_word0;
+        time_high_0 <= time_word1[7:0];
+    end
+
+    always @(posedge time_clk_1) begin
+        time_low_1 <= time_word0;
+        time_high_1 <= time_word1[7:0];
     end
 
     // room against the read pointer seen from the host
@@ -281,31 +337,45 @@ module out_buffer (
 
     // packet choice: a data packet without room is lost, the others wait
     always @(*) begin
-        start = 1'b0;
-        lose_data = 1'b0;
+        pick = 1'b0;
+        pick_lost = 1'b0;
+        pick_short = 1'b0;
         start_kind = KIND_DATA;
-        if (idle & writer_open) begin
+        if (writer_open) begin
             if (data_req) begin
-                start = fits_2;
-                lose_data = ~fits_2;
+                pick = fits_2;
+                pick_lost = ~fits_2;
             end else if (report_full) begin
-                start = fits_5;
+                pick = fits_5;
+                pick_short = ~fits_5;
                 start_kind = KIND_REPORT;
             end else if (event_full & ~event_hold) begin
-                start = fits_2;
+                pick = fits_2;
+                pick_short = ~fits_2;
                 start_kind = KIND_EVENT;
-            end else if (time_full) begin
-                start = fits_3;
+            end else if (time_count != 2'd0) begin
+                pick = fits_3;
+                pick_short = ~fits_3;
                 start_kind = KIND_TIME;
             end else if (reply_req) begin
-                start = fits_2;
+                pick = fits_2;
+                pick_short = ~fits_2;
                 start_kind = KIND_REPLY;
-            end else if (seg_req) begin
-                start = fits_125;
+            end else if (seg_req & ~segment_open) begin
+                pick = fits_125;
+                pick_short = ~fits_125;
                 start_kind = KIND_SEGMENT;
             end
         end
     end
+
+    // While a segment streams, a packet is started once the paused dump has
+    // drained, and the words of an abandoned segment are filled in between.
+    assign quiet = abandoned | (seg_pause & seg_drained);
+    assign free = idle | ((state == STREAM) & quiet);
+    assign start = free & pick;
+    assign lose_data = (idle | (state == STREAM)) & pick_lost;
+    assign room_wait = (idle | (state == STREAM)) & pick_short;
 
     // packet words
     always @(*) begin
@@ -332,8 +402,8 @@ module out_buffer (
                 last_index = 3'd2;
                 case (word_index)
                     3'd0: word = {8'h14, 8'h00, 16'd2};
-                    3'd1: word = time_store0;
-                    default: word = {24'd0, time_store1};
+                    3'd1: word = time_head ? time_low_1 : time_low_0;
+                    default: word = {24'd0, time_head ? time_high_1 : time_high_0};
                 endcase
             end
             KIND_REPLY: begin
@@ -349,9 +419,13 @@ module out_buffer (
 
     assign writing = state == WRITE;
     assign word_last = writing & (word_index == last_index);
-    assign streaming = (state == STREAM) & seg_valid;
-    assign stream_last = streaming & (stream_count == 7'd123);
-    assign abandon = seg_abort & ~idle & (kind == KIND_SEGMENT);
+    assign streaming = state == STREAM;
+    assign seg_write = streaming & (abandoned ? ~start : seg_valid);
+    assign stream_last = seg_write & (stream_count == 7'd123);
+    assign in_segment = segment_open | (writing & (kind == KIND_SEGMENT));
+
+    // an abandoned segment is removed when nothing was written behind it
+    assign abandon = seg_abort & in_segment & ~behind;
 
     assign data_ack = lose_data | (word_last & (kind == KIND_DATA));
     assign data_lost = lose_data;
@@ -361,24 +435,38 @@ module out_buffer (
     // writer
     // Kind, start point and word index are loaded in every idle cycle, which
     // keeps them off the room compare. They are read only once a packet runs.
+    // A segment's header is written at the write pointer, which then moves
+    // past the room of the whole segment, and the segment's words follow at
+    // their own pointer. Packets started while it streams go behind it.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= IDLE;
             kind <= KIND_DATA;
             word_index <= 3'd0;
             stream_count <= 7'd0;
+            seg_ptr <= 9'd0;
+            segment_open <= 1'b0;
+            behind <= 1'b0;
+            abandoned <= 1'b0;
             write_ptr <= 10'd0;
             packet_start <= 10'd0;
             write_last <= 1'b0;
             seg_grant <= 1'b0;
         end else if (core_clear) begin
             state <= IDLE;
+            segment_open <= 1'b0;
+            behind <= 1'b0;
+            abandoned <= 1'b0;
             write_ptr <= 10'd0;
             write_last <= 1'b0;
             seg_grant <= 1'b0;
         end else begin
             write_last <= 1'b0;
             seg_grant <= 1'b0;
+
+            if (seg_abort & segment_open & behind) begin
+                abandoned <= 1'b1;
+            end
 
             if (idle) begin
                 kind <= start_kind;
@@ -391,29 +479,60 @@ module out_buffer (
             end else if (abandon) begin
                 state <= IDLE;
                 write_ptr <= packet_start;
+                segment_open <= 1'b0;
             end else if (writing) begin
-                write_ptr <= write_ptr + 10'd1;
                 word_index <= word_index + 3'd1;
-                stream_count <= 7'd0;
-                if (word_last) begin
-                    state <= (kind == KIND_SEGMENT) ? STREAM : IDLE;
-                    write_last <= kind != KIND_SEGMENT;
+                if (kind == KIND_SEGMENT) begin
+                    state <= STREAM;
+                    seg_ptr <= write_ptr[8:0] + 9'd1;
+                    write_ptr <= write_ptr + 10'd125;
+                    stream_count <= 7'd0;
+                    segment_open <= 1'b1;
+                end else begin
+                    write_ptr <= write_ptr + 10'd1;
+                    if (word_last) begin
+                        state <= segment_open ? STREAM : IDLE;
+                        write_last <= ~segment_open;
+                    end
                 end
-            end else if (streaming) begin
-                write_ptr <= write_ptr + 10'd1;
-                stream_count <= stream_count + 7'd1;
+            end else begin
+                kind <= start_kind;
+                word_index <= 3'd0;
+                if (start) begin
+                    state <= WRITE;
+                    behind <= 1'b1;
+                end
+                if (seg_write) begin
+                    seg_ptr <= seg_ptr + 9'd1;
+                    stream_count <= stream_count + 7'd1;
+                end
                 if (stream_last) begin
                     state <= IDLE;
+                    segment_open <= 1'b0;
+                    behind <= 1'b0;
+                    abandoned <= 1'b0;
                     write_last <= 1'b1;
                 end
             end
         end
     end
 
+    // The dump stops reading while a packet waits to be written behind its
+    // segment, and stays stopped until that packet's last word.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            seg_pause <= 1'b0;
+        end else if (core_clear) begin
+            seg_pause <= 1'b0;
+        end else begin
+            seg_pause <= segment_open & ~abandoned & (pick | (writing & ~word_last));
+        end
+    end
+
     // words to the memory in the cycle they are chosen
-    assign write_en = ~core_clear & ~abandon & (writing | streaming);
-    assign write_addr = write_ptr[8:0];
-    assign write_data = writing ? word : seg_word;
+    assign write_en = ~core_clear & ~abandon & (writing | seg_write);
+    assign write_addr = writing ? write_ptr[8:0] : seg_ptr;
+    assign write_data = writing ? word : (abandoned ? 32'h00000000 : seg_word);
 
     // the commit point moves a cycle after the last word reaches the memory, and the
     // published copy follows it one word a cycle so that its gray code never

@@ -204,6 +204,8 @@ module uwbrx_core (
     wire [31:0]  seg_word;
     wire         seg_abort;
     wire         seg_cancel;
+    wire         seg_pause;
+    wire         seg_drained;
     wire         word_valid;
     wire [31:0]  word_data;
     wire         word_ready;
@@ -671,6 +673,8 @@ module uwbrx_core (
         .seg_word(seg_word),
         .seg_abort(seg_abort),
         .seg_cancel(seg_cancel),
+        .seg_pause(seg_pause),
+        .seg_drained(seg_drained),
         .busy(dump_busy)
     );
 
@@ -710,6 +714,8 @@ module uwbrx_core (
         .seg_word(seg_word),
         .seg_abort(seg_abort),
         .seg_cancel(seg_cancel),
+        .seg_pause(seg_pause),
+        .seg_drained(seg_drained),
         .dropped(dropped),
         .host_clk(host_clk),
         .host_rst_n(host_rst_n),
