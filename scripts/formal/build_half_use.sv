@@ -46,7 +46,8 @@ module build_half_use (
     input wire         dump_rd_data_valid,
     input wire [127:0] dump_rd_data,
     input wire         seg_grant,
-    input wire         seg_cancel
+    input wire         seg_cancel,
+    input wire         seg_pause
 );
 
     reg started = 1'b0;
@@ -190,6 +191,7 @@ module build_half_use (
     wire        seg_valid;
     wire [31:0] seg_word;
     wire        seg_abort;
+    wire        seg_drained;
 
     cir_dump u_dump (
         .clk(clk),
@@ -209,6 +211,8 @@ module build_half_use (
         .seg_word(seg_word),
         .seg_abort(seg_abort),
         .seg_cancel(seg_cancel),
+        .seg_pause(seg_pause),
+        .seg_drained(seg_drained),
         .busy(dump_busy)
     );
 

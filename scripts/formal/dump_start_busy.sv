@@ -39,7 +39,8 @@ module dump_start_busy (
     input wire         rd_data_valid,
     input wire [127:0] rd_data,
     input wire         seg_grant,
-    input wire         seg_cancel
+    input wire         seg_cancel,
+    input wire         seg_pause
 );
 
     reg rst_n = 1'b0;
@@ -167,6 +168,7 @@ module dump_start_busy (
     wire        seg_valid;
     wire [31:0] seg_word;
     wire        seg_abort;
+    wire        seg_drained;
 
     cir_dump u_original (
         .clk(clk),
@@ -186,6 +188,8 @@ module dump_start_busy (
         .seg_word(seg_word),
         .seg_abort(seg_abort),
         .seg_cancel(seg_cancel),
+        .seg_pause(seg_pause),
+        .seg_drained(seg_drained),
         .busy(dump_busy)
     );
 
@@ -197,6 +201,7 @@ module dump_start_busy (
     wire [31:0] mutant_seg_word;
     wire        mutant_seg_abort;
     wire        mutant_busy;
+    wire        mutant_seg_drained;
 
     cir_dump_mutant u_mutant (
         .clk(clk),
@@ -216,6 +221,8 @@ module dump_start_busy (
         .seg_word(mutant_seg_word),
         .seg_abort(mutant_seg_abort),
         .seg_cancel(seg_cancel),
+        .seg_pause(seg_pause),
+        .seg_drained(mutant_seg_drained),
         .busy(mutant_busy)
     );
 
@@ -246,6 +253,7 @@ module dump_start_busy (
                 assert (mutant_seg_word == seg_word);
             end
             assert (mutant_seg_abort == seg_abort);
+            assert (mutant_seg_drained == seg_drained);
             assert (mutant_busy == dump_busy);
 
             // registers
