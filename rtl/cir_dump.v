@@ -50,8 +50,8 @@ module cir_dump (
     assign seg_word = hold[31:0];
     assign seg_abort = abort & ((state == STREAM) | ((state == REQUEST) & seg_grant));
 
-    // paused with no read in flight and no word held
-    assign seg_drained = (state == STREAM) & ~pending & (remaining == 3'd0);
+    // no read in flight and at most one word left, which is not the segment's last
+    assign seg_drained = (state == STREAM) & ~pending & ((remaining == 3'd0) | ((remaining == 3'd1) & (reads_left != 5'd0)));
 
     assign stop = abort | seg_cancel;
     assign segment_end = (reads_left == 5'd0) & ~pending & (remaining == 3'd1);

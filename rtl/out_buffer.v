@@ -517,15 +517,16 @@ module out_buffer (
         end
     end
 
-    // The dump stops reading while a packet waits to be written behind its
-    // segment, and stays stopped until that packet's last word.
+    // The dump stops reading from a packet's request until its last word
+    // behind the segment, which keeps a time-sync packet's wait within two
+    // edges of time_sync.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             seg_pause <= 1'b0;
         end else if (core_clear) begin
             seg_pause <= 1'b0;
         end else begin
-            seg_pause <= segment_open & ~abandoned & (pick | (writing & ~word_last));
+            seg_pause <= segment_open & ~abandoned & (pick | report_req | event_req | time_req | (writing & ~word_last));
         end
     end
 
