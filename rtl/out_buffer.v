@@ -190,18 +190,20 @@ module out_buffer (
     );
 
     // Waiting stores: one report, one event and two time-sync packets. A store
-    // is released by its packet's last word, and a request that finds it
-    // occupied is dropped only while a waiting packet finds no room.
+    // is released by its packet's last word. A request is dropped when a
+    // packet of its kind waits for room, or when its store is full.
     //
-    // Depths. Reports come once a frame, thousands of cycles apart, and a
-    // packet waits for the writer at most about 20 cycles (a segment's drain,
-    // a report and two events). Two events can come one cycle apart (a frame's
-    // end, then a fault while listening), so the second one is left waiting in
-    // reception control, which keeps it until it is acknowledged. The next
-    // event is at least a fill of 121 groups later. Time-sync requests come at
-    // least five cycles apart at either clock, and a time-sync packet takes
-    // four, so the second store holds the edge that comes while the first
-    // packet waits behind another write.
+    // Depths. A packet waits for the writer at most 21 cycles, behind a
+    // segment's drain, a report and two events. Reports come once a frame,
+    // thousands of cycles apart. Two events can come one cycle apart (a
+    // frame's end, then a fault while listening). The second one stays in
+    // reception control until the slot takes it, and the next event comes a
+    // fill of 121 groups later. Behind any one other write (a segment's
+    // drain, a reply or one other packet), a time-sync packet's last word is
+    // written within ten cycles of its request, by the request two edges
+    // later (80 ns, at least ten cycles at 133 MHz), so two stores keep every
+    // edge. Behind a frame's report and its events, edges less than 11 cycles
+    // apart can still find both stores full.
     assign report_ack = report_req;
     assign event_ack = event_take | event_drop;
     assign time_ack = time_req;
