@@ -363,7 +363,7 @@ module out_buffer (
                 pick = fits_2;
                 pick_short = ~fits_2;
                 start_kind = KIND_REPLY;
-            end else if (seg_req & ~segment_open) begin
+            end else if (seg_req & ~in_segment) begin
                 pick = fits_125;
                 pick_short = ~fits_125;
                 start_kind = KIND_SEGMENT;
@@ -528,7 +528,7 @@ module out_buffer (
         end else if (core_clear) begin
             seg_pause <= 1'b0;
         end else begin
-            seg_pause <= segment_open & ~abandoned & (pick | report_req | event_req | time_req | (writing & ~word_last));
+            seg_pause <= in_segment & ~abandoned & (pick | report_req | event_req | time_req | (writing & ~word_last));
         end
     end
 
