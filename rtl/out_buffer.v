@@ -77,6 +77,7 @@ module out_buffer (
     wire        seg_write;
     wire        stream_last;
     wire        in_segment;
+    wire [8:0]  seg_addr;
     wire        abandon;
     wire        room_wait;
     wire        report_free;
@@ -147,7 +148,6 @@ module out_buffer (
     reg  [2:0]  kind;
     reg  [2:0]  word_index;
     reg  [6:0]  stream_count;
-    reg  [8:0]  seg_ptr;
     reg         segment_open;
     reg         behind;
     reg         abandoned;
@@ -426,6 +426,9 @@ module out_buffer (
     assign stream_last = seg_write & (stream_count == 7'd123);
     assign in_segment = segment_open | (writing & (kind == KIND_SEGMENT));
 
+    // the start point holds the header's address while the segment is open
+    assign seg_addr = packet_start[8:0] + {2'd0, stream_count} + 9'd1;
+
     // an abandoned segment is removed when nothing was written behind it
     assign abandon = seg_abort & in_segment & ~behind;
 
@@ -438,15 +441,14 @@ module out_buffer (
     // Kind, start point and word index are loaded in every idle cycle, which
     // keeps them off the room compare. They are read only once a packet runs.
     // A segment's header is written at the write pointer, which then moves
-    // past the room of the whole segment, and the segment's words follow at
-    // their own pointer. Packets started while it streams go behind it.
+    // past the room of the whole segment, and the segment's words follow the
+    // header. Packets started while it streams go behind it.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= IDLE;
             kind <= KIND_DATA;
             word_index <= 3'd0;
             stream_count <= 7'd0;
-            seg_ptr <= 9'd0;
             segment_open <= 1'b0;
             behind <= 1'b0;
             abandoned <= 1'b0;
@@ -486,7 +488,6 @@ module out_buffer (
                 word_index <= word_index + 3'd1;
                 if (kind == KIND_SEGMENT) begin
                     state <= STREAM;
-                    seg_ptr <= write_ptr[8:0] + 9'd1;
                     write_ptr <= write_ptr + 10'd125;
                     stream_count <= 7'd0;
                     segment_open <= 1'b1;
@@ -505,7 +506,6 @@ module out_buffer (
                     behind <= 1'b1;
                 end
                 if (seg_write) begin
-                    seg_ptr <= seg_ptr + 9'd1;
                     stream_count <= stream_count + 7'd1;
                 end
                 if (stream_last) begin
@@ -534,7 +534,7 @@ module out_buffer (
 
     // words to the memory in the cycle they are chosen
     assign write_en = ~core_clear & ~abandon & (writing | seg_write);
-    assign write_addr = writing ? write_ptr[8:0] : seg_ptr;
+    assign write_addr = writing ? write_ptr[8:0] : seg_addr;
     assign write_data = writing ? word : (abandoned ? 32'h00000000 : seg_word);
 
     // the commit point moves a cycle after the last word reaches the memory, and the
