@@ -189,21 +189,22 @@ module out_buffer (
         .near_open(host_open)
     );
 
-    // Waiting stores: one report, one event and two time-sync packets. A store
-    // is released by its packet's last word. A request is dropped when a
-    // packet of its kind waits for room, or when its store is full.
+    // Waiting stores: one report, one event and two time-sync packets, each
+    // released by its packet's last word. A request is dropped while a packet
+    // of its kind waits for room. A report or time-sync request that finds
+    // its store full is dropped as well, and an event waits in reception
+    // control until the slot takes it.
     //
-    // Depths. A packet waits for the writer at most 21 cycles, behind a
-    // segment's drain, a report and two events. Reports come once a frame,
-    // thousands of cycles apart. Two events can come one cycle apart (a
-    // frame's end, then a fault while listening). The second one stays in
-    // reception control until the slot takes it, and the next event comes a
-    // fill of 121 groups later. Behind any one other write (a segment's
-    // drain, a reply or one other packet), a time-sync packet's last word is
-    // written within ten cycles of its request, by the request two edges
-    // later (80 ns, at least ten cycles at 133 MHz), so two stores keep every
-    // edge. Behind a frame's report and its events, edges less than 11 cycles
-    // apart can still find both stores full.
+    // Depths. Other packets hold the writer at most 18 cycles (a segment's
+    // drain, a report and two events) before a waiting packet starts. Reports
+    // come once a frame, thousands of cycles apart. Two events can come one
+    // cycle apart (a frame's end, then a fault while listening), and the next
+    // one a fill of 121 groups later. Behind any one other write, a
+    // time-sync packet's last word is written within ten cycles of its
+    // request, by the request two edges later (80 ns, at least ten cycles at
+    // 133 MHz), so two stores keep every edge. Behind a frame's report and
+    // its events as well, edges less than 11 cycles apart can still find
+    // both stores full.
     assign report_ack = report_req;
     assign event_ack = event_take | event_drop;
     assign time_ack = time_req;
@@ -442,7 +443,8 @@ module out_buffer (
     // keeps them off the room compare. They are read only once a packet runs.
     // A segment's header is written at the write pointer, which then moves
     // past the room of the whole segment, and the segment's words follow the
-    // header. Packets started while it streams go behind it.
+    // header. Packets started while it streams go behind it and are committed
+    // with its last word.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= IDLE;
