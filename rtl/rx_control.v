@@ -565,7 +565,8 @@ module rx_control (
     assign event_lost = (data_lost & ~data_owed) ? lost_counted_plus : lost_counted;
 
     // Event codes run from 1 to 6, so only their low three bits are stored,
-    // once for the event packet and the status register alike.
+    // once for the event packet and the status register alike. The event is
+    // held until the output buffer takes it, which is before the next raise.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             event_req <= 1'b0;
