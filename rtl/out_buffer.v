@@ -86,7 +86,9 @@ module out_buffer (
     wire        time_pop;
     wire        time_free;
     wire        time_drop;
-    wire        time_slot;
+    wire [2:0]  time_place;
+    wire [1:0]  time_slot;
+    wire [1:0]  time_head_next;
     wire        report_take;
     wire        event_take;
     wire        time_take;
@@ -115,6 +117,7 @@ module out_buffer (
     wire        event_clk;
     wire        time_clk_0;
     wire        time_clk_1;
+    wire        time_clk_2;
     wire        start;
     wire        lose_data;
 
@@ -137,11 +140,13 @@ module out_buffer (
     reg         event_owed;
     reg         event_late;
     reg  [1:0]  time_count;
-    reg         time_head;
+    reg  [1:0]  time_head;
     reg  [31:0] time_low_0;
     reg  [7:0]  time_high_0;
     reg  [31:0] time_low_1;
     reg  [7:0]  time_high_1;
+    reg  [31:0] time_low_2;
+    reg  [7:0]  time_high_2;
     reg  [1:0]  drop_backlog;
 
     reg  [1:0]  state;
@@ -189,22 +194,27 @@ module out_buffer (
         .near_open(host_open)
     );
 
-    // Waiting stores: one report, one event and two time-sync packets, each
-    // released by its packet's last word. A request is dropped while a packet
-    // of its kind waits for room. A report or time-sync request that finds
-    // its store full is dropped as well, and an event waits in reception
-    // control until the slot takes it.
+    // Waiting stores: one report, one event and three time-sync packets,
+    // each released by its packet's last word. A request is dropped while a
+    // packet of its kind waits for room. A report or time-sync request that
+    // finds its store full is dropped as well, and an event waits in
+    // reception control until the slot takes it.
     //
-    // Depths. Other packets hold the writer at most 18 cycles (a segment's
-    // drain, a report and two events) before a waiting packet starts. Reports
-    // come once a frame, thousands of cycles apart. Two events can come one
-    // cycle apart (a frame's end, then a fault while listening), and the next
-    // one a fill of 121 groups later. Behind any one other write, a
-    // time-sync packet's last word is written within ten cycles of its
-    // request, by the request two edges later (80 ns, at least ten cycles at
-    // 133 MHz), so two stores keep every edge. Behind a frame's report and
-    // its events as well, edges less than 11 cycles apart can still find
-    // both stores full.
+    // Depths. Reports come once a frame, thousands of cycles apart. Two
+    // events can come one cycle apart (a frame's end, then a fault while
+    // listening), and the next one a fill of 121 groups later. Time-sync
+    // packets go next after data, so a run of them waits behind at most one
+    // other packet, the one that started in the cycle of the first request.
+    // That is a report (six cycles) or a segment's drain (six cycles, seven
+    // at its last word). A data packet can come on top of it (three
+    // cycles), and no second one within 16 data symbols. The first
+    // time-sync packet therefore starts at most ten cycles after its request
+    // and frees its store three cycles later, and each later one takes four
+    // cycles. The request three edges after the first comes at least 120 ns
+    // later, less one cycle of the sample FIFO's read timing, which is 14
+    // cycles at 133 MHz and 18 at 160 MHz, so it finds a store free. Each
+    // further edge adds 5.3 or 6.4 cycles against the writer's four, so
+    // three stores keep every edge.
     assign report_ack = report_req;
     assign event_ack = event_take | event_drop;
     assign time_ack = time_req;
@@ -213,27 +223,29 @@ module out_buffer (
     assign event_free = ~event_full | (word_last & (kind == KIND_EVENT));
     assign event_drop = event_req & ~event_free & ~event_hold & room_wait;
     assign time_pop = word_last & (kind == KIND_TIME);
-    assign time_free = (time_count != 2'd2) | time_pop;
+    assign time_free = (time_count != 2'd3) | time_pop;
     assign time_drop = time_req & (~time_free | ((time_count != 2'd0) & room_wait));
     assign report_take = report_ack & report_free;
     assign event_take = event_req & event_free;
     assign time_take = time_req & ~time_drop;
 
-    // count 0 or 1 writes behind the head, count 2 only into the head being released
-    assign time_slot = time_head ^ time_count[0];
+    // count 0 to 2 writes behind the head, count 3 only into the head being released
+    assign time_place = {1'b0, time_head} + {1'b0, time_count};
+    assign time_slot = (time_place >= 3'd3) ? time_place[1:0] - 2'd3 : time_place[1:0];
+    assign time_head_next = (time_head == 2'd2) ? 2'd0 : time_head + 2'd1;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             report_full <= 1'b0;
             event_full <= 1'b0;
             time_count <= 2'd0;
-            time_head <= 1'b0;
+            time_head <= 2'd0;
         end else begin
             report_full <= report_take | (report_full & ~report_free);
             event_full <= event_take | (event_full & ~event_free);
             time_count <= time_count + {1'b0, time_take} - {1'b0, time_pop};
             if (time_pop) begin
-                time_head <= ~time_head;
+                time_head <= time_head_next;
             end
         end
     end
@@ -292,16 +304,23 @@ module out_buffer (
 
     clock_gate u_time_gate_0 (
         .clk(clk),
-        .enable(time_take & ~time_slot),
+        .enable(time_take & (time_slot == 2'd0)),
         .scan_en(scan_en),
         .gated_clk(time_clk_0)
     );
 
     clock_gate u_time_gate_1 (
         .clk(clk),
-        .enable(time_take & time_slot),
+        .enable(time_take & (time_slot == 2'd1)),
         .scan_en(scan_en),
         .gated_clk(time_clk_1)
+    );
+
+    clock_gate u_time_gate_2 (
+        .clk(clk),
+        .enable(time_take & (time_slot == 2'd2)),
+        .scan_en(scan_en),
+        .gated_clk(time_clk_2)
     );
 
     // Only the fields that the control unit can set are stored, and the
@@ -329,6 +348,11 @@ module out_buffer (
         time_high_1 <= time_word1[7:0];
     end
 
+    always @(posedge time_clk_2) begin
+        time_low_2 <= time_word0;
+        time_high_2 <= time_word1[7:0];
+    end
+
     // room against the read pointer seen from the host
     assign writer_open = core_open & ~core_clear;
     assign idle = state == IDLE;
@@ -348,6 +372,10 @@ module out_buffer (
             if (data_req) begin
                 pick = fits_2;
                 pick_lost = ~fits_2;
+            end else if (time_count != 2'd0) begin
+                pick = fits_3;
+                pick_short = ~fits_3;
+                start_kind = KIND_TIME;
             end else if (report_full) begin
                 pick = fits_5;
                 pick_short = ~fits_5;
@@ -356,10 +384,6 @@ module out_buffer (
                 pick = fits_2;
                 pick_short = ~fits_2;
                 start_kind = KIND_EVENT;
-            end else if (time_count != 2'd0) begin
-                pick = fits_3;
-                pick_short = ~fits_3;
-                start_kind = KIND_TIME;
             end else if (reply_req) begin
                 pick = fits_2;
                 pick_short = ~fits_2;
@@ -405,8 +429,8 @@ module out_buffer (
                 last_index = 3'd2;
                 case (word_index)
                     3'd0: word = {8'h14, 8'h00, 16'd2};
-                    3'd1: word = time_head ? time_low_1 : time_low_0;
-                    default: word = {24'd0, time_head ? time_high_1 : time_high_0};
+                    3'd1: word = time_head[1] ? time_low_2 : (time_head[0] ? time_low_1 : time_low_0);
+                    default: word = {24'd0, time_head[1] ? time_high_2 : (time_head[0] ? time_high_1 : time_high_0)};
                 endcase
             end
             KIND_REPLY: begin
@@ -522,8 +546,7 @@ module out_buffer (
     end
 
     // The dump stops reading from a packet's request until its last word
-    // behind the segment, which keeps a time-sync packet's wait within two
-    // edges of time_sync.
+    // behind the segment, which bounds the drain that a waiting packet sees.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             seg_pause <= 1'b0;
