@@ -3320,7 +3320,8 @@ module tb_uwbrx;
     endtask
 
     // report behind a data packet
-    // replies fill the buffer exactly, so the one reply read out makes room for the first data packet only
+    // replies fill the buffer exactly, so the two replies read out make room for the waiting time-sync
+    // packet, which goes ahead of the report, and then for the first data packet only
     task report_behind_data();
       tx_frame frame;
       longint enable_index;
@@ -3363,10 +3364,10 @@ module tb_uwbrx;
       #3000;
       pulse_time_sync(dropped_word);
       wait_index(sent_ts + 3000);
-      tx_budget = 10;
+      tx_budget = 20;
       tx_ready_mode = 3;
       wait_index(sent_ts + model.data_offset + 16 * DATA_SYMBOL_SAMPLES + 3000);
-      expect_equal("report behind a data packet: bytes read while the report waited", 10 - tx_budget, 10);
+      expect_equal("report behind a data packet: bytes read while the report waited", 20 - tx_budget, 20);
       tx_ready_mode = 1;
       wait_index(sent_ts + model.data_offset + 32 * DATA_SYMBOL_SAMPLES + 3000);
       #70000;
