@@ -8,7 +8,7 @@ SIZE_TABLE = runs/size_units.rst
 
 include tools/variants.mk
 
-.PHONY: measure-defaults measure-defaults-bad size-units size-units-bad
+.PHONY: measure-defaults measure-defaults-bad size-units size-units-bad size-units-top
 
 # first-path and loop figures on the model, in about a minute
 measure-defaults:
@@ -56,3 +56,23 @@ size-units-bad: synth
 	fi
 	grep '^FAIL: .* flops attributed to units' $(SIZE_DIR)/bad.log
 	@echo "PASS: the unit sums disagreed with the wrong count"
+	tests/cases/size_top_buffer.py $(SYNTH_DIR)/uwbrx_chip.v $(SYNTH_DIR)/cell_count.rpt \
+		$(SIZE_DIR)/floating.v $(SIZE_DIR)/floating.rpt floating
+	if scripts/unit_size.py $(SIZE_DIR)/floating.v $(SIZE_DIR)/floating.rpt rtl > $(SIZE_DIR)/floating.log 2>&1; then \
+		echo "FAIL: the unit sums passed a cell that reaches no unit and no pad"; exit 1; \
+	fi
+	grep '^FAIL: no unit reached from or to _900002_' $(SIZE_DIR)/floating.log
+	@echo "PASS: the unit sums failed on a cell that reaches no unit and no pad"
+
+# a buffer on test_mode that feeds only the host_tx_data test-mode muxes is counted in the top row
+size-units-top: synth
+	mkdir -p $(SIZE_DIR)
+	tests/cases/size_top_buffer.py $(SYNTH_DIR)/uwbrx_chip.v $(SYNTH_DIR)/cell_count.rpt \
+		$(SIZE_DIR)/top.v $(SIZE_DIR)/top.rpt top
+	scripts/unit_size.py $(SIZE_DIR)/top.v $(SIZE_DIR)/top.rpt rtl > $(SIZE_DIR)/top.log 2>&1 \
+		|| (tail -5 $(SIZE_DIR)/top.log; exit 1)
+	scripts/unit_size.py $(SYNTH_DIR)/uwbrx_chip.v $(SYNTH_DIR)/cell_count.rpt rtl > $(SIZE_DIR)/top_before.log
+	before=$$(awk '/^clock muxes and scan-out ties/ { print $$7; exit }' $(SIZE_DIR)/top_before.log); \
+	after=$$(awk '/^clock muxes and scan-out ties/ { print $$7; exit }' $(SIZE_DIR)/top.log); \
+	[ "$$after" -eq "$$((before + 1))" ] || { echo "FAIL: the top row holds $$after instances, not $$before + 1"; exit 1; }
+	@echo "PASS: the buffer between pads is counted in the top row"

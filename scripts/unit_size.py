@@ -231,8 +231,37 @@ def backward_unit(index, path=()):
     return backward[index]
 
 
+# Logic that reaches no unit but lies between pads on both sides, such as a buffer on test_mode
+# that feeds only the host_tx_data test-mode muxes, is the top's own and goes to its row.
+def pad_reached(index, toward_loads):
+    seen = {index}
+    queue = [index]
+    while queue:
+        cell, name, pins = instances[queue.pop()]
+        for pin, nets in pins.items():
+            if (pin in outputs[cell]) != toward_loads:
+                continue
+            for net in nets:
+                for other in (loads if toward_loads else drivers).get(net, []):
+                    if other in seen:
+                        continue
+                    seen.add(other)
+                    if unit_of.get(other) == pads:
+                        return True
+                    if other not in unit_of:
+                        queue.append(other)
+    return False
+
+
+between_pads = {}
+
+
 def assigned_unit(index):
     unit = unit_of.get(index) or backward_unit(index)
+    if unit is None:
+        if index not in between_pads:
+            between_pads[index] = pad_reached(index, True) and pad_reached(index, False)
+        unit = top if between_pads[index] else None
     if unit is None:
         fail("no unit reached from or to %s (%s)" % (instances[index][1], instances[index][0]))
     return unit
