@@ -1990,6 +1990,7 @@ module tb_uwbrx;
       expect_quiet("lost back to back", 5000.0);
       lost_after_waiting();
       expect_quiet("lost after waiting", 5000.0);
+      lost_while_waiting("lost while waiting", 0, 66, 98, 0, 0);
       time_sync_burst();
       expect_quiet("time_sync at the least spacing", 5000.0);
       gap_after_frame_end();
@@ -3315,6 +3316,7 @@ module tb_uwbrx;
       expect_quiet("report behind a data packet", 5000.0);
       lost_owed_at_event();
       expect_quiet("lost owed at the event", 5000.0);
+      lost_while_waiting("lost while waiting at the event", 1, 66, 98, 66, 98);
       time_sync_during_segment();
       expect_quiet("time_sync while a segment streams", 5000.0);
     endtask
@@ -3471,18 +3473,16 @@ module tb_uwbrx;
       stop_reception(32'h18);
     endtask
 
-    // a data packet that waits behind a CIR segment and then finds no room
-    // The packet of symbols 0 to 15 waits while segment 0 is written and is lost before the
-    // event is raised, and the packet of symbols 16 to 19 is lost at once.
+    // data packets ready while CIR segment 0 streams into the buffer's last free words
+    // Segment 0 holds its room from its start, so the packet of symbols 0 to 15 finds none and is
+    // lost, and so is the packet of symbols 16 to 19.
     task lost_after_waiting();
       lost_behind_segment("lost after waiting", 20, 15, 50, 0, 0);
     endtask
 
-    // the frame's last data packet waits behind segment 0 while its event is raised
-    // A gap in sample_valid during symbol 16 ends the frame with event 0x03 while the packet of
-    // symbols 0 to 15 waits, so that packet is lost after its event was raised and must count in
-    // it. A frame that ends on its last symbol was not used, because there the receiver was seen
-    // to stay in the data state until its last packet had been written or dropped.
+    // a gap in sample_valid during data symbol 16 while segment 0 streams
+    // The packet of symbols 0 to 15 is lost for want of room before event 0x03 ends the frame,
+    // and counts in it.
     task lost_owed_at_event();
       lost_behind_segment("lost owed at the event", 20, 15, 125, 1, 575);
     endtask
@@ -3490,8 +3490,8 @@ module tb_uwbrx;
     // Reads are sent until one waits, so the buffer is full to within a word, and from then on
     // the host reads whole replies only. Those reads leave room for the report and then for
     // segment 0 alone, whose last two words come free in the data phase shortly before the
-    // packet that ends with symbol release_symbol is ready, so that this packet waits while
-    // segment 0 is written.
+    // packet that ends with symbol release_symbol is ready, so that segment 0 streams when this
+    // packet is judged.
     task lost_behind_segment(input string what, input int data_symbols, input int release_symbol, input int release_offset,
                              input bit cut, input int cut_offset);
       tx_frame frame;
@@ -3500,10 +3500,7 @@ module tb_uwbrx;
       realtime give_up;
       reception rx;
       out_buffer_model buffer;
-      byte unsigned body[$];
-      byte unsigned line[$];
-      byte unsigned filler[$];
-      int sent[$];
+      int sent;
       int replies[$];
       int expected_lost;
       int packets;
@@ -3512,51 +3509,16 @@ module tb_uwbrx;
       longint gap_word;
       int malformed;
       bit [31:0] value;
-      bit waited;
-      bit filler_ok;
       bit ok;
 
       reg_read(8'h11, value, ok);
       malformed = value[7:0];
       frame_setup(16, data_symbols);
       start_reception(32'h1A, enable_index);
-      tx_ready_mode = 0;
-      body = {8'h02, 8'h12};
-      frame_bytes(body, line);
-      for (int k = 0; k < 250; k++) begin
-        host_send(line, 20000.0, ok);
-        if (!ok) begin
-          fail($sformatf("%s: read %0d not taken with the buffer short of full", what, k));
-          tx_ready_mode = 1;
-          return;
-        end
-        sent.push_back(k);
-      end
-
-      // bytes outside a packet are discarded at once, unless a read ahead of them waits for room
-      for (int k = 0; k < 16; k++)
-        filler.push_back(8'h00);
-      waited = 0;
-      for (int k = 0; k < 20 && !waited; k++) begin
-        host_send(line, 20000.0, ok);
-        if (!ok) begin
-          fail($sformatf("%s: read %0d not taken", what, sent.size()));
-          tx_ready_mode = 1;
-          return;
-        end
-        sent.push_back(sent.size());
-        fork
-          host_send(filler, 1.0e7, filler_ok);
-        join_none
-        #3000;
-        waited = sender_busy;
-      end
-      if (!waited) begin
-        fail($sformatf("%s: no read waited for room after %0d reads", what, sent.size()));
-        tx_ready_mode = 1;
+      fill_with_replies(what, sent, ok);
+      if (!ok)
         return;
-      end
-      note($sformatf("%s: read %0d waits for room with the host reading nothing", what, sent.size()));
+      note($sformatf("%s: read %0d waits for room with the host reading nothing", what, sent));
 
       // The full buffer leaves 0 or 1 word. The count must not depend on which.
       decided = cut ? release_symbol + 1 : model.data_symbols;
@@ -3589,8 +3551,8 @@ module tb_uwbrx;
       frame = make_frame(now_index() + 2000, 60, model.data_symbols);
       launch(frame);
 
-      // gap from cut_offset samples after window 1 of release_symbol, inside the span over which
-      // a probe saw the event raised while the packet waited
+      // gap from cut_offset samples after window 1 of release_symbol, once the packet of its
+      // symbols has been judged
       if (cut) begin
         gap_word = (longint'($floor(frame.burst_index(release_symbol, 1))) + cut_offset) / 5;
         fe.gap_start.push_back(gap_word);
@@ -3608,7 +3570,7 @@ module tb_uwbrx;
 
       // The last reply makes room for segment 0. The documents give no time from a window to its
       // data packet, so the read starts release_offset samples after window 1 of release_symbol
-      // reaches the pins, inside the span over which a probe saw the packet wait behind segment 0.
+      // reaches the pins, so that segment 0 streams when the packet is judged.
       release_index = longint'($floor(frame.burst_index(release_symbol, 1))) + release_offset;
       if (now_index() >= release_index)
         fail($sformatf("%s: the reads before the last one ran past its time", what));
@@ -3624,7 +3586,7 @@ module tb_uwbrx;
       foreach (inbox[k])
         if (inbox[k].kind == PKT_REPLY && inbox[k].field == 8'h12 && inbox[k].words[0] == 32'h5557_4231)
           replies.push_back(k);
-      expect_equal($sformatf("%s: replies to %0d reads", what, sent.size()), replies.size(), sent.size());
+      expect_equal($sformatf("%s: replies to %0d reads", what, sent), replies.size(), sent);
       for (int k = inbox.size() - 1; k >= 0; k--)
         if (inbox[k].kind == PKT_REPLY)
           inbox.delete(k);
@@ -3636,6 +3598,226 @@ module tb_uwbrx;
       reg_read(8'h11, value, ok);
       if (ok)
         expect_equal($sformatf("%s: ERRORS.malformed after the filler bytes", what), value[7:0], malformed);
+    endtask
+
+    // the frame's first data packet ready while a time-sync packet takes the buffer's last words
+    // The documents give no time from a window to its data packet, nor from an edge or a gap to
+    // its request, so the frames find them. Frames halve the span of edge offsets between the
+    // first data packet lost behind the time-sync packet (low) and written ahead of it (high).
+    // At the last low the time-sync packet was started just ahead of the data packet, which then
+    // waited for the writer and found no room. With cut set, frames with the edge there then halve
+    // the span of gap offsets between a frame cut before data symbol 15 and one cut after it, so
+    // that the event is raised while that packet waits.
+    task lost_while_waiting(input string what, input bit cut, input int edge_low, input int edge_high,
+                            input int gap_low, input int gap_high);
+      string name;
+      int low;
+      int high;
+      int middle;
+      int edge_at;
+      int decided;
+      bit written;
+      bit seen_low;
+      bit seen_high;
+
+      watchdog_us = watchdog_us + 2500.0;
+      frame_setup(16, 20);
+      reg_write(7, {16'd496, 16'd20});
+      low = edge_low;
+      high = edge_high;
+      seen_low = 0;
+      seen_high = 0;
+      while (high - low > 1) begin
+        middle = (low + high) / 2;
+        name = $sformatf("%s, edge %0d words after window 1 of data symbol 15", what, middle);
+        waiting_frame(name, 0, middle, 0, written, decided);
+        if (written) begin
+          high = middle;
+          seen_high = 1;
+        end
+        else begin
+          low = middle;
+          seen_low = 1;
+        end
+      end
+      if (!seen_low || !seen_high) begin
+        fail($sformatf("%s: edges from %0d to %0d words after window 1 of data symbol 15 never put the time-sync packet %s the first data packet", what, edge_low, edge_high, seen_low ? "behind" : "ahead of"));
+        return;
+      end
+      note($sformatf("%s: the first data packet is written behind a time-sync edge %0d words after window 1 of data symbol 15 and ahead of one %0d words after it", what, low, high));
+      if (!cut)
+        return;
+
+      edge_at = low;
+      low = gap_low;
+      high = gap_high;
+      seen_low = 0;
+      seen_high = 0;
+      while (high - low > 1) begin
+        middle = (low + high) / 2;
+        name = $sformatf("%s, edge %0d and gap %0d words after window 1 of data symbol 15", what, edge_at, middle);
+        waiting_frame(name, 1, edge_at, middle, written, decided);
+        if (decided >= 16) begin
+          high = middle;
+          seen_high = 1;
+        end
+        else begin
+          low = middle;
+          seen_low = 1;
+        end
+      end
+      if (!seen_low || !seen_high)
+        fail($sformatf("%s: gaps from %0d to %0d words after window 1 of data symbol 15 never cut the frame %s data symbol 15", what, gap_low, gap_high, seen_low ? "after" : "before"));
+    endtask
+
+    // Reads are sent until one waits, so the buffer is full to within a word, with the host
+    // reading nothing from then on.
+    task fill_with_replies(input string what, output int sent, output bit ok);
+      byte unsigned body[$];
+      byte unsigned line[$];
+      byte unsigned filler[$];
+      bit waited;
+      bit filler_ok;
+
+      sent = 0;
+      tx_ready_mode = 0;
+      body = {8'h02, 8'h12};
+      frame_bytes(body, line);
+      for (int k = 0; k < 250; k++) begin
+        host_send(line, 20000.0, ok);
+        if (!ok) begin
+          fail($sformatf("%s: read %0d not taken with the buffer short of full", what, k));
+          tx_ready_mode = 1;
+          return;
+        end
+        sent++;
+      end
+
+      // bytes outside a packet are discarded at once, unless a read ahead of them waits for room
+      for (int k = 0; k < 16; k++)
+        filler.push_back(8'h00);
+      waited = 0;
+      for (int k = 0; k < 20 && !waited; k++) begin
+        host_send(line, 20000.0, ok);
+        if (!ok) begin
+          fail($sformatf("%s: read %0d not taken", what, sent));
+          tx_ready_mode = 1;
+          return;
+        end
+        sent++;
+        fork
+          host_send(filler, 1.0e7, filler_ok);
+        join_none
+        #3000;
+        waited = sender_busy;
+      end
+      ok = waited;
+      if (!waited) begin
+        fail($sformatf("%s: no read waited for room after %0d reads", what, sent));
+        tx_ready_mode = 1;
+      end
+    endtask
+
+    // One frame of lost_while_waiting. The buffer is filled, and five replies read leave room for
+    // the waiting reply, the frame's report and three or four words more. A time_sync edge marks
+    // the word edge_offset words after window 1 of data symbol 15, and its packet then takes the
+    // last three of those words. With cut set, a word with sample_valid low gap_offset words after
+    // that window ends the frame with event 0x03. Whatever the order in which the first data
+    // packet and the time-sync packet were written, every data packet of the frame must come out
+    // or count in the event. written and decided tell the search what the frame showed.
+    task waiting_frame(input string what, input bit cut, input int edge_offset, input int gap_offset,
+                       output bit written, output int decided);
+      tx_frame frame;
+      reception rx;
+      out_packet packet;
+      longint window_word;
+      longint sync_word;
+      realtime give_up;
+      int sent;
+      int replies;
+      int malformed;
+      int dropped;
+      int dropped_after;
+      int packets;
+      int received;
+      int lost;
+      int data_lost;
+      bit [31:0] value;
+      bit ok;
+
+      written = 0;
+      decided = -1;
+      reg_read(8'h11, value, ok);
+      malformed = value[7:0];
+      dropped = value[23:16];
+      start_reception(32'h18, sync_word);
+      fill_with_replies(what, sent, ok);
+      if (!ok)
+        return;
+      read_replies(5, what, ok);
+      frame = make_frame(now_index() + 2000, 48, model.data_symbols);
+      launch(frame);
+      window_word = longint'($floor(frame.burst_index(15, 1))) / 5;
+      if (cut) begin
+        fe.gap_start.push_back(window_word + gap_offset);
+        fe.gap_end.push_back(window_word + gap_offset + 1);
+      end
+
+      // the rising edge one word ahead of the word that it marks
+      while (bus_word < window_word + edge_offset - 1)
+        @(posedge clk_sample);
+      #1;
+      time_sync_pulse(sync_word);
+
+      wait_index(frame.last_index + 2000);
+      tx_ready_mode = 1;
+      give_up = $realtime + 200000.0;
+      while (find_packet(PKT_EVENT) < 0 && $realtime < give_up)
+        @(posedge clk_host);
+      #3000;
+      note($sformatf("%s: %s", what, inbox_text()));
+      replies = 0;
+      for (int k = inbox.size() - 1; k >= 0; k--)
+        if (inbox[k].kind == PKT_REPLY) begin
+          if (inbox[k].field == 8'h12 && inbox[k].words[0] == 32'h5557_4231)
+            replies++;
+          inbox.delete(k);
+        end
+      expect_equal($sformatf("%s: replies to %0d reads", what, sent), replies, sent);
+      written = 0;
+      foreach (inbox[k])
+        if (inbox[k].kind == PKT_DATA && inbox[k].field == 16)
+          written = 1;
+      received = count_packets(PKT_DATA);
+      check_report(frame, what, 1, 1000.0, 0, rx, ok);
+      if (ok)
+        check_data(frame, rx, what, 1, 1, 1000.0, data_lost, ok);
+      check_time_sync(sync_word, what);
+
+      // the exact count: every data packet that the frame's symbols filled and that did not come out
+      take_packet(PKT_EVENT, 1000.0, packet, ok);
+      if (!ok)
+        fail($sformatf("%s: no event", what));
+      else begin
+        decided = packet.words[0][15:0];
+        lost = packet.words[0][23:16];
+        packets = cut ? decided / 16 : (decided + 15) / 16;
+        if (packet.field != (cut ? EV_GAP : EV_FRAME_DONE) || packet.words[0][31:24] != 0)
+          fail($sformatf("%s: event 0x%02x, expected 0x%02x", what, packet.field, cut ? EV_GAP : EV_FRAME_DONE));
+        else if (!cut && decided != model.data_symbols)
+          fail($sformatf("%s: event 0x01 counts %0d symbols, expected %0d", what, decided, model.data_symbols));
+        else if (lost == packets - received)
+          pass($sformatf("%s: event 0x%02x, %0d symbols, %0d of %0d data packets lost and counted", what, packet.field, decided, lost, packets));
+        else
+          fail($sformatf("%s: event 0x%02x with %0d symbols counts %0d lost, %0d of %0d data packets came out", what, packet.field, decided, lost, received, packets));
+      end
+      stop_reception(32'h18);
+      reg_read(8'h11, value, ok);
+      if (ok) begin
+        expect_equal($sformatf("%s: ERRORS.malformed after the filler bytes", what), value[7:0], malformed);
+        expect_equal($sformatf("%s: ERRORS.dropped", what), value[23:16], dropped);
+      end
+      expect_quiet(what, 1000.0);
     endtask
 
     // whole replies to reads of ID, with the host port held after them
