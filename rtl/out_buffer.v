@@ -20,6 +20,7 @@ module out_buffer (
     input  wire [31:0] event_word,
     output wire        event_ack,
     input  wire        time_req,
+    input  wire        time_mark,
     input  wire [31:0] time_word0,
     input  wire [31:0] time_word1,
     output wire        time_ack,
@@ -83,12 +84,12 @@ module out_buffer (
     wire        report_free;
     wire        event_free;
     wire        event_drop;
+    wire        time_lost;
+    wire        time_ask;
     wire        time_pop;
     wire        time_free;
     wire        time_drop;
-    wire [2:0]  time_place;
-    wire [1:0]  time_slot;
-    wire [1:0]  time_head_next;
+    wire        time_slot;
     wire        report_take;
     wire        event_take;
     wire        time_take;
@@ -117,7 +118,6 @@ module out_buffer (
     wire        event_clk;
     wire        time_clk_0;
     wire        time_clk_1;
-    wire        time_clk_2;
     wire        start;
     wire        lose_data;
 
@@ -140,13 +140,11 @@ module out_buffer (
     reg         event_owed;
     reg         event_late;
     reg  [1:0]  time_count;
-    reg  [1:0]  time_head;
+    reg         time_head;
     reg  [31:0] time_low_0;
     reg  [7:0]  time_high_0;
     reg  [31:0] time_low_1;
     reg  [7:0]  time_high_1;
-    reg  [31:0] time_low_2;
-    reg  [7:0]  time_high_2;
     reg  [1:0]  drop_backlog;
 
     reg  [1:0]  state;
@@ -194,11 +192,13 @@ module out_buffer (
         .near_open(host_open)
     );
 
-    // Waiting stores: one report, one event and three time-sync packets,
-    // each released by its packet's last word. A request is dropped while a
-    // packet of its kind waits for room. A report or time-sync request that
-    // finds its store full is dropped as well, and an event waits in
-    // reception control until the slot takes it.
+    // Waiting stores: one report, one event and two time-sync packets, each
+    // released by its packet's last word. A request is dropped while a packet
+    // of its kind waits for room, and a report request that finds its store
+    // full is dropped as well. An event waits in reception control until the
+    // slot takes it. A time-sync request that finds both stores full waits
+    // there too, in its request register, which holds the index until the
+    // next mark and so serves as a third store.
     //
     // Depths. Reports come once a frame, thousands of cycles apart. Two
     // events can come one cycle apart (a frame's end, then a fault while
@@ -209,43 +209,49 @@ module out_buffer (
     // at its last word). A data packet can come on top of it (three
     // cycles), and no second one within 16 data symbols. The first
     // time-sync packet therefore starts at most ten cycles after its request
-    // and frees its store three cycles later, and each later one takes four
-    // cycles. The request three edges after the first comes at least 120 ns
-    // later, less one cycle of the sample FIFO's read timing, which is 14
-    // cycles at 133 MHz and 18 at 160 MHz, so it finds a store free. Each
-    // further edge adds 5.3 or 6.4 cycles against the writer's four, so
-    // three stores keep every edge.
+    // and frees its store three cycles later, which is 14 cycles after its
+    // mark. The third request is taken in that cycle at the latest. The mark
+    // three edges after the first comes at least 120 ns later, less one
+    // cycle of the sample FIFO's read timing, which is 14 cycles at 133 MHz
+    // and 18 at 160 MHz. Each further edge adds 5.3 or 6.4 cycles against
+    // the writer's four, so at 160 MHz every edge is kept. At 133 MHz the
+    // fourth mark can fall in the very cycle that the third request is taken,
+    // but only when every one of the worst cases above meets the shortest
+    // edge spacing. The third packet is then lost and counted.
     assign report_ack = report_req;
     assign event_ack = event_take | event_drop;
-    assign time_ack = time_req;
+    assign time_ack = time_take | time_drop;
 
     assign report_free = ~report_full | (word_last & (kind == KIND_REPORT));
     assign event_free = ~event_full | (word_last & (kind == KIND_EVENT));
     assign event_drop = event_req & ~event_free & ~event_hold & room_wait;
+
+    // A new mark replaces the index of a request still waiting upstream in
+    // the same cycle, so that request is counted as lost and not taken.
+    assign time_lost = time_req & time_mark;
+    assign time_ask = time_req & ~time_mark;
     assign time_pop = word_last & (kind == KIND_TIME);
-    assign time_free = (time_count != 2'd3) | time_pop;
-    assign time_drop = time_req & (~time_free | ((time_count != 2'd0) & room_wait));
+    assign time_free = (time_count != 2'd2) | time_pop;
+    assign time_drop = time_ask & (time_count != 2'd0) & room_wait;
     assign report_take = report_ack & report_free;
     assign event_take = event_req & event_free;
-    assign time_take = time_req & ~time_drop;
+    assign time_take = time_ask & time_free & ~time_drop;
 
-    // count 0 to 2 writes behind the head, count 3 only into the head being released
-    assign time_place = {1'b0, time_head} + {1'b0, time_count};
-    assign time_slot = (time_place >= 3'd3) ? time_place[1:0] - 2'd3 : time_place[1:0];
-    assign time_head_next = (time_head == 2'd2) ? 2'd0 : time_head + 2'd1;
+    // count 0 or 1 writes behind the head, count 2 only into the head being released
+    assign time_slot = time_head ^ time_count[0];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             report_full <= 1'b0;
             event_full <= 1'b0;
             time_count <= 2'd0;
-            time_head <= 2'd0;
+            time_head <= 1'b0;
         end else begin
             report_full <= report_take | (report_full & ~report_free);
             event_full <= event_take | (event_full & ~event_free);
             time_count <= time_count + {1'b0, time_take} - {1'b0, time_pop};
             if (time_pop) begin
-                time_head <= time_head_next;
+                time_head <= ~time_head;
             end
         end
     end
@@ -272,8 +278,9 @@ module out_buffer (
 
     assign event_lost = (event_late & ~&event_store[23:16]) ? event_store[23:16] + 8'd1 : event_store[23:16];
 
-    // drops in one cycle are passed on one pulse a cycle
-    assign drop_count = {1'b0, report_ack & ~report_free} + {1'b0, event_drop} + {1'b0, time_drop};
+    // drops in one cycle are passed on one pulse a cycle, and a lost time-sync
+    // request never comes with a time-sync drop
+    assign drop_count = {1'b0, report_ack & ~report_free} + {1'b0, event_drop} + {1'b0, time_drop | time_lost};
     assign drop_total = {1'b0, drop_backlog} + {1'b0, drop_count};
     assign drop_rest = drop_total - {2'd0, drop_total != 3'd0};
 
@@ -304,23 +311,16 @@ module out_buffer (
 
     clock_gate u_time_gate_0 (
         .clk(clk),
-        .enable(time_take & (time_slot == 2'd0)),
+        .enable(time_take & ~time_slot),
         .scan_en(scan_en),
         .gated_clk(time_clk_0)
     );
 
     clock_gate u_time_gate_1 (
         .clk(clk),
-        .enable(time_take & (time_slot == 2'd1)),
+        .enable(time_take & time_slot),
         .scan_en(scan_en),
         .gated_clk(time_clk_1)
-    );
-
-    clock_gate u_time_gate_2 (
-        .clk(clk),
-        .enable(time_take & (time_slot == 2'd2)),
-        .scan_en(scan_en),
-        .gated_clk(time_clk_2)
     );
 
     // Only the fields that the control unit can set are stored, and the
@@ -346,11 +346,6 @@ module out_buffer (
     always @(posedge time_clk_1) begin
         time_low_1 <= time_word0;
         time_high_1 <= time_word1[7:0];
-    end
-
-    always @(posedge time_clk_2) begin
-        time_low_2 <= time_word0;
-        time_high_2 <= time_word1[7:0];
     end
 
     // room against the read pointer seen from the host
@@ -429,8 +424,8 @@ module out_buffer (
                 last_index = 3'd2;
                 case (word_index)
                     3'd0: word = {8'h14, 8'h00, 16'd2};
-                    3'd1: word = time_head[1] ? time_low_2 : (time_head[0] ? time_low_1 : time_low_0);
-                    default: word = {24'd0, time_head[1] ? time_high_2 : (time_head[0] ? time_high_1 : time_high_0)};
+                    3'd1: word = time_head ? time_low_1 : time_low_0;
+                    default: word = {24'd0, time_head ? time_high_1 : time_high_0};
                 endcase
             end
             KIND_REPLY: begin

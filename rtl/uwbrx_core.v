@@ -700,6 +700,7 @@ module uwbrx_core (
         .event_word(event_word),
         .event_ack(event_ack),
         .time_req(time_req),
+        .time_mark(sync_valid),
         .time_word0(time_word0),
         .time_word1(time_word1),
         .time_ack(time_ack),
