@@ -301,8 +301,9 @@ clock returns.
 The die has no carrier rotator. Accumulation is coherent over up to 256
 preamble symbols, so the front end must hold the residual carrier offset at
 the die's input to at most 1 kHz (0.15 ppm at 6.5 GHz). At that offset the
-coherent loss over 256 symbols is about 1 dB, and the die's phase reference
-follows the remaining rotation through the data phase.
+coherent loss over 256 symbols is about 1 dB, and the die's phase references
+follow the remaining rotation through the delimiter search and the data
+phase.
 
 Host software
 -------------

@@ -79,7 +79,7 @@ Directions are seen from the die.
    * - ``irq``
      - out
      - ``clk_host``
-     - the output buffer holds at least one complete packet
+     - the output buffer holds a complete packet that has not been fully read
    * - ``status[4:0]``
      - out
      - ``clk_core``
@@ -202,7 +202,9 @@ bits 31:24, a field in bits 23:16 and the payload length in words in bits
 
 The event codes are 0x01 frame complete, 0x02 delimiter time-out, 0x03 gap
 in ``sample_valid``, 0x04 sample FIFO overflow, 0x05 sample reset, 0x06
-template not ready at the first data window. ``symbols`` is the number of
+template not ready at the first data window. The event of a reception that
+passed the delimiter is raised only once the frame's report has been
+requested, so the report always comes first. ``symbols`` is the number of
 data symbols decided and ``lost`` the number of data packets lost to a full
 output buffer in that frame (saturating at 255). A data packet belongs to the
 frame in which its symbols were decided. Because data packets are written
@@ -219,17 +221,35 @@ Packets wait in a 512-word buffer. A packet is written only when the buffer
 has room for all of it, and becomes visible to the host port only when its
 last word is written, so the host never sees a partial packet unless a
 reset cuts one during transmission. ``irq`` is 1 while the buffer holds a
-complete packet that has not been fully read. The host port takes up to
+complete packet that has not been fully read, and stays 1 until the check
+byte of the last complete packet has moved. A byte offered on
+``host_tx_data`` and not yet taken has not been read. The host port takes up to
 two words out of the buffer ahead of the bytes that it sends, and a word
 taken out no longer counts against the room, so with the host stalled at a
 packet the die holds up to 514 words.
 
 When several packets are ready, they are written in this order of priority:
-data, report, event, time sync, register reply, CIR segment. A data packet
+data, time sync, report, event, register reply, CIR segment. A data packet
 that finds no room is dropped and counted in ``lost``. A report, event or
-time-sync packet that finds no room waits, and one that arrives while the
-same kind waits replaces nothing: the new one is dropped and counted in
-``ERRORS.dropped``. A register reply and a CIR segment wait for room.
+time-sync packet that finds no room waits, and one that arrives while a
+packet of its kind waits for room replaces nothing: the new one is dropped
+and counted in ``ERRORS.dropped``. Two time-sync packets wait in the buffer
+and a third in its request, one report, and two events. A time-sync request
+still waiting when the next ``time_sync`` mark arrives is dropped and
+counted. Within the input rules no report or event is dropped while the
+buffer has room, and no time-sync packet at 160 MHz. At 133 MHz one time-sync
+packet can still be lost with room left when marks at the least spacing meet
+a CIR segment's drain and a data packet at once. A register reply and a CIR
+segment wait for room.
+
+A CIR segment is given room for all its 125 words when its header is
+written. Packets that become ready while it streams are written behind that
+room, and they and the segment become visible together with the segment's
+last word, so the host receives them after the segment. The dump holds back
+its reads while such a packet is written. Clearing ``CTRL.rx_enable``
+abandons the segment being written. It is removed when no packet has been
+written behind it, and otherwise it is completed with words of 0, so that
+the packets behind it are kept.
 
 Registers
 ---------
@@ -408,7 +428,7 @@ Where requests meet
      - Outcome
    * - configuration register
      - host write while a reception runs
-     - ignored and counted, except ``CTRL``. Clearing ``rx_enable`` ends the reception at once without an event, abandons a CIR dump in progress and returns the receiver to idle. The other ``CTRL`` bits act at once (``dll_enable`` at 0 clears the loop's offset in the middle of a frame), and the reception in progress then has no defined outcome for its data and dumps.
+     - ignored and counted, except ``CTRL``. Clearing ``rx_enable`` ends the reception at once without an event, abandons a CIR dump in progress (see `Output buffer`_) and returns the receiver to idle. The other ``CTRL`` bits act at once (``dll_enable`` at 0 clears the loop's offset in the middle of a frame), and the reception in progress then has no defined outcome for its data and dumps.
    * - accumulation SRAM port A
      - accumulation, leading edge, template build, CIR dump
      - fixed priority in that order, one read per cycle; accumulation reads in every cycle with a sample group, the others use the remaining cycles
@@ -434,16 +454,18 @@ Where requests meet
      - no match within ``sfd_timeout`` symbols
      - event 0x02 and listening restarts
    * - ``time_sync``
-     - edge while a time-sync packet waits
+     - edge while a time-sync packet waits for room
      - the new edge's packet is dropped and counted in ``ERRORS.dropped``
 
 Releases
 --------
 
 Release 3.0 is release 2.1 closed for a core clock of 160 MHz as well as
-133 MHz. Pins, pad order, registers, reset values, packets and their
-priorities are those of release 2.1, and only ``REV`` reads differently, so a
-host program written for 2.1 runs unchanged on 3.0 at either clock. Every die
+133 MHz, with six receiver defects of release 2.1 mended. Pins, pad order,
+registers, reset values and packet formats are those of release 2.1. A host
+program written for 2.1 runs unchanged on 3.0 at either clock as long as it
+reads the loop offset from ``STATUS`` bits 26:16 and reads each packet by its
+type rather than by its place among packets of other types. Every die
 of release 3.0 runs at either clock, and the board sets which one. The
 figures that follow the core clock, and the bounds that hold at each, are
 given in the Specification (section Throughput and section Exact figures
@@ -461,6 +483,24 @@ and bounds) and in `Resets`_.
    * - ``clk_core``
      - 133 MHz or 160 MHz
      - 133 MHz
+   * - ``irq``
+     - stays 1 until the check byte of the last complete packet has moved
+     - falls when the check byte is offered
+   * - order of a frame's report and event
+     - report first
+     - the event can come first (ranging-only frame, or an error just after the match)
+   * - output buffer
+     - priority data, time sync, report, event, reply, segment; packets that become ready during a CIR segment are written behind it; no report, event or time-sync packet is dropped while there is room
+     - priority data, report, event, time sync, reply, segment; packets wait for a streaming CIR segment, and a second packet of a kind that waits is dropped even with room
+   * - template and delimiter reference
+     - rounded toward zero
+     - rounded toward minus infinity, which biases decisions of clean frames
+   * - phase references
+     - follow the carrier through the delimiter search into the data phase
+     - taken at the detected half, so a late delimiter or data phase fails at 1 kHz
+   * - loop offset (``STATUS`` 26:16)
+     - 11 bits, -1024 to 1023
+     - 9 bits (``STATUS`` 24:16), held at 255 and -256
 
 A host sees release 2.1 differ from release 2.0 in two places, and a host
 program written for 2.0 runs unchanged on 2.1.

@@ -255,15 +255,25 @@ discarded. No sample is lost at that rate.
 Delimiter detection
 ~~~~~~~~~~~~~~~~~~~
 
-After a detection, the reference is the accumulated bin at ``fp_bin``,
-scaled to 4 bits: kf is the least k from 0 to 12 with
-max(abs(I), abs(Q)) >>> k <= 7, and (rI, rQ) = (I >>> kf, Q >>> kf).
+After a detection, the accumulated bin at ``fp_bin`` is scaled to 4 bits:
+kf is the least k from 0 to 12 with max(abs(I), abs(Q)) >> k <= 7, and
+(rI, rQ) = (I / 2^kf, Q / 2^kf) rounded toward zero, that is x >> kf for
+x >= 0 and -((-x) >> kf) for x < 0. The search keeps a reference (gI, gQ),
+12-bit two's complement, set to (128 rI, 128 rQ) when it starts.
 
-For every later symbol, at the filter output of bin ``fp_bin``:
+For every later symbol, with (yI, yQ) the filter output of bin ``fp_bin``
+and (qI, qQ) = (gI >>> 5, gQ >>> 5):
 
-    d = yI rI + yQ rQ
+    d = yI qI + yQ qQ
 
-and the symbol's sign bit is 1 when d < 0. The sign bits of the last
+and the symbol's sign bit is 1 when d < 0. The reference then moves toward
+the symbol: with (uI, uQ) = (yI, yQ) for d >= 0 and (-yI, -yQ) for d < 0,
+
+    gI = gI + ((8 uI - gI) >>> 3),  gQ = gQ + ((8 uQ - gQ) >>> 3)
+
+so that it follows the carrier rotation from the detected half through the
+search, whatever ``CTRL.phase_track`` is. Here >>> is the arithmetic shift,
+which rounds toward minus infinity. The sign bits of the last
 ``sfd_len`` symbols are held newest in bit 0, cleared to zero when the search
 starts. The delimiter matches when they equal ``sfd_pattern`` bits
 ``sfd_len``-1 to 0. Delimiter symbol i (i = 0 sent first) is the preamble
@@ -351,11 +361,12 @@ Template
 Once the delimiter search starts, the template unit reads the span's bins
 (b0 + r) mod 496, r = 0 to L-1, b0 = ``fp_bin`` - ``tmpl_pre`` (mod 496),
 from the detected half. With m the largest of abs(I) and abs(Q) over the
-span and kt the least k from 0 to 12 with m >>> k <= 7, the template is
+span and kt the least k from 0 to 12 with m >> k <= 7, the template is
 
-    t(r) = (I >>> kt, Q >>> kt)
+    t(r) = (I / 2^kt, Q / 2^kt) rounded toward zero
 
-4-bit two's complement each. Word g of the template SRAM holds span bins
+4-bit two's complement each, from -7 to 7. Rounding toward zero keeps the
+bins that hold only noise centred on zero, so they add no bias to D and E. Word g of the template SRAM holds span bins
 4g to 4g+3, bin 4g+n with I in bits 8n+3 to 8n and Q in bits 8n+7 to 8n+4.
 
 Weighting and decisions
@@ -370,7 +381,13 @@ For each window,
 bit is p = 1 when abs(D(1)) + abs(E(1)) > abs(D(0)) + abs(E(0)), else 0.
 
 The polarity bit uses a phase reference (cR, cI), 19-bit two's complement,
-set to (16384, 0) when the data phase starts. With kc the least k from 0 to
+set when the data phase starts to the rotation from the template to the
+delimiter,
+
+    cR = qI rI + qQ rQ,  cI = qQ rI - qI rQ
+
+with (qI, qQ) the delimiter reference after the matching symbol and
+(rI, rQ) the scaled bin of section Delimiter detection. With kc the least k from 0 to
 12 with max(abs(cR), abs(cI)) >>> k <= 127 and (qR, qI) = (cR >>> kc,
 cI >>> kc),
 
@@ -383,8 +400,10 @@ polarity 0 and (-D(p), -E(p)) for polarity 1,
     cR = cR + ((uR - cR) >>> 3),  cI = cI + ((uI - cI) >>> 3)
 
 This removes the slow carrier rotation that a residual offset of up to 1 kHz
-leaves after the template was taken (0.37 degrees a data symbol). With
-``phase_track`` at 0 the reference stays at (16384, 0).
+leaves (0.37 degrees a data symbol). With ``phase_track`` at 0 the reference
+stays at its starting value. Between the delimiter and the first data symbol
+nothing follows the rotation, at most 47 degrees at 1 kHz with
+``data_offset`` at 65535, which leaves the polarity decided.
 
 Delay-locked loop
 ~~~~~~~~~~~~~~~~~
@@ -400,7 +419,9 @@ e(w, r) = abs(zI(w, r)) + abs(zQ(w, r)),
 after window 1 of each data symbol. The integrator adds err. When it exceeds
 ``dll_thresh`` the offset delta increases by one sample, when it falls below
 minus ``dll_thresh`` it decreases by one, and in either case the integrator
-returns to 0. The new offset applies from the next data symbol. The
+returns to 0. The offset is 11-bit two's complement and holds at -1024 and
+1023, which covers a 20 ppm drift over 65535 data symbols (671 samples).
+The new offset applies from the next data symbol. The
 integrator and the offset are 0 when the data phase starts. With
 ``CTRL.dll_enable`` at 0 the offset stays 0.
 
@@ -477,7 +498,8 @@ is dumped once. A half that completes while a dump
 runs is neither tested nor dumped, because a dump starts only when none runs. A dump reads port A only in
 cycles that accumulation, the leading-edge unit and the template build leave
 free, at most one group every four cycles, and each segment waits for room
-for its 125 words in the output buffer.
+for its 125 words in the output buffer. It also holds back its reads while
+another packet is written behind its segment (Interface, Output buffer).
 
 Which halves are tested and dumped therefore depends on the core clock and on
 how fast the host reads. At 499.2 MS/s a dump's 124 reads take about 14
