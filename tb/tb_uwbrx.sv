@@ -156,6 +156,7 @@ module tb_uwbrx;
   longint sample_edges = 0;
   longint valid_edges = 0;
   realtime last_sample_edge = 0;
+  bit time_sync_grid = 0;
 
   // status pins, seen on every core edge
   bit monitors_armed = 0;
@@ -3875,15 +3876,40 @@ module tb_uwbrx;
       dropped = ok ? int'(value[23:16]) : -1;
     endtask
 
-    // a time_sync pulse from now, high for the least time of two sample periods
+    // The least high or low time of time_sync is two sample periods. At the bench's own clocks
+    // the pulses slide half a nanosecond against the sample clock, so that their edges meet every
+    // phase of it. On the tester's grid they are exactly two periods from mid-period to mid-period,
+    // because a sliding edge would come within the tester's margin of a sample edge.
+    function real time_sync_least();
+      return time_sync_grid ? 2.0 * sample_period : 2.0 * sample_period + 0.5;
+    endfunction
+
+    function real time_sync_spacing();
+      return time_sync_grid ? 4.0 * sample_period : 4.0 * sample_period + 1.0;
+    endfunction
+
+    // the middle of the current sample period, or of the next one if it has passed
+    task sample_middle();
+      realtime middle;
+      middle = last_sample_edge + sample_period / 2.0;
+      if ($realtime > middle + 0.001) begin
+        @(posedge clk_sample);
+        middle = $realtime + sample_period / 2.0;
+      end
+      #(middle - $realtime);
+    endtask
+
+    // a time_sync pulse from now, or from the next mid-period on the tester's grid, high for the least time
     task time_sync_pulse(output longint expected_word);
       realtime rise;
+      if (time_sync_grid)
+        sample_middle();
       rise = $realtime;
       time_sync = 1;
       wait (time_sync_pin === 1'b1);
       @(posedge clk_sample);
       expected_word = bus_word + 1;
-      #(rise + 2.0 * sample_period + 0.5 - $realtime);
+      #(rise + time_sync_least() - $realtime);
       time_sync = 0;
     endtask
 
@@ -3981,7 +4007,7 @@ module tb_uwbrx;
       for (int k = 0; k < 6; k++) begin
         time_sync_pulse(word);
         expected.push_back(word);
-        #(2.0 * sample_period + 0.5);
+        #(time_sync_least());
       end
       wait_packets(PKT_TIME_SYNC, 6, 20000.0);
       #2000;
@@ -4187,7 +4213,7 @@ module tb_uwbrx;
         #1;
         first_rise = $realtime;
         for (int k = 0; k < 6; k++) begin
-          #(first_rise + k * (4.0 * sample_period + 1.0) - $realtime);
+          #(first_rise + k * time_sync_spacing() - $realtime);
           time_sync_pulse(word);
           expected.push_back(word);
         end
@@ -4411,7 +4437,7 @@ module tb_uwbrx;
       edges_in_dump($sformatf("%s, two edges 0.8 us apart", what), offsets, frame.start + frame.tap_delay[0], half);
       offsets.delete();
       for (int k = 0; k < 6; k++)
-        offsets.push_back(k * (4.0 * sample_period + 1.0));
+        offsets.push_back(k * time_sync_spacing());
       edges_in_dump($sformatf("%s, six edges at the least spacing", what), offsets, frame.start + frame.tap_delay[0], half);
       if (half != null)
         stop_behind_sync($sformatf("%s, stop behind a time-sync packet", what), half.s0);
@@ -4774,6 +4800,7 @@ module tb_uwbrx;
     void'($value$plusargs("core_phase_ns=%f", core_phase));
     void'($value$plusargs("sample_phase_ns=%f", sample_phase));
     void'($value$plusargs("host_phase_ns=%f", host_phase));
+    time_sync_grid = $test$plusargs("time_sync_grid");
     fe = new(longint'(seed) * 7919 + 17);
     decoder = new();
     tb = new();
