@@ -16,8 +16,10 @@ AT_SPEED_PATTERN = $(AT_SPEED_DIR)/uwbrx_at_speed.pat
 # more than a crossing takes on a slow die from its launching flop to the synchronizer's setup. The core clock
 # rises at 4.75 ns and every 6.25 ns after. The seeds set the reset release times, and no single set of phases
 # keeps the four runs' releases more than 1.13 ns from their clocks, so resets have a margin of their own.
-# The runs take 1.25 times as long at 12.5 ns, and their watchdogs are stretched by half.
-AT_SPEED_HARMONICS = +sample_period_ns=12.5 +host_period_ns=25 +core_phase_ns=1.625 +watchdog_scale=1.5
+# The runs take 1.25 times as long at 12.5 ns, and their watchdogs are stretched by half. The time_sync pulses
+# at the least spacing slide against the sample clock at the bench's own clocks, and on this grid they rise and
+# fall in the middle of a sample period instead, 6.25 ns from its edges.
+AT_SPEED_HARMONICS = +sample_period_ns=12.5 +host_period_ns=25 +core_phase_ns=1.625 +watchdog_scale=1.5 +time_sync_grid
 AT_SPEED_CLOCKS_ARGS = $(AT_SPEED_HARMONICS) +sample_phase_ns=7.875 +host_phase_ns=7.875
 AT_SPEED_MARGIN = 3.0
 AT_SPEED_RESET_MARGIN = 1.0
@@ -47,8 +49,9 @@ $(AT_SPEED_PATTERN): $(RTL) $(AT_SPEED_BENCH) tb/at_speed_recorder.sv design.jso
 	$(AT_SPEED_RECORD) $(AT_SPEED_DIR)/record $@ $(AT_SPEED_PERIOD) $(AT_SPEED_RUNS)
 
 # The margins must refuse the seeded phases with the 10.016 ns sample clock, the former 1.25 ns grid, whose edges
-# come 0.625 ns from a core edge, the config run on seed 11, and the harmonic clocks with the sample phase that
-# puts the workload run's sample reset release 0.143 ns from a sample edge.
+# come 0.625 ns from a core edge, the config run on seed 11, the harmonic clocks with the sample phase that
+# puts the workload run's sample reset release 0.143 ns from a sample edge, and the config run with its time_sync
+# pulses at the least spacing sliding against the sample clock as at the bench's own clocks.
 AT_SPEED_GRID_ARGS = +sample_period_ns=10.0 +core_phase_ns=1.125 +sample_phase_ns=7.375 +host_phase_ns=16.125
 
 # The recorder must refuse a run that leaves the functional mode. The resets run does, with its test-mode cases,
@@ -65,7 +68,7 @@ at-speed-pattern-bad:
 	test ! -e $(AT_SPEED_DIR)/record_bad/resets.pat || { echo "FAIL: a pattern was written from the refused run"; exit 1; }
 	@echo "PASS: the recorder refused the resets run"
 	rm -rf $(AT_SPEED_DIR)/record_margins_bad && mkdir -p $(AT_SPEED_DIR)/record_margins_bad
-	for case in seeded grid config_seed_11 sample_release; do \
+	for case in seeded grid config_seed_11 sample_release time_sync_sliding; do \
 		run=workload:1; args="$(AT_SPEED_CLOCKS_ARGS)"; message="[0-9]* clk_sample edges within"; \
 		case $$case in \
 			seeded) args="+core_phase_ns=0 +sample_phase_ns=0 +host_phase_ns=0";; \
@@ -73,6 +76,8 @@ at-speed-pattern-bad:
 			config_seed_11) run=config:11; message="time_sync rises at [0-9.]* ns, 2.387 ns from a clk_sample edge";; \
 			sample_release) args="$(AT_SPEED_HARMONICS) +sample_phase_ns=1.625 +host_phase_ns=7.875"; \
 				message="rst_sample_n is released at [0-9.]* ns, 0.143 ns from a clk_sample edge";; \
+			time_sync_sliding) run=config:17; args="$(filter-out +time_sync_grid,$(AT_SPEED_CLOCKS_ARGS))"; \
+				message="time_sync rises at [0-9.]* ns, 1.000 ns from a clk_sample edge";; \
 		esac; \
 		work=$(AT_SPEED_DIR)/record_margins_bad/$$case; \
 		if SIM="$(AT_SPEED_SIM)" BENCH_ARGS="$$args" MARGIN_NS=$(AT_SPEED_MARGIN) RESET_MARGIN_NS=$(AT_SPEED_RESET_MARGIN) \
@@ -83,7 +88,7 @@ at-speed-pattern-bad:
 			|| { echo "FAIL: the $$case clocks were refused for another reason"; tail -3 $$work.log; exit 1; }; \
 		test ! -e $$work/bad.pat || { echo "FAIL: a pattern was written without its margins"; exit 1; }; \
 	done
-	@echo "PASS: the recorder refused the seeded, grid, config_seed_11 and sample_release clocks"
+	@echo "PASS: the recorder refused the seeded, grid, config_seed_11, sample_release and time_sync_sliding clocks"
 
 at-speed-replay: $(AT_SPEED_PATTERN)
 	$(AT_SPEED_REPLAY) $(AT_SPEED_PATTERN) $(AT_SPEED_PERIOD) $(AT_SPEED_DIR)/$(if $(AT_SPEED_NETLIST),replay_netlist,replay) \

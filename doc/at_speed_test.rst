@@ -169,6 +169,17 @@ bench times each ``time_sync`` rise from a sample edge, so its distance is
 set by the seed alone. On seeds 8 and 11 the ``config`` run has a rise
 1.772 and 2.387 ns from a sample edge, so the pattern takes seed 17.
 
+The cases with ``time_sync`` at the least spacing are the exception. At the
+bench's own clocks their pulses are high and low for two sample periods and
+0.5 ns, so that each edge lands 0.5 ns later against the sample clock than
+the one before and the edges meet every phase of it. On the tester's clocks
+some of them would land within the margin of a sample edge. With
+``+time_sync_grid``, which the recorder passes with the harmonic clocks,
+each of these pulses rises and falls in the middle of a sample period,
+6.25 ns from the nearest sample edge, and is high and low for exactly two
+sample periods. Its rises still come at the least spacing that the
+Interface allows, one every four sample periods.
+
 The clocks reach the crossing flops at these times from their pins in the
 160 MHz trial layout (global-route database, slow corner with the derates,
 propagated clocks):
@@ -200,12 +211,14 @@ propagated clocks):
 
 ``make at-speed-pattern`` prints each burst's least distances and writes no
 pattern if any falls below its margin. ``make at-speed-pattern-bad`` must see
-four recordings refused: the ``workload`` run with the seeded phases and the
+five recordings refused: the ``workload`` run with the seeded phases and the
 10.016 ns sample clock, the same run on the former 1.25 ns grid (sample
 clock 10.0 ns, every sample and host edge 0.625 ns from a core edge), the
-``config`` run on seed 11, and the ``workload`` run on the harmonic clocks
+``config`` run on seed 11, the ``workload`` run on the harmonic clocks
 with the sample phase at 1.625 ns, which releases ``rst_sample_n`` 0.143 ns
-from a sample edge.
+from a sample edge, and the ``config`` run on seed 17 on the harmonic clocks
+without ``+time_sync_grid``, whose least-spacing cases put a rise 1.0 ns
+after a sample edge.
 
 The synchronous inputs change a fixed time after a rising edge of their
 clock and are taken by the next rising edge. The pattern gives that time once
