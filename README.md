@@ -136,7 +136,9 @@ Closed in this step:
   net of 865 of the trial's 1,000 worst setup paths (86.5 %). The bench
   gained the plusargs that such a pattern needs (clock phases, sample and
   host periods, a watchdog scale), which leave every run unchanged when
-  they are absent.
+  they are absent. With `+time_sync_grid` its `time_sync` cases at the least
+  spacing rise and fall in the middle of a sample period, so that the
+  pattern keeps its margins (`runs/at_speed_time_sync.rst`).
 - The trial layout at 160 MHz through global route (`runs/trial_160.rst`):
   719,952 um2 of cells at the start of placement (52.08 %, 11,347 um2 left
   in the floorplan check's band), three failing endpoints, all scan inputs
