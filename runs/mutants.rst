@@ -8,6 +8,104 @@ another from the same draw. One that the proof leaves undecided stays in the
 count as a survivor. From release 2.1 on both bars are met, and
 ``signoff/pending`` holds no mutant row.
 
+Release 3.0 with two time-sync stores
+-------------------------------------
+
+Sign-off's mutants check ran at both levels on the RTL and bench of this
+tree, unchanged since commit 6558c8b (``signoff run signoff/uwbrx.toml
+--only design,bench,mutants -j 4`` and the same with
+``signoff/uwbrx_160.toml``). It caught 28 of 30 in the all draw and 15 of 20
+in control logic at both levels, so both bars are met. The check was not
+run again on this tree.
+
+=======  ========  ====  =============================
+Draw     caught    bar   survivors
+=======  ========  ====  =============================
+all      28 of 30  26    10, 24
+control  15 of 20  14    91, 97, 98, 103, 110
+=======  ========  ====  =============================
+
+The first six survivors are those of the first step, where control mutants
+91, 97, 98 and 103 were numbered 92, 98, 99 and 104, and each is answered by
+the same job as before. Mutant 110 is new.
+
+====  =======  ==============================================  ======================  ======================
+No.   Draw     Mutation                                        Outcome                 Test or proof
+====  =======  ==============================================  ======================  ======================
+10    all      template reader granted while accumulation      no output changes in    ``formal-monitor``
+               reads (accumulator.v:168)                       the bench runs
+24    all      capture ``word`` never reset                    no output changes       ``sample_word_reset``
+               (sample_capture.v:31)
+91    control  ``sym_pos`` loaded in every cycle but the       no port can show it     ``sym_pos_load``
+               last decision step (template_unit.v:732)
+97    control  abort ignored by ``peak`` alone                 no port can show it     ``peak_abort``
+               (leading_edge.v:222)
+98    control  ``error_high_imag`` loaded in every cycle but   no port can show it     ``error_high_load``
+               its own step (template_unit.v:720)
+103   control  template build's term lost from ``use0``        no port can show it     ``build_half_use``
+               (rx_control.v:204)
+110   control  ``in_segment`` held at 1 in the pause term of   no output changes,      ``seg_pause_segment``
+               ``seg_pause`` (out_buffer.v:551)                proved
+====  =======  ==============================================  ======================  ======================
+
+The lines of the first six are those of this tree. Only mutant 110's line
+was taken from the draw, so the others were matched by their logic. Each
+job's script was applied to this tree's file, and it changes the drawn
+register or term and nothing else: the grant of ``rd_req[1]`` at line 168,
+the reset of ``word`` at line 33, ``sym_pos`` in the ``UPDATE_HIGH`` step
+(line 734), ``peak`` under the abort at line 222, ``error_high_imag`` in the
+``ERROR_HIGH`` step (line 722) and the build's term of ``use0`` at line 204.
+Every one of them still targets the site that it answers.
+
+Mutant 110 raises ``seg_pause`` for a packet that waits outside a CIR
+segment too. The output buffer reads the pause only in its stream state,
+where it decides whether a packet may start, and the CIR dump reads it only
+in its own stream state, where it holds back the next read. The buffer's
+stream state is entered from the header or the last word of a packet behind
+the segment, and the dump's from the cycle of the buffer's grant, in which
+the buffer writes the header. In every one of these cycles ``in_segment`` is
+set, so the pause that either unit reads is the original's.
+
+The proof ``seg_pause_segment`` runs the original and the mutated buffer,
+each with a dump of its own, on the same free inputs. By induction, every
+output of the two pairs and every write to the output memory are equal in
+every cycle. The pause between the units is left out, and its copies may
+differ only while neither unit is in its stream state. The helper claims
+hold the dump's words in step with the segment, 124 words counted over the
+buffer's count, the dump's held words and its reads to come. The dump's
+read is granted in any cycle that it asks and returns two cycles later, as
+read in the accumulator's RTL. The host clock is the core clock, the
+macros' read data are zero, and the slot stores load in every cycle, so the
+memory's write ports are compared in place of its contents.
+
+=================  ======  =====  ======  =======================================  ===========
+Job                Mutant  Depth  Proof   Spoiled copy                             Spoiled
+                                                                                   failure
+=================  ======  =====  ======  =======================================  ===========
+seg_pause_segment  110     4      3 s     pause never raised, so a waiting packet  step 5
+                                          no longer holds the dump's reads
+=================  ======  =====  ======  =======================================  ===========
+
+``make formal THREADS=4`` at commit 5ddd278 passed in 228 s on 2026-12-25,
+with the eleven proofs, the grant monitor over the ten runs of
+``design.json`` and its spoiled case, and the eleven spoiled tasks, each
+ending in a counterexample.
+
+Two further searches were run by hand and are not part of ``make formal``.
+The proof task on the spoiled copy, with every helper claim, does not pass
+(its induction step fails). A bounded search that compares the two pauses
+alone ends at step 3, so the mutant does change the register.
+
+With the dump's abort free, the harness also showed a case outside the
+mutant. An abort in the cycle in which the buffer takes the dump's segment
+request stops the dump before the grant, because ``seg_abort`` covers a
+request only in the grant's own cycle. The buffer then writes the header and
+waits in its stream state for words that never come, and a bounded search
+held it there for eight cycles with the dump idle. Only a clear of the core
+half ends that wait. The abort is ``stop_all`` registered in reception
+control. Whether it can be raised in that cycle was not checked at the die's
+ports, and the RTL was not changed.
+
 Release 3.0 first step, both grades
 -----------------------------------
 
