@@ -120,7 +120,7 @@ size: synth
 
 # data runs of the bench at the smallest, planned and largest tap counts
 TAPS = 8 16 32
-TAPS_TESTS = frames edges impairments timing
+TAPS_TESTS = frames edges impairments timing data
 
 sim-taps:
 	failed=0; \
