@@ -2,19 +2,35 @@ name,figure,value
 uwbrx,bench_peak_end_ns,110413
 uwbrx,bench_peak_start_ns,30395.5
 uwbrx,bench_sample_msps,499.201
-uwbrx,cell_area_um2,851162
+uwbrx,cell_area_um2,859790
 uwbrx,core_area_um2,3.19941e+06
 uwbrx,die_area_um2,6.25e+06
-uwbrx,excepted_endpoints,247
+uwbrx,excepted_endpoints,249
 uwbrx,exceptions,19
-uwbrx,hold_slack_ns,0.066298
+uwbrx,hold_slack_ns,0.06798
 uwbrx,max_delays_ns,22.554
 uwbrx,period_ns,7.518
-uwbrx,power_mw,105.643
-uwbrx,setup_slack_ns,1.08691
-uwbrx,synth_cells,33793
-uwbrx,timed_endpoints,64977
-uwbrx,wire_length_um,2.45387e+06
+uwbrx,power_mw,106.199
+uwbrx,setup_slack_ns,0.775584
+uwbrx,synth_cells,34388
+uwbrx,timed_endpoints,65370
+uwbrx,wire_length_um,2.53601e+06
+uwbrx_160,bench_peak_end_ns,106016
+uwbrx_160,bench_peak_start_ns,25998.5
+uwbrx_160,bench_sample_msps,499.201
+uwbrx_160,cell_area_um2,859790
+uwbrx_160,core_area_um2,3.19941e+06
+uwbrx_160,die_area_um2,6.25e+06
+uwbrx_160,excepted_endpoints,249
+uwbrx_160,exceptions,19
+uwbrx_160,hold_slack_ns,0.06798
+uwbrx_160,max_delays_ns,18.75
+uwbrx_160,period_ns,6.25
+uwbrx_160,power_mw,106.747
+uwbrx_160,setup_slack_ns,-0.454316
+uwbrx_160,synth_cells,34388
+uwbrx_160,timed_endpoints,65370
+uwbrx_160,wire_length_um,2.53601e+06
 uwbrx_eco1,bench_peak_end_ns,110413
 uwbrx_eco1,bench_peak_start_ns,30395.5
 uwbrx_eco1,bench_sample_msps,499.201

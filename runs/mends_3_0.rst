@@ -1,0 +1,130 @@
+mends_3_0: six receiver defects of release 2.1 mended before release 3.0's layout
+================================================================================
+
+Six defects were found by driving the die's ports against the Interface
+document and the specification, at 133 and 160 MHz. Each was given a bench
+case that fails on the RTL of commit 14525f1 (release 2.1's RTL with
+``REV`` at 0x0000_3000), the RTL was mended at its cause, and the
+specification, the Interface document and the reference model were changed
+where the rule changed. The bench files left the lock for this, with the
+locked pending list of one row ``*`` kept.
+
+Defects, cases and mends
+------------------------
+
+==  =======================================  =========================================================  ============================================================
+#   Defect                                   Case and its failure on 14525f1 (both grades)              Mend
+==  =======================================  =========================================================  ============================================================
+1   ``irq`` fell while the last packet's     ``edges``: a monitor on every run and a held last byte      ``host_tx`` counts a byte offered and not yet taken as busy,
+    check byte was offered and not taken     for every packet kind. ``irq low at a clk_host edge while    so ``irq`` stays 1 until the check byte of the last complete
+                                             host_tx_valid offers byte 0x71, the last byte of a type     packet has moved.
+                                             0x13 packet``
+2   The template's rounding toward minus     ``data`` (new run): ten clean frames at the reset values    The template and the delimiter's reference round toward
+    infinity biased D and E and flipped      and four with ``tmpl_pre`` 15 and ``tmpl_groups`` 16,       zero (``template_unit``, ``leading_edge``), taken from the
+    decisions of clean frames                checked against what was sent. ``clean frame 10, template   magnitudes that both units already form.
+                                             of 16 groups from 15 bins ahead: 4 of 128 decided symbols
+                                             differ from the sent ones``
+3   A frame's event reached the host         ``edges``: a ranging-only frame; ``timing``: a gap one      The output buffer takes a frame's event but does not write it
+    before its report                        core cycle after the match. ``ranging-only frame: the       until reception control has requested the frame's report
+                                             frame's event came out ahead of its report (event 0x01,     (``report_due``), so the report goes first by priority. This
+                                             report 0x00)``                                              covers every event raised after the match.
+4   The loop's offset held at +255 and       ``data``: two frames of 680 data symbols drifting +0.4 and  ``dll_offset`` is 11-bit two's complement, -1024 to 1023,
+    -256                                     -0.4 samples a symbol; ``make bench-long``: 27,000 symbols  and every register of the despreader's window arithmetic
+                                             at 20 ppm. ``STATUS reads 0x00ff0102 (loop offset 255),     carries it. ``STATUS`` bits 26:16 read it.
+                                             expected 0x01110102 (offset 273)``
+5   A report, event or time-sync packet was  ``timing``: a gap one core cycle after a frame's end, and   A CIR segment is given its 125 words when its header is
+    dropped although the buffer had room     six ``time_sync`` edges at the least spacing across a       written, packets that become ready while it streams are
+                                             ranging-only frame's report and event; ``config``: edges    written behind it, and the dump holds back its reads while
+                                             0.8 us apart and six at the least spacing while a segment   they are written. Time-sync packets go next after data. An
+                                             streams, and a stop behind a written time-sync packet.      event that finds the event place taken waits in reception
+                                             ``time-sync packets for 2 edges: expected 2, seen 1``,      control, and a time-sync request in its request register.
+                                             ``gap after the frame: no event 0x03``                      A stop abandons an open segment, or completes it with words of
+                                                                                                         0 when packets were written behind it.
+6   At the permitted 1 kHz carrier offset a  ``impairments``: ``ACC`` 256, delimiter at the bound plus   The delimiter search keeps a reference that follows the
+    late delimiter or data phase failed      three symbols with ``data_offset`` 65535, and a delimiter   judged symbols, and the data phase's phase reference starts
+                                             about 150 symbols after the detecting half. ``100 of 100    at the rotation from the template to the delimiter.
+                                             decided symbols differ from the sent ones``; the second
+                                             frame gave no report at 160 MHz and a false match at 133
+==  =======================================  =========================================================  ============================================================
+
+The failing lines were taken with the simulator's error limit raised, so
+that every check of a run is reported. Sign-off stops each run at its first
+failure.
+
+Changes along the way
+---------------------
+
+The first form of the output buffer's mend kept two time-sync stores
+behind the old priority (data, report, event, time sync). The timing run's
+case of six ``time_sync`` edges at the least spacing across a ranging-only
+frame's report and event then lost one packet in three frames of four at
+7.518 ns (``time-sync packets for 6 edges: expected 6, seen 5``), because a
+time-sync packet could wait about 21 core cycles behind a report, two
+events and a segment's drain. Time-sync packets now go next after data,
+which leaves at most one other packet and one data packet ahead of the
+first. A third 40-bit store then held every edge but put the cells at the
+start of placement at 731,464 um2, 165 um2 above the floorplan check's band,
+so the third place is now the request register in reception control,
+which holds a request until the buffer takes it (727,222 um2). A request
+that the next mark replaces is counted in ``ERRORS.dropped``. At 133 MHz
+the derivation leaves no cycle to spare when the shortest spacing meets a
+segment's drain and a data packet at once; the Interface document states
+this, and no bench case reaches the request register's hold.
+
+The datapath's first forms cost 15,821 um2. Forming the rounding from the
+magnitudes that both units already compute, reusing the delimiter search's
+two products for the data phase's starting reference, one adder for both
+rails of the reference, and the loop's step formed in its update cycle
+brought them to 3,677 um2.
+
+The output buffer no longer makes a data packet wait behind a streaming
+segment, so release 2.1's cases ``lost after waiting`` and ``lost owed at
+the event`` stopped catching their faults (``lost_owed_any_wait``,
+``lost_owed_at_event``). The cases ``lost while waiting`` (``timing``) and
+``lost while waiting at the event`` (``config``) fill the buffer with
+replies and search, frame by frame, for the ``time_sync`` edge and the gap
+that make the frame's first data packet wait for the writer and then find
+no room; every frame checks the event's ``lost`` exactly. The search finds
+its cycle on the design files' seeds at both clocks; on other seeds or
+after a change of latency it may not, and the fault files name the offsets
+that it found.
+
+Results on the final RTL and bench
+----------------------------------
+
+=========================================  ===========================================================
+Check                                      Result
+=========================================  ===========================================================
+sign-off lock, design, bench               pass at both levels (10 runs each)
+sign-off mutants, both levels              28 of 30 and 15 of 20; survivors 10, 24, 91, 97, 98, 103
+                                           and 110, each answered in ``runs/mutants.rst``
+``make bench-faults``                      18 of 20 caught; ``lost_increment_late`` and
+                                           ``template_late_finishing`` stay listed misses
+``make bench-simulators``                  117 of 120 runs print the same lines; ``impairments``
+                                           seeds 1, 4 and 6 fail in both simulators (below)
+``make formal``, ``make xcheck``           pass, with ``seg_pause_segment`` for mutant 110
+``make sim-taps``                          15 of 15 runs at 8, 16 and 32 taps, the ``data`` run now
+                                           among them
+``make bench-long``                        20 ppm over 27,000 data symbols at 7.518 ns: every decision
+                                           equal to the model, offset up to 276, 51 s
+``make at-speed-pattern``, replay on RTL   pass, with ``+time_sync_grid`` on the tester clocks
+                                           (``runs/at_speed_time_sync.rst``)
+cells at the start of placement            727,222 um2, 52.35 % (release 2.1: 718,575 um2)
+=========================================  ===========================================================
+
+With the template rounded toward zero the 20 ppm frame of the
+``impairments`` run loses 7, 5 and 5 of 400 symbols against what was sent
+on seeds 1, 4 and 6, above its allowance of 4 (29 of 3,600 over seeds 1 to
+9, against 19 before the mend, and 30 with the rounding mend alone). The
+die equals the model on every seed. The allowance was not raised, so these
+runs stay failing in ``make bench-simulators``. The data phase's starting
+reference is far smaller than the former 16384, so the first decided
+symbols weigh more in it; the rounding mend alone gave the same losses, so
+the start was not scaled.
+
+Not run on this RTL: the at-speed replay on a netlist and its toggle share,
+``make bench-long`` at 6.25 ns (run at both clocks on the datapath's mends),
+and the defaults run
+over 96 seeds (run on the datapath's mends: 1 of 96 failing at 133 MHz and
+2 of 96 at 160 MHz, each a delimiter time-out of the -14 dB frame that
+fails before the mends too).
