@@ -19,24 +19,103 @@ pins, registers, packets and resets are in
 
 ## Status
 
-Release 2.1 is commit ccc7427, whose RTL, testbench and layout scripts are
-those of commit 18f8bca, with the database of run signoff_08: `make signoff`
-from a clean clone of ccc7427 with an empty build folder, in the project's
-working folder (record in `runs/signoff_08.rst`). The sign-off command
-ended **`SIGNOFF PASS`** at level `uwbrx`, with 29 checks passed and the lock
-compared, DRC (the kit's main, extra and density rules) and LVS among them
-on the final GDS with pad ring, bond pads, seal ring and fill, and every one
-of the project's own checks passed. The mutant check caught 27 of 30 against
-a bar of 26, and 15 of 20 in control logic against 14, so `signoff/pending`
-is empty. The release run on that build, from the same checkout
-(`--release`, `runs/release_2_1.rst`), compared the lock and held every
-figure to `runs/signoff.csv`, which the first whole run of the same design
-inputs (signoff_07, commit 18f8bca, `runs/signoff_07.rst`) had recorded; it
-ended **`SIGNOFF PASS`** with 30 checks passed. Release 2.1 is therefore
-signed off. The two whole runs gave equal figures, byte-equal netlists,
-DEF, SPEF and timing models, and GDS files equal on every layer. The
-hand-off views of signoff_08 (`make handoff`, `doc/handoff.rst`) go to chip
-integration from this database.
+Release 2.1 is the signed-off release: commit ccc7427 with the database of
+run signoff_08 (`runs/signoff_08.rst`, `runs/release_2_1.rst`). Release 3.0
+is in progress on this branch, and its figures below are from run
+signoff_09 (`runs/signoff_09.rst`): the layout of commit 46f0397, signed off
+on commit 7639275, whose design inputs are the same.
+
+Six receiver defects of release 2.1 were mended in the RTL, each with a
+bench case that fails on the RTL before the mend (`runs/mends_3_0.rst`):
+`irq` now stays high until the last packet's check byte has moved, a
+frame's report comes before its event, the output buffer drops no report,
+event or time-sync packet while it has room (with one case left at
+133 MHz, below), the template and the delimiter's reference round toward
+zero, the loop's offset spans -1024 to 1023, and the phase references
+follow a 1 kHz carrier offset through the delimiter search into the data
+phase. The die was laid out again at 133 MHz on release 2.1's floorplan,
+pads and macros (run signoff_09, `make signoff` in the working folder).
+On that GDS the sign-off command ended **`SIGNOFF PASS`** (29 checks passed, the lock compared) at level `uwbrx`, and
+**`SIGNOFF FAIL`** at level `uwbrx_160` on slack alone (28 checks passed), whose setup at 6.25 ns this layout,
+closed for 7.518 ns, does not meet (`signoff/pending`). Closing the RTL and
+layout at 160 MHz is release 3.0's second step and has not been started.
+
+## Release 3.0, receiver mends
+
+Closed:
+
+- The six defects, each mended at its cause, with its case in the bench
+  and the rule in the Specification, the Interface document (Releases lists
+  what a host sees differ) and the reference model (`runs/mends_3_0.rst`).
+  The bench gained one run, `data`, so each design file lists ten. Sign-off's
+  lock, design and bench pass at both levels, and at level `uwbrx` the
+  bench, gate simulation, coverage and mutants passed in signoff_09.
+- The documents now give the delimiter time-out that every arrival needs
+  (at the reset `sfd_timeout` of 64 no preamble is received at every
+  arrival, so a host must write `SFD`), test mode's exceptions to a core
+  reset, and fourteen rules that a host or board could not find before.
+- Cells at the start of placement 727,222 um2 (52.35 % of the L, inside the
+  floorplan check's band of 52 +/- 0.5 %), against 718,575 um2 in release
+  2.1; 4,077 um2 are left below the band's top.
+- CI: 14 of 14 steps on a fresh clone of commit d0bd1ed in 11 min 32 s.
+- Mutants at both levels: 28 of 30 and 15 of 20. Survivor 110, new in
+  the output buffer, is proved to change no output (`seg_pause_segment` in
+  `make formal`); the other six are answered by release 2.1's proofs and
+  monitor (`runs/mutants.rst`).
+
+Open:
+
+- Level `uwbrx_160` on signoff_09's GDS: setup at 6.25 ns is -0.454 ns at
+  the slow corner in the functional mode (156 endpoints, the leading edge's
+  magnitude sum first; +0.240 ns typical, +0.540 ns fast), because the
+  layout was closed for 7.518 ns. Every other check passed there. The row
+  `uwbrx_160:slack` in `signoff/pending` lists it. Closing the RTL and
+  layout at 160 MHz (constraints for the scan inputs' crossing bound, the
+  flow's stage reports of every path group, clock skew on the SRAM and code
+  registers, hand-off views at both grades, the at-speed replay on the final
+  netlist and the release runs) is release 3.0's second step and was not
+  started.
+- The worst static drop rose to 1.26 % (VDD) from release 2.1's 0.99 %
+  with 0.6 mW more power; the worst pin sits among the cells in the channel
+  between the accumulation SRAM pair east of the centre
+  ([doc/ir_vdd.png](doc/ir_vdd.png)). Why more current is drawn there was
+  not traced.
+- At 133 MHz one time-sync packet can still be lost with room in the
+  buffer: marks at the least legal spacing that meet a CIR segment's drain
+  and a data packet at once leave no cycle to spare, and the fourth mark
+  can arrive in the cycle in which the third request would be taken. The
+  Interface document states it. No bench case reaches the request register
+  that serves as the third time-sync place, so the path that holds a
+  request there and the count of a request replaced by the next mark are
+  not tested.
+- A possible hang found by a proof's harness, not by a test: if the dump's
+  abort (clearing `rx_enable`) comes in the very cycle in which the output
+  buffer takes the dump's segment request, the dump goes idle before the
+  grant and the buffer waits for the segment's words until a core or host
+  reset. The same logic was in release 2.1. Whether a host write can land in
+  that cycle was not checked (`runs/mutants.rst`).
+- With the template rounded toward zero, the `impairments` run's 20 ppm
+  frame loses more than its allowance of 4 of 400 symbols against what was
+  sent on seeds 1, 4 and 6 (7, 5 and 5; 29 of 3,600 on seeds 1 to 9
+  against 19 before the mend); the design file's seed 5 passes, and the
+  die equals the model on every seed. `make bench-simulators` lists these
+  runs as failing (3 of 120 runs differ only in that Verilator stops at
+  the failure; both simulators fail them).
+- The data phase's phase reference starts at the delimiter's rotation,
+  whose magnitude is far smaller than the old start of 16384, so the first
+  decided symbols weigh more in it with `phase_track` at 1. A run with the
+  datapath's mends but the old rounding did not lose more symbols, so this
+  was not changed.
+- The `data` run's drift frames and `make bench-long` (the 20 ppm frame of
+  27,000 data symbols, outside CI, about 50 s) allow one symbol in a
+  hundred to differ from what was sent, as every frame with a rate offset
+  does; every decision is checked against the model exactly.
+- The bench's simulation time by sign-off's measure rose with the new cases
+  and the `data` run from about 14 s to 37.2 s in signoff_09, and to 43 to
+  53 s in runs made while other simulations loaded the machine, above the
+  40 s that the design files declare, which sign-off reports as a note.
+
+## Release 2.1 and what followed it
 
 Release 2.1 completes the testbench, fixes the lost count that it and the
 proofs found wrong, adds the revision register `REV` and lays the die out
@@ -53,7 +132,11 @@ gap in the sample stream ends the frame with event 0x03 while such a packet
 waits, so that its loss must count in that event. With the first, sign-off's
 mutant check on commit 25a1147, which changes no RTL, caught control mutant
 103 as well: 27 of 30 and 16 of 20 (`runs/mutants.rst`). The release's own
-record keeps 15 of 20.
+record keeps 15 of 20. Release 3.0's output buffer writes a packet behind a
+streaming CIR segment instead of holding it, so these two cases keep their
+checks but no longer make a packet wait, and the faults are caught by
+`lost while waiting` (`timing`) and `lost while waiting at the event`
+(`config`) instead.
 
 Open:
 
@@ -67,8 +150,9 @@ Open:
   by the proof `lost_count` alone; no frame within the specification's
   settings was seen to raise event 0x06 (`runs/bench_2_1.rst`). `make
   bench-faults` therefore fails on two of its fifteen faults, which stay in
-  as listed misses. Both waiting cases rest on read and gap times that a
-  probe chose, since the documents give no time from a data window to its
+  as listed misses. The two waiting cases rested on read and gap times that a
+  probe chose (release 3.0's `lost while waiting` cases search for theirs
+  frame by frame), since the documents give no time from a data window to its
   packet; outside the probed spans a case still passes and no longer
   catches its fault, which only the fault files show. A frame that ends on
   its last symbol (event 0x01) raised its event only after its last data
@@ -169,12 +253,20 @@ Open:
   rate, does not reach the sample FIFO's reset event or the leading edge's
   `mags[64]`, and compares no `irq`, `status` or `fe_ctrl`.
 - The two waiting cases (`lost after waiting`, `lost owed at the event`) were
-  probed for their read and gap times at 7.518 ns only; they catch their
-  faults and mutant 103 at 6.25 ns on the design file's seeds. The
+  probed for their read and gap times at 7.518 ns only; on release 2.1's RTL
+  they caught their faults and mutant 103 at 6.25 ns on the design file's
+  seeds, and with the mended output buffer the `lost while waiting` cases
+  catch the faults instead (`runs/mends_3_0.rst`). The
   `window_spacing` fault is caught at 6.25 ns by the data decisions, not by
   the despreader's assertion. On other seeds the `defaults` run at reset
-  values loses a data symbol to noise on about one seed in eight at both
-  clocks, with the die equal to the model.
+  values lost a data symbol on about one seed in eight at both clocks,
+  which was the template's rounding (`runs/mends_3_0.rst`). With the
+  rounding mended (measured with the datapath's mends, before the output
+  buffer's), seeds 1 to 96 fail once at 133 MHz (seed 44) and twice
+  at 160 MHz (seeds 79 and 90), each a delimiter time-out of the -14 dB
+  first-path frame that fails before the mend as well; at the reset
+  `sfd_timeout` of 64 no preamble is received at every arrival (Interface
+  document, Recommended settings).
 
 ## Release 2.1
 
@@ -302,47 +394,50 @@ Changed since release 1.0 (commit e1ba55a, run signoff_01):
 
 ## Targets and results
 
-Figures of release 2.1 are from run signoff_07 (commit 18f8bca), which run
-signoff_08 (commit ccc7427) repeated figure for figure, those of
-release 2.0 from run signoff_06 (commit 198103c). `signoff` is the sign-off
-command's run, and the project's own checks ran in the same `make signoff`.
+Figures of release 3.0's mended RTL at 133 MHz are from run signoff_09
+(layout of commit 46f0397, sign-off on commit 7639275, whose design inputs
+are the same; `runs/signoff_09.rst`), those of release 2.1 from run
+signoff_07 (commit 18f8bca), which run signoff_08 (commit ccc7427) repeated
+figure for figure. `signoff` is the sign-off command's run at level `uwbrx`,
+and the project's own checks ran in the same `make signoff`. The figures of
+level `uwbrx_160` on the same GDS are in the section on release 3.0 above.
 
-| Target | Limit | Release 2.1 | Release 2.0 | Source |
+| Target | Limit | Release 3.0 mends, signoff_09 | Release 2.1 | Source |
 |---|---|---|---|---|
-| Core clock 133 MHz, setup at the slow corner with 5% OCV, every mode | slack >= 0 | +1.087 ns (func), +17.198 ns (shift, capture) | +0.862 ns (func), +16.480 ns (shift, capture) | `signoff` slack |
-| Hold at slow and fast, every mode | slack >= 0 | +0.066 ns (fast, shift and capture), +0.202 ns (slow) | +0.069 ns (fast, every mode), +0.277 ns (slow) | `signoff` slack |
+| Core clock 133 MHz, setup at the slow corner with 5% OCV, every mode | slack >= 0 | +0.776 ns (func), +16.634 ns (shift, capture) | +1.087 ns (func), +17.198 ns (shift, capture) | `signoff` slack |
+| Hold at slow and fast, every mode | slack >= 0 | +0.068 ns (fast, shift), +0.215 ns (slow) | +0.066 ns (fast, shift and capture), +0.202 ns (slow) | `signoff` slack |
 | Setup uncertainty 3% of each period, hold 50 ps | as the limits | applied in every mode | applied in every mode | `signoff` sdc |
-| Sample and host port budgets and skew at port registers | limits file | met; sample 0.090 ns, host 0.435 ns (func, bars 0.5 and 0.6), 0.643 ns in shift and capture (bar 1.2) | met; sample 0.109 ns (func), 1.183 ns in shift and capture | `signoff` sdc, clocks |
+| Sample and host port budgets and skew at port registers | limits file | met; sample 0.170 ns, host 0.493 ns (func, bars 0.5 and 0.6), 0.645 ns in shift and capture (bar 1.2) | met; sample 0.090 ns, host 0.435 ns, 0.643 ns in shift and capture | `signoff` sdc, clocks |
 | Slew, capacitance, fanout | Liberty and SDC | met (board-facing pad pins held to their tables) | met, likewise | `signoff` electrical |
 | Sustained sample rate of the peak workload | >= 499.2 MS/s | 499.201 MS/s | 499.201 MS/s | bench `workload`, `signoff` goals |
-| No sample lost near the 532 MS/s capacity | none lost | none lost, three dumps spaced as the specification derives | none lost | bench `capacity` |
-| Static IR drop at the workload's power (the 2 % target's measure) | <= 1.6% per rail | 0.99% (11.85 mV) at 105.6 mW | 1.29% (15.44 mV) at 105.6 mW | `signoff` ir |
-| Static IR drop at 1.25 times the workload's power | < 2% per rail | VDD 1.128%, VSS 0.814% (typical corner, estimate) | VDD 1.086%, VSS 0.785% (estimate, two Vss pads counted that did not feed) | `make ir-report` |
-| ADC corner | >= 540 um each way, whole rows and sites, at release 2.0's coordinates | 685.44 um x 684.18 um at (1459.20, 1459.08) to (2144.64, 2143.26) | the same, read from the floorplan record | `scripts/check_floorplan` |
-| Utilization over the L at the start of placement | 52% | 52.03% | 51.98% | `scripts/check_floorplan` |
+| No sample lost near the 532 MS/s capacity | none lost | none lost | none lost, three dumps spaced as the specification derives | bench `capacity` |
+| Static IR drop at the workload's power (the 2 % target's measure) | <= 1.6% per rail | 1.26% (15.1 mV, VDD) at 106.2 mW | 0.99% (11.85 mV) at 105.6 mW | `signoff` ir |
+| Static IR drop at 1.25 times the workload's power | < 2% per rail | VDD 1.458%, VSS 0.819% (typical corner, estimate) | VDD 1.128%, VSS 0.814% (estimate) | `make ir-report` |
+| ADC corner | >= 540 um each way, whole rows and sites, at release 2.0's coordinates | 685.44 um x 684.18 um at (1459.20, 1459.08) to (2144.64, 2143.26) | the same | `scripts/check_floorplan` |
+| Utilization over the L at the start of placement | 52% +/- 0.5 | 52.35% | 52.03% | `scripts/check_floorplan` |
 | Corner empty but for fill | no cell, wire or grid | empty | empty | `scripts/check_floorplan` |
-| Spare group within 150 um of every point of the L | <= 150 um | 143.1 um, 110 groups | 141.3 um, 110 groups | `scripts/check_spares` |
-| Decap in free row sites | >= 4% of cell area | 5.00% | 4.99% | `scripts/check_decap` |
-| Supply pads | 5 Vdd and 5 Vss, one of each a side, 10 I/O supply | met, every core supply pad feeding its ring | met, two Vss straps open | `scripts/check_floorplan`, `make ir-report` |
+| Spare group within 150 um of every point of the L | <= 150 um | 139.1 um, 110 groups | 143.1 um, 110 groups | `scripts/check_spares` |
+| Decap in free row sites | >= 4% of cell area | 5.00% | 5.00% | `scripts/check_decap` |
+| Supply pads | 5 Vdd and 5 Vss, one of each a side, 10 I/O supply | met, every core supply pad feeding its ring | met | `scripts/check_floorplan`, `make ir-report` |
 | Global route | no overflow | 0 gcell edges | 0 gcell edges | flow report |
 | Antenna | no violation | 0 | 0 | `signoff` antenna |
-| Fill density in every window, corner included | kit rules | no violation; Activ 39.56% (lowest window 35.97%, highest 53.17%), GatPoly 18.39% | no violation; Activ 39.54% (35.97%, 53.17%), GatPoly 18.41% | kit density deck, `signoff` drc, `make density-windows` |
+| Fill density in every window, corner included | kit rules | no violation; Activ 39.58% (lowest window 35.97%, highest 53.17%), GatPoly 18.35% | no violation; Activ 39.56% (35.97%, 53.17%), GatPoly 18.39% | kit density deck, `signoff` drc, `make density-windows` |
 | Bond pads | one on every pad | 88, at the pad list's centres | 88 | bond pad check of the GDS step |
 | DRC on the final GDS with pad ring, bond pads and seal ring | no marker | no marker, 3 of 3 items | no marker, 3 of 3 items | `signoff` drc |
 | LVS on the final GDS | clean | clean, 20 of 20 items | clean, 20 of 20 items | `signoff` lvs |
 | Routing layers | signals on Metal1 to Metal5 | met | met | `signoff` routing |
-| Size | about 32,000 instances (estimate) | 33,824 (`DESPREAD_TAPS` 16) | 33,735 | `make size`, `runs/size_units.rst` |
+| Size | about 32,000 instances (estimate) | 34,419 (`DESPREAD_TAPS` 16) | 33,824 | `make size`, `runs/size_units.rst` |
 | Die outline | <= 6,250,000 um2 | 6,250,000 um2 | 6,250,000 um2 | `signoff` goals |
-| Bench on RTL and netlists | every run passes | 9 of 9 runs, from random and all-ones starts | 9 of 9 runs | `signoff` bench, gatesim |
-| Coverage | 90% of lines and branches | 98.5% lines, 96.7% branches | 98.6% lines, 97.1% branches | `signoff` coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 15 of 20 | 25 of 30 (open, `tool:` row), 15 of 20 | `signoff` mutants, `runs/mutants.rst` |
+| Bench on RTL and netlists | every run passes | 10 of 10 runs, from random and all-ones starts | 9 of 9 runs | `signoff` bench, gatesim |
+| Coverage | 90% of lines and branches | 98.7% lines, 97.2% branches | 98.5% lines, 96.7% branches | `signoff` coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 | 27 of 30, 15 of 20 | `signoff` mutants, `runs/mutants.rst` |
 | Equivalence of the final netlist with the synthesized netlist | proved | 6 of 6 items | 6 of 6 items | `signoff` equiv |
-| Match of the final netlist with the RTL | every compare point | 24,178 of 24,333 points proved, 155 (the despreader's `partial_i2` among them) on 64 random runs of 20,000 cycles (the check's note) | 24,169 of 24,324 proved, 155 on random cycles | `signoff` rtl |
+| Match of the final netlist with the RTL | every compare point | 24,315 of 24,501 points proved, 186 (the despreader's `partial_i2` among them) on 64 random runs of 20,000 cycles (the check's note) | 24,178 of 24,333 proved, 155 on random cycles | `signoff` rtl |
 | Equivalence job of the project | proved | the placed, scan-stitched netlist against the RTL | the same | `make equivalence` |
-| Data phase at `DESPREAD_TAPS` 8, 16 and 32 | every data run passes | 12 of 12 runs | 12 of 12 runs | `make sim-taps` |
-| Scan shift through every chain | every chain | 8 of 8 chains of 922 to 923 flops on the routed netlist | 8 of 8 chains of 922 | `make scan-shift` |
+| Data phase at `DESPREAD_TAPS` 8, 16 and 32 | every data run passes | 15 of 15 runs, the `data` run among them (after the run, same RTL) | 12 of 12 runs | `make sim-taps` |
+| Scan shift through every chain | every chain | 8 of 8 chains on the routed netlist | 8 of 8 chains of 922 to 923 flops | `make scan-shift` |
 | No control output unknown after reset | none | none, 85 edges checked | none, 85 edges checked | `make xcheck` |
-| Loop from tracking output to applied offset, alignment unchanged inside a window | <= 6 core cycles | proved by induction with the six-cycle window spacing (`DESPREAD_TAPS` 16); checked in every data run | latency proved, spacing at least 8 cycles in simulation | `make formal`, despreader's simulation checks |
+| Loop from tracking output to applied offset, alignment unchanged inside a window | <= 6 core cycles | proved by induction with the six-cycle window spacing (`DESPREAD_TAPS` 16) and the 11-bit offset; checked in every data run | proved likewise with the 9-bit offset | `make formal`, despreader's simulation checks |
 
 The equivalence job of the project pairs no registers and lets the
 reference start in any state, with `scan_en` and `test_mode` at 0 and the
@@ -383,7 +478,8 @@ verdict. `build/` holds every result and can be a link to a cache folder.
 | `make trial` | the trial floorplan of release 2.0 with the corner held at 540 um, through the clock trees, with the port budgets (`build/trial/flow/cts_ports.rpt`) |
 | `make formal-loop` | the loop proof alone, the gate of each RTL step |
 | `make bench-faults` | each fault of `tests/cases/bench_fault_*.sed` applied to a copy of the RTL, and the bench run that it names seen to fail on it at the core period that it names (`runs/bench_2_1.rst`, `runs/bench_3_0.rst`) |
-| `make bench-simulators` | the nine runs on seeds 1 to 9 and three runs on seeds 11 to 20 in Verilator and the four-state simulator, every printed line compared |
+| `make bench-simulators` | the ten runs on seeds 1 to 9 and three runs on seeds 11 to 20 in Verilator and the four-state simulator, every printed line compared |
+| `make bench-long` | the `drift_long` run outside the design files: 27,000 data symbols with the data timing drifting 20 ppm, every decision against the model (about 50 s) |
 | `make revision-eco` | a metal revision of `REV` on a copy of the routed database, its GDS compared layer by layer with the release's, and `REV` read on both netlists (`runs/revision_eco.rst`) |
 | `make scan-shift-mutant23` | that the scan shift simulation fails the chain through sample FIFO entry 6's flops when that entry's clock gate has its scan enable tied low |
 | `make eco-mode-probe` | that each mode's repair in the ECO stage reads that mode's constraints and is timed on its own scenes, and (`eco-mode-probe-bad`) that the probe flags the capture mode of a single session as timed on the shift mode's scenes |
@@ -400,7 +496,7 @@ verdict. `build/` holds every result and can be a link to a cache folder.
 that counts the steps, such as `ci: 14 passed, 0 failed`. `.ci/run` installs
 the distribution packages that the checks need where they are missing,
 makes `build/` a real folder and runs `make ci THREADS=4 CI_JOBS=3`; a fresh
-clone of commit d8e5520 took 6 min 54 s on 2026-12-25. Each step is a make target of its
+clone of commit d0bd1ed took 11 min 32 s on 2026-12-25. Each step is a make target of its
 own and writes to `build/ci/`.
 
 | Target | What is checked | Passes when |
