@@ -103,9 +103,9 @@ Open:
   the failure; both simulators fail them).
 - The data phase's phase reference starts at the delimiter's rotation,
   whose magnitude is far smaller than the old start of 16384, so the first
-  decided symbols weigh more in it with `phase_track` at 1. A run with the
-  datapath's mends but the old rounding did not lose more symbols, so this
-  was not changed.
+  decided symbols weigh more in it with `phase_track` at 1. The rounding
+  mend alone, with release 2.1's phase references, lost as many symbols in
+  the 20 ppm frames above (30 of 3,600), so the start was not scaled.
 - The `data` run's drift frames and `make bench-long` (the 20 ppm frame of
   27,000 data symbols, outside CI, about 50 s) allow one symbol in a
   hundred to differ from what was sent, as every frame with a rate offset
