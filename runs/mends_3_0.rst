@@ -123,8 +123,12 @@ symbols weigh more in it; the rounding mend alone gave the same losses, so
 the start was not scaled.
 
 Not run on this RTL: the at-speed replay on a netlist and its toggle share,
-``make bench-long`` at 6.25 ns (run at both clocks on the datapath's mends),
-and the defaults run
-over 96 seeds (run on the datapath's mends: 1 of 96 failing at 133 MHz and
-2 of 96 at 160 MHz, each a delimiter time-out of the -14 dB frame that
-fails before the mends too).
+and ``make bench-long`` at 6.25 ns (run at both clocks on the datapath's
+mends alone).
+
+The ``defaults`` run over seeds 1 to 96 (Verilator, the bench binary of
+``make bench-simulators`` on this RTL and bench) passes 95 at 7.518 ns and
+94 at 6.25 ns. Seed 44 at 7.518 ns and seeds 79 and 90 at 6.25 ns give no
+report for the frame whose first path is 0.07 of the strongest (-23 dB),
+a delimiter time-out that the RTL of 14525f1 shows as well. Before the
+rounding mend 15 and 14 of 96 failed, mostly with one data symbol lost.

@@ -261,8 +261,8 @@ Open:
   the despreader's assertion. On other seeds the `defaults` run at reset
   values lost a data symbol on about one seed in eight at both clocks,
   which was the template's rounding (`runs/mends_3_0.rst`). With the
-  rounding mended (measured with the datapath's mends, before the output
-  buffer's), seeds 1 to 96 fail once at 133 MHz (seed 44) and twice
+  rounding mended (the RTL and bench of signoff_09, Verilator), seeds 1 to
+  96 fail once at 133 MHz (seed 44) and twice
   at 160 MHz (seeds 79 and 90), each a delimiter time-out of the -14 dB
   first-path frame that fails before the mend as well; at the reset
   `sfd_timeout` of 64 no preamble is received at every arrival (Interface
