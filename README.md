@@ -262,9 +262,9 @@ Open:
   values lost a data symbol on about one seed in eight at both clocks,
   which was the template's rounding (`runs/mends_3_0.rst`). With the
   rounding mended (the RTL and bench of signoff_09, Verilator), seeds 1 to
-  96 fail once at 133 MHz (seed 44) and twice
-  at 160 MHz (seeds 79 and 90), each a delimiter time-out of the -14 dB
-  first-path frame that fails before the mend as well; at the reset
+  96 fail once at 133 MHz (seed 44) and twice at 160 MHz (seeds 79 and 90).
+  Each is a delimiter time-out of the frame whose first path is 0.07 of the
+  strongest, which fails before the mend as well; at the reset
   `sfd_timeout` of 64 no preamble is received at every arrival (Interface
   document, Recommended settings).
 
