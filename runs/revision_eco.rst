@@ -215,3 +215,23 @@ Not checked
   sign-off's checks other than DRC, LVS and antenna were run on it.
 * The register read covers REV alone. No other register, packet or
   reception was simulated on either netlist.
+
+On run signoff_09's database
+----------------------------
+
+``make -j2 revision-eco THREADS=4`` ran on 2026-12-25 in the working
+folder at commit d7b8c1e, on the database of run signoff_09 (release 3.0's
+mended RTL at 133 MHz). The edit set bit 0 with two nets routed again and
+none left unrouted::
+
+    metal_revision_before 0
+    metal_revision_after 1
+    nets_rerouted 2
+    unrouted_nets 0
+    REVISION READ PASS: build/flow/final.v reads REV 0x00003000
+    REVISION READ PASS: build/revision_eco/final.v reads REV 0x00003001
+    LAYER XOR PASS: 4 layers differ, all metal or via
+    PASS: metal revision 1 on metal and vias alone, REV 00003000 and 00003001
+
+The layers that differ are Metal2, Via1, Via2 and Metal3. As on release
+2.1's database, the edited GDS was not run through sign-off's checks.

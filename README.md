@@ -144,7 +144,10 @@ Open:
   was shown on a copy of signoff_07's database: bit 0 set with Metal2, its
   fill and Via1 alone changed, and `REV` read as 0x0000_2101 in gate
   simulation. Sign-off's DRC, LVS and antenna checks passed on the edited
-  GDS; timing, equivalence and the other checks were not run on it.
+  GDS; timing, equivalence and the other checks were not run on it. The
+  same target runs on signoff_09's database at commit d7b8c1e (`REV`
+  0x0000_3000 to 0x0000_3001, Metal2, Metal3, Via1 and Via2 changed); it
+  stays outside the build and CI.
 - Bench weaknesses, listed and not mended: the stalled frame loses its data
   packets one data symbol apart, so release 2.0's lost-count fault is held
   by the proof `lost_count` alone; no frame within the specification's
