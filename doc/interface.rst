@@ -490,7 +490,7 @@ and bounds) and in `Resets`_.
      - report first
      - the event can come first (ranging-only frame, or an error just after the match)
    * - output buffer
-     - priority data, time sync, report, event, reply, segment; packets that become ready during a CIR segment are written behind it; no report, event or time-sync packet is dropped while there is room
+     - priority data, time sync, report, event, reply, segment; packets that become ready during a CIR segment are written behind it; no report, event or time-sync packet is dropped while there is room, but for one case at 133 MHz (`Output buffer`_)
      - priority data, report, event, time sync, reply, segment; packets wait for a streaming CIR segment, and a second packet of a kind that waits is dropped even with room
    * - template and delimiter reference
      - rounded toward zero
