@@ -1,5 +1,5 @@
 mends_3_0: six receiver defects of release 2.1 mended before release 3.0's layout
-================================================================================
+=================================================================================
 
 Six defects were found by driving the die's ports against the Interface
 document and the specification, at 133 and 160 MHz. Each was given a bench
@@ -12,40 +12,37 @@ locked pending list of one row ``*`` kept.
 Defects, cases and mends
 ------------------------
 
-==  =======================================  =========================================================  ============================================================
-#   Defect                                   Case and its failure on 14525f1 (both grades)              Mend
-==  =======================================  =========================================================  ============================================================
-1   ``irq`` fell while the last packet's     ``edges``: a monitor on every run and a held last byte      ``host_tx`` counts a byte offered and not yet taken as busy,
-    check byte was offered and not taken     for every packet kind. ``irq low at a clk_host edge while    so ``irq`` stays 1 until the check byte of the last complete
-                                             host_tx_valid offers byte 0x71, the last byte of a type     packet has moved.
-                                             0x13 packet``
-2   The template's rounding toward minus     ``data`` (new run): ten clean frames at the reset values    The template and the delimiter's reference round toward
-    infinity biased D and E and flipped      and four with ``tmpl_pre`` 15 and ``tmpl_groups`` 16,       zero (``template_unit``, ``leading_edge``), taken from the
-    decisions of clean frames                checked against what was sent. ``clean frame 10, template   magnitudes that both units already form.
-                                             of 16 groups from 15 bins ahead: 4 of 128 decided symbols
-                                             differ from the sent ones``
-3   A frame's event reached the host         ``edges``: a ranging-only frame; ``timing``: a gap one      The output buffer takes a frame's event but does not write it
-    before its report                        core cycle after the match. ``ranging-only frame: the       until reception control has requested the frame's report
-                                             frame's event came out ahead of its report (event 0x01,     (``report_due``), so the report goes first by priority. This
-                                             report 0x00)``                                              covers every event raised after the match.
-4   The loop's offset held at +255 and       ``data``: two frames of 680 data symbols drifting +0.4 and  ``dll_offset`` is 11-bit two's complement, -1024 to 1023,
-    -256                                     -0.4 samples a symbol; ``make bench-long``: 27,000 symbols  and every register of the despreader's window arithmetic
-                                             at 20 ppm. ``STATUS reads 0x00ff0102 (loop offset 255),     carries it. ``STATUS`` bits 26:16 read it.
-                                             expected 0x01110102 (offset 273)``
-5   A report, event or time-sync packet was  ``timing``: a gap one core cycle after a frame's end, and   A CIR segment is given its 125 words when its header is
-    dropped although the buffer had room     six ``time_sync`` edges at the least spacing across a       written, packets that become ready while it streams are
-                                             ranging-only frame's report and event; ``config``: edges    written behind it, and the dump holds back its reads while
-                                             0.8 us apart and six at the least spacing while a segment   they are written. Time-sync packets go next after data. An
-                                             streams, and a stop behind a written time-sync packet.      event that finds the event place taken waits in reception
-                                             ``time-sync packets for 2 edges: expected 2, seen 1``,      control, and a time-sync request in its request register.
-                                             ``gap after the frame: no event 0x03``                      A stop abandons an open segment, or completes it with words of
-                                                                                                         0 when packets were written behind it.
-6   At the permitted 1 kHz carrier offset a  ``impairments``: ``ACC`` 256, delimiter at the bound plus   The delimiter search keeps a reference that follows the
-    late delimiter or data phase failed      three symbols with ``data_offset`` 65535, and a delimiter   judged symbols, and the data phase's phase reference starts
-                                             about 150 symbols after the detecting half. ``100 of 100    at the rotation from the template to the delimiter.
-                                             decided symbols differ from the sent ones``; the second
-                                             frame gave no report at 160 MHz and a false match at 133
-==  =======================================  =========================================================  ============================================================
+.. list-table::
+   :header-rows: 1
+
+   * - #
+     - Defect
+     - Case and its failure on 14525f1 (both grades)
+     - Mend
+   * - 1
+     - ``irq`` fell while the last packet's check byte was offered and not taken
+     - ``edges``: a monitor on every run and a held last byte for every packet kind. ``irq low at a clk_host edge while host_tx_valid offers byte 0x71, the last byte of a type 0x13 packet``
+     - ``host_tx`` counts a byte offered and not yet taken as busy, so ``irq`` stays 1 until the check byte of the last complete packet has moved.
+   * - 2
+     - The template's rounding toward minus infinity biased D and E and flipped decisions of clean frames
+     - ``data`` (new run): ten clean frames at the reset values and four with ``tmpl_pre`` 15 and ``tmpl_groups`` 16, checked against what was sent. ``clean frame 10, template of 16 groups from 15 bins ahead: 4 of 128 decided symbols differ from the sent ones``
+     - The template and the delimiter's reference round toward zero (``template_unit``, ``leading_edge``), taken from the magnitudes that both units already form.
+   * - 3
+     - A frame's event reached the host before its report
+     - ``edges``: a ranging-only frame; ``timing``: a gap one core cycle after the match. ``ranging-only frame: the frame's event came out ahead of its report (event 0x01, report 0x00)``
+     - The output buffer takes a frame's event but does not write it until reception control has requested the frame's report (``report_due``), so the report goes first by priority. This covers every event raised after the match.
+   * - 4
+     - The loop's offset held at +255 and -256
+     - ``data``: two frames of 680 data symbols drifting +0.4 and -0.4 samples a symbol; ``make bench-long``: 27,000 symbols at 20 ppm. ``STATUS reads 0x00ff0102 (loop offset 255), expected 0x01110102 (offset 273)``
+     - ``dll_offset`` is 11-bit two's complement, -1024 to 1023, and every register of the despreader's window arithmetic carries it. ``STATUS`` bits 26:16 read it.
+   * - 5
+     - A report, event or time-sync packet was dropped although the buffer had room
+     - ``timing``: a gap one core cycle after a frame's end, and six ``time_sync`` edges at the least spacing across a ranging-only frame's report and event; ``config``: edges 0.8 us apart and six at the least spacing while a segment streams, and a stop behind a written time-sync packet. ``time-sync packets for 2 edges: expected 2, seen 1``, ``gap after the frame: no event 0x03``
+     - A CIR segment is given its 125 words when its header is written, packets that become ready while it streams are written behind it, and the dump holds back its reads while they are written. Time-sync packets go next after data. An event that finds the event place taken waits in reception control, and a time-sync request in its request register. A stop abandons an open segment, or completes it with words of 0 when packets were written behind it.
+   * - 6
+     - At the permitted 1 kHz carrier offset a late delimiter or data phase failed
+     - ``impairments``: ``ACC`` 256, delimiter at the bound plus three symbols with ``data_offset`` 65535, and a delimiter about 150 symbols after the detecting half. ``100 of 100 decided symbols differ from the sent ones``; the second frame gave no report at 160 MHz and a false match at 133
+     - The delimiter search keeps a reference that follows the judged symbols, and the data phase's phase reference starts at the rotation from the template to the delimiter.
 
 The failing lines were taken with the simulator's error limit raised, so
 that every check of a run is reported. Sign-off stops each run at its first

@@ -1,5 +1,5 @@
 signoff_09: release 3.0's mended RTL laid out at 133 MHz, signed off at both levels
-=================================================================================
+===================================================================================
 
 ``make layout THREADS=4 RUN_NAME=signoff_09`` built the die from the RTL,
 constraints and layout scripts of commit 46f0397 in the project's working
