@@ -2607,6 +2607,8 @@ module tb_uwbrx;
         pass($sformatf("sample resets dropped %0d words from the die's index", (old_offset - index_offset) / 5));
       else
         fail($sformatf("index offset grew from %0d to %0d across sample resets", old_offset, index_offset));
+      time_sync_through_host_reset(3);
+      time_sync_through_host_reset(4);
 
       // a sample reset in mid-frame
       frame = make_frame(now_index() + 3000, 80, 16);
@@ -3989,6 +3991,49 @@ module tb_uwbrx;
       check_report(frame, what, 1, 1000.0, 0, rx, ok);
       check_event(EV_FRAME_DONE, 0, 0, what, 1000.0);
       stop_reception(32'h18);
+    endtask
+
+    // Rising edges at the least spacing with rst_host_n held low through all of them. The output
+    // buffer writes nothing until the host half is released, so the first two packets wait in its
+    // two stores and the third in its request. Time-sync packets not yet written outlive a host
+    // reset. A fourth edge replaces the waiting third request, which is dropped and counted, and
+    // its own packet then waits in the request.
+    task time_sync_through_host_reset(input int edges);
+      string what;
+      longint words[$];
+      longint word;
+      int kept[$];
+      int dropped;
+      int dropped_after;
+
+      what = $sformatf("%0d time_sync edges through a host reset", edges);
+      watchdog_us = watchdog_us + 100.0;
+      read_dropped(dropped);
+      #2000;
+      cut_allowed = 1;
+      rst_host_n = 0;
+      #20;
+      for (int k = 0; k < edges; k++) begin
+        time_sync_pulse(word);
+        words.push_back(word);
+        #(time_sync_least());
+      end
+
+      // the reset is held until the last edge's request has long reached the core
+      #(8.0 * sample_period);
+      rst_host_n = 1;
+      access_after_release(2, what);
+
+      for (int k = 0; k < edges; k++)
+        if (k < 2 || k == edges - 1)
+          kept.push_back(k);
+      wait_packets(PKT_TIME_SYNC, kept.size(), 20000.0);
+      #2000;
+      expect_equal($sformatf("%s: time-sync packets", what), count_packets(PKT_TIME_SYNC), kept.size());
+      foreach (kept[k])
+        check_time_sync(words[kept[k]], $sformatf("%s, edge %0d", what, kept[k]));
+      read_dropped(dropped_after);
+      expect_equal($sformatf("%s: ERRORS.dropped", what), dropped_after, dropped + edges - kept.size());
     endtask
 
     // Six rising edges with time_sync high and low for the least time each. Each edge's packet
