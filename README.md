@@ -84,10 +84,15 @@ Open:
   buffer: marks at the least legal spacing that meet a CIR segment's drain
   and a data packet at once leave no cycle to spare, and the fourth mark
   can arrive in the cycle in which the third request would be taken. The
-  Interface document states it. No bench case reaches the request register
-  that serves as the third time-sync place, so the path that holds a
-  request there and the count of a request replaced by the next mark are
-  not tested.
+  Interface document states it. No bench case makes packets hold the
+  writer long enough for this, or for a third time-sync request to wait.
+  The `resets` run reaches the request register that serves as the third
+  time-sync place another way: a host reset held through three edges at the
+  least spacing, then four, keeps the writer closed, so a request is held
+  there (fault `time_sync_third_place`, which the bench before this case
+  passed in all ten runs at both clocks) and then replaced by the next mark
+  and counted (fault `time_sync_replaced_uncounted`, which the test-mode
+  sample FIFO case of the same run already caught).
 - A possible hang found by a proof's harness, not by a test: if the dump's
   abort (clearing `rx_enable`) comes in the very cycle in which the output
   buffer takes the dump's segment request, the dump goes idle before the
