@@ -559,7 +559,7 @@ through the reset and starts again before the half has cleared.
    * - ``rst_host_n``
      - 60 ns
      - receive FIFO write half, output buffer read half and transmitter cleared, ``host_rx_ready``, ``host_tx_valid`` and ``irq`` low
-     - receive FIFO read half cleared and the parser waits for a marker, so a partial configuration packet is abandoned; the output buffer is emptied and a packet being written is abandoned; CIR segments and replies not yet written are dropped
+     - receive FIFO read half cleared and the parser waits for a marker, so a partial configuration packet is abandoned; the output buffer is emptied and a packet being written is abandoned; CIR segments and replies not yet written are dropped, while report, event and time-sync packets not yet written are kept and written once the reset has ended. The buffer writes nothing while the reset is held, so it keeps at most three time-sync marks then, and each further mark replaces the waiting request and counts in ``ERRORS.dropped``
 
 The least low time is three periods of the slowest clock that the reset
 reaches. That clock is never ``clk_core``, so the times are the same at

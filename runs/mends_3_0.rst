@@ -66,7 +66,13 @@ which holds a request until the buffer takes it (727,222 um2). A request
 that the next mark replaces is counted in ``ERRORS.dropped``. At 133 MHz
 the derivation leaves no cycle to spare when the shortest spacing meets a
 segment's drain and a data packet at once; the Interface document states
-this, and no bench case reaches the request register's hold.
+this. No bench case makes packets hold the writer that long. The
+``resets`` run reaches the request register another way, with a host reset
+held through three and then four ``time_sync`` edges at the least spacing,
+which keeps the writer closed (the Interface document, Resets, gives what
+a held host reset keeps); the faults ``time_sync_third_place`` and
+``time_sync_replaced_uncounted`` show the case failing when a full store
+drops the request or a replaced request goes uncounted.
 
 The datapath's first forms cost 15,821 um2. Forming the rounding from the
 magnitudes that both units already compute, reusing the delimiter search's
@@ -95,7 +101,8 @@ Check                                      Result
 sign-off lock, design, bench               pass at both levels (10 runs each)
 sign-off mutants, both levels              28 of 30 and 15 of 20; survivors 10, 24, 91, 97, 98, 103
                                            and 110, each answered in ``runs/mutants.rst``
-``make bench-faults``                      18 of 20 caught; ``lost_increment_late`` and
+``make bench-faults``                      20 of 22 caught, the two faults of the third time-sync
+                                           place among them; ``lost_increment_late`` and
                                            ``template_late_finishing`` stay listed misses
 ``make bench-simulators``                  117 of 120 runs print the same lines; ``impairments``
                                            seeds 1, 4 and 6 fail in both simulators (below)
