@@ -23,7 +23,10 @@ Release 2.1 is the signed-off release: commit ccc7427 with the database of
 run signoff_08 (`runs/signoff_08.rst`, `runs/release_2_1.rst`). Release 3.0
 is in progress on this branch, and its figures below are from run
 signoff_09 (`runs/signoff_09.rst`): the layout of commit 46f0397, signed off
-on commit 7639275, whose design inputs are the same.
+on commit 7639275, whose design inputs are the same. Later commits add a
+bench case in the `resets` run (the third time-sync place), documents and
+records, and no design input; sign-off's lock, design and bench pass on
+commit 314f6d7 at both levels.
 
 Six receiver defects of release 2.1 were mended in the RTL, each with a
 bench case that fails on the RTL before the mend (`runs/mends_3_0.rst`):
@@ -57,7 +60,7 @@ Closed:
 - Cells at the start of placement 727,222 um2 (52.35 % of the L, inside the
   floorplan check's band of 52 +/- 0.5 %), against 718,575 um2 in release
   2.1; 4,077 um2 are left below the band's top.
-- CI: 14 of 14 steps on a fresh clone of commit d0bd1ed in 11 min 32 s.
+- CI: 14 of 14 steps on a fresh clone of commit 314f6d7 in 10 min 16 s.
 - Mutants at both levels: 28 of 30 and 15 of 20. Survivor 110, new in
   the output buffer, is proved to change no output (`seg_pause_segment` in
   `make formal`); the other six are answered by release 2.1's proofs and
@@ -504,7 +507,7 @@ verdict. `build/` holds every result and can be a link to a cache folder.
 that counts the steps, such as `ci: 14 passed, 0 failed`. `.ci/run` installs
 the distribution packages that the checks need where they are missing,
 makes `build/` a real folder and runs `make ci THREADS=4 CI_JOBS=3`; a fresh
-clone of commit d0bd1ed took 11 min 32 s on 2026-12-25. Each step is a make target of its
+clone of commit 314f6d7 took 10 min 16 s on 2026-12-25. Each step is a make target of its
 own and writes to `build/ci/`.
 
 | Target | What is checked | Passes when |
