@@ -70,7 +70,7 @@ The proof ``seg_pause_segment`` runs the original and the mutated buffer,
 each with a dump of its own, on the same free inputs. By induction, every
 output of the two pairs and every write to the output memory are equal in
 every cycle. The pause between the units is left out, and its copies may
-differ only while neither unit is in its stream state. The helper claims
+differ only while neither unit is in its stream state. The auxiliary claims
 hold the dump's words in step with the segment, 124 words counted over the
 buffer's count, the dump's held words and its reads to come. The dump's
 read is granted in any cycle that it asks and returns two cycles later, as
@@ -92,7 +92,7 @@ with the eleven proofs, the grant monitor over the ten runs of
 ending in a counterexample.
 
 Two further searches were run by hand and are not part of ``make formal``.
-The proof task on the spoiled copy, with every helper claim, does not pass
+The proof task on the spoiled copy, with every auxiliary claim, does not pass
 (its induction step fails). A bounded search that compares the two pauses
 alone ends at step 3, so the mutant does change the register.
 
@@ -408,7 +408,7 @@ mutant holds the decided position when ``sym_valid`` rises. Reception control
 reads ``sym_pos`` only in a decision, which needs ``sym_valid``. No port can
 show it. ``sym_pos_load`` proves the register equal to the original whenever
 ``sym_valid`` is set, with the template memory's data free, and uses the
-one-hot steps and the held position in the last step as helper claims.
+one-hot steps and the held position in the last step as auxiliary claims.
 
 Mutant 98 lets ``peak`` change in an abort cycle, raised by a magnitude of
 the peak state or cleared by a start in the idle state. ``peak`` leaves the
