@@ -48,7 +48,7 @@ module cir_dump (
 
     assign seg_valid = (state == STREAM) & (remaining != 3'd0);
     assign seg_word = hold[31:0];
-    assign seg_abort = abort & ((state == STREAM) | ((state == REQUEST) & seg_grant));
+    assign seg_abort = abort & ((state == STREAM) | (state == REQUEST));
 
     // no read in flight and at most one word left, which is not the segment's last
     assign seg_drained = (state == STREAM) & ~pending & ((remaining == 3'd0) | ((remaining == 3'd1) & (reads_left != 5'd0)));

@@ -226,13 +226,15 @@ module out_buffer (
     assign event_free = ~event_full | (word_last & (kind == KIND_EVENT));
     assign event_drop = event_req & ~event_free & ~event_hold & room_wait;
 
-    // A new mark replaces the index of a request still waiting upstream in
-    // the same cycle, so that request is counted as lost and not taken.
+    // A new mark replaces the index of a request still waiting upstream, so
+    // that request is counted as lost. The new one asks in its own cycle and
+    // is dropped for want of room only from the next cycle on, so that one
+    // cycle never counts two time-sync losses.
     assign time_lost = time_req & time_mark;
-    assign time_ask = time_req & ~time_mark;
+    assign time_ask = time_req | time_mark;
     assign time_pop = word_last & (kind == KIND_TIME);
     assign time_free = (time_count != 2'd2) | time_pop;
-    assign time_drop = time_ask & (time_count != 2'd0) & room_wait;
+    assign time_drop = time_ask & ~time_lost & (time_count != 2'd0) & room_wait;
     assign report_take = report_ack & report_free;
     assign event_take = event_req & event_free;
     assign time_take = time_ask & time_free & ~time_drop;
@@ -383,7 +385,7 @@ module out_buffer (
                 pick = fits_2;
                 pick_short = ~fits_2;
                 start_kind = KIND_REPLY;
-            end else if (seg_req & ~in_segment) begin
+            end else if (seg_req & ~in_segment & ~seg_abort) begin
                 pick = fits_125;
                 pick_short = ~fits_125;
                 start_kind = KIND_SEGMENT;
@@ -548,7 +550,7 @@ module out_buffer (
         end else if (core_clear) begin
             seg_pause <= 1'b0;
         end else begin
-            seg_pause <= in_segment & ~abandoned & (pick | report_req | event_req | time_req | (writing & ~word_last));
+            seg_pause <= in_segment & ~abandoned & (pick | report_req | event_req | time_ask | (writing & ~word_last));
         end
     end
 

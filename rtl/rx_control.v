@@ -595,12 +595,13 @@ module rx_control (
     assign event_word = {8'd0, event_counts};
     assign status = {last_error, lost_flag, state};
 
-    // time-sync capture, held until the output buffer takes it
+    // A time-sync mark goes to the output buffer in its own cycle, and only
+    // one that the buffer did not take there is held here until the next mark.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             time_req <= 1'b0;
         end else begin
-            time_req <= sync_valid | (time_req & ~time_ack);
+            time_req <= (sync_valid | time_req) & ~time_ack;
         end
     end
 
