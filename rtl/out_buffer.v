@@ -196,28 +196,25 @@ module out_buffer (
     // released by its packet's last word. A request is dropped while a packet
     // of its kind waits for room, and a report request that finds its store
     // full is dropped as well. An event waits in reception control until the
-    // slot takes it. A time-sync request that finds both stores full waits
-    // there too, in its request register, which holds the index until the
-    // next mark and so serves as a third store.
+    // slot takes it. A time-sync mark asks in its own cycle, and one that
+    // finds both stores full waits in reception control's request register,
+    // which holds the index until the next mark and so serves as a third
+    // store.
     //
     // Depths. Reports come once a frame, thousands of cycles apart. Two
     // events can come one cycle apart (a frame's end, then a fault while
     // listening), and the next one a fill of 121 groups later. Time-sync
-    // packets go next after data, so a run of them waits behind at most one
-    // other packet, the one that started in the cycle of the first request.
-    // That is a report (six cycles) or a segment's drain (six cycles, seven
-    // at its last word). A data packet can come on top of it (three
-    // cycles), and no second one within 16 data symbols. The first
-    // time-sync packet therefore starts at most ten cycles after its request
-    // and frees its store three cycles later, which is 14 cycles after its
-    // mark. The third request is taken in that cycle at the latest. The mark
-    // three edges after the first comes at least 120 ns later, less one
-    // cycle of the sample FIFO's read timing, which is 14 cycles at 133 MHz
-    // and 18 at 160 MHz. Each further edge adds 5.3 or 6.4 cycles against
-    // the writer's four, so at 160 MHz every edge is kept. At 133 MHz the
-    // fourth mark can fall in the very cycle that the third request is taken,
-    // but only when every one of the worst cases above meets the shortest
-    // edge spacing. The third packet is then lost and counted.
+    // packets go first whenever they fit, so the first of a run waits only
+    // for the packet being written in its mark's cycle, or for a segment's
+    // drain of six cycles from the pause, and one idle cycle if the segment
+    // is then removed. It frees its store at most ten cycles after its mark.
+    // Marks k edges apart are at least 4k-1 sample words apart and the core
+    // takes at most one word a cycle, so the fourth mark comes at least 11
+    // cycles after the first, after the third request has been taken. Each
+    // later packet takes four cycles and mark k+3 comes at least 4k+11
+    // cycles after the first, so every request is taken before the next
+    // mark replaces it, at either clock.
+
     assign report_ack = report_req;
     assign event_ack = event_take | event_drop;
     assign time_ack = time_take | time_drop;
@@ -259,7 +256,7 @@ module out_buffer (
     end
 
     // A data packet that was waiting when the stored event was taken is
-    // written or lost before the event, because data goes first. Its loss
+    // written or lost before the event, because data goes ahead of events. Its loss
     // belongs to the event's frame and is added to the event's count.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -359,19 +356,22 @@ module out_buffer (
     assign fits_5 = used <= 10'd507;
     assign fits_125 = used <= 10'd387;
 
-    // packet choice: a data packet without room is lost, the others wait
+    // packet choice: a time-sync packet goes first when it fits, a data packet
+    // without room is lost, the others wait
     always @(*) begin
         pick = 1'b0;
         pick_lost = 1'b0;
         pick_short = 1'b0;
         start_kind = KIND_DATA;
         if (writer_open) begin
-            if (data_req) begin
+            if ((time_count != 2'd0) & fits_3) begin
+                pick = 1'b1;
+                start_kind = KIND_TIME;
+            end else if (data_req) begin
                 pick = fits_2;
                 pick_lost = ~fits_2;
             end else if (time_count != 2'd0) begin
-                pick = fits_3;
-                pick_short = ~fits_3;
+                pick_short = 1'b1;
                 start_kind = KIND_TIME;
             end else if (report_full) begin
                 pick = fits_5;
@@ -461,7 +461,7 @@ module out_buffer (
 
     // writer
     // Kind, start point and word index are loaded in every idle cycle, which
-    // keeps them off the room compare. They are read only once a packet runs.
+    // keeps them off the start decision. They are read only once a packet runs.
     // A segment's header is written at the write pointer, which then moves
     // past the room of the whole segment, and the segment's words follow the
     // header. Packets started while it streams go behind it and are committed
