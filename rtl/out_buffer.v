@@ -256,8 +256,8 @@ module out_buffer (
     end
 
     // A data packet that was waiting when the stored event was taken is
-    // written or lost before the event, because data goes ahead of events. Its loss
-    // belongs to the event's frame and is added to the event's count.
+    // written or lost before the event, because data goes ahead of events.
+    // Its loss belongs to the event's frame and is added to the event's count.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             event_owed <= 1'b0;
