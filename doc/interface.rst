@@ -229,18 +229,18 @@ taken out no longer counts against the room, so with the host stalled at a
 packet the die holds up to 514 words.
 
 When several packets are ready, they are written in this order of priority:
-data, time sync, report, event, register reply, CIR segment. A data packet
+time sync, data, report, event, register reply, CIR segment. A time-sync
+packet goes ahead of a data packet only when the buffer has room for it, so
+a waiting time-sync packet never holds back a data packet. A data packet
 that finds no room is dropped and counted in ``lost``. A report, event or
 time-sync packet that finds no room waits, and one that arrives while a
 packet of its kind waits for room replaces nothing: the new one is dropped
 and counted in ``ERRORS.dropped``. Two time-sync packets wait in the buffer
 and a third in its request, one report, and two events. A time-sync request
 still waiting when the next ``time_sync`` mark arrives is dropped and
-counted. Within the input rules no report or event is dropped while the
-buffer has room, and no time-sync packet at 160 MHz. At 133 MHz one time-sync
-packet can still be lost with room left when marks at the least spacing meet
-a CIR segment's drain and a data packet at once. A register reply and a CIR
-segment wait for room.
+counted. Within the input rules no report, event or time-sync packet is
+dropped while the buffer has room, at either clock. A register reply and a
+CIR segment wait for room.
 
 A CIR segment is given room for all its 125 words when its header is
 written. Packets that become ready while it streams are written behind that
@@ -249,7 +249,8 @@ last word, so the host receives them after the segment. The dump holds back
 its reads while such a packet is written. Clearing ``CTRL.rx_enable``
 abandons the segment being written. It is removed when no packet has been
 written behind it, and otherwise it is completed with words of 0, so that
-the packets behind it are kept.
+the packets behind it are kept. A segment that the buffer has not begun
+when ``CTRL.rx_enable`` is cleared is not written.
 
 Registers
 ---------
@@ -490,7 +491,7 @@ and bounds) and in `Resets`_.
      - report first
      - the event can come first (ranging-only frame, or an error just after the match)
    * - output buffer
-     - priority data, time sync, report, event, reply, segment; packets that become ready during a CIR segment are written behind it; no report, event or time-sync packet is dropped while there is room, but for one case at 133 MHz (`Output buffer`_)
+     - priority time sync (when it fits), data, report, event, reply, segment; packets that become ready during a CIR segment are written behind it; no report, event or time-sync packet is dropped while there is room (`Output buffer`_)
      - priority data, report, event, time sync, reply, segment; packets wait for a streaming CIR segment, and a second packet of a kind that waits is dropped even with room
    * - template and delimiter reference
      - rounded toward zero
