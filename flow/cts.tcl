@@ -279,26 +279,34 @@ if {[$capture_input getNet] ne $mux_output} {
     }
 }
 
-# each memory clock pin on the leaf of its nearest register, or on the nearest net above it of the same
-# polarity with room under the fanout limit, since the tree is partly built from inverters
+# each memory clock pin on the leaf of its nearest register with room under the fanout limit, or else on the nearest
+# net above the nearest register's leaf of the same polarity with room, since the tree is partly built from
+# inverters. A memory's two clock pins can fill one leaf, and the second pin then takes the next register's leaf
+# rather than a net near the root, whose wire would reach across the core.
 foreach entry $memory_clocks {
     lassign $entry iterm root registers
     lassign [$iterm getAvgXY] found pin_x pin_y
     if {!$found} {
         lassign [centre [$iterm getInst]] pin_x pin_y
     }
-    set nearest ""
-    set best -1
+    set by_distance {}
     foreach register $registers {
         lassign [centre $register] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$best < 0 || $distance < $best} {
-            set best $distance
-            set nearest $register
+        lappend by_distance [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $register]
+    }
+    set by_distance [lsort -integer -index 0 $by_distance]
+    set nearest [lindex $by_distance 0 1]
+    set target $root
+    set leaf_found 0
+    foreach pair [lrange $by_distance 0 [expr {$memory_leaf_candidates - 1}]] {
+        set net [[[lindex $pair 1] findITerm CLK] getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] <= $cts_cluster_size} {
+            set target $net
+            set leaf_found 1
+            break
         }
     }
-    set target $root
-    if {$nearest ne ""} {
+    if {!$leaf_found && $nearest ne ""} {
         set net [[$nearest findITerm CLK] getNet]
         set inverted 0
         while {$net ne "NULL"} {

@@ -51,6 +51,7 @@ set cts_cluster_size 8
 set cts_cluster_diameter 60.0
 set cts_max_skew 0.15
 set memory_clock_drive 8
+set memory_leaf_candidates 8
 set capture_delay_cell sg13g2_buf_2
 set capture_balance_tolerance 0.2
 set capture_delay_limit 12
