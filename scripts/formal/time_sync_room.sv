@@ -100,13 +100,6 @@ module time_sync_room (
     end
 `endif
 
-    // the dump runs to its end in the held task
-`ifdef DUMP_HELD
-    always @(*) begin
-        assume (!dump_abort);
-    end
-`endif
-
     // mirrors time_req of reception control
     reg time_req;
     wire time_ack;
