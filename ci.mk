@@ -219,16 +219,19 @@ formal-bad:
 	@mkdir -p $(FORMAL_DIR)/bad; failed=0; spoiled=0; \
 	for job in $(FORMAL); do \
 		name=$$(basename $$job .sby); \
-		if ! sby --dumptasks $$job | grep -qx spoiled; then echo "SKIP  $$name, no spoiled task"; continue; fi; \
-		spoiled=$$((spoiled + 1)); start=$$(date +%s); status=0; \
-		timeout $(FORMAL_TIMEOUT) sby -f -j $(THREADS) --prefix $(FORMAL_DIR)/bad/$$name $$job spoiled \
-			> $(FORMAL_DIR)/bad/$$name.log 2>&1 || status=$$?; \
-		if [ $$status -eq 0 ] && [ -f $(FORMAL_DIR)/bad/$${name}_spoiled/FAIL ]; then \
-			echo "PASS  $$name spoiled, $$(grep -o 'failed assertion.*' $(FORMAL_DIR)/bad/$$name.log | head -1), $$(( $$(date +%s) - start )) s"; \
-		else \
-			grep 'summary\|DONE' $(FORMAL_DIR)/bad/$$name.log | tail -5; \
-			echo "FAIL  $$name spoiled, status $$status and no counterexample"; failed=$$((failed + 1)); \
-		fi; \
+		tasks=$$(sby --dumptasks $$job | grep '^spoiled'); \
+		if [ -z "$$tasks" ]; then echo "SKIP  $$name, no spoiled task"; continue; fi; \
+		for task in $$tasks; do \
+			spoiled=$$((spoiled + 1)); start=$$(date +%s); status=0; \
+			timeout $(FORMAL_TIMEOUT) sby -f -j $(THREADS) --prefix $(FORMAL_DIR)/bad/$$name $$job $$task \
+				> $(FORMAL_DIR)/bad/$${name}_$$task.log 2>&1 || status=$$?; \
+			if [ $$status -eq 0 ] && [ -f $(FORMAL_DIR)/bad/$${name}_$$task/FAIL ]; then \
+				echo "PASS  $$name $$task, $$(grep -o 'failed assertion.*' $(FORMAL_DIR)/bad/$${name}_$$task.log | head -1), $$(( $$(date +%s) - start )) s"; \
+			else \
+				grep 'summary\|DONE' $(FORMAL_DIR)/bad/$${name}_$$task.log | tail -5; \
+				echo "FAIL  $$name $$task, status $$status and no counterexample"; failed=$$((failed + 1)); \
+			fi; \
+		done; \
 	done; \
 	if [ $$spoiled -eq 0 ]; then echo "FAIL: no spoiled task under scripts/formal"; failed=$$((failed + 1)); fi; \
 	if SIM="$(SIM)" MONITOR_TESTS=frames $(FORMAL_MONITOR) $(FORMAL_DIR)/bad/monitor \
