@@ -64,9 +64,9 @@ start of placement at 731,464 um2, 165 um2 above the floorplan check's band,
 so the third place is now the request register in reception control,
 which holds a request until the buffer takes it (727,222 um2). A request
 that the next mark replaces is counted in ``ERRORS.dropped``. At 133 MHz
-the derivation leaves no cycle to spare when the shortest spacing meets a
-segment's drain and a data packet at once; the Interface document states
-this. No bench case makes packets hold the writer that long. The
+the derivation left no cycle to spare when the shortest spacing met a
+segment's drain and a data packet at once, which the next section takes up.
+No bench case makes packets hold the writer that long. The
 ``resets`` run reaches the request register another way, with a host reset
 held through three and then four ``time_sync`` edges at the least spacing,
 which keeps the writer closed (the Interface document, Resets, gives what
@@ -91,6 +91,38 @@ no room; every frame checks the event's ``lost`` exactly. The search finds
 its cycle on the design files' seeds at both clocks; on other seeds or
 after a change of latency it may not, and the fault files name the offsets
 that it found.
+
+After the first layout
+----------------------
+
+Two further RTL changes followed the layout of run signoff_09, and the die
+was laid out again with them (run signoff_10).
+
+The time-sync case left open above was checked from reset with a bounded
+model check of the output buffer and the CIR dump (``time_sync_room`` in
+``make formal``), with marks at the fastest spacing that the ``time_sync``
+rule allows at the core: rising edges four sample words apart, each mark
+one word late at the synchronizer, and one word a cycle at most when gap
+words are queued (``burst``) or four valid words in five cycles (``valid``).
+With the request reaching the buffer a cycle after its mark, both lost a
+request with room left, at depths 18 and 20. Taking the mark in its own
+cycle was not enough: ``burst`` still lost the third request behind a
+segment's drain and a data packet (marks in cycles 7, 11, 15 and 18), and
+``valid`` lost it when the dump was aborted at the end of its drain, which
+takes the writer through an idle cycle. A time-sync packet that fits now
+goes ahead of a data packet, and one without room lets the data packet be
+written or dropped as before. Putting time sync first in every case was
+tried and failed the ``config`` run's stalled frame (``event 0x01 counts 1
+lost, 0 of 4 data packets arrived``), because a time-sync packet that waits
+for room then held the data packets back and they were never counted. With
+both changes both profiles pass.
+
+The proof harness of mutant 110 had found that a dump abort in the cycle in
+which the idle buffer takes the segment request left the buffer streaming
+for words that never came. The dump's abort now covers its whole request
+state, and the buffer does not take a segment request in the abort's cycle
+(``segment_abort`` in ``make formal``, whose spoiled task restores the old
+logic).
 
 Results on the final RTL and bench
 ----------------------------------

@@ -8,6 +8,31 @@ another from the same draw. One that the proof leaves undecided stays in the
 count as a survivor. From release 2.1 on both bars are met, and
 ``signoff/pending`` holds no mutant row.
 
+Release 3.0 with time-sync packets first
+----------------------------------------
+
+The output buffer's two last changes (the time-sync mark taken in its own
+cycle and time-sync packets first when they fit, and the dump's abort over
+its whole request state) changed the draw. Sign-off's mutants check ran at
+both levels on commit 9adb2d9 (``signoff run signoff/uwbrx.toml --only
+design,bench,mutants -j 4``, 439 s, and the same with
+``signoff/uwbrx_160.toml``, 510 s). Both drew the same 54 mutants with the
+same verdicts, and both bars are met.
+
+=======  ========  ====  ===========  ====================================
+Draw     caught    bar   proved       survivors
+                         equivalent
+=======  ========  ====  ===========  ====================================
+all      28 of 30  26    3            10, 24
+control  16 of 20  14    1            91, 97, 98, 104
+=======  ========  ====  ===========  ====================================
+
+The survivors are sites of the table below, with control mutant 103 now
+numbered 104, and each is answered by the same job. Mutant 110 of the former
+draw (``seg_pause``) is not drawn, and control mutant 103 is now the owed
+flag's condition inverted (rx_control.v:538), caught by ``test=timing``. ``make formal`` passed on this tree with
+every job, ``segment_abort`` and ``time_sync_room`` among them.
+
 Release 3.0 with two time-sync stores
 -------------------------------------
 
