@@ -2,19 +2,19 @@ name,figure,value
 uwbrx,bench_peak_end_ns,110413
 uwbrx,bench_peak_start_ns,30395.5
 uwbrx,bench_sample_msps,499.201
-uwbrx,cell_area_um2,859790
+uwbrx,cell_area_um2,865322
 uwbrx,core_area_um2,3.19941e+06
 uwbrx,die_area_um2,6.25e+06
 uwbrx,excepted_endpoints,249
 uwbrx,exceptions,19
-uwbrx,hold_slack_ns,0.06798
+uwbrx,hold_slack_ns,0.049719
 uwbrx,max_delays_ns,22.554
 uwbrx,period_ns,7.518
-uwbrx,power_mw,106.199
-uwbrx,setup_slack_ns,0.775584
-uwbrx,synth_cells,34388
+uwbrx,power_mw,106.358
+uwbrx,setup_slack_ns,0.731259
+uwbrx,synth_cells,34360
 uwbrx,timed_endpoints,65370
-uwbrx,wire_length_um,2.53601e+06
+uwbrx,wire_length_um,2.5462e+06
 uwbrx_160,bench_peak_end_ns,106016
 uwbrx_160,bench_peak_start_ns,25998.5
 uwbrx_160,bench_sample_msps,499.201
