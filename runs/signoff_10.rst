@@ -105,8 +105,9 @@ bench, sign-off's measure                       37.2 s (10 runs)        44 s (10
 The worst setup path is now a matched-filter sum into the write data of
 ``u_acc_l1_i`` (+0.731 ns), and the flow's own report gives +0.835 ns. The
 worst static drop on VDD fell to 13.4 mV at ``clkbuf_4_11_0`` (1616.88,
-1123.17), east of the centre, and the project's estimate puts the same pin
-worst. The bench time was taken while the sign-off command ran its other
+1123.17), in the channel between the east accumulation SRAM pair, and the
+project's estimate puts the same pin worst (12.55 mV at the workload's
+power, ``doc/ir_vdd.png``). The bench time was taken while the sign-off command ran its other
 checks on twelve jobs; sign-off reports the 40 s that the design files
 declare as a note only. The sign-off figures come from extraction at the
 kit's corners, with the SRAMs' timing and power from their Liberty views.
