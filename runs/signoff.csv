@@ -18,19 +18,19 @@ uwbrx,wire_length_um,2.5462e+06
 uwbrx_160,bench_peak_end_ns,106016
 uwbrx_160,bench_peak_start_ns,25998.5
 uwbrx_160,bench_sample_msps,499.201
-uwbrx_160,cell_area_um2,859790
+uwbrx_160,cell_area_um2,865322
 uwbrx_160,core_area_um2,3.19941e+06
 uwbrx_160,die_area_um2,6.25e+06
 uwbrx_160,excepted_endpoints,249
 uwbrx_160,exceptions,19
-uwbrx_160,hold_slack_ns,0.06798
+uwbrx_160,hold_slack_ns,0.049719
 uwbrx_160,max_delays_ns,18.75
 uwbrx_160,period_ns,6.25
-uwbrx_160,power_mw,106.747
-uwbrx_160,setup_slack_ns,-0.454316
-uwbrx_160,synth_cells,34388
+uwbrx_160,power_mw,106.968
+uwbrx_160,setup_slack_ns,-0.498641
+uwbrx_160,synth_cells,34360
 uwbrx_160,timed_endpoints,65370
-uwbrx_160,wire_length_um,2.53601e+06
+uwbrx_160,wire_length_um,2.5462e+06
 uwbrx_eco1,bench_peak_end_ns,110413
 uwbrx_eco1,bench_peak_start_ns,30395.5
 uwbrx_eco1,bench_sample_msps,499.201

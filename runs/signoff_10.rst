@@ -111,3 +111,36 @@ power, ``doc/ir_vdd.png``). The bench time was taken while the sign-off command 
 checks on twelve jobs; sign-off reports the 40 s that the design files
 declare as a note only. The sign-off figures come from extraction at the
 kit's corners, with the SRAMs' timing and power from their Liberty views.
+
+Level uwbrx_160
+---------------
+
+The same build at level ``uwbrx_160`` (``signoff/uwbrx_160.toml``, the
+grade's own limits, core period 6.25 ns) ended with slack open, the row
+``uwbrx_160:slack`` of ``signoff/pending``, and 28 checks passed::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  bench        15 of 15 items passed, 76 s
+    OPEN  slack        61 of 63 items passed, 116 s
+          fail recovery/func/slow_1p08V_125C: -0.22399 ns (at least 0),
+          u_core.u_core_rst_sync.u_sync.u_stage2/Q to u_core.u_accumulator.add_select[0]$_DFF_PN0_/RESET_B;
+          14 of 6556 endpoints miss, by 1.076 ns in all
+          fail setup/func/slow_1p08V_125C: -0.49864 ns (at least 0),
+          u_core.u_matched_filter.g_tree[1].sum_out[0]$_DFF_PN0_/Q to u_core.u_accumulator.u_acc_l1_i.u_macro/B_DIN[15];
+          151 of 15367 endpoints miss, by 36.43 ns in all
+    PASS  ir           2 of 2 items passed, 877 s
+    PASS  gatesim      20 of 20 items passed, 942 s
+    PASS  mutants      2 of 2 items passed, 1213 s
+    PASS  drc          3 of 3 items passed, 2591 s
+    SIGNOFF OPEN uwbrx_160 (not signed off): 28 passed; open: slack; not applicable: frozen, rebuilt, levels, faults, record
+
+The layout was closed for 7.518 ns, so the functional setup at 6.25 ns
+misses at the slow corner and is met at the typical (+0.222 ns) and fast
+(+0.528 ns) corners. The core reset's recovery to the accumulator's
+``add_select`` registers has +1.006 ns at 7.518 ns, so it misses by 0.224
+ns at 6.25 ns; in signoff_09 it did not reach the failing list. Hold, the
+port skews and every other check pass as at ``uwbrx``. Power over the peak
+workload at 6.25 ns is 107.0 mW and the worst static drop 1.26 % (VDD, the
+same clock buffer). The pending row was rewritten with these figures after
+the run. Closing the RTL and layout at 160 MHz is release 3.0's second
+step, which was not run.

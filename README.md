@@ -22,25 +22,27 @@ pins, registers, packets and resets are in
 Release 2.1 is the signed-off release: commit ccc7427 with the database of
 run signoff_08 (`runs/signoff_08.rst`, `runs/release_2_1.rst`). Release 3.0
 is in progress on this branch, and its figures below are from run
-signoff_09 (`runs/signoff_09.rst`): the layout of commit 46f0397, signed off
-on commit 7639275, whose design inputs are the same. Later commits add a
-bench case in the `resets` run (the third time-sync place), documents and
-records, and no design input; sign-off's lock, design and bench pass on
-commit 314f6d7 at both levels.
+signoff_10 (`runs/signoff_10.rst`): the layout of commit 9adb2d9, signed
+off on commit b2f32bf, whose design inputs are the same.
 
 Six receiver defects of release 2.1 were mended in the RTL, each with a
 bench case that fails on the RTL before the mend (`runs/mends_3_0.rst`):
 `irq` now stays high until the last packet's check byte has moved, a
 frame's report comes before its event, the output buffer drops no report,
-event or time-sync packet while it has room (with one case left at
-133 MHz, below), the template and the delimiter's reference round toward
-zero, the loop's offset spans -1024 to 1023, and the phase references
-follow a 1 kHz carrier offset through the delimiter search into the data
-phase. The die was laid out again at 133 MHz on release 2.1's floorplan,
-pads and macros (run signoff_09, `make signoff` in the working folder).
-On that GDS the sign-off command ended **`SIGNOFF PASS`** (29 checks passed, the lock compared) at level `uwbrx`, and
-**`SIGNOFF FAIL`** at level `uwbrx_160` on slack alone (28 checks passed), whose setup at 6.25 ns this layout,
-closed for 7.518 ns, does not meet (`signoff/pending`). Closing the RTL and
+event or time-sync packet while it has room, the template and the
+delimiter's reference round toward zero, the loop's offset spans -1024 to
+1023, and the phase references follow a 1 kHz carrier offset through the
+delimiter search into the data phase. After a first layout (run
+signoff_09) the output buffer changed twice more: time-sync packets go
+first when they fit, so that none is lost with room at either clock, and a
+stop in the cycle in which the buffer takes a CIR segment's request no
+longer leaves it waiting for the segment until a reset. The die was laid
+out again at 133 MHz on release 2.1's floorplan, pads and macros (run
+signoff_10, `make signoff` in the working folder). On that GDS the
+sign-off command ended **`SIGNOFF PASS`** (29 checks passed, the lock compared) at level
+`uwbrx`, and **`SIGNOFF OPEN`** at level `uwbrx_160` on slack alone (28 checks
+passed), whose setup and reset recovery at 6.25 ns this layout, closed for
+7.518 ns, does not meet (`signoff/pending`). Closing the RTL and
 layout at 160 MHz is release 3.0's second step and has not been started.
 
 ## Release 3.0, receiver mends
@@ -52,63 +54,66 @@ Closed:
   what a host sees differ) and the reference model (`runs/mends_3_0.rst`).
   The bench gained one run, `data`, so each design file lists ten. Sign-off's
   lock, design and bench pass at both levels, and at level `uwbrx` the
-  bench, gate simulation, coverage and mutants passed in signoff_09.
-- The documents now give the delimiter time-out that every arrival needs
+  bench, gate simulation, coverage and mutants passed in signoff_10.
+- Time-sync packets: a mark asks the output buffer in its own cycle, and a
+  time-sync packet that fits goes ahead of a data packet (one without room
+  lets the data packet be written or dropped as before). A bounded check
+  from reset (`time_sync_room` in `make formal`, depth 41, nine marks at
+  the fastest spacing that the `time_sync` rule allows at the core) finds
+  no time-sync, report or event request lost while the buffer has room;
+  beyond that depth the claim rests on the derivation in the output
+  buffer's RTL. The same check fails on the request a cycle after its mark
+  and on data ahead of time sync. Putting time sync first in every case was
+  tried and failed the `config` run's stalled frame.
+- A stop (`rx_enable` cleared) in the very cycle in which the output buffer
+  took the dump's segment request left the buffer waiting for the segment's
+  words until a reset; the same logic was in release 2.1. The dump's abort
+  now covers its whole request state, and `segment_abort` in `make formal`
+  proves by induction that the buffer never streams a segment that the
+  dump is not serving (its spoiled task, the old logic, fails). No bench
+  case drives a stop into that cycle.
+- The documents give the delimiter time-out that every arrival needs
   (at the reset `sfd_timeout` of 64 no preamble is received at every
   arrival, so a host must write `SFD`), test mode's exceptions to a core
   reset, and fourteen rules that a host or board could not find before.
-- Cells at the start of placement 727,222 um2 (52.35 % of the L, inside the
+- Cells at the start of placement 727,152 um2 (52.35 % of the L, inside the
   floorplan check's band of 52 +/- 0.5 %), against 718,575 um2 in release
-  2.1; 4,077 um2 are left below the band's top.
-- CI: 14 of 14 steps on a fresh clone of commit 314f6d7 in 10 min 16 s.
-- Mutants at both levels: 28 of 30 and 15 of 20. Survivor 110, new in
-  the output buffer, is proved to change no output (`seg_pause_segment` in
-  `make formal`); the other six are answered by release 2.1's proofs and
-  monitor (`runs/mutants.rst`).
+  2.1; 4,147 um2 are left below the band's top.
+- CI: 14 of 14 steps on a fresh clone of commit f9f0e6e in 12 min 8 s,
+  while a sign-off run shared the machine.
+- Mutants at both levels: 28 of 30 and 16 of 20 on the last RTL; the six
+  survivors are answered by the project's proofs and monitor
+  (`runs/mutants.rst`). `make bench-faults` catches 20 of 22 faults; the
+  two listed misses of release 2.0 (`lost_increment_late`,
+  `template_late_finishing`) stay.
 
 Open:
 
-- Level `uwbrx_160` on signoff_09's GDS: setup at 6.25 ns is -0.454 ns at
-  the slow corner in the functional mode (156 endpoints, the leading edge's
-  magnitude sum first; +0.240 ns typical, +0.540 ns fast), because the
-  layout was closed for 7.518 ns. Every other check passed there. The row
-  `uwbrx_160:slack` in `signoff/pending` lists it. Closing the RTL and
-  layout at 160 MHz (constraints for the scan inputs' crossing bound, the
-  flow's stage reports of every path group, clock skew on the SRAM and code
-  registers, hand-off views at both grades, the at-speed replay on the final
-  netlist and the release runs) is release 3.0's second step and was not
-  started.
-- The worst static drop rose to 1.26 % (VDD) from release 2.1's 0.99 %
-  with 0.6 mW more power; the worst pin sits among the cells in the channel
-  between the accumulation SRAM pair east of the centre
-  ([doc/ir_vdd.png](doc/ir_vdd.png)). Why more current is drawn there was
-  not traced.
-- At 133 MHz one time-sync packet can still be lost with room in the
-  buffer: marks at the least legal spacing that meet a CIR segment's drain
-  and a data packet at once leave no cycle to spare, and the fourth mark
-  can arrive in the cycle in which the third request would be taken. The
-  Interface document states it. No bench case makes packets hold the
-  writer long enough for this, or for a third time-sync request to wait.
-  The `resets` run reaches the request register that serves as the third
-  time-sync place another way: a host reset held through three edges at the
-  least spacing, then four, keeps the writer closed, so a request is held
-  there (fault `time_sync_third_place`, which the bench before this case
-  passed in all ten runs at both clocks) and then replaced by the next mark
-  and counted (fault `time_sync_replaced_uncounted`, which the test-mode
-  sample FIFO case of the same run already caught).
-- A possible hang found by a proof's harness, not by a test: if the dump's
-  abort (clearing `rx_enable`) comes in the very cycle in which the output
-  buffer takes the dump's segment request, the dump goes idle before the
-  grant and the buffer waits for the segment's words until a core or host
-  reset. The same logic was in release 2.1. Whether a host write can land in
-  that cycle was not checked (`runs/mutants.rst`).
+- Level `uwbrx_160` on signoff_10's GDS: setup at 6.25 ns is -0.499 ns at
+  the slow corner in the functional mode (151 endpoints, a matched-filter
+  sum into an accumulation SRAM's write data first; +0.222 ns typical,
+  +0.528 ns fast), and the core reset's recovery to the accumulator's
+  `add_select` registers is -0.224 ns (14 endpoints, +1.006 ns at
+  7.518 ns), because the layout was closed for 7.518 ns. Every other check
+  passed there. The row `uwbrx_160:slack` in `signoff/pending` lists both.
+  Closing the RTL and layout at 160 MHz (constraints for the scan inputs'
+  crossing bound, the flow's stage reports of every path group, clock skew
+  on the SRAM and code registers, hand-off views at both grades, the
+  at-speed replay on the final netlist and the release runs) is release
+  3.0's second step and was not started.
+- The worst static drop of signoff_09 (1.26 % on VDD, in the channel
+  between the east accumulation SRAM pair, against release 2.1's 0.99 %)
+  was not traced. On signoff_10's layout it is 1.12 % (13.4 mV) at a clock
+  buffer in the same channel ([doc/ir_vdd.png](doc/ir_vdd.png)), where the
+  project's map shows a narrow band of higher drop between the two
+  macros.
 - With the template rounded toward zero, the `impairments` run's 20 ppm
   frame loses more than its allowance of 4 of 400 symbols against what was
   sent on seeds 1, 4 and 6 (7, 5 and 5; 29 of 3,600 on seeds 1 to 9
-  against 19 before the mend); the design file's seed 5 passes, and the
-  die equals the model on every seed. `make bench-simulators` lists these
-  runs as failing (3 of 120 runs differ only in that Verilator stops at
-  the failure; both simulators fail them).
+  against 19 before the mend, on the RTL of signoff_09); the design file's
+  seed 5 passes, and the die equals the model on every seed. `make
+  bench-simulators` lists these runs as failing. It was not run again on
+  the last RTL.
 - The data phase's phase reference starts at the delimiter's rotation,
   whose magnitude is far smaller than the old start of 16384, so the first
   decided symbols weigh more in it with `phase_track` at 1. The rounding
@@ -118,10 +123,13 @@ Open:
   27,000 data symbols, outside CI, about 50 s) allow one symbol in a
   hundred to differ from what was sent, as every frame with a rate offset
   does; every decision is checked against the model exactly.
-- The bench's simulation time by sign-off's measure rose with the new cases
-  and the `data` run from about 14 s to 37.2 s in signoff_09, and to 43 to
-  53 s in runs made while other simulations loaded the machine, above the
-  40 s that the design files declare, which sign-off reports as a note.
+- The bench's simulation time by sign-off's measure is 44 s in
+  signoff_10, and 43 to 53 s in runs made while other simulations loaded
+  the machine, above the 40 s that the design files declare, which
+  sign-off reports as a note.
+- No independent review of the mends' rule changes (the output buffer's
+  priority among them) was held, so the design review has no entries for
+  them.
 
 ## Release 2.1 and what followed it
 
@@ -405,47 +413,47 @@ Changed since release 1.0 (commit e1ba55a, run signoff_01):
 
 ## Targets and results
 
-Figures of release 3.0's mended RTL at 133 MHz are from run signoff_09
-(layout of commit 46f0397, sign-off on commit 7639275, whose design inputs
-are the same; `runs/signoff_09.rst`), those of release 2.1 from run
+Figures of release 3.0's mended RTL at 133 MHz are from run signoff_10
+(layout of commit 9adb2d9, sign-off on commit b2f32bf, whose design inputs
+are the same; `runs/signoff_10.rst`), those of release 2.1 from run
 signoff_07 (commit 18f8bca), which run signoff_08 (commit ccc7427) repeated
 figure for figure. `signoff` is the sign-off command's run at level `uwbrx`,
 and the project's own checks ran in the same `make signoff`. The figures of
 level `uwbrx_160` on the same GDS are in the section on release 3.0 above.
 
-| Target | Limit | Release 3.0 mends, signoff_09 | Release 2.1 | Source |
+| Target | Limit | Release 3.0 mends, signoff_10 | Release 2.1 | Source |
 |---|---|---|---|---|
-| Core clock 133 MHz, setup at the slow corner with 5% OCV, every mode | slack >= 0 | +0.776 ns (func), +16.634 ns (shift, capture) | +1.087 ns (func), +17.198 ns (shift, capture) | `signoff` slack |
-| Hold at slow and fast, every mode | slack >= 0 | +0.068 ns (fast, shift), +0.215 ns (slow) | +0.066 ns (fast, shift and capture), +0.202 ns (slow) | `signoff` slack |
+| Core clock 133 MHz, setup at the slow corner with 5% OCV, every mode | slack >= 0 | +0.731 ns (func), +16.476 ns (shift, capture) | +1.087 ns (func), +17.198 ns (shift, capture) | `signoff` slack |
+| Hold at slow and fast, every mode | slack >= 0 | +0.050 ns (fast, shift), +0.184 ns (slow) | +0.066 ns (fast, shift and capture), +0.202 ns (slow) | `signoff` slack |
 | Setup uncertainty 3% of each period, hold 50 ps | as the limits | applied in every mode | applied in every mode | `signoff` sdc |
-| Sample and host port budgets and skew at port registers | limits file | met; sample 0.170 ns, host 0.493 ns (func, bars 0.5 and 0.6), 0.645 ns in shift and capture (bar 1.2) | met; sample 0.090 ns, host 0.435 ns, 0.643 ns in shift and capture | `signoff` sdc, clocks |
+| Sample and host port budgets and skew at port registers | limits file | met; sample 0.069 ns, host 0.506 ns (func, bars 0.5 and 0.6), 0.649 ns in shift and capture (bar 1.2) | met; sample 0.090 ns, host 0.435 ns, 0.643 ns in shift and capture | `signoff` sdc, clocks |
 | Slew, capacitance, fanout | Liberty and SDC | met (board-facing pad pins held to their tables) | met, likewise | `signoff` electrical |
 | Sustained sample rate of the peak workload | >= 499.2 MS/s | 499.201 MS/s | 499.201 MS/s | bench `workload`, `signoff` goals |
 | No sample lost near the 532 MS/s capacity | none lost | none lost | none lost, three dumps spaced as the specification derives | bench `capacity` |
-| Static IR drop at the workload's power (the 2 % target's measure) | <= 1.6% per rail | 1.26% (15.1 mV, VDD) at 106.2 mW | 0.99% (11.85 mV) at 105.6 mW | `signoff` ir |
-| Static IR drop at 1.25 times the workload's power | < 2% per rail | VDD 1.458%, VSS 0.819% (typical corner, estimate) | VDD 1.128%, VSS 0.814% (estimate) | `make ir-report` |
+| Static IR drop at the workload's power (the 2 % target's measure) | <= 1.6% per rail | 1.12% (13.4 mV, VDD), VSS 0.80%, at 106.4 mW | 0.99% (11.85 mV) at 105.6 mW | `signoff` ir |
+| Static IR drop at 1.25 times the workload's power | < 2% per rail | VDD 1.307%, VSS 0.810% (typical corner, estimate) | VDD 1.128%, VSS 0.814% (estimate) | `make ir-report` |
 | ADC corner | >= 540 um each way, whole rows and sites, at release 2.0's coordinates | 685.44 um x 684.18 um at (1459.20, 1459.08) to (2144.64, 2143.26) | the same | `scripts/check_floorplan` |
 | Utilization over the L at the start of placement | 52% +/- 0.5 | 52.35% | 52.03% | `scripts/check_floorplan` |
 | Corner empty but for fill | no cell, wire or grid | empty | empty | `scripts/check_floorplan` |
 | Spare group within 150 um of every point of the L | <= 150 um | 139.1 um, 110 groups | 143.1 um, 110 groups | `scripts/check_spares` |
-| Decap in free row sites | >= 4% of cell area | 5.00% | 5.00% | `scripts/check_decap` |
+| Decap in free row sites | >= 4% of cell area | 4.99% | 5.00% | `scripts/check_decap` |
 | Supply pads | 5 Vdd and 5 Vss, one of each a side, 10 I/O supply | met, every core supply pad feeding its ring | met | `scripts/check_floorplan`, `make ir-report` |
 | Global route | no overflow | 0 gcell edges | 0 gcell edges | flow report |
 | Antenna | no violation | 0 | 0 | `signoff` antenna |
-| Fill density in every window, corner included | kit rules | no violation; Activ 39.58% (lowest window 35.97%, highest 53.17%), GatPoly 18.35% | no violation; Activ 39.56% (35.97%, 53.17%), GatPoly 18.39% | kit density deck, `signoff` drc, `make density-windows` |
+| Fill density in every window, corner included | kit rules | no violation; Activ 39.59% (lowest window 35.99%, highest 53.17%), GatPoly 18.33% | no violation; Activ 39.56% (35.97%, 53.17%), GatPoly 18.39% | kit density deck, `signoff` drc, `make density-windows` |
 | Bond pads | one on every pad | 88, at the pad list's centres | 88 | bond pad check of the GDS step |
 | DRC on the final GDS with pad ring, bond pads and seal ring | no marker | no marker, 3 of 3 items | no marker, 3 of 3 items | `signoff` drc |
 | LVS on the final GDS | clean | clean, 20 of 20 items | clean, 20 of 20 items | `signoff` lvs |
 | Routing layers | signals on Metal1 to Metal5 | met | met | `signoff` routing |
-| Size | about 32,000 instances (estimate) | 34,419 (`DESPREAD_TAPS` 16) | 33,824 | `make size`, `runs/size_units.rst` |
+| Size | about 32,000 instances (estimate) | 34,391 (`DESPREAD_TAPS` 16) | 33,824 | `make size`, `runs/size_units.rst` |
 | Die outline | <= 6,250,000 um2 | 6,250,000 um2 | 6,250,000 um2 | `signoff` goals |
 | Bench on RTL and netlists | every run passes | 10 of 10 runs, from random and all-ones starts | 9 of 9 runs | `signoff` bench, gatesim |
-| Coverage | 90% of lines and branches | 98.7% lines, 97.2% branches | 98.5% lines, 96.7% branches | `signoff` coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 | 27 of 30, 15 of 20 | `signoff` mutants, `runs/mutants.rst` |
+| Coverage | 90% of lines and branches | 98.6% lines, 97.1% branches | 98.5% lines, 96.7% branches | `signoff` coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 | 27 of 30, 15 of 20 | `signoff` mutants, `runs/mutants.rst` |
 | Equivalence of the final netlist with the synthesized netlist | proved | 6 of 6 items | 6 of 6 items | `signoff` equiv |
-| Match of the final netlist with the RTL | every compare point | 24,315 of 24,501 points proved, 186 (the despreader's `partial_i2` among them) on 64 random runs of 20,000 cycles (the check's note) | 24,178 of 24,333 proved, 155 on random cycles | `signoff` rtl |
+| Match of the final netlist with the RTL | every compare point | 24,320 of 24,501 points proved, 181 (the despreader's `partial_i2` among them) on 64 random runs of 20,000 cycles (the check's note) | 24,178 of 24,333 proved, 155 on random cycles | `signoff` rtl |
 | Equivalence job of the project | proved | the placed, scan-stitched netlist against the RTL | the same | `make equivalence` |
-| Data phase at `DESPREAD_TAPS` 8, 16 and 32 | every data run passes | 15 of 15 runs, the `data` run among them (after the run, same RTL) | 12 of 12 runs | `make sim-taps` |
+| Data phase at `DESPREAD_TAPS` 8, 16 and 32 | every data run passes | 15 of 15 runs, the `data` run among them | 12 of 12 runs | `make sim-taps` |
 | Scan shift through every chain | every chain | 8 of 8 chains on the routed netlist | 8 of 8 chains of 922 to 923 flops | `make scan-shift` |
 | No control output unknown after reset | none | none, 85 edges checked | none, 85 edges checked | `make xcheck` |
 | Loop from tracking output to applied offset, alignment unchanged inside a window | <= 6 core cycles | proved by induction with the six-cycle window spacing (`DESPREAD_TAPS` 16) and the 11-bit offset; checked in every data run | proved likewise with the 9-bit offset | `make formal`, despreader's simulation checks |
@@ -507,7 +515,7 @@ verdict. `build/` holds every result and can be a link to a cache folder.
 that counts the steps, such as `ci: 14 passed, 0 failed`. `.ci/run` installs
 the distribution packages that the checks need where they are missing,
 makes `build/` a real folder and runs `make ci THREADS=4 CI_JOBS=3`; a fresh
-clone of commit 314f6d7 took 10 min 16 s on 2026-12-25. Each step is a make target of its
+clone of commit f9f0e6e took 12 min 8 s on 2026-12-26. Each step is a make target of its
 own and writes to `build/ci/`.
 
 | Target | What is checked | Passes when |
