@@ -127,25 +127,27 @@ logic).
 Results on the final RTL and bench
 ----------------------------------
 
+The RTL of commit 9adb2d9, laid out in run signoff_10 (``runs/signoff_10.rst``).
+
 =========================================  ===========================================================
 Check                                      Result
 =========================================  ===========================================================
 sign-off lock, design, bench               pass at both levels (10 runs each)
-sign-off mutants, both levels              28 of 30 and 15 of 20; survivors 10, 24, 91, 97, 98, 103
-                                           and 110, each answered in ``runs/mutants.rst``
+sign-off mutants, both levels              28 of 30 and 16 of 20; survivors 10, 24, 91, 97, 98 and
+                                           104, each answered in ``runs/mutants.rst``
 ``make bench-faults``                      20 of 22 caught, the two faults of the third time-sync
                                            place among them; ``lost_increment_late`` and
                                            ``template_late_finishing`` stay listed misses
 ``make bench-simulators``                  117 of 120 runs print the same lines; ``impairments``
                                            seeds 1, 4 and 6 fail in both simulators (below)
-``make formal``, ``make xcheck``           pass, with ``seg_pause_segment`` for mutant 110
-``make sim-taps``                          15 of 15 runs at 8, 16 and 32 taps, the ``data`` run now
-                                           among them
-``make bench-long``                        20 ppm over 27,000 data symbols at 7.518 ns: every decision
-                                           equal to the model, offset up to 276, 51 s
-``make at-speed-pattern``, replay on RTL   pass, with ``+time_sync_grid`` on the tester clocks
-                                           (``runs/at_speed_time_sync.rst``)
-cells at the start of placement            727,222 um2, 52.35 % (release 2.1: 718,575 um2)
+``make formal``, ``make xcheck``           pass (in signoff_10), with ``segment_abort`` and
+                                           ``time_sync_room`` and their spoiled tasks
+``make sim-taps``                          15 of 15 runs at 8, 16 and 32 taps (in signoff_10)
+``make bench-long``                        20 ppm over 27,000 data symbols at 7.518 and 6.25 ns: every
+                                           decision equal to the model, offset up to 276
+``make at-speed-replay``                   the pattern recorded again at 6.25 ns and replayed on the
+                                           RTL: 77,481 of 77,481 host bytes equal
+cells at the start of placement            727,152 um2, 52.35 % (release 2.1: 718,575 um2)
 =========================================  ===========================================================
 
 With the template rounded toward zero the 20 ppm frame of the
@@ -158,12 +160,11 @@ reference is far smaller than the former 16384, so the first decided
 symbols weigh more in it; the rounding mend alone gave the same losses, so
 the start was not scaled.
 
-Not run on this RTL: the at-speed replay on a netlist and its toggle share,
-and ``make bench-long`` at 6.25 ns (run at both clocks on the datapath's
-mends alone).
+Not run on this RTL: the at-speed replay on a netlist and its toggle share.
 
 The ``defaults`` run over seeds 1 to 96 (Verilator, the bench binary of
-``make bench-simulators`` on this RTL and bench) passes 95 at 7.518 ns and
+``make bench-simulators`` on this RTL and bench, run on signoff_09's RTL
+and again on 9adb2d9's with the same outcome) passes 95 at 7.518 ns and
 94 at 6.25 ns. Seed 44 at 7.518 ns and seeds 79 and 90 at 6.25 ns give no
 report for the frame whose first path is 0.07 of the strongest (-23 dB),
 a delimiter time-out that the RTL of 14525f1 shows as well. Before the
