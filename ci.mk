@@ -166,6 +166,45 @@ bench-long:
 	grep 'BENCH FAIL \[\|loop offset\|us simulated' $(BENCH_LONG_DIR)/run.log | tail -12
 	grep -q '^BENCH PASS$$' $(BENCH_LONG_DIR)/run.log
 
+# stops from the pins in the cycle in which the output buffer takes a CIR segment request, at the
+# grade's core period and outside the design files, because the run adds about 2.5 ms of simulated
+# time; the bad form runs it on a copy of the RTL with the abort before the mend and must fail
+BENCH_ABORT_DIR = $(CI_DIR)/bench_abort$(GRADE_SUFFIX)
+BENCH_ABORT_RUN = +test=abort_scan +seed=12 +period_ns=$(CORE_PERIOD)
+BENCH_ABORT_OLD = tests/cases/formal_segment_abort_granted_only.sed
+
+# bench build into $(1), from the RTL files $(2)
+define build_bench
+	rm -rf $(1)
+	mkdir -p $(1)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+		-DFUNCTIONAL --top-module tb_uwbrx --Mdir $(1)/obj -o bench -j $(THREADS) \
+		--output-split 20000 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1" \
+		scripts/sim_cells.v $(addprefix $(KIT_SRAM)/,$(addsuffix .v,$(BENCH_LONG_MACROS))) $(2) $(BENCH_FILES) \
+		> $(1)/build.log 2>&1 || (tail -20 $(1)/build.log; exit 1)
+endef
+
+.PHONY: bench-abort bench-abort-bad
+
+bench-abort:
+	$(call build_bench,$(BENCH_ABORT_DIR),$(RTL))
+	timeout 600 $(BENCH_ABORT_DIR)/obj/bench $(BENCH_ABORT_RUN) > $(BENCH_ABORT_DIR)/run.log 2>&1 || true
+	grep 'BENCH FAIL \[\|stop sent\|us simulated' $(BENCH_ABORT_DIR)/run.log | tail -30
+	grep -q '^BENCH PASS$$' $(BENCH_ABORT_DIR)/run.log
+
+bench-abort-bad:
+	rm -rf $(BENCH_ABORT_DIR)_bad
+	mkdir -p $(BENCH_ABORT_DIR)_bad
+	cp -r rtl $(BENCH_ABORT_DIR)_bad/rtl
+	sed -i -f $(BENCH_ABORT_OLD) $(BENCH_ABORT_DIR)_bad/rtl/cir_dump.v $(BENCH_ABORT_DIR)_bad/rtl/out_buffer.v
+	! cmp -s rtl/cir_dump.v $(BENCH_ABORT_DIR)_bad/rtl/cir_dump.v
+	! cmp -s rtl/out_buffer.v $(BENCH_ABORT_DIR)_bad/rtl/out_buffer.v
+	$(call build_bench,$(BENCH_ABORT_DIR)_bad/bench,$(BENCH_ABORT_DIR)_bad/rtl/*.v)
+	timeout 600 $(BENCH_ABORT_DIR)_bad/bench/obj/bench $(BENCH_ABORT_RUN) > $(BENCH_ABORT_DIR)_bad/run.log 2>&1 || true
+	grep 'BENCH FAIL \[\|stop sent\|us simulated' $(BENCH_ABORT_DIR)_bad/run.log | tail -30
+	grep -q '^BENCH FAIL \[.*abort scan, attempt [0-9]*: no reply to the read of ID within 5 us' $(BENCH_ABORT_DIR)_bad/run.log
+	@echo "PASS: the abort scan failed on the RTL before the mend"
+
 FORMAL = $(wildcard scripts/formal/*.sby)
 FORMAL_DIR = $(CI_DIR)/formal
 FORMAL_TIMEOUT = 900

@@ -4585,6 +4585,98 @@ module tb_uwbrx;
       expect_quiet("defaults", 5000.0);
     endtask
 
+    // the segments that a stop left, then a read of ID. A reply that does not come means the buffer
+    // waits on a segment that the stop abandoned.
+    task port_after_stop(input string what, output int segments);
+      byte unsigned body[$];
+      out_packet packet;
+      realtime give_up;
+      int quiet;
+      bit in_order;
+      bit ok;
+
+      // port quiet for 64 edges
+      give_up = $realtime + 60000.0;
+      quiet = 0;
+      while (quiet < 64 && $realtime < give_up) begin
+        @(posedge clk_host);
+        quiet = (tx_valid_at_edge() === 1'b1) ? 0 : quiet + 1;
+      end
+      if (quiet < 64)
+        fail($sformatf("%s: the host port still sends 60 us after the stop", what));
+
+      // first segments of one dump, in order
+
+      segments = count_packets(PKT_CIR);
+      in_order = segments == inbox.size() && segments < 4;
+      foreach (inbox[k])
+        if (inbox[k].kind != PKT_CIR || inbox[k].field != k || inbox[k].length != 124)
+          in_order = 0;
+      if (!in_order)
+        fail($sformatf("%s: expected the first segments of one dump alone, seen %s", what, inbox_text()));
+      inbox.delete();
+
+      // read of ID
+      body = {8'h02, 8'h12};
+      send_body(body, $sformatf("%s, read of ID", what));
+      take_packet(PKT_REPLY, 5000.0, packet, ok);
+      if (!ok)
+        fail($sformatf("%s: no reply to the read of ID within 5 us, %0d segments before it", what, segments));
+      else if (packet.field != 8'h12 || packet.words[0] != 32'h5557_4231 || inbox.size() != 0)
+        fail($sformatf("%s: reply of field 0x%02x and value 0x%08x to the read of ID, %0d packets with it", what, packet.field, packet.words[0], inbox.size()));
+      else
+        pass($sformatf("%s: %0d segments, then ID read back", what, segments));
+      inbox.delete();
+    endtask
+
+    // The buffer takes the request of segment 2 in the cycle after the last word of segment 1, and the
+    // first bytes of segment 0 reach the port as segment 1 starts. Each stop is timed from those bytes
+    // and moved toward the end of segment 1, which a segment 1 at the port shows it passed, by a step
+    // that halves at each turn. The clocks meet in a new phase at every enable, so the attempts around
+    // that end land on different core cycles.
+    task run_abort_scan();
+      string what;
+      bit [31:0] code_pos;
+      bit [31:0] code_neg;
+      longint enable_index;
+      longint first_byte;
+      int lead;
+      int step;
+      int segments;
+      bit late;
+      bit was_late;
+      bit ok;
+
+      watchdog_us = 4000.0;
+      power_up();
+      random_code(code_pos, code_neg);
+      configure(code_pos, code_neg, 16, 32'h1FFFF, 32'h4008_00B4, 32'h01F0_0010, 32'h1);
+
+      lead = 0;
+      step = 32;
+      was_late = 0;
+      for (int attempt = 1; attempt <= 64 && failures == 0; attempt++) begin
+        what = $sformatf("abort scan, attempt %0d", attempt);
+        start_reception(32'h1C, enable_index);
+        wait_segment_start(what, ok);
+        if (!ok)
+          return;
+        first_byte = host_edges;
+        while (host_edges < first_byte + lead)
+          @(posedge clk_host);
+        note($sformatf("%s: stop sent %0d clk_host edges after the first byte of segment 0", what, lead));
+        stop_reception(32'h1C);
+        port_after_stop(what, segments);
+
+        // toward the end of segment 1
+        late = segments > 1;
+        if (late != was_late && step > 1)
+          step = step / 2;
+        lead = late ? lead - step : lead + step;
+        was_late = late;
+      end
+    endtask
+
     function void finish_run();
       $display("tb_uwbrx: %0d checks, %0d failed, %0d cir dumps checked, %0d fills timed, %0d output packets, %0.1f us simulated", checks, failures, dumps_checked, fills_checked, decoder.good_packets, $realtime / 1000.0);
       if (failures == 0 && checks > 0) begin
@@ -4863,6 +4955,7 @@ module tb_uwbrx;
       "resets": tb.run_resets();
       "config": tb.run_config();
       "defaults": tb.run_defaults();
+      "abort_scan": tb.run_abort_scan();
       default: tb.fail($sformatf("unknown test %s", test_name));
     endcase
     tb.finish_run();
