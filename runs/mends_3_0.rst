@@ -124,6 +124,44 @@ state, and the buffer does not take a segment request in the abort's cycle
 (``segment_abort`` in ``make formal``, whose spoiled task restores the old
 logic).
 
+The bench run ``abort_scan`` drives that stop from the pins. With
+``CTRL.dump_every_half`` set and ``ACC`` at 16, a dump starts after the
+first half of every reception, and no frame is sent. The buffer takes the
+request of segment 2 in the cycle after the last word of segment 1, and the
+first bytes of segment 0 reach the host port as segment 1 starts. Each
+attempt is a new reception whose ``CTRL`` write clearing ``rx_enable``
+is sent a whole number of ``clk_host`` periods after those bytes. Whether
+segment 1 came out tells on which side of its end the stop landed, and the
+next attempt moves toward that end by a step of 32 periods that halves at
+each turn. The clocks meet in a new phase at every enable, so the attempts
+at the two periods around the end land on different core cycles. After
+every stop the host port must send the first segments of the dump alone and
+in order, and then answer a read of ``ID`` within 5 us. The run makes 64
+attempts, about 2.5 ms of simulated time, so it is kept out of the design
+files (``make bench-abort``). ``make bench-abort-bad`` applies the spoiled
+task's sed script to a copy of the RTL and expects the run to fail. The
+figures below are from both targets at both grades on commit fa94121, whose
+RTL is that of 9adb2d9.
+
+=====================  ==========================================  ==========================================
+RTL, seed 12           7.518 ns                                    6.25 ns
+=====================  ==========================================  ==========================================
+9adb2d9                pass, 64 attempts, 2,593 us simulated,      pass, 64 attempts, 2,331 us simulated,
+                       2.9 s                                       3.4 s
+before the mend        fails at attempt 14 (stop 166 periods       fails at attempt 10 (42 periods after
+                       after segment 0's first byte)               segment 0's first byte)
+=====================  ==========================================  ==========================================
+
+On the logic before the mend the failing attempt prints ``abort scan,
+attempt 14: no reply to the read of ID within 5 us, 2 segments before it``.
+Over seeds 12 to 36 every run fails on the old logic, first at attempts 10
+to 36 at 7.518 ns and 10 to 18 at 6.25 ns, and on 9adb2d9 every one of them
+passes at both clocks. Times are Verilator's on the shared machine, with
+the build of about 16 s not counted. The four-state simulator prints the same lines as Verilator
+for seed 12 at both clocks. Sign-off's design and bench checks pass at
+both levels with this bench (ten runs each, unchanged). The run was not
+added to ``make bench-simulators``, ``make bench-faults`` or CI.
+
 Results on the final RTL and bench
 ----------------------------------
 

@@ -70,8 +70,10 @@ Closed:
   words until a reset; the same logic was in release 2.1. The dump's abort
   now covers its whole request state, and `segment_abort` in `make formal`
   proves by induction that the buffer never streams a segment that the
-  dump is not serving (its spoiled task, the old logic, fails). No bench
-  case drives a stop into that cycle.
+  dump is not serving (its spoiled task, the old logic, fails). The bench
+  case `abort_scan` (`make bench-abort`, outside the design files) drives
+  stops into that cycle from the pins. It passes at both clocks and fails
+  on the old logic at both (`make bench-abort-bad`, `runs/mends_3_0.rst`).
 - The documents give the delimiter time-out that every arrival needs
   (at the reset `sfd_timeout` of 64 no preamble is received at every
   arrival, so a host must write `SFD`), test mode's exceptions to a core
@@ -499,6 +501,7 @@ verdict. `build/` holds every result and can be a link to a cache folder.
 | `make bench-faults` | each fault of `tests/cases/bench_fault_*.sed` applied to a copy of the RTL, and the bench run that it names seen to fail on it at the core period that it names (`runs/bench_2_1.rst`, `runs/bench_3_0.rst`) |
 | `make bench-simulators` | the ten runs on seeds 1 to 9 and three runs on seeds 11 to 20 in Verilator and the four-state simulator, every printed line compared |
 | `make bench-long` | the `drift_long` run outside the design files: 27,000 data symbols with the data timing drifting 20 ppm, every decision against the model (about 50 s) |
+| `make bench-abort`, `make bench-abort-bad` | the `abort_scan` run outside the design files at the grade's core period: stops from the pins around the take of a CIR segment request, each followed by a read of `ID`, and the same run on a copy of the RTL with the abort before the mend, which must fail (about 20 s each with the build) |
 | `make revision-eco` | a metal revision of `REV` on a copy of the routed database, its GDS compared layer by layer with the release's, and `REV` read on both netlists (`runs/revision_eco.rst`) |
 | `make scan-shift-mutant23` | that the scan shift simulation fails the chain through sample FIFO entry 6's flops when that entry's clock gate has its scan enable tied low |
 | `make eco-mode-probe` | that each mode's repair in the ECO stage reads that mode's constraints and is timed on its own scenes, and (`eco-mode-probe-bad`) that the probe flags the capture mode of a single session as timed on the shift mode's scenes |
