@@ -140,7 +140,7 @@ in order, and then answer a read of ``ID`` within 5 us. The run makes 64
 attempts, about 2.5 ms of simulated time, so it is kept out of the design
 files (``make bench-abort``). ``make bench-abort-bad`` applies the spoiled
 task's sed script to a copy of the RTL and expects the run to fail. The
-figures below are from both targets at both grades on commit fa94121, whose
+figures below are from both targets at both grades on commit f959fe2, whose
 RTL is that of 9adb2d9.
 
 =====================  ==========================================  ==========================================
@@ -157,8 +157,8 @@ attempt 14: no reply to the read of ID within 5 us, 2 segments before it``.
 Over seeds 12 to 36 every run fails on the old logic, first at attempts 10
 to 36 at 7.518 ns and 10 to 18 at 6.25 ns, and on 9adb2d9 every one of them
 passes at both clocks. Times are Verilator's on the shared machine, with
-the build of about 16 s not counted. The four-state simulator prints the same lines as Verilator
-for seed 12 at both clocks. Sign-off's design and bench checks pass at
+the build of about 16 s not counted. The four-state simulator prints the
+same lines as Verilator for seed 12 at both clocks. Sign-off's design and bench checks pass at
 both levels with this bench (ten runs each, unchanged). The run was not
 added to ``make bench-simulators``, ``make bench-faults`` or CI.
 
