@@ -23,7 +23,10 @@ Release 2.1 is the signed-off release: commit ccc7427 with the database of
 run signoff_08 (`runs/signoff_08.rst`, `runs/release_2_1.rst`). Release 3.0
 is in progress on this branch, and its figures below are from run
 signoff_10 (`runs/signoff_10.rst`): the layout of commit 9adb2d9, signed
-off on commit b2f32bf, whose design inputs are the same.
+off on commit b2f32bf, whose design inputs are the same. Later commits add
+records, the bench's `abort_scan` run outside the design files and its make
+targets, and no design input; sign-off's lock, design and bench pass on
+the last of them at both levels.
 
 Six receiver defects of release 2.1 were mended in the RTL, each with a
 bench case that fails on the RTL before the mend (`runs/mends_3_0.rst`):
