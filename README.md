@@ -84,8 +84,7 @@ Closed:
 - Cells at the start of placement 727,152 um2 (52.35 % of the L, inside the
   floorplan check's band of 52 +/- 0.5 %), against 718,575 um2 in release
   2.1; 4,147 um2 are left below the band's top.
-- CI: 14 of 14 steps on a fresh clone of commit f9f0e6e in 12 min 8 s,
-  while a sign-off run shared the machine.
+- CI: 14 of 14 steps on a fresh clone of commit 0c017e1 in 10 min 0 s.
 - Mutants at both levels: 28 of 30 and 16 of 20 on the last RTL; the six
   survivors are answered by the project's proofs and monitor
   (`runs/mutants.rst`). `make bench-faults` catches 20 of 22 faults; the
@@ -166,9 +165,10 @@ Open:
   fill and Via1 alone changed, and `REV` read as 0x0000_2101 in gate
   simulation. Sign-off's DRC, LVS and antenna checks passed on the edited
   GDS; timing, equivalence and the other checks were not run on it. The
-  same target runs on signoff_09's database at commit d7b8c1e (`REV`
-  0x0000_3000 to 0x0000_3001, Metal2, Metal3, Via1 and Via2 changed); it
-  stays outside the build and CI.
+  same target ran on signoff_09's database at commit d7b8c1e and runs on
+  signoff_10's at commit 0c017e1 (`REV` 0x0000_3000 to 0x0000_3001,
+  Metal2 with its fill, Metal3, Via1 and Via2 changed); it stays outside
+  the build and CI.
 - Bench weaknesses, listed and not mended: the stalled frame loses its data
   packets one data symbol apart, so release 2.0's lost-count fault is held
   by the proof `lost_count` alone; no frame within the specification's
@@ -521,7 +521,7 @@ verdict. `build/` holds every result and can be a link to a cache folder.
 that counts the steps, such as `ci: 14 passed, 0 failed`. `.ci/run` installs
 the distribution packages that the checks need where they are missing,
 makes `build/` a real folder and runs `make ci THREADS=4 CI_JOBS=3`; a fresh
-clone of commit f9f0e6e took 12 min 8 s on 2026-12-26. Each step is a make target of its
+clone of commit 0c017e1 took 10 min 0 s on 2026-12-26. Each step is a make target of its
 own and writes to `build/ci/`.
 
 | Target | What is checked | Passes when |
