@@ -235,3 +235,17 @@ none left unrouted::
 
 The layers that differ are Metal2, Via1, Via2 and Metal3. As on release
 2.1's database, the edited GDS was not run through sign-off's checks.
+
+On the database of run signoff_10 (the layout of commit 9adb2d9), ``make
+revision-eco THREADS=4`` ran in the working folder at commit 0c017e1::
+
+    metal_revision_before 0
+    metal_revision_after 1
+    nets_rerouted 2
+    unrouted_nets 0
+    REVISION READ PASS: build/revision_eco/final.v reads REV 0x00003001
+    LAYER XOR PASS: 5 layers differ, all metal or via
+    PASS: metal revision 1 on metal and vias alone, REV 00003000 and 00003001
+
+The layers that differ are Metal2 with its fill, Via1, Via2 and Metal3.
+The edited GDS was not run through sign-off's checks.
