@@ -251,6 +251,7 @@ module tb_uwbrx;
   real min_low_core = 60.0;
   real min_low_sample = 31.0;
   real min_low_host = 60.0;
+  int drop_scan_edges = 24;
 
   class bench;
 
@@ -2520,6 +2521,92 @@ module tb_uwbrx;
       decode_output = 1;
     endtask
 
+    // ERRORS.dropped after a core reset in each cycle of a drop. Three time-sync marks wait
+    // through a host reset and a fourth replaces the last of them, which counts one drop. Words
+    // with sample_valid low empty the gearbox, the sample clock stops while the core empties the
+    // sample FIFO, the core clock stops while the fourth mark and the words around it are written,
+    // and the sample clock stops again after five words, so that every pass restarts the core
+    // clock on the same FIFO and gearbox contents. Pass k
+    // asserts the core reset a quarter period after rising core edge k, the first edge after the
+    // restart being edge 0. The passes span drop_scan_edges edges, from before the mark leaves the
+    // FIFO to well after its drop reaches the counter, and after each of them ERRORS.dropped must
+    // read 0. A pass with no core reset must count the drop.
+    task drop_pass(input int k, input string what, output int dropped);
+      longint word;
+      int counted;
+
+      read_dropped(counted);
+      #(host_period / 2.0 + 3.0);
+      cut_allowed = 1;
+      rst_host_n = 0;
+      #20;
+      for (int m = 0; m < 3; m++) begin
+        time_sync_pulse(word);
+        #(time_sync_least());
+      end
+      #(8.0 * sample_period);
+      fe.gap_start.push_back(bus_word + 1);
+      fe.gap_end.push_back(bus_word + 41);
+      #(8.0 * sample_period);
+      sample_run = 0;
+      #(24.0 * core_period);
+      core_run = 0;
+      #(2.0 * core_period);
+      time_sync = 1;
+      sample_run = 1;
+      repeat (5) @(posedge clk_sample);
+      sample_run = 0;
+      #(2.0 * sample_period);
+      time_sync = 0;
+      core_run = 1;
+      if (k >= 0) begin
+        repeat (k + 1) @(posedge clk_core);
+        #(core_period / 4.0);
+        pulse_reset(0, min_low_core);
+        sample_run = 1;
+        #200;
+        rst_host_n = 1;
+        access_after_release(2, what);
+      end else begin
+        repeat (drop_scan_edges) @(posedge clk_core);
+        sample_run = 1;
+        #200;
+        rst_host_n = 1;
+        access_after_release(2, what);
+        wait_packets(PKT_TIME_SYNC, 3, 20000.0);
+        #2000;
+        expect_equal($sformatf("%s: time-sync packets", what), count_packets(PKT_TIME_SYNC), 3);
+        dropped = -1;
+      end
+      read_dropped(dropped);
+      if (k < 0)
+        dropped = dropped - counted;
+      inbox.delete();
+    endtask
+
+    task drop_through_core_reset();
+      int dropped;
+      int cleared;
+      string what;
+
+      watchdog_us = watchdog_us + 20.0 * (drop_scan_edges + 1);
+      what = "fourth time-sync mark through a host reset, no core reset";
+      drop_pass(-1, what, dropped);
+      expect_equal($sformatf("%s: drops counted in ERRORS.dropped", what), dropped, 1);
+      cleared = 0;
+      for (int k = 0; k < drop_scan_edges; k++) begin
+        what = $sformatf("core reset after rising core edge %0d of the fourth time-sync mark", k);
+        drop_pass(k, what, dropped);
+        if (dropped == 0)
+          cleared++;
+        else
+          fail($sformatf("%s: ERRORS.dropped reads %0d after the core reset, expected 0", what, dropped));
+      end
+      if (cleared == drop_scan_edges)
+        pass($sformatf("ERRORS.dropped reads 0 after a core reset at each of %0d core edges of a drop", drop_scan_edges));
+      reconfigure_after_core_reset("core resets through a drop");
+    endtask
+
     task run_resets();
       tx_frame frame;
       longint enable_index;
@@ -2535,6 +2622,7 @@ module tb_uwbrx;
 
       watchdog_us = 2500.0;
       power_up();
+      expect_register(8'h11, 32'h0, "ERRORS after power-up");
       fe.noise_sigma = 0.35;
 
       // a core reset abandons a partial configuration packet
@@ -2693,6 +2781,7 @@ module tb_uwbrx;
       else
         fail("status[3] still set after a sample reset");
 
+      drop_through_core_reset();
       test_mode_exchange();
 
       // all three together at their least lengths

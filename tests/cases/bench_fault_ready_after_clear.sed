@@ -1,7 +1,7 @@
 # file: rtl/host_rx.v
 # run: +test=resets +seed=7
 # period: 6.25
-# expect: core reset after a partial write: first byte taken 128.0 ns after the release, bound 120.0 ns
+# expect: host reset after a partial write: first byte taken 129.9 ns after the release, bound 120.0 ns
 # host_rx_ready waits one host edge more after the host half is cleared, so the port opens a host period late after every reset
 /^    reg        core_clear_seen;$/a\
     reg        clear_late;\
