@@ -87,9 +87,18 @@ Closed:
 - CI: 14 of 14 steps on a fresh clone of commit 0c017e1 in 10 min 0 s.
 - Mutants at both levels: 28 of 30 and 16 of 20 on the last RTL; the six
   survivors are answered by the project's proofs and monitor
-  (`runs/mutants.rst`). `make bench-faults` catches 20 of 22 faults; the
+  (`runs/mutants.rst`). `make bench-faults` catches 22 of 24 faults; the
   two listed misses of release 2.0 (`lost_increment_late`,
   `template_late_finishing`) stay.
+- A core reset clears `ERRORS.dropped` in every cycle: the `resets` run
+  scans a core reset over 24 core edges of one drop, with the clocks
+  stopped in turn so that each pass restarts the core from the same
+  state, and reads `ERRORS` right after power-up. The output buffer's
+  drop pulse without its reset value fails the scan at both clocks in
+  Verilator (fault files `dropped_no_reset` and `dropped_no_reset_160`)
+  and the power-up read in the four-state simulator
+  (`runs/drop_reset.rst`). A report or event drop was not scanned, and
+  gate simulation has not run this bench.
 
 Open:
 
@@ -501,7 +510,7 @@ verdict. `build/` holds every result and can be a link to a cache folder.
 | `make handoff` | the views for chip integration in `build/handoff/` (`doc/handoff.rst`) |
 | `make trial` | the trial floorplan of release 2.0 with the corner held at 540 um, through the clock trees, with the port budgets (`build/trial/flow/cts_ports.rpt`) |
 | `make formal-loop` | the loop proof alone, the gate of each RTL step |
-| `make bench-faults` | each fault of `tests/cases/bench_fault_*.sed` applied to a copy of the RTL, and the bench run that it names seen to fail on it at the core period that it names (`runs/bench_2_1.rst`, `runs/bench_3_0.rst`) |
+| `make bench-faults` | each fault of `tests/cases/bench_fault_*.sed` applied to a copy of the RTL, and the bench run that it names seen to fail on it at the core period that it names (`runs/bench_2_1.rst`, `runs/bench_3_0.rst`, `runs/drop_reset.rst`) |
 | `make bench-simulators` | the ten runs on seeds 1 to 9 and three runs on seeds 11 to 20 in Verilator and the four-state simulator, every printed line compared |
 | `make bench-long` | the `drift_long` run outside the design files: 27,000 data symbols with the data timing drifting 20 ppm, every decision against the model (about 50 s) |
 | `make bench-abort`, `make bench-abort-bad` | the `abort_scan` run outside the design files at the grade's core period: stops from the pins around the take of a CIR segment request, each followed by a read of `ID`, and the same run on a copy of the RTL with the abort before the mend, which must fail (about 20 s each with the build) |
