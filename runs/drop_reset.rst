@@ -95,8 +95,9 @@ Not checked
 - The core-reset case after a partial write catches ``ready_after_clear``
   only at some phases of the reset against the host clock; the run now
   meets one that it does not catch there.
-- Gate simulation was not run with this bench. The read after power-up is
-  the case that sign-off's starts from random values and from all ones
-  could fail on the netlist.
+- Gate simulation ran this bench in run signoff_11 and passed on the RTL's
+  netlists. It was not run on a netlist of the fault, where the read after
+  power-up is the case that its starts from random values and from all ones
+  could fail.
 - The at-speed pattern was not recorded again: its runs are ``workload``,
   ``frames``, ``config`` and ``impairments``, which did not change.

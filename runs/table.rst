@@ -40,6 +40,7 @@ signoff_08  ccc7427   GDS     +1.167           0.00    +0.100   0         0     
 trial_160   4693b39   GR      -0.178 at GR     -0.35   +0.100   0         not run  1,551,478
 signoff_09  46f0397   GDS     +0.885           0.00    +0.100   0         0        1,561,976
 signoff_10  9adb2d9   GDS     +0.835           0.00    +0.100   0         0        1,567,508
+signoff_11  a9b428f   GDS     +0.835           0.00    +0.100   0         0        1,567,508
 ==========  ========  ======  ===============  ======  =======  ========  =======  =========
 
 Sign-off timing (slack, electrical and clocks alone) failed on route_02 in the

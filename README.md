@@ -23,10 +23,13 @@ Release 2.1 is the signed-off release: commit ccc7427 with the database of
 run signoff_08 (`runs/signoff_08.rst`, `runs/release_2_1.rst`). Release 3.0
 is in progress on this branch, and its figures below are from run
 signoff_10 (`runs/signoff_10.rst`): the layout of commit 9adb2d9, signed
-off on commit b2f32bf, whose design inputs are the same. Later commits add
-records, the bench's `abort_scan` run outside the design files and its make
-targets, and no design input; sign-off's lock, design and bench pass on
-the last of them at both levels.
+off on commit b2f32bf, whose design inputs are the same. Run signoff_11
+(`runs/signoff_11.rst`) built the same layout again from commit a9b428f,
+whose RTL, constraints and layout scripts are 9adb2d9's, and signed it off
+on commit 7e9331a with the bench's core-reset drop scan
+(`runs/drop_reset.rst`): every sign-off figure equals signoff_10's, and
+the verdicts at both levels are those below. Later commits add records
+alone.
 
 Six receiver defects of release 2.1 were mended in the RTL, each with a
 bench case that fails on the RTL before the mend (`runs/mends_3_0.rst`):
@@ -57,7 +60,8 @@ Closed:
   what a host sees differ) and the reference model (`runs/mends_3_0.rst`).
   The bench gained one run, `data`, so each design file lists ten. Sign-off's
   lock, design and bench pass at both levels, and at level `uwbrx` the
-  bench, gate simulation, coverage and mutants passed in signoff_10.
+  bench, gate simulation, coverage and mutants passed in signoff_10 and
+  again, with the drop scan, in signoff_11.
 - Time-sync packets: a mark asks the output buffer in its own cycle, and a
   time-sync packet that fits goes ahead of a data packet (one without room
   lets the data packet be written or dropped as before). A bounded check
@@ -97,8 +101,8 @@ Closed:
   drop pulse without its reset value fails the scan at both clocks in
   Verilator (fault files `dropped_no_reset` and `dropped_no_reset_160`)
   and the power-up read in the four-state simulator
-  (`runs/drop_reset.rst`). A report or event drop was not scanned, and
-  gate simulation has not run this bench.
+  (`runs/drop_reset.rst`). Gate simulation passed this bench in
+  signoff_11. A report or event drop was not scanned.
 
 Open:
 
