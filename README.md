@@ -88,7 +88,7 @@ Closed:
 - Cells at the start of placement 727,152 um2 (52.35 % of the L, inside the
   floorplan check's band of 52 +/- 0.5 %), against 718,575 um2 in release
   2.1; 4,147 um2 are left below the band's top.
-- CI: 14 of 14 steps on a fresh clone of commit 0c017e1 in 10 min 0 s.
+- CI: 14 of 14 steps on a fresh clone of commit 3cc8229 in 12 min 31 s. On a clone of the same commit with the fault `dropped_no_reset` applied, CI's `bench` step fails on the `resets` run at rising core edge 7.
 - Mutants at both levels: 28 of 30 and 16 of 20 on the last RTL; the six
   survivors are answered by the project's proofs and monitor
   (`runs/mutants.rst`). `make bench-faults` catches 22 of 24 faults; the
