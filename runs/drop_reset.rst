@@ -57,34 +57,34 @@ Results
 
 On commit 87f90e2 (bench) with the RTL of commit 9adb2d9, unchanged since:
 
-=============================================  ==================================================
-Check                                          Result
-=============================================  ==================================================
-``resets`` seeds 1 to 20, Verilator            20 pass at 7.518 ns and 20 at 6.25 ns
-``resets`` seeds 1 to 20, fault                40 of 40 fail: ``core reset after rising core edge
-``dropped_no_reset``, Verilator                7 of the fourth time-sync mark: ERRORS.dropped
-                                               reads 1 after the core reset, expected 0``
-``resets`` seed 7, four-state simulator        passes at both periods; with the fault it fails at
-                                               both on ``ERRORS after power-up: register 0x11
-                                               reads 0x00010000, expected 0x00000000``
-``make bench-faults THREADS=2``                21 of 24 as the files expected; the two listed
-                                               misses below and ``ready_after_clear`` (below)
-sign-off lock, design, bench                   pass at both levels (``make bench``, ``make
-                                               bench-160``); the runs took 43 s and 49 s in all
-                                               while other simulations loaded the machine
-``make bench-simulators THREADS=1 SIM_JOBS=4``  117 of 120 print the same lines; ``impairments``
-                                               seeds 1, 4 and 6 fail in both, as before
-=============================================  ==================================================
+================================================  ==================================================
+Check                                             Result
+================================================  ==================================================
+``resets`` seeds 1 to 20, Verilator               20 pass at 7.518 ns and 20 at 6.25 ns
+``resets`` seeds 1 to 20, fault                   40 of 40 fail at rising core edge 7 of the scan:
+``dropped_no_reset``, Verilator                   ``ERRORS.dropped`` reads 1 after the core reset
+``resets`` seed 7, four-state simulator           passes at both periods; with the fault it fails at
+                                                  both after power-up, register 0x11 reading
+                                                  0x00010000
+``make bench-faults THREADS=3``                   22 of 24 caught; the listed misses
+                                                  ``lost_increment_late`` and
+                                                  ``template_late_finishing`` as before
+sign-off lock, design, bench                      pass at both levels (``make bench``, ``make
+                                                  bench-160``); the runs took 43 s and 49 s in all
+                                                  while other simulations loaded the machine
+sign-off mutants and coverage, both levels        28 of 30 and 16 of 20 at each; lines and branches
+                                                  98.6 / 97.1 % (uwbrx) and 98.7 / 97.2 % (uwbrx_160)
+``make bench-simulators THREADS=1 SIM_JOBS=4``    117 of 120 print the same lines; ``impairments``
+                                                  seeds 1, 4 and 6 fail in both, as before
+================================================  ==================================================
 
-The read after power-up moves every later time of the ``resets`` run. The
-fault ``ready_after_clear`` (the host port opens a host period late after
-every reset) was first caught by the core reset after a partial write
-(128.0 ns against a bound of 120.0 ns at 6.25 ns). That reset now falls
-where the port opens 88.0 ns after the release, and 108.0 ns with the fault,
-inside the bound, so the fault is first caught by the host reset after the
-partial write (129.9 ns). Its file's expected line was changed to that one,
-and ``make bench-faults`` then catches 22 of 24, the listed misses being
-``lost_increment_late`` and ``template_late_finishing`` as before.
+The read after power-up moves every later time of the ``resets`` run. Its
+core reset after a partial write falls where the host port opens 88.0 ns
+after the release at 6.25 ns, and 108.0 ns with the fault
+``ready_after_clear`` (the port opens a host period late after every
+reset), inside the bound of 120.0 ns. That fault is first caught by the
+host reset after the partial write (129.9 ns), the line that its file
+expects.
 
 Not checked
 -----------
